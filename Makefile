@@ -1,0 +1,11 @@
+BUILD ?= build
+THREADS ?= 4
+
+include mk/content.mk
+-include tools/tools.mk
+-include tb/bench.mk
+-include flow/part.mk
+-include flow/plane.mk
+
+.PHONY: all
+all: bench part-place plane-place
