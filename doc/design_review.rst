@@ -1,0 +1,188 @@
+Design review
+=============
+
+The plan in 'Specification' was checked against the requirements before any
+design work, by working concrete cases through it step by step: area and pin
+counts against the floorplan, budgets across the boundary and the corners, the
+clock and power plans, and the design's own hazards. Each row below is a case
+that failed, with the fix that the plan took, or the reason for none, and the
+testbench run or flow run that covers it. A serious fault breaks a required
+function or target in ordinary operation. A moderate one breaks it only after
+an error, a reset or a change of limits, or leaves a target unproved.
+
+The bench runs named here are those of the top-level testbench. The crosspoint
+assertion (no SRAM word written before or on the edge of its pending read) and
+the SRAM model's check of a write and a read of one word on the same edge are
+active in every run.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - A permutation of single-beat unicast cells. Each credit came back 10
+       cycles after it left, and an input held at most ``SLOTS`` of them, so
+       an output drained 0.6 to 0.8 beats per cycle against 1.0.
+     - serious
+     - The group table is addressed from the pins, which cuts the pipeline to
+       8 edges. A slot is freed at its grant (see R10 for the edge at which it
+       can be taken again). The loop is derived as 7+L cycles per slot.
+     - workload (all inputs backlogged, unicast and multicast, lengths 1 to
+       8, egress and ingress Gb/s), latency, r1_single_flow, crosspoint
+       assertion
+   * - R2
+     - One pooled credit per input. Output 7, stalled by its receiver,
+       filled its 8 crosspoints in about 512 cycles, after which no input had
+       a credit, and outputs 0 to 6 drained nothing.
+     - serious
+     - Credits belong to crosspoints (``in_credit[63:0]``). A multicast cell
+       spends one credit of every crosspoint of its row, and those it does
+       not target are returned after its CRC has been found good.
+     - r2_stalled_output (one output's limit at 0 while the other seven run
+       at full rate)
+   * - R3
+     - Initial credits were signalled as pulses at the ingress while the
+       egress counted its limit as the receiver's window. Two planes in
+       series counted 8 initial credits twice and sent 16 cells into 8
+       slots, or deadlocked on a wrapped count.
+     - serious
+     - No initial credit is signalled in either direction. The partner starts
+       at ``SLOTS`` per crosspoint, and the egress counts cells outstanding
+       from zero against ``cfg_credit_limit``.
+     - r3_egress_credit (a receiver that holds exactly the limit and fails on
+       a cell without credit, and a limit change in mid-traffic)
+   * - R4
+     - A core reset just after the core raised a read acknowledge cleared the
+       acknowledge and the read data for about 3 ns. The register side could
+       sample the acknowledge high and then take zero data.
+     - serious
+     - The core side of the handshake is reset by the register reset brought
+       into the core domain, not by the core reset. A raised acknowledge
+       keeps its data until the request falls, and an access that the reset
+       interrupted is carried out again in full.
+     - r4_core_reset_handshake (core reset in each cycle of a read and of a
+       write handshake, checking the data or the absence of an acknowledge)
+   * - R5
+     - Registers behind clock gates whose enables depend on their own state
+       start unknown and never see the synchronous reset, so ``out_valid``
+       stayed unknown after reset, and FIFO pointers granted descriptors that
+       did not exist.
+     - moderate
+     - Every clock gate's enable includes the active reset.
+     - four-state reset simulation (no control output unknown after reset),
+       resets on the netlist from random and all-ones start states
+   * - R6
+     - A start inside a multicast cell, with a new unicast cell, left the
+       crosspoint of a partition that the new cell did not target holding
+       its slot while the top returned the credit. After ``SLOTS`` such errors
+       the crosspoint had no slot for a credited cell.
+     - moderate
+     - A start beat on input i closes every open cell of input i as bad in
+       every partition, whatever ``ib_dest`` holds.
+     - r6_cut_multicast (starts inside multicast cells, then full-rate traffic
+       checking that no credited cell is lost)
+   * - R7
+     - At the stated SRAM powers the partition alone draws about 1.6 W/mm2. A
+       grid at that density dropped 2.7% with one feed point per bump at
+       50 um, over a top share of 2%.
+     - moderate
+     - The 3% limit is divided as 0.75% for the partition and 2.25% for the
+       top, and each bump is modelled by a 3 x 3 set of feed points across
+       its pad.
+     - sign-off ir check at both levels, with the feed points listed in the
+       top's configuration
+   * - R8
+     - Two rows of 28 um SRAMs take 56 um plus halos, more than the north half
+       of a 104 um outline, so the planned middle logic band lay under the
+       SRAMs.
+     - moderate
+     - The SRAM rows are placed at their true height along the north edge,
+       and the logic band below them is sized from the synthesized area.
+     - floorplan check script in CI, placement picture
+
+Second review
+-------------
+
+The fixes above were worked through again, with the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - R9
+     - A bit error on the line turns the header of a unicast cell to output 2
+       into one for output 5. The CRC fails at the end beat, and the top
+       returned the credit of crosspoint (i, 5), which the partner never
+       spent, while the credit of (i, 2) was lost.
+     - serious
+     - A dropped cell gives a pulse on ``in_credit_drop[i]``, sampled by the
+       partner 2 cycles after the plane sampled the beat that ended the cell.
+       The partner restores exactly what it spent, and the top restores only
+       its own copy. Credits of untargeted crosspoints of a multicast cell
+       are returned only after a good CRC. A cell cut short by a start is
+       returned on ``in_credit`` as decoded, because it has no end beat. No
+       fix for a cell that is both damaged and cut short: it needs two faults
+       on one cell and is listed as a weakness in 'Specification'.
+     - errors (header and data bit errors in unicast and multicast cells,
+       partner counts checked against ``SLOTS`` when idle), r6_cut_multicast
+   * - R10
+     - Slot s is granted at edge g and rejoined the free list on that edge. A
+       start beat in the next cycle took s as the lowest free slot and wrote
+       word 8s at edge g+1, the edge of the old cell's read of beat 0.
+     - serious
+     - A slot freed at a grant rejoins the free list one cycle after the
+       grant, so beat k of a new cell is written at g+2+k at the earliest,
+       one edge after its read. ``xp_free`` is unchanged.
+     - crosspoint assertion (no write before or on the edge of the pending
+       read), the SRAM model's same-edge check, workload, r1_single_flow
+   * - R11
+     - A partner that sends its first cell a few cycles after ``rst_n`` rises
+       meets a plane whose synchronized reset is still low. The cell is
+       ignored and its credits are lost for good.
+     - serious
+     - 'Interface' states that the first beat may be sampled at the fourth
+       rising edge of ``clk`` after ``rst_n`` rises, and the plane takes it:
+       two synchronizer stages, one cycle of uncertainty, one to spare.
+     - resets (the partner's first beat at exactly the fourth edge, with
+       ``rst_n`` released on either side of the first edge)
+   * - R12
+     - A register reset while a group table write waited for replica 5
+       cleared the register side's address, and replica 5 wrote the data
+       into another entry.
+     - serious
+     - The register side's address and data registers have no reset and load
+       only when a request is taken. The core works from its own copies, and
+       a write that reached the core finishes in every replica. The minimum
+       register reset (8 ``reg_clk`` cycles) is longer than the longest
+       replica wait (16 ``clk`` cycles plus the synchronizers).
+     - table_writes, resets (register reset in each cycle of a group table
+       write, every replica read back afterwards)
+   * - R13
+     - With 6 or 7 slots, one-to-one single-beat traffic reuses each slot
+       every 8 cycles, so an output drains 6/8 or 7/8 of line rate (407 or
+       475 Gb/s against 543 Gb/s).
+     - serious
+     - ``SLOTS`` is fixed at 8 whatever the cell count. The cell counts at 6,
+       7 and 8 slots are recorded, and the planned cell count is corrected in
+       'Specification' instead.
+     - r1_single_flow, workload, runs part-synth-slots6, part-synth-slots7
+       and part-synth
+
+Cases worked without a fault: cell order per input and output, multicast
+duplication, crosspoint overflow under correct credits, the return of a bad
+cell's slots, back-to-back grants, the 8-cycle latency against 13, the bound
+on a waiting group table write, the inbound bus to the farthest partition,
+the SRAM read path, the scheduler loop and the south-edge pin count.

@@ -1,0 +1,172 @@
+Integration
+===========
+
+The plane is delivered as one hardened top level, ``xbar_plane``, which
+contains four placed instances of one hardened partition, ``xbar_part``
+(``u_part0`` to ``u_part3``, all R0). The partition is used unchanged in all
+four places: one netlist, one layout and one constraint set. Its behaviour at
+the pins is given in 'Interface', and its structure, floorplan and budgets in
+'Specification'.
+
+Views
+-----
+
+Every view is built by make from a clean checkout and the installed tools, and
+none is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``xbar_part``
+     - ``xbar_plane``
+   * - GDS
+     - routed partition
+     - top level, with the four partitions and the 72 SRAMs merged
+   * - LEF
+     - abstract with pins on the south edge, M6 open in the band
+     - abstract with pins on the south edge, supply pins on M9
+   * - Liberty
+     - timing model at SS and FF, from the routed partition
+     - timing model at SS and FF, from the routed top
+   * - netlist
+     - scan-stitched, after the last change to the layout
+     - the same, with the partitions as instances
+   * - SPEF
+     - extracted at each corner
+     - extracted at each corner, partitions by instance path
+   * - SDC
+     - ``func`` and ``shift``
+     - ``func`` and ``shift``
+
+The SRAM arcs in both Liberty views rest on the SRAMs' typical-only view with
+a 10% derate, so every figure taken from them is an estimate.
+
+Constraint set and budgets
+--------------------------
+
+The partition has one constraint set, a file per mode, used by all four
+instances without change. Its port budgets are derived by a script from the
+top floorplan. One input budget holds the farthest instance (``u_part0`` and
+``u_part3``) for setup and the nearest (``u_part1`` and ``u_part2``) for hold.
+Budgets count from the mean clock arrival at the registers.
+
+The budgets are set once at the start, per port group (inbound, slot return,
+outbound, egress credit and limits), and then rebudgeted once from flat
+timing of both levels with extracted parasitics. The budget record among the
+run records gives the figures before and after the rebudget for each group.
+Every instance's boundary paths must meet the one constraint set in that flat
+timing. A chip that changes the top's floorplan must run the budget script
+and the flat timing again, and must not give one instance a constraint set of
+its own.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - to be supplied
+   * - ``clk``
+     - 0.943 ns in ``func``, 10 ns in ``shift``; the plane's own tree starts
+       at the pin
+   * - ``reg_clk``
+     - 8 ns in ``func``, asynchronous to ``clk``, 10 ns in ``shift``
+   * - ``rst_n``
+     - active low, asynchronous at the pin, at least 16 ``clk`` cycles, with
+       ``clk`` running
+   * - ``reg_rst_n``
+     - active low, asynchronous at the pin, at least 8 ``reg_clk`` cycles,
+       with ``reg_clk`` running
+   * - ``scan_en``
+     - low in ``func``, high in ``shift``
+
+Both resets act synchronously inside the plane, so each clock must run for the
+whole of its reset. ``rst_n`` must be the reset of the upstream partners and
+the downstream receivers as well, because they all start from their initial
+credits together. The register host may raise a request in the first
+``reg_clk`` cycle after ``reg_rst_n`` has been sampled high. The group tables
+are not cleared by either reset, and must be written before multicast traffic
+starts.
+
+Scan
+----
+
+The plane has five chains. Chains 0 to 3 hold ``clk`` flops and chain 4 the
+``reg_clk`` flops. Each partition chain c (0 to 3) is concatenated through the
+four instances in order, after the top's own segment of chain c:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - order from ``scan_in[c]`` to ``scan_out[c]``
+   * - 0 to 3
+     - top segment c, ``u_part0``, ``u_part1``, ``u_part2``, ``u_part3``
+   * - 4
+     - top ``reg_clk`` flops only
+
+Chains shift at 10 ns with ``scan_en`` high, and every clock gate is open while
+it is high. The SRAMs are outside the chains. Chain lengths come from the
+scan-stitched netlists.
+
+Layers and the M6 band
+----------------------
+
+The partitions route on M1 to M6, and each leaves a band of a third of its M6
+tracks (34.7 um along its north edge, over the SRAM rows) to the top. The
+partition LEF keeps the band open, and the top's east-west wires may use it
+over all four instances. Nothing else may route inside a partition outline.
+The top routes signals up to M7, and M8 and M9 carry its power. A chip that
+places the plane must keep its own signals off the plane's outline on M1 to
+M9.
+
+Power hookup
+------------
+
+The plane has one supply net and one ground net (``VDD`` and ``VSS``). Inside
+it, each partition's supply pins are its M6 straps outside the band, which the
+top joins with M7 straps under its M8 and M9 mesh. The chip feeds the plane on
+M9. The top's IR drop (2.25% of the 3% limit, the partition taking 0.75%) was
+computed for bumps of each net on a 50 um pitch, each modelled by a 3 x 3 set
+of feed points at 10 um across its pad. A bump map with fewer or smaller
+bumps over the plane needs the top's IR check to be run again with that map.
+
+Upstream partner
+----------------
+
+The partner of each input must:
+
+* start from 8 credits of each crosspoint of its row after ``rst_n``, and
+  signal none;
+* send its first beat no earlier than the fourth rising edge of ``clk`` after
+  ``rst_n`` rises;
+* start a unicast cell only with a credit of its crosspoint, and a multicast
+  cell only with a credit of every crosspoint of its row, and spend them;
+* add one credit for each pulse on ``in_credit[8i+j]``;
+* on a pulse of ``in_credit_drop[i]``, restore exactly the credits that it
+  spent on the cell whose last beat the plane sampled 2 cycles earlier, so it
+  must keep what it spent on each cell until then;
+* drive the ``in_*`` pins with 420 ps of the cycle outside the plane, and
+  sample ``in_credit`` and ``in_credit_drop`` with 470 ps outside.
+
+To keep a single flow of single-beat cells at line rate, the partner must send
+a beat on the cycle after it registers a credit.
+
+Downstream receiver
+-------------------
+
+The receiver of each output must:
+
+* hold at least as many cells as the output's credit limit (8 after reset,
+  at most 31);
+* return one pulse on ``out_credit[j]`` for each cell that it frees, and signal
+  no initial credit;
+* be reset with ``rst_n``;
+* sample the ``out_*`` pins with 420 ps of the cycle outside the plane, and
+  drive ``out_credit`` with 470 ps outside.
+
+An output runs at one beat per cycle with a limit of 8 or more when the
+receiver launches each credit from a register on the edge after it registers
+the cell's last beat.
