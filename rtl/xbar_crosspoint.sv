@@ -108,6 +108,6 @@ module xbar_crosspoint #(
   // position, because those reads are still pending.
   assign collision = write_en && read_en && write_addr[5:3] == read_addr[5:3] && write_addr[2:0] >= read_addr[2:0];
 
-  slot_reuse: assert property (@(posedge clk) disable iff (!reset_n) !collision);
+  slot_reuse: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !collision);
 
 endmodule

@@ -70,7 +70,7 @@ module xbar_desc_fifo #(
     end
   end
 
-  overflow: assert property (@(posedge clk) disable iff (!reset_n) !(push && !pop && count == (POINTER_BITS+1)'(DEPTH)));
-  underflow: assert property (@(posedge clk) disable iff (!reset_n) !(pop && !not_empty));
+  overflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(push && !pop && count == (POINTER_BITS+1)'(DEPTH)));
+  underflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(pop && !not_empty));
 
 endmodule
