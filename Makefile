@@ -6,6 +6,7 @@ include mk/content.mk
 -include tb/bench.mk
 -include flow/part.mk
 -include flow/plane.mk
+-include flow/checks.mk
 
 .PHONY: all
 all: bench part-place plane-place

@@ -1,0 +1,104 @@
+BUILD ?= build
+ASAP7 ?= $(FLOW_HOME)/platforms/asap7
+CHECK_PYTHON ?= python3
+CHECK_CASES = tests/cases/checks
+
+CHECK_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECK_PART_LEFS = $(CHECK_LEFS) $(ASAP7)/lef/fakeregfile_64x64.lef
+CHECK_PLANE_LEFS = $(CHECK_LEFS) $(ASAP7)/lef/fakeram7_256x32.lef
+
+CHECK_FLOORPLAN = $(CHECK_PYTHON) scripts/check_floorplan.py
+CHECK_TARGETS = $(CHECK_PYTHON) scripts/check_targets.py
+
+# layouts under test
+PART_FLOORPLAN_DEF ?= $(BUILD)/part/2_floorplan.def
+PART_PLACE_DEF ?= $(BUILD)/part/5_place.def
+PLANE_PLACE_DEF ?= $(BUILD)/plane/4_place.def
+PLANE_PART_LEF ?= $(BUILD)/part/views/xbar_part.lef
+
+# Set CHECK_CHAINS=1 once the layouts are stitched, so that unstitched chains fail.
+CHECK_CHAINS ?=
+# keep-out around the group tables, in um; empty leaves them unjudged
+PLANE_MACRO_HALO ?=
+
+.PHONY: check-floorplan-part check-floorplan-plane check-slvt check-ir check-selftest
+
+check-floorplan-part:
+	$(CHECK_FLOORPLAN) --level part --def $(PART_PLACE_DEF) --floorplan-def $(PART_FLOORPLAN_DEF) \
+	  --settings flow/part/settings.tcl --lef $(CHECK_PART_LEFS) $(if $(CHECK_CHAINS),--chains)
+
+check-floorplan-plane:
+	$(CHECK_FLOORPLAN) --level plane --def $(PLANE_PLACE_DEF) --settings flow/plane/settings.tcl \
+	  --lef $(CHECK_PLANE_LEFS) $(PLANE_PART_LEF) $(if $(CHECK_CHAINS),--chains) \
+	  $(if $(PLANE_MACRO_HALO),--halo $(PLANE_MACRO_HALO))
+
+# SLVT share of each level's own cells
+PART_SLVT_INPUT ?= $(PART_PLACE_DEF)
+PLANE_SLVT_INPUT ?= $(PLANE_PLACE_DEF)
+
+check-slvt:
+	$(CHECK_TARGETS) slvt --level part=$(PART_SLVT_INPUT) --level plane=$(PLANE_SLVT_INPUT)
+
+# static IR drop of both levels, per rail
+PART_SIGNOFF_REPORT ?= $(BUILD)/signoff/xbar_part/report.json
+PLANE_SIGNOFF_REPORT ?= $(BUILD)/signoff/xbar_plane/report.json
+
+check-ir:
+	$(CHECK_TARGETS) ir --part $(PART_SIGNOFF_REPORT) --plane $(PLANE_SIGNOFF_REPORT)
+
+# Each check must pass on its good case and fail on each bad one with the line given.
+# Arguments: case name, expected exit status, expected line, command.
+selftest_case = @echo "case $(1)"; out=$$($(4) 2>&1); status=$$?; \
+  printf '%s\n' "$$out" | grep -v '^PASS\|^note' | sed 's/^/  /'; \
+  if [ $$status -ne $(2) ]; then echo "SELFTEST FAIL $(1): exit status $$status, expected $(2)"; exit 1; fi; \
+  if ! printf '%s\n' "$$out" | grep -qF -- '$(3)'; then echo "SELFTEST FAIL $(1): no line with '$(3)'"; exit 1; fi
+
+CHECK_PART_CASE = $(CHECK_FLOORPLAN) --level part --settings $(CHECK_CASES)/part_settings.tcl \
+  --lef $(CHECK_PART_LEFS) $(CHECK_CASES)/logic_block.lef --chains
+CHECK_PART_PLACED = $(CHECK_PART_CASE) --floorplan-def $(CHECK_CASES)/part_floorplan.def --def
+CHECK_PLANE_CASE = $(CHECK_FLOORPLAN) --level plane --lef $(CHECK_PLANE_LEFS) $(CHECK_CASES)/xbar_part_abstract.lef --chains
+CHECK_PLANE_PLACED = $(CHECK_PLANE_CASE) --settings $(CHECK_CASES)/plane_settings.tcl --def
+
+check-selftest:
+	$(call selftest_case,part-good,0,: PASS,$(CHECK_PART_PLACED) $(CHECK_CASES)/part_placed.def)
+	$(call selftest_case,part-outline,1,FAIL outline,$(CHECK_PART_PLACED) $(CHECK_CASES)/part_outline_tall.def)
+	$(call selftest_case,part-utilization,1,FAIL utilization,$(CHECK_PART_CASE) \
+	  --floorplan-def $(CHECK_CASES)/part_floorplan_dense.def --def $(CHECK_CASES)/part_placed.def)
+	$(call selftest_case,part-pin-side,1,FAIL pins/south,$(CHECK_PART_PLACED) $(CHECK_CASES)/part_pin_east.def)
+	$(call selftest_case,part-pin-layer,1,FAIL pins/layers,$(CHECK_PART_PLACED) $(CHECK_CASES)/part_pin_m4.def)
+	$(call selftest_case,part-memory-turned,1,FAIL memories/orientation,$(CHECK_PART_PLACED) $(CHECK_CASES)/part_sram_turned.def)
+	$(call selftest_case,part-keepout,1,FAIL keepouts,$(CHECK_PART_PLACED) $(CHECK_CASES)/part_cell_in_halo.def)
+	$(call selftest_case,part-band,1,FAIL band,$(CHECK_PART_PLACED) $(CHECK_CASES)/part_band_short.def)
+	$(call selftest_case,part-plain-flop,1,FAIL scan/flops,$(CHECK_PART_PLACED) $(CHECK_CASES)/part_plain_flop.def)
+	$(call selftest_case,part-scan-enable,1,FAIL scan/enable,$(CHECK_PART_PLACED) $(CHECK_CASES)/part_scan_enable_tied.def)
+	$(call selftest_case,part-chain-broken,1,FAIL scan/chain1,$(CHECK_PART_PLACED) $(CHECK_CASES)/part_chain_broken.def)
+	$(call selftest_case,part-not-stitched,1,chains not stitched,$(CHECK_PART_PLACED) $(CHECK_CASES)/part_not_stitched.def)
+	$(call selftest_case,part-layers,1,FAIL settings/signal_layers,$(CHECK_FLOORPLAN) --level part \
+	  --settings $(CHECK_CASES)/part_settings_m7.tcl --lef $(CHECK_PART_LEFS) $(CHECK_CASES)/logic_block.lef \
+	  --floorplan-def $(CHECK_CASES)/part_floorplan.def --def $(CHECK_CASES)/part_placed.def)
+	$(call selftest_case,part-missing-def,2,FAIL cannot run,$(CHECK_PART_PLACED) $(CHECK_CASES)/absent.def)
+	$(call selftest_case,part-unreadable-def,2,FAIL cannot run,$(CHECK_PART_PLACED) $(CHECK_CASES)/part_settings.tcl)
+	$(call selftest_case,plane-good,0,: PASS,$(CHECK_PLANE_PLACED) $(CHECK_CASES)/plane_placed.def)
+	$(call selftest_case,plane-mirrored,1,FAIL partitions/orientation,$(CHECK_PLANE_PLACED) $(CHECK_CASES)/plane_part_mirrored.def)
+	$(call selftest_case,plane-channel,1,FAIL partitions/channels,$(CHECK_PLANE_PLACED) $(CHECK_CASES)/plane_channel_wide.def)
+	$(call selftest_case,plane-table,1,FAIL tables/strip,$(CHECK_PLANE_PLACED) $(CHECK_CASES)/plane_table_north.def)
+	$(call selftest_case,plane-input-pin,1,FAIL pins/middle,$(CHECK_PLANE_PLACED) $(CHECK_CASES)/plane_input_pin.def)
+	$(call selftest_case,plane-output-pin,1,FAIL pins/outputs,$(CHECK_PLANE_PLACED) $(CHECK_CASES)/plane_output_pin.def)
+	$(call selftest_case,plane-chain-clocks,1,FAIL scan/chain4,$(CHECK_PLANE_PLACED) $(CHECK_CASES)/plane_chain_clocks.def)
+	$(call selftest_case,plane-layers,1,FAIL settings/signal_layers,$(CHECK_PLANE_CASE) \
+	  --settings $(CHECK_CASES)/plane_settings_m8.tcl --def $(CHECK_CASES)/plane_placed.def)
+	$(call selftest_case,plane-missing-lef,2,FAIL cannot run,$(CHECK_FLOORPLAN) --level plane --lef $(CHECK_PLANE_LEFS) \
+	  --settings $(CHECK_CASES)/plane_settings.tcl --def $(CHECK_CASES)/plane_placed.def)
+	$(call selftest_case,slvt-good,0,slvt check: PASS,$(CHECK_TARGETS) slvt --level part=$(CHECK_CASES)/part_placed.def)
+	$(call selftest_case,slvt-over,1,FAIL slvt/netlist,$(CHECK_TARGETS) slvt --level netlist=$(CHECK_CASES)/slvt_over.v)
+	$(call selftest_case,slvt-missing,2,FAIL cannot run,$(CHECK_TARGETS) slvt --level part=$(CHECK_CASES)/absent.def)
+	$(call selftest_case,ir-good,0,ir check: PASS,$(CHECK_TARGETS) ir --part $(CHECK_CASES)/ir_part.json \
+	  --plane $(CHECK_CASES)/ir_plane.json)
+	$(call selftest_case,ir-over,1,FAIL ir/VDD,$(CHECK_TARGETS) ir --part $(CHECK_CASES)/ir_part.json \
+	  --plane $(CHECK_CASES)/ir_plane_high.json)
+	$(call selftest_case,ir-not-run,2,FAIL cannot run,$(CHECK_TARGETS) ir --part $(CHECK_CASES)/ir_part.json \
+	  --plane $(CHECK_CASES)/ir_plane_not_run.json)
+	$(call selftest_case,ir-missing,2,FAIL cannot run,$(CHECK_TARGETS) ir --part $(CHECK_CASES)/ir_part.json \
+	  --plane $(CHECK_CASES)/absent.json)
+	@echo "check-selftest: PASS"
