@@ -340,6 +340,10 @@ in every replica. Nothing in the core domain is reset by it, and cells flow on.
 A request may be raised in the first ``reg_clk`` cycle after ``reg_rst_n`` has
 been sampled high.
 
+A group table write that meets both resets at once is abandoned, and may have
+reached some replicas only, so that word must be written again after the
+resets.
+
 Partition ports
 ---------------
 

@@ -1,0 +1,135 @@
+module xbar_reg_core (
+  input  logic        clk,
+  input  logic        rst_core_n,
+
+  input  logic        access_start,
+  input  logic        access_we,
+  input  logic [15:0] access_addr,
+  input  logic [31:0] access_wdata,
+  output logic        access_done,
+  output logic [31:0] access_rdata,
+
+  output logic [39:0] credit_limit,
+  input  logic [55:0] drop_event,
+
+  output logic        table_start,
+  output logic        table_we,
+  output logic [7:0]  table_addr,
+  output logic [31:0] table_wdata,
+  input  logic [7:0]  table_done,
+  input  logic [31:0] table_rdata
+);
+
+  // address decode
+  logic select_table;
+  logic select_limit;
+  logic select_drop;
+
+  assign select_table = access_addr[15:8] == 8'h00;
+  assign select_limit = access_addr[15:3] == 13'h0020;
+  assign select_drop = access_addr[15:6] == 10'h008;
+
+  // drop counters
+  logic [15:0] drop_count;
+
+  xbar_drop_counters u_drop_counters (
+    .clk       (clk),
+    .rst_core_n(rst_core_n),
+    .drop_event(drop_event),
+    .read_index(access_addr[5:0]),
+    .read_count(drop_count)
+  );
+
+  // credit limits
+  logic [4:0] limit [xbar_pkg::PORTS];
+  logic       register_access;
+  logic       limit_write;
+
+  assign register_access = access_start & !select_table;
+  assign limit_write = register_access & access_we & select_limit;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < xbar_pkg::PORTS; j++) begin
+      if (!rst_core_n) begin
+        limit[j] <= 5'd8;
+      end else if (limit_write & (access_addr[2:0] == 3'(j))) begin
+        limit[j] <= access_wdata[4:0];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < xbar_pkg::PORTS; j++) begin
+      credit_limit[5*j +: 5] = limit[j];
+    end
+  end
+
+  // register read data
+  logic [31:0] register_rdata;
+
+  always_comb begin
+    register_rdata = 32'd0;
+    if (!access_we & select_limit) begin
+      register_rdata[4:0] = limit[access_addr[2:0]];
+    end
+    if (!access_we & select_drop) begin
+      register_rdata[15:0] = drop_count;
+    end
+  end
+
+  // group table access
+  logic       table_busy;
+  logic [7:0] done_seen;
+  logic [7:0] done_all;
+  logic       table_finished;
+
+  assign done_all = done_seen | table_done;
+  assign table_finished = table_busy & (access_we ? (&done_all) : table_done[0]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      table_busy <= 1'b0;
+      table_start <= 1'b0;
+      done_seen <= 8'd0;
+    end else begin
+      table_start <= access_start & select_table;
+      if (access_start & select_table) begin
+        table_busy <= 1'b1;
+        done_seen <= 8'd0;
+      end else if (table_finished) begin
+        table_busy <= 1'b0;
+      end else if (table_busy) begin
+        done_seen <= done_all;
+      end
+    end
+  end
+
+  assign table_we = table_busy & access_we;
+  assign table_addr = access_addr[7:0];
+  assign table_wdata = access_wdata;
+
+  // completion
+  logic table_read_done;
+
+  assign table_read_done = table_busy & !access_we & table_done[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      access_done <= 1'b0;
+    end else begin
+      access_done <= register_access | table_finished;
+    end
+  end
+
+  // read data is only taken with access_done, so it needs no reset
+  always_ff @(posedge clk) begin
+    if (register_access) begin
+      access_rdata <= register_rdata;
+    end else if (table_read_done) begin
+      access_rdata <= table_rdata;
+    end else if (table_start) begin
+      access_rdata <= 32'd0;
+    end
+  end
+
+endmodule
