@@ -1,0 +1,231 @@
+Partition port budgets
+======================
+
+Every port of ``xbar_part`` is registered on both sides of the boundary, so a
+boundary path is one core cycle of 943 ps split between the partition and the
+strip of ``xbar_plane``. The four instances share one constraint set, so one
+budget per port group has to hold the farthest instance for setup and the
+nearest one for hold. ``scripts/budgets.py`` derives the budgets from the top
+floorplan and writes ``constraints/xbar_part_budgets.sdc``, which the
+partition's constraints read in both modes. Budgets count from the mean clock
+arrival at the partition's registers.
+
+Port groups
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - direction
+     - top end
+   * - inbound
+     - ``ib_*``
+     - in
+     - lane registers at the middle of the strip, broadcast to all four
+   * - slot return
+     - ``xp_free``
+     - out
+     - credit return registers at the middle of the strip
+   * - outbound
+     - ``ob_data``, ``ob_hdr``, ``ob_valid``, ``ob_sop``, ``ob_eop``
+     - out
+     - egress registers under the partition, with the CRC regenerated
+   * - egress credit
+     - ``ob_credit``
+     - in
+     - egress credit registers under the partition
+   * - credit limit
+     - ``cfg_credit_limit``
+     - in
+     - register file at the middle of the south edge
+   * - reset
+     - ``rst_n``
+     - in
+     - core reset register at the middle of the south edge, broadcast
+
+Derivation
+----------
+
+The script reads the floorplan DEF and the partition abstract. The top end of
+an inbound or slot return pin is the group table of the input lane that the
+pin belongs to, at mid-height of the strip. That of the egress groups is the
+centre of the partition's ``out_*`` pins, and that of the credit limit and
+reset is the centre of the register port pins. For each group it takes the shortest and the
+longest Manhattan run from that point to the group's pins over all four
+instances.
+
+The wire delay at SS is 850 ps/mm. A placed chain of 16 BUFx4_ASAP7_75t_R at
+their best spacing (160 to 250 um) gave 933 ps/mm on M5, 814 ps/mm on M6 and
+730 ps/mm on M7 with the platform's layer resistance and capacitance. The bus
+runs mostly on M6, with risers on M5 and M7. A broadcast to the four
+partitions adds 80 ps for two buffer stages of its split. For hold, the
+earliest wire is the least inbound wire delay at FF that the placed top shows
+(9 ps).
+
+Register figures are those of DFFHQNx1 with a short load: 115 ps clock to
+output and 45 ps setup at SS, 30 ps clock to output and 8 ps hold at FF. A
+register of the top may stand 30 ps from the partition registers' mean
+arrival, so that skew is charged to the top on every path.
+
+For an input group the top needs its clock to output, its logic, the wire and
+the skew, and the partition needs its logic and the setup. For an output group
+the partition needs its clock to output and its logic, and the top needs the
+wire, its logic, the setup and the skew. The 913 ps that the setup
+uncertainty leaves are split so that each side gets what it needs plus half
+of what is spare. The hold budget of an input group is the earliest arrival
+at the nearest pin less the skew. That of an output group lets the partition
+output change as early as the earliest wire, the hold time and the skew
+allow.
+
+Initial budgets
+---------------
+
+The figures below come from the floorplan of the placed top with the views of
+the placed partition (outline 131.544 x 94.5 um, channels 6.696 um). The logic figures of both sides are
+estimates from the RTL. Figures that rest on the SRAM arcs of the partition
+view are estimates of its typical-only model.
+
+.. list-table:: Initial budgets, ps (delay outside the partition)
+   :header-rows: 1
+
+   * - group
+     - nearest, um
+     - farthest, um
+     - wire at SS
+     - top needs
+     - partition needs
+     - spare
+     - max (setup)
+     - min (hold)
+   * - inbound
+     - 28.9
+     - 308.0
+     - 342
+     - 487
+     - 105
+     - 321
+     - 647
+     - 9
+   * - slot return
+     - 36.0
+     - 313.1
+     - 266
+     - 481
+     - 195
+     - 237
+     - 600
+     - -29
+   * - outbound
+     - 28.9
+     - 79.4
+     - 68
+     - 423
+     - 145
+     - 345
+     - 595
+     - -29
+   * - egress credit
+     - 29.2
+     - 79.5
+     - 68
+     - 213
+     - 295
+     - 405
+     - 415
+     - 9
+   * - credit limit
+     - 88.4
+     - 245.7
+     - 209
+     - 354
+     - 395
+     - 164
+     - 436
+     - 9
+   * - reset
+     - 96.1
+     - 238.1
+     - 282
+     - 427
+     - 75
+     - 411
+     - 633
+     - 9
+
+Check against the placed top
+----------------------------
+
+``flow/plane/wire_delay.tcl`` reports every inbound path of the placed top at
+both corners. At placement the latest inbound pin (``u_part3``, 330 um from
+its launch register) is reached 74 ps plus 553 ps after the clock, 626 ps in
+all, within the 647 ps budget. The earliest is reached 37 ps plus 9 ps after
+the clock at ``u_part2``. Placement repairs these wires only to the slack that
+the partition's view leaves (about 180 ps), mostly with BUFx2 and BUFx3, so
+they run at about 1.7 ps/um, twice the chain's figure. The 850 ps/mm of the
+model is what a repaired wire reaches. The launch registers of a lane are not
+held at its table, and the placer put some of them 50 um away from it, which
+is why the longest run exceeds the 308 um of the model. The slot return group
+takes 590 ps of wire, logic and setup at the top against its 600 ps.
+
+These figures rest on ideal clocks and estimated wires, and the partition view
+comes from a placed, not a routed, partition.
+
+Rebudget from flat timing
+-------------------------
+
+The rebudget is made once, from flat timing of both levels with extracted
+parasitics. ``scripts/budgets.py --flat FILE`` reads one row per group with
+the latest arrival and the required time at the partition pins, and the
+earliest arrival at the nearest instance, all counted from the partition
+registers' mean clock arrival. It moves each budget to the middle of the
+slack that flat timing found, and the table below then gives the figures
+before and after. Flat timing has not been run yet, so the table holds the
+initial budgets only.
+
+.. list-table:: Rebudget, ps
+   :header-rows: 1
+
+   * - group
+     - max before
+     - min before
+     - flat slack
+     - max after
+     - min after
+   * - inbound
+     - 647
+     - 9
+     - not run
+     - not run
+     - not run
+   * - slot return
+     - 600
+     - -29
+     - not run
+     - not run
+     - not run
+   * - outbound
+     - 595
+     - -29
+     - not run
+     - not run
+     - not run
+   * - egress credit
+     - 415
+     - 9
+     - not run
+     - not run
+     - not run
+   * - credit limit
+     - 436
+     - 9
+     - not run
+     - not run
+     - not run
+   * - reset
+     - 633
+     - 9
+     - not run
+     - not run
+     - not run
