@@ -1,0 +1,59 @@
+# testbench runs in Poppy, each with its verdict
+
+BENCH_TOP := xbar_tb
+BENCH_RUNS := workload latency rate stall limit regreset cutshort errors table resets
+BENCH_FOURSTATE_RUN := resets
+BENCH_PERIOD_NS := 0.943
+BENCH_FILES := tb/xbar_tb_pkg.sv tb/xbar_tb_partner.sv tb/xbar_tb_receiver.sv tb/xbar_tb.sv
+BENCH_DESIGN ?= rtl/xbar_pkg.sv $(filter-out rtl/xbar_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+  $(sort $(wildcard models/*.v))
+BENCH_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_DATA := $(wildcard tests/cases/*.hex)
+BENCH_DIR := $(BUILD)/tb
+BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
+BENCH_OPTIONS := --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps
+
+# a run passes when its last line, apart from the simulator's own report, is BENCH PASS
+define bench_runs
+	@mkdir -p $(BENCH_DIR)/runs
+	@failed=0; \
+	for run in $(1); do \
+	  log=$(BENCH_DIR)/runs/$$run.log; \
+	  $(BENCH_BIN) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; then \
+	    echo "bench $$run: PASS"; \
+	  else \
+	    echo "bench $$run: FAIL"; grep -m 5 -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "bench: $$failed runs failed"; exit 1; fi
+endef
+
+$(BENCH_BIN): $(BENCH_DESIGN) $(BENCH_FILES)
+	@mkdir -p $(BENCH_DIR)
+	@poppy verilate --binary $(BENCH_OPTIONS) -j $(THREADS) --top-module $(BENCH_TOP) \
+	  -Mdir $(BENCH_DIR)/obj $(BENCH_DESIGN) $(BENCH_CELLS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -n 40 $(BENCH_DIR)/build.log; exit 1; }
+
+.PHONY: bench bench-fourstate
+bench: $(BENCH_BIN) $(BENCH_DATA)
+	$(call bench_runs,$(BENCH_RUNS))
+
+bench-%: $(BENCH_BIN) $(BENCH_DATA)
+	$(call bench_runs,$*)
+
+# four-state run: no control output may be unknown once the reset has acted
+bench-fourstate: $(BENCH_DESIGN) $(BENCH_FILES) $(BENCH_DATA)
+	@mkdir -p $(BENCH_DIR)/fourstate
+	@printf '%s\n' $(BENCH_DESIGN) $(BENCH_CELLS) $(BENCH_FILES) > $(BENCH_DIR)/fourstate/files.f
+	@log=$(BENCH_DIR)/fourstate/run.log; \
+	poppy sim -f $(BENCH_DIR)/fourstate/files.f --top $(BENCH_TOP) --threads $(THREADS) --timescale 1ns/1ps \
+	  +test=$(BENCH_FOURSTATE_RUN) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	status=$$?; last=$$(grep -v '^- ' $$log | tail -n 1); \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	  echo "bench fourstate: PASS"; \
+	else \
+	  echo "bench fourstate: FAIL"; grep -m 5 -e 'BENCH FAIL' -e 'rror' $$log; exit 1; \
+	fi

@@ -1,0 +1,41 @@
+# synthesis: gatesyn on tools/synth.tcl, which takes its design from SYNTH_* in the environment
+SYNTH = gatesyn tools/synth.tcl
+SYNTH_LOG = > $(1) 2>&1
+
+# $(call synth_ref,TOP,LIBS,OUTPUTS LEFT OUT,FILE,SOURCES) writes the equivalence reference of the RTL
+synth_ref = gatesyn ref --threads $(THREADS) --top $(1) $(foreach lib,$(2),--lib $(lib)) \
+  $(foreach port,$(3),--remove-port $(port)) -o $(4) $(5)
+
+# layout: laypnr takes OpenROAD's Tcl
+LAYOUT = laypnr -threads $(THREADS) -no_splash -no_init -exit
+LAYOUT_LOG = -log $(1)
+
+# equivalence: eqcheck refuses links and inputs in its own folder, so it runs in the real
+# folder with its inputs one level below
+comma := ,
+empty :=
+space := $(empty) $(empty)
+quoted_list = [$(subst $(space),$(comma)$(space),$(strip $(foreach item,$(1),'$(item)')))]
+
+# $(call equiv_job,FOLDER,TOP,CLOCKS,CONSTANTS,LIBS) writes FOLDER/job.yaml for the files in FOLDER/in
+define equiv_job
+	@printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/netlist.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(2)'" \
+	  "verilog_design2_top: '$(2)'" \
+	  "liberty_files: $(call quoted_list,$(5))" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: $(call quoted_list,$(3))" \
+	  "constants: {$(4)}" \
+	  "hints: ['in/stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 1800" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > $(1)/job.yaml
+endef
+
+EQUIV_RUN = cd $$(realpath $(1)) && eqcheck --config job.yaml
