@@ -1,0 +1,186 @@
+# every tool run takes four threads
+override THREADS := 4
+
+# a stage that fails leaves no output behind for the next run to take
+.DELETE_ON_ERROR:
+
+PART = xbar_part
+PART_DIR = $(BUILD)/part
+PART_LOGS = $(PART_DIR)/logs
+
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB = $(ASAP7)/lib/NLDM
+
+# cells: RVT first, so that it gives the flops, then LVT
+asap7_libs = $(foreach vt,$(2),\
+  $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_$(if $(filter RVT_FF,$(vt)_$(1)),250407,211120).lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+PART_VT = RVT LVT
+PART_MACRO_LIBS = $(ASAP7_LIB)/fakeregfile_64x64.lib
+PART_SS_LIBS = $(call asap7_libs,SS,$(PART_VT)) $(PART_MACRO_LIBS)
+PART_FF_LIBS = $(call asap7_libs,FF,$(PART_VT)) $(PART_MACRO_LIBS)
+
+# DFFHQx4 has no scan twin, and scan flops come in only at the scan stage
+PART_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
+
+PART_RTL = rtl/xbar_pkg.sv $(filter-out rtl/xbar_pkg.sv rtl/xbar_plane.sv rtl/xbar_sram_256x32.sv,$(wildcard rtl/xbar_*.sv))
+PART_SDC = constraints/xbar_part.sdc
+PART_SHIFT_SDC = constraints/xbar_part_shift.sdc
+PART_BUDGETS = $(firstword $(wildcard constraints/xbar_part_budgets.sdc) $(PART_DIR)/xbar_part_budgets.sdc)
+PART_SLOTS = 8
+
+# the library clock gate inside the clock-gate wrapper
+PART_KEEP = *.u_icg
+
+# stand-in budgets until the top writes its own
+$(PART_DIR)/xbar_part_budgets.sdc: flow/part/budgets.tcl
+	@mkdir -p $(dir $@)
+	tclsh $< $@
+
+# synthesis
+PART_SYNTH = $(PART_DIR)/1_synth
+PART_SYNTH_INPUTS = $(PART_RTL) $(PART_SDC) $(PART_BUDGETS) tools/synth.tcl
+
+$(PART_DIR)/1_synth.stamp: FORCE $(PART_BUDGETS)
+	$(call content_stamp,$@,$(PART_SYNTH_INPUTS))
+
+part_synth_env = SYNTH_TOP=$(PART) SYNTH_FILES="$(PART_RTL)" SYNTH_SDC=$(PART_SDC) \
+  SYNTH_LIBS="$(PART_SS_LIBS)" SYNTH_DONT_USE="$(PART_DONT_USE)" \
+  SYNTH_SDC_DIRS="/opt/signoff $(PART_DIR)" SYNTH_PARAMS="SLOTS=$(1)" SYNTH_KEEP_INSTANCES="$(PART_KEEP)" \
+  THREADS=$(THREADS)
+
+$(PART_SYNTH)/$(PART).v: $(PART_DIR)/1_synth.stamp
+	@mkdir -p $(PART_LOGS)
+	$(call part_synth_env,$(PART_SLOTS)) SYNTH_OUT=$(PART_SYNTH) $(SYNTH) $(call SYNTH_LOG,$(PART_LOGS)/1_synth.log)
+
+.PHONY: part-synth
+part-synth: $(PART_SYNTH)/$(PART).v
+
+# cell counts at each size of the slot buffers
+PART_SIZES = 6 7 8
+
+.PHONY: part-sizing
+part-sizing: $(foreach slots,$(PART_SIZES),$(PART_DIR)/sizing/slots$(slots)/$(PART).v)
+
+$(PART_DIR)/sizing/slots%/$(PART).v: $(PART_DIR)/1_synth.stamp
+	@mkdir -p $(PART_LOGS)
+	$(call part_synth_env,$*) SYNTH_OUT=$(dir $@) $(SYNTH) $(call SYNTH_LOG,$(PART_LOGS)/sizing_slots$*.log)
+
+# layout stages, each from the saved database of the one before
+PART_LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+PART_COMMON = flow/common/open.tcl flow/part/settings.tcl $(PART_SDC) $(PART_BUDGETS)
+
+# $(call part_layout,STAGE,SCRIPT,ENVIRONMENT)
+part_layout = @mkdir -p $(PART_LOGS) && \
+  FLOW_SETTINGS=flow/part/settings.tcl BUILD_DIR=$(PART_DIR) THREADS=$(THREADS) \
+  SLOW_LIBS="$(PART_SS_LIBS)" FAST_LIBS="$(PART_FF_LIBS)" LAYOUT_DONT_USE="$(PART_LAYOUT_DONT_USE)" \
+  STAGE=$(1) $(3) $(LAYOUT) $(call LAYOUT_LOG,$(PART_LOGS)/$(1).log) $(2) > /dev/null \
+  || (tail -20 $(PART_LOGS)/$(1).log; exit 1)
+
+# floorplan
+$(PART_DIR)/2_floorplan.stamp: FORCE $(PART_SYNTH)/$(PART).v
+	$(call content_stamp,$@,$(PART_COMMON) flow/common/floorplan.tcl flow/part/floorplan.tcl $(PART_SYNTH)/$(PART).v)
+
+$(PART_DIR)/2_floorplan.odb: $(PART_DIR)/2_floorplan.stamp
+	$(call part_layout,2_floorplan,flow/common/floorplan.tcl,NETLIST=$(PART_SYNTH)/$(PART).v FLOORPLAN_TCL=flow/part/floorplan.tcl STAGE_OUT=$@)
+
+.PHONY: part-floorplan
+part-floorplan: $(PART_DIR)/2_floorplan.odb
+
+# power grid
+$(PART_DIR)/3_pdn.stamp: FORCE $(PART_DIR)/2_floorplan.odb
+	$(call content_stamp,$@,$(PART_COMMON) flow/common/pdn.tcl flow/part/pdn.tcl $(PART_DIR)/2_floorplan.odb)
+
+$(PART_DIR)/3_pdn.odb: $(PART_DIR)/3_pdn.stamp
+	$(call part_layout,3_pdn,flow/common/pdn.tcl,STAGE_IN=$(PART_DIR)/2_floorplan.odb PDN_TCL=flow/part/pdn.tcl STAGE_OUT=$@)
+
+.PHONY: part-pdn
+part-pdn: $(PART_DIR)/3_pdn.odb
+
+# scan: flops swapped, placed once, stitched by location
+$(PART_DIR)/4_scan.stamp: FORCE $(PART_DIR)/3_pdn.odb
+	$(call content_stamp,$@,$(PART_COMMON) flow/common/scan.tcl $(PART_DIR)/3_pdn.odb)
+
+$(PART_DIR)/4_scan.odb: $(PART_DIR)/4_scan.stamp
+	$(call part_layout,4_scan,flow/common/scan.tcl,STAGE_IN=$(PART_DIR)/3_pdn.odb STAGE_OUT=$@)
+
+.PHONY: part-scan
+part-scan: $(PART_DIR)/4_scan.odb
+
+# placement: timing-driven global placement, then repair and legalisation
+$(PART_DIR)/5_1_global.stamp: FORCE $(PART_DIR)/4_scan.odb
+	$(call content_stamp,$@,$(PART_COMMON) flow/common/global_place.tcl $(PART_DIR)/4_scan.odb)
+
+$(PART_DIR)/5_1_global.odb: $(PART_DIR)/5_1_global.stamp
+	$(call part_layout,5_1_global,flow/common/global_place.tcl,STAGE_IN=$(PART_DIR)/4_scan.odb STAGE_OUT=$@)
+
+$(PART_DIR)/5_place.stamp: FORCE $(PART_DIR)/5_1_global.odb
+	$(call content_stamp,$@,$(PART_COMMON) flow/common/place.tcl flow/common/summary.tcl $(PART_DIR)/5_1_global.odb)
+
+$(PART_DIR)/5_place.odb: $(PART_DIR)/5_place.stamp
+	$(call part_layout,5_place,flow/common/place.tcl,STAGE_IN=$(PART_DIR)/5_1_global.odb STAGE_OUT=$@)
+
+.PHONY: part-place
+part-place: $(PART_DIR)/5_place.odb
+
+# checks of the flow through global placement
+$(PART_DIR)/ci.pass: $(PART_DIR)/5_1_global.odb flow/common/checks.tcl $(PART_COMMON) $(PART_SHIFT_SDC)
+	@rm -f $@
+	$(call part_layout,ci_checks_func,flow/common/checks.tcl,STAGE_IN=$< CHECKS=layout)
+	$(call part_layout,ci_checks_shift,flow/common/checks.tcl,STAGE_IN=$< CHECKS=constraints SDC=$(PART_SHIFT_SDC))
+	@touch $@
+
+.PHONY: part-ci
+part-ci: $(PART_DIR)/ci.pass part-equiv
+
+# equivalence of that netlist with the RTL, with the scan enable low and the scan outputs left out
+PART_EQUIV = $(PART_DIR)/equivalence
+
+$(PART_DIR)/5_1_global.v $(PART_EQUIV)/in/netlist.v &: $(PART_DIR)/5_1_global.odb flow/common/netlist.tcl
+	@mkdir -p $(PART_EQUIV)/in
+	$(call part_layout,5_1_netlist,flow/common/netlist.tcl,STAGE_IN=$< \
+	  NETLIST_OUT=$(PART_DIR)/5_1_global.v NETLIST_NO_SCAN_OUT=$(PART_EQUIV)/in/netlist.v)
+
+$(PART_EQUIV)/in/ref.v: $(PART_DIR)/1_synth.stamp
+	@mkdir -p $(dir $@)
+	$(call synth_ref,$(PART),$(PART_SS_LIBS),scan_out,$@,$(PART_RTL)) > $(PART_LOGS)/equivalence_ref.log 2>&1
+
+$(PART_EQUIV)/pass: $(PART_EQUIV)/in/ref.v $(PART_EQUIV)/in/netlist.v $(PART_SYNTH)/$(PART).v
+	@rm -f $@
+	rm -rf $(PART_EQUIV)/in/stages
+	cp -r $(PART_SYNTH)/stages $(PART_EQUIV)/in/stages
+	$(call equiv_job,$(PART_EQUIV),$(PART),clk,scan_en: 0,$(PART_SS_LIBS))
+	$(call EQUIV_RUN,$(PART_EQUIV)) > $(abspath $(PART_LOGS))/equivalence.log 2>&1
+	@touch $@
+
+.PHONY: part-equiv
+part-equiv: $(PART_EQUIV)/pass
+
+# views for the top: abstract and one timing view a corner, each corner in a session of its own,
+# from constraints without the port drivers
+PART_VIEWS = $(PART_DIR)/views
+
+$(PART_VIEWS)/$(PART).sdc: $(PART_SDC)
+	@mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+$(PART_VIEWS)/$(PART)_slow.lib $(PART_VIEWS)/$(PART).lef &: $(PART_DIR)/5_place.odb $(PART_VIEWS)/$(PART).sdc flow/common/views.tcl
+	$(call part_layout,views_slow,flow/common/views.tcl,STAGE_IN=$< SDC=$(PART_VIEWS)/$(PART).sdc CORNERS=slow)
+
+$(PART_VIEWS)/$(PART)_fast.lib: $(PART_DIR)/5_place.odb $(PART_VIEWS)/$(PART).sdc flow/common/views.tcl
+	$(call part_layout,views_fast,flow/common/views.tcl,STAGE_IN=$< SDC=$(PART_VIEWS)/$(PART).sdc CORNERS=fast)
+
+.PHONY: part-views
+part-views: $(PART_VIEWS)/$(PART).lef $(PART_VIEWS)/$(PART)_slow.lib $(PART_VIEWS)/$(PART)_fast.lib
+
+# picture of the placed partition
+$(PART_DIR)/place.png: $(PART_DIR)/5_place.odb flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(ASAP7)/lef/asap7_tech_1x_201209.lef \
+	  CELL_LEFS="$(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/fakeregfile_64x64.lef" \
+	  DEF=$(PART_DIR)/5_place.def PICTURE=$@ openroad -no_init -no_splash -exit flow/common/picture.tcl > $(PART_LOGS)/picture.log 2>&1
+
+.PHONY: part-picture
+part-picture: $(PART_DIR)/place.png

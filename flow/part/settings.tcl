@@ -1,0 +1,58 @@
+set design xbar_part
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+
+# libraries, as synthesis read them
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef]
+set macro_lefs [list $platform/lef/fakeregfile_64x64.lef]
+set corner_libs(slow) $::env(SLOW_LIBS)
+set corner_libs(fast) $::env(FAST_LIBS)
+set dont_use $::env(LAYOUT_DONT_USE)
+
+# constraints
+set sdc constraints/xbar_part.sdc
+
+# floorplan
+set site asap7sc7p5t
+set utilization 0.46
+set aspect 1.4
+set memory_master fakeregfile_64x64
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_halo 2.0
+set tap_reach 30.0
+set hold_buffers_per_input 5
+set hold_buffer BUFx2_ASAP7_75t_R
+
+# layers
+set signal_layers M2-M6
+set clock_layers M4-M6
+set pin_layers {M3 M5}
+set band_layer M6
+set band_share [expr {1.0 / 3}]
+
+# scan
+set scan_enable scan_en
+set scan_inputs {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
+set scan_outputs {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+set scan_pairs {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set scan_chain_no_end {*stage1*}
+set scan_row_height 4.32
+set clock_gate_pattern ICG*
+set clock_gate_test_pin SE
+
+# placement
+set place_density 0.62
+set setup_margin 0
+set hold_margin 15
