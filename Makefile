@@ -3,7 +3,7 @@ THREADS ?= 4
 
 include mk/content.mk
 -include tools/tools.mk
--include tb/bench.mk
+-include tools/sim.mk
 -include flow/part.mk
 -include flow/plane.mk
 -include flow/checks.mk

@@ -104,7 +104,9 @@ Top-level ports
      - in, out
      - scan chains 0 to 3 on ``clk``, chain 4 on ``reg_clk``
 
-Every output is low while the logic that drives it is in reset. ``out_data``,
+Every output is low while the logic that drives it is in reset, from the
+fourth rising edge of its clock after its reset pin falls. ``out_sop`` and
+``out_eop`` are low when ``out_valid`` is low. ``out_data``,
 ``out_hdr`` and ``out_crc`` are zero in a cycle in which ``out_valid`` of their
 lane is low. ``out_hdr`` is zero on beats that are not start beats, and
 ``out_crc`` is zero on beats that are not end beats.
@@ -199,8 +201,9 @@ copy is never below the partner's count.
 Dropped cells
 -------------
 
-A cell is dropped for the first of these causes that applies. Each cause has a
-counter per input (see Registers).
+A dropped cell is counted once, at the beat that ends it, under the lowest
+code among the causes that apply to it. Each cause has a counter per input
+(see Registers).
 
 .. list-table::
    :header-rows: 1
@@ -231,8 +234,10 @@ counter per input (see Registers).
      - start beat
 
 A dropped cell is never delivered, in part or whole, and takes no slot. The
-beat that cuts a cell short starts a new cell normally. After a ninth beat the
-input has no open cell, so later beats up to the next start count as strays.
+beat that cuts a cell short starts a new cell normally. A ninth beat ends its
+cell as too long, also when it carries ``in_eop``, and its CRC is not checked.
+After a ninth beat the input has no open cell, so later beats up to the next
+start count as strays.
 
 A cell that ends with its end beat or its ninth beat and is dropped gives one
 pulse on ``in_credit_drop[i]``, sampled by the partner 2 cycles after the plane
