@@ -1,0 +1,102 @@
+{
+  "top": "xbar_plane",
+  "files": [
+    "rtl/xbar_pkg.sv",
+    "rtl/xbar_part.sv",
+    "rtl/xbar_inbound.sv",
+    "rtl/xbar_crosspoint.sv",
+    "rtl/xbar_column.sv",
+    "rtl/xbar_desc_fifo.sv",
+    "rtl/xbar_rr_arbiter.sv",
+    "rtl/xbar_sram_64x64.sv",
+    "rtl/xbar_clock_gate.sv",
+    "rtl/xbar_plane.sv",
+    "rtl/xbar_ingress_lane.sv",
+    "rtl/xbar_crc_beat.sv",
+    "rtl/xbar_group_table.sv",
+    "rtl/xbar_credit_return.sv",
+    "rtl/xbar_egress_lane.sv",
+    "rtl/xbar_reg_port.sv",
+    "rtl/xbar_reg_core.sv",
+    "rtl/xbar_drop_counters.sv",
+    "rtl/xbar_sram_256x32.sv",
+    "rtl/xbar_sync.sv",
+    "rtl/xbar_reset_sync.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "xbar_tb",
+    "files": [
+      "tb/xbar_tb_pkg.sv",
+      "tb/xbar_tb_partner.sv",
+      "tb/xbar_tb_receiver.sv",
+      "tb/xbar_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/*.hex"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=rate",
+      "+test=stall",
+      "+test=limit",
+      "+test=regreset",
+      "+test=cutshort",
+      "+test=errors",
+      "+test=table",
+      "+test=resets"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/xbar_model.py",
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram7_256x32",
+    "xbar_part"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/plane.mk",
+    "sdc": [
+      "constraints/xbar_plane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_egress_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Area-Time Optimal Carry-Lookahead Adder",
+      "64-bit parallel prefix adder"
+    ]
+  }
+}
