@@ -10,3 +10,4 @@ include mk/content.mk
 
 .PHONY: all
 all: bench part-place plane-place
+-include flow/ci.mk

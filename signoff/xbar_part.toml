@@ -1,4 +1,4 @@
-include = "signoff/xbar_part.limits.toml"
+include = ["signoff/xbar_part.limits.toml", "signoff/xbar_part_budgets.toml"]
 design = "designs/xbar_part.json"
 
 [files]

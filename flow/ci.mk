@@ -1,0 +1,25 @@
+# continuous integration: the specification's checks of the sources, the partition's flow
+# through placement, equivalence, the early sign-off of both levels and the floorplan checks
+SIGNOFF_CI = $(BUILD)/signoff-ci
+
+$(PART_DIR)/2_floorplan.def: $(PART_DIR)/2_floorplan.odb flow/ci/def.tcl
+	$(call part_layout,2_def,flow/ci/def.tcl,STAGE_IN=$< DEF_OUT=$@)
+
+
+.PHONY: ci ci-sources ci-early ci-floorplan
+ci: ci-sources part-ci ci-early ci-floorplan check-selftest
+
+ci-sources:
+	signoff run signoff/xbar_part.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/xbar_part -j $(THREADS)
+	signoff run signoff/xbar_plane.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/xbar_plane -j $(THREADS)
+
+ci-early: $(PART_DIR)/5_place.def $(PLANE_SYNTH)/$(PLANE).v
+	signoff run signoff/xbar_part.toml --early $(PART_DIR)/5_place.def --out $(SIGNOFF_CI)/xbar_part.early -j $(THREADS)
+	signoff run signoff/xbar_plane.toml --early $(PLANE_SYNTH)/$(PLANE).v --out $(SIGNOFF_CI)/xbar_plane.early -j $(THREADS)
+
+ci-floorplan: $(PART_DIR)/2_floorplan.def $(PART_DIR)/5_place.def
+	$(MAKE) --no-print-directory check-floorplan-part PART_PLACE_DEF=$(PART_DIR)/5_place.def
+
+# the placement stage writes its DEF beside its database
+$(PART_DIR)/5_place.def: $(PART_DIR)/5_place.odb
+	@test -f $@

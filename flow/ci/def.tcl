@@ -1,0 +1,2 @@
+source flow/common/open.tcl
+write_def $::env(DEF_OUT)
