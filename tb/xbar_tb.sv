@@ -44,6 +44,7 @@ module xbar_tb;
   localparam int FLAG_INTERRUPT = 8;
   localparam int FLAG_RESTORE = 16;
   localparam int FLAG_DURING = 32;
+  localparam int FLAG_TIMED = 64;
 
   localparam int KIND_THROUGHPUT = 0;
   localparam int KIND_RATE = 1;
@@ -653,7 +654,15 @@ module xbar_tb;
 
         OP_CORE_RESET, OP_REG_RESET: begin
           foreach (first_beat_edge[i]) first_beat_edge[i] = -1;
-          if (opcode == OP_CORE_RESET) begin
+          if (opcode == OP_CORE_RESET && (flags & FLAG_TIMED) != 0) begin
+            // the reset falls a set number of cycles after a partner drives the closing beat of a cell
+            do begin
+              @(posedge clk);
+              #(DRIVE_DELAY_NS);
+            end while (sent_count[int'(command[3][31:24])] < int'(command[3][15:0]));
+            repeat (int'(command[3][23:16])) @(posedge clk);
+            core_reset(int'(command[2]), 1'b0);
+          end else if (opcode == OP_CORE_RESET) begin
             core_reset(int'(command[2]), 1'b1);
           end else if ((flags & FLAG_DURING) != 0) begin
             // a request raised and dropped inside the register reset must never be taken

@@ -125,6 +125,7 @@ module xbar_tb_partner (
       was_in_reset = 1'b1;
       foreach (count[k]) count[k] = 8;
       foreach (pulse_expected[k]) pulse_expected[k] = 1'b0;
+      next_phase[index] = queue.size() > 0 ? phase_of(queue[0]) : 1 << 30;
       drive_idle(reset_noise);
     end else begin
       // drop pulse of the end beat that the plane sampled two edges ago

@@ -7,7 +7,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 from xbar_model import (  # noqa: E402
-    BUSY, CAUSES, CRC, CUT, DROP_BASE, GROUP_BASE, LIMIT_BASE, NO_CREDIT, PORTS, STRAY,
+    BUSY, CAUSES, CRC, CUT, DROP_BASE, EMPTY_MASK, GROUP_BASE, LIMIT_BASE, NO_CREDIT, PORTS, STRAY,
     Plane, crc16, drop_address, is_multicast,
 )
 
@@ -28,6 +28,7 @@ TRACKED = 4
 INTERRUPT = 8
 RESTORE = 16
 DURING = 32
+TIMED = 64
 
 # measurement kinds and receiver modes
 THROUGHPUT, RATE, STALL = range(3)
@@ -301,6 +302,23 @@ def limit():
         case.read(address)
     for address in [GROUP_BASE, GROUP_BASE + 1] + [LIMIT_BASE + output for output in range(PORTS)]:
         case.read(address)
+
+    # a limit of 1 or 2 on every output, with late credits and then none for a while
+    for output in range(PORTS):
+        case.write(LIMIT_BASE + output, 1 + output % 2)
+        case.command(RECEIVER, a=output, b=RANDOM_DELAY)
+    backlog(case, 40, groups, 0.2, range(1, 5))
+    case.release()
+    case.command(IDLE, a=150)
+    for output in range(PORTS):
+        case.command(RECEIVER, a=output, b=HOLD)
+    case.command(IDLE, a=100)
+    for output in range(PORTS):
+        case.command(RECEIVER, a=output, b=RANDOM_DELAY)
+    case.drain()
+    for output in range(PORTS):
+        case.command(RECEIVER, a=output, b=PROMPT)
+        case.read(LIMIT_BASE + output)
     case.save()
 
 
@@ -346,7 +364,34 @@ def cutshort():
     case.release()
     case.drain()
     case.read_drops([CUT, NO_CREDIT, BUSY])
+    slot_reuse(case)
     case.save()
+
+
+# Every output is stopped while each crosspoint stores six cells, loses a cut cell and a bad cell
+# in its upper slots and takes two more. A dropped slot that frees another would let a later cell
+# overwrite a stored one.
+def slot_reuse(case):
+    rng = case.rng
+    for output in range(PORTS):
+        case.write(LIMIT_BASE + output, 0)
+    for port in range(PORTS):
+        for output in range(PORTS):
+            for _ in range(6):
+                case.cell(port, case.unicast(output), rng.randrange(1, 9))
+            case.cell(port, case.unicast(output), rng.randrange(2, 9), eop=False)
+            case.cell(port, case.unicast(output), rng.randrange(1, 9))
+            bad = case.cell(port, case.unicast(output), rng.randrange(2, 9))
+            bad.crc ^= 1 << rng.randrange(16)
+            case.cell(port, case.unicast(output), rng.randrange(1, 9))
+    case.release()
+    case.settle()
+    case.command(WAIT_SENT, a=case.phase - 1)
+    case.command(IDLE, a=40)
+    for output in range(PORTS):
+        case.write(LIMIT_BASE + output, 8)
+    case.drain()
+    case.read_drops([CRC, CUT])
 
 
 def errors():
@@ -414,6 +459,29 @@ def errors():
         for _ in range(flood):
             case.plane.beat(port, None, 0, 0, 0, sop=False, eop=False)
     case.read_drops([STRAY, CRC])
+
+    # a start beat that cuts an empty-mask cell short and is a single-beat empty-mask cell itself,
+    # at the same edge on every input
+    def double_event():
+        beats = rng.randrange(2, 9)
+        for port in range(PORTS):
+            case.cell(port, case.multicast(rng.choice(empty)), beats, eop=False)
+            case.cell(port, case.multicast(rng.choice(empty)), 1)
+        case.release()
+
+    double_event()
+    case.drain()
+    case.read_drops([EMPTY_MASK])
+
+    # The core reset falls in the cycle in which the plane samples that start beat, or up to two
+    # cycles later, so that it meets the second drop event while it is still carried.
+    for shift in range(3):
+        double_event()
+        case.settle()
+        case.plane.reset_core()
+        sent = sum(1 for record in case.records if record.port == 0)
+        case.command(CORE_RESET, TIMED, a=16, b=sent | shift << 16)
+        case.read_drops()
     case.save()
 
 
@@ -465,6 +533,22 @@ def table():
         case.release()
         case.drain()
     case.read_drops([NO_CREDIT, BUSY])
+
+    # Every byte of every word gets its own mask, so that two words that differ in one address bit
+    # never share a byte. Each input then looks up every word once, in a random byte.
+    orders = [rng.sample(range(1, 256), 255) for _ in range(4)]
+    for word in range(256):
+        value = 0
+        for byte in range(4):
+            value |= orders[byte][word % 255] << (8 * byte)
+        case.write(GROUP_BASE + word, value)
+    for port in range(PORTS):
+        for word in rng.sample(range(256), 256):
+            case.cell(port, case.multicast(word * 4 + rng.randrange(4)), 1)
+    case.release()
+    case.drain()
+    for word in (0, 0x55, 0xAA, 0xFF):
+        case.read(GROUP_BASE + word)
     case.save()
 
 
