@@ -39,3 +39,6 @@ define equiv_job
 endef
 
 EQUIV_RUN = cd $$(realpath $(1)) && eqcheck --config job.yaml
+
+# the tree builder's own option that bounds its skew
+LAYOUT_CTS_SKEW_OPTION = -max_skew
