@@ -22,6 +22,7 @@ PART_VT = RVT LVT
 PART_MACRO_LIBS = $(ASAP7_LIB)/fakeregfile_64x64.lib
 PART_SS_LIBS = $(call asap7_libs,SS,$(PART_VT)) $(PART_MACRO_LIBS)
 PART_FF_LIBS = $(call asap7_libs,FF,$(PART_VT)) $(PART_MACRO_LIBS)
+PART_TT_LIBS = $(call asap7_libs,TT,$(PART_VT)) $(PART_MACRO_LIBS)
 
 # DFFHQx4 has no scan twin, and scan flops come in only at the scan stage
 PART_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
@@ -76,7 +77,7 @@ PART_COMMON = flow/common/open.tcl flow/part/settings.tcl $(PART_SDC) $(PART_BUD
 # $(call part_layout,STAGE,SCRIPT,ENVIRONMENT)
 part_layout = @mkdir -p $(PART_LOGS) && \
   FLOW_SETTINGS=flow/part/settings.tcl BUILD_DIR=$(PART_DIR) THREADS=$(THREADS) \
-  SLOW_LIBS="$(PART_SS_LIBS)" FAST_LIBS="$(PART_FF_LIBS)" LAYOUT_DONT_USE="$(PART_LAYOUT_DONT_USE)" \
+  SLOW_LIBS="$(PART_SS_LIBS)" FAST_LIBS="$(PART_FF_LIBS)" TYPICAL_LIBS="$(PART_TT_LIBS)" LAYOUT_DONT_USE="$(PART_LAYOUT_DONT_USE)" \
   STAGE=$(1) $(3) $(LAYOUT) $(call LAYOUT_LOG,$(PART_LOGS)/$(1).log) $(2) > /dev/null \
   || (tail -20 $(PART_LOGS)/$(1).log; exit 1)
 
@@ -126,6 +127,76 @@ $(PART_DIR)/5_place.odb: $(PART_DIR)/5_place.stamp
 .PHONY: part-place
 part-place: $(PART_DIR)/5_place.odb
 
+# clock tree, then repair against the budgets that follow it
+PART_TREE = CLOCK_TREE_BUILT=1
+
+$(PART_DIR)/6_cts.stamp: FORCE $(PART_DIR)/5_place.odb
+	$(call content_stamp,$@,$(PART_COMMON) flow/common/cts.tcl flow/common/summary.tcl $(PART_DIR)/5_place.odb)
+
+$(PART_DIR)/6_cts.odb: $(PART_DIR)/6_cts.stamp
+	$(call part_layout,6_cts,flow/common/cts.tcl,STAGE_IN=$(PART_DIR)/5_place.odb STAGE_OUT=$@ \
+	  CTS_SKEW_OPTION="$(LAYOUT_CTS_SKEW_OPTION)")
+
+.PHONY: part-cts
+part-cts: $(PART_DIR)/6_cts.odb
+
+# routing: global route, repair, antennas, detailed route and fill, then the layout, netlist and
+# parasitics of the stage
+PART_FINAL = $(PART_DIR)/final
+PART_FINISH = flow/common/finish.tcl flow/common/summary.tcl
+
+$(PART_DIR)/7_route.stamp: FORCE $(PART_DIR)/6_cts.odb
+	$(call content_stamp,$@,$(PART_COMMON) flow/common/route.tcl $(PART_FINISH) $(PART_DIR)/6_cts.odb)
+
+$(PART_DIR)/7_route.odb $(PART_DIR)/7_route.def $(PART_DIR)/7_route.v $(PART_DIR)/7_route.spef &: $(PART_DIR)/7_route.stamp
+	$(call part_layout,7_route,flow/common/route.tcl,STAGE_IN=$(PART_DIR)/6_cts.odb STAGE_OUT=$(PART_DIR)/7_route.odb $(PART_TREE))
+
+.PHONY: part-route
+part-route: $(PART_DIR)/7_route.odb
+
+# ECO on the routed layout, used only where sign-off leaves misses: buffers from a change list
+# (one line a buffer: cell and load pins), then repair, incremental global and detailed route.
+# make PART_ECO=1 takes its layout as the final one.
+PART_ECO ?= 0
+PART_ECO_BUFFERS = flow/part/eco_buffers.txt
+PART_ECO_SPEF = $(firstword $(wildcard build/signoff/xbar_part/parasitics/SS.spef) $(PART_DIR)/7_route.spef)
+
+$(PART_DIR)/8_eco.stamp: FORCE $(PART_DIR)/7_route.odb
+	$(call content_stamp,$@,$(PART_COMMON) flow/common/eco.tcl $(PART_FINISH) $(wildcard $(PART_ECO_BUFFERS)) $(PART_DIR)/7_route.odb)
+
+$(PART_DIR)/8_eco.odb $(PART_DIR)/8_eco.def $(PART_DIR)/8_eco.v $(PART_DIR)/8_eco.spef &: $(PART_DIR)/8_eco.stamp
+	$(call part_layout,8_eco,flow/common/eco.tcl,STAGE_IN=$(PART_DIR)/7_route.odb STAGE_OUT=$(PART_DIR)/8_eco.odb \
+	  SPEF=$(PART_ECO_SPEF) ECO_BUFFERS=$(PART_ECO_BUFFERS) $(PART_TREE))
+
+.PHONY: part-eco
+part-eco: $(PART_DIR)/8_eco.odb
+
+# the final layout, netlist and parasitics are the last stage's
+PART_LAST = $(PART_DIR)/$(if $(filter 1,$(PART_ECO)),8_eco,7_route)
+
+$(PART_FINAL)/$(PART).def $(PART_FINAL)/$(PART).v $(PART_FINAL)/$(PART).spef &: $(PART_LAST).odb
+	@mkdir -p $(PART_FINAL)
+	cp $(PART_LAST).def $(PART_FINAL)/$(PART).def
+	cp $(PART_LAST).v $(PART_FINAL)/$(PART).v
+	cp $(PART_LAST).spef $(PART_FINAL)/$(PART).spef
+
+.PHONY: part-final
+part-final: $(PART_FINAL)/$(PART).def
+
+# stream: the routed DEF with the cells' drawn layouts; the SRAMs have none and stay empty boxes
+PART_TECH_LEF = $(ASAP7)/lef/asap7_tech_1x_201209.lef
+PART_CELL_LEFS = $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+PART_MACRO_LEFS = $(ASAP7)/lef/fakeregfile_64x64.lef
+PART_CELL_GDS = $(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds
+
+$(PART_FINAL)/$(PART).gds: $(PART_FINAL)/$(PART).def flow/common/gds.py
+	python3 flow/common/gds.py --def $< --tech $(ASAP7)/KLayout/asap7.lyt \
+	  --lef $(PART_TECH_LEF) $(PART_CELL_LEFS) $(PART_MACRO_LEFS) --gds $(PART_CELL_GDS) \
+	  --empty 'fakeregfile_*' --out $@ > $(PART_LOGS)/gds.log 2>&1 || (tail -5 $(PART_LOGS)/gds.log; exit 1)
+
+.PHONY: part-gds
+part-gds: $(PART_FINAL)/$(PART).gds
+
 # checks of the flow through global placement
 $(PART_DIR)/ci.pass: $(PART_DIR)/5_1_global.odb flow/common/checks.tcl $(PART_COMMON) $(PART_SHIFT_SDC)
 	@rm -f $@
@@ -159,22 +230,28 @@ $(PART_EQUIV)/pass: $(PART_EQUIV)/in/ref.v $(PART_EQUIV)/in/netlist.v $(PART_SYN
 .PHONY: part-equiv
 part-equiv: $(PART_EQUIV)/pass
 
-# views for the top: abstract and one timing view a corner, each corner in a session of its own,
-# from constraints without the port drivers
+# views for the top from the routed layout: abstract and one timing view a corner, each corner in a
+# session of its own, timed on the extracted wires from constraints without the port drivers
 PART_VIEWS = $(PART_DIR)/views
+PART_VIEW_CORNERS = slow fast typical
+PART_VIEW_INPUTS = $(PART_FINAL)/$(PART).def $(PART_VIEWS)/$(PART).sdc flow/common/views.tcl
+part_view_env = STAGE_IN=$(PART_LAST).odb SPEF=$(PART_FINAL)/$(PART).spef SDC=$(PART_VIEWS)/$(PART).sdc $(PART_TREE)
 
 $(PART_VIEWS)/$(PART).sdc: $(PART_SDC)
 	@mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $< > $@
 
-$(PART_VIEWS)/$(PART)_slow.lib $(PART_VIEWS)/$(PART).lef &: $(PART_DIR)/5_place.odb $(PART_VIEWS)/$(PART).sdc flow/common/views.tcl
-	$(call part_layout,views_slow,flow/common/views.tcl,STAGE_IN=$< SDC=$(PART_VIEWS)/$(PART).sdc CORNERS=slow)
+$(PART_VIEWS)/$(PART)_slow.lib $(PART_VIEWS)/$(PART).lef &: $(PART_VIEW_INPUTS)
+	$(call part_layout,views_slow,flow/common/views.tcl,$(part_view_env) CORNERS=slow)
 
-$(PART_VIEWS)/$(PART)_fast.lib: $(PART_DIR)/5_place.odb $(PART_VIEWS)/$(PART).sdc flow/common/views.tcl
-	$(call part_layout,views_fast,flow/common/views.tcl,STAGE_IN=$< SDC=$(PART_VIEWS)/$(PART).sdc CORNERS=fast)
+$(PART_VIEWS)/$(PART)_fast.lib: $(PART_VIEW_INPUTS)
+	$(call part_layout,views_fast,flow/common/views.tcl,$(part_view_env) CORNERS=fast)
+
+$(PART_VIEWS)/$(PART)_typical.lib: $(PART_VIEW_INPUTS)
+	$(call part_layout,views_typical,flow/common/views.tcl,$(part_view_env) CORNERS=typical)
 
 .PHONY: part-views
-part-views: $(PART_VIEWS)/$(PART).lef $(PART_VIEWS)/$(PART)_slow.lib $(PART_VIEWS)/$(PART)_fast.lib
+part-views: $(PART_VIEWS)/$(PART).lef $(foreach corner,$(PART_VIEW_CORNERS),$(PART_VIEWS)/$(PART)_$(corner).lib)
 
 # picture of the placed partition
 $(PART_DIR)/place.png: $(PART_DIR)/5_place.odb flow/common/picture.tcl
@@ -182,5 +259,10 @@ $(PART_DIR)/place.png: $(PART_DIR)/5_place.odb flow/common/picture.tcl
 	  CELL_LEFS="$(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/fakeregfile_64x64.lef" \
 	  DEF=$(PART_DIR)/5_place.def PICTURE=$@ openroad -no_init -no_splash -exit flow/common/picture.tcl > $(PART_LOGS)/picture.log 2>&1
 
+# picture of the routed partition
+$(PART_FINAL)/route.png: $(PART_FINAL)/$(PART).def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(PART_TECH_LEF) CELL_LEFS="$(PART_CELL_LEFS) $(PART_MACRO_LEFS)" \
+	  DEF=$< PICTURE=$@ openroad -no_init -no_splash -exit flow/common/picture.tcl > $(PART_LOGS)/route_picture.log 2>&1
+
 .PHONY: part-picture
-part-picture: $(PART_DIR)/place.png
+part-picture: $(PART_DIR)/place.png $(PART_FINAL)/route.png

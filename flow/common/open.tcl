@@ -37,6 +37,11 @@ proc read_constraints {file} {
   }
 }
 
+# behind a built tree the port budgets count from the registers' mean clock arrival
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
+}
+
 # views are timed from a copy without the port drivers
 if {[info exists ::env(SDC)]} {
   set sdc $::env(SDC)

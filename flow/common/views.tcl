@@ -1,7 +1,13 @@
 source flow/common/open.tcl
 set views $build/views
 file mkdir $views
-estimate_parasitics -placement
+
+# a routed layout is timed on its extracted wires
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # timing view of the one corner loaded in this session
 set corner [lindex $corners 0]

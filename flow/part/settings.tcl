@@ -11,6 +11,9 @@ set cell_lefs [list \
 set macro_lefs [list $platform/lef/fakeregfile_64x64.lef]
 set corner_libs(slow) $::env(SLOW_LIBS)
 set corner_libs(fast) $::env(FAST_LIBS)
+if {[info exists ::env(TYPICAL_LIBS)]} {
+  set corner_libs(typical) $::env(TYPICAL_LIBS)
+}
 set dont_use $::env(LAYOUT_DONT_USE)
 
 # constraints
@@ -56,3 +59,17 @@ set clock_gate_test_pin SE
 set place_density 0.62
 set setup_margin 0
 set hold_margin 15
+
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_skew_limit 30
+set macro_clock_spread 10
+
+# routing
+set route_adjustment 0.25
+set antenna_diode ""
+set antenna_margin 10
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+set extraction_rules $platform/rcx_patterns.rules
