@@ -23,3 +23,13 @@ ci-floorplan: $(PART_DIR)/2_floorplan.def $(PART_DIR)/5_place.def
 # the placement stage writes its DEF beside its database
 $(PART_DIR)/5_place.def: $(PART_DIR)/5_place.odb
 	@test -f $@
+
+# macro views for sign-off, with the power that the specification gives each macro
+MACRO_VIEWS = $(BUILD)/views
+
+$(MACRO_VIEWS)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_power_view.py
+	@mkdir -p $(dir $@)
+	python3 scripts/macro_power_view.py $< $@
+
+.PHONY: macro-views
+macro-views: $(MACRO_VIEWS)/fakeregfile_64x64.lib $(MACRO_VIEWS)/fakeram7_256x32.lib

@@ -17,6 +17,7 @@ sdc = ["constraints/xbar_part_shift.sdc"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
+lib = { typical = "build/views/fakeregfile_64x64.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -28,3 +29,4 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[macro]]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.v"]
+lib = { typical = "build/views/fakeram7_256x32.lib" }

@@ -18,10 +18,12 @@ sdc = ["constraints/xbar_plane_shift.sdc"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.v"]
+lib = { typical = "build/views/fakeram7_256x32.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
+lib = { typical = "build/views/fakeregfile_64x64.lib" }
 
 [[macro]]
 name = "xbar_part"
