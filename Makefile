@@ -4,6 +4,7 @@ THREADS ?= 4
 include mk/content.mk
 -include tools/tools.mk
 -include tools/sim.mk
+-include tools/scan.mk
 -include flow/part.mk
 -include flow/plane.mk
 -include flow/checks.mk
