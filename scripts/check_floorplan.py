@@ -767,13 +767,17 @@ def check_band(report, design, settings):
         else:
             merged.append([low, high])
     covered = sum(high - low for low, high in merged)
-    top = merged[-1][1] >= core[3]
+    place = settings.get("band_place", "north")
+    if place == "south":
+        edge = merged[0][0] <= core[1]
+    else:
+        edge = merged[-1][1] >= core[3]
     share = covered / height
-    ok = within(share, 1 / 3, 0.05) and top and len(merged) == 1
+    ok = within(share, 1 / 3, 0.05) and edge and len(merged) == 1
     text = (f"{layer} blocked from y {design.um(merged[0][0]):.3f} to {design.um(merged[-1][1]):.3f} um, "
             f"{design.um(covered):.3f} of {design.um(height):.3f} um ({100 * share:.1f}%, a third within 5%)")
-    if not top:
-        text += ", short of the north edge"
+    if not edge:
+        text += f", short of the {place} edge"
     report.item("band", ok, text)
 
 

@@ -114,18 +114,31 @@ if {$hold_area > (1 - $place_density) * $channel_area} {
   error "channels too narrow for the hold buffers of the memory inputs"
 }
 
-# reserved band: the top third of the M6 tracks, over the north row of memories. Below M5 the
-# memories block every layer there, and the partition's own wires cross that row upright, so
-# it needs M6 least there. The band has no partition wires and no supply straps.
+# reserved band: a third of the M6 tracks, along the south edge over the logic band, where the
+# top's east-west buses run. The band has no partition wires and no supply straps.
 set layer [[ord::get_db_tech] findLayer $band_layer]
 set tracks [[$block findTrackGrid $layer] getGridY]
 set band_tracks [expr {int(ceil([llength $tracks] * $band_share))}]
-set first [lindex $tracks end-[expr {$band_tracks - 1}]]
-set band_bottom [expr {($first - [$layer getPitchY] / 2) / double($dbu)}]
+set half_pitch [expr {[$layer getPitchY] / 2}]
+if {$band_place eq "south"} {
+  set band_bottom 0.0
+  set band_top [expr {([lindex $tracks [expr {$band_tracks - 1}]] + $half_pitch) / double($dbu)}]
+} else {
+  set band_bottom [expr {([lindex $tracks end-[expr {$band_tracks - 1}]] - $half_pitch) / double($dbu)}]
+  set band_top $core_height
+}
 odb::dbObstruction_create $block $layer \
-  0 [expr {round($band_bottom * $dbu)}] [expr {round($core_width * $dbu)}] [expr {round($core_height * $dbu)}]
+  0 [expr {round($band_bottom * $dbu)}] [expr {round($core_width * $dbu)}] [expr {round($band_top * $dbu)}]
 puts [format "band on %s from y %.3f to %.3f um, %d of %d tracks" \
-  $band_layer $band_bottom $core_height $band_tracks [llength $tracks]]
+  $band_layer $band_bottom $band_top $band_tracks [llength $tracks]]
+
+# the pins along the south edge leave the ground rail of the first row without vias over most of
+# its length, so that row is dropped
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == 0} {
+    odb::dbRow_destroy $row
+  }
+}
 
 # pins, south edge
 proc place_pin_row {pins center span} {

@@ -37,6 +37,12 @@ set clock_layers M4-M6
 set pin_layers {M3 M5}
 set band_layer M6
 set band_share [expr {1.0 / 3}]
+set band_place south
+
+# power grid
+set logic_strap_width 0.696
+set logic_strap_pitch 2.7
+set memory_strap_pitch 1.08
 
 # scan
 set scan_enable scan_en
