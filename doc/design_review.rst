@@ -10,10 +10,13 @@ testbench run or flow run that covers it. A serious fault breaks a required
 function or target in ordinary operation. A moderate one breaks it only after
 an error, a reset or a change of limits, or leaves a target unproved.
 
-The bench runs named here are those of the top-level testbench. The crosspoint
-assertion (no SRAM word written before or on the edge of its pending read) and
-the SRAM model's check of a write and a read of one word on the same edge are
-active in every run.
+The bench runs named here are the ten runs of the top-level testbench
+(workload, latency, rate, stall, limit, regreset, cutshort, errors, table and
+resets). Sign-off runs all ten on the RTL and on the netlists of both levels.
+The crosspoint assertion (no SRAM word written before or on the edge of its
+pending read), the SRAM model's check of a write and a read of one word on the
+same edge, and the check that no control output is unknown after the first
+reset are active in every run.
 
 First review
 ------------
@@ -36,7 +39,8 @@ First review
        8 edges. A slot is freed at its grant (see R10 for the edge at which it
        can be taken again). The loop is derived as 7+L cycles per slot.
      - workload (all inputs backlogged, unicast and multicast, lengths 1 to
-       8, egress and ingress Gb/s), latency, r1_single_flow, crosspoint
+       8, egress and ingress Gb/s), latency (8 cycles), rate (each input to
+       its own output in single-beat cells, 1.000 of line rate), crosspoint
        assertion
    * - R2
      - One pooled credit per input. Output 7, stalled by its receiver,
@@ -46,7 +50,7 @@ First review
      - Credits belong to crosspoints (``in_credit[63:0]``). A multicast cell
        spends one credit of every crosspoint of its row, and those it does
        not target are returned after its CRC has been found good.
-     - r2_stalled_output (one output's limit at 0 while the other seven run
+     - stall (output 5 at a limit of 0 while the other seven are measured
        at full rate)
    * - R3
      - Initial credits were signalled as pulses at the ingress while the
@@ -57,8 +61,9 @@ First review
      - No initial credit is signalled in either direction. The partner starts
        at ``SLOTS`` per crosspoint, and the egress counts cells outstanding
        from zero against ``cfg_credit_limit``.
-     - r3_egress_credit (a receiver that holds exactly the limit and fails on
-       a cell without credit, and a limit change in mid-traffic)
+     - limit (receivers that fail on a cell sent past the limit, with random
+       credit delays and holds, limit changes in mid-traffic, and limits of 1
+       or 2 on every output with late credits)
    * - R4
      - A core reset just after the core raised a read acknowledge cleared the
        acknowledge and the read data for about 3 ns. The register side could
@@ -68,8 +73,8 @@ First review
        into the core domain, not by the core reset. A raised acknowledge
        keeps its data until the request falls, and an access that the reset
        interrupted is carried out again in full.
-     - r4_core_reset_handshake (core reset in each cycle of a read and of a
-       write handshake, checking the data or the absence of an acknowledge)
+     - regreset (core reset in each cycle of a read and of a write
+       handshake, checking the data or the absence of an acknowledge)
    * - R5
      - Registers behind clock gates whose enables depend on their own state
        start unknown and never see the synchronous reset, so ``out_valid``
@@ -77,8 +82,8 @@ First review
        did not exist.
      - moderate
      - Every clock gate's enable includes the active reset.
-     - four-state reset simulation (no control output unknown after reset),
-       resets on the netlist from random and all-ones start states
+     - the unknown-output check in every bench run, resets, and sign-off's
+       gate-level runs from random and all-ones start states
    * - R6
      - A start inside a multicast cell, with a new unicast cell, left the
        crosspoint of a partition that the new cell did not target holding
@@ -87,7 +92,7 @@ First review
      - moderate
      - A start beat on input i closes every open cell of input i as bad in
        every partition, whatever ``ib_dest`` holds.
-     - r6_cut_multicast (starts inside multicast cells, then full-rate traffic
+     - cutshort (starts inside multicast cells, then full-rate traffic
        checking that no credited cell is lost)
    * - R7
      - At the stated SRAM powers the partition alone draws about 1.6 W/mm2. A
@@ -98,7 +103,8 @@ First review
        top, and each bump is modelled by a 3 x 3 set of feed points across
        its pad.
      - sign-off ir check at both levels, with the feed points listed in the
-       top's configuration
+       top's configuration. The partition passes at 0.47% and 0.52%, and the
+       top's third layout at 1.14% and 1.36%
    * - R8
      - Two rows of 28 um SRAMs take 56 um plus halos, more than the north half
        of a 104 um outline, so the planned middle logic band lay under the
@@ -106,7 +112,8 @@ First review
      - moderate
      - The SRAM rows are placed at their true height along the north edge,
        and the logic band below them is sized from the synthesized area.
-     - floorplan check script in CI, placement picture
+     - floorplan check in CI (27 items on the partition), placement
+       picture
 
 Second review
 -------------
@@ -137,7 +144,7 @@ The fixes above were worked through again, with the cases below.
        fix for a cell that is both damaged and cut short: it needs two faults
        on one cell and is listed as a weakness in 'Specification'.
      - errors (header and data bit errors in unicast and multicast cells,
-       partner counts checked against ``SLOTS`` when idle), r6_cut_multicast
+       partner counts checked against ``SLOTS`` when idle), cutshort
    * - R10
      - Slot s is granted at edge g and rejoined the free list on that edge. A
        start beat in the next cycle took s as the lowest free slot and wrote
@@ -147,7 +154,8 @@ The fixes above were worked through again, with the cases below.
        grant, so beat k of a new cell is written at g+2+k at the earliest,
        one edge after its read. ``xp_free`` is unchanged.
      - crosspoint assertion (no write before or on the edge of the pending
-       read), the SRAM model's same-edge check, workload, r1_single_flow
+       read), the SRAM model's same-edge check, workload, rate, cutshort
+       (cut and bad cells among six stored cells in every crosspoint)
    * - R11
      - A partner that sends its first cell a few cycles after ``rst_n`` rises
        meets a plane whose synchronized reset is still low. The cell is
@@ -156,8 +164,9 @@ The fixes above were worked through again, with the cases below.
      - 'Interface' states that the first beat may be sampled at the fourth
        rising edge of ``clk`` after ``rst_n`` rises, and the plane takes it:
        two synchronizer stages, one cycle of uncertainty, one to spare.
-     - resets (the partner's first beat at exactly the fourth edge, with
-       ``rst_n`` released on either side of the first edge)
+     - resets (after every core reset each partner with traffic sends its
+       first beat at exactly the fourth edge, with ``rst_n`` released at a
+       random point of the cycle)
    * - R12
      - A register reset while a group table write waited for replica 5
        cleared the register side's address, and replica 5 wrote the data
@@ -168,8 +177,8 @@ The fixes above were worked through again, with the cases below.
        a write that reached the core finishes in every replica. The minimum
        register reset (8 ``reg_clk`` cycles) is longer than the longest
        replica wait (16 ``clk`` cycles plus the synchronizers).
-     - table_writes, resets (register reset in each cycle of a group table
-       write, every replica read back afterwards)
+     - table (register resets in the middle of group table writes, every
+       word read back afterwards), regreset, resets
    * - R13
      - With 6 or 7 slots, one-to-one single-beat traffic reuses each slot
        every 8 cycles, so an output drains 6/8 or 7/8 of line rate (407 or
@@ -178,11 +187,77 @@ The fixes above were worked through again, with the cases below.
      - ``SLOTS`` is fixed at 8 whatever the cell count. The cell counts at 6,
        7 and 8 slots are recorded, and the planned cell count is corrected in
        'Specification' instead.
-     - r1_single_flow, workload, runs part-synth-slots6, part-synth-slots7
-       and part-synth
+     - rate, workload, and the counts at 6, 7 and 8 slots in the run record
+       'Partition sizing'
 
 Cases worked without a fault: cell order per input and output, multicast
 duplication, crosspoint overflow under correct credits, the return of a bad
 cell's slots, back-to-back grants, the 8-cycle latency against 13, the bound
 on a waiting group table write, the inbound bus to the farthest partition,
-the SRAM read path, the scheduler loop and the south-edge pin count.
+the SRAM read path, the scheduler loop and the south-edge pin count. The
+inbound bus, the SRAM read path and the scheduler loop met timing, with less
+slack than the plan gave them ('Specification', section 'Timing budgets').
+
+Mutants and coverage
+--------------------
+
+Sign-off's mutant check on the top-level testbench caught 25 of 30 mutants in
+its first draw, one short of the bar. Four survivors pointed at gaps, and the
+cutshort, table, limit and errors runs were extended to catch them. The
+figures after the fix are those of the run record 'Bench: coverage and
+mutants'.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first draw
+     - after the fix
+   * - mutants caught, all modules
+     - 25 of 30
+     - 28 of 30
+   * - mutants caught, control logic
+     - 18 of 20
+     - 19 of 20
+   * - lines covered
+     - not recorded
+     - 99.0% (415 of 419)
+   * - branches covered
+     - not recorded
+     - 98.9% (178 of 180)
+
+The survivors left have no effect at the pins while the partners keep their
+credits: an inverted clock on the gate of one descriptor entry, which loads
+the same data half a cycle early into an entry that holds no live descriptor,
+an inverted reset term on an inbound data clock gate, and ``free_any`` of one
+crosspoint stuck at 1, which matters only for a start beat into a full
+crosspoint. The lines left uncovered are the busy drop cause and the count of
+a cut cell that had no credit, neither of which a correct partner meets.
+
+Changes after the review
+------------------------
+
+The runs changed the floorplan and the top's grid in four places. These
+changes have not been through a review of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cause
+     - run record
+   * - partition outline 131.544 x 94.5 um, not 145 x 104 um
+     - 10,321 cells synthesized against 24,000 estimated
+     - 'Partition sizing', 'Partition floorplan and power grid'
+   * - M6 band along the south edge (y 0 to 31.536 um), not over the north
+       SRAM row
+     - the north row, fed only along M5, dropped 6.91% of static IR on VDD
+       at 1.5 mW for each SRAM
+     - 'Partition power grid with the band along the south edge'
+   * - strip of 73.44 um, not 55 um, die 550.584 x 173.070 um
+     - global routing of the ingress broadcast failed in the 55.08 um strip
+     - 'Top routing'
+   * - top M7 straps at 5.4 um, M8 and M9 straps of 2.0 um at 10.8 um
+     - the top dropped 2.74% on VDD with M7 at 10.8 um and M8 and M9 of
+       1.6 um at 21.6 um
+     - 'Top routing'

@@ -8,6 +8,61 @@ four places: one netlist, one layout and one constraint set. Its behaviour at
 the pins is given in 'Interface', and its structure, floorplan and budgets in
 'Specification'.
 
+The partition is signed off: its full sign-off run passed every applicable
+check, with the figures below, on the routed layout with the M6 band along
+the south edge. The rebudget changed its port budgets after that run, so the
+run must be repeated on them.
+
+.. list-table:: Partition sign-off
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, SS, ``func`` and ``shift``
+     - +23.3 ps, +5.84 ns
+   * - hold slack, FF
+     - +10.3 ps
+   * - port register skew, SS (at most 47.15 ps)
+     - 12.9 ps
+   * - static IR drop, VDD and VSS (at most 0.75%)
+     - 0.47%, 0.52%
+   * - power on the workload run
+     - 31.0 mW
+   * - egress on the workload run, latency
+     - 542.95 Gb/s, 8 cycles
+   * - cell area, die area
+     - 2,714.3 um2, 12,430.9 um2
+   * - wire length
+     - 174,392 um
+
+These are the recorded sign-off figures of ``xbar_part``. DRC, LVS,
+equivalence, crossings, the testbench on RTL and netlists, coverage and
+mutants passed in the same run. Timing through the SRAMs rests on their
+typical-only view, and those paths are estimates.
+
+The top is not yet signed off. Its first full sign-off run failed eight checks
+(equiv, rtl, routing, ir, clocks, sdc, levels and record). The third top
+layout then passed ir, grid, routing, slack, clocks, electrical and sdc, run
+on those checks alone with a copy of the top's configuration that has the
+entries the project's configuration still lacks (run record 'Top sign-off').
+A full run of the top on the project's configuration is not yet run.
+
+.. list-table:: Top, third layout
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, SS, and hold slack, FF
+     - +13.8 ps, +5.4 ps
+   * - clock pin slew, TT (at most 60 ps)
+     - 26.6 ps
+   * - static IR drop, VDD and VSS (at most 2.25%)
+     - 1.14%, 1.36%
+   * - router violations
+     - 0
+   * - die
+     - 550.584 x 173.070 um
+
 Views
 -----
 
@@ -21,26 +76,29 @@ none is committed.
      - ``xbar_part``
      - ``xbar_plane``
    * - GDS
-     - routed partition
-     - top level, with the four partitions and the 72 SRAMs merged
+     - routed partition, SRAMs as empty cells of their names
+     - top level merged with the partition's GDS, SRAMs as empty cells
    * - LEF
      - abstract with pins on the south edge, M6 open in the band
-     - abstract with pins on the south edge, supply pins on M9
+     - not yet built
    * - Liberty
-     - timing model at SS and FF, from the routed partition
-     - timing model at SS and FF, from the routed top
+     - timing model at SS, TT and FF, from the routed partition, with the
+       clock tree's insertion delay
+     - not yet built
    * - netlist
      - scan-stitched, after the last change to the layout
      - the same, with the partitions as instances
    * - SPEF
-     - extracted at each corner
-     - extracted at each corner, partitions by instance path
+     - extracted from the routed partition
+     - extracted from the routed top, partitions as instances
    * - SDC
      - ``func`` and ``shift``
      - ``func`` and ``shift``
 
-The SRAM arcs in both Liberty views rest on the SRAMs' typical-only view with
-a 10% derate, so every figure taken from them is an estimate.
+The SRAM arcs in the partition's Liberty views rest on the SRAMs'
+typical-only view with a 10% derate, so every figure taken from them is an
+estimate. The SRAMs have no drawn layout in the kit, so they stay empty cells
+in both GDS views.
 
 Constraint set and budgets
 --------------------------
@@ -51,12 +109,16 @@ top floorplan. One input budget holds the farthest instance (``u_part0`` and
 ``u_part3``) for setup and the nearest (``u_part1`` and ``u_part2``) for hold.
 Budgets count from the mean clock arrival at the registers.
 
-The budgets are set once at the start, per port group (inbound, slot return,
-outbound, egress credit and limits), and then rebudgeted once from flat
-timing of both levels with extracted parasitics. The budget record among the
-run records gives the figures before and after the rebudget for each group.
-Every instance's boundary paths must meet the one constraint set in that flat
-timing. A chip that changes the top's floorplan must run the budget script
+The budgets were set once at the start, per port group (inbound, slot
+return, outbound, egress credit, credit limit and reset), and then rebudgeted
+once from flat timing of both levels with extracted parasitics, in which every
+boundary path of all four instances met, in both modes, at SS and FF (run
+record 'Flat timing across both levels', on the second top layout). The
+figures before and after are in 'Specification', section 'Timing budgets',
+and in the run record 'Partition port budgets'. The partition's sign-off was
+judged against the initial budgets, and a sign-off against the budgets after
+the rebudget is not yet run. Flat timing of the third top layout is not yet
+run. A chip that changes the top's floorplan must run the budget script
 and the flat timing again, and must not give one instance a constraint set of
 its own.
 
@@ -70,7 +132,8 @@ Clocks and resets
      - to be supplied
    * - ``clk``
      - 0.943 ns in ``func``, 10 ns in ``shift``; the plane's own tree starts
-       at the pin
+       at the pin and reaches its registers 305.5 ps later at SS (183.2 ps at
+       FF) on estimated wires
    * - ``reg_clk``
      - 8 ns in ``func``, asynchronous to ``clk``, 10 ns in ``shift``
    * - ``rst_n``
@@ -108,30 +171,39 @@ four instances in order, after the top's own segment of chain c:
      - top ``reg_clk`` flops only
 
 Chains shift at 10 ns with ``scan_en`` high, and every clock gate is open while
-it is high. The SRAMs are outside the chains. Chain lengths come from the
-scan-stitched netlists.
+it is high. The SRAMs are outside the chains. Chains 0 to 2 are 5,446 flops
+long, chain 3 is 5,433 and chain 4 is 87, and every chain shifted correctly in
+the simulator on the routed netlists (run record 'Scan shift simulation').
+Every SDFH flop inverts its scan data, so chains 3 and 4, whose counts are
+odd, invert from ``scan_in`` to ``scan_out``.
 
 Layers and the M6 band
 ----------------------
 
-The partitions route on M1 to M6, and each leaves a band of a third of its M6
-tracks (34.7 um along its north edge, over the SRAM rows) to the top. The
-partition LEF keeps the band open, and the top's east-west wires may use it
+The partitions route on M1 to M6, and each leaves the lowest third of its M6
+tracks (493 of 1,477, y = 0 to 31.536 um of the partition, along its south
+edge) to the top. In the plane the bands lie from y = 76.032 to 107.568 um.
+The partition LEF keeps the band open, and the top's east-west wires may use it
 over all four instances. Nothing else may route inside a partition outline.
 The top routes signals up to M7, and M8 and M9 carry its power. A chip that
 places the plane must keep its own signals off the plane's outline on M1 to
-M9.
+M9. The plane's die is 550.584 x 173.070 um (run record 'Top routing').
 
 Power hookup
 ------------
 
 The plane has one supply net and one ground net (``VDD`` and ``VSS``). Inside
-it, each partition's supply pins are its M6 straps outside the band, which the
+it, each partition's supply pins are its M6 straps north of the band, which the
 top joins with M7 straps under its M8 and M9 mesh. The chip feeds the plane on
-M9. The top's IR drop (2.25% of the 3% limit, the partition taking 0.75%) was
-computed for bumps of each net on a 50 um pitch, each modelled by a 3 x 3 set
-of feed points at 10 um across its pad. A bump map with fewer or smaller
-bumps over the plane needs the top's IR check to be run again with that map.
+M9. The top's IR drop (2.25% of the 3% limit, the partition taking 0.75%) is
+computed for bumps of each net on a 50 um pitch, the two nets offset by half a
+pitch, each modelled by a 3 x 3 set of feed points at 10 um across its pad. A
+bump map with fewer or smaller bumps over the plane needs the top's IR check
+to be run again with that map.
+
+The partition drops 0.47% on VDD and 0.52% on VSS, and the top's third
+layout 1.14% and 1.36%, so the two levels drop 1.61% and 1.88% together
+against 3%. The project's own check of that sum is not yet run.
 
 Upstream partner
 ----------------

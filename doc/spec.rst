@@ -40,7 +40,8 @@ Edge 1 is the rising edge of ``clk`` at which the plane samples a beat at its
 pins. A single-beat cell into an empty crosspoint on an idle output with a free
 downstream credit is loaded into the egress register at edge 8 and sampled by
 the receiver one edge later, so the latency is 8 cycles against the
-specification's limit of 13.
+specification's limit of 13. The testbench's latency run measures 8 cycles
+(recorded sign-off figures of ``xbar_part``).
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +223,10 @@ flow from one input to one output runs at ``SLOTS`` x L/(7+L) of line rate. At
 8L >= 7+L for L >= 1. At 6 slots, single-beat cells of one flow reach only 6/8
 of line rate (407 Gb/s against 543 Gb/s), and at 7 slots 7/8 (475 Gb/s).
 Traffic that reaches an output from two or more inputs keeps it at one beat per
-cycle at any slot count from 6 to 8.
+cycle at any slot count from 6 to 8. At 8 slots the testbench's rate run
+measures a single flow of single-beat cells at 1.000 of line rate, and the
+workload run drains 542.95 Gb/s at the egress (recorded sign-off figures of
+``xbar_part``).
 
 Egress credits
 --------------
@@ -376,9 +380,57 @@ has no hold check. The qualified data settles at least one destination cycle
 before its qualifier leaves the synchronizer. No other path joins the two
 clocks.
 
-The partition's clock tree starts at its ``clk`` pin at the middle of the south
-edge. The top's tree drives its own registers and the four partition pins, and
-is balanced against each partition's insertion delay from its Liberty view.
+
+Clock trees
+~~~~~~~~~~~
+
+The partition's tree is one buffer tree from its ``clk`` pin at the middle of
+the south edge, built of 181 LVT buffers in 4 to 5 levels, with the SRAM clock
+pins as sinks of the same tree. LVT buffers were kept over RVT because they cut
+the latency by 64 ps and with it most of the hold repair at the inputs (run
+record 'Partition clock tree'). The top's ``clk`` tree has 325 buffers from a
+BUFx24 root and drives the top's registers and the four partition pins. The
+builder takes each partition pin as a sink with the insertion delay of the
+partition's Liberty view, so it is driven that much earlier than the top's
+registers. Each group table is clocked by a buffer of its own, a copy of the
+leaf buffer of the nearest ungated register, because two tables on one leaf net
+gave 107 ps of clock slew at TT. The ``reg_clk`` tree has 6 buffers.
+
+.. list-table:: Clock arrival
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - source
+   * - partition port registers, mean after the ``clk`` pin
+     - 167.5 ps
+     - 96.8 ps (121.7 ps at TT)
+     - partition sign-off report
+   * - partition port registers, largest distance from that mean
+     - 12.9 ps (at most 47.15 ps)
+     - 6.7 ps
+     - partition sign-off report
+   * - partition clock pin slew, largest
+     - 29.8 ps at TT (at most 60 ps)
+     -
+     - partition sign-off report
+   * - top ``clk`` registers and tables, mean after the ``clk`` pin
+     - 305.5 ps (294.7 to 322.4 ps)
+     - 183.2 ps
+     - 'Top scan and clock tree'
+   * - registers of ``u_part0`` to ``u_part3`` against the top's mean
+     - +8.2, +5.2, -16.5, +3.4 ps
+     - +12.4, +4.1, -10.6, +9.4 ps
+     - 'Top scan and clock tree'
+   * - top clock pin slew, largest
+     - 26.6 ps at TT (at most 60 ps), third top layout
+     -
+     - 'Top sign-off'
+
+The top's arrival figures are from its flow on estimated wires. Its port
+registers lay within 24 ps of their mean at SS in the first top sign-off run
+(at most 47 ps).
 
 Floorplan
 ---------
@@ -386,105 +438,125 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition outline is about 145 x 104 um, an estimate from the plan that is
-recomputed from the first synthesis and then fixed at RTL freeze. It follows
-from a starting utilization of 46% and an aspect ratio of 1.4:1:
+The partition outline is 131.544 x 94.5 um, computed from the synthesized
+netlist at a utilization of 46% and an aspect ratio of 1.4 (run record
+'Partition floorplan and power grid'). The core is the whole outline. A first
+outline is laid to count the taps and end caps that its rows need, and the
+second includes them.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - value
-     - source
+   * - standard cells from synthesis, one tie cell a constant load
+     - 1,907.5 um2
+   * - taps and end caps (325 and 2,032)
+     - 67.8 um2
    * - SRAMs, 16 x 8.36 x 28 um
-     - 3,746 um2
-     - macro LEF
-   * - standard cells, about 24,000 at about 0.13 um2
-     - about 3,200 um2
-     - estimate from the plan, to be replaced by run part-synth
-   * - core area at 46%
-     - about 15,100 um2
-     - estimate from the plan
-   * - outline at 1.4:1
-     - 145 x 104 um
-     - estimate from the plan, to be replaced by run part-synth
+     - 3,745.3 um2
+   * - core at 46%
+     - 12,436 um2
+   * - height, in pairs of cell rows
+     - 94.50 um
+   * - width, in steps of 4 sites
+     - 131.544 um
+   * - aspect, utilization as built
+     - 1.392, 46.0%
 
-The 16 SRAMs stand in two rows of four facing pairs along the north edge. Each
-SRAM has its pins on the west edge on M4, with M1 to M4 blocked over it. In the
-pair of input i, XP(i,0) is mirrored (MY) and XP(i,1) is R0, so both pin edges
-face one channel that carries input i's write bus to both. The south row holds
-inputs 0 to 3 and the north row inputs 4 to 7, with input p+4 above input p, so
-the pairs form four columns at a pitch of about 36 um. The channel starts at
-10 um, for the 416 signal pins of a pair. Wires to the north row pass over the
-south row on M5. Every SRAM has a halo of 2 um.
+The plan's estimate of 145 x 104 um assumed 24,000 cells, more than twice the
+synthesized count (see Sizes).
 
-The two rows take about 60 um of height with their halos, so the logic band
-below them is about 44 x 145 um and holds the standard cells at about 50%. Its
-height is taken from the synthesized area, not from half the outline. The
-inbound registers stand along the south edge. The column schedulers with their
-descriptor FIFOs, the read muxes and the outbound registers lie between them
-and the SRAMs.
+The core is cut into four columns of 32.886 um. Column c holds the SRAM pairs
+of inputs c (south row) and c+4 (north row). Each SRAM has its pins on the west
+edge on M4, with M1 to M4 blocked over it. XP(i,0) is mirrored (MY) at the
+column's west edge and XP(i,1) stands R0 at its east edge, so both pin edges
+face a channel of 16.17 um in the middle of the column, which carries input i's
+write bus to both. The backs of neighbouring pairs abut, and the outer SRAMs
+are flush with the core edges. The rows of SRAMs stand at y = 36.72 and
+64.80 um, on a grid of 8 cell rows, so that their M4 pins lie on tracks. Cell
+rows keep 2 um from every SRAM. The rows beside the SRAMs in each channel hold
+the hold buffers of the SRAM inputs (17% of that area).
 
-All partition pins are on the south edge, on M5 and M3 (the vertical layers
-below M6). Input i's 86 inbound pins lie below the column of its pair, in
-input order, so each column of pairs has 172 pins below it. The outbound, slot
-return, egress credit and limit pins (194) and the clock, reset and scan pins
-lie at the middle of the edge. The 893 pins need about 86 um of the 145 um edge
-at two tracks of M5 each.
+The logic band below the SRAMs is 36.72 um high. The inbound registers stand
+along the south edge, and the column schedulers with their descriptor FIFOs,
+the read muxes and the outbound registers lie between them and the SRAMs.
 
-M6 runs east to west at a pitch of 0.064 um, so the 104 um outline has 1,625
-M6 tracks. The top reserves a third of them, 542 tracks, as a band of 34.7 um
-along the north edge, over the SRAM rows. The partition routes no signal and
-draws no strap there. The band lies over the SRAMs because the partition needs
-M6 least there, and the inbound bus keeps every M6 track over the logic band
-to fan north from the south edge.
+All 893 partition pins are on the south edge, on M5 and M3 in turn. The 172
+inbound pins of inputs c and c+4 lie under column c, in input order, across the
+width of its channel. The middle 16.72 um of the edge holds the outbound, slot
+return, egress credit and limit pins of local output 0 to the west, the scan,
+reset and clock pins in the middle, and the pins of local output 1 to the east.
+
+M6 band
+~~~~~~~
+
+M6 runs east to west and has 1,477 tracks over the 94.5 um height. The lowest
+third of them, 493 tracks from y = 0 to 31.536 um, is reserved for the top as
+a band along the south edge, the side of the strip. The partition draws no M6
+wire or strap there, and its abstract leaves the band open past the south edge.
+
+The band was first laid over the north row of SRAMs. That row was then fed only
+along the M5 straps from the last M6 straps below the band, and the static IR
+drop reached 6.91% on VDD there at 1.5 mW for each SRAM, against 0.75%. The
+band was moved to the south edge, over the logic band, so that M6 straps cover
+both SRAM rows (run record 'Partition power grid with the band along the south
+edge'). Under the band the logic band routes on M2 to M5. The partition
+routed with no violation after the move.
 
 Top
 ~~~
 
-The four partitions stand in one row, all R0, with channels of 10 um (at most
-12 um by the specification), north of a strip of about 55 um. The top core is
-then about 610 x 159 um, with the partitions at x = 0, 155, 310 and 465 um and
-y = 55 um (estimate from the plan, to be replaced by run plane-place).
+The four partitions stand in one row, all R0, above a strip of 73.44 um (272
+cell rows). The die is 550.584 x 173.070 um, with the partitions at x = 2.16,
+140.40, 278.64 and 416.88 um and y = 76.032 um (run records 'Top floorplan'
+and 'Top routing').
 
-The strip's height is that of a group table (8.36 x 42 um) with its halos and
-a row of logic below it. The 8 tables stand in four facing pairs at the middle
-of the strip, with the ingress logic around them and the ``in_*`` pins below
-them, so ``u_part1`` and ``u_part2`` are the nearest partitions and ``u_part0``
-and ``u_part3`` the farthest, at the same distance. The egress logic for
-outputs 2k and 2k+1 lies under partition k, with its ``out_*`` and
-``out_credit`` pins. The register port, the clock, reset and scan pins lie at
-the middle of the south edge.
+.. list-table::
+   :header-rows: 1
 
-The inbound bus runs east and west from the middle of the strip, about 700
-wires each way, on M4 and M6 (1,145 and 859 tracks in the strip height). Its
-farthest pin, that of input 0 on ``u_part0``, is about 310 um from the ingress
-registers, and its nearest about 50 um.
+   * - item
+     - value
+     - reason
+   * - placement grid of the instances
+     - 1.728 um
+     - smallest step that is a whole number of sites and of the M3, M5 and M7
+       pitches, so that all four copies meet the same tracks over their pins
+   * - channels
+     - 6.696 um (at most 12 um by the specification)
+     - least width of 6 um rounded up to that grid; no signal passes between
+       two instances, because every partition pin is on the south edge
+   * - strip
+     - 73.44 um
+     - a strip of 55.08 um failed global routing in the ingress (up to 177%
+       of capacity), because the group tables close M1 to M4 over most of its
+       height where each lane broadcasts its 86 inbound bits to four partitions
+
+The 8 group tables stand at the middle of the strip, one at the east end of
+each ingress lane with its pins facing west. Lanes 0 to 3 lie west of the
+register port, clock, reset and scan pins and lanes 4 to 7 east of them, so
+``u_part1`` and ``u_part2`` are the nearest partitions and ``u_part0`` and
+``u_part3`` the farthest. Each lane's ``in_*``, ``in_credit`` and
+``in_credit_drop`` pins lie below its table at a pitch of 0.144 um, and the
+ingress pins span x = 199.0 to 351.6 um of the south edge. The ``out_*`` pins
+of outputs 2k and 2k+1 lie under partition k, moved under ``u_part1`` and
+``u_part2`` to the part of the edge that the ingress pins leave free.
+
+The inbound bus runs east and west from the middle of the strip. At placement
+its latest pin (``u_part3``, 330 um from its launch register) was reached 626 ps
+after the clock, within the budget of 647 ps, on wires repaired to about
+1.7 ps/um (run record 'Partition port budgets').
 
 Layers
 ~~~~~~
 
-Partitions use M1 to M6, less the M6 band. The top routes signals on M1 to M7
-and its power on M7 to M9.
+Partitions route signals on M2 to M6, less the M6 band, with the clock on M4
+to M6. The top routes signals on M2 to M7, with the clock on M4 to M7. Over
+the partitions it has only the open M6 band and M7. M7 to M9 carry the top's
+power.
 
 Power
 -----
-
-The partition grid has M1 and M2 rails on the cell rows, M5 straps of 0.12 um
-at a pitch of 5.4 um over the whole outline, and M6 straps of 0.288 um at
-5.4 um below the band. The SRAMs are joined from their M4 supply pins to the M5
-straps. The partition's supply pins are its M6 straps.
-
-The top joins the partition pins with M7 straps, under an M8 and M9 mesh that
-also feeds the strip's own M5 and M6 straps. The plane is fed on M9 from bumps
-on a 50 um pitch for each net. Each bump is modelled as a 3 x 3 set of feed
-points at 10 um across its pad, not as one point, because one point per bump
-concentrates the current of a whole pad in one via stack.
-
-The static IR drop limit of 3% per rail is divided between the levels, because
-their drops add. The partition has 0.75%, measured from its own supply pins,
-and the top 2.25%, measured from the feed points, because it carries every
-partition's current.
 
 .. list-table::
    :header-rows: 1
@@ -493,14 +565,104 @@ partition's current.
      - power
      - source
    * - 64x64 SRAM
-     - 1.5 mW each, 24 mW per partition (1.6 W/mm2 of partition area)
+     - 1.5 mW each, 24 mW per partition
      - specification
    * - 256x32 SRAM
      - 2 mW each, 16 mW in the strip
      - specification
-   * - standard cells
-     - at the activity of the testbench's workload run
-     - to be replaced by run workload
+   * - partition on the workload run
+     - 31.0 mW, 24 mW of it in the SRAMs
+     - recorded sign-off figures of ``xbar_part``
+   * - top without the partitions
+     - 34.9 mW, on the first top layout
+     - 'Top sign-off', first full run
+
+The SRAMs are counted at the specification's power through macro views that
+leave out the kit's placeholder energy tables. With those tables the first
+partition sign-off counted 7.34 mW for each 64x64 SRAM (run record 'Partition
+sign-off, first full run').
+
+The static IR drop limit of 3% per rail is divided between the levels, because
+their drops add. The partition has 0.75%, measured from its own supply pins,
+and the top 2.25%, measured from the feed points, because it carries every
+partition's current. The supply is 0.7 V, so the partition's limit is 5.25 mV,
+and its grid was designed for 3.5 mV.
+
+Partition grid
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - extent
+   * - M1, M2
+     - rails of 0.018 um on the cell rows
+     - every row
+   * - M5
+     - 0.696 um at 2.7 um for each net
+     - logic band from y = 0 to 34.72 um, between the narrow straps
+   * - M5
+     - 0.12 um at 2.7 um for each net
+     - whole core but the SRAMs and their halos
+   * - M5
+     - 0.12 um at 1.08 um for each net
+     - each SRAM with its 2 um halo, joined to its M4 supply pins
+   * - M6
+     - 0.288 um at 5.4 um, the partition's supply pins (36 shapes a net)
+     - from y = 31.536 um to the north edge
+
+Each SRAM draws 2.14 mA from each rail. Its own M5 grid gives about 140 V4 cuts
+of 11.8 ohm under it and 40 two-cut V5 vias to the five M6 straps of its net
+that cross it, and the drop of the cuts and of the straps between M6 feeds adds
+up to about 0.6 mV. The logic under the band draws 2.76 mW and is fed only from
+the first M6 straps north of it, over L = 32 um of M5. A strap of width w at
+pitch p under a load of J per unit area drops J p (0.463 ohm) L^2 / (2 w) at
+its south end, 0.24 mV x p / w at 1 uA/um2. The descriptor FIFOs draw up to
+1.6 uA/um2, so p / w must be 4 or less for about 2.5 mV there, which the wide
+straps give (3.9). The narrow straps are at half the first pitch so that every
+cell beside an SRAM lies within 1.35 um of a strap.
+
+Top grid
+~~~~~~~~
+
+The strip has M1 and M2 rails and M5 and M6 straps at 5.4 um, none of them over
+the partitions. M7 straps of 0.544 um at 5.4 um cover the die and join the
+partitions' M6 supply pins, under an M8 and M9 mesh of 2.0 um straps (the
+widest these layers allow) at 10.8 um. The partitions draw their current
+through this mesh, and with M7 at 10.8 um and M8 and M9 at 1.6 um and 21.6 um
+the top dropped 2.74% on VDD and 2.58% on VSS, with the worst points inside
+the partitions (run record 'Top routing').
+
+The plane is fed on M9 from bumps at a pitch of 50 um for each net, the two
+nets offset by half a pitch both ways and kept 10 um inside the die.
+Each bump is modelled as a 3 x 3 set of feed points 10 um apart across its pad,
+each moved onto the nearest M9 strap of its net, because one point per bump
+draws the current of a whole pad through one via stack.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+
+   * - level
+     - VDD
+     - VSS
+     - limit
+     - source
+   * - partition
+     - 0.47% (3.26 mV)
+     - 0.52% (3.62 mV)
+     - 0.75%
+     - partition sign-off report
+   * - top, third layout
+     - 1.14%
+     - 1.36%
+     - 2.25%
+     - 'Top sign-off'
+
+The worst partition points are clock leaf buffers at the north end of the
+channels. Added by hand, the two levels drop 1.61% on VDD and 1.88% on VSS
+against 3%. The project's own check of that sum is not yet run.
 
 Timing budgets
 --------------
@@ -508,65 +670,87 @@ Timing budgets
 Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 30 ps of
 setup and 8 ps of hold uncertainty, 5% OCV on cells and nets, and 10% on the
 SRAMs, which have only a typical view. A cycle thus leaves 913 ps for a path.
-SLVT cells are at most 25% of each level. Figures in this section are
-estimates from the plan, and those that rest on the SRAM read are estimates of
-the typical-only view.
+Figures that rest on the SRAM arcs are estimates of the typical-only view. No
+SLVT cell is used at either level (the partition is 91.7% RVT and 8.3% LVT at
+placement).
 
-.. list-table:: Stage budgets at 943 ps
+The plan gave each stage a delay and a slack before any run. The table gives
+the worst slack that was then measured on each stage, at SS.
+
+.. list-table:: Stage slack at 943 ps
    :header-rows: 1
 
    * - edge
      - path
-     - delay
-     - slack
+     - planned slack
+     - measured slack
      - source
    * - 1
-     - ``in_hdr`` pin (420 ps) to the group table address, 50 ps setup
-     - 530 ps
+     - ``in_*`` pins (420 ps outside) to the group table
      - 380 ps
-     - estimate from the plan, to be replaced by run plane-place
+     - +25.3 ps on extracted wires of the second top layout, an estimate
+       (typical table view)
+     - 'Top routing'
    * - 2
-     - table read (218 ps plus 10%, 240 ps), byte select, mask and credit
-       checks to ``ib_dest``
-     - 500 ps
+     - table read, byte select, mask and credit checks
      - 410 ps
-     - estimate from the plan (typical SRAM view)
+     - +57.9 ps with ideal clocks, an estimate (typical table view)
+     - 'Top placement'
    * - 2
-     - CRC of the beat from the running value, compare, to ``ib_good`` and
-       the drop pulse
-     - 350 ps
+     - CRC of the beat, compare, choice of the drop cause
      - 560 ps
-     - estimate from the plan
+     - +54.1 ps with ideal clocks, about 17 cells deep
+     - 'Top placement'
    * - 3
-     - strip register to the inbound register of ``u_part0``, 310 um
-     - 430 ps
+     - strip register to the inbound pins of the farthest partition
      - 480 ps
-     - estimate from the plan, to be replaced by run flat-timing
+     - +101.8 ps in flat timing (``u_part3``)
+     - 'Flat timing across both levels'
+   * - 3
+     - inbound pins to the inbound registers and clock gates
+     -
+     - +23.3 ps (``ib_valid[3]`` to the inbound data clock gate)
+     - partition sign-off report
    * - 4
-     - inbound register, free slot search, write port of the SRAM, 50 ps
-       setup
-     - 400 ps
+     - inbound register, free slot search, SRAM write port
      - 510 ps
-     - estimate from the plan
+     - +620.1 ps with ideal clocks
+     - 'Partition placement'
    * - 5
-     - scheduler loop: request, prefix grant, pop, count update, read address
-     - 550 ps
+     - scheduler loop to the read address
      - 360 ps
-     - estimate from the plan
+     - +94.3 ps with ideal clocks
+     - 'Partition placement'
+   * - 5
+     - slot return, ``xp_free`` into the pending credit count
+     -
+     - +51.8 ps in flat timing (``u_part3``), +13.8 ps at the top's
+       sign-off of its third layout
+     - 'Flat timing across both levels', 'Top sign-off'
    * - 6 to 7
-     - SRAM read (240 ps with derate), 8:1 mux, outbound register
-     - 500 ps
+     - SRAM read, 8:1 mux, outbound register
      - 410 ps
-     - estimate from the plan (typical SRAM view)
+     - +410.8 ps with ideal clocks, an estimate (typical SRAM view)
+     - 'Partition placement'
    * - 8
-     - outbound register to egress register with the CRC regenerated
-     - 360 ps
+     - outbound register to the egress register, CRC regenerated
      - 550 ps
-     - estimate from the plan, to be replaced by run flat-timing
+     - +77.5 ps in flat timing (``u_part0``)
+     - 'Flat timing across both levels'
 
-The wire figures assume a clock-to-output of 80 ps at SS and about 0.9 ps per
-um of buffered wire. The scheduler loop has the least slack, and no wire of it
-leaves the column's block.
+Flat timing ran on the second top layout. The top's third layout, with the
+denser grid, gave +13.8 ps of setup at SS and +5.4 ps of hold at FF in its
+sign-off timing checks, on its worst path from the slot return pins of
+``u_part3`` into the pending credit count (run record 'Top sign-off'). Flat
+timing of the third layout is not yet run, and the top is not yet signed off.
+
+The plan's slack on the CRC check, on the ingress lookup and on the inbound
+bus was far too large. The partition's own worst path is the inbound clock
+gate, which is clocked 78 ps before the registers behind it. The budgets model
+850 ps/mm of buffered wire at SS (a chain of BUFx4 at its best spacing gave
+814 ps/mm on M6 and 933 ps/mm on M5), 115 ps from clock to output and 45 ps of
+setup for a register at SS, and 30 ps of skew between a top register and the
+partition registers' mean arrival.
 
 .. list-table:: Top port budgets
    :header-rows: 1
@@ -586,72 +770,126 @@ leaves the column's block.
    * - ``reg_*``
      - 4 ns
      - 3.97 ns
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - a fifth of the clock period
+     - the rest
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - 40% of the period
+     - the rest
 
 Every partition port is launched and captured by registers on both sides, so
 each boundary path is one cycle split between the levels. A script derives the
-partition budgets from the top floorplan, with one input budget for all four
-instances that holds the farthest partition for setup and the nearest for hold.
-The initial budget gives each side its estimated delay and half of the path's
-slack. It is rebudgeted once from flat timing with extracted parasitics, and
-the figures before and after are recorded per port group.
+partition budgets from the top floorplan, with one budget for each port group
+that holds the farthest instance for setup and the nearest for hold, counted
+from the mean clock arrival at the partition registers. The initial budget
+gives each side its estimated delay and half of the spare. It was rebudgeted
+once from flat timing of both levels with extracted parasitics, in which every
+boundary path of every instance met, in both modes, at SS and FF. Each budget
+was then moved to the middle of the slack that flat timing found (run record
+'Partition port budgets').
 
-.. list-table:: Initial partition port budgets (delay outside the partition)
+.. list-table:: Partition port budgets, ps (delay outside the partition)
    :header-rows: 1
 
    * - group
      - direction
-     - max (setup, farthest)
-     - min (hold, nearest)
-     - source
-   * - ``ib_*``
+     - initial max, min
+     - flat slack, setup at SS
+     - after the rebudget, max, min
+     - setup from, hold from
+   * - inbound (``ib_*``)
      - in
-     - 600 ps
-     - 30 ps
-     - estimate from the plan, to be replaced by run flat-timing
-   * - ``xp_free``
+     - 647, 9
+     - 102
+     - 719, 2
+     - ``u_part3``, ``u_part1``
+   * - slot return (``xp_free``)
      - out
-     - 590 ps
-     - 20 ps
-     - estimate from the plan, to be replaced by run flat-timing
-   * - ``ob_*``
+     - 600, -29
+     - 52
+     - 640, -8
+     - ``u_part3``, ``u_part2``
+   * - outbound (``ob_*``)
      - out
-     - 540 ps
-     - 20 ps
-     - estimate from the plan, to be replaced by run flat-timing
-   * - ``ob_credit``
+     - 595, -29
+     - 77
+     - 618, -5
+     - ``u_part0``, ``u_part2``
+   * - egress credit (``ob_credit``)
      - in
-     - 440 ps
-     - 30 ps
-     - estimate from the plan, to be replaced by run flat-timing
-   * - ``cfg_credit_limit``, ``rst_n``
+     - 415, 9
+     - 276
+     - 451, 15
+     - ``u_part2``, ``u_part3``
+   * - credit limit (``cfg_credit_limit``)
      - in
-     - 600 ps
-     - 30 ps
-     - estimate from the plan, to be replaced by run flat-timing
+     - 436, 9
+     - 205
+     - 660, 51
+     - ``u_part1``, ``u_part1``
+   * - reset (``rst_n``)
+     - in
+     - 633, 9
+     - 304
+     - 610, 61
+     - ``u_part0``, ``u_part2``
+
+The initial budgets come from the floorplan with the 55.08 um strip, and the
+flat timing from the layout with the 73.44 um strip. The partition's sign-off
+passed against the initial budgets. A partition sign-off against the budgets
+after the rebudget is not yet run.
 
 Scan and clock gating
 ---------------------
 
 Both levels have full scan, with chains of ``clk`` flops and ``reg_clk`` flops
-kept apart. The partition has chains 0 to 3 on ``clk``. The top has chains 0 to
-3 on ``clk``, each its own segment followed by the same chain of ``u_part0`` to
-``u_part3`` in that order, and chain 4 for the ``reg_clk`` flops. Scan ports are
-declared in the RTL of both levels, with outputs tied low until the chains are
-stitched. The chains shift at 10 ns. The SRAMs are outside the chains.
+kept apart. Every flop is swapped for its scan twin (SDFH) after the floorplan
+and grid, and the chains are stitched by location after a first placement. The
+partition has chains 0 to 3 on ``clk``, one for each strip of the core from
+west to east, each up the west half of its strip and down the east half so that
+both ends lie near the scan pins. The top has chains 0 to 3 on ``clk``, each
+its own segment followed by the same chain of ``u_part0`` to ``u_part3`` in
+that order, and chain 4 for the ``reg_clk`` flops. The second stage of each
+synchronizer follows its first stage on a chain, so that no first stage ends a
+chain. The chains shift at 10 ns. The SRAMs are outside the chains.
+
+.. list-table:: Chain lengths
+   :header-rows: 1
+
+   * - chain
+     - partition
+     - top segment
+     - whole chain at the top
+   * - 0 to 2
+     - 1,064 each
+     - 1,190 each
+     - 5,446 each
+   * - 3
+     - 1,061
+     - 1,189
+     - 5,433
+   * - 4 (``reg_clk``)
+     -
+     - 87
+     - 87
+
+Every chain of both levels shifted correctly in the simulator on the routed
+netlists (run record 'Scan shift simulation'). The shift mode has +5.84 ns of
+setup slack in the partition's sign-off.
 
 Clock gates are ICG cells behind a wrapper. Each enable includes the active
 reset, and the test enable is ``scan_en``. Gates cover the descriptor FIFOs,
-the delay stage over the SRAM read and the outbound registers of each column.
+the delay stage over the SRAM read and the outbound registers of each column,
+and the inbound data registers. The partition has 148 gates and the top 24.
 
 Sizes
 -----
 
-``SLOTS`` is fixed at 8 whatever the cell count, because 6 or 7 slots miss the
-required throughput for a single flow of single-beat cells (see Credit loop).
-The range of 6 to 8 slots first allowed for the sizing does not hold for that
-traffic.
-The cell count planned for the partition is the count synthesized at 8 slots,
-and it replaces the estimate of 24,000 once run part-synth gives it.
+``SLOTS`` is fixed at 8, because 6 or 7 slots miss the required throughput for
+a single flow of single-beat cells (see Credit loop). The plan estimated
+24,000 cells for the partition and 16,000 for the top, about 112,000 for the
+plane, before any synthesis. The measured sizes replace those estimates, and
+no logic was added to reach them.
 
 .. list-table::
    :header-rows: 1
@@ -661,12 +899,27 @@ and it replaces the estimate of 24,000 once run part-synth gives it.
      - top
      - plane
      - source
-   * - standard cells
-     - about 24,000
-     - about 16,000
-     - about 112,000
-     - estimate from the plan, to be replaced by runs part-synth and
-       plane-synth
+   * - cells after synthesis
+     - 10,321
+     - 22,901
+     - 64,185
+     - recorded sign-off figures of ``xbar_part``, 'Top placement'
+   * - registers
+     - 4,253
+     - 4,846
+     - 21,858
+     - 'Partition sizing', 'Top placement'
+   * - cells after routing, fill and taps aside
+     - 15,870
+     - 48,532
+     - 112,012
+     - 'Partition power grid with the band along the south edge', 'Top
+       routing'
+   * - standard cell area after routing
+     - 2,714.3 um2
+     - 6,092 um2
+     -
+     - recorded sign-off figures of ``xbar_part``, 'Top routing'
    * - SRAMs
      - 16 (64x64)
      - 8 (256x32)
@@ -678,8 +931,14 @@ and it replaces the estimate of 24,000 once run part-synth gives it.
      -
      - design
 
-The sizing counts at 6, 7 and 8 slots are recorded for reference. Only 8 is
-built.
+The plane's figures are the top's and four times the partition's. The hold,
+port and repair buffers and the clock tree add about 5,500 cells to the
+partition after synthesis. The top has 25,408 repair buffers and 341 clock
+buffers after routing. The top's figures are those of its third layout.
+
+The counts at 6, 7 and 8 slots were synthesized for reference (run record
+'Partition sizing'). Only 8 is built. Each slot adds 368 registers, a
+descriptor entry of 22 bits in each of the 16 FIFOs and a free-list bit.
 
 .. list-table::
    :header-rows: 1
@@ -688,15 +947,19 @@ built.
      - descriptor FIFO flops per partition
      - single-flow rate, single-beat cells
      - partition cells
+     - registers
    * - 6
      - 2,112
      - 6/8, 407 Gb/s
-     - to be replaced by run part-synth-slots6
+     - 8,706
+     - 3,517
    * - 7
      - 2,464
      - 7/8, 475 Gb/s
-     - to be replaced by run part-synth-slots7
+     - 9,666
+     - 3,885
    * - 8
      - 2,816
      - 8/8, 543 Gb/s
-     - about 24,000, estimate from the plan, to be replaced by run part-synth
+     - 10,337
+     - 4,253

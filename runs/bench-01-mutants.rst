@@ -62,8 +62,8 @@ Result
      - 16.8 s
      - 22.3 s
 
-Three survivors are left, each with no effect at the pins while the partner
-keeps its credits:
+Three survivors are left, two in the general draw and one in control logic,
+each with no effect at the pins while the partner keeps its credits:
 
 * the clock of the clock gate of descriptor entry 7 of crosspoint (5,2)
   inverted: the entry loads half a cycle early with the same data, and is
