@@ -66,13 +66,20 @@ set_output_delay {*}$reg_outside -min 0 $reg_outputs
 # core reset
 set_input_delay {*}$core_outside 0 [get_ports rst_n]
 
-# scan chains carry no traffic here, so they are timed with no budget outside
+# scan chains
+# They carry no traffic in this mode, so they keep only a fifth of the period
+# outside the plane, where the shift mode keeps 40% of its own.
+set scan_share 0.2
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_input_delay {*}$core_outside 0 $core_scan_in
+set_input_delay {*}$core_outside -max [expr {$scan_share * $core_period}] $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_output_delay {*}$core_outside 0 $core_scan_out
-set_input_delay {*}$reg_outside 0 [get_ports {scan_in[4]}]
-set_output_delay {*}$reg_outside 0 [get_ports {scan_out[4]}]
+set_output_delay {*}$core_outside -max [expr {$scan_share * $core_period}] $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$reg_outside -max [expr {$scan_share * $reg_period}] [get_ports {scan_in[4]}]
+set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[4]}]
+set_output_delay {*}$reg_outside -max [expr {$scan_share * $reg_period}] [get_ports {scan_out[4]}]
+set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[4]}]
 
 # register handshake into the core
 # The request crosses on its own synchronizer. The held write flag, address

@@ -14,14 +14,23 @@ PLANE_SHIFT_SDC = constraints/xbar_plane_shift.sdc
 PLANE_PART_SLOW_LIB = $(PLANE_PART_VIEWS)/xbar_part_slow.lib
 PLANE_PART_FAST_LIB = $(PLANE_PART_VIEWS)/xbar_part_fast.lib
 PLANE_PART_LEF = $(PLANE_PART_VIEWS)/xbar_part.lef
+PLANE_PART_ABSTRACT = $(PLANE_DIR)/part_views/xbar_part.lef
+PLANE_PIN_LAYERS = M3 M5
 PLANE_TABLE_LIB = $(ASAP7_LIB)/fakeram7_256x32.lib
 PLANE_SS_LIBS = $(call asap7_libs,SS,$(PART_VT)) $(PLANE_TABLE_LIB) $(PLANE_PART_SLOW_LIB)
 PLANE_FF_LIBS = $(call asap7_libs,FF,$(PART_VT)) $(PLANE_TABLE_LIB) $(PLANE_PART_FAST_LIB)
 PLANE_DONT_USE = $(PART_DONT_USE)
+PLANE_LAYOUT_DONT_USE = $(PART_LAYOUT_DONT_USE)
 
 plane_layout_env = BUILD_DIR=$(PLANE_DIR) THREADS=$(THREADS) PLANE_SDC=$(PLANE_SDC) \
-  PLANE_PART_VIEWS=$(PLANE_PART_VIEWS) PLANE_SS_LIBS="$(PLANE_SS_LIBS)" PLANE_FF_LIBS="$(PLANE_FF_LIBS)" \
-  PLANE_DONT_USE="$(PLANE_DONT_USE)"
+  PLANE_PART_VIEWS=$(PLANE_PART_VIEWS) PLANE_PART_ABSTRACT=$(PLANE_PART_ABSTRACT) \
+  PLANE_SS_LIBS="$(PLANE_SS_LIBS)" PLANE_FF_LIBS="$(PLANE_FF_LIBS)" \
+  PLANE_DONT_USE="$(PLANE_LAYOUT_DONT_USE)"
+
+# the partition abstract as the top routes against it
+$(PLANE_PART_ABSTRACT): $(PLANE_PART_LEF) flow/plane/clip_abstract.py
+	@mkdir -p $(dir $@)
+	python3 flow/plane/clip_abstract.py $< $@ $(PLANE_PIN_LAYERS)
 
 # synthesis
 PLANE_SYNTH = $(PLANE_DIR)/1_synth
@@ -41,9 +50,9 @@ plane-synth: $(PLANE_SYNTH)/$(PLANE).v
 
 # floorplan: die, partitions, group tables, pins
 PLANE_FLOORPLAN_INPUTS = flow/plane/settings.tcl flow/plane/floorplan.tcl $(PLANE_SYNTH)/$(PLANE).v \
-  $(PLANE_PART_LEF) $(PLANE_SDC)
+  $(PLANE_PART_ABSTRACT) $(PLANE_SDC)
 
-$(PLANE_DIR)/2_floorplan.stamp: FORCE $(PLANE_SYNTH)/$(PLANE).v $(PLANE_PART_LEF)
+$(PLANE_DIR)/2_floorplan.stamp: FORCE $(PLANE_SYNTH)/$(PLANE).v $(PLANE_PART_ABSTRACT)
 	$(call content_stamp,$@,$(PLANE_FLOORPLAN_INPUTS))
 
 $(PLANE_DIR)/2_floorplan.odb: $(PLANE_DIR)/2_floorplan.stamp
@@ -65,18 +74,30 @@ $(PLANE_DIR)/3_pdn.odb: $(PLANE_DIR)/3_pdn.stamp
 .PHONY: plane-pdn
 plane-pdn: $(PLANE_DIR)/3_pdn.odb
 
+# scan: flops swapped, placed once, stitched by location and clock
+PLANE_SCAN_INPUTS = flow/plane/settings.tcl flow/plane/scan.tcl $(PLANE_DIR)/3_pdn.odb $(PLANE_SDC)
+
+$(PLANE_DIR)/3_1_scan.stamp: FORCE $(PLANE_DIR)/3_pdn.odb
+	$(call content_stamp,$@,$(PLANE_SCAN_INPUTS))
+
+$(PLANE_DIR)/3_1_scan.odb: $(PLANE_DIR)/3_1_scan.stamp
+	$(plane_layout_env) $(LAYOUT) $(call LAYOUT_LOG,$(PLANE_LOGS)/3_1_scan.log) flow/plane/scan.tcl
+
+.PHONY: plane-scan
+plane-scan: $(PLANE_DIR)/3_1_scan.odb
+
 # placement
-PLANE_PLACE_INPUTS = flow/plane/settings.tcl flow/plane/place.tcl $(PLANE_DIR)/3_pdn.odb $(PLANE_SDC) \
+PLANE_PLACE_INPUTS = flow/plane/settings.tcl flow/plane/place.tcl $(PLANE_DIR)/3_1_scan.odb $(PLANE_SDC) \
   $(PLANE_PART_FAST_LIB)
 
-$(PLANE_DIR)/4_place.stamp: FORCE $(PLANE_DIR)/3_pdn.odb $(PLANE_PART_FAST_LIB)
+$(PLANE_DIR)/4_place.stamp: FORCE $(PLANE_DIR)/3_1_scan.odb $(PLANE_PART_FAST_LIB)
 	$(call content_stamp,$@,$(PLANE_PLACE_INPUTS))
 
 $(PLANE_DIR)/4_place.odb: $(PLANE_DIR)/4_place.stamp
 	$(plane_layout_env) $(LAYOUT) $(call LAYOUT_LOG,$(PLANE_LOGS)/4_place.log) flow/plane/place.tcl
 
 $(PLANE_DIR)/place.png: $(PLANE_DIR)/4_place.odb flow/plane/picture.tcl
-	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(PLANE_DIR) PLANE_PART_VIEWS=$(PLANE_PART_VIEWS) \
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(PLANE_DIR) PLANE_PART_ABSTRACT=$(PLANE_PART_ABSTRACT) \
 	  openroad -no_splash -exit flow/plane/picture.tcl > $(PLANE_LOGS)/picture.log 2>&1
 
 .PHONY: plane-place
@@ -89,7 +110,78 @@ $(PLANE_INBOUND) &: $(PLANE_DIR)/4_place.odb flow/plane/wire_delay.tcl
 	$(plane_layout_env) $(LAYOUT) $(call LAYOUT_LOG,$(PLANE_LOGS)/wire_delay.log) flow/plane/wire_delay.tcl
 
 # partition budgets from the top floorplan and the measured wire
+# These are the initial budgets: a run after plane-rebudget replaces the rebudget.
 .PHONY: plane-budgets
 plane-budgets: $(PLANE_DIR)/2_floorplan.odb $(PLANE_INBOUND)
 	python3 scripts/budgets.py --def $(PLANE_DIR)/2_floorplan.def --lef $(PLANE_PART_LEF) \
 	  --paths $(PLANE_INBOUND) --record $(PLANE_DIR)/budgets.json
+
+# clock tree against the partitions' insertion delay, then repair against the budgets that follow it
+PLANE_CTS_INPUTS = flow/plane/settings.tcl flow/plane/cts.tcl $(PLANE_DIR)/4_place.odb $(PLANE_SDC) \
+  $(PLANE_PART_SLOW_LIB) $(PLANE_PART_FAST_LIB)
+
+$(PLANE_DIR)/5_cts.stamp: FORCE $(PLANE_DIR)/4_place.odb $(PLANE_PART_FAST_LIB)
+	$(call content_stamp,$@,$(PLANE_CTS_INPUTS))
+
+$(PLANE_DIR)/5_cts.odb: $(PLANE_DIR)/5_cts.stamp
+	$(plane_layout_env) CTS_SKEW_OPTION="$(LAYOUT_CTS_SKEW_OPTION)" \
+	  $(LAYOUT) $(call LAYOUT_LOG,$(PLANE_LOGS)/5_cts.log) flow/plane/cts.tcl
+
+.PHONY: plane-cts
+plane-cts: $(PLANE_DIR)/5_cts.odb
+
+# global and detailed routing, with repair on the global routes and fill ahead of the detailed ones
+PLANE_ROUTE_INPUTS = flow/plane/settings.tcl flow/plane/route.tcl $(PLANE_DIR)/5_cts.odb $(PLANE_SDC)
+
+$(PLANE_DIR)/6_route.stamp: FORCE $(PLANE_DIR)/5_cts.odb
+	$(call content_stamp,$@,$(PLANE_ROUTE_INPUTS))
+
+$(PLANE_DIR)/6_route.odb: $(PLANE_DIR)/6_route.stamp
+	$(plane_layout_env) $(LAYOUT) $(call LAYOUT_LOG,$(PLANE_LOGS)/6_route.log) flow/plane/route.tcl
+
+.PHONY: plane-route
+plane-route: $(PLANE_DIR)/6_route.odb
+
+# final layout, netlist and parasitics, and the GDS merged with the partition's
+PLANE_FINAL = $(PLANE_DIR)/final
+PLANE_PART_GDS ?= $(BUILD)/part/final/xbar_part.gds
+PLANE_CELL_GDS = $(foreach vt,R L,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PLANE_FINAL)/$(PLANE).def: $(PLANE_DIR)/6_route.odb flow/plane/final.tcl
+	$(plane_layout_env) $(LAYOUT) $(call LAYOUT_LOG,$(PLANE_LOGS)/7_final.log) flow/plane/final.tcl
+
+# the group tables have no layout in the platform
+$(PLANE_FINAL)/$(PLANE).gds: $(PLANE_FINAL)/$(PLANE).def $(PLANE_PART_GDS) flow/plane/gds.py
+	klayout -zz -r flow/plane/gds.py -rd def_file=$< -rd out_file=$@ -rd top=$(PLANE) \
+	  -rd tech_file=$(ASAP7)/KLayout/asap7.lyt \
+	  -rd lef_files="$(abspath $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7)/lef/fakeram7_256x32.lef $(PLANE_PART_ABSTRACT))" \
+	  -rd gds_files="$(PLANE_CELL_GDS) $(PLANE_PART_GDS)" -rd allow_empty='fakeram7_256x32|fakeregfile_64x64' \
+	  > $(PLANE_LOGS)/7_gds.log 2>&1 || (tail -20 $(PLANE_LOGS)/7_gds.log; exit 1)
+
+$(PLANE_FINAL)/route.png: $(PLANE_FINAL)/$(PLANE).def flow/plane/picture.tcl
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(PLANE_DIR) PLANE_PART_ABSTRACT=$(PLANE_PART_ABSTRACT) PICTURE_DEF=$< \
+	  PICTURE=$@ PICTURE_ROUTING=1 openroad -no_splash -exit flow/plane/picture.tcl > $(PLANE_LOGS)/route_picture.log 2>&1
+
+.PHONY: plane-final plane-gds
+plane-final: $(PLANE_FINAL)/$(PLANE).def $(PLANE_FINAL)/route.png
+plane-gds: $(PLANE_FINAL)/$(PLANE).gds
+
+# bumps as the grid's power sources for sign-off
+signoff/xbar_plane_power.toml: $(PLANE_DIR)/3_pdn.odb flow/plane/bumps.tcl flow/plane/settings.tcl
+	$(plane_layout_env) $(LAYOUT) $(call LAYOUT_LOG,$(PLANE_LOGS)/bumps.log) flow/plane/bumps.tcl
+
+.PHONY: plane-power
+plane-power: signoff/xbar_plane_power.toml
+
+# flat timing of both levels from their sign-off runs, then the one rebudget from it
+FLAT_DIR = $(BUILD)/flat
+PLANE_SIGNOFF_RUN ?= $(BUILD)/signoff/xbar_plane
+PART_SIGNOFF_RUN ?= $(BUILD)/signoff/xbar_part
+
+.PHONY: plane-flat plane-rebudget
+plane-flat:
+	FLAT_TOP_RUN=$(PLANE_SIGNOFF_RUN) FLAT_PART_RUN=$(PART_SIGNOFF_RUN) FLAT_OUT=$(FLAT_DIR) \
+	  sta -no_splash -exit scripts/flat_timing.tcl
+
+plane-rebudget: $(FLAT_DIR)/flat_budgets.csv
+	python3 scripts/budgets.py --flat $< --record $(PLANE_DIR)/rebudget.json

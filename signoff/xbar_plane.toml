@@ -1,4 +1,4 @@
-include = "signoff/xbar_plane.limits.toml"
+include = ["signoff/xbar_plane.limits.toml", "signoff/xbar_plane_power.toml"]
 design = "designs/xbar_plane.json"
 patience = 3
 
@@ -29,13 +29,14 @@ lib = { typical = "build/views/fakeregfile_64x64.lib" }
 name = "xbar_part"
 lef = "build/part/views/xbar_part.lef"
 gds = "build/part/final/xbar_part.gds"
-lib = { slow = "build/part/views/xbar_part_slow.lib", fast = "build/part/views/xbar_part_fast.lib" }
+lib = { slow = "build/part/views/xbar_part_slow.lib", fast = "build/part/views/xbar_part_fast.lib", typical = "build/part/views/xbar_part_typical.lib" }
 
+# the top's chains end at the scan inputs of u_part0, which the RTL ties to the scan ports
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_part0/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the top's chains are inserted ahead of the partitions'"
 
 [[crossing]]
 scheme = "reset"
@@ -52,3 +53,51 @@ reason = "request and acknowledge of the register handshake"
 scheme = "qualified"
 from = ["u_reg_port.hold_we*", "u_reg_port.hold_addr*", "u_reg_port.hold_wdata*", "u_reg_port.read_hold*"]
 reason = "held stable from before the request or acknowledge rises until after it has been synchronized"
+
+# scan ports carry no traffic in the functional mode
+[[timing.port]]
+name = ["scan_in*"]
+input_pct = [0, 20]
+modes = ["func"]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_pct = [0, 20]
+modes = ["func"]
+
+# shift mode: the scan ports at 40% of the shift period, the others at their functional budgets
+[[timing.port]]
+name = ["scan_in*"]
+input_pct = [0, 40]
+modes = ["shift"]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_pct = [0, 40]
+modes = ["shift"]
+
+[[timing.port]]
+name = ["in_credit*"]
+modes = ["shift"]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["out_credit*"]
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["in_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]

@@ -1,7 +1,7 @@
 source flow/plane/settings.tcl
 
 read_views
-read_db $build/3_pdn.odb
+read_db $build/3_1_scan.odb
 read_timing
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -9,7 +9,7 @@ set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
   $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef]
-set macro_lefs [list $platform/lef/fakeram7_256x32.lef $part_views/xbar_part.lef]
+set macro_lefs [list $platform/lef/fakeram7_256x32.lef $::env(PLANE_PART_ABSTRACT)]
 set slow_libs $::env(PLANE_SS_LIBS)
 set fast_libs $::env(PLANE_FF_LIBS)
 set dont_use $::env(PLANE_DONT_USE)
@@ -28,9 +28,19 @@ proc read_views {} {
   }
 }
 
+# The flow leaves the scan enable free, so that shift paths get hold repair
+# and the enable its buffer tree. The mode constraints hold it for sign-off.
 proc read_timing {} {
   read_sdc $::env(PLANE_SDC)
+  if {[info exists ::scan_enable]} {
+    unset_case_analysis [get_ports $::scan_enable]
+  }
   source $::platform/setRC.tcl
+
+  # The platform leaves M8 and M9 without resistance, which stops the grid
+  # analysis. These are the extraction rules' figures.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
   set_dont_use $::dont_use
 }
 
@@ -40,7 +50,11 @@ set core_margin 2.16
 set least_channel 6.0
 set copy_grid 1.728
 set part_y_grid 0.576
-set strip_height 55.08
+
+# The strip is taller than a table needs, because every inbound bit crosses
+# it beside the tables, which close M1 to M4. At 55 um global routing failed.
+set strip_height 73.44
+
 set table_channel 6.48
 set pin_pitch 0.144
 set register_pin_pitch 0.288
@@ -50,5 +64,48 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set pin_layer M5
 
+# scan
+set scan_enable scan_en
+set scan_pairs {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set core_chains {0 1 2 3}
+set register_chain 4
+set scan_column_width 4.32
+set clock_gate_pattern ICG*
+set clock_gate_test_pin SE
+
 # placement
 set place_density 0.55
+
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+set clock_skew_limit 30
+set part_clock_tolerance 30
+set table_clock_pin clk
+set setup_margin 0
+set hold_margin 10
+
+# routing
+set route_adjustment 0.25
+set fill_cells {}
+foreach flavor {R L} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
+
+# bumps, as power sources of the grid
+set bump_layer M9
+set bump_pitch 50.0
+set bump_point_pitch 10.0
+set bump_margin 10.0

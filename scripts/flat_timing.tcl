@@ -1,0 +1,273 @@
+set script [file normalize [info script]]
+set top_run [file normalize $::env(FLAT_TOP_RUN)]
+set part_run [file normalize $::env(FLAT_PART_RUN)]
+set out [file normalize $::env(FLAT_OUT)]
+set parts {u_part0 u_part1 u_part2 u_part3}
+set modes {func constraints/xbar_plane.sdc shift constraints/xbar_plane_shift.sdc}
+set corners {SS FF}
+
+# port groups of the partition, as the budgets have them
+set groups {
+  inbound {input {ib_*}}
+  {slot return} {output {xp_free*}}
+  outbound {output {ob_data* ob_hdr* ob_valid* ob_sop* ob_eop*}}
+  {egress credit} {input {ob_credit*}}
+  {credit limit} {input {cfg_credit_limit*}}
+  reset {input {rst_n}}
+  {scan in} {input {scan_in*}}
+  {scan out} {output {scan_out*}}
+}
+
+proc need {path} {
+  if {![file exists $path]} {
+    error "missing: $path"
+  }
+  return $path
+}
+
+# the libraries that sign-off timed a level with, at one corner
+proc signoff_libs {run corner} {
+  set channel [open [need $run/timing/func/$corner/sta.tcl]]
+  set text [read $channel]
+  close $channel
+  if {![regexp {set ::so::libs \[list ([^\]]*)\]} $text -> found]} {
+    error "no library list in $run/timing/func/$corner/sta.tcl"
+  }
+  return $found
+}
+
+# each mode and corner in a session of its own, as sign-off times them
+if {![info exists ::env(FLAT_MODE)]} {
+  file mkdir $out
+  set rows {}
+  set faults {}
+  foreach {mode sdc} $modes {
+    foreach corner $corners {
+      set log $out/$mode.$corner.log
+      if {[catch {exec env FLAT_MODE=$mode FLAT_SDC=$sdc FLAT_CORNER=$corner \
+          sta -no_splash -exit $script > $log 2>@1} message]} {
+        lappend faults "$mode $corner: the session failed, see $log"
+        continue
+      }
+      set channel [open $log]
+      set seen 0
+      set annotated 0
+      foreach line [split [read $channel] \n] {
+        if {[regexp {^flat-annotation (\d+)$} $line -> loaded]} {
+          set annotated 1
+          if {$loaded} {
+            lappend faults "$mode $corner: $loaded loaded nets without parasitics"
+          }
+          continue
+        }
+        if {![string match "flat *" $line]} {
+          continue
+        }
+        # flat MODE CORNER INSTANCE GROUP SIDE SLACK ARRIVAL REQUIRED MEAN
+        set fields [split [string range $line 5 end] \t]
+        if {[llength $fields] != 9 || ![string is double -strict [lindex $fields 8]]} {
+          lappend faults "$mode $corner: unparsed line: $line"
+          continue
+        }
+        incr seen
+
+        # Scan ports carry no path while the scan enable is held low.
+        if {[lindex $fields 5] eq "untimed"} {
+          if {!($mode eq "func" && [string match "scan *" [lindex $fields 3]])} {
+            lappend faults "$mode $corner [lindex $fields 2] [lindex $fields 3]: no [lindex $fields 4] path"
+          }
+          continue
+        }
+        if {![string is double -strict [lindex $fields 5]]} {
+          lappend faults "$mode $corner: unparsed line: $line"
+          continue
+        }
+        lappend rows $fields
+      }
+      close $channel
+      if {!$annotated} {
+        lappend faults "$mode $corner: no count of unannotated nets"
+      }
+      if {$seen != [llength $parts] * [dict size $groups] * 2} {
+        lappend faults "$mode $corner: $seen figures, [expr {[llength $parts] * [dict size $groups] * 2}] wanted"
+      }
+    }
+  }
+
+  # worst slack per group, instance, mode and corner; setup at SS and hold at both
+  set table [open $out/flat_timing.txt w]
+  puts $table [format "%-6s %-3s %-8s %-14s %10s %10s" mode pvt instance group setup_ps hold_ps]
+  set slacks [dict create]
+  foreach row $rows {
+    lassign $row mode corner part group side slack
+    dict set slacks [list $mode $corner $part $group] $side $slack
+    if {$slack < 0 && ($side eq "hold" || $corner eq "SS")} {
+      lappend faults "$mode $corner $part $group: $side slack $slack ps"
+    }
+  }
+  dict for {key sides} $slacks {
+    set figures [lmap side {setup hold} {
+      expr {[dict exists $sides $side] ? [format %.1f [dict get $sides $side]] : "untimed"}
+    }]
+    puts $table [format "%-6s %-3s %-8s %-14s %10s %10s" {*}$key {*}$figures]
+  }
+
+  # For the rebudget: the worst instance's setup figures at SS and the most
+  # demanding hold figure at FF, in the functional mode. The scan ports keep
+  # their share of the shift period and are not rebudgeted.
+  set csv [open $out/flat_budgets.csv w]
+  puts $csv "group,setup_arrival_ps,setup_required_ps,hold_arrival_ps,setup_slack_ps,hold_slack_ps,setup_instance,hold_instance"
+  dict for {group entry} $groups {
+    if {[string match "scan *" $group]} {
+      continue
+    }
+    set kind [lindex $entry 0]
+    set setup {}
+    set hold {}
+    foreach row $rows {
+      lassign $row mode corner part name side slack arrival required mean
+      if {$mode ne "func" || $name ne $group} {
+        continue
+      }
+      if {$side eq "setup" && $corner eq "SS" && ($setup eq "" || $slack < [lindex $setup 0])} {
+        set setup [list $slack [expr {$arrival - $mean}] [expr {$required - $mean}] $part]
+      }
+      # the earliest arrival at an input, the latest hold requirement at an output
+      if {$side eq "hold" && $corner eq "FF"} {
+        set time [expr {$kind eq "input" ? $arrival - $mean : $required - $mean}]
+        if {$hold eq "" || ($kind eq "input" ? $time < [lindex $hold 1] : $time > [lindex $hold 1])} {
+          set hold [list $slack $time $part]
+        }
+      }
+    }
+    if {$setup eq "" || $hold eq ""} {
+      lappend faults "$group: no functional figures"
+      continue
+    }
+    puts $csv [format "%s,%.1f,%.1f,%.1f,%.1f,%.1f,%s,%s" $group [lindex $setup 1] [lindex $setup 2] \
+      [lindex $hold 1] [lindex $setup 0] [lindex $hold 0] [lindex $setup 3] [lindex $hold 2]]
+  }
+  close $csv
+
+  foreach fault $faults {
+    puts $table "FAIL $fault"
+    puts "FAIL $fault"
+  }
+  puts $table [expr {[llength $faults] ? "flat timing: FAIL, [llength $faults] faults" : "flat timing: PASS"}]
+  close $table
+  puts "flat timing: [expr {[llength $faults] ? "FAIL" : "PASS"}], table in $out/flat_timing.txt"
+  exit [expr {[llength $faults] ? 1 : 0}]
+}
+
+# one session: a mode at a corner
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+
+# the cells of both levels, the partition's view left out
+set libs [dict create]
+foreach run [list $top_run $part_run] {
+  foreach lib [signoff_libs $run $corner] {
+    if {![string match *xbar_part* [file tail $lib]] && ![dict exists $libs [file tail $lib]]} {
+      dict set libs [file tail $lib] $lib
+    }
+  }
+}
+foreach lib [dict values $libs] {
+  read_liberty [need $lib]
+}
+read_verilog [need $part_run/layout/final.v]
+read_verilog [need $top_run/layout/final.v]
+link_design xbar_plane
+
+# parasitics of the top, and of the partition under each copy
+proc spef {file args} {
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER [need $file]] 1]
+  read_spef {*}$args $file
+  sta::set_path_divider /
+}
+spef $top_run/parasitics/$corner.spef
+foreach part $parts {
+  spef $part_run/parasitics/$corner.spef -path $part
+}
+
+# Drivers without parasitics count only where their net has a load.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set loaded 0
+foreach line [split $annotation \n] {
+  if {[regexp {^\s+(\S+)$} $line -> name] && [llength [set pin [get_pins -quiet $name]]]} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      incr loaded
+    }
+  }
+}
+puts "flat-annotation $loaded"
+
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+
+# The partition's SRAMs have a typical view only, and the partition's own
+# constraints derate them. The top's constraints cover only its tables.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# mean clock arrival of each copy's registers, as the budgets count it
+proc register_mean {part} {
+  set total 0.0
+  set count 0
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    if {[string match $part/* [get_full_name $pin]]} {
+      set total [expr {$total + [lindex [dict values $corners] 0] * 1e12}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "no clocked register in $part"
+  }
+  expr {$total / $count}
+}
+
+# the point where the path crosses into the copy, or leaves it
+proc crossing {path part kind} {
+  set points [get_property $path points]
+  set found {}
+  set inside_before 0
+  foreach point $points {
+    set inside [string match $part/* [get_full_name [get_property $point pin]]]
+    if {$kind eq "input" && $inside} {
+      return $point
+    }
+    if {$kind eq "output" && $inside} {
+      set found $point
+    }
+    if {$kind eq "output" && !$inside && $found ne ""} {
+      return $found
+    }
+  }
+  return $found
+}
+
+foreach part $parts {
+  set mean [register_mean $part]
+  dict for {group entry} $groups {
+    lassign $entry kind ports
+    set pins [get_pins [lmap port $ports {string cat $part/ $port}]]
+    foreach side {setup hold} delay {max min} {
+      set paths [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -sort_by_slack]
+      if {![llength $paths]} {
+        puts [format "flat %s\t%s\t%s\t%s\t%s\tuntimed\t0\t0\t%.2f" $mode $corner $part $group $side $mean]
+        continue
+      }
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      set point [crossing $path $part $kind]
+      if {$point eq ""} {
+        error "$part $group: the worst $side path does not cross the boundary"
+      }
+      set arrival [get_property $point arrival]
+      set required [expr {$side eq "setup" ? $arrival + $slack : $arrival - $slack}]
+      puts [format "flat %s\t%s\t%s\t%s\t%s\t%.2f\t%.2f\t%.2f\t%.2f" $mode $corner $part $group $side \
+        $slack $arrival $required $mean]
+    }
+  }
+}
