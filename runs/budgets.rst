@@ -176,56 +176,97 @@ Rebudget from flat timing
 -------------------------
 
 The rebudget is made once, from flat timing of both levels with extracted
-parasitics. ``scripts/budgets.py --flat FILE`` reads one row per group with
-the latest arrival and the required time at the partition pins, and the
-earliest arrival at the nearest instance, all counted from the partition
-registers' mean clock arrival. It moves each budget to the middle of the
-slack that flat timing found, and the table below then gives the figures
-before and after. Flat timing has not been run yet, so the table holds the
-initial budgets only.
+parasitics. ``scripts/flat_timing.tcl`` reads each level's final netlist and
+parasitics from its sign-off run, the partition's under each of the four
+copies, and reports the worst setup and hold slack through every port group
+of every copy in both modes at SS and FF. Flat timing was run on the top
+layout of the sign-off run at 06:07 (strip of 73.44 um, partition views of
+05:44) and on the partition's own sign-off run of its layout of 05:44. Every
+boundary path met, in both modes, at both corners.
 
-.. list-table:: Rebudget, ps
+First attempt
+~~~~~~~~~~~~~
+
+The first rule moved each budget to the middle of the flat slack, taking
+the arrival and the required time at the partition pins from the flat
+paths. It raised the inbound budget from 647 to 719 ps. The partition,
+rebuilt from synthesis on those budgets, ended at -11.6 ps of setup after
+routing, and an ECO of the routed database left -11.7 ps::
+
+  Startpoint: ib_valid[4] (input port clocked by clk)
+  Endpoint: gen_input[4].u_inbound.u_header_gate.u_icg
+                               -11.6   slack (VIOLATED)
+
+The partition's own worst inbound path is the enable of an inbound clock
+gate, whose clock arrives about 60 ps before the registers' mean. Its slack
+at the old budget was 23.5 ps, while the flat required time at the inbound
+pins (770 ps) came from another path. The first rule therefore handed the
+top 72 ps of a window in which the partition had 23.5.
+
+Rule used
+~~~~~~~~~
+
+``scripts/part_groups.tcl`` reads the partition's sign-off run and gives its
+own worst setup slack per group at the budgets in force. The top's part of
+the flat slack is the flat slack less the partition's, and each budget moves
+by half the difference, so that both levels keep the same margin
+(``budgets.py --flat FILE --part-slack FILE``). Hold budgets are set from
+the earliest flat arrival with the 30 ps of skew, as before.
+
+.. list-table:: Rebudget, ps (setup budgets are -max, hold budgets -min)
    :header-rows: 1
 
    * - group
      - max before
      - min before
-     - flat slack
+     - flat slack (setup, SS)
+     - partition slack before
      - max after
      - min after
    * - inbound
      - 647
      - 9
-     - not run
-     - not run
-     - not run
+     - 102
+     - 23.5
+     - 620
+     - 2
    * - slot return
      - 600
      - -29
-     - not run
-     - not run
-     - not run
+     - 52
+     - 74.4
+     - 648
+     - -8
    * - outbound
      - 595
      - -29
-     - not run
-     - not run
-     - not run
+     - 77
+     - 62.0
+     - 618
+     - -5
    * - egress credit
      - 415
      - 9
-     - not run
-     - not run
-     - not run
+     - 276
+     - 159.9
+     - 437
+     - 15
    * - credit limit
      - 436
      - 9
-     - not run
-     - not run
-     - not run
+     - 205
+     - 296.2
+     - 630
+     - 51
    * - reset
      - 633
      - 9
-     - not run
-     - not run
-     - not run
+     - 304
+     - 121.5
+     - 602
+     - 61
+
+The inbound budget falls, since the partition had less of the window than
+the top; slot return, credit limit and the others rise or fall towards the
+level that had less. The partition rebuilt from synthesis on these budgets
+routed at +32.1 ps of setup at SS and +12.7 ps of hold at FF.

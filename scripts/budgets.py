@@ -201,7 +201,7 @@ def initial_budget(group, near, far, wire):
             "setup_ps": round(top_need + TOP_SHARE * spare), "hold_ps": round(hold)}
 
 
-def rebudget(budgets, flat_path):
+def rebudget(budgets, flat_path, part_path=None):
     """Move each budget to the middle of the slack that flat timing found.
 
     One row per group: group, setup_arrival_ps and setup_required_ps at the
@@ -210,6 +210,9 @@ def rebudget(budgets, flat_path):
     the partition registers' mean clock arrival.
     """
     rows = {row["group"]: row for row in csv.DictReader(flat_path.open())}
+    own = {}
+    if part_path:
+        own = {row["group"]: float(row["partition_setup_slack_ps"]) for row in csv.DictReader(part_path.open())}
     for budget in budgets:
         row = rows.get(budget["group"])
         if row is None:
@@ -226,6 +229,38 @@ def rebudget(budgets, flat_path):
         else:
             budget["setup_ps"] = round(PERIOD - SETUP_UNCERTAINTY - required + TOP_SHARE * slack)
             budget["hold_ps"] = round(-float(row["hold_arrival_ps"]) - CLOCK_SKEW)
+
+        # The flat required time at an input group can come from another path than the
+        # partition's own worst one (a clock gate's enable, whose clock is early). Where the
+        # partition's own slack at the old budget is known, the move splits the flat slack
+        # evenly between the levels instead: the top's part is the flat slack less the
+        # partition's, and the budget moves by half their difference.
+        if budget["group"] in own:
+            part_slack = own[budget["group"]]
+            budget["part_slack_ps"] = round(part_slack)
+            budget["setup_ps"] = round(budget["before_setup_ps"] + part_slack - TOP_SHARE * slack)
+        elif part_path:
+            sys.exit(f"{part_path} has no row for group {budget['group']}")
+    return budgets
+
+
+def read_budgets(path):
+    """The budgets in force, from the SDC that this script wrote."""
+    found = {}
+    group = None
+    for line in path.read_text().splitlines():
+        if line.startswith("# ") and not line.startswith("# generated"):
+            group = line[2:].strip()
+        match = re.match(r"set_(input|output)_delay \S+ -(max|min) (-?[\d.]+) ", line)
+        if match and group:
+            entry = found.setdefault(group, {"group": group, "kind": "launch" if match.group(1) == "input" else "capture"})
+            entry["setup_ps" if match.group(2) == "max" else "hold_ps"] = round(float(match.group(3)))
+    budgets = []
+    for group in GROUPS:
+        entry = found.get(group["name"])
+        if entry is None or "setup_ps" not in entry or "hold_ps" not in entry:
+            sys.exit(f"{path} has no budget for group {group['name']}")
+        budgets.append(entry)
     return budgets
 
 
@@ -313,12 +348,26 @@ def main():
     parser.add_argument("--lef", type=Path, help="abstract of xbar_part, for its size and pins")
     parser.add_argument("--paths", type=Path, nargs=2, metavar=("SLOW", "FAST"),
                         help="inbound paths of a placed top (JSON), to check the wire model")
-    parser.add_argument("--flat", type=Path, help="flat timing per group (CSV), for the rebudget")
+    parser.add_argument("--flat", type=Path,
+                        help="flat timing per group (CSV): rebudget the SDC given by --out from it")
+    parser.add_argument("--part-slack", type=Path,
+                        help="the partition's own worst setup slack per group at the budgets in force (CSV)")
     parser.add_argument("--out", type=Path, default=ROOT / "constraints" / "xbar_part_budgets.sdc")
     parser.add_argument("--toml", type=Path, default=ROOT / "signoff" / "xbar_part_budgets.toml",
                         help="the same budgets as sign-off limits of the partition")
     parser.add_argument("--record", type=Path, help="JSON record of the figures")
     args = parser.parse_args()
+
+    if args.flat:
+        budgets = rebudget(read_budgets(args.out), args.flat, args.part_slack)
+        source = "flat timing of both levels"
+        write_sdc(args.out, budgets, source)
+        write_toml(args.toml, budgets, source)
+        if args.record:
+            args.record.parent.mkdir(parents=True, exist_ok=True)
+            args.record.write_text(json.dumps({"budgets": budgets}, indent=2) + "\n")
+        print(rst_table(budgets))
+        return
 
     size = PLAN_SIZE
     part_pins = {}
@@ -342,10 +391,6 @@ def main():
     for group in GROUPS:
         near, far = distances(group, parts, found, part_pins, size)
         budgets.append(initial_budget(group, near, far, wire))
-    if args.flat:
-        budgets = rebudget(budgets, args.flat)
-        source += " and flat timing"
-
     write_sdc(args.out, budgets, source)
     write_toml(args.toml, budgets, source)
     if args.record:
