@@ -10,5 +10,5 @@ include mk/content.mk
 -include flow/checks.mk
 
 .PHONY: all
-all: bench part-place plane-place
+all: bench handoff
 -include flow/ci.mk

@@ -53,3 +53,15 @@ signoff:
 	  echo "== $$step"; sh -c "$$step" || { failed=$$((failed + 1)); echo "== failed: $$step"; }; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "signoff: $$failed steps failed"; exit 1; fi
+
+# hand-off views of both levels in one folder
+HANDOFF = $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: part-final part-gds part-views plane-final plane-gds
+	@mkdir -p $(HANDOFF)/xbar_part $(HANDOFF)/xbar_plane
+	cp $(PART_FINAL)/xbar_part.gds $(PART_FINAL)/xbar_part.v $(PART_FINAL)/xbar_part.spef $(PART_FINAL)/xbar_part.def $(HANDOFF)/xbar_part/
+	cp $(PART_VIEWS)/xbar_part.lef $(PART_VIEWS)/xbar_part_slow.lib $(PART_VIEWS)/xbar_part_typical.lib $(PART_VIEWS)/xbar_part_fast.lib $(HANDOFF)/xbar_part/
+	cp constraints/xbar_part.sdc constraints/xbar_part_shift.sdc constraints/xbar_part_budgets.sdc $(HANDOFF)/xbar_part/
+	cp $(PLANE_FINAL)/xbar_plane.gds $(PLANE_FINAL)/xbar_plane.v $(PLANE_FINAL)/xbar_plane.spef $(PLANE_FINAL)/xbar_plane.def $(HANDOFF)/xbar_plane/
+	cp constraints/xbar_plane.sdc constraints/xbar_plane_shift.sdc $(HANDOFF)/xbar_plane/
