@@ -14,9 +14,9 @@ The bench runs named here are the ten runs of the top-level testbench
 (workload, latency, rate, stall, limit, regreset, cutshort, errors, table and
 resets). Sign-off runs all ten on the RTL and on the netlists of both levels.
 The crosspoint assertion (no SRAM word written before or on the edge of its
-pending read), the SRAM model's check of a write and a read of one word on the
-same edge, and the check that no control output is unknown after the first
-reset are active in every run.
+pending read) and the check that no control output is unknown after the first
+reset are active in every run, and the SRAM model returns unknown data for a
+word that is written and read on one edge.
 
 First review
 ------------
@@ -154,7 +154,7 @@ The fixes above were worked through again, with the cases below.
        grant, so beat k of a new cell is written at g+2+k at the earliest,
        one edge after its read. ``xp_free`` is unchanged.
      - crosspoint assertion (no write before or on the edge of the pending
-       read), the SRAM model's same-edge check, workload, rate, cutshort
+       read), the SRAM model's unknown data on a same-edge read, workload, rate, cutshort
        (cut and bad cells among six stored cells in every crosspoint)
    * - R11
      - A partner that sends its first cell a few cycles after ``rst_n`` rises

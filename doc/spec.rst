@@ -118,9 +118,11 @@ read of the same word. Freeing the slot at the grant itself would allow beat 0
 to be written on the edge of its pending read. The timing of ``xp_free`` does
 not change with this: it is raised from the grant register.
 
-Two checks hold this in simulation. The crosspoint asserts that no word of a
-slot under read is written before or on the edge of its pending read, and the
-SRAM model reports an error when one word is written and read on the same edge.
+The crosspoint asserts in simulation that no word of a slot under read is
+written before or on the edge of its pending read, and the SRAM model returns
+unknown data when one word is written and read on the same edge. The model
+reports no error of its own, because a random start state can do this before
+reset has acted.
 
 Column scheduler
 ----------------

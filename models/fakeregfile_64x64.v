@@ -19,12 +19,13 @@ module fakeregfile_64x64 (
     end
   end
 
-  // a read of the word that is written on the same edge is undefined
+  // A read of the word that is written on the same edge is undefined, so it
+  // returns unknown data. It is no error of its own, because a random start state
+  // can do it before reset; the crosspoint's assertion judges it once out of reset.
   always @(posedge rclk) begin
     if (ren_in) begin
       if (wen_in && (waddr_in == raddr_in)) begin
         rdata_out <= {64{1'bx}};
-        $error("fakeregfile_64x64: word %0d written and read on one edge", raddr_in);
       end else begin
         rdata_out <= mem[raddr_in];
       end

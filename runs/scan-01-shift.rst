@@ -226,11 +226,12 @@ cell lacks, each ended with ``FAIL`` before the first cycle.
 Notes
 -----
 
-The SRAM model reports a write and a read of one word on the same edge. The
-shifted values reach the SRAM pins through the functional logic, so such
-collisions occur during shift at random. They are counted and do not fail
-the run, because shift ignores the D inputs that SRAM data can reach. Any
-other error in the log fails it.
+At the time of these runs the SRAM model reported a write and a read of one
+word on the same edge as an error. The shifted values reach the SRAM pins
+through the functional logic, so such collisions occur during shift at
+random. They were counted and did not fail the run, because shift ignores the
+D inputs that SRAM data can reach. Any other error in the log fails it. The
+model now returns unknown data there without a message.
 
 The kit's models cover the RVT cells only. Each LVT cell of the netlist is
 simulated by a wrapper of its RVT twin, which the script writes into the run
