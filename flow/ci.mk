@@ -10,8 +10,8 @@ $(PART_DIR)/2_floorplan.def: $(PART_DIR)/2_floorplan.odb flow/ci/def.tcl
 ci: ci-sources part-ci ci-early ci-floorplan check-selftest
 
 ci-sources: macro-views
-	signoff run signoff/xbar_part.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/xbar_part -j $(THREADS)
-	signoff run signoff/xbar_plane.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/xbar_plane -j $(THREADS)
+	signoff run signoff/xbar_part.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/xbar_part -j $(THREADS)
+	signoff run signoff/xbar_plane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/xbar_plane -j $(THREADS)
 
 ci-early: macro-views $(PART_DIR)/5_place.def $(PLANE_SYNTH)/$(PLANE).v
 	signoff run signoff/xbar_part.toml --early $(PART_DIR)/5_place.def --out $(SIGNOFF_CI)/xbar_part.early -j $(THREADS)
@@ -65,3 +65,10 @@ handoff: part-final part-gds part-views plane-final plane-gds
 	cp constraints/xbar_part.sdc constraints/xbar_part_shift.sdc constraints/xbar_part_budgets.sdc $(HANDOFF)/xbar_part/
 	cp $(PLANE_FINAL)/xbar_plane.gds $(PLANE_FINAL)/xbar_plane.v $(PLANE_FINAL)/xbar_plane.spef $(PLANE_FINAL)/xbar_plane.def $(HANDOFF)/xbar_plane/
 	cp constraints/xbar_plane.sdc constraints/xbar_plane_shift.sdc $(HANDOFF)/xbar_plane/
+
+# the small pictures of the routed levels that the documents show
+.PHONY: pictures
+pictures: $(PLANE_FINAL)/route.png $(PART_FINAL)/route.png
+	@mkdir -p doc/images
+	convert $(PLANE_FINAL)/route.png -resize 1000x doc/images/xbar_plane_route.png
+	convert $(PART_FINAL)/route.png -resize 600x doc/images/xbar_part_route.png
