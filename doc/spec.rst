@@ -965,3 +965,13 @@ descriptor entry of 22 bits in each of the 16 FIFOs and a free-list bit.
      - 8/8, 543 Gb/s
      - 10,337
      - 4,253
+
+RTL freeze
+----------
+
+The RTL is frozen from the first full pass of both levels to GDS and sign-off
+on. That pass used the partition outline of 131.544 x 94.5 um (1.39:1, 46.0%
+utilization at the floorplan, every pin on the south edge) and the top
+outline of 550.584 x 173.070 um, and these outlines are fixed with the RTL.
+From then on an RTL change needs a reason from a report, a review or a
+failing test, named in its commit.

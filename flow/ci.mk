@@ -13,7 +13,7 @@ ci-sources: macro-views
 	signoff run signoff/xbar_part.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/xbar_part -j $(THREADS)
 	signoff run signoff/xbar_plane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/xbar_plane -j $(THREADS)
 
-ci-early: macro-views $(PART_DIR)/5_place.def $(PLANE_SYNTH)/$(PLANE).v
+ci-early: macro-views part-views $(PART_DIR)/5_place.def $(PLANE_SYNTH)/$(PLANE).v
 	signoff run signoff/xbar_part.toml --early $(PART_DIR)/5_place.def --out $(SIGNOFF_CI)/xbar_part.early -j $(THREADS)
 	signoff run signoff/xbar_plane.toml --early $(PLANE_SYNTH)/$(PLANE).v --out $(SIGNOFF_CI)/xbar_plane.early -j $(THREADS)
 
