@@ -440,9 +440,12 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition outline is 131.544 x 94.5 um, computed from the synthesized
-netlist at a utilization of 46% and an aspect ratio of 1.4 (run record
-'Partition floorplan and power grid'). The core is the whole outline. A first
+The partition outline is computed from the synthesized netlist at a
+utilization of 46% and an aspect ratio of 1.4. The table gives the first
+layout's figures (run record 'Partition floorplan and power grid'). The
+layout rebuilt on the rebudgeted constraints came out at 132.192 x 93.96 um
+(1.41:1), because its netlist differs slightly. The core is the whole
+outline. A first
 outline is laid to count the taps and end caps that its rows need, and the
 second includes them.
 
@@ -493,9 +496,10 @@ reset and clock pins in the middle, and the pins of local output 1 to the east.
 M6 band
 ~~~~~~~
 
-M6 runs east to west and has 1,477 tracks over the 94.5 um height. The lowest
-third of them, 493 tracks from y = 0 to 31.536 um, is reserved for the top as
-a band along the south edge, the side of the strip. The partition draws no M6
+M6 runs east to west. The lowest third of its tracks over the partition's
+height (493 of 1,477 tracks, y = 0 to 31.536 um, in the first layout, and
+y = 0 to 31.344 um in the rebuilt one) is reserved for the top as a band
+along the south edge, the side of the strip. The partition draws no M6
 wire or strap there, and its abstract leaves the band open past the south edge.
 
 The band was first laid over the north row of SRAMs. That row was then fed only
@@ -510,7 +514,8 @@ Top
 ~~~
 
 The four partitions stand in one row, all R0, above a strip of 73.44 um (272
-cell rows). The die is 550.584 x 173.070 um, with the partitions at x = 2.16,
+cell rows). The die is 550.584 x 173.070 um in the third layout and
+551.232 x 172.53 um in the layout on the rebuilt partition, with the partitions at x = 2.16,
 140.40, 278.64 and 416.88 um and y = 76.032 um (run records 'Top floorplan'
 and 'Top routing').
 
@@ -970,8 +975,10 @@ RTL freeze
 ----------
 
 The RTL is frozen from the first full pass of both levels to GDS and sign-off
-on. That pass used the partition outline of 131.544 x 94.5 um (1.39:1, 46.0%
-utilization at the floorplan, every pin on the south edge) and the top
-outline of 550.584 x 173.070 um, and these outlines are fixed with the RTL.
+on. That pass used the partition outline of 132.192 x 93.96 um (1.41:1,
+46.0% utilization at the floorplan, every pin on the south edge) and the top
+outline of 551.232 x 172.53 um, and these outlines are fixed with the RTL.
+The flow still derives the partition outline from the synthesized area, so
+pinning it in the partition's settings is the first change after freeze.
 From then on an RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
