@@ -8,10 +8,12 @@ four places: one netlist, one layout and one constraint set. Its behaviour at
 the pins is given in 'Interface', and its structure, floorplan and budgets in
 'Specification'.
 
-The partition is signed off: its full sign-off run passed every applicable
-check, with the figures below, on the routed layout with the M6 band along
-the south edge. The rebudget changed its port budgets after that run, so the
-run must be repeated on them.
+Both levels are signed off. The partition's full sign-off passed every
+applicable check on the layout rebuilt on the rebudgeted constraints, and
+the top's passed on the layout rebuilt on that partition's views, with the
+partition's report on the same GDS (run records 'Partition sign-off' in
+``runs/part-08-signoff.txt`` and 'Top sign-off on the rebuilt partition').
+Flat timing of both levels passes on every copy.
 
 .. list-table:: Partition sign-off
    :header-rows: 1
@@ -19,49 +21,46 @@ run must be repeated on them.
    * - figure
      - value
    * - setup slack, SS, ``func`` and ``shift``
-     - +23.3 ps, +5.84 ns
+     - +39.1 ps, +5.85 ns
    * - hold slack, FF
-     - +10.3 ps
+     - +12.3 ps
    * - port register skew, SS (at most 47.15 ps)
-     - 12.9 ps
+     - 10.4 ps
    * - static IR drop, VDD and VSS (at most 0.75%)
-     - 0.47%, 0.52%
+     - 0.37%, 0.37%
    * - power on the workload run
      - 31.0 mW
    * - egress on the workload run, latency
      - 542.95 Gb/s, 8 cycles
    * - cell area, die area
-     - 2,714.3 um2, 12,430.9 um2
+     - 2,758.8 um2, 12,421 um2
    * - wire length
-     - 174,392 um
+     - 177,603 um
 
 These are the recorded sign-off figures of ``xbar_part``. DRC, LVS,
 equivalence, crossings, the testbench on RTL and netlists, coverage and
 mutants passed in the same run. Timing through the SRAMs rests on their
 typical-only view, and those paths are estimates.
 
-The top is not yet signed off. Its first full sign-off run failed eight checks
-(equiv, rtl, routing, ir, clocks, sdc, levels and record). The third top
-layout then passed ir, grid, routing, slack, clocks, electrical and sdc, run
-on those checks alone with a copy of the top's configuration that has the
-entries the project's configuration still lacks (run record 'Top sign-off').
-A full run of the top on the project's configuration is not yet run.
+The top's figures below are those of its final sign-off run.
 
-.. list-table:: Top, third layout
+.. list-table:: Top sign-off
    :header-rows: 1
 
    * - figure
      - value
    * - setup slack, SS, and hold slack, FF
-     - +13.8 ps, +5.4 ps
+     - +35.4 ps, +3.6 ps
    * - clock pin slew, TT (at most 60 ps)
-     - 26.6 ps
+     - 26.1 ps
    * - static IR drop, VDD and VSS (at most 2.25%)
-     - 1.14%, 1.36%
+     - 1.24%, 1.36%
+   * - workload power, partitions included
+     - 159.2 mW
    * - router violations
      - 0
    * - die
-     - 550.584 x 173.070 um
+     - 551.232 x 172.53 um
 
 Views
 -----
@@ -80,11 +79,11 @@ none is committed.
      - top level merged with the partition's GDS, SRAMs as empty cells
    * - LEF
      - abstract with pins on the south edge, M6 open in the band
-     - not yet built
+     - not built (the plane is the chip's top here)
    * - Liberty
      - timing model at SS, TT and FF, from the routed partition, with the
        clock tree's insertion delay
-     - not yet built
+     - not built (the plane is the chip's top here)
    * - netlist
      - scan-stitched, after the last change to the layout
      - the same, with the partitions as instances
@@ -115,10 +114,9 @@ once from flat timing of both levels with extracted parasitics, in which every
 boundary path of all four instances met, in both modes, at SS and FF (run
 record 'Flat timing across both levels', on the second top layout). The
 figures before and after are in 'Specification', section 'Timing budgets',
-and in the run record 'Partition port budgets'. The partition's sign-off was
-judged against the initial budgets, and a sign-off against the budgets after
-the rebudget is not yet run. Flat timing of the third top layout is not yet
-run. A chip that changes the top's floorplan must run the budget script
+and in the run record 'Partition port budgets'. Both levels were rebuilt on
+the budgets after the rebudget and signed off on them, and flat timing of
+that pair passes (least setup slack 58.9 ps, least hold slack 70.3 ps). A chip that changes the top's floorplan must run the budget script
 and the flat timing again, and must not give one instance a constraint set of
 its own.
 
@@ -201,9 +199,9 @@ pitch, each modelled by a 3 x 3 set of feed points at 10 um across its pad. A
 bump map with fewer or smaller bumps over the plane needs the top's IR check
 to be run again with that map.
 
-The partition drops 0.47% on VDD and 0.52% on VSS, and the top's third
-layout 1.14% and 1.36%, so the two levels drop 1.61% and 1.88% together
-against 3%. The project's own check of that sum is not yet run.
+The partition drops 0.37% on VDD and 0.37% on VSS, and the top 1.24% and
+1.36% with every partition's current, so the two levels drop 1.61% and 1.73%
+together against 3% (``make check-ir``).
 
 Upstream partner
 ----------------

@@ -668,8 +668,9 @@ draws the current of a whole pad through one via stack.
      - 'Top sign-off'
 
 The worst partition points are clock leaf buffers at the north end of the
-channels. Added by hand, the two levels drop 1.61% on VDD and 1.88% on VSS
-against 3%. The project's own check of that sum is not yet run.
+channels. In the final sign-off runs the partition drops 0.37% on both rails
+and the top 1.24% on VDD and 1.36% on VSS, so the two levels drop 1.61% and
+1.73% together against 3% (``make check-ir``).
 
 Timing budgets
 --------------
@@ -748,8 +749,11 @@ the worst slack that was then measured on each stage, at SS.
 Flat timing ran on the second top layout. The top's third layout, with the
 denser grid, gave +13.8 ps of setup at SS and +5.4 ps of hold at FF in its
 sign-off timing checks, on its worst path from the slot return pins of
-``u_part3`` into the pending credit count (run record 'Top sign-off'). Flat
-timing of the third layout is not yet run, and the top is not yet signed off.
+``u_part3`` into the pending credit count (run record 'Top sign-off'). On the
+rebudgeted pair the top is signed off with +35.4 ps of setup and +3.6 ps of
+hold, and flat timing passes with at least 58.9 ps of setup and 70.3 ps of
+hold slack at every group and copy (run records 'Top sign-off on the rebuilt
+partition' and 'Flat timing across both levels').
 
 The plan's slack on the CRC check, on the ingress lookup and on the inbound
 bus was far too large. The partition's own worst path is the inbound clock
@@ -792,8 +796,10 @@ from the mean clock arrival at the partition registers. The initial budget
 gives each side its estimated delay and half of the spare. It was rebudgeted
 once from flat timing of both levels with extracted parasitics, in which every
 boundary path of every instance met, in both modes, at SS and FF. Each budget
-was then moved to the middle of the slack that flat timing found (run record
-'Partition port budgets').
+was then moved so that both levels keep the same share of the slack that flat
+timing found: the partition's own worst slack per group comes from its
+sign-off run, the top's share is the flat slack less that, and the budget
+moves by half their difference (run record 'Partition port budgets').
 
 .. list-table:: Partition port budgets, ps (delay outside the partition)
    :header-rows: 1
@@ -808,13 +814,13 @@ was then moved to the middle of the slack that flat timing found (run record
      - in
      - 647, 9
      - 102
-     - 719, 2
+     - 620, 2
      - ``u_part3``, ``u_part1``
    * - slot return (``xp_free``)
      - out
      - 600, -29
      - 52
-     - 640, -8
+     - 648, -8
      - ``u_part3``, ``u_part2``
    * - outbound (``ob_*``)
      - out
@@ -826,25 +832,27 @@ was then moved to the middle of the slack that flat timing found (run record
      - in
      - 415, 9
      - 276
-     - 451, 15
+     - 437, 15
      - ``u_part2``, ``u_part3``
    * - credit limit (``cfg_credit_limit``)
      - in
      - 436, 9
      - 205
-     - 660, 51
+     - 630, 51
      - ``u_part1``, ``u_part1``
    * - reset (``rst_n``)
      - in
      - 633, 9
      - 304
-     - 610, 61
+     - 602, 61
      - ``u_part0``, ``u_part2``
 
 The initial budgets come from the floorplan with the 55.08 um strip, and the
 flat timing from the layout with the 73.44 um strip. The partition's sign-off
-passed against the initial budgets. A partition sign-off against the budgets
-after the rebudget is not yet run.
+passed against the initial budgets, and again, with +39.1 ps of setup, after
+the rebudget, whose rule is given in the run record 'Partition port budgets'
+(inbound 620, slot return 648, outbound 618, egress credit 437, credit limit
+630 and reset 602 ps).
 
 Scan and clock gating
 ---------------------

@@ -112,8 +112,10 @@ with less slack on the far copies::
      - 271.6 / 454.0 / 496.7 / 105.0
      - 238.0 / 154.1 / 112.8 / 282.8
 
-The inbound bits now reach ``u_part3`` 726 ps after the mean, 7 ps past the
-rebudgeted 719 ps, and the reset 675 ps after it, 65 ps past its 610 ps.
+On the third layout the inbound bits reached ``u_part3`` 726 ps after the
+mean, 7 ps past the first rebudget's 719 ps, and the reset 675 ps after it,
+65 ps past that rebudget's 610 ps (the rebudget finally used is in the run
+record 'Partition port budgets').
 Both still meet in flat timing because the partition's paths behind those
 pins are short. The rebudget was made once, from the second layout, and is
 not repeated. These two groups must be brought back within their budgets at
@@ -126,3 +128,36 @@ Flat timing has not been run on a partition run made with the rebudgeted
 constraints. The drivers that the
 parasitics leave out (1,296 in the first run, full-adder carry outputs)
 drive no load, and no loaded net was left without parasitics.
+
+Final pair
+----------
+
+Flat timing was run again on the partition rebuilt on the rebudgeted
+constraints (its sign-off of 07:33) and the top rebuilt on its views (the
+first sign-off run of 08:00)::
+
+  flat timing: PASS, table in /var/cache/ritzville/build/flat/flat_timing.txt
+
+.. list-table:: Worst setup slack at SS through each copy's pins, functional mode, ps (u_part0 / 1 / 2 / 3)
+   :header-rows: 1
+
+   * - group
+     - setup
+   * - inbound
+     - 82.0 / 139.9 / 156.9 / 116.4
+   * - slot return
+     - 86.5 / 58.9 / 111.2 / 89.2
+   * - outbound
+     - 105.7 / 75.0 / 90.4 / 100.5
+   * - egress credit
+     - 347.5 / 279.5 / 267.4 / 322.9
+   * - credit limit
+     - 146.8 / 226.3 / 271.5 / 177.9
+   * - reset
+     - 372.1 / 528.6 / 615.6 / 454.4
+
+The least hold slack at FF over every group and copy is 70.3 ps, and every
+shift-mode setup slack is above 5.3 ns. Against the layout that gave the
+rebudget, the least setup slack rose from 51.8 to 58.9 ps, and the inbound
+group, whose budget fell from 647 to 620 ps, keeps at least 82 ps at every
+copy.

@@ -1,0 +1,179 @@
+Runs
+====
+
+Every run that decided something, in order, with its record. Setup is the
+worst slack at SS and hold the worst at FF, in ps; TNS is the setup total.
+Overflow counts the global-route edges over the adjusted capacity (all with
+free tracks left, so detailed routing cleared them). DRC counts the router's
+violations after detailed routing, or sign-off's DRC verdict where it ran.
+Area is the standard cell area, fill and taps aside. All runs use 4 threads.
+
+.. list-table:: Partition ``xbar_part``
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area, um2
+   * - part-01-sizing
+     - synthesis at 6, 7 and 8 slots
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 1,863 (8 slots)
+   * - part-03-place
+     - placement
+     - +90.5
+     - 0
+     - +15.0
+     - not run
+     - not run
+     - 2,390
+   * - part-04-cts
+     - clock tree
+     - +17.2
+     - 0
+     - +14.9
+     - not run
+     - not run
+     - 2,673
+   * - part-05-route
+     - routing
+     - +20.8
+     - 0
+     - +13.1
+     - 12
+     - 0
+     - 2,722
+   * - part-06-signoff
+     - full sign-off, FAIL on IR drop (31.1%)
+     - +23.4
+     - 0
+     - +12.5
+     - 12
+     - pass
+     - 2,722
+   * - part-07-grid
+     - routing with the band moved south and the new grid
+     - +18.7
+     - 0
+     - +12.6
+     - 156
+     - 0
+     - 2,714
+   * - part-07-signoff
+     - full sign-off, PASS (IR 0.47% and 0.52%)
+     - +23.3
+     - 0
+     - +10.3
+     - 156
+     - pass
+     - 2,714
+   * - budgets, first rebudget
+     - routing and ECO, setup missed on the inbound clock-gate enables
+     - -11.7
+     - -40.3
+     - +15.0
+     - not recorded
+     - not recorded
+     - 2,823
+   * - budgets, rebudget used
+     - routing
+     - +32.1
+     - 0
+     - +12.7
+     - not recorded
+     - 0
+     - 2,759
+   * - part-08-signoff
+     - full sign-off on the rebudgeted constraints, PASS (IR 0.37%)
+     - +39.1
+     - 0
+     - +12.3
+     - not recorded
+     - pass
+     - 2,759
+
+.. list-table:: Top ``xbar_plane``
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area, um2
+   * - plane-place
+     - placement, ideal clocks
+     - +54.1
+     - 0
+     - -3.7
+     - not run
+     - not run
+     - 4,054
+   * - plane-03-signoff, first layout
+     - full sign-off, FAIL (routing shorts at the partition edges, clock
+       slew, IR, port entries, equivalence of the partition scan inputs)
+     - +7.5
+     - 0
+     - +6.1
+     - not recorded
+     - pass
+     - not recorded
+   * - plane-02-route, second layout
+     - routing and selected sign-off checks, FAIL on IR (2.74%)
+     - +37.0
+     - 0
+     - +6.2
+     - 295
+     - 0
+     - 5,976
+   * - plane-02-route, third layout
+     - routing and selected sign-off checks, IR 1.14% and 1.36%
+     - +13.8
+     - 0
+     - +5.4
+     - 437
+     - 0
+     - 6,092
+   * - plane-04-flat, second layout
+     - flat timing of both levels, PASS; source of the rebudget
+     - +51.8 (least, any group)
+     - 0
+     - +47.7
+     - not applicable
+     - not applicable
+     - not applicable
+   * - plane-05-signoff, first run
+     - top rebuilt on the rebuilt partition, full sign-off, FAIL on levels
+       only (the partition's report was not yet written)
+     - +35.4
+     - 0
+     - +3.6
+     - not recorded
+     - pass
+     - 6,168
+   * - plane-05-signoff, second run
+     - full sign-off, PASS
+     - +35.4
+     - 0
+     - +3.6
+     - not recorded
+     - pass
+     - 6,168
+   * - plane-04-flat, final pair
+     - flat timing of the rebuilt partition and top, PASS
+     - +58.9 (least, any group)
+     - 0
+     - +70.3
+     - not applicable
+     - not applicable
+     - not applicable
