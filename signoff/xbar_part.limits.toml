@@ -23,3 +23,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# partition outline fixed at RTL freeze: 132.192 x 93.96 um, 1.41:1, 46% at the floorplan
+[[goal]]
+figure = "die_area_um2"
+min = 12420
+max = 12422

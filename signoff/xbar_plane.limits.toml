@@ -68,3 +68,8 @@ min = 542.7
 [[goal]]
 figure = "bench_latency_cycles"
 max = 13
+
+# ingress at one beat per cycle on every input, unicast, all inputs backlogged
+[[goal]]
+figure = "bench_unicast_ingress_gbps"
+min = 542.7
