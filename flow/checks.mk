@@ -65,6 +65,8 @@ check-selftest:
 	$(call selftest_case,part-outline,1,FAIL outline,$(CHECK_PART_PLACED) $(CHECK_CASES)/part_outline_tall.def)
 	$(call selftest_case,part-utilization,1,FAIL utilization,$(CHECK_PART_CASE) \
 	  --floorplan-def $(CHECK_CASES)/part_floorplan_dense.def --def $(CHECK_CASES)/part_placed.def)
+	$(call selftest_case,part-utilization-near,1,FAIL utilization,$(CHECK_PART_CASE) \
+	  --floorplan-def $(CHECK_CASES)/part_floorplan_loose.def --def $(CHECK_CASES)/part_placed.def)
 	$(call selftest_case,part-pin-side,1,FAIL pins/south,$(CHECK_PART_PLACED) $(CHECK_CASES)/part_pin_east.def)
 	$(call selftest_case,part-pin-layer,1,FAIL pins/layers,$(CHECK_PART_PLACED) $(CHECK_CASES)/part_pin_m4.def)
 	$(call selftest_case,part-memory-turned,1,FAIL memories/orientation,$(CHECK_PART_PLACED) $(CHECK_CASES)/part_sram_turned.def)

@@ -901,7 +901,7 @@ def check_part(report, design, settings, floorplan, args):
         report.item("utilization", False, "no floorplan-stage DEF given (--floorplan-def), and the DEF has placed cells")
     else:
         start, start_text, _ = floorplan.utilization()
-        report.item("utilization", abs(start - 46) <= 2, f"{start_text} in {floorplan.layout.path} (46% within 2 points)")
+        report.item("utilization", abs(start - 46) <= 1, f"{start_text} in {floorplan.layout.path} (46% within 1 point)")
     report.note(f"utilization of {design.layout.path}: {text}")
 
     check_pins(report, design)

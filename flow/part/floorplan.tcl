@@ -44,11 +44,9 @@ foreach inst [$block getInsts] {
 
 # memories: four columns of facing pairs, inputs 0-3 in the south row and 4-7 in the north row.
 # XP(i,0) is mirrored so that its pins face those of XP(i,1) across the channel of input i.
-proc place_outline {core_area} {
-  global block dbu aspect site site_width row_height grid memories memory_width memory_height
+proc place_outline {} {
+  global block site grid memories memory_width memory_height
   global core_width core_height column_width channel_width north_y south_y
-  set core_height [expr {round(sqrt($core_area / $aspect) / (2 * $row_height)) * 2 * $row_height}]
-  set core_width [expr {round($core_area / $core_height / (4 * $site_width)) * 4 * $site_width}]
   initialize_floorplan -site $site \
     -die_area [list 0 0 $core_width $core_height] \
     -core_area [list 0 0 $core_width $core_height]
@@ -80,10 +78,18 @@ proc place_outline {core_area} {
 }
 
 # memories stand on a grid of 8 rows, which is also a whole number of M4 tracks, so their pins
-# lie on tracks. A first outline counts the taps and end caps that its rows take, and the second
-# includes them.
+# lie on tracks. The outline must be a whole number of row pairs high and of four-site groups wide.
 set grid [expr {8 * $row_height}]
-place_outline [expr {($cell_area + $macro_area) / $utilization}]
+set core_width $die_width
+set core_height $die_height
+foreach {size step} [list $core_width [expr {4 * $site_width}] $core_height [expr {2 * $row_height}]] {
+  if {abs($size / $step - round($size / $step)) > 1e-6} {
+    error "outline $core_width x $core_height um is off the grid of $step um"
+  }
+}
+place_outline
+
+# utilization at the start, with the taps that the rows take
 insert_taps
 set tap_area 0.0
 foreach inst [$block getInsts] {
@@ -93,9 +99,12 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
 }
-place_outline [expr {($cell_area + $macro_area + $tap_area) / $utilization}]
-puts [format "core %.2f x %.2f um, cells %.1f um2, taps %.1f um2, macros %.1f um2" \
-  $core_width $core_height $cell_area $tap_area $macro_area]
+
+# the taps cut the rows at the macros, so the outline is laid again for the flow's own taps
+place_outline
+set start [expr {($cell_area + $macro_area + $tap_area) / ($core_width * $core_height)}]
+puts [format "core %.3f x %.3f um, cells %.1f um2, taps %.1f um2, macros %.1f um2, utilization %.1f%% against %.0f%%" \
+  $core_width $core_height $cell_area $tap_area $macro_area [expr {100 * $start}] [expr {100 * $utilization}]]
 
 # hold repair needs about five buffers on every memory input, in the channel beside its pins,
 # where placement leaves at least 1 - place_density of the rows free.

@@ -19,8 +19,10 @@ set dont_use $::env(LAYOUT_DONT_USE)
 # constraints
 set sdc constraints/xbar_part.sdc
 
-# floorplan
+# floorplan: outline fixed at RTL freeze, 46% at the floorplan and 1.4:1
 set site asap7sc7p5t
+set die_width 132.192
+set die_height 93.96
 set utilization 0.46
 set aspect 1.4
 set memory_master fakeregfile_64x64
