@@ -28,14 +28,14 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # port budgets, counted from the mean clock arrival
 set outside [at_mean_arrival clk]
 
-# scan ports, at 40% of the period until the top budgets them
+# scan ports at 40% of the period, which leaves the top's scan wiring far more than it needs
 set_input_delay {*}$outside [expr {0.4 * $period}] [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside [expr {0.4 * $period}] [get_ports {scan_out*}]
 
-# inbound, slot return, outbound, egress credit, limits and reset from the top floorplan,
-# or the flow's stand-in at 40% of the period until the top has written them
+# inbound, slot return, outbound, egress credit, limits and reset, as budgeted from flat timing
+# of both levels. The signed-off set is the only one, so a missing file stops the reader.
 set budgets constraints/xbar_part_budgets.sdc
 if {![file exists $budgets]} {
-  set budgets build/part/xbar_part_budgets.sdc
+  error "port budgets $budgets are missing"
 }
 source $budgets

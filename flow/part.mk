@@ -30,16 +30,11 @@ PART_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 PART_RTL = rtl/xbar_pkg.sv $(filter-out rtl/xbar_pkg.sv rtl/xbar_plane.sv rtl/xbar_sram_256x32.sv,$(wildcard rtl/xbar_*.sv))
 PART_SDC = constraints/xbar_part.sdc
 PART_SHIFT_SDC = constraints/xbar_part_shift.sdc
-PART_BUDGETS = $(firstword $(wildcard constraints/xbar_part_budgets.sdc) $(PART_DIR)/xbar_part_budgets.sdc)
+PART_BUDGETS = constraints/xbar_part_budgets.sdc
 PART_SLOTS = 8
 
 # the library clock gate inside the clock-gate wrapper
 PART_KEEP = *.u_icg
-
-# stand-in budgets until the top writes its own
-$(PART_DIR)/xbar_part_budgets.sdc: flow/part/budgets.tcl
-	@mkdir -p $(dir $@)
-	tclsh $< $@
 
 # synthesis
 PART_SYNTH = $(PART_DIR)/1_synth
