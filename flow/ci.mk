@@ -34,13 +34,16 @@ $(MACRO_VIEWS)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_
 .PHONY: macro-views
 macro-views: $(MACRO_VIEWS)/fakeregfile_64x64.lib $(MACRO_VIEWS)/fakeram7_256x32.lib
 
-# full sign-off of both levels from a clean checkout, then the project's own checks;
-# every step runs, and the target fails if any of them failed
+# full sign-off of both levels from a clean checkout, then the project's own checks; every step
+# runs, each with its wall time in the step list, and the target fails if any of them failed.
+# SIGNOFF_FLAGS passes --release or --record to both sign-off runs.
+SIGNOFF_FLAGS ?=
+SIGNOFF_LIST = $(BUILD)/signoff-steps.txt
 SIGNOFF_STEPS = \
   "$(MAKE) --no-print-directory macro-views part-final part-gds part-views" \
-  "signoff run signoff/xbar_part.toml --out $(BUILD)/signoff/xbar_part -j $(THREADS)" \
+  "signoff run signoff/xbar_part.toml --out $(BUILD)/signoff/xbar_part -j $(THREADS) $(SIGNOFF_FLAGS)" \
   "$(MAKE) --no-print-directory plane-final plane-gds plane-power" \
-  "signoff run signoff/xbar_plane.toml --out $(BUILD)/signoff/xbar_plane -j $(THREADS)" \
+  "signoff run signoff/xbar_plane.toml --out $(BUILD)/signoff/xbar_plane -j $(THREADS) $(SIGNOFF_FLAGS)" \
   "$(MAKE) --no-print-directory plane-flat" \
   "$(MAKE) --no-print-directory scan-shift-part scan-shift-plane" \
   "$(MAKE) --no-print-directory check-floorplan-part check-floorplan-plane CHECK_CHAINS=1" \
@@ -48,10 +51,13 @@ SIGNOFF_STEPS = \
 
 .PHONY: signoff
 signoff:
-	@failed=0; \
+	@mkdir -p $(BUILD); : > $(SIGNOFF_LIST); failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; sh -c "$$step" || { failed=$$((failed + 1)); echo "== failed: $$step"; }; \
+	  echo "== $$step"; start=$$(date +%s); \
+	  if sh -c "$$step"; then verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); echo "== failed: $$step"; fi; \
+	  printf '%s\t%d s\t%s\n' "$$verdict" $$(($$(date +%s) - start)) "$$step" >> $(SIGNOFF_LIST); \
 	done; \
+	cat $(SIGNOFF_LIST); \
 	if [ $$failed -ne 0 ]; then echo "signoff: $$failed steps failed"; exit 1; fi
 
 # hand-off views of both levels in one folder
