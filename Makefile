@@ -8,6 +8,7 @@ include mk/content.mk
 -include flow/part.mk
 -include flow/plane.mk
 -include flow/checks.mk
+-include flow/doc.mk
 
 .PHONY: all
 all: bench handoff

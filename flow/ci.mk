@@ -7,7 +7,7 @@ $(PART_DIR)/2_floorplan.def: $(PART_DIR)/2_floorplan.odb flow/ci/def.tcl
 
 
 .PHONY: ci ci-sources ci-early ci-floorplan
-ci: ci-sources part-ci ci-early ci-floorplan check-selftest
+ci: doc ci-sources part-ci ci-early ci-floorplan check-selftest
 
 ci-sources: macro-views
 	signoff run signoff/xbar_part.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/xbar_part -j $(THREADS)
