@@ -103,7 +103,7 @@ class Plane:
 
     # one valid beat of a line, returning the cells that it closes
 
-    def beat(self, port, tag, data, header, crc, sop, eop, credit_ok=True):
+    def beat(self, port, tag, data, header, crc, sop, eop, credit_ok=True, lookup_lost=False):
         closed = []
         cell = self.open[port]
         if sop:
@@ -113,6 +113,8 @@ class Plane:
             cause = None
             if not credit_ok:
                 cause = NO_CREDIT
+            elif lookup_lost and is_multicast(header):
+                cause = BUSY
             elif masks == (0, 0):
                 cause = EMPTY_MASK
             elif 0 in masks:
@@ -124,12 +126,15 @@ class Plane:
         else:
             cell.data.append(data)
         cell = self.open[port]
+        # the lowest code counts, so a bad crc outranks every start cause and a ninth beat outranks busy
         if eop and len(cell.data) <= BEATS:
-            if cell.cause is None and crc16(cell.header, cell.data) != crc:
+            if crc16(cell.header, cell.data) != crc:
                 cell.cause = CRC
             closed.append(self.close(port, cell.cause, pulse=cell.cause is not None))
         elif len(cell.data) > BEATS:
-            closed.append(self.close(port, LONG if cell.cause is None else cell.cause, pulse=True))
+            if cell.cause is None or cell.cause > LONG:
+                cell.cause = LONG
+            closed.append(self.close(port, cell.cause, pulse=True))
         return closed
 
     def close(self, port, cause, pulse):

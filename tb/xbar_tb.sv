@@ -36,6 +36,7 @@ module xbar_tb;
   localparam int OP_REPORT = 15;
   localparam int OP_BACKLOG = 16;
   localparam int OP_FLOOD = 17;
+  localparam int OP_CREDITS = 18;
   localparam int OP_SETUP = 'h3F;
 
   localparam int FLAG_RESOLVE = 1;
@@ -49,6 +50,7 @@ module xbar_tb;
   localparam int KIND_THROUGHPUT = 0;
   localparam int KIND_RATE = 1;
   localparam int KIND_STALL = 2;
+  localparam int KIND_LINE_RATE = 3;
 
   localparam int RESET_CORE = 0;
   localparam int RESET_REGISTER = 1;
@@ -546,6 +548,15 @@ module xbar_tb;
         $display("BENCH single flow rate %.3f of line rate against SLOTS/8 = %.3f", worst,
                  real'(xbar_pkg::SLOTS) / 8.0);
         $display("FIGURE single_flow_rate %.3f", worst);
+        $display("FIGURE unicast_window_end_ns %.1f", $realtime);
+        $display("FIGURE unicast_ingress_gbps %.2f", ingress);
+      end
+      KIND_LINE_RATE: begin
+        for (int j = 0; j < PORTS; j++) begin
+          if (outputs[j] && out_beats[j] != measure_cycles)
+            fail($sformatf("output %0d drained %0d beats of a single flow in %0d cycles, expected one a cycle",
+                           j, out_beats[j], measure_cycles));
+        end
       end
       default: begin
         for (int j = 0; j < PORTS; j++) begin
@@ -709,6 +720,7 @@ module xbar_tb;
           @(posedge clk);
           measuring = 1'b1;
           if (int'(command[2]) == KIND_THROUGHPUT) $display("FIGURE window_start_ns %.1f", $realtime);
+          if (int'(command[2]) == KIND_RATE) $display("FIGURE unicast_window_start_ns %.1f", $realtime);
         end
 
         OP_MEASURE_STOP: measure_stop(int'(command[2]), command[3][7:0]);
@@ -746,6 +758,14 @@ module xbar_tb;
           end
           foreach (flood_left[i]) while (flood_left[i] > 0) @(posedge clk);
           repeat (8) @(posedge clk);
+        end
+
+        OP_CREDITS: begin
+          for (int k = 0; k < PORTS; k++) begin
+            if (credit_count[int'(command[2])][k] != int'(command[3][8*k+:8]))
+              fail($sformatf("partner %0d holds %0d credits of crosspoint (%0d,%0d), expected %0d", int'(command[2]),
+                             credit_count[int'(command[2])][k], int'(command[2]), k, int'(command[3][8*k+:8])));
+          end
         end
 
         default: begin

@@ -18,7 +18,7 @@ NONE = 0xFF
 # script opcodes, as decoded by the bench
 END, WRITE, READ, RELEASE, WAIT_SENT, DRAIN, IDLE, CORE_RESET, REG_RESET = range(9)
 MEASURE_START, MEASURE_STOP, RECEIVER, SWEEP, SPURIOUS = range(9, 14)
-LATENCY, REPORT, BACKLOG, FLOOD = range(14, 18)
+LATENCY, REPORT, BACKLOG, FLOOD, CREDITS = range(14, 19)
 SETUP = 0x3F
 
 # flags of a command
@@ -31,7 +31,7 @@ DURING = 32
 TIMED = 64
 
 # measurement kinds and receiver modes
-THROUGHPUT, RATE, STALL = range(3)
+THROUGHPUT, RATE, STALL, LINE_RATE = range(4)
 PROMPT, RANDOM_DELAY, HOLD = range(3)
 
 # reset kinds of a sweep, and its access
@@ -55,6 +55,7 @@ class Record:
         self.credit_ok = options.get("credit_ok", True)
         self.zero_guard = options.get("zero_guard", 0)
         self.write_index = options.get("write_index", NONE)
+        self.lookup_lost = options.get("lookup_lost", False)
         self.outcome = None
         if self.crc is None:
             self.crc = crc16(header, data) if self.eop else 0
@@ -133,7 +134,7 @@ class Case:
                 last = k == len(data) - 1
                 closed += self.plane.beat(record.port, record, word, record.header, record.crc,
                                           record.sop and k == 0, record.eop and last,
-                                          record.credit_ok)
+                                          record.credit_ok, record.lookup_lost)
             for outcome in closed:
                 outcome.tag.outcome = outcome
         self.done = len(self.records)
@@ -156,9 +157,9 @@ class Case:
         self.command(READ, flags, address, expect=self.plane.read(address),
                      alternative=alternative, a=a)
 
-    def read_drops(self, causes=range(CAUSES)):
+    def read_drops(self, causes=range(CAUSES), ports=range(PORTS)):
         for cause in causes:
-            for port in range(PORTS):
+            for port in ports:
                 self.read(drop_address(cause, port))
 
     def release(self):
@@ -435,22 +436,84 @@ def errors():
     case.release()
     case.drain()
 
-    # a partner that sends without credit while output 7 is stopped
+    # A partner that sends without credit while output 7 is stopped and crosspoint (3,7) holds 8
+    # stored cells. Each event is sent alone, and the counters of the input and its credits are
+    # checked after it.
     cheat, stopped = 3, 7
+    no_credit = {"credit_ok": False, "zero_guard": 1 << stopped}
+
+    def check(stored):
+        case.command(WAIT_SENT, a=case.phase - 1)
+        case.command(IDLE, a=30)
+        counts = [8] * PORTS
+        counts[stopped] -= stored
+        case.command(CREDITS, a=cheat, b=sum(count << 8 * k for k, count in enumerate(counts)))
+        case.read_drops(ports=[cheat])
+
+    def settled(stored):
+        case.release()
+        case.settle()
+        check(stored)
+
     case.write(LIMIT_BASE + stopped, 0)
     for _ in range(8):
         case.cell(cheat, case.unicast(stopped), rng.randrange(1, 9))
-    guard = 1 << stopped
-    case.cell(cheat, case.unicast(stopped), 2, credit_ok=False, zero_guard=guard)
-    case.cell(cheat, case.multicast(groups[0]), 3, credit_ok=False, zero_guard=guard)
+    settled(8)
+    case.cell(cheat, case.unicast(stopped), 2, **no_credit)
+    settled(8)
+    case.cell(cheat, case.multicast(groups[0]), 3, **no_credit)
+    settled(8)
+
+    # the start that cuts the first cell short is a single-beat cell without credit itself, so two
+    # drops of cause 1 meet at one edge
+    case.cell(cheat, case.unicast(stopped), 3, eop=False, **no_credit)
+    case.cell(cheat, case.unicast(stopped), 1, **no_credit)
+    settled(8)
+    case.cell(cheat, case.multicast(groups[1]), 4, eop=False, **no_credit)
     case.cell(cheat, case.unicast(2), 4)
-    case.release()
-    case.settle()
-    case.command(WAIT_SENT, a=case.phase - 1)
-    case.command(IDLE, a=40)
+    settled(8)
     case.write(LIMIT_BASE + stopped, 8)
     case.drain()
     case.read_drops()
+
+    # A table write waits while the input starts a multicast cell in every cycle, and after 16
+    # cycles takes the lookup of the cell that starts next. The cells go to empty groups, whose
+    # credits come back with the drop pulse, so the partner never runs short. Which cell loses its
+    # lookup depends on when the write reaches the core, and only the counters show it, so the
+    # model marks one of them.
+    case.write(LIMIT_BASE + stopped, 0)
+    for _ in range(2):
+        case.cell(cheat, case.unicast(stopped), rng.randrange(1, 9))
+    settled(2)
+    stream = [case.cell(cheat, case.multicast(rng.choice(empty)), 1) for _ in range(64)]
+    stream[len(stream) // 3].lookup_lost = True
+    case.release()
+    case.command(IDLE, a=4)
+    case.settle()
+    word = 3
+    case.write(GROUP_BASE + word, case.plane.read(word) ^ 0xFFFFFFFF | 0x01010101)
+    check(2)
+    case.read(GROUP_BASE + word)
+
+    # the replica of that input holds the new word
+    for group in range(4 * word, 4 * word + 4):
+        case.cell(cheat, case.multicast(group), rng.randrange(1, 9))
+    case.release()
+    case.write(LIMIT_BASE + stopped, 8)
+    case.drain()
+
+    # every flow back at one beat a cycle, eight inputs to eight outputs at a time
+    for shift in range(PORTS):
+        for _ in range(50):
+            for port in range(PORTS):
+                case.cell(port, case.unicast((port + shift) % PORTS), 1, reorder=True)
+        case.release()
+        case.command(IDLE, a=16)
+        case.command(MEASURE_START, a=LINE_RATE)
+        case.command(IDLE, a=32)
+        case.command(MEASURE_STOP, a=LINE_RATE, b=0xFF)
+        case.drain()
+    case.read_drops([NO_CREDIT])
 
     # stray beats until every counter of cause 5 holds at its maximum
     flood = 0x10004
