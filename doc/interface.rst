@@ -257,10 +257,11 @@ Each input has its own replica of the 256-word group table, read at the start
 beat of every multicast cell. A write from the register port goes to all eight
 replicas. Each replica takes the write in a cycle in which its input starts no
 multicast cell. While a replica's write waits, the plane returns no credits to
-that input, so a correct partner runs out of multicast credit within 12 cycles.
+that input, so a partner whose cells are stored runs out of multicast credit
+within 12 cycles. Drop pulses still restore the credits of dropped cells, so a
+partner whose multicast cells keep being dropped can keep the write waiting.
 After 16 cycles of waiting the write takes the next cycle, and a multicast cell
-that starts in that cycle is dropped with cause 6. A correct partner never meets
-this.
+that starts in that cycle is dropped with cause 6.
 
 A cell that starts while a write is in progress sees the old or the new mask
 of its replica, and cells of one group on different inputs may see different

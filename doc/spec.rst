@@ -226,9 +226,17 @@ flow from one input to one output runs at ``SLOTS`` x L/(7+L) of line rate. At
 of line rate (407 Gb/s against 543 Gb/s), and at 7 slots 7/8 (475 Gb/s).
 Traffic that reaches an output from two or more inputs keeps it at one beat per
 cycle at any slot count from 6 to 8. At 8 slots the testbench's rate run
-measures a single flow of single-beat cells at 1.000 of line rate, and the
-workload run drains 542.95 Gb/s at the egress (recorded sign-off figures of
-``xbar_part``).
+measures a single flow of single-beat cells at 1.000 of line rate. In the same
+run all eight inputs are backlogged with unicast cells, one flow to each
+output, and the plane takes 542.95 Gb/s at its inputs
+(``unicast_ingress_gbps``, over 300 cycles). The workload run drains 542.95
+Gb/s at the egress.
+
+The workload's ingress figure (``ingress_gbps``, 253.66 Gb/s) is not the
+ingress capacity. It is the rate at which the inputs deliver beats while all
+eight outputs are saturated by traffic of which 35% is multicast, so each
+input beat leaves on about 2.1 outputs and the outputs hold the inputs to
+about 543/2.1 Gb/s.
 
 Egress credits
 --------------
@@ -263,12 +271,15 @@ core domain: the group tables, the credit limits and the drop counters.
 A group table write goes to all eight replicas. Each replica takes it on an edge
 at which its input starts no multicast cell. While the write of a replica
 waits, the top returns no credits to that input and holds them in the pending
-counts. A correct partner can then start at most 8 more multicast cells back to
-back, on the credits that it holds or has in flight, so its replica's write
-finds a free edge within the 12 cycles given in 'Interface', section 'Group
-tables'. After 16 cycles of
-waiting the write takes the next edge, and a multicast cell that starts on that
-edge is dropped with cause 6. A correct partner never meets this. The access is
+counts. A partner whose cells are all stored can then start at most 8 more
+multicast cells back to back, on the credits that it holds or has in flight,
+so its replica's write finds a free edge within the 12 cycles given in
+'Interface', section 'Group tables'. A drop pulse is not held back, because it
+restores the credits that the partner spent on a dropped cell. A partner whose
+multicast cells keep being dropped (for a bad CRC or an empty group) can
+therefore keep the write waiting. After 16 cycles of waiting the write takes
+the next edge, and a multicast cell that starts on that edge is dropped with
+cause 6. The testbench's errors run drives exactly this case. The access is
 acknowledged once every replica has been written.
 
 Resets
