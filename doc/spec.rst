@@ -997,7 +997,19 @@ The RTL is frozen from the first full pass of both levels to GDS and sign-off
 on. That pass used the partition outline of 132.192 x 93.96 um (1.41:1,
 46.0% utilization at the floorplan, every pin on the south edge) and the top
 outline of 551.232 x 172.53 um, and these outlines are fixed with the RTL.
-The flow still derives the partition outline from the synthesized area, so
-pinning it in the partition's settings is the first change after freeze.
-From then on an RTL change needs a reason from a report, a review or a
-failing test, named in its commit.
+The partition's settings pin that outline, and the floorplan reports the
+utilization that the synthesized area gives it. An RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
+
+.. list-table:: Changes after freeze
+   :header-rows: 1
+
+   * - module
+     - change
+     - reason
+   * - ``xbar_crc_beat``
+     - each CRC bit summed from kept parities of single bytes, the same
+       function
+     - sign-off's RTL check of ``xbar_plane`` left 418 of 18,607 compare
+       points (the CRC registers and those fed by the CRC compare) on 20,000
+       random cycles, because synthesis regroups and shares the wide parities
