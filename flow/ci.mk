@@ -60,17 +60,107 @@ signoff:
 	cat $(SIGNOFF_LIST); \
 	if [ $$failed -ne 0 ]; then echo "signoff: $$failed steps failed"; exit 1; fi
 
-# hand-off views of both levels in one folder
+# hand-off views of both levels in one folder, a sub-folder a level
 HANDOFF = $(BUILD)/handoff
+HANDOFF_PART = $(HANDOFF)/$(PART)
+HANDOFF_PLANE = $(HANDOFF)/$(PLANE)
+HANDOFF_LOGS = $(HANDOFF)/logs
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = slow typical fast
+
+# layout, netlist, parasitics and stream of each level, and the top's database with its four copies
+HANDOFF_PART_FINAL = $(foreach suffix,gds def v spef,$(HANDOFF_PART)/$(PART).$(suffix))
+HANDOFF_PLANE_FINAL = $(foreach suffix,gds def v spef odb,$(HANDOFF_PLANE)/$(PLANE).$(suffix))
+
+$(HANDOFF_PART_FINAL) &: $(PART_FINAL)/$(PART).def $(PART_FINAL)/$(PART).gds
+	@mkdir -p $(HANDOFF_PART)
+	cp $(foreach suffix,gds def v spef,$(PART_FINAL)/$(PART).$(suffix)) $(HANDOFF_PART)/
+
+$(HANDOFF_PLANE_FINAL) &: $(PLANE_FINAL)/$(PLANE).def $(PLANE_FINAL)/$(PLANE).gds
+	@mkdir -p $(HANDOFF_PLANE)
+	cp $(foreach suffix,gds def v spef,$(PLANE_FINAL)/$(PLANE).$(suffix)) $(HANDOFF_PLANE)/
+	cp $(PLANE_DIR)/6_route.odb $(HANDOFF_PLANE)/$(PLANE).odb
+
+# abstracts and timing views
+HANDOFF_PART_VIEWS = $(addprefix $(HANDOFF_PART)/,$(PART).lef $(foreach corner,$(HANDOFF_CORNERS),$(PART)_$(corner).lib))
+HANDOFF_PLANE_VIEWS = $(addprefix $(HANDOFF_PLANE)/,$(PLANE).lef $(foreach corner,$(HANDOFF_CORNERS),$(PLANE)_$(corner).lib))
+
+$(HANDOFF_PART_VIEWS): $(HANDOFF_PART)/%: $(PART_VIEWS)/%
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_PLANE_VIEWS): $(HANDOFF_PLANE)/%: $(PLANE_VIEWS)/% $(PLANE_VIEWS)/abstract_check.txt
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# the partition's constraint set as committed, with its budgets and their record
+HANDOFF_PART_SET = $(addprefix $(HANDOFF_PART)/,$(PART_SDC) $(PART_SHIFT_SDC) $(PART_BUDGETS))
+HANDOFF_BUDGETS = $(HANDOFF_PART)/budgets.rst $(HANDOFF_PART)/xbar_part_budgets.toml
+
+$(HANDOFF_PART_SET): $(HANDOFF_PART)/%: %
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_PART)/budgets.rst: runs/budgets.rst
+$(HANDOFF_PART)/xbar_part_budgets.toml: signoff/xbar_part_budgets.toml
+$(HANDOFF_BUDGETS):
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# Each mode's constraints as read behind the tree, written out for a timer
+# without the sign-off helper. The three corners are loaded together, so that
+# every port budget counts from one reference pin at all of them.
+part_handoff_env = HANDOFF_LEFS="$(PART_TECH_LEF) $(PART_CELL_LEFS) $(PART_MACRO_LEFS)" \
+  SLOW_LIBS="$(PART_SS_LIBS)" FAST_LIBS="$(PART_FF_LIBS)" TYPICAL_LIBS="$(PART_TT_LIBS)" \
+  STAGE_IN=$(PART_LAST).odb SPEF=$(PART_FINAL)/$(PART).spef
+plane_handoff_env = HANDOFF_LEFS="$(PART_TECH_LEF) $(PART_CELL_LEFS) $(ASAP7)/lef/fakeram7_256x32.lef $(PLANE_PART_ABSTRACT)" \
+  SLOW_LIBS="$(PLANE_SS_LIBS)" FAST_LIBS="$(PLANE_FF_LIBS)" TYPICAL_LIBS="$(PLANE_TT_LIBS)" \
+  STAGE_IN=$(PLANE_DIR)/6_route.odb SPEF=$(PLANE_FINAL)/$(PLANE).spef
+part_mode_sdc = $(if $(filter shift,$(1)),$(PART_SHIFT_SDC),$(PART_SDC))
+plane_mode_sdc = $(if $(filter shift,$(1)),$(PLANE_SHIFT_SDC),$(PLANE_SDC))
+
+# $(call handoff_sdc,ENVIRONMENT,SOURCE) and $(call handoff_sdc_check,SOURCE,TOP,NETLIST)
+handoff_sdc = @mkdir -p $(dir $@) $(HANDOFF_LOGS) && \
+  $(1) SDC=$(2) SDC_OUT=$@ THREADS=$(THREADS) $(LAYOUT) $(call LAYOUT_LOG,$(HANDOFF_LOGS)/$(notdir $(basename $@)).log) \
+  flow/common/handoff_sdc.tcl > /dev/null || (tail -20 $(HANDOFF_LOGS)/$(notdir $(basename $@)).log; exit 1)
+handoff_sdc_check = python3 scripts/check_handoff_sdc.py --sdc $@ --source $(1) --top $(2) --netlist $(3)
+
+HANDOFF_SDC_INPUTS = flow/common/handoff_sdc.tcl scripts/check_handoff_sdc.py
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_PART)/$(PART)_$(mode).sdc): $(HANDOFF_PART)/$(PART)_%.sdc: $(PART_SDC) $(PART_SHIFT_SDC) \
+    $(PART_BUDGETS) $(PART_FINAL)/$(PART).def $(HANDOFF_SDC_INPUTS)
+	$(call handoff_sdc,$(part_handoff_env),$(call part_mode_sdc,$*))
+	$(call handoff_sdc_check,$(call part_mode_sdc,$*),$(PART),$(PART_FINAL)/$(PART).v)
+
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_PLANE)/$(PLANE)_$(mode).sdc): $(HANDOFF_PLANE)/$(PLANE)_%.sdc: $(PLANE_SDC) $(PLANE_SHIFT_SDC) \
+    $(PLANE_FINAL)/$(PLANE).def $(PLANE_PART_SLOW_LIB) $(PLANE_PART_FAST_LIB) $(PLANE_PART_TYPICAL_LIB) $(HANDOFF_SDC_INPUTS)
+	$(call handoff_sdc,$(plane_handoff_env),$(call plane_mode_sdc,$*))
+	$(call handoff_sdc_check,$(call plane_mode_sdc,$*),$(PLANE),$(PLANE_FINAL)/$(PLANE).v)
+
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_PART)/$(PART)_$(mode).sdc $(HANDOFF_PLANE)/$(PLANE)_$(mode).sdc)
+
+# the hand-off set timed on its own in the open timer, setup at SS and hold at FF
+HANDOFF_TIMING_INPUTS = $(HANDOFF_PART_FINAL) $(HANDOFF_PLANE_FINAL) $(HANDOFF_PART_VIEWS) $(HANDOFF_SDCS) \
+  $(MACRO_VIEWS)/fakeregfile_64x64.lib $(MACRO_VIEWS)/fakeram7_256x32.lib scripts/handoff_timing.tcl
+
+$(HANDOFF)/timing.txt: $(HANDOFF_TIMING_INPUTS)
+	@mkdir -p $(HANDOFF_LOGS)
+	HANDOFF=$(HANDOFF) HANDOFF_LOGS=$(HANDOFF_LOGS) PART_SIGNOFF_RUN=$(PART_SIGNOFF_RUN) PLANE_SIGNOFF_RUN=$(PLANE_SIGNOFF_RUN) \
+	  PART_SLOW_LIBS="$(filter-out %/fakeregfile_64x64.lib,$(PART_SS_LIBS)) $(MACRO_VIEWS)/fakeregfile_64x64.lib" \
+	  PART_FAST_LIBS="$(filter-out %/fakeregfile_64x64.lib,$(PART_FF_LIBS)) $(MACRO_VIEWS)/fakeregfile_64x64.lib" \
+	  PLANE_SLOW_LIBS="$(call asap7_libs,SS,$(PART_VT)) $(MACRO_VIEWS)/fakeram7_256x32.lib $(HANDOFF_PART)/$(PART)_slow.lib" \
+	  PLANE_FAST_LIBS="$(call asap7_libs,FF,$(PART_VT)) $(MACRO_VIEWS)/fakeram7_256x32.lib $(HANDOFF_PART)/$(PART)_fast.lib" \
+	  sta -no_splash -exit scripts/handoff_timing.tcl
+
+HANDOFF_FILES = $(HANDOFF_PART_FINAL) $(HANDOFF_PLANE_FINAL) $(HANDOFF_PART_VIEWS) $(HANDOFF_PLANE_VIEWS) \
+  $(HANDOFF_PART_SET) $(HANDOFF_BUDGETS) $(HANDOFF_SDCS) $(HANDOFF)/timing.txt
+
+# the list of files, written afresh on every call, since it names the commit
+$(HANDOFF)/MANIFEST: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
+	python3 scripts/handoff_manifest.py $(HANDOFF) > $@
+	@cat $@
 
 .PHONY: handoff
-handoff: part-final part-gds part-views plane-final plane-gds
-	@mkdir -p $(HANDOFF)/xbar_part $(HANDOFF)/xbar_plane
-	cp $(PART_FINAL)/xbar_part.gds $(PART_FINAL)/xbar_part.v $(PART_FINAL)/xbar_part.spef $(PART_FINAL)/xbar_part.def $(HANDOFF)/xbar_part/
-	cp $(PART_VIEWS)/xbar_part.lef $(PART_VIEWS)/xbar_part_slow.lib $(PART_VIEWS)/xbar_part_typical.lib $(PART_VIEWS)/xbar_part_fast.lib $(HANDOFF)/xbar_part/
-	cp constraints/xbar_part.sdc constraints/xbar_part_shift.sdc constraints/xbar_part_budgets.sdc $(HANDOFF)/xbar_part/
-	cp $(PLANE_FINAL)/xbar_plane.gds $(PLANE_FINAL)/xbar_plane.v $(PLANE_FINAL)/xbar_plane.spef $(PLANE_FINAL)/xbar_plane.def $(HANDOFF)/xbar_plane/
-	cp constraints/xbar_plane.sdc constraints/xbar_plane_shift.sdc $(HANDOFF)/xbar_plane/
+handoff: $(HANDOFF)/MANIFEST
 
 # the small pictures of the routed levels that the documents show
 .PHONY: pictures

@@ -192,3 +192,43 @@ $(FLAT_DIR)/part_slack.csv: $(PART_SIGNOFF_RUN)/report.json scripts/part_groups.
 
 plane-rebudget: $(FLAT_DIR)/flat_budgets.csv $(FLAT_DIR)/part_slack.csv
 	python3 scripts/budgets.py --flat $< --part-slack $(FLAT_DIR)/part_slack.csv --record $(PLANE_DIR)/rebudget.json
+
+# views for the chip from the routed top: abstract and one timing view a corner, each corner in a
+# session of its own, timed on the extracted wires from constraints without the port drivers
+PLANE_VIEWS = $(PLANE_DIR)/views
+PLANE_VIEW_LOGS = $(PLANE_VIEWS)/logs
+PLANE_VIEW_CORNERS = slow fast typical
+PLANE_PART_TYPICAL_LIB = $(PLANE_PART_VIEWS)/xbar_part_typical.lib
+PLANE_TT_LIBS = $(call asap7_libs,TT,$(PART_VT)) $(PLANE_TABLE_LIB) $(PLANE_PART_TYPICAL_LIB)
+PLANE_VIEW_INPUTS = $(PLANE_FINAL)/$(PLANE).def $(PLANE_VIEWS)/$(PLANE).sdc flow/plane/views.tcl
+
+$(PLANE_VIEWS)/$(PLANE).sdc: $(PLANE_SDC)
+	@mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+# $(call plane_view,CORNER,LIBRARIES)
+plane_view = @mkdir -p $(PLANE_VIEW_LOGS) && \
+  $(plane_layout_env) STAGE_IN=$(PLANE_DIR)/6_route.odb SPEF=$(PLANE_FINAL)/$(PLANE).spef \
+  SDC=$(PLANE_VIEWS)/$(PLANE).sdc VIEW_CORNER=$(1) VIEW_LIBS="$(2)" \
+  $(LAYOUT) $(call LAYOUT_LOG,$(PLANE_VIEW_LOGS)/views_$(1).log) flow/plane/views.tcl > /dev/null \
+  || (tail -20 $(PLANE_VIEW_LOGS)/views_$(1).log; exit 1)
+
+$(PLANE_VIEWS)/$(PLANE)_slow.lib $(PLANE_VIEWS)/$(PLANE).lef &: $(PLANE_VIEW_INPUTS) $(PLANE_PART_SLOW_LIB)
+	$(call plane_view,slow,$(PLANE_SS_LIBS))
+
+$(PLANE_VIEWS)/$(PLANE)_fast.lib: $(PLANE_VIEW_INPUTS) $(PLANE_PART_FAST_LIB)
+	$(call plane_view,fast,$(PLANE_FF_LIBS))
+
+$(PLANE_VIEWS)/$(PLANE)_typical.lib: $(PLANE_VIEW_INPUTS) $(PLANE_PART_TYPICAL_LIB)
+	$(call plane_view,typical,$(PLANE_TT_LIBS))
+
+# the abstract read back after the technology, with its pins and obstructions by layer
+$(PLANE_VIEWS)/abstract_check.txt: $(PLANE_VIEWS)/$(PLANE).lef $(PLANE_FINAL)/$(PLANE).def scripts/check_abstract.py
+	openroad -python -exit scripts/check_abstract.py $(ASAP7)/lef/asap7_tech_1x_201209.lef $< $@.new \
+	  $(PLANE_FINAL)/$(PLANE).def > $(PLANE_VIEW_LOGS)/abstract_check.log 2>&1 \
+	  || (tail -20 $(PLANE_VIEW_LOGS)/abstract_check.log; rm -f $@.new; exit 1)
+	mv $@.new $@
+	@cat $@
+
+.PHONY: plane-views
+plane-views: $(PLANE_VIEWS)/abstract_check.txt $(foreach corner,$(PLANE_VIEW_CORNERS),$(PLANE_VIEWS)/$(PLANE)_$(corner).lib)
