@@ -24,11 +24,11 @@ PLANE_MACRO_HALO ?=
 
 .PHONY: check-floorplan-part check-floorplan-plane check-slvt check-ir check-selftest
 
-check-floorplan-part:
+check-floorplan-part: $(PART_PLACE_DEF) $(PART_FLOORPLAN_DEF)
 	$(CHECK_FLOORPLAN) --level part --def $(PART_PLACE_DEF) --floorplan-def $(PART_FLOORPLAN_DEF) \
 	  --settings flow/part/settings.tcl --lef $(CHECK_PART_LEFS) $(if $(CHECK_CHAINS),--chains)
 
-check-floorplan-plane:
+check-floorplan-plane: $(PLANE_PLACE_DEF) $(PLANE_PART_LEF)
 	$(CHECK_FLOORPLAN) --level plane --def $(PLANE_PLACE_DEF) --settings flow/plane/settings.tcl \
 	  --lef $(CHECK_PLANE_LEFS) $(PLANE_PART_LEF) $(if $(CHECK_CHAINS),--chains) \
 	  $(if $(PLANE_MACRO_HALO),--halo $(PLANE_MACRO_HALO))
@@ -37,7 +37,7 @@ check-floorplan-plane:
 PART_SLVT_INPUT ?= $(PART_PLACE_DEF)
 PLANE_SLVT_INPUT ?= $(PLANE_PLACE_DEF)
 
-check-slvt:
+check-slvt: $(PART_SLVT_INPUT) $(PLANE_SLVT_INPUT)
 	$(CHECK_TARGETS) slvt --level part=$(PART_SLVT_INPUT) --level plane=$(PLANE_SLVT_INPUT)
 
 # static IR drop of both levels, per rail

@@ -232,3 +232,7 @@ $(PLANE_VIEWS)/abstract_check.txt: $(PLANE_VIEWS)/$(PLANE).lef $(PLANE_FINAL)/$(
 
 .PHONY: plane-views
 plane-views: $(PLANE_VIEWS)/abstract_check.txt $(foreach corner,$(PLANE_VIEW_CORNERS),$(PLANE_VIEWS)/$(PLANE)_$(corner).lib)
+
+# the placement stage writes its DEF beside its database
+$(PLANE_DIR)/4_place.def: $(PLANE_DIR)/4_place.odb
+	@test -f $@
