@@ -59,6 +59,10 @@ CHECK_PART_CASE = $(CHECK_FLOORPLAN) --level part --settings $(CHECK_CASES)/part
 CHECK_PART_PLACED = $(CHECK_PART_CASE) --floorplan-def $(CHECK_CASES)/part_floorplan.def --def
 CHECK_PLANE_CASE = $(CHECK_FLOORPLAN) --level plane --lef $(CHECK_PLANE_LEFS) $(CHECK_CASES)/xbar_part_abstract.lef --chains
 CHECK_PLANE_PLACED = $(CHECK_PLANE_CASE) --settings $(CHECK_CASES)/plane_settings.tcl --def
+CHECK_HANDOFF_SDC = $(CHECK_PYTHON) scripts/check_handoff_sdc.py --source $(CHECK_CASES)/handoff_source.sdc \
+  --top handoff_block --netlist $(CHECK_CASES)/handoff_block.v --sdc
+# The cases print their findings, so the report file of the abstract check is dropped.
+CHECK_ABSTRACT = openroad -no_splash -python -exit scripts/check_abstract.py $(ASAP7)/lef/asap7_tech_1x_201209.lef
 
 check-selftest:
 	$(call selftest_case,part-good,0,: PASS,$(CHECK_PART_PLACED) $(CHECK_CASES)/part_placed.def)
@@ -103,4 +107,28 @@ check-selftest:
 	  --plane $(CHECK_CASES)/ir_plane_not_run.json)
 	$(call selftest_case,ir-missing,2,FAIL cannot run,$(CHECK_TARGETS) ir --part $(CHECK_CASES)/ir_part.json \
 	  --plane $(CHECK_CASES)/absent.json)
+	$(call selftest_case,handoff-good,0,: PASS,$(CHECK_HANDOFF_SDC) $(CHECK_CASES)/handoff_good.sdc)
+	$(call selftest_case,handoff-source,1,FAIL sources a file,$(CHECK_HANDOFF_SDC) $(CHECK_CASES)/handoff_source_kept.sdc)
+	$(call selftest_case,handoff-mean-arrival,1,FAIL calls the sign-off procedures,$(CHECK_HANDOFF_SDC) $(CHECK_CASES)/handoff_mean_arrival.sdc)
+	$(call selftest_case,handoff-port-delay,1,FAIL 1 of 2 outputs without an early and a late delay,$(CHECK_HANDOFF_SDC) \
+	  $(CHECK_CASES)/handoff_port_undelayed.sdc)
+	$(call selftest_case,handoff-case-analysis,1,FAIL no case analysis 0 on scan_en,$(CHECK_HANDOFF_SDC) \
+	  $(CHECK_CASES)/handoff_case_missing.sdc)
+	$(call selftest_case,handoff-driver-library,1,FAIL names a library,$(CHECK_HANDOFF_SDC) \
+	  $(CHECK_CASES)/handoff_driver_library.sdc)
+	$(call selftest_case,handoff-missing-sdc,2,FAIL cannot run,$(CHECK_HANDOFF_SDC) $(CHECK_CASES)/absent.sdc)
+	$(call selftest_case,abstract-good,0,: PASS,$(CHECK_ABSTRACT) $(CHECK_CASES)/abstract_good.lef /dev/null \
+	  $(CHECK_CASES)/abstract_block.def)
+	$(call selftest_case,abstract-vdd-m8,1,FAIL VDD has no port on M8,$(CHECK_ABSTRACT) \
+	  $(CHECK_CASES)/abstract_vdd_no_m8.lef /dev/null $(CHECK_CASES)/abstract_block.def)
+	$(call selftest_case,abstract-m8-obstructed,1,FAIL 1 obstructions on M8,$(CHECK_ABSTRACT) \
+	  $(CHECK_CASES)/abstract_m8_obstructed.lef /dev/null $(CHECK_CASES)/abstract_block.def)
+	$(call selftest_case,abstract-m7-open,1,FAIL M7 is not closed over the outline,$(CHECK_ABSTRACT) \
+	  $(CHECK_CASES)/abstract_m7_open.lef /dev/null $(CHECK_CASES)/abstract_block.def)
+	$(call selftest_case,abstract-pin-count,1,FAIL 6 pins in the layout,$(CHECK_ABSTRACT) \
+	  $(CHECK_CASES)/abstract_good.lef /dev/null $(CHECK_CASES)/abstract_block_extra_pin.def)
+	$(call selftest_case,abstract-missing-lef,2,FAIL cannot run,$(CHECK_ABSTRACT) $(CHECK_CASES)/absent.lef /dev/null \
+	  $(CHECK_CASES)/abstract_block.def)
+	$(call selftest_case,abstract-missing-def,2,FAIL cannot run,$(CHECK_ABSTRACT) $(CHECK_CASES)/abstract_good.lef /dev/null \
+	  $(CHECK_CASES)/absent.def)
 	@echo "check-selftest: PASS"

@@ -108,7 +108,7 @@ $(HANDOFF_BUDGETS):
 	cp $< $@
 
 # Each mode's constraints as read behind the tree, written out for a timer
-# without the sign-off helper. The three corners are loaded together, so that
+# without the sign-off SDC procedures. The three corners are loaded together, so that
 # every port budget counts from one reference pin at all of them.
 part_handoff_env = HANDOFF_LEFS="$(PART_TECH_LEF) $(PART_CELL_LEFS) $(PART_MACRO_LEFS)" \
   SLOW_LIBS="$(PART_SS_LIBS)" FAST_LIBS="$(PART_FF_LIBS)" TYPICAL_LIBS="$(PART_TT_LIBS)" \

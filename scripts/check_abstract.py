@@ -4,8 +4,26 @@ from collections import Counter
 
 import odb
 
+
+def cannot_run(reason):
+    print(f"FAIL cannot run: {reason}")
+    print("abstract check: FAIL, could not run")
+    sys.exit(2)
+
+
+if len(sys.argv) not in (4, 5):
+    cannot_run("arguments are TECH_LEF ABSTRACT_LEF REPORT [DEF]")
 tech_lef, lef, report, *rest = sys.argv[1:]
 def_file = rest[0] if rest else None
+
+# The LEF reader aborts the whole program on a file it cannot open, so each input is tried first.
+for path in [tech_lef, lef] + rest:
+    try:
+        with open(path):
+            pass
+    except OSError as error:
+        cannot_run(f"cannot read {path}: {error}")
+
 closed = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7"]
 supply_layers = ["M8", "M9"]
 
@@ -65,8 +83,11 @@ for master in masters:
 
     # every pin of the layout is in the abstract
     if def_file:
-        with open(def_file) as stream:
-            found = re.search(r"^PINS\s+(\d+)\s*;", stream.read(), re.M)
+        try:
+            with open(def_file) as stream:
+                found = re.search(r"^PINS\s+(\d+)\s*;", stream.read(), re.M)
+        except (OSError, UnicodeDecodeError) as error:
+            cannot_run(f"cannot read {def_file}: {error}")
         if not found:
             faults.append(f"{def_file} has no PINS section")
         elif int(found.group(1)) != signal + len(supply):
@@ -74,7 +95,10 @@ for master in masters:
 
 lines += [f"FAIL {fault}" for fault in faults]
 lines.append(f"abstract {lef}: " + ("FAIL" if faults else "PASS"))
-with open(report, "w") as stream:
-    stream.write("\n".join(lines) + "\n")
 print("\n".join(lines))
+try:
+    with open(report, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+except OSError as error:
+    cannot_run(f"cannot write {report}: {error}")
 sys.exit(1 if faults else 0)

@@ -10,8 +10,22 @@ parser.add_argument("--top", required=True)
 arguments = parser.parse_args()
 
 
+def cannot_run(reason):
+    print(f"FAIL cannot run: {reason}")
+    print(f"{arguments.sdc}: FAIL, could not run")
+    sys.exit(2)
+
+
+def read_text(path):
+    try:
+        with open(path) as stream:
+            return stream.read()
+    except (OSError, UnicodeDecodeError) as error:
+        cannot_run(f"cannot read {path}: {error}")
+
+
 def commands(path):
-    text = open(path).read().replace("\\\n", " ")
+    text = read_text(path).replace("\\\n", " ")
     return [line.strip() for line in text.splitlines() if line.strip() and not line.lstrip().startswith("#")]
 
 
@@ -23,10 +37,10 @@ def ports_of(command):
 
 
 # ports of the top module, bit by bit
-text = open(arguments.netlist).read()
+text = read_text(arguments.netlist)
 module = re.search(r"^module\s+" + re.escape(arguments.top) + r"\b(.*?)^endmodule", text, re.M | re.S)
 if not module:
-    sys.exit(f"{arguments.netlist} has no module {arguments.top}")
+    cannot_run(f"{arguments.netlist} has no module {arguments.top}")
 ports = {"input": [], "output": []}
 for direction, low, high, names in re.findall(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?([^;]+);", module.group(1), re.M):
     for name in (name.strip() for name in names.split(",")):
@@ -40,12 +54,12 @@ written = commands(arguments.sdc)
 source = commands(arguments.source)
 faults = []
 
-# nothing that needs the sign-off helper or another file
+# nothing that needs the sign-off SDC procedures or another file
 for command in written:
     if re.match(r"source\b", command):
         faults.append(f"sources a file: {command[:80]}")
     if re.search(r"\b(at_mean_arrival|mean_clock_arrival)\b", command):
-        faults.append(f"calls the helper: {command[:80]}")
+        faults.append(f"calls the sign-off procedures: {command[:80]}")
 
 # a driving cell tied to one corner's library is found at no other
 for command in written:

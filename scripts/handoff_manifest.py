@@ -14,7 +14,7 @@ def describe(path):
     if path.parent.name == "constraints":
         if name.endswith("_budgets.sdc"):
             return "port budgets, as committed", "", "func shift"
-        return "SDC as committed, needs the sign-off helper", "", "shift" if name.endswith("_shift.sdc") else "func"
+        return "SDC as committed, needs the sign-off SDC procedures", "", "shift" if name.endswith("_shift.sdc") else "func"
     if name.endswith(".sdc"):
         return "SDC", "", name.rsplit("_", 1)[1][:-4]
     if name.endswith(".lib"):
