@@ -99,6 +99,14 @@ Area is the standard cell area, fill and taps aside. All runs use 4 threads.
      - not recorded
      - pass
      - 2,759
+   * - clean-01-signoff, runs A and B
+     - clean checkout, full sign-off, PASS in both runs
+     - +39.1
+     - 0
+     - +12.3
+     - not recorded
+     - pass
+     - 2,759
 
 .. list-table:: Top ``xbar_plane``
    :header-rows: 1
@@ -177,3 +185,21 @@ Area is the standard cell area, fill and taps aside. All runs use 4 threads.
      - not applicable
      - not applicable
      - not applicable
+   * - clean-01-signoff, run A
+     - clean checkout, full sign-off, FAIL on the unicast ingress goal
+       (no figure yet); floorplan check could not run
+     - +35.4
+     - 0
+     - +3.6
+     - not recorded
+     - pass
+     - 6,168
+   * - clean-01-signoff, run B
+     - clean checkout with the CRC change, full sign-off PASS, flat timing
+       PASS; floorplan check could not run
+     - +38.0
+     - 0
+     - +9.7
+     - not recorded
+     - pass
+     - 6,317

@@ -3,6 +3,9 @@ xbar_part,bench_egress_gbps,542.95
 xbar_part,bench_ingress_gbps,253.66
 xbar_part,bench_latency_cycles,8
 xbar_part,bench_single_flow_rate,1
+xbar_part,bench_unicast_ingress_gbps,542.95
+xbar_part,bench_unicast_window_end_ns,430.5
+xbar_part,bench_unicast_window_start_ns,147.6
 xbar_part,bench_window_end_ns,2114.7
 xbar_part,bench_window_start_ns,983.1
 xbar_part,cell_area_um2,2758.77
@@ -21,18 +24,21 @@ xbar_plane,bench_egress_gbps,542.95
 xbar_plane,bench_ingress_gbps,253.66
 xbar_plane,bench_latency_cycles,8
 xbar_plane,bench_single_flow_rate,1
+xbar_plane,bench_unicast_ingress_gbps,542.95
+xbar_plane,bench_unicast_window_end_ns,430.5
+xbar_plane,bench_unicast_window_start_ns,147.6
 xbar_plane,bench_window_end_ns,2114.7
 xbar_plane,bench_window_start_ns,983.1
-xbar_plane,cell_area_um2,6167.97
+xbar_plane,cell_area_um2,6317.24
 xbar_plane,core_area_um2,39722.2
 xbar_plane,die_area_um2,95104.1
 xbar_plane,excepted_endpoints,344
 xbar_plane,exceptions,16
-xbar_plane,hold_slack_ns,0.003625
+xbar_plane,hold_slack_ns,0.009694
 xbar_plane,max_delays_ns,29.886
 xbar_plane,period_ns,0.943
-xbar_plane,power_mw,159.156
-xbar_plane,setup_slack_ns,0.035448
-xbar_plane,synth_cells,22861
+xbar_plane,power_mw,159.306
+xbar_plane,setup_slack_ns,0.03802
+xbar_plane,synth_cells,24925
 xbar_plane,timed_endpoints,27548
-xbar_plane,wire_length_um,789166
+xbar_plane,wire_length_um,746139
