@@ -77,3 +77,49 @@ each with no effect at the pins while the partner keeps its credits:
 The uncovered lines are the busy cause (a table write that takes a lookup's
 cycle), which a partner that keeps its credits never meets, and the count of
 a cut-short cell that had no credit.
+
+A partner that breaks the rules
+-------------------------------
+
+The errors run was extended to cover those lines. Input 3 first fills
+crosspoint (3,7) with output 7 stopped, then sends a unicast cell, a
+multicast cell and two cut-short cells, all without credit, and one cut by a
+single-beat cell without credit, so that two drops of cause 1 meet on one
+edge. For the busy cause it starts single-beat multicast cells to empty
+groups on every cycle for 64 cycles while group word 3 is written, so that
+each drop pulse gives the partner its credits back and the write waits 16
+cycles. Then cells pass through the new word, output 7 is released, and 8
+windows check all 64 single flows at one beat per cycle.
+
+The run checks the drop counters after each event, exactly one cause-6 drop
+beside the cause-2 drops, the partner's credits (none returned for a cell
+without credit), the scoreboard of every stored cell, and the line rate of
+every flow afterwards. Each check was seen to fail once on a deliberately
+wrong expectation in the model or the bench, which was then reverted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - wrong expectation
+     - message
+   * - drop counters
+     - a cut cell without credit counted as cut
+     - ``register 020b reads 00000004, expected 00000003``
+   * - busy cause
+     - the lost lookup ignored
+     - ``register 0213 reads 00000040, expected 00000041``
+   * - partner credits
+     - one credit expected back at (3,7)
+     - ``partner 3 holds 0 credits of crosspoint (3,7), expected 1``
+   * - line rate afterwards
+     - a one-cycle gap in the 3 to 3 flow
+     - ``output 3 drained 31 beats of a single flow in 32 cycles, expected one a cycle``
+
+With it, line and branch coverage of the top's bench reach 100% (419 of 419
+and 180 of 180). The mutant draw is the same, with the same three survivors.
+Even a partner that sends without credit cannot reach the ``free_any``
+survivor, because the top's copy of the credits drops the cell before its
+start beat is forwarded into a full crosspoint. Which cell of the busy window
+takes cause 6 depends on when the write reaches the core, so only the counts
+are checked.
