@@ -204,15 +204,17 @@ Mutants and coverage
 Sign-off's mutant check on the top-level testbench caught 25 of 30 mutants in
 its first draw, one short of the bar. Four survivors pointed at gaps, and the
 cutshort, table, limit and errors runs were extended to catch them. The
-figures after the fix are those of the run record 'Bench: coverage and
-mutants'.
+errors run was later extended again with a partner that breaks the rules
+(cells without credit, and a table write while the same input starts a
+multicast cell every cycle), which covered the last RTL lines. The figures
+after the fixes are those of the release run (run record 'Release 1.0').
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - first draw
-     - after the fix
+     - after the fixes
    * - mutants caught, all modules
      - 25 of 30
      - 28 of 30
@@ -221,23 +223,24 @@ mutants'.
      - 19 of 20
    * - lines covered
      - not recorded
-     - 99.0% (415 of 419)
+     - 100% (419 of 419)
    * - branches covered
      - not recorded
-     - 98.9% (178 of 180)
+     - 100% (180 of 180)
 
-The survivors left have no effect at the pins while the partners keep their
-credits: an inverted clock on the gate of one descriptor entry, which loads
-the same data half a cycle early into an entry that holds no live descriptor,
-an inverted reset term on an inbound data clock gate, and ``free_any`` of one
-crosspoint stuck at 1, which matters only for a start beat into a full
-crosspoint. The lines left uncovered are the busy drop cause and the count of
-a cut cell that had no credit, neither of which a correct partner meets.
+Three survivors are left, and each has no effect at the pins while the
+partners keep their credits: an inverted clock on the gate of one descriptor
+entry, which loads the same data half a cycle early into an entry that holds
+no live descriptor, an inverted reset term on an inbound data clock gate, and
+``free_any`` of one crosspoint stuck at 1, which matters only for a start beat
+into a full crosspoint. The top's copy of the credits stops such a beat even
+for a partner that sends without credit, so no testbench case can reach it
+(run record 'Bench: coverage and mutants').
 
 Changes after the review
 ------------------------
 
-The runs changed the floorplan and the top's grid in four places. These
+The runs changed the floorplan, the top's grid and one RTL module in five places. These
 changes have not been through a review of their own.
 
 .. list-table::
@@ -246,18 +249,39 @@ changes have not been through a review of their own.
    * - change
      - cause
      - run record
-   * - partition outline 131.544 x 94.5 um, not 145 x 104 um
-     - 10,321 cells synthesized against 24,000 estimated
+   * - partition outline 132.192 x 93.96 um, not 145 x 104 um, pinned in the
+       settings at RTL freeze
+     - 10,294 cells synthesized against 24,000 estimated
      - 'Partition sizing', 'Partition floorplan and power grid'
-   * - M6 band along the south edge (y 0 to 31.536 um), not over the north
+   * - M6 band along the south edge (y 0 to 31.344 um), not over the north
        SRAM row
      - the north row, fed only along M5, dropped 6.91% of static IR on VDD
        at 1.5 mW for each SRAM
      - 'Partition power grid with the band along the south edge'
-   * - strip of 73.44 um, not 55 um, die 550.584 x 173.070 um
+   * - strip of 73.44 um, not 55 um, die 551.232 x 172.53 um
      - global routing of the ingress broadcast failed in the 55.08 um strip
      - 'Top routing'
    * - top M7 straps at 5.4 um, M8 and M9 straps of 2.0 um at 10.8 um
      - the top dropped 2.74% on VDD with M7 at 10.8 um and M8 and M9 of
        1.6 um at 21.6 um
      - 'Top routing'
+   * - CRC bits summed from kept byte parities
+     - sign-off's RTL check of the top left 418 compare points on random
+       cycles, because synthesis regrouped the wide parities
+     - 'Release 1.0'
+
+Open items
+----------
+
+Nothing fails sign-off at either level. These points stay open at release:
+
+* The three mutant survivors above.
+* Every figure that rests on the SRAMs' typical-only timing views (paths
+  through an SRAM, with a 10% derate), and the SRAM power, which is the
+  specification's figure per macro. Power and IR drop are estimates for that
+  reason.
+* The SRAMs have no drawn layout in the kit, so DRC and LVS take them as their
+  LEF pins.
+* The locked limits plan 48,000 cells for the partition and 32,000 for the
+  top, twice the requirements' estimates of 24,000 and 16,000. The design
+  measures 10,294 and 24,925 synthesized cells, within both.

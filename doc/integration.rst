@@ -4,148 +4,153 @@ Integration
 The plane is delivered as one hardened top level, ``xbar_plane``, which
 contains four placed instances of one hardened partition, ``xbar_part``
 (``u_part0`` to ``u_part3``, all R0). The partition is used unchanged in all
-four places: one netlist, one layout and one constraint set. Its behaviour at
-the pins is given in 'Interface', and its structure, floorplan and budgets in
+four places: one netlist, one layout and one constraint set. A chip places the
+plane as a hard macro, 32 times in a fabric element. The behaviour at the pins
+is given in 'Interface', and the structure, floorplan and budgets in
 'Specification'.
 
-Both levels are signed off. The partition's full sign-off passed every
-applicable check on the layout rebuilt on the rebudgeted constraints, and
-the top's passed on the layout rebuilt on that partition's views, with the
-partition's report on the same GDS (run records 'Partition sign-off' in
-``runs/part-08-signoff.txt`` and 'Top sign-off on the rebuilt partition').
-Flat timing of both levels passes on every copy.
+Every figure in this chapter comes from the release run (run record 'Release
+1.0'), in which ``make signoff`` rebuilt both levels from a clean checkout and
+both passed sign-off with the release bars.
 
-.. list-table:: Partition sign-off
-   :header-rows: 1
-
-   * - figure
-     - value
-   * - setup slack, SS, ``func`` and ``shift``
-     - +39.1 ps, +5.85 ns
-   * - hold slack, FF
-     - +12.3 ps
-   * - port register skew, SS (at most 47.15 ps)
-     - 10.4 ps
-   * - static IR drop, VDD and VSS (at most 0.75%)
-     - 0.37%, 0.37%
-   * - power on the workload run
-     - 31.0 mW
-   * - egress on the workload run, latency
-     - 542.95 Gb/s, 8 cycles
-   * - cell area, die area
-     - 2,758.8 um2, 12,421 um2
-   * - wire length
-     - 177,603 um
-
-These are the recorded sign-off figures of ``xbar_part``. DRC, LVS,
-equivalence, crossings, the testbench on RTL and netlists, coverage and
-mutants passed in the same run. Timing through the SRAMs rests on their
-typical-only view, and those paths are estimates.
-
-The top's figures below are those of its final sign-off run.
-
-.. list-table:: Top sign-off
-   :header-rows: 1
-
-   * - figure
-     - value
-   * - setup slack, SS, and hold slack, FF
-     - +35.4 ps, +3.6 ps
-   * - clock pin slew, TT (at most 60 ps)
-     - 26.1 ps
-   * - static IR drop, VDD and VSS (at most 2.25%)
-     - 1.24%, 1.36%
-   * - workload power, partitions included
-     - 159.2 mW
-   * - router violations
-     - 0
-   * - die
-     - 551.232 x 172.53 um
-
-Views
------
-
-Every view is built by make from a clean checkout and the installed tools, and
-none is committed.
+Outline and pins
+----------------
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - ``xbar_part``
-     - ``xbar_plane``
-   * - GDS
-     - routed partition, SRAMs as empty cells of their names
-     - top level merged with the partition's GDS, SRAMs as empty cells
-   * - LEF
-     - abstract with pins on the south edge, M6 open in the band
-     - not built (the plane is the chip's top here)
-   * - Liberty
-     - timing model at SS, TT and FF, from the routed partition, with the
-       clock tree's insertion delay
-     - not built (the plane is the chip's top here)
-   * - netlist
-     - scan-stitched, after the last change to the layout
-     - the same, with the partitions as instances
-   * - SPEF
-     - extracted from the routed partition
-     - extracted from the routed top, partitions as instances
-   * - SDC
-     - ``func`` and ``shift``
-     - ``func`` and ``shift``
+   * - item
+     - value
+   * - die of ``xbar_plane``
+     - 551.232 x 172.53 um, origin at the lower left corner
+   * - die of ``xbar_part``
+     - 132.192 x 93.96 um, at x = 2.16, 140.40, 278.64 and 416.88 um and
+       y = 76.032 um in the plane
+   * - signal pins of the plane
+     - all on the south edge, on M5, at a pitch of 0.144 um (0.288 um for
+       the register port, clock, reset and scan pins)
+   * - ingress pins (``in_*``, ``in_credit``, ``in_credit_drop``)
+     - x = 199.0 to 351.6 um, lanes 0 to 3 west of the register port and
+       lanes 4 to 7 east of it
+   * - egress pins of outputs 2k and 2k+1
+     - under partition k, moved under ``u_part1`` and ``u_part2`` clear of the
+       ingress pins
+   * - routing layers
+     - signals M2 to M7, clock M4 to M7, supply mesh on M7 to M9
 
-The SRAM arcs in the partition's Liberty views rest on the SRAMs'
-typical-only view with a 10% derate, so every figure taken from them is an
-estimate. The SRAMs have no drawn layout in the kit, so they stay empty cells
-in both GDS views.
+The plane's abstract closes M1 to M7 and the cuts V1 to V7 over the whole die.
+M8 and M9 hold only the plane's supply mesh, and the abstract gives its straps
+as the ports of ``VDD`` and ``VSS``. A chip signal must not cross the plane on
+M1 to M7, and may cross it on M8 and M9 only between the plane's straps.
 
-Constraint set and budgets
---------------------------
+Power hookup
+------------
 
-The partition has one constraint set, a file per mode, used by all four
-instances without change. Its port budgets are derived by a script from the
-top floorplan. One input budget holds the farthest instance (``u_part0`` and
-``u_part3``) for setup and the nearest (``u_part1`` and ``u_part2``) for hold.
-Budgets count from the mean clock arrival at the registers.
+The plane has one supply net and one ground net (``VDD`` and ``VSS``, 0.7 V
+nominal). Its mesh has straps of 2.0 um at a pitch of 10.8 um on both M8 and
+M9, the two nets alternating, with M7 straps below at 5.4 um. The chip
+connects on M9 from bumps, or on M8 and M9 from its own grid. Each partition's
+supply pins are its M6 straps north of its band, which the plane joins from
+its M7 straps.
 
-The budgets were set once at the start, per port group (inbound, slot
-return, outbound, egress credit, credit limit and reset), and then rebudgeted
-once from flat timing of both levels with extracted parasitics, in which every
-boundary path of all four instances met, in both modes, at SS and FF (run
-record 'Flat timing across both levels', on the second top layout). The
-figures before and after are in 'Specification', section 'Timing budgets',
-and in the run record 'Partition port budgets'. Both levels were rebuilt on
-the budgets after the rebudget and signed off on them, and flat timing of
-that pair passes (least setup slack 58.9 ps, least hold slack 70.3 ps). A chip that changes the top's floorplan must run the budget script
-and the flat timing again, and must not give one instance a constraint set of
-its own.
+The IR figures assume bumps of each net on a 50 um pitch, centred on the die,
+with the two nets' grids offset by half a pitch in both directions. Each bump
+feeds the M9 straps at 3 x 3 points 10 um apart across its pad, which gives 279
+feed points for ``VDD`` and 290 for ``VSS`` over the plane. A bump map with
+fewer or smaller bumps over the plane needs the top's IR check to be run again
+with that map (``make plane-power`` writes the feed points).
 
-Clocks and resets
------------------
+.. list-table:: Static IR drop on the workload run
+   :header-rows: 1
+
+   * - net
+     - partition (at most 0.75%)
+     - top (at most 2.25%)
+     - sum (at most 3%)
+   * - ``VDD``
+     - 0.368%
+     - 1.239%
+     - 1.608%
+   * - ``VSS``
+     - 0.374%
+     - 1.360%
+     - 1.733%
+
+The workload draws 159.3 mW in the plane, partitions included, of which
+141.0 mW is SRAM power at the specification's 1.5 mW for each 64x64 SRAM and
+2 mW for each 256x32 SRAM.
+
+Clocks and port budgets
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - uncertainty, setup and hold
+   * - ``clk``
+     - 0.943 ns
+     - 10 ns
+     - 30 ps, 8 ps
+   * - ``reg_clk``
+     - 8 ns, asynchronous to ``clk``
+     - 10 ns
+     - 30 ps, 8 ps
+
+The plane's clock trees start at the pins. At SS the registers of ``clk`` are
+reached 305.7 ps after the pin on average (227.7 ps at TT, 184.2 ps at FF),
+with 28.2 ps of skew, and those of ``reg_clk`` 60.8 ps after it. Every port
+budget counts from that mean arrival, so a chip that drives a port at the
+budget from a clock edge at the plane's pin must add the mean arrival to its
+own launch or capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside the plane, of 943 ps
+   * - ``in_*`` (inputs)
+     - 420 ps
+   * - ``out_*`` (outputs)
+     - 420 ps
+   * - ``in_credit``, ``in_credit_drop`` (outputs)
+     - 470 ps
+   * - ``out_credit`` (inputs)
+     - 470 ps
+   * - ``reg_*``
+     - 4 ns of the 8 ns register clock, each way
+
+The committed SDC of each mode computes the mean arrival with the sign-off
+command's SDC procedures (at_mean_arrival), which a chip team does not have. The hand-off SDC is written
+from the routed database behind the clock tree instead, with every port
+budget on the register clock pin that those procedures chose (``-reference_pin``)
+and no other file sourced, so that any timer reads it on its own. The
+reference pin is chosen over SS, TT and FF together, so its arrival differs
+from the mean of each corner by a few ps, and slack timed on the hand-off
+set differs from sign-off's by as much (run record 'Release 1.0').
+
+Resets
+------
 
 .. list-table::
    :header-rows: 1
 
    * - pin
      - to be supplied
-   * - ``clk``
-     - 0.943 ns in ``func``, 10 ns in ``shift``; the plane's own tree starts
-       at the pin and reaches its registers 305.5 ps later at SS (183.2 ps at
-       FF) on estimated wires
-   * - ``reg_clk``
-     - 8 ns in ``func``, asynchronous to ``clk``, 10 ns in ``shift``
    * - ``rst_n``
      - active low, asynchronous at the pin, at least 16 ``clk`` cycles, with
        ``clk`` running
    * - ``reg_rst_n``
      - active low, asynchronous at the pin, at least 8 ``reg_clk`` cycles,
        with ``reg_clk`` running
-   * - ``scan_en``
-     - low in ``func``, high in ``shift``
 
-Both resets act synchronously inside the plane, so each clock must run for the
-whole of its reset. ``rst_n`` must be the reset of the upstream partners and
-the downstream receivers as well, because they all start from their initial
+Both resets are synchronized inside the plane by two flops, so each clock
+must run for the whole of its reset. The plane samples an upstream partner's
+first beat at the fourth rising edge of ``clk`` after ``rst_n`` rises, and no
+earlier beat may be sent. ``rst_n`` must reset the upstream partners and the
+downstream receivers as well, because they all start from their initial
 credits together. The register host may raise a request in the first
 ``reg_clk`` cycle after ``reg_rst_n`` has been sampled high. The group tables
 are not cleared by either reset, and must be written before multicast traffic
@@ -154,54 +159,147 @@ starts.
 Scan
 ----
 
-The plane has five chains. Chains 0 to 3 hold ``clk`` flops and chain 4 the
-``reg_clk`` flops. Each partition chain c (0 to 3) is concatenated through the
-four instances in order, after the top's own segment of chain c:
+The plane has five chains, with the ports ``scan_in[4:0]``, ``scan_out[4:0]``
+and ``scan_en``. They shift at 10 ns (100 MHz) with ``scan_en`` high, and every
+clock gate is open while it is high. Chains 0 to 3 hold ``clk`` flops and
+chain 4 the ``reg_clk`` flops. Partition chain c (0 to 3) is concatenated
+through the four instances in order, after the top's own segment of chain c.
 
 .. list-table::
    :header-rows: 1
 
    * - chain
      - order from ``scan_in[c]`` to ``scan_out[c]``
-   * - 0 to 3
+     - flops
+     - inverts
+   * - 0, 1, 2
      - top segment c, ``u_part0``, ``u_part1``, ``u_part2``, ``u_part3``
+     - 5,446 each
+     - no
+   * - 3
+     - top segment 3, ``u_part0``, ``u_part1``, ``u_part2``, ``u_part3``
+     - 5,433
+     - yes
    * - 4
      - top ``reg_clk`` flops only
+     - 87
+     - yes
 
-Chains shift at 10 ns with ``scan_en`` high, and every clock gate is open while
-it is high. The SRAMs are outside the chains. Chains 0 to 2 are 5,446 flops
-long, chain 3 is 5,433 and chain 4 is 87, and every chain shifted correctly in
-the simulator on the routed netlists (run record 'Scan shift simulation').
-Every SDFH flop inverts its scan data, so chains 3 and 4, whose counts are
-odd, invert from ``scan_in`` to ``scan_out``.
+Each partition chain holds 1,064 flops (chain 3: 1,061). Every SDFH flop
+inverts its scan data, so a chain with an odd count inverts from ``scan_in``
+to ``scan_out``. The SRAMs are outside the chains. Every chain shifted
+correctly in the simulator on the placed netlists of the release run
+(``make scan-shift-part scan-shift-plane``).
 
-Layers and the M6 band
-----------------------
+Views and corners
+-----------------
 
-The partitions route on M1 to M6, and each leaves the lowest third of its M6
-tracks (493 of 1,477, y = 0 to 31.536 um of the partition, along its south
-edge) to the top. In the plane the bands lie from y = 76.032 to 107.568 um.
-The partition LEF keeps the band open, and the top's east-west wires may use it
-over all four instances. Nothing else may route inside a partition outline.
-The top routes signals up to M7, and M8 and M9 carry its power. A chip that
-places the plane must keep its own signals off the plane's outline on M1 to
-M9. The plane's die is 550.584 x 173.070 um (run record 'Top routing').
+``make handoff`` builds every view into ``build/handoff``, a folder for each
+level, with a MANIFEST that names each file, its level, view, corner and mode,
+its SHA-256 and the commit. Nothing in it is committed.
 
-Power hookup
-------------
+.. list-table::
+   :header-rows: 1
 
-The plane has one supply net and one ground net (``VDD`` and ``VSS``). Inside
-it, each partition's supply pins are its M6 straps north of the band, which the
-top joins with M7 straps under its M8 and M9 mesh. The chip feeds the plane on
-M9. The top's IR drop (2.25% of the 3% limit, the partition taking 0.75%) is
-computed for bumps of each net on a 50 um pitch, the two nets offset by half a
-pitch, each modelled by a 3 x 3 set of feed points at 10 um across its pad. A
-bump map with fewer or smaller bumps over the plane needs the top's IR check
-to be run again with that map.
+   * - corner
+     - Liberty of the cells
+   * - SS
+     - 0.63 V, 100 C
+   * - TT
+     - 0.70 V, 25 C
+   * - FF
+     - 0.77 V, 0 C
 
-The partition drops 0.37% on VDD and 0.37% on VSS, and the top 1.24% and
-1.36% with every partition's current, so the two levels drop 1.61% and 1.73%
-together against 3% (``make check-ir``).
+.. list-table:: Hand-off set
+   :header-rows: 1
+
+   * - file
+     - level
+     - corner and mode
+     - make target
+   * - ``xbar_plane.gds``, ``.def``, ``.v``, ``.spef``
+     - top, the partitions merged in the GDS and instanced in the rest
+     - one set of RC rules
+     - ``plane-final``, ``plane-gds``
+   * - ``xbar_plane.odb``
+     - top, the routed database with its four placed partition copies
+     - none
+     - ``plane-route``
+   * - ``xbar_plane.lef``
+     - top abstract
+     - none
+     - ``plane-views``
+   * - ``xbar_plane_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - top timing model, each corner written in a session of its own
+     - SS, TT, FF
+     - ``plane-views``
+   * - ``xbar_plane_func.sdc``, ``xbar_plane_shift.sdc``
+     - top constraints, stand-alone
+     - ``func``, ``shift``
+     - ``handoff``
+   * - ``xbar_part.gds``, ``.def``, ``.v``, ``.spef``
+     - partition
+     - one set of RC rules
+     - ``part-final``, ``part-gds``
+   * - ``xbar_part.lef``
+     - partition abstract, M6 open in the band
+     - none
+     - ``part-views``
+   * - ``xbar_part_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - partition timing model, each corner in a session of its own
+     - SS, TT, FF
+     - ``part-views``
+   * - ``xbar_part_func.sdc``, ``xbar_part_shift.sdc``
+     - partition constraints, stand-alone
+     - ``func``, ``shift``
+     - ``handoff``
+   * - ``constraints/``
+     - the partition's constraint set as signed off, with its budgets
+     - ``func``, ``shift``
+     - ``handoff``
+   * - ``budgets.rst``, ``xbar_part_budgets.toml``
+     - the budget record and its figures
+     - none
+     - ``handoff``
+   * - ``timing.txt``
+     - both levels timed in OpenSTA on the hand-off set, beside sign-off's
+       figures
+     - setup at SS, hold at FF, ``func``
+     - ``handoff``
+
+The ``.odb`` is in the layout tool's own database format (see the tool notes
+in ``tools/``). The DEF holds the same layout for any other tool. The timing
+models leave out the exceptions that use ``-through`` or ``-to`` (the register
+port's handshake paths), so they are tighter than the SDC on those paths, and
+they time ``scan_en`` free, so one model serves both modes.
+
+Estimates
+---------
+
+The kit's SRAM views (``fakeregfile_64x64`` and ``fakeram7_256x32``) have a
+typical timing view only. The constraints derate their cells by 10% early and
+late, on top of the 5% on every cell and net, and sign-off marks every path
+through an SRAM as an estimate. The SRAMs have no drawn layout in the kit, so
+they stay empty cells in both GDS views, and their power is the
+specification's figure per macro rather than a characterized one. The IR drop
+and power above rest on those figures. The partition's and the top's timing
+views carry the same SRAM arcs, so a chip that times through them inherits
+the estimate.
+
+Constraint set and budgets
+--------------------------
+
+The partition has one constraint set, a file per mode, used by all four
+instances without change. Its port budgets were set from the top floorplan
+and rebudgeted once from flat timing of both levels with extracted parasitics
+(run record 'Partition port budgets'). One input budget holds the farthest
+instance (``u_part0`` and ``u_part3``) for setup and the nearest (``u_part1``
+and ``u_part2``) for hold. In the release run, flat timing of both levels
+passes on every group of every copy in both modes at SS and FF, with a least
+setup slack of 60.9 ps (slot return of ``u_part0`` at SS) and a least hold
+slack of 52.1 ps (scan input of ``u_part0`` at FF). A chip that changes the
+top's floorplan must run the budget script and the flat timing again, and must
+not give one instance a constraint set of its own.
 
 Upstream partner
 ----------------
