@@ -30,7 +30,7 @@ Outline and pins
      - all on the south edge, on M5, at a pitch of 0.144 um (0.288 um for
        the register port, clock, reset and scan pins)
    * - ingress pins (``in_*``, ``in_credit``, ``in_credit_drop``)
-     - x = 199.0 to 351.6 um, lanes 0 to 3 west of the register port and
+     - x = 199.4 to 351.9 um, lanes 0 to 3 west of the register port and
        lanes 4 to 7 east of it
    * - egress pins of outputs 2k and 2k+1
      - under partition k, moved under ``u_part1`` and ``u_part2`` clear of the

@@ -41,7 +41,7 @@ pins. A single-beat cell into an empty crosspoint on an idle output with a free
 downstream credit is loaded into the egress register at edge 8 and sampled by
 the receiver one edge later, so the latency is 8 cycles against the
 specification's limit of 13. The testbench's latency run measures 8 cycles
-(recorded sign-off figures of ``xbar_part``).
+in the release run (run record 'Release 1.0').
 
 .. list-table::
    :header-rows: 1
@@ -221,16 +221,16 @@ with a partner that sends a beat on the cycle after it registers the credit.
 
 A slot therefore carries one cell of L beats every 7+L cycles, and a single
 flow from one input to one output runs at ``SLOTS`` x L/(7+L) of line rate. At
-``SLOTS`` = 8 this is at least line rate for every L from 1 to 8, because
-8L >= 7+L for L >= 1. At 6 slots, single-beat cells of one flow reach only 6/8
-of line rate (407 Gb/s against 543 Gb/s), and at 7 slots 7/8 (475 Gb/s).
-Traffic that reaches an output from two or more inputs keeps it at one beat per
-cycle at any slot count from 6 to 8. At 8 slots the testbench's rate run
-measures a single flow of single-beat cells at 1.000 of line rate. In the same
-run all eight inputs are backlogged with unicast cells, one flow to each
-output, and the plane takes 542.95 Gb/s at its inputs
-(``unicast_ingress_gbps``, over 300 cycles). The workload run drains 542.95
-Gb/s at the egress.
+``SLOTS`` = 8 this is at least line rate for every L from 1 to 8, because 8L >=
+7+L for L >= 1. At 6 slots, single-beat cells of one flow reach only 6/8 of
+line rate (407 Gb/s against 543 Gb/s), and at 7 slots 7/8 (475 Gb/s). Traffic
+that reaches an output from two or more inputs keeps it at one beat per cycle
+at any slot count from 6 to 8. At 8 slots the testbench's rate run measures a
+single flow of single-beat cells at 1.000 of line rate in the release run (run
+record 'Release 1.0'). In the same run all eight inputs are backlogged with
+unicast cells, one flow to each output, and the plane takes 542.95 Gb/s at its
+inputs (``unicast_ingress_gbps``, over 300 cycles). The workload run drains
+542.95 Gb/s at the egress.
 
 The workload's ingress figure (``ingress_gbps``, 253.66 Gb/s) is not the
 ingress capacity. It is the rate at which the inputs deliver beats while all
@@ -398,16 +398,17 @@ Clock trees
 ~~~~~~~~~~~
 
 The partition's tree is one buffer tree from its ``clk`` pin at the middle of
-the south edge, built of 181 LVT buffers in 4 to 5 levels, with the SRAM clock
-pins as sinks of the same tree. LVT buffers were kept over RVT because they cut
-the latency by 64 ps and with it most of the hold repair at the inputs (run
-record 'Partition clock tree'). The top's ``clk`` tree has 325 buffers from a
-BUFx24 root and drives the top's registers and the four partition pins. The
-builder takes each partition pin as a sink with the insertion delay of the
-partition's Liberty view, so it is driven that much earlier than the top's
-registers. Each group table is clocked by a buffer of its own, a copy of the
-leaf buffer of the nearest ungated register, because two tables on one leaf net
-gave 107 ps of clock slew at TT. The ``reg_clk`` tree has 6 buffers.
+the south edge, built of 166 LVT buffers in 4 to 5 levels in the release run,
+with the SRAM clock pins as sinks of the same tree. LVT buffers were kept over
+RVT because they cut the latency by 64 ps and with it most of the hold repair
+at the inputs (run record 'Partition clock tree'). The top's ``clk`` tree has
+353 buffers from a BUFx24 root and drives the top's registers and the four
+partition pins. The builder takes each partition pin as a sink with the
+insertion delay of the partition's Liberty view, so it is driven that much
+earlier than the top's registers. Each group table is clocked by a buffer of
+its own, a copy of the leaf buffer of the nearest ungated register, because two
+tables on one leaf net gave 107 ps of clock slew at TT (run record 'Top
+sign-off'). The ``reg_clk`` tree has 6 buffers.
 
 .. list-table:: Clock arrival
    :header-rows: 1
@@ -415,35 +416,32 @@ gave 107 ps of clock slew at TT. The ``reg_clk`` tree has 6 buffers.
    * - figure
      - SS
      - FF
-     - source
    * - partition port registers, mean after the ``clk`` pin
-     - 167.5 ps
-     - 96.8 ps (121.7 ps at TT)
-     - partition sign-off report
+     - 159.0 ps
+     - 92.0 ps (115.7 ps at TT)
    * - partition port registers, largest distance from that mean
-     - 12.9 ps (at most 47.15 ps)
-     - 6.7 ps
-     - partition sign-off report
+     - 10.4 ps (at most 47.15 ps)
+     - 9.7 ps
    * - partition clock pin slew, largest
-     - 29.8 ps at TT (at most 60 ps)
+     - 34.8 ps at TT (at most 60 ps)
      -
-     - partition sign-off report
    * - top ``clk`` registers and tables, mean after the ``clk`` pin
-     - 305.5 ps (294.7 to 322.4 ps)
-     - 183.2 ps
-     - 'Top scan and clock tree'
+     - 305.7 ps
+     - 184.2 ps
+   * - top port registers, largest distance from that mean
+     - 13.1 ps (at most 47.15 ps)
+     - 9.8 ps
    * - registers of ``u_part0`` to ``u_part3`` against the top's mean
-     - +8.2, +5.2, -16.5, +3.4 ps
-     - +12.4, +4.1, -10.6, +9.4 ps
-     - 'Top scan and clock tree'
+     - -1.5, -1.6, -6.1, -3.5 ps
+     - +3.7, -1.5, -5.2, -0.5 ps
    * - top clock pin slew, largest
-     - 26.6 ps at TT (at most 60 ps), third top layout
+     - 26.6 ps at TT (at most 60 ps)
      -
-     - 'Top sign-off'
 
-The top's arrival figures are from its flow on estimated wires. Its port
-registers lay within 24 ps of their mean at SS in the first top sign-off run
-(at most 47 ps).
+Every figure of the table is from the release run (run record 'Release
+1.0'). The offsets of the partition registers come from the top's clock tree
+step on estimated wires, and the other figures from sign-off on extracted
+wires.
 
 Floorplan
 ---------
@@ -451,14 +449,16 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition outline is computed from the synthesized netlist at a
-utilization of 46% and an aspect ratio of 1.4. The table gives the first
-layout's figures (run record 'Partition floorplan and power grid'). The
-layout rebuilt on the rebudgeted constraints came out at 132.192 x 93.96 um
-(1.41:1), because its netlist differs slightly. The core is the whole
-outline. A first
-outline is laid to count the taps and end caps that its rows need, and the
-second includes them.
+The partition outline is 132.192 x 93.96 um (1.41:1), pinned in the
+partition's settings and fixed with the RTL (see RTL freeze). The core is the
+whole outline. The outline is the one that a utilization of 46% and an aspect
+ratio of 1.4 gave the synthesized netlist of the layout signed off at freeze,
+rounded to whole pairs of cell rows and steps of 4 sites. The flow derived the
+outline from the netlist before it was pinned, and every change of the netlist
+moved it (131.544 x 94.5 um in the first layout, run record 'Partition
+floorplan and power grid'). The floorplan reports the utilization that the
+synthesized netlist gives the pinned outline. The table gives the figures of
+the release run (run record 'Release 1.0').
 
 .. list-table::
    :header-rows: 1
@@ -466,33 +466,33 @@ second includes them.
    * - item
      - value
    * - standard cells from synthesis, one tie cell a constant load
-     - 1,907.5 um2
-   * - taps and end caps (325 and 2,032)
-     - 67.8 um2
+     - 1,903.8 um2
+   * - taps and end caps of the rows
+     - 68.3 um2
    * - SRAMs, 16 x 8.36 x 28 um
      - 3,745.3 um2
-   * - core at 46%
-     - 12,436 um2
-   * - height, in pairs of cell rows
-     - 94.50 um
-   * - width, in steps of 4 sites
-     - 131.544 um
-   * - aspect, utilization as built
-     - 1.392, 46.0%
+   * - height, 174 pairs of cell rows
+     - 93.96 um
+   * - width, 612 steps of 4 sites
+     - 132.192 um
+   * - core
+     - 12,420.8 um2
+   * - aspect, utilization at the floorplan
+     - 1.407, 46.0%
 
 The plan's estimate of 145 x 104 um assumed 24,000 cells, more than twice the
 synthesized count (see Sizes).
 
-The core is cut into four columns of 32.886 um. Column c holds the SRAM pairs
+The core is cut into four columns of 33.048 um. Column c holds the SRAM pairs
 of inputs c (south row) and c+4 (north row). Each SRAM has its pins on the west
 edge on M4, with M1 to M4 blocked over it. XP(i,0) is mirrored (MY) at the
 column's west edge and XP(i,1) stands R0 at its east edge, so both pin edges
-face a channel of 16.17 um in the middle of the column, which carries input i's
-write bus to both. The backs of neighbouring pairs abut, and the outer SRAMs
-are flush with the core edges. The rows of SRAMs stand at y = 36.72 and
+face a channel of 16.328 um in the middle of the column, which carries input
+i's write bus to both. The backs of neighbouring pairs abut, and the outer
+SRAMs are flush with the core edges. The rows of SRAMs stand at y = 36.72 and
 64.80 um, on a grid of 8 cell rows, so that their M4 pins lie on tracks. Cell
 rows keep 2 um from every SRAM. The rows beside the SRAMs in each channel hold
-the hold buffers of the SRAM inputs (17% of that area).
+the hold buffers of the SRAM inputs (16% of that area).
 
 The logic band below the SRAMs is 36.72 um high. The inbound registers stand
 along the south edge, and the column schedulers with their descriptor FIFOs,
@@ -508,9 +508,8 @@ M6 band
 ~~~~~~~
 
 M6 runs east to west. The lowest third of its tracks over the partition's
-height (493 of 1,477 tracks, y = 0 to 31.536 um, in the first layout, and
-y = 0 to 31.344 um in the rebuilt one) is reserved for the top as a band
-along the south edge, the side of the strip. The partition draws no M6
+height (490 of 1,468 tracks, y = 0 to 31.344 um) is reserved for the top as a
+band along the south edge, the side of the strip. The partition draws no M6
 wire or strap there, and its abstract leaves the band open past the south edge.
 
 The band was first laid over the north row of SRAMs. That row was then fed only
@@ -525,10 +524,9 @@ Top
 ~~~
 
 The four partitions stand in one row, all R0, above a strip of 73.44 um (272
-cell rows). The die is 550.584 x 173.070 um in the third layout and
-551.232 x 172.53 um in the layout on the rebuilt partition, with the partitions at x = 2.16,
-140.40, 278.64 and 416.88 um and y = 76.032 um (run records 'Top floorplan'
-and 'Top routing').
+cell rows). The die is 551.232 x 172.53 um, with the partitions at x = 2.16,
+140.40, 278.64 and 416.88 um and y = 76.032 um (release run, run record
+'Release 1.0').
 
 .. list-table::
    :header-rows: 1
@@ -541,14 +539,16 @@ and 'Top routing').
      - smallest step that is a whole number of sites and of the M3, M5 and M7
        pitches, so that all four copies meet the same tracks over their pins
    * - channels
-     - 6.696 um (at most 12 um by the specification)
-     - least width of 6 um rounded up to that grid; no signal passes between
+     - 6.048 um (at most 12 um by the specification)
+     - the instance pitch of 138.24 um is the partition width and a least
+       channel of 6 um, rounded up to that grid; no signal passes between
        two instances, because every partition pin is on the south edge
    * - strip
      - 73.44 um
      - a strip of 55.08 um failed global routing in the ingress (up to 177%
        of capacity), because the group tables close M1 to M4 over most of its
        height where each lane broadcasts its 86 inbound bits to four partitions
+       (run record 'Top routing')
 
 The 8 group tables stand at the middle of the strip, one at the east end of
 each ingress lane with its pins facing west. Lanes 0 to 3 lie west of the
@@ -556,14 +556,14 @@ register port, clock, reset and scan pins and lanes 4 to 7 east of them, so
 ``u_part1`` and ``u_part2`` are the nearest partitions and ``u_part0`` and
 ``u_part3`` the farthest. Each lane's ``in_*``, ``in_credit`` and
 ``in_credit_drop`` pins lie below its table at a pitch of 0.144 um, and the
-ingress pins span x = 199.0 to 351.6 um of the south edge. The ``out_*`` pins
+ingress pins span x = 199.4 to 351.9 um of the south edge. The ``out_*`` pins
 of outputs 2k and 2k+1 lie under partition k, moved under ``u_part1`` and
 ``u_part2`` to the part of the edge that the ingress pins leave free.
 
 The inbound bus runs east and west from the middle of the strip. At placement
 its latest pin (``u_part3``, 330 um from its launch register) was reached 626 ps
-after the clock, within the budget of 647 ps, on wires repaired to about
-1.7 ps/um (run record 'Partition port budgets').
+after the clock, within the initial budget of 647 ps, on wires repaired to
+about 1.7 ps/um (run record 'Partition port budgets').
 
 Layers
 ~~~~~~
@@ -589,16 +589,17 @@ Power
      - 2 mW each, 16 mW in the strip
      - specification
    * - partition on the workload run
-     - 31.0 mW, 24 mW of it in the SRAMs
-     - recorded sign-off figures of ``xbar_part``
+     - 31.0 mW, 26.1 mW of it in the SRAMs
+     - release run
    * - top without the partitions
-     - 34.9 mW, on the first top layout
-     - 'Top sign-off', first full run
+     - 35.4 mW (159.3 mW for the plane, less 31.0 mW for each partition)
+     - release run
 
 The SRAMs are counted at the specification's power through macro views that
-leave out the kit's placeholder energy tables. With those tables the first
-partition sign-off counted 7.34 mW for each 64x64 SRAM (run record 'Partition
-sign-off, first full run').
+leave out the kit's placeholder energy tables. Their share of the partition
+is the specification's 24 mW and 2.1 mW of leakage and pin switching from
+those views. With the kit's tables the first partition sign-off counted
+7.34 mW for each 64x64 SRAM (run record 'Partition sign-off, first full run').
 
 The static IR drop limit of 3% per rail is divided between the levels, because
 their drops add. The partition has 0.75%, measured from its own supply pins,
@@ -629,7 +630,7 @@ Partition grid
      - each SRAM with its 2 um halo, joined to its M4 supply pins
    * - M6
      - 0.288 um at 5.4 um, the partition's supply pins (36 shapes a net)
-     - from y = 31.536 um to the north edge
+     - from the band's edge at y = 31.344 um to the north edge
 
 Each SRAM draws 2.14 mA from each rail. Its own M5 grid gives about 140 V4 cuts
 of 11.8 ohm under it and 40 two-cut V5 vias to the five M6 straps of its net
@@ -666,22 +667,23 @@ draws the current of a whole pad through one via stack.
      - VDD
      - VSS
      - limit
-     - source
    * - partition
-     - 0.47% (3.26 mV)
-     - 0.52% (3.62 mV)
+     - 0.37% (2.58 mV)
+     - 0.37% (2.62 mV)
      - 0.75%
-     - partition sign-off report
-   * - top, third layout
-     - 1.14%
-     - 1.36%
+   * - top
+     - 1.24% (8.67 mV)
+     - 1.36% (9.52 mV)
      - 2.25%
-     - 'Top sign-off'
+   * - both levels
+     - 1.61%
+     - 1.73%
+     - 3%
 
-The worst partition points are clock leaf buffers at the north end of the
-channels. In the final sign-off runs the partition drops 0.37% on both rails
-and the top 1.24% on VDD and 1.36% on VSS, so the two levels drop 1.61% and
-1.73% together against 3% (``make check-ir``).
+The figures are those of the release run (run record 'Release 1.0'), and the
+sum of both levels is checked by ``make check-ir``. The worst partition
+points are clock leaf buffers at the north end of the channels, and the
+worst top points lie inside ``u_part1`` (VDD) and ``u_part3`` (VSS).
 
 Timing budgets
 --------------
@@ -690,11 +692,13 @@ Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 30 ps of
 setup and 8 ps of hold uncertainty, 5% OCV on cells and nets, and 10% on the
 SRAMs, which have only a typical view. A cycle thus leaves 913 ps for a path.
 Figures that rest on the SRAM arcs are estimates of the typical-only view. No
-SLVT cell is used at either level (the partition is 91.7% RVT and 8.3% LVT at
-placement).
+SLVT cell is used at either level. At placement the partition is 92.0% RVT
+and 8.0% LVT, and the top 80.6% RVT and 19.4% LVT (release run).
 
 The plan gave each stage a delay and a slack before any run. The table gives
-the worst slack that was then measured on each stage, at SS.
+the worst slack measured on each stage at SS. Where sign-off or flat timing
+covers the stage, the figure is from the release run (run record 'Release
+1.0'), and otherwise from the placement run named.
 
 .. list-table:: Stage slack at 943 ps
    :header-rows: 1
@@ -707,29 +711,28 @@ the worst slack that was then measured on each stage, at SS.
    * - 1
      - ``in_*`` pins (420 ps outside) to the group table
      - 380 ps
-     - +25.3 ps on extracted wires of the second top layout, an estimate
-       (typical table view)
-     - 'Top routing'
+     - +38.0 ps on extracted wires, an estimate (typical table view)
+     - release run
    * - 2
      - table read, byte select, mask and credit checks
      - 410 ps
-     - +57.9 ps with ideal clocks, an estimate (typical table view)
-     - 'Top placement'
+     - +54.5 ps on extracted wires (credit copy)
+     - release run
    * - 2
      - CRC of the beat, compare, choice of the drop cause
      - 560 ps
-     - +54.1 ps with ideal clocks, about 17 cells deep
-     - 'Top placement'
+     - +56.6 ps on extracted wires
+     - release run
    * - 3
      - strip register to the inbound pins of the farthest partition
      - 480 ps
-     - +101.8 ps in flat timing (``u_part3``)
-     - 'Flat timing across both levels'
+     - +75.1 ps in flat timing (``u_part3``)
+     - release run
    * - 3
      - inbound pins to the inbound registers and clock gates
      -
-     - +23.3 ps (``ib_valid[3]`` to the inbound data clock gate)
-     - partition sign-off report
+     - +39.1 ps (``ib_valid[3]`` to the inbound data clock gate)
+     - release run
    * - 4
      - inbound register, free slot search, SRAM write port
      - 510 ps
@@ -743,9 +746,9 @@ the worst slack that was then measured on each stage, at SS.
    * - 5
      - slot return, ``xp_free`` into the pending credit count
      -
-     - +51.8 ps in flat timing (``u_part3``), +13.8 ps at the top's
-       sign-off of its third layout
-     - 'Flat timing across both levels', 'Top sign-off'
+     - +60.9 ps in flat timing (``u_part0``), +57.0 ps at the top's
+       sign-off
+     - release run
    * - 6 to 7
      - SRAM read, 8:1 mux, outbound register
      - 410 ps
@@ -754,25 +757,25 @@ the worst slack that was then measured on each stage, at SS.
    * - 8
      - outbound register to the egress register, CRC regenerated
      - 550 ps
-     - +77.5 ps in flat timing (``u_part0``)
-     - 'Flat timing across both levels'
+     - +76.3 ps in flat timing (``u_part2``)
+     - release run
 
-Flat timing ran on the second top layout. The top's third layout, with the
-denser grid, gave +13.8 ps of setup at SS and +5.4 ps of hold at FF in its
-sign-off timing checks, on its worst path from the slot return pins of
-``u_part3`` into the pending credit count (run record 'Top sign-off'). On the
-rebudgeted pair the top is signed off with +35.4 ps of setup and +3.6 ps of
-hold, and flat timing passes with at least 58.9 ps of setup and 70.3 ps of
-hold slack at every group and copy (run records 'Top sign-off on the rebuilt
-partition' and 'Flat timing across both levels').
+The top is signed off with +38.0 ps of setup at SS, from ``in_hdr`` into a
+group table, and +9.7 ps of hold at FF. Flat timing of both levels passes
+with at least 60.9 ps of setup (slot return of ``u_part0``) and 52.1 ps of
+hold (scan input of ``u_part0`` at FF) at every group and copy. These are
+figures of the release run (run record 'Release 1.0'). Before the rebudget
+the top's worst path ran from the slot return pins of ``u_part3`` into the
+pending credit count, with +13.8 ps of setup at SS and +5.4 ps of hold at FF
+in the sign-off of its third layout (run record 'Top sign-off').
 
-The plan's slack on the CRC check, on the ingress lookup and on the inbound
-bus was far too large. The partition's own worst path is the inbound clock
-gate, which is clocked 78 ps before the registers behind it. The budgets model
-850 ps/mm of buffered wire at SS (a chain of BUFx4 at its best spacing gave
-814 ps/mm on M6 and 933 ps/mm on M5), 115 ps from clock to output and 45 ps of
-setup for a register at SS, and 30 ps of skew between a top register and the
-partition registers' mean arrival.
+The plan's slack on the CRC check, on the ingress lookup and on the inbound bus
+was far too large. The partition's own worst path is the inbound clock gate,
+which the tree clocks about 77 ps before the last of its registers. The budgets
+model 850 ps/mm of buffered wire at SS (a chain of BUFx4 at its best spacing
+gave 814 ps/mm on M6 and 933 ps/mm on M5, run record 'Partition port budgets'),
+115 ps from clock to output and 45 ps of setup for a register at SS, and 30 ps
+of skew between a top register and the partition registers' mean arrival.
 
 .. list-table:: Top port budgets
    :header-rows: 1
@@ -818,7 +821,7 @@ moves by half their difference (run record 'Partition port budgets').
    * - group
      - direction
      - initial max, min
-     - flat slack, setup at SS
+     - flat slack before the rebudget, setup at SS
      - after the rebudget, max, min
      - setup from, hold from
    * - inbound (``ib_*``)
@@ -859,9 +862,10 @@ moves by half their difference (run record 'Partition port budgets').
      - ``u_part0``, ``u_part2``
 
 The initial budgets come from the floorplan with the 55.08 um strip, and the
-flat timing from the layout with the 73.44 um strip. The partition's sign-off
-passed against the initial budgets, and again, with +39.1 ps of setup, after
-the rebudget, whose rule is given in the run record 'Partition port budgets'
+flat timing before the rebudget from the second top layout, with the 73.44 um
+strip. The partition's sign-off passed against the initial budgets, and again
+after the rebudget, with +39.1 ps of setup and +12.3 ps of hold in the release
+run, whose rule is given in the run record 'Partition port budgets'
 (inbound 620, slot return 648, outbound 618, egress credit 437, credit limit
 630 and reset 602 ps).
 
@@ -900,8 +904,10 @@ chain. The chains shift at 10 ns. The SRAMs are outside the chains.
      - 87
 
 Every chain of both levels shifted correctly in the simulator on the routed
-netlists (run record 'Scan shift simulation'). The shift mode has +5.84 ns of
-setup slack in the partition's sign-off.
+netlists (run record 'Scan shift simulation'). In the release run every chain
+passed again, with the routed top netlist over the placed partition netlist.
+The shift mode has +5.61 ns of setup slack in the partition's sign-off and
++5.36 ns in the top's (release run).
 
 Clock gates are ICG cells behind a wrapper. Each enable includes the active
 reset, and the test enable is ``scan_en``. Gates cover the descriptor FIFOs,
@@ -912,10 +918,11 @@ Sizes
 -----
 
 ``SLOTS`` is fixed at 8, because 6 or 7 slots miss the required throughput for
-a single flow of single-beat cells (see Credit loop). The plan estimated
-24,000 cells for the partition and 16,000 for the top, about 112,000 for the
-plane, before any synthesis. The measured sizes replace those estimates, and
-no logic was added to reach them.
+a single flow of single-beat cells (see Credit loop). The requirements
+estimate about 24,000 cells for the partition and 16,000 for the top, about
+112,000 for the plane, before any synthesis. The design's size is the one
+measured in the release run (run record 'Release 1.0'), given in the table,
+and no logic was added to reach the estimates.
 
 .. list-table::
    :header-rows: 1
@@ -924,47 +931,43 @@ no logic was added to reach them.
      - partition
      - top
      - plane
-     - source
    * - cells after synthesis
-     - 10,321
-     - 22,901
-     - 64,185
-     - recorded sign-off figures of ``xbar_part``, 'Top placement'
+     - 10,294
+     - 24,925
+     - 66,101
    * - registers
      - 4,253
      - 4,846
      - 21,858
-     - 'Partition sizing', 'Top placement'
    * - cells after routing, fill and taps aside
-     - 15,870
-     - 48,532
-     - 112,012
-     - 'Partition power grid with the band along the south edge', 'Top
-       routing'
+     - 16,607
+     - 50,086
+     - 116,514
    * - standard cell area after routing
-     - 2,714.3 um2
-     - 6,092 um2
+     - 2,758.8 um2
+     - 6,317.2 um2
      -
-     - recorded sign-off figures of ``xbar_part``, 'Top routing'
    * - SRAMs
      - 16 (64x64)
      - 8 (256x32)
      - 72
-     - design
    * - partition pins, south edge
      - 893
      -
      -
-     - design
 
-The plane's figures are the top's and four times the partition's. The hold,
-port and repair buffers and the clock tree add about 5,500 cells to the
-partition after synthesis. The top has 25,408 repair buffers and 341 clock
-buffers after routing. The top's figures are those of its third layout.
+The plane's figures are the top's and four times the partition's. After
+synthesis the partition gains 6,313 cells, of which about 5,000 are hold, port
+and repair buffers, about 1,000 are tie cells (one for each constant load) and
+166 are clock buffers. The top has 24,795 hold, port and repair buffers and 367
+clock buffers after routing (353 in the ``clk`` tree, 6 in the ``reg_clk`` tree
+and one for each group table).
 
 The counts at 6, 7 and 8 slots were synthesized for reference (run record
 'Partition sizing'). Only 8 is built. Each slot adds 368 registers, a
-descriptor entry of 22 bits in each of the 16 FIFOs and a free-list bit.
+descriptor entry of 22 bits in each of the 16 FIFOs and a free-list bit. The
+cell counts in this table are those of the sizing run, whose netlist at 8 slots
+had 43 more cells than the final one.
 
 .. list-table::
    :header-rows: 1
@@ -993,13 +996,15 @@ descriptor entry of 22 bits in each of the 16 FIFOs and a free-list bit.
 RTL freeze
 ----------
 
-The RTL is frozen from the first full pass of both levels to GDS and sign-off
-on. That pass used the partition outline of 132.192 x 93.96 um (1.41:1,
-46.0% utilization at the floorplan, every pin on the south edge) and the top
-outline of 551.232 x 172.53 um, and these outlines are fixed with the RTL.
-The partition's settings pin that outline, and the floorplan reports the
-utilization that the synthesized area gives it. An RTL change needs a reason
-from a report, a review or a failing test, named in its commit.
+The RTL is frozen from the first pass in which both levels passed sign-off on
+their GDS, with the partition rebuilt on the rebudgeted constraints and the top
+rebuilt on it (run record 'Top sign-off on the rebuilt partition'). That pass
+used the partition outline of 132.192 x 93.96 um (1.41:1, 46.0% utilization at
+the floorplan, every pin on the south edge) and the top outline of 551.232 x
+172.53 um, and these outlines are fixed with the RTL. The partition's settings
+pin that outline, and the floorplan reports the utilization that the
+synthesized area gives it. An RTL change needs a reason from a report, a review
+or a failing test, named in its commit.
 
 .. list-table:: Changes after freeze
    :header-rows: 1
@@ -1013,3 +1018,9 @@ from a report, a review or a failing test, named in its commit.
      - sign-off's RTL check of ``xbar_plane`` left 418 of 18,607 compare
        points (the CRC registers and those fed by the CRC compare) on 20,000
        random cycles, because synthesis regroups and shares the wide parities
+       (run record 'Top sign-off on the rebuilt partition')
+
+With this change the top has 24,925 cells after synthesis instead of 22,861,
+and the release run's RTL check of ``xbar_plane`` proves every output,
+register and SRAM input (run record 'Release 1.0'). The partition does not
+contain the module, and its netlist and layout are unchanged.
