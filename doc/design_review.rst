@@ -275,7 +275,10 @@ Open items
 
 Nothing fails sign-off at either level. These points stay open at release:
 
-* The three mutant survivors above.
+* The three mutant survivors above, and two in the partition's own draw,
+  each a clock-gate enable held at 1 (the output gate of a column through its
+  reset term, and an inbound data gate). The testbench sees neither at the
+  pins.
 * Every figure that rests on the SRAMs' typical-only timing views (paths
   through an SRAM, with a 10% derate), and the SRAM power, which is the
   specification's figure per macro. Power and IR drop are estimates for that

@@ -107,6 +107,14 @@ Area is the standard cell area, fill and taps aside. All runs use 4 threads.
      - not recorded
      - pass
      - 2,759
+   * - release-1.0
+     - clean checkout at 7a4d322, full sign-off with the release bars, PASS
+     - +39.1
+     - 0
+     - +12.3
+     - not recorded
+     - pass
+     - 2,759
 
 .. list-table:: Top ``xbar_plane``
    :header-rows: 1
@@ -197,6 +205,15 @@ Area is the standard cell area, fill and taps aside. All runs use 4 threads.
    * - clean-01-signoff, run B
      - clean checkout with the CRC change, full sign-off PASS, flat timing
        PASS; floorplan check could not run
+     - +38.0
+     - 0
+     - +9.7
+     - not recorded
+     - pass
+     - 6,317
+   * - release-1.0
+     - clean checkout at 7a4d322, full sign-off with the release bars, PASS;
+       flat timing, scan shift and own checks PASS
      - +38.0
      - 0
      - +9.7
