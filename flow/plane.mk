@@ -130,10 +130,38 @@ $(PLANE_DIR)/5_cts.odb: $(PLANE_DIR)/5_cts.stamp
 .PHONY: plane-cts
 plane-cts: $(PLANE_DIR)/5_cts.odb
 
-# global and detailed routing, with repair on the global routes and fill ahead of the detailed ones
-PLANE_ROUTE_INPUTS = flow/plane/settings.tcl flow/plane/route.tcl $(PLANE_DIR)/5_cts.odb $(PLANE_SDC)
+# global routing with repair on the global routes, at both corners
+PLANE_GLOBAL_INPUTS = flow/plane/settings.tcl flow/plane/global_route.tcl $(PLANE_DIR)/5_cts.odb $(PLANE_SDC)
 
-$(PLANE_DIR)/6_route.stamp: FORCE $(PLANE_DIR)/5_cts.odb
+$(PLANE_DIR)/6_1_global.stamp: FORCE $(PLANE_DIR)/5_cts.odb
+	$(call content_stamp,$@,$(PLANE_GLOBAL_INPUTS))
+
+$(PLANE_DIR)/6_1_global.odb: $(PLANE_DIR)/6_1_global.stamp
+	$(plane_layout_env) $(LAYOUT) $(call LAYOUT_LOG,$(PLANE_LOGS)/6_1_global.log) flow/plane/global_route.tcl
+
+.PHONY: plane-global
+plane-global: $(PLANE_DIR)/6_1_global.odb
+
+# nets against tracks across the strip, and the usage of each layer, for both global routes
+PLANE_CUTS = $(PLANE_DIR)/reports/congestion
+PLANE_CUT_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/fakeram7_256x32.lef $(PLANE_PART_ABSTRACT) \
+  $(foreach vt,R L,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# $(call plane_cuts,NAME,DEF,GUIDE)
+plane_cuts = @mkdir -p $(PLANE_CUTS) && python3 scripts/congestion_cuts.py --def $(2) --guide $(3) \
+  --lef $(PLANE_CUT_LEFS) --csv $(PLANE_CUTS)/$(1).csv --picture $(PLANE_CUTS)/$(1).png --summary \
+  > $(PLANE_CUTS)/$(1).txt || (cat $(PLANE_CUTS)/$(1).txt; exit 1)
+
+.PHONY: plane-congestion
+plane-congestion: $(PLANE_DIR)/6_1_global.odb scripts/congestion_cuts.py
+	$(call plane_cuts,first,$(PLANE_DIR)/5_cts.def,$(PLANE_DIR)/reports/6_1_global_first.guide)
+	$(call plane_cuts,repaired,$(PLANE_DIR)/6_1_global.def,$(PLANE_DIR)/reports/6_1_global.guide)
+	@sed -n '/^strip: ingress/,/M6/p' $(PLANE_CUTS)/first.txt $(PLANE_CUTS)/repaired.txt
+
+# detailed routing, with fill ahead of it
+PLANE_ROUTE_INPUTS = flow/plane/settings.tcl flow/plane/route.tcl $(PLANE_DIR)/6_1_global.odb $(PLANE_SDC)
+
+$(PLANE_DIR)/6_route.stamp: FORCE $(PLANE_DIR)/6_1_global.odb
 	$(call content_stamp,$@,$(PLANE_ROUTE_INPUTS))
 
 $(PLANE_DIR)/6_route.odb: $(PLANE_DIR)/6_route.stamp
