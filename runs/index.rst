@@ -220,3 +220,20 @@ Area is the standard cell area, fill and taps aside. All runs use 4 threads.
      - not recorded
      - pass
      - 6,317
+   * - plane-06-strip-cause, strip 73.44 um
+     - first global route of the release floorplan, before repair
+     - -146.5
+     - not recorded
+     - -8.4
+     - 97
+     - not run
+     - not recorded
+   * - plane-06-strip-cause, strip 55.08 um
+     - first global route of the release floorplan with the first strip,
+       before repair
+     - -281.5
+     - not recorded
+     - -31.9
+     - 8,552
+     - not run
+     - not recorded
