@@ -42,3 +42,6 @@ EQUIV_RUN = cd $$(realpath $(1)) && eqcheck --config job.yaml
 
 # the tree builder's own option that bounds its skew
 LAYOUT_CTS_SKEW_OPTION = -max_skew
+
+# repair settings of the top's layout stages, sourced behind its constraints
+PLANE_LAYOUT_HOOK = tools/plane_repair.tcl
