@@ -25,7 +25,7 @@ PLANE_LAYOUT_DONT_USE = $(PART_LAYOUT_DONT_USE)
 plane_layout_env = BUILD_DIR=$(PLANE_DIR) THREADS=$(THREADS) PLANE_SDC=$(PLANE_SDC) \
   PLANE_PART_VIEWS=$(PLANE_PART_VIEWS) PLANE_PART_ABSTRACT=$(PLANE_PART_ABSTRACT) \
   PLANE_SS_LIBS="$(PLANE_SS_LIBS)" PLANE_FF_LIBS="$(PLANE_FF_LIBS)" \
-  PLANE_DONT_USE="$(PLANE_LAYOUT_DONT_USE)"
+  PLANE_DONT_USE="$(PLANE_LAYOUT_DONT_USE)" LAYOUT_HOOK=$(PLANE_LAYOUT_HOOK)
 
 # the partition abstract as the top routes against it
 $(PLANE_PART_ABSTRACT): $(PLANE_PART_LEF) flow/plane/clip_abstract.py
@@ -50,7 +50,8 @@ plane-synth: $(PLANE_SYNTH)/$(PLANE).v
 
 # floorplan: die, partitions, group tables, pins
 PLANE_FLOORPLAN_INPUTS = flow/plane/settings.tcl flow/plane/floorplan.tcl $(PLANE_SYNTH)/$(PLANE).v \
-  $(PLANE_PART_ABSTRACT) $(PLANE_SDC)
+  $(PLANE_PART_ABSTRACT) $(PLANE_SDC) \
+  $(PLANE_LAYOUT_HOOK)
 
 $(PLANE_DIR)/2_floorplan.stamp: FORCE $(PLANE_SYNTH)/$(PLANE).v $(PLANE_PART_ABSTRACT)
 	$(call content_stamp,$@,$(PLANE_FLOORPLAN_INPUTS))
@@ -63,7 +64,8 @@ $(PLANE_DIR)/2_floorplan.odb: $(PLANE_DIR)/2_floorplan.stamp
 plane-floorplan: $(PLANE_DIR)/2_floorplan.odb
 
 # power grid
-PLANE_PDN_INPUTS = flow/plane/settings.tcl flow/plane/pdn.tcl $(PLANE_DIR)/2_floorplan.odb
+PLANE_PDN_INPUTS = flow/plane/settings.tcl flow/plane/pdn.tcl $(PLANE_DIR)/2_floorplan.odb \
+  $(PLANE_LAYOUT_HOOK)
 
 $(PLANE_DIR)/3_pdn.stamp: FORCE $(PLANE_DIR)/2_floorplan.odb
 	$(call content_stamp,$@,$(PLANE_PDN_INPUTS))
@@ -75,7 +77,8 @@ $(PLANE_DIR)/3_pdn.odb: $(PLANE_DIR)/3_pdn.stamp
 plane-pdn: $(PLANE_DIR)/3_pdn.odb
 
 # scan: flops swapped, placed once, stitched by location and clock
-PLANE_SCAN_INPUTS = flow/plane/settings.tcl flow/plane/scan.tcl $(PLANE_DIR)/3_pdn.odb $(PLANE_SDC)
+PLANE_SCAN_INPUTS = flow/plane/settings.tcl flow/plane/scan.tcl $(PLANE_DIR)/3_pdn.odb $(PLANE_SDC) \
+  $(PLANE_LAYOUT_HOOK)
 
 $(PLANE_DIR)/3_1_scan.stamp: FORCE $(PLANE_DIR)/3_pdn.odb
 	$(call content_stamp,$@,$(PLANE_SCAN_INPUTS))
@@ -88,7 +91,8 @@ plane-scan: $(PLANE_DIR)/3_1_scan.odb
 
 # placement
 PLANE_PLACE_INPUTS = flow/plane/settings.tcl flow/plane/place.tcl $(PLANE_DIR)/3_1_scan.odb $(PLANE_SDC) \
-  $(PLANE_PART_FAST_LIB)
+  $(PLANE_PART_FAST_LIB) \
+  $(PLANE_LAYOUT_HOOK)
 
 $(PLANE_DIR)/4_place.stamp: FORCE $(PLANE_DIR)/3_1_scan.odb $(PLANE_PART_FAST_LIB)
 	$(call content_stamp,$@,$(PLANE_PLACE_INPUTS))
@@ -118,7 +122,8 @@ plane-budgets: $(PLANE_DIR)/2_floorplan.odb $(PLANE_INBOUND)
 
 # clock tree against the partitions' insertion delay, then repair against the budgets that follow it
 PLANE_CTS_INPUTS = flow/plane/settings.tcl flow/plane/cts.tcl $(PLANE_DIR)/4_place.odb $(PLANE_SDC) \
-  $(PLANE_PART_SLOW_LIB) $(PLANE_PART_FAST_LIB)
+  $(PLANE_PART_SLOW_LIB) $(PLANE_PART_FAST_LIB) \
+  $(PLANE_LAYOUT_HOOK)
 
 $(PLANE_DIR)/5_cts.stamp: FORCE $(PLANE_DIR)/4_place.odb $(PLANE_PART_FAST_LIB)
 	$(call content_stamp,$@,$(PLANE_CTS_INPUTS))
@@ -131,7 +136,8 @@ $(PLANE_DIR)/5_cts.odb: $(PLANE_DIR)/5_cts.stamp
 plane-cts: $(PLANE_DIR)/5_cts.odb
 
 # global routing with repair on the global routes, at both corners
-PLANE_GLOBAL_INPUTS = flow/plane/settings.tcl flow/plane/global_route.tcl $(PLANE_DIR)/5_cts.odb $(PLANE_SDC)
+PLANE_GLOBAL_INPUTS = flow/plane/settings.tcl flow/plane/global_route.tcl $(PLANE_DIR)/5_cts.odb $(PLANE_SDC) \
+  $(PLANE_LAYOUT_HOOK)
 
 $(PLANE_DIR)/6_1_global.stamp: FORCE $(PLANE_DIR)/5_cts.odb
 	$(call content_stamp,$@,$(PLANE_GLOBAL_INPUTS))
@@ -159,7 +165,8 @@ plane-congestion: $(PLANE_DIR)/6_1_global.odb scripts/congestion_cuts.py
 	@sed -n '/^strip: ingress/,/M6/p' $(PLANE_CUTS)/first.txt $(PLANE_CUTS)/repaired.txt
 
 # detailed routing, with fill ahead of it
-PLANE_ROUTE_INPUTS = flow/plane/settings.tcl flow/plane/route.tcl $(PLANE_DIR)/6_1_global.odb $(PLANE_SDC)
+PLANE_ROUTE_INPUTS = flow/plane/settings.tcl flow/plane/route.tcl $(PLANE_DIR)/6_1_global.odb $(PLANE_SDC) \
+  $(PLANE_LAYOUT_HOOK)
 
 $(PLANE_DIR)/6_route.stamp: FORCE $(PLANE_DIR)/6_1_global.odb
 	$(call content_stamp,$@,$(PLANE_ROUTE_INPUTS))

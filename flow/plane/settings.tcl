@@ -42,6 +42,11 @@ proc read_timing {} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
   set_dont_use $::dont_use
+
+  # repair settings that name the layout tool stand in its own hook
+  if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
+    source $::env(LAYOUT_HOOK)
+  }
 }
 
 # floorplan
