@@ -2,6 +2,11 @@ include = ["signoff/xbar_plane.limits.toml", "signoff/xbar_plane_power.toml"]
 design = "designs/xbar_plane.json"
 patience = 3
 
+# top outline of release 1.1, with the strip planned from the ingress data flow
+[[goal]]
+figure = "die_area_um2"
+max = 85000
+
 [files]
 synth = "build/plane/1_synth/xbar_plane.v"
 def = "build/plane/final/xbar_plane.def"

@@ -81,7 +81,7 @@ foreach row [$block getRows] {
 }
 
 # ingress lanes at the middle of the strip: lanes 0 to 3 west of the register
-# port pins, lanes 4 to 7 east of them, each with its group table
+# port pins, lanes 4 to 7 east of them
 proc port_bits {pattern} {
   lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]
 }
@@ -111,7 +111,7 @@ proc lane_bits {lane} {
 set table_master [[ord::get_db] findMaster fakeram7_256x32]
 set table_width [microns [$table_master getWidth]]
 set table_height [microns [$table_master getHeight]]
-set lane_width [expr {max([llength [lane_bits 0]] * $pin_pitch, $table_width + $table_channel)}]
+set lane_width [expr {[llength [lane_bits 0]] * $pin_pitch}]
 set ingress_left [expr {$middle - $register_span / 2 - 4 * $lane_width}]
 set ingress_right [expr {$middle + $register_span / 2 + 4 * $lane_width}]
 
@@ -122,12 +122,25 @@ proc lane_left {lane} {
   expr {$::middle + $::register_span / 2 + ($lane - 4) * $::lane_width}
 }
 
-# each table stands at the east end of its lane, pins facing west
-set table_bottom [expr {$core_bottom + ($strip_height - $table_height) / 2}]
+# Each group of four tables stands at the bottom of the strip against the
+# outer edge of an inner partition, with the pins of every table facing the
+# ingress across a channel of its own. Table i is the i-th of its group from
+# the west, as lane i is among the lanes of its half.
+set table_pitch [expr {$table_width + $table_channel}]
+set table_bottom [expr {$core_bottom + $table_lift}]
+set west_edge [microns [[[$block findInst u_part1] getBBox] xMin]]
+set east_edge [microns [[[$block findInst u_part2] getBBox] xMax]]
 foreach name [instances_of fakeram7_256x32] {
   regexp {g_input\\?\[(\d+)\\?\]} $name -> lane
-  set x [expr {[lane_left $lane] + $lane_width - $table_width}]
-  place_macro -macro_name $name -location [list $x $table_bottom] -orientation R0
+  if {$lane < 4} {
+    set x [expr {$west_edge - (4 - $lane) * $table_pitch}]
+    set orientation MY
+  } else {
+    set x [expr {$east_edge + ($lane - 4) * $table_pitch + $table_channel}]
+    set orientation R0
+  }
+  set x [expr {round($x / $site_width) * $site_width}]
+  place_macro -macro_name $name -location [list $x $table_bottom] -orientation $orientation
 }
 
 # pins on the south edge

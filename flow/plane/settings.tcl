@@ -56,11 +56,14 @@ set least_channel 6.0
 set copy_grid 1.728
 set part_y_grid 0.576
 
-# The strip is taller than a table needs, because every inbound bit crosses
-# it beside the tables, which close M1 to M4. At 55 um global routing failed.
-set strip_height 73.44
+# The group tables stand upright beside the ingress, under the outer edges of
+# u_part1 and u_part2, so that no table closes M2 and M4 where the inbound bus
+# and the lanes cross the middle of the strip. The strip is then set by the
+# tables' 42 um and the nets that pass over them.
+set strip_height 48.6
 
 set table_channel 6.48
+set table_lift 1.08
 set pin_pitch 0.144
 set register_pin_pitch 0.288
 
