@@ -270,3 +270,45 @@ The inbound budget falls, since the partition had less of the window than
 the top; slot return, credit limit and the others rise or fall towards the
 level that had less. The partition rebuilt from synthesis on these budgets
 routed at +32.1 ps of setup at SS and +12.7 ps of hold at FF.
+
+Release 1.1
+-----------
+
+The top of release 1.1 stands on a strip of 48.6 um instead of 73.44 um, so
+the partitions sit 24.768 um nearer the ingress, and its group tables moved
+out of the ingress. Flat timing of the new top with the released partition and
+the released constraint set passes on every group of every copy in both modes
+at SS and FF, so no budget changed and the partition was not signed off
+again (run record 'Top strip replanned').
+
+.. list-table:: Least flat slack per group, ps
+   :header-rows: 1
+
+   * - group
+     - setup, release 1.0
+     - setup, release 1.1
+     - hold, release 1.1
+   * - inbound
+     - 75.1
+     - 126.0 (``u_part0``)
+     - 56.2 (``u_part1``)
+   * - slot return
+     - 60.9
+     - 127.4 (``u_part3``)
+     - 105.6 (``u_part2``)
+   * - outbound
+     - 76.3
+     - 111.0 (``u_part2``)
+     - 64.1 (``u_part3``)
+   * - egress credit
+     - not recorded
+     - 310.1 (``u_part1``)
+     - 72.6 (``u_part0``)
+   * - credit limit
+     - not recorded
+     - 286.1 (``u_part3``)
+     - 76.4 (``u_part1``)
+   * - reset
+     - not recorded
+     - 268.5 (``u_part3``)
+     - 127.1 (``u_part1``)

@@ -237,3 +237,44 @@ Area is the standard cell area, fill and taps aside. All runs use 4 threads.
      - 8,552
      - not run
      - not recorded
+   * - plane-07-strip-replan, tables turned flat, strip 55.08 um
+     - detailed routing, not closed (2,263 violations at the table pins)
+     - not timed
+     - not timed
+     - not timed
+     - 30
+     - 2,263
+     - not recorded
+   * - plane-07-strip-replan, tables beside the ingress, strip 55.08 um
+     - routing and the flow's final timing
+     - +29.5
+     - 0
+     - +10.2
+     - 48
+     - 0
+     - not recorded
+   * - plane-07-strip-replan, strip 46.44 um
+     - routing and the flow's final timing, setup missed
+     - -14.1
+     - -28.2
+     - +10.2
+     - 271
+     - 0
+     - not recorded
+   * - plane-07-strip-replan, strip 44.28 um
+     - routing and the flow's final timing, setup missed
+     - -8.7
+     - -21.1
+     - +10.2
+     - 2,248
+     - 0
+     - not recorded
+   * - plane-07-strip-replan, strip 48.6 um
+     - full sign-off, all checks PASS but the run table, which was renewed;
+       flat timing PASS
+     - +5.2
+     - 0
+     - +10.0
+     - 86
+     - pass
+     - 4,961

@@ -29,16 +29,16 @@ xbar_plane,bench_unicast_window_end_ns,430.5
 xbar_plane,bench_unicast_window_start_ns,147.6
 xbar_plane,bench_window_end_ns,2114.7
 xbar_plane,bench_window_start_ns,983.1
-xbar_plane,cell_area_um2,6317.24
-xbar_plane,core_area_um2,39722.2
-xbar_plane,die_area_um2,95104.1
+xbar_plane,cell_area_um2,4960.73
+xbar_plane,core_area_um2,26136.9
+xbar_plane,die_area_um2,81411.5
 xbar_plane,excepted_endpoints,344
 xbar_plane,exceptions,16
-xbar_plane,hold_slack_ns,0.009694
+xbar_plane,hold_slack_ns,0.010041
 xbar_plane,max_delays_ns,29.886
 xbar_plane,period_ns,0.943
-xbar_plane,power_mw,159.306
-xbar_plane,setup_slack_ns,0.03802
+xbar_plane,power_mw,156.622
+xbar_plane,setup_slack_ns,0.005229
 xbar_plane,synth_cells,24925
 xbar_plane,timed_endpoints,27548
-xbar_plane,wire_length_um,746139
+xbar_plane,wire_length_um,661249
