@@ -241,7 +241,8 @@ Changes after the review
 ------------------------
 
 The runs changed the floorplan, the top's grid and one RTL module in five places. These
-changes have not been through a review of their own.
+changes have not been through a review of their own. The strip of release 1.1 has, in the
+next section.
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +259,8 @@ changes have not been through a review of their own.
      - the north row, fed only along M5, dropped 6.91% of static IR on VDD
        at 1.5 mW for each SRAM
      - 'Partition power grid with the band along the south edge'
-   * - strip of 73.44 um, not 55 um, die 551.232 x 172.53 um
+   * - strip of 73.44 um, not 55 um, die 551.232 x 172.53 um (release 1.0),
+       replaced in release 1.1 by the strip below
      - global routing of the ingress broadcast failed in the 55.08 um strip
      - 'Top routing'
    * - top M7 straps at 5.4 um, M8 and M9 straps of 2.0 um at 10.8 um
@@ -269,6 +271,78 @@ changes have not been through a review of their own.
      - sign-off's RTL check of the top left 418 compare points on random
        cycles, because synthesis regrouped the wide parities
      - 'Release 1.0'
+
+Review of the strip of release 1.1
+----------------------------------
+
+In release 1.1 the group tables leave the middle of the ingress and stand in
+two groups of four at the bottom of a 48.6 um strip, beside the ingress under
+the outer ends of ``u_part0`` and ``u_part3`` ('Specification', section
+'Top'). The change was reviewed in the same way, against the requirements and
+the plan alone, before its sign-off figures were known.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - S1
+     - table read data back to the lane's mask and credit logic at edge 2:
+       the read pins are at least 110 um from the lanes, about 66 to 103 ps of
+       wire at 850 ps/mm, more than the release's +54.5 ps on that stage
+     - serious
+     - none needed: the lanes' edge-2 logic is placed towards the tables, and
+       the worst path from a table's read data has +103.4 ps at SS in the
+       release 1.1 layout
+     - 'Top strip replanned'
+   * - S2
+     - ``in_hdr`` to a table's address at edge 1: the address pins stand
+       35 to 40 um up the table's edge, so the wire is 146 to 168 um, not 110
+       to 130 um, and the path's 400 ps of logic and hold padding leave -30 to
+       -66 ps
+     - serious
+     - the text gives the distance to the address pins; the path is met,
+       because the long wire takes the place of hold buffers, but its margin
+       is the least of the top (+5.2 ps at SS in sign-off)
+     - 'Top strip replanned'
+   * - S3
+     - 'RTL freeze' still fixes the top outline at 551.232 x 172.53 um
+     - moderate
+     - the partition outline stays frozen; the top outline of release 1.1 is
+       recorded there as a change of the floorplan, with the RTL unchanged
+     - 'RTL freeze'
+   * - S4
+     - the stage slacks, clock arrivals and IR drop quoted in the plan are
+       those of the 73.44 um strip, and the bump rows above y = 137.7 um drop
+       out of the smaller die, so each remaining bump carries more current
+     - moderate
+     - the figures are renewed from the release 1.1 runs; the feed points
+       are regenerated from the new grid, and IR drop is measured again
+     - 'Top strip replanned', 'Release 1.1'
+   * - S5
+     - tables placed at 1.08 um above the core's edge put their M4 pins
+       half a track off the M4 grid
+     - risk
+     - none needed: the tables stand at y = 3.264 um, where their pins fall
+       on M4 tracks, and detailed routing ends with no violation
+     - 'Top strip replanned'
+   * - S6
+     - each table's clock buffer copies the nearest ungated register, now an
+       egress register 110 to 150 um from the lane that times against it
+     - risk
+     - none needed: the clock and slack checks of sign-off pass, with the
+       skew counted in every table path
+     - 'Top strip replanned'
+
+Cases worked without a fault: the die area (81,412 um2), the channels
+(6.048 um), the strip rows and table heights, the ingress pin span, the
+``out_*`` pins beside the table groups, hold at FF on both table paths, the
+register port's writes and reads to all eight tables, the tables' power and
+the routing layers.
 
 Open items
 ----------

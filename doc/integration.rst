@@ -10,7 +10,7 @@ is given in 'Interface', and the structure, floorplan and budgets in
 'Specification'.
 
 Every figure in this chapter comes from the release run (run record 'Release
-1.0'), in which ``make signoff`` rebuilt both levels from a clean checkout and
+1.1'), in which ``make signoff`` rebuilt both levels from a clean checkout and
 both passed sign-off with the release bars.
 
 Outline and pins
@@ -22,15 +22,15 @@ Outline and pins
    * - item
      - value
    * - die of ``xbar_plane``
-     - 551.232 x 172.53 um, origin at the lower left corner
+     - 551.232 x 147.69 um, origin at the lower left corner
    * - die of ``xbar_part``
      - 132.192 x 93.96 um, at x = 2.16, 140.40, 278.64 and 416.88 um and
-       y = 76.032 um in the plane
+       y = 51.264 um in the plane
    * - signal pins of the plane
      - all on the south edge, on M5, at a pitch of 0.144 um (0.288 um for
        the register port, clock, reset and scan pins)
    * - ingress pins (``in_*``, ``in_credit``, ``in_credit_drop``)
-     - x = 199.4 to 351.9 um, lanes 0 to 3 west of the register port and
+     - x = 199.3 to 351.9 um, lanes 0 to 3 west of the register port and
        lanes 4 to 7 east of it
    * - egress pins of outputs 2k and 2k+1
      - under partition k, moved under ``u_part1`` and ``u_part2`` clear of the
@@ -56,7 +56,7 @@ its M7 straps.
 The IR figures assume bumps of each net on a 50 um pitch, centred on the die,
 with the two nets' grids offset by half a pitch in both directions. Each bump
 feeds the M9 straps at 3 x 3 points 10 um apart across its pad, which gives 279
-feed points for ``VDD`` and 290 for ``VSS`` over the plane. A bump map with
+feed points for ``VDD`` and 174 for ``VSS`` over the plane. A bump map with
 fewer or smaller bumps over the plane needs the top's IR check to be run again
 with that map (``make plane-power`` writes the feed points).
 
@@ -69,14 +69,14 @@ with that map (``make plane-power`` writes the feed points).
      - sum (at most 3%)
    * - ``VDD``
      - 0.368%
-     - 1.239%
-     - 1.608%
+     - 1.140%
+     - 1.509%
    * - ``VSS``
      - 0.374%
-     - 1.360%
-     - 1.733%
+     - 1.612%
+     - 1.986%
 
-The workload draws 159.3 mW in the plane, partitions included, of which
+The workload draws 156.6 mW in the plane, partitions included, of which
 141.0 mW is SRAM power at the specification's 1.5 mW for each 64x64 SRAM and
 2 mW for each 256x32 SRAM.
 
@@ -100,8 +100,8 @@ Clocks and port budgets
      - 30 ps, 8 ps
 
 The plane's clock trees start at the pins. At SS the registers of ``clk`` are
-reached 305.7 ps after the pin on average (227.7 ps at TT, 184.2 ps at FF),
-with 28.2 ps of skew, and those of ``reg_clk`` 60.8 ps after it. Every port
+reached 282.2 ps after the pin on average (209.4 ps at TT, 168.9 ps at FF),
+with 41.1 ps of skew, and those of ``reg_clk`` 66.9 ps after it. Every port
 budget counts from that mean arrival, so a chip that drives a port at the
 budget from a clock edge at the plane's pin must add the mean arrival to its
 own launch or capture.
@@ -129,7 +129,7 @@ budget on the register clock pin that those procedures chose (``-reference_pin``
 and no other file sourced, so that any timer reads it on its own. The
 reference pin is chosen over SS, TT and FF together, so its arrival differs
 from the mean of each corner by a few ps, and slack timed on the hand-off
-set differs from sign-off's by as much (run record 'Release 1.0').
+set differs from sign-off's by as much (run record 'Release 1.1').
 
 Resets
 ------
@@ -296,8 +296,8 @@ and rebudgeted once from flat timing of both levels with extracted parasitics
 instance (``u_part0`` and ``u_part3``) for setup and the nearest (``u_part1``
 and ``u_part2``) for hold. In the release run, flat timing of both levels
 passes on every group of every copy in both modes at SS and FF, with a least
-setup slack of 60.9 ps (slot return of ``u_part0`` at SS) and a least hold
-slack of 52.1 ps (scan input of ``u_part0`` at FF). A chip that changes the
+setup slack of 111.0 ps (outbound of ``u_part2`` at SS) and a least hold
+slack of 35.2 ps (scan input of ``u_part0`` at FF). A chip that changes the
 top's floorplan must run the budget script and the flat timing again, and must
 not give one instance a constraint set of its own.
 

@@ -426,20 +426,20 @@ sign-off'). The ``reg_clk`` tree has 6 buffers.
      - 34.8 ps at TT (at most 60 ps)
      -
    * - top ``clk`` registers and tables, mean after the ``clk`` pin
-     - 305.7 ps
-     - 184.2 ps
+     - 282.2 ps
+     - 168.9 ps
    * - top port registers, largest distance from that mean
-     - 13.1 ps (at most 47.15 ps)
-     - 9.8 ps
+     - 29.0 ps (at most 47.15 ps)
+     - 16.9 ps
    * - registers of ``u_part0`` to ``u_part3`` against the top's mean
-     - -1.5, -1.6, -6.1, -3.5 ps
-     - +3.7, -1.5, -5.2, -0.5 ps
+     - +4.4, -0.7, -5.0, +2.8 ps
+     - +9.0, -0.7, -2.2, +4.6 ps
    * - top clock pin slew, largest
-     - 26.6 ps at TT (at most 60 ps)
+     - 25.9 ps at TT (at most 60 ps)
      -
 
-Every figure of the table is from the release run (run record 'Release
-1.0'). The offsets of the partition registers come from the top's clock tree
+The partition's figures are from the release 1.0 run and the top's from the
+release 1.1 run (run records 'Release 1.0' and 'Release 1.1'). The offsets of the partition registers come from the top's clock tree
 step on estimated wires, and the other figures from sign-off on extracted
 wires.
 
@@ -523,10 +523,9 @@ routed with no violation after the move.
 Top
 ~~~
 
-The four partitions stand in one row, all R0, above a strip of 73.44 um (272
-cell rows). The die is 551.232 x 172.53 um, with the partitions at x = 2.16,
-140.40, 278.64 and 416.88 um and y = 76.032 um (release run, run record
-'Release 1.0').
+The four partitions stand in one row, all R0, above a strip of 48.6 um (180
+cell rows). The die is 551.232 x 147.69 um (81,412 um2), with the partitions
+at x = 2.16, 140.40, 278.64 and 416.88 um and y = 51.264 um.
 
 .. list-table::
    :header-rows: 1
@@ -544,26 +543,51 @@ cell rows). The die is 551.232 x 172.53 um, with the partitions at x = 2.16,
        channel of 6 um, rounded up to that grid; no signal passes between
        two instances, because every partition pin is on the south edge
    * - strip
-     - 73.44 um
-     - a strip of 55.08 um failed global routing in the ingress (up to 177%
-       of capacity), because the group tables close M1 to M4 over most of its
-       height where each lane broadcasts its 86 inbound bits to four partitions
-       (run record 'Top routing')
+     - 48.6 um
+     - the group tables' 42 um, 1.08 um below them and the rows over them
+       that carry the nets crossing the tables' columns on M2 and M4
+   * - group tables
+     - upright, at the bottom of the strip, beside the ingress
+     - no table stands where the lanes, the inbound bus and the egress of
+       ``u_part1`` and ``u_part2`` cross the strip
 
-The 8 group tables stand at the middle of the strip, one at the east end of
-each ingress lane with its pins facing west. Lanes 0 to 3 lie west of the
-register port, clock, reset and scan pins and lanes 4 to 7 east of them, so
-``u_part1`` and ``u_part2`` are the nearest partitions and ``u_part0`` and
-``u_part3`` the farthest. Each lane's ``in_*``, ``in_credit`` and
-``in_credit_drop`` pins lie below its table at a pitch of 0.144 um, and the
-ingress pins span x = 199.4 to 351.9 um of the south edge. The ``out_*`` pins
-of outputs 2k and 2k+1 lie under partition k, moved under ``u_part1`` and
-``u_part2`` to the part of the edge that the ingress pins leave free.
+The ingress lanes and their pins stand at the middle of the south edge. Lanes
+0 to 3 lie west of the register port, clock, reset and scan pins and lanes 4
+to 7 east of them, so ``u_part1`` and ``u_part2`` are the nearest partitions
+and ``u_part0`` and ``u_part3`` the farthest. Each lane's ``in_*``,
+``in_credit`` and ``in_credit_drop`` pins lie at a pitch of 0.144 um, the
+register port group at 0.288 um, and the ingress pins span x = 199.3 to
+351.9 um. The ``out_*`` pins of outputs 2k and 2k+1 lie under partition k,
+under ``u_part1`` and ``u_part2`` on the part of the edge that the ingress
+pins leave free.
 
-The inbound bus runs east and west from the middle of the strip. At placement
-its latest pin (``u_part3``, 330 um from its launch register) was reached 626 ps
-after the clock, within the initial budget of 647 ps, on wires repaired to
-about 1.7 ps/um (run record 'Partition port budgets').
+The group tables stand upright (42 um high) at y = 3.264 um, about 1.1 um above
+the core's bottom edge where their M4 pins fall on tracks, in two groups of
+four. Tables 0 to 3 stand mirrored (MY) against the west
+edge of ``u_part1``, under the east end of ``u_part0``, from x = 81.1 to
+140.4 um, and tables 4 to 7 stand R0 against the east edge of ``u_part2``,
+under the west end of ``u_part3``, from x = 410.8 to 470.2 um. Every table's
+pins face the ingress across a channel of 6.48 um of its own, which holds only
+its wires. Table i is the i-th of its group from the west, as lane i is among
+the lanes of its half. Each table's pin edge is 110 to 130 um from its lane's
+header pins, and its address pins stand 35 to 40 um up that edge, so the
+address path crosses about 150 um of wire. The tables stood at first across the middle of the ingress, one
+at the east end of each lane. There they closed M2 and M4 over 42 um of the
+strip where about 1,200 nets cross it, and the strip had to be 73.44 um (run
+record 'Top strip: what sets its height').
+
+The inbound bus runs east and west from the lanes' registers in the middle of
+the strip, on M2, M4 and M6 in the strip and on the open M6 band over the
+partitions. In the global route of the release 1.1 layout a cut through the
+ingress carries at most 1,202 nets on 2,861 tracks of M2, M4 and M6 (42%),
+and the band at most 260 nets on 488 tracks (53%), over the west group of
+tables (run record 'Top strip replanned'). Repair on the placement and the
+global routes buffers the bus, about one buffer for each partition pin in the
+rows under the partitions. The congestion map shows no crowding there, so no
+repeaters are placed by script. The top's repair buffers for slew, load and
+timing only, not against coupling noise, which no limit of the plane sets. The
+noise cures had put most of the 24,795 repair buffers of release 1.0 on the
+nets into and over the partitions.
 
 Layers
 ~~~~~~
@@ -592,8 +616,8 @@ Power
      - 31.0 mW, 26.1 mW of it in the SRAMs
      - release run
    * - top without the partitions
-     - 35.4 mW (159.3 mW for the plane, less 31.0 mW for each partition)
-     - release run
+     - 32.7 mW (156.6 mW for the plane, less 31.0 mW for each partition)
+     - release 1.1 run; 35.4 mW (159.3 mW) at release 1.0
 
 The SRAMs are counted at the specification's power through macro views that
 leave out the kit's placeholder energy tables. Their share of the partition
@@ -672,15 +696,16 @@ draws the current of a whole pad through one via stack.
      - 0.37% (2.62 mV)
      - 0.75%
    * - top
-     - 1.24% (8.67 mV)
-     - 1.36% (9.52 mV)
+     - 1.14% (7.98 mV)
+     - 1.61% (11.3 mV)
      - 2.25%
    * - both levels
-     - 1.61%
-     - 1.73%
+     - 1.51%
+     - 1.99%
      - 3%
 
-The figures are those of the release run (run record 'Release 1.0'), and the
+The partition's figures are those of the release 1.0 run and the top's those
+of the release 1.1 run (run records 'Release 1.0' and 'Release 1.1'), and the
 sum of both levels is checked by ``make check-ir``. The worst partition
 points are clock leaf buffers at the north end of the channels, and the
 worst top points lie inside ``u_part1`` (VDD) and ``u_part3`` (VSS).
@@ -697,8 +722,8 @@ and 8.0% LVT, and the top 80.6% RVT and 19.4% LVT (release run).
 
 The plan gave each stage a delay and a slack before any run. The table gives
 the worst slack measured on each stage at SS. Where sign-off or flat timing
-covers the stage, the figure is from the release run (run record 'Release
-1.0'), and otherwise from the placement run named.
+covers the stage, the figure is from the release run named (run records
+'Release 1.0' and 'Release 1.1'), and otherwise from the placement run named.
 
 .. list-table:: Stage slack at 943 ps
    :header-rows: 1
@@ -711,28 +736,28 @@ covers the stage, the figure is from the release run (run record 'Release
    * - 1
      - ``in_*`` pins (420 ps outside) to the group table
      - 380 ps
-     - +38.0 ps on extracted wires, an estimate (typical table view)
-     - release run
+     - +5.2 ps on extracted wires, an estimate (typical table view)
+     - release 1.1 run
    * - 2
      - table read, byte select, mask and credit checks
      - 410 ps
-     - +54.5 ps on extracted wires (credit copy)
-     - release run
+     - +103.4 ps on extracted wires (table read to a drop cause)
+     - release 1.1 run
    * - 2
      - CRC of the beat, compare, choice of the drop cause
      - 560 ps
-     - +56.6 ps on extracted wires
-     - release run
+     - +36.0 ps on extracted wires
+     - release 1.1 run
    * - 3
      - strip register to the inbound pins of the farthest partition
      - 480 ps
-     - +75.1 ps in flat timing (``u_part3``)
-     - release run
+     - +126.0 ps in flat timing (``u_part0``)
+     - release 1.1 run
    * - 3
      - inbound pins to the inbound registers and clock gates
      -
      - +39.1 ps (``ib_valid[3]`` to the inbound data clock gate)
-     - release run
+     - release 1.0 run
    * - 4
      - inbound register, free slot search, SRAM write port
      - 510 ps
@@ -746,9 +771,8 @@ covers the stage, the figure is from the release run (run record 'Release
    * - 5
      - slot return, ``xp_free`` into the pending credit count
      -
-     - +60.9 ps in flat timing (``u_part0``), +57.0 ps at the top's
-       sign-off
-     - release run
+     - +127.4 ps in flat timing (``u_part3``)
+     - release 1.1 run
    * - 6 to 7
      - SRAM read, 8:1 mux, outbound register
      - 410 ps
@@ -757,14 +781,16 @@ covers the stage, the figure is from the release run (run record 'Release
    * - 8
      - outbound register to the egress register, CRC regenerated
      - 550 ps
-     - +76.3 ps in flat timing (``u_part2``)
-     - release run
+     - +111.0 ps in flat timing (``u_part2``)
+     - release 1.1 run
 
-The top is signed off with +38.0 ps of setup at SS, from ``in_hdr`` into a
-group table, and +9.7 ps of hold at FF. Flat timing of both levels passes
-with at least 60.9 ps of setup (slot return of ``u_part0``) and 52.1 ps of
+The top is signed off with +5.2 ps of setup at SS, from ``in_hdr`` into a
+group table, and +10.0 ps of hold at FF. Flat timing of both levels passes
+with at least 111.0 ps of setup (outbound of ``u_part2``) and 35.2 ps of
 hold (scan input of ``u_part0`` at FF) at every group and copy. These are
-figures of the release run (run record 'Release 1.0'). Before the rebudget
+figures of the release 1.1 run (run record 'Release 1.1'). At release 1.0,
+with the tables beside their lanes, the top had +38.0 ps and +9.7 ps, and
+flat timing +60.9 ps and +52.1 ps. Before the rebudget
 the top's worst path ran from the slot return pins of ``u_part3`` into the
 pending credit count, with +13.8 ps of setup at SS and +5.4 ps of hold at FF
 in the sign-off of its third layout (run record 'Top sign-off').
@@ -941,8 +967,8 @@ and no logic was added to reach the estimates.
      - 21,858
    * - cells after routing, fill and taps aside
      - 16,607
-     - 50,086
-     - 116,514
+     - 36,013
+     - 102,441
    * - standard cell area after routing
      - 2,758.8 um2
      - 6,317.2 um2
@@ -959,9 +985,11 @@ and no logic was added to reach the estimates.
 The plane's figures are the top's and four times the partition's. After
 synthesis the partition gains 6,313 cells, of which about 5,000 are hold, port
 and repair buffers, about 1,000 are tie cells (one for each constant load) and
-166 are clock buffers. The top has 24,795 hold, port and repair buffers and 367
-clock buffers after routing (353 in the ``clk`` tree, 6 in the ``reg_clk`` tree
-and one for each group table).
+166 are clock buffers. The top has 9,447 hold, port and repair buffers, 1,680
+repair inverters and 324 clock buffers after routing. At release 1.0 it had
+24,795 such buffers, most of them set by the repair's noise cures on the nets
+into and over the partitions, which the top's flow no longer runs (see
+'Top').
 
 The counts at 6, 7 and 8 slots were synthesized for reference (run record
 'Partition sizing'). Only 8 is built. Each slot adds 368 registers, a
@@ -1000,10 +1028,12 @@ The RTL is frozen from the first pass in which both levels passed sign-off on
 their GDS, with the partition rebuilt on the rebudgeted constraints and the top
 rebuilt on it (run record 'Top sign-off on the rebuilt partition'). That pass
 used the partition outline of 132.192 x 93.96 um (1.41:1, 46.0% utilization at
-the floorplan, every pin on the south edge) and the top outline of 551.232 x
-172.53 um, and these outlines are fixed with the RTL. The partition's settings
-pin that outline, and the floorplan reports the utilization that the
-synthesized area gives it. An RTL change needs a reason from a report, a review
+the floorplan, every pin on the south edge), which is fixed with the RTL. The
+partition's settings pin that outline, and the floorplan reports the
+utilization that the synthesized area gives it. The top outline of that pass,
+551.232 x 172.53 um, held through release 1.0. Release 1.1 replans the strip
+with the RTL, the partition and its constraint set unchanged, and the top
+outline is now 551.232 x 147.69 um (see 'Top'). An RTL change needs a reason from a report, a review
 or a failing test, named in its commit.
 
 .. list-table:: Changes after freeze
