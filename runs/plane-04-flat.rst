@@ -23,7 +23,7 @@ The top came from the sign-off run of its second layout
 (``build/signoff/xbar_plane_only``), the partition from its own sign-off run
 of its layout of 05:44. Each session took about 1.8 minutes::
 
-  flat timing: PASS, table in /var/cache/ritzville/build/flat/flat_timing.txt
+  flat timing: PASS, table in build/flat/flat_timing.txt
 
 .. list-table:: Worst slack through each copy's pins, functional mode, ps
    :header-rows: 1
@@ -75,8 +75,8 @@ status 1 and 13 faults::
 With the partition's run folder misnamed, every session stopped at the first
 file and the script failed::
 
-  Error: flat_timing.tcl, 173 missing: /var/cache/ritzville/build/signoff/xbar_part_missing/timing/func/SS/sta.tcl
-  FAIL func SS: the session failed, see /var/cache/ritzville/build/flat/missing/func.SS.log
+  Error: flat_timing.tcl, 173 missing: build/signoff/xbar_part_missing/timing/func/SS/sta.tcl
+  FAIL func SS: the session failed, see build/flat/missing/func.SS.log
 
 Third layout
 ------------
@@ -85,7 +85,7 @@ Flat timing of the third layout (the denser M7 to M9 grid, sign-off run
 ``build/signoff/xbar_plane``) against the same partition run also passed,
 with less slack on the far copies::
 
-  flat timing: PASS, table in /var/cache/ritzville/build/flat/final/flat_timing.txt
+  flat timing: PASS, table in build/flat/final/flat_timing.txt
 
 .. list-table:: Worst slack, functional mode, third layout, ps
    :header-rows: 1
@@ -136,7 +136,7 @@ Flat timing was run again on the partition rebuilt on the rebudgeted
 constraints (its sign-off of 07:33) and the top rebuilt on its views (the
 first sign-off run of 08:00)::
 
-  flat timing: PASS, table in /var/cache/ritzville/build/flat/flat_timing.txt
+  flat timing: PASS, table in build/flat/flat_timing.txt
 
 .. list-table:: Worst setup slack at SS through each copy's pins, functional mode, ps (u_part0 / 1 / 2 / 3)
    :header-rows: 1
