@@ -581,9 +581,13 @@ the strip, on M2, M4 and M6 in the strip and on the open M6 band over the
 partitions. In the global route of the release 1.1 layout a cut through the
 ingress carries at most 1,202 nets on 2,861 tracks of M2, M4 and M6 (42%),
 and the band at most 260 nets on 488 tracks (53%), over the west group of
-tables (run record 'Top strip replanned'). Repair on the placement and the
-global routes buffers the bus, about one buffer for each partition pin in the
-rows under the partitions. The congestion map shows no crowding there, so no
+tables (run record 'Top strip replanned'). Each bit splits beside its lane's register
+into a west and an east branch, and each branch has a repeater near the
+inner partition's pin, from which it goes on to the outer partition (for
+example ``ib_data[5]``, split at x = 191.6 um, with repeaters at 159.5 and
+79.2 um to the west and at 276.4, 336.8 and 364.8 um to the east). Repair on
+the placement and the global routes sets these buffers, about one for each
+partition pin, most of them in the rows under the partitions. The congestion map shows no crowding there, so no
 repeaters are placed by script. The top's repair buffers for slew, load and
 timing only, not against coupling noise, which no limit of the plane sets. The
 noise cures had put most of the 24,795 repair buffers of release 1.0 on the
