@@ -278,3 +278,12 @@ Area is the standard cell area, fill and taps aside. All runs use 4 threads.
      - 86
      - pass
      - 4,961
+   * - release-1.1
+     - clean checkout at 264e3fa, full sign-off with the release bars, PASS;
+       flat timing, scan shift and own checks PASS
+     - +5.2
+     - 0
+     - +10.0
+     - 86
+     - pass
+     - 4,961
