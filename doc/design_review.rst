@@ -359,6 +359,12 @@ Nothing fails sign-off at either level. These points stay open at release:
   reason.
 * The SRAMs have no drawn layout in the kit, so DRC and LVS take them as their
   LEF pins.
+* The top's least setup margin is +5.2 ps at SS, on ``in_hdr`` into a group
+  table's address (case S2 of the strip's review). It passes sign-off, but
+  rests on the tables' typical-only view.
+* The top's flow does not cure coupling noise on the nets into and over the
+  partitions. No limit of the specification or of sign-off asks for it, and
+  no noise check was run.
 * The locked limits plan 48,000 cells for the partition and 32,000 for the
   top, twice the requirements' estimates of 24,000 and 16,000. The design
   measures 10,294 and 24,925 synthesized cells, within both.
