@@ -230,7 +230,8 @@ code among the causes that apply to it. Each cause has a counter per input
      - stray: a beat without ``in_sop`` while no cell is open
      - that beat (counted, nothing is dropped)
    * - 6
-     - busy: the group lookup lost its cycle to a table write
+     - busy: the group lookup lost its cycle to a table write or a replica
+       read
      - start beat
 
 A dropped cell is never delivered, in part or whole, and takes no slot. The
@@ -268,6 +269,39 @@ of its replica, and cells of one group on different inputs may see different
 masks in that window. Every cell that starts after the write has been
 acknowledged sees the new mask. The group tables are not cleared by either
 reset.
+
+Each replica can also be read on its own, through ``REPLICA[r][w]`` (see
+Registers), so that software can compare the replicas, for example after a
+write that met both resets. A read of replica r waits for a cycle in which
+input r starts no multicast cell, exactly as the write of that replica does.
+From the cycle in which the read reaches replica r until the replica has been
+read, at least one cycle, the plane returns no credits to input r. After 16
+cycles of waiting the read takes the next cycle, and a multicast cell that
+starts on input r in that cycle is dropped with cause 6. Lookups on the other
+inputs and their credits are not affected. The access is acknowledged once
+replica r has been read. A read of ``GROUP[w]`` is a read of replica 0 and
+behaves the same way.
+
+The outcome where a replica read meets other requests is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - multicast start on input r in the cycle in which the read is due
+     - the lookup takes the cycle and the read waits, unless the read has
+       waited 16 cycles; the cell is then dropped with cause 6
+   * - multicast or unicast cells on any other input
+     - no interaction
+   * - unicast cells on input r
+     - no interaction with the table, but credits of input r are held back
+       while the read is pending and are returned after it
+   * - a ``GROUP[w]`` write acknowledged before the read was raised
+     - the read returns the new word from every replica
+   * - a ``GROUP[w]`` write that met both resets
+     - the read returns the old or the new word, replica by replica, as
+       each one took the write or not
 
 Egress credits
 --------------
@@ -307,7 +341,14 @@ new request may be raised once ``reg_ack`` has been sampled low.
      - ``GROUP[w]``
      - read, write
      - not reset
-     - word w of the group table; a read returns replica 0
+     - word w of the group table; a write goes to all eight replicas, and a
+       read returns replica 0
+   * - 0x1000 + 0x100r + w
+     - ``REPLICA[r][w]``
+     - read
+     - not reset
+     - word w of replica r, for r from 0 to 7 and w from 0 to 255; writes are
+       ignored
    * - 0x0100 to 0x0107
      - ``CREDIT_LIMIT[j]``
      - read, write
@@ -348,7 +389,35 @@ been sampled high.
 
 A group table write that meets both resets at once is abandoned, and may have
 reached some replicas only, so that word must be written again after the
-resets.
+resets. Reads of ``REPLICA[r][w]`` for r from 0 to 7 show which replicas took
+it.
+
+A replica read follows the same rules as every other access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset during a read of replica r
+     - outcome
+   * - ``rst_n`` alone, before the core has taken the word
+     - the read waits for the end of the reset and is then carried out again
+       in full, with its wait for input r, and acknowledged with the word
+   * - ``rst_n`` alone, after the core has taken the word (up to about 4
+       ``reg_clk`` cycles before ``reg_ack`` rises)
+     - the read is not repeated, and is acknowledged with the word already
+       read
+   * - ``rst_n`` alone, after the acknowledge
+     - ``reg_ack`` and ``reg_rdata`` hold the word until the request falls
+   * - ``reg_rst_n`` alone
+     - the request is abandoned and not acknowledged; a read that the core
+       has already started still takes its cycle in replica r, with its wait,
+       and its data is discarded
+   * - both together
+     - the request is abandoned and not acknowledged; no replica changes
+
+A read raised in the first ``reg_clk`` cycle after ``reg_rst_n`` has been
+sampled high, or while the core reset is still on, is carried out normally,
+the second once ``rst_n`` has risen.
 
 Partition ports
 ---------------

@@ -282,6 +282,21 @@ the next edge, and a multicast cell that starts on that edge is dropped with
 cause 6. The testbench's errors run drives exactly this case. The access is
 acknowledged once every replica has been written.
 
+From release 1.2 each replica can be read through ``REPLICA[r][w]`` (see
+'Interface', section 'Registers'). The register file decodes the window from
+its copy of the address and selects replica r alone, which arbitrates the read
+exactly as it does a write, with the same wait, the same held credits and the
+same cause 6 after 16 cycles. Only the replica being read has an access
+pending during a read, so the read ends on the first done flag of any replica,
+and its data is taken from replica r through an AND-OR of the eight read data
+words. A read of ``GROUP[w]`` is a read of replica 0, as before. A write to the
+window is an ordinary register access that changes nothing, and the start of a
+window read loads the zero of an unmapped register into the read data, which
+the replica's word then replaces. The change adds no register, because the
+replica number comes from the core's copy of the address, which is held for
+the whole access. It is made as an ECO on the routed top of release 1.1 (see
+'Release 1.2 ECO').
+
 Resets
 ------
 
