@@ -45,3 +45,30 @@ LAYOUT_CTS_SKEW_OPTION = -max_skew
 
 # repair settings of the top's layout stages, sourced behind its constraints
 PLANE_LAYOUT_HOOK = tools/plane_repair.tcl
+
+# $(call equiv_diff_job,FOLDER,TOP,CLOCKS,LIBS) writes FOLDER/job.yaml, which lists the registers
+# whose next state differs between FOLDER/in/released.v and FOLDER/in/patched.v
+define equiv_diff_job
+	@printf '%s\n' \
+	  "input_paths: ['in/released.v', 'in/patched.v']" \
+	  "verilog_design1_top: '$(2)'" \
+	  "verilog_design2_top: '$(2)'" \
+	  "liberty_files: $(call quoted_list,$(4))" \
+	  "registers: paired" \
+	  "clock: $(call quoted_list,$(3))" \
+	  "control_rule: off" \
+	  "search: points" \
+	  "max_reported_differences: 1000" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 1800" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > $(1)/job.yaml
+endef
+
+# A listing of differences ends with exit 2 (points left) where the netlists differ, and 0 where
+# they are equal. The report is read by the patch script, which fails on undecided points.
+EQUIV_DIFF_RUN = cd $$(realpath $(1)) && { eqcheck --config job.yaml; status=$$?; [ $$status -eq 0 ] || [ $$status -eq 2 ]; }
+
+# $(call synth_ref_boxed,TOP,LIBS,OUTPUTS LEFT OUT,FILE,SOURCES,BLACK BOXES) as synth_ref, with black boxes
+synth_ref_boxed = gatesyn ref --threads $(THREADS) --top $(1) $(foreach lib,$(2),--lib $(lib)) \
+  $(foreach box,$(6),--blackbox $(box)) $(foreach port,$(3),--remove-port $(port)) -o $(4) $(5)
