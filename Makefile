@@ -7,6 +7,7 @@ include mk/content.mk
 -include tools/scan.mk
 -include flow/part.mk
 -include flow/plane.mk
+-include flow/eco.mk
 -include flow/checks.mk
 -include flow/doc.mk
 

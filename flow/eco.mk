@@ -1,0 +1,127 @@
+# Release 1.2: a functional ECO on the routed top of release 1.1. The patches in eco/ are
+# applied to a copy of the sources in the build folder, so rtl/, tb/, model/ and tests/ stay as
+# released and make still rebuilds release 1.1 from them.
+ECO = xbar_plane_eco
+ECO_DIR = $(BUILD)/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_LOGS = $(ECO_DIR)/logs
+ECO_PATCHES = $(wildcard eco/rtl.patch eco/bench.patch)
+ECO_COPIED = rtl tb model tests models
+
+# patched sources
+$(ECO_DIR)/src.stamp: FORCE
+	$(call content_stamp,$@,$(ECO_PATCHES) $(sort $(shell find $(ECO_COPIED) -type f -not -name '*.pyc')))
+
+$(ECO_SRC)/patched: $(ECO_DIR)/src.stamp
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/patched
+
+# the patched top synthesized with the released settings
+ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(PLANE_RTL))
+ECO_SYNTH = $(ECO_DIR)/1_synth
+
+$(ECO_DIR)/1_synth.stamp: FORCE $(ECO_SRC)/patched $(PLANE_PART_SLOW_LIB)
+	$(call content_stamp,$@,$(ECO_RTL) $(PLANE_SDC) tools/synth.tcl $(PLANE_PART_SLOW_LIB))
+
+$(ECO_SYNTH)/$(PLANE).v: $(ECO_DIR)/1_synth.stamp
+	@mkdir -p $(ECO_LOGS)
+	SYNTH_TOP=$(PLANE) SYNTH_FILES="$(ECO_RTL)" SYNTH_SDC=$(PLANE_SDC) SYNTH_BLACKBOXES=xbar_part \
+	  SYNTH_LIBS="$(PLANE_SS_LIBS)" SYNTH_DONT_USE="$(PLANE_DONT_USE)" SYNTH_SDC_DIRS=/opt/signoff \
+	  SYNTH_OUT=$(ECO_SYNTH) THREADS=$(THREADS) $(SYNTH) $(call SYNTH_LOG,$(ECO_LOGS)/1_synth.log)
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH)/$(PLANE).v
+
+# the registers whose next state the patch changes, listed by the equivalence tool
+ECO_DIFF = $(ECO_DIR)/difference
+ECO_DIFF_LIBS = $(call asap7_libs,SS,$(PART_VT)) $(PLANE_TABLE_LIB) $(PLANE_PART_SLOW_LIB)
+
+$(ECO_DIFF)/report.json: $(PLANE_SYNTH)/$(PLANE).v $(ECO_SYNTH)/$(PLANE).v
+	rm -rf $(ECO_DIFF)
+	mkdir -p $(ECO_DIFF)/in $(ECO_LOGS)
+	cp $(PLANE_SYNTH)/$(PLANE).v $(ECO_DIFF)/in/released.v
+	cp $(ECO_SYNTH)/$(PLANE).v $(ECO_DIFF)/in/patched.v
+	cp $(PLANE_PART_SLOW_LIB) $(ECO_DIFF)/in/
+	$(call equiv_diff_job,$(ECO_DIFF),$(PLANE),clk reg_clk,$(filter-out $(PLANE_PART_SLOW_LIB),$(ECO_DIFF_LIBS)) in/$(notdir $(PLANE_PART_SLOW_LIB)))
+	$(call EQUIV_DIFF_RUN,$(ECO_DIFF)) > $(abspath $(ECO_LOGS))/difference.log 2>&1
+
+# The patched cones as edits of the routed top of release 1.1. The register read data keeps its
+# released logic: only the pins on replica 0's read data and done flag move to the nets that the
+# patched RTL keeps for the replica being read.
+ECO_SUBSTITUTE = 'g_input[0].u_table.u_sram.u_mem/rd_out[*]=replica_read_data[*]' \
+  'g_input[0].u_table.table_done$$_SDFF_PP0_/QN=u_reg_core.replica_done'
+
+$(ECO_DIR)/edits.tcl $(ECO_DIR)/edits.json &: $(ECO_DIFF)/report.json $(PLANE_FINAL)/$(PLANE).v scripts/eco_patch.py
+	python3 scripts/eco_patch.py --patched $(ECO_SYNTH)/$(PLANE).v \
+	  --routed $(PLANE_FINAL)/$(PLANE).v --points $(ECO_DIFF)/report.json --lib $(ECO_DIFF_LIBS) \
+	  --substitute $(ECO_SUBSTITUTE) --tcl $(ECO_DIR)/edits.tcl --summary $(ECO_DIR)/edits.json
+
+# the patch applied, placed, repaired and routed on the routed top of release 1.1
+ECO_INPUTS = flow/plane/settings.tcl flow/plane/eco_settings.tcl flow/plane/eco.tcl $(ECO_DIR)/edits.tcl $(PLANE_DIR)/6_route.odb $(PLANE_SDC) \
+  $(PLANE_LAYOUT_HOOK)
+
+$(ECO_DIR)/6_route.stamp: FORCE $(ECO_DIR)/edits.tcl $(PLANE_DIR)/6_route.odb
+	$(call content_stamp,$@,$(ECO_INPUTS))
+
+$(ECO_DIR)/6_route.odb: $(ECO_DIR)/6_route.stamp
+	@mkdir -p $(ECO_LOGS)
+	$(plane_layout_env) BUILD_DIR=$(ECO_DIR) ECO_START=$(PLANE_DIR)/6_route.odb ECO_EDITS=$(ECO_DIR)/edits.tcl \
+	  $(LAYOUT) $(call LAYOUT_LOG,$(ECO_LOGS)/6_eco.log) flow/plane/eco.tcl
+
+.PHONY: eco-route
+eco-route: $(ECO_DIR)/6_route.odb
+
+# final layout, netlist and parasitics, GDS and picture, as for the released top
+ECO_FINAL = $(ECO_DIR)/final
+
+$(ECO_FINAL)/$(PLANE).def: $(ECO_DIR)/6_route.odb flow/plane/final.tcl
+	$(plane_layout_env) BUILD_DIR=$(ECO_DIR) $(LAYOUT) $(call LAYOUT_LOG,$(ECO_LOGS)/7_final.log) flow/plane/final.tcl
+
+$(ECO_FINAL)/$(PLANE).gds: $(ECO_FINAL)/$(PLANE).def $(PLANE_PART_GDS) flow/plane/gds.py
+	klayout -zz -r flow/plane/gds.py -rd def_file=$< -rd out_file=$@ -rd top=$(PLANE) \
+	  -rd tech_file=$(ASAP7)/KLayout/asap7.lyt \
+	  -rd lef_files="$(abspath $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7)/lef/fakeram7_256x32.lef $(PLANE_PART_ABSTRACT))" \
+	  -rd gds_files="$(PLANE_CELL_GDS) $(PLANE_PART_GDS)" -rd allow_empty='fakeram7_256x32|fakeregfile_64x64' \
+	  > $(ECO_LOGS)/7_gds.log 2>&1 || (tail -20 $(ECO_LOGS)/7_gds.log; exit 1)
+
+$(ECO_FINAL)/route.png: $(ECO_FINAL)/$(PLANE).def flow/plane/picture.tcl
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(ECO_DIR) PLANE_PART_ABSTRACT=$(PLANE_PART_ABSTRACT) PICTURE_DEF=$< \
+	  PICTURE=$@ PICTURE_ROUTING=1 openroad -no_splash -exit flow/plane/picture.tcl > $(ECO_LOGS)/route_picture.log 2>&1
+
+.PHONY: eco-final eco-gds
+eco-final: $(ECO_FINAL)/$(PLANE).def $(ECO_FINAL)/route.png
+eco-gds: $(ECO_FINAL)/$(PLANE).gds
+
+# equivalence of the ECO's netlist with the patched RTL, in the functional mode
+ECO_EQUIV = $(ECO_DIR)/equivalence
+ECO_EQUIV_CONSTANTS = scan_en: 0$(foreach bit,0 1 2 3,$(comma) 'scan_in[$(bit)]': 0)
+
+$(ECO_EQUIV)/in/netlist.v: $(ECO_DIR)/6_route.odb flow/plane/eco_netlist.tcl
+	@mkdir -p $(dir $@)
+	$(plane_layout_env) STAGE_IN=$< NETLIST_OUT=$@ $(LAYOUT) $(call LAYOUT_LOG,$(ECO_LOGS)/equivalence_netlist.log) \
+	  flow/plane/eco_netlist.tcl > /dev/null
+
+$(ECO_EQUIV)/in/ref.v: $(ECO_DIR)/1_synth.stamp
+	@mkdir -p $(dir $@) $(ECO_LOGS)
+	$(call synth_ref_boxed,$(PLANE),$(PLANE_SS_LIBS),scan_out,$@,$(ECO_RTL),xbar_part) > $(ECO_LOGS)/equivalence_ref.log 2>&1
+
+$(ECO_EQUIV)/pass: $(ECO_EQUIV)/in/ref.v $(ECO_EQUIV)/in/netlist.v $(ECO_SYNTH)/$(PLANE).v
+	@rm -f $@
+	rm -rf $(ECO_EQUIV)/in/stages
+	cp -r $(ECO_SYNTH)/stages $(ECO_EQUIV)/in/stages
+	cp $(PLANE_PART_SLOW_LIB) $(ECO_EQUIV)/in/
+	$(call equiv_job,$(ECO_EQUIV),$(PLANE),clk reg_clk,$(ECO_EQUIV_CONSTANTS),$(filter-out $(PLANE_PART_SLOW_LIB),$(PLANE_SS_LIBS)) in/$(notdir $(PLANE_PART_SLOW_LIB)))
+	echo "control_rule: off" >> $(ECO_EQUIV)/job.yaml
+	$(call EQUIV_RUN,$(ECO_EQUIV)) > $(abspath $(ECO_LOGS))/equivalence.log 2>&1 || (tail -20 $(abspath $(ECO_LOGS))/equivalence.log; exit 1)
+	@touch $@
+
+.PHONY: eco-equiv
+eco-equiv: $(ECO_EQUIV)/pass
