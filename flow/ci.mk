@@ -9,9 +9,10 @@ $(PART_DIR)/2_floorplan.def: $(PART_DIR)/2_floorplan.odb flow/ci/def.tcl
 .PHONY: ci ci-sources ci-early ci-floorplan
 ci: doc ci-sources part-ci ci-early ci-floorplan check-selftest
 
-ci-sources: macro-views
+ci-sources: macro-views eco-sources
 	signoff run signoff/xbar_part.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/xbar_part -j $(THREADS)
 	signoff run signoff/xbar_plane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/xbar_plane -j $(THREADS)
+	signoff run signoff/xbar_plane_eco.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/xbar_plane_eco -j $(THREADS)
 
 ci-early: macro-views part-views $(PART_DIR)/5_place.def $(PLANE_SYNTH)/$(PLANE).v
 	signoff run signoff/xbar_part.toml --early $(PART_DIR)/5_place.def --out $(SIGNOFF_CI)/xbar_part.early -j $(THREADS)
@@ -34,8 +35,9 @@ $(MACRO_VIEWS)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_
 .PHONY: macro-views
 macro-views: $(MACRO_VIEWS)/fakeregfile_64x64.lib $(MACRO_VIEWS)/fakeram7_256x32.lib
 
-# full sign-off of both levels from a clean checkout, then the project's own checks; every step
-# runs, each with its wall time in the step list, and the target fails if any of them failed.
+# Full sign-off from a clean checkout: the partition, the routed top of release 1.1 that the ECO
+# starts from, the top after the ECO, then the project's own checks. Every step runs, each with its
+# wall time in the step list, and the target fails if any of them failed.
 # SIGNOFF_FLAGS passes --release or --record to both sign-off runs.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LIST = $(BUILD)/signoff-steps.txt
@@ -43,11 +45,9 @@ SIGNOFF_STEPS = \
   "$(MAKE) --no-print-directory macro-views part-final part-gds part-views" \
   "signoff run signoff/xbar_part.toml --out $(BUILD)/signoff/xbar_part -j $(THREADS) $(SIGNOFF_FLAGS)" \
   "$(MAKE) --no-print-directory plane-final plane-gds plane-power" \
-  "signoff run signoff/xbar_plane.toml --out $(BUILD)/signoff/xbar_plane -j $(THREADS) $(SIGNOFF_FLAGS)" \
-  "$(MAKE) --no-print-directory plane-flat" \
-  "$(MAKE) --no-print-directory scan-shift-part scan-shift-plane" \
-  "$(MAKE) --no-print-directory check-floorplan-part check-floorplan-plane CHECK_CHAINS=1" \
-  "$(MAKE) --no-print-directory check-slvt check-ir"
+  "$(MAKE) --no-print-directory eco-final eco-gds eco-equiv" \
+  "signoff run signoff/xbar_plane_eco.toml --out $(BUILD)/signoff/xbar_plane_eco -j $(THREADS) $(SIGNOFF_FLAGS)" \
+  "$(MAKE) --no-print-directory eco-checks"
 
 .PHONY: signoff
 signoff:
@@ -72,14 +72,19 @@ HANDOFF_CORNERS = slow typical fast
 HANDOFF_PART_FINAL = $(foreach suffix,gds def v spef,$(HANDOFF_PART)/$(PART).$(suffix))
 HANDOFF_PLANE_FINAL = $(foreach suffix,gds def v spef odb,$(HANDOFF_PLANE)/$(PLANE).$(suffix))
 
+# the top is handed off as the ECO of release 1.2 left it
+HANDOFF_TOP_DIR = $(ECO_DIR)
+HANDOFF_TOP_FINAL = $(ECO_FINAL)
+HANDOFF_TOP_VIEWS = $(ECO_VIEWS)
+
 $(HANDOFF_PART_FINAL) &: $(PART_FINAL)/$(PART).def $(PART_FINAL)/$(PART).gds
 	@mkdir -p $(HANDOFF_PART)
 	cp $(foreach suffix,gds def v spef,$(PART_FINAL)/$(PART).$(suffix)) $(HANDOFF_PART)/
 
-$(HANDOFF_PLANE_FINAL) &: $(PLANE_FINAL)/$(PLANE).def $(PLANE_FINAL)/$(PLANE).gds
+$(HANDOFF_PLANE_FINAL) &: $(HANDOFF_TOP_FINAL)/$(PLANE).def $(HANDOFF_TOP_FINAL)/$(PLANE).gds
 	@mkdir -p $(HANDOFF_PLANE)
-	cp $(foreach suffix,gds def v spef,$(PLANE_FINAL)/$(PLANE).$(suffix)) $(HANDOFF_PLANE)/
-	cp $(PLANE_DIR)/6_route.odb $(HANDOFF_PLANE)/$(PLANE).odb
+	cp $(foreach suffix,gds def v spef,$(HANDOFF_TOP_FINAL)/$(PLANE).$(suffix)) $(HANDOFF_PLANE)/
+	cp $(HANDOFF_TOP_DIR)/6_route.odb $(HANDOFF_PLANE)/$(PLANE).odb
 
 # abstracts and timing views
 HANDOFF_PART_VIEWS = $(addprefix $(HANDOFF_PART)/,$(PART).lef $(foreach corner,$(HANDOFF_CORNERS),$(PART)_$(corner).lib))
@@ -89,7 +94,7 @@ $(HANDOFF_PART_VIEWS): $(HANDOFF_PART)/%: $(PART_VIEWS)/%
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF_PLANE_VIEWS): $(HANDOFF_PLANE)/%: $(PLANE_VIEWS)/% $(PLANE_VIEWS)/abstract_check.txt
+$(HANDOFF_PLANE_VIEWS): $(HANDOFF_PLANE)/%: $(HANDOFF_TOP_VIEWS)/% $(HANDOFF_TOP_VIEWS)/abstract_check.txt
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -115,7 +120,7 @@ part_handoff_env = HANDOFF_LEFS="$(PART_TECH_LEF) $(PART_CELL_LEFS) $(PART_MACRO
   STAGE_IN=$(PART_LAST).odb SPEF=$(PART_FINAL)/$(PART).spef
 plane_handoff_env = HANDOFF_LEFS="$(PART_TECH_LEF) $(PART_CELL_LEFS) $(ASAP7)/lef/fakeram7_256x32.lef $(PLANE_PART_ABSTRACT)" \
   SLOW_LIBS="$(PLANE_SS_LIBS)" FAST_LIBS="$(PLANE_FF_LIBS)" TYPICAL_LIBS="$(PLANE_TT_LIBS)" \
-  STAGE_IN=$(PLANE_DIR)/6_route.odb SPEF=$(PLANE_FINAL)/$(PLANE).spef
+  STAGE_IN=$(HANDOFF_TOP_DIR)/6_route.odb SPEF=$(HANDOFF_TOP_FINAL)/$(PLANE).spef
 part_mode_sdc = $(if $(filter shift,$(1)),$(PART_SHIFT_SDC),$(PART_SDC))
 plane_mode_sdc = $(if $(filter shift,$(1)),$(PLANE_SHIFT_SDC),$(PLANE_SDC))
 
@@ -132,9 +137,9 @@ $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_PART)/$(PART)_$(mode).sdc): $(HANDOFF_
 	$(call handoff_sdc_check,$(call part_mode_sdc,$*),$(PART),$(PART_FINAL)/$(PART).v)
 
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_PLANE)/$(PLANE)_$(mode).sdc): $(HANDOFF_PLANE)/$(PLANE)_%.sdc: $(PLANE_SDC) $(PLANE_SHIFT_SDC) \
-    $(PLANE_FINAL)/$(PLANE).def $(PLANE_PART_SLOW_LIB) $(PLANE_PART_FAST_LIB) $(PLANE_PART_TYPICAL_LIB) $(HANDOFF_SDC_INPUTS)
+    $(HANDOFF_TOP_FINAL)/$(PLANE).def $(PLANE_PART_SLOW_LIB) $(PLANE_PART_FAST_LIB) $(PLANE_PART_TYPICAL_LIB) $(HANDOFF_SDC_INPUTS)
 	$(call handoff_sdc,$(plane_handoff_env),$(call plane_mode_sdc,$*))
-	$(call handoff_sdc_check,$(call plane_mode_sdc,$*),$(PLANE),$(PLANE_FINAL)/$(PLANE).v)
+	$(call handoff_sdc_check,$(call plane_mode_sdc,$*),$(PLANE),$(HANDOFF_TOP_FINAL)/$(PLANE).v)
 
 HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_PART)/$(PART)_$(mode).sdc $(HANDOFF_PLANE)/$(PLANE)_$(mode).sdc)
 
@@ -144,7 +149,7 @@ HANDOFF_TIMING_INPUTS = $(HANDOFF_PART_FINAL) $(HANDOFF_PLANE_FINAL) $(HANDOFF_P
 
 $(HANDOFF)/timing.txt: $(HANDOFF_TIMING_INPUTS)
 	@mkdir -p $(HANDOFF_LOGS)
-	HANDOFF=$(HANDOFF) HANDOFF_LOGS=$(HANDOFF_LOGS) PART_SIGNOFF_RUN=$(PART_SIGNOFF_RUN) PLANE_SIGNOFF_RUN=$(PLANE_SIGNOFF_RUN) \
+	HANDOFF=$(HANDOFF) HANDOFF_LOGS=$(HANDOFF_LOGS) PART_SIGNOFF_RUN=$(PART_SIGNOFF_RUN) PLANE_SIGNOFF_RUN=$(ECO_SIGNOFF_RUN) \
 	  PART_SLOW_LIBS="$(filter-out %/fakeregfile_64x64.lib,$(PART_SS_LIBS)) $(MACRO_VIEWS)/fakeregfile_64x64.lib" \
 	  PART_FAST_LIBS="$(filter-out %/fakeregfile_64x64.lib,$(PART_FF_LIBS)) $(MACRO_VIEWS)/fakeregfile_64x64.lib" \
 	  PLANE_SLOW_LIBS="$(call asap7_libs,SS,$(PART_VT)) $(MACRO_VIEWS)/fakeram7_256x32.lib $(HANDOFF_PART)/$(PART)_slow.lib" \
@@ -164,7 +169,7 @@ handoff: $(HANDOFF)/MANIFEST
 
 # the small pictures of the routed levels that the documents show
 .PHONY: pictures
-pictures: $(PLANE_FINAL)/route.png $(PART_FINAL)/route.png
+pictures: $(HANDOFF_TOP_FINAL)/route.png $(PART_FINAL)/route.png
 	@mkdir -p doc/images
-	convert $(PLANE_FINAL)/route.png -resize 1000x doc/images/xbar_plane_route.png
+	convert $(HANDOFF_TOP_FINAL)/route.png -resize 1000x doc/images/xbar_plane_route.png
 	convert $(PART_FINAL)/route.png -resize 600x doc/images/xbar_part_route.png

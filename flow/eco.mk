@@ -125,3 +125,56 @@ $(ECO_EQUIV)/pass: $(ECO_EQUIV)/in/ref.v $(ECO_EQUIV)/in/netlist.v $(ECO_SYNTH)/
 
 .PHONY: eco-equiv
 eco-equiv: $(ECO_EQUIV)/pass
+
+# the project's own checks on the top after the ECO: flat timing of both levels, scan shift
+# through every chain, and the floorplan, SLVT and IR targets
+ECO_SIGNOFF_RUN = $(BUILD)/signoff/xbar_plane_eco
+
+# Every check runs and the target fails if any of them failed.
+ECO_CHECKS = \
+  "plane-flat PLANE_SIGNOFF_RUN=$(ECO_SIGNOFF_RUN)" \
+  "scan-shift-part" \
+  "scan-shift-plane SCAN_PLANE_NETLIST=$(ECO_FINAL)/$(PLANE).v" \
+  "check-floorplan-part CHECK_CHAINS=1" \
+  "check-floorplan-plane PLANE_PLACE_DEF=$(ECO_FINAL)/$(PLANE).def CHECK_CHAINS=1" \
+  "check-slvt PLANE_SLVT_INPUT=$(ECO_FINAL)/$(PLANE).def" \
+  "check-ir PLANE_SIGNOFF_REPORT=$(ECO_SIGNOFF_RUN)/report.json"
+
+.PHONY: eco-checks
+eco-checks:
+	@failed=0; \
+	for check in $(ECO_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "== failed: $$check"; }; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "eco-checks: $$failed checks failed"; exit 1; fi
+
+# views of the top after the ECO, each corner in a session of its own, as for the released top
+ECO_VIEWS = $(ECO_DIR)/views
+ECO_VIEW_INPUTS = $(ECO_FINAL)/$(PLANE).def $(PLANE_VIEWS)/$(PLANE).sdc flow/plane/views.tcl
+
+# $(call eco_view,CORNER,LIBRARIES)
+eco_view = @mkdir -p $(ECO_VIEWS)/logs && \
+  $(plane_layout_env) BUILD_DIR=$(ECO_DIR) STAGE_IN=$(ECO_DIR)/6_route.odb SPEF=$(ECO_FINAL)/$(PLANE).spef \
+  SDC=$(PLANE_VIEWS)/$(PLANE).sdc VIEW_CORNER=$(1) VIEW_LIBS="$(2)" \
+  $(LAYOUT) $(call LAYOUT_LOG,$(ECO_VIEWS)/logs/views_$(1).log) flow/plane/views.tcl > /dev/null \
+  || (tail -20 $(ECO_VIEWS)/logs/views_$(1).log; exit 1)
+
+$(ECO_VIEWS)/$(PLANE)_slow.lib $(ECO_VIEWS)/$(PLANE).lef &: $(ECO_VIEW_INPUTS) $(PLANE_PART_SLOW_LIB)
+	$(call eco_view,slow,$(PLANE_SS_LIBS))
+
+$(ECO_VIEWS)/$(PLANE)_fast.lib: $(ECO_VIEW_INPUTS) $(PLANE_PART_FAST_LIB)
+	$(call eco_view,fast,$(PLANE_FF_LIBS))
+
+$(ECO_VIEWS)/$(PLANE)_typical.lib: $(ECO_VIEW_INPUTS) $(PLANE_PART_TYPICAL_LIB)
+	$(call eco_view,typical,$(PLANE_TT_LIBS))
+
+$(ECO_VIEWS)/abstract_check.txt: $(ECO_VIEWS)/$(PLANE).lef $(ECO_FINAL)/$(PLANE).def scripts/check_abstract.py
+	openroad -python -exit scripts/check_abstract.py $(ASAP7)/lef/asap7_tech_1x_201209.lef $< $@.new \
+	  $(ECO_FINAL)/$(PLANE).def > $(ECO_VIEWS)/logs/abstract_check.log 2>&1 \
+	  || (tail -20 $(ECO_VIEWS)/logs/abstract_check.log; rm -f $@.new; exit 1)
+	mv $@.new $@
+	@cat $@
+
+.PHONY: eco-views
+eco-views: $(ECO_VIEWS)/abstract_check.txt $(foreach corner,$(PLANE_VIEW_CORNERS),$(ECO_VIEWS)/$(PLANE)_$(corner).lib)
