@@ -13,6 +13,20 @@ Every figure in this chapter comes from the release run (run record 'Release
 1.1'), in which ``make signoff`` rebuilt both levels from a clean checkout and
 both passed sign-off with the release bars.
 
+Changes at release 1.2
+----------------------
+
+Release 1.2 changes only the register map. Reads of ``REPLICA[r][w]`` at
+0x1000 + 0x100r + w return word w of group table replica r, where release 1.1
+read zero at these addresses, and writes there are still ignored (see
+'Interface', section 'Registers'). Software that used these addresses as
+unmapped ones must use another address. The change is an ECO on the routed
+top of release 1.1. The pins (their shapes, layers and order), the outline,
+the power grid, the partition and its constraint set are those of release
+1.1, and sign-off compares the pins, pin order, outline and the place of every
+cell with the release 1.1 layout. The abstract, the timing views and the
+hand-off SDC are written again from the layout after the ECO.
+
 Outline and pins
 ----------------
 

@@ -1073,3 +1073,101 @@ With this change the top has 24,925 cells after synthesis instead of 22,861,
 and the release run's RTL check of ``xbar_plane`` proves every output,
 register and SRAM input (run record 'Release 1.0'). The partition does not
 contain the module, and its netlist and layout are unchanged.
+
+From release 1.2 the frozen RTL is changed only by ECO patches in ``eco/``,
+which ``make`` applies to a copy of the sources in the build folder (see
+'Release 1.2 ECO'). The files in ``rtl/`` stay as released.
+
+.. list-table:: Changes by ECO
+   :header-rows: 1
+
+   * - module
+     - change
+     - reason
+   * - ``xbar_reg_core``, ``xbar_group_table``, ``xbar_plane``
+     - ``REPLICA[r][w]`` read window, replica select to each table, AND-OR
+       of the replicas' read data, read done on any replica's done flag
+     - software could not read replicas 1 to 7, so a word left different
+       between replicas by a write that met both resets could not be found
+
+Release 1.2 ECO
+---------------
+
+The read window is built as a functional ECO on the routed top of release
+1.1, which ``make`` rebuilds from the release 1.1 scripts first. The partition
+is not touched. The ECO is one scripted stage, ``make eco-route``, with these
+steps.
+
+1. The RTL patch ``eco/rtl.patch`` is applied to a copy of the sources, and
+   the copy is synthesized with the released settings.
+2. The equivalence tool compares the released and the patched synthesized
+   netlists register by register and lists the registers whose next state
+   differs. For this patch they are 51: the 32 bits of ``access_rdata``,
+   ``done_seen``, ``table_busy``, ``table_start``, ``access_done`` and the
+   eight ``access_pending`` flags.
+3. ``scripts/eco_patch.py`` copies the patched fan-in cone of each of them
+   into the routed database, gate for gate, down to registers, macros, ports
+   and gates of the layout with the same function on the same nets. The
+   layout's own netlist is matched, not the released synthesis, because
+   repair moved loads between inverters of one net and so changed what some
+   gates compute. Buffers and inverters are looked through, and cells are
+   compared by function, not size.
+4. The cone of ``access_rdata`` holds the drop counter and credit limit read
+   mux, about 1,500 gates. Copying it would have replaced logic that did not
+   change, so the ECO keeps it. The patch keeps two nets of its own for this
+   (``replica_read_data`` and ``replica_done``), and the script checks on
+   random patterns that the released cone, with replica 0's read data and
+   done flag replaced by those nets, computes the patched next state. Only
+   the 37 pins that read replica 0's data and done flag in that cone are moved
+   to the new nets.
+5. Logic left without loads is removed, walking back from the old register
+   inputs.
+6. Every net of the layout that new logic reads gets a buffer of its own
+   beside its driver, so that the routed paths of release 1.1 keep their
+   loads. New cells are placed at the mean position of the pins that they
+   drive, so that each cone gathers at its register, and are legalized with
+   every start cell locked.
+7. Repair of slew, capacitance, setup (with a margin of 40 ps) and hold works
+   on the placement estimate with every start cell and every untouched net
+   held, so that only new cells are sized and buffered.
+8. The touched nets lose their wires and are routed again, in an
+   incremental global route and a detailed route. Fill comes out before the
+   placement and goes back in before the detailed route.
+
+The result is proved equal to the patched RTL by the equivalence tool
+(``make eco-equiv``), in the functional mode with the scan enable and the
+scan inputs held at 0. No register is added, so no scan flop or chain
+changes.
+
+.. list-table:: Plan estimate and result (run record 'Release 1.2 ECO')
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - result
+   * - registers whose next state changes
+     - 51
+     - 51
+   * - gates copied from the patched netlist
+     - 212
+     - 212
+   * - cells added, tap buffers and repair included
+     - 650
+     - 707
+   * - start cells removed
+     - not estimated
+     - 43
+   * - start cells moved
+     - 0
+     - 0
+   * - nets rerouted
+     - 1,100
+     - 1,208
+
+The estimate was made from the trial layouts of the run record, before the
+sign-off configuration was written. It takes the gates that the patch script
+copies, one tap buffer for each of the 349 layout nets that they read, and
+about 90 repair buffers on the wires from the tables at both ends of the strip
+to the register file. The nets rerouted are those of every added cell and
+every net whose pins change. The sign-off configuration of the ECO holds the
+cells added and the nets rerouted to twice these estimates.
