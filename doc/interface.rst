@@ -389,7 +389,9 @@ been sampled high.
 
 A group table write that meets both resets at once is abandoned, and may have
 reached some replicas only, so that word must be written again after the
-resets. Reads of ``REPLICA[r][w]`` for r from 0 to 7 show which replicas took
+resets. This happens where the partners go on starting multicast cells in
+the first cycles of the core reset, before it reaches the tables, so that the
+replicas of those inputs are still waiting when it does. Reads of ``REPLICA[r][w]`` for r from 0 to 7 show which replicas took
 it.
 
 A replica read follows the same rules as every other access.
