@@ -344,6 +344,92 @@ Cases worked without a fault: the die area (81,412 um2), the channels
 register port's writes and reads to all eight tables, the tables' power and
 the routing layers.
 
+Review of the replica read window (release 1.2)
+-----------------------------------------------
+
+Release 1.2 adds ``REPLICA[r][w]`` as a functional ECO on the routed top of
+release 1.1 ('Specification', sections 'Register port and group tables' and
+'Release 1.2 ECO'). The change, with its first RTL patch, was read against the
+specification and the release 1.1 layout before the layout work began. The
+reviewer worked the cases in a simulation of their own of the patched
+register port, register file and tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - the limit run writes 0xFFFFFFFF to 0x1000 and 0x1100 as unmapped
+       addresses and expects zero back; with the window they are
+       ``REPLICA[0][0]`` and ``REPLICA[1][0]`` and read the word of group 0,
+       and the model and cases did not know the window
+     - serious
+     - the testbench, model and cases are patched in ``eco/`` with the
+       window; the limit run now expects the replica words, and the aliases
+       0x0800, 0x1800, 0x18FF, 0x1F00, 0x3000, 0x5000 and 0x9000 are read as
+       unmapped
+     - limit, readback
+   * - E2
+     - 'Interface' said that a read met by ``rst_n`` alone before the
+       acknowledge is carried out again; once the core has taken the word,
+       which is up to about 4 ``reg_clk`` cycles before ``reg_ack`` rises, it
+       is not repeated, and the input's credits are not held again
+     - minor
+     - the table of resets splits the case in two, as the RTL behaves
+     - readwait (core reset alone during a read)
+   * - E3
+     - credits of input r are held whenever the read is pending, at least
+       one cycle even with no wait, so a credit due then leaves one cycle
+       late; the text said that they are held while the read waits
+     - minor
+     - the text states the hold from the cycle in which the read reaches the
+       replica until it has been read
+     - readwait (gap of 16 to 26 cycles on input r, at most 8 on the others)
+   * - E4
+     - the specification referred to a section 'Release 1.2 ECO' that did
+       not exist, and nothing said where the new logic stands or how its
+       paths are timed
+     - minor
+     - the section describes the ECO step by step with its estimate and
+       result
+     - 'Release 1.2 ECO'
+   * - E5
+     - a fresh synthesis of the patched RTL has 26,114 cells against 24,937,
+       more than the 1,000 cells that the first draft of the ECO's sign-off
+       configuration allowed, while the logical change is about 200 cells
+     - minor
+     - the ECO copies only the cones of the 51 changed registers, keeps the
+       register read mux of release 1.1, and the goals are twice the plan's
+       estimate
+     - 'Release 1.2 ECO'
+
+The patch was then changed for the layout: the register read data and the
+read's done flag became kept nets, the start of a window read loads the zero
+of an unmapped register as before, the read ends on any replica's done flag,
+and the replica select no longer includes the write flag. A second review
+worked these changes, in a simulation of its own with random accesses of
+every kind, random lookups and about 9,300 resets per seed on four seeds, and
+with register resets shortened below their minimum so that a new request met
+an abandoned access still pending in the core. It found no fault. It showed
+that no other replica raises its done flag or has an access pending during a
+read, so that a read never ends on another replica's flag, and its checks
+caught a replica left pending on every read and a read mux without the
+select.
+
+Cases worked without a fault: the address decode at 0x00FF, 0x0100, 0x0FFF,
+0x1000, 0x17FF and 0x1800, window writes (acknowledged, no table access, not
+launched in the first cycle of a register reset), ``GROUP`` writes and reads,
+a window read against lookups on its own and on other inputs (17 cycles of
+held credits, one cause 6 drop), each reset alone and both together during a
+read, reads in the first cycle after each reset, and the crossings, where no
+signal is added because the replica number comes from the core's copy of the
+address.
+
 Open items
 ----------
 
