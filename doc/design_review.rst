@@ -435,6 +435,11 @@ Open items
 
 Nothing fails sign-off at either level. These points stay open at release:
 
+* A testbench run from Verilator's random start state with seed 11 stops on
+  the partition's descriptor FIFO overflow assertion at 1 ns, before the reset
+  has acted, in every run (the released latency run too). Sign-off's
+  gate-level runs start from three random states and from all ones and pass.
+  The assertion's guard before reset was not looked into.
 * The three mutant survivors above, and two in the partition's own draw,
   each a clock-gate enable held at 1 (the output gate of a column through its
   reset term, and an inbound data gate). The testbench sees neither at the

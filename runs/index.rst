@@ -287,3 +287,36 @@ Area is the standard cell area, fill and taps aside. All runs use 4 threads.
      - 86
      - pass
      - 4,961
+   * - eco-01-replica-window, first patch
+     - ECO detailed routing, not closed (45,194 violations at the register
+       file)
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - 45,194
+     - not recorded
+   * - eco-01-replica-window, start cells held alone
+     - ECO routing and the flow's final timing
+     - +4.2
+     - 0
+     - +10.6
+     - not recorded
+     - 0
+     - not recorded
+   * - eco-01-replica-window, tap buffers
+     - ECO routing and the flow's final timing, equivalence FAIL
+     - +18.3
+     - 0
+     - +10.6
+     - not recorded
+     - 0
+     - not recorded
+   * - eco-01-replica-window, matched on the routed netlist
+     - ECO, sign-off of the top after the ECO, PASS; equivalence PASS
+     - +3.6
+     - 0
+     - +10.1
+     - not recorded
+     - pass
+     - 5,018
