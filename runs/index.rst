@@ -320,3 +320,13 @@ Area is the standard cell area, fill and taps aside. All runs use 4 threads.
      - not recorded
      - pass
      - 5,018
+   * - release-1.2
+     - clean checkout at 851fee9, ECO on the release 1.1 top, full sign-off
+       with the release bars, PASS; flat timing, scan shift and own checks
+       PASS
+     - +3.6
+     - 0
+     - +10.1
+     - not recorded
+     - pass
+     - 5,018
