@@ -9,9 +9,11 @@ plane as a hard macro, 32 times in a fabric element. The behaviour at the pins
 is given in 'Interface', and the structure, floorplan and budgets in
 'Specification'.
 
-Every figure in this chapter comes from the release run (run record 'Release
-1.1'), in which ``make signoff`` rebuilt both levels from a clean checkout and
-both passed sign-off with the release bars.
+Every figure in this chapter comes from the release 1.1 run (run record
+'Release 1.1'), in which ``make signoff`` rebuilt both levels from a clean
+checkout and both passed sign-off with the release bars. The ECO of release
+1.2 keeps the pins, the outline, the grid and the partition, and the figures
+of the top after it are in run record 'Release 1.2'.
 
 Changes at release 1.2
 ----------------------
