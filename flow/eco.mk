@@ -178,3 +178,15 @@ $(ECO_VIEWS)/abstract_check.txt: $(ECO_VIEWS)/$(PLANE).lef $(ECO_FINAL)/$(PLANE)
 
 .PHONY: eco-views
 eco-views: $(ECO_VIEWS)/abstract_check.txt $(foreach corner,$(PLANE_VIEW_CORNERS),$(ECO_VIEWS)/$(PLANE)_$(corner).lib)
+
+# capacitance that the ECO added to the nets of the top's worst setup path, from both sign-off
+# extractions; the release 1.1 top must have been signed off into PLANE_SIGNOFF_RUN first
+ECO_TRACE_NETS = net8412 clknet_3_3_0_clk clknet_3_0_0_clk
+
+.PHONY: eco-coupling
+eco-coupling: $(PLANE_FINAL)/$(PLANE).def $(ECO_FINAL)/$(PLANE).def scripts/net_coupling.py
+	@mkdir -p $(ECO_DIR)/reports
+	python3 scripts/net_coupling.py --before-def $(PLANE_FINAL)/$(PLANE).def --after-def $(ECO_FINAL)/$(PLANE).def \
+	  --before-spef $(PLANE_SIGNOFF_RUN)/parasitics/SS.spef --after-spef $(ECO_SIGNOFF_RUN)/parasitics/SS.spef \
+	  $(ECO_TRACE_NETS) > $(ECO_DIR)/reports/coupling.txt
+	@cat $(ECO_DIR)/reports/coupling.txt
