@@ -57,3 +57,33 @@ bench-fourstate: $(BENCH_DESIGN) $(BENCH_FILES) $(BENCH_DATA)
 	else \
 	  echo "bench fourstate: FAIL"; grep -m 5 -e 'BENCH FAIL' -e 'rror' $$log; exit 1; \
 	fi
+
+# latency run from random start states, with the reset chain printed on the first edges
+BENCH_START_SEEDS := $(shell seq 1 40)
+BENCH_START_DIR := $(BENCH_DIR)/random_start
+BENCH_START_BIN := $(BENCH_START_DIR)/obj/V$(BENCH_TOP)
+BENCH_START_PROBE := scripts/reset_chain_probe.sv
+
+$(BENCH_START_BIN): $(BENCH_DESIGN) $(BENCH_FILES) $(BENCH_START_PROBE)
+	@mkdir -p $(BENCH_START_DIR)
+	@poppy verilate --binary $(BENCH_OPTIONS) --x-initial unique --x-assign unique -j $(THREADS) \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_START_DIR)/obj $(BENCH_DESIGN) $(BENCH_CELLS) $(BENCH_FILES) \
+	  $(BENCH_START_PROBE) > $(BENCH_START_DIR)/build.log 2>&1 || { tail -n 40 $(BENCH_START_DIR)/build.log; exit 1; }
+
+.PHONY: bench-random-start
+bench-random-start: $(BENCH_START_BIN) $(BENCH_DATA)
+	@failed=0; \
+	for seed in $(BENCH_START_SEEDS); do \
+	  log=$(BENCH_START_DIR)/seed$$seed.log; \
+	  $(BENCH_START_BIN) +verilator+rand+reset+2 +verilator+seed+$$seed +test=latency \
+	    +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  last=$$(grep -v -e '^- ' -e '^probe ' $$log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; then \
+	    echo "seed $$seed: PASS"; \
+	  else \
+	    echo "seed $$seed: FAIL"; grep -e '^probe ' -e 'Assertion failed' -e 'BENCH FAIL' $$log | head -n 6; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "random start: $$failed of $(words $(BENCH_START_SEEDS)) runs failed"; \
+	[ $$failed -eq 0 ]
