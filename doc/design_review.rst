@@ -435,11 +435,22 @@ Open items
 
 Nothing fails sign-off at either level. These points stay open at release:
 
-* A testbench run from Verilator's random start state with seed 11 stops on
-  the partition's descriptor FIFO overflow assertion at 1 ns, before the reset
-  has acted, in every run (the released latency run too). Sign-off's
-  gate-level runs start from three random states and from all ones and pass.
-  The assertion's guard before reset was not looked into.
+* From a random start state the testbench can stop on a partition assertion
+  before the reset has acted. The first case seen was Verilator's seed 11 in
+  sign-off's build of the bench, on the descriptor FIFO's overflow assertion
+  at 1 ns. ``make bench-random-start`` runs the latency run from 40 random
+  starts and prints the reset chain on the first edges. Five stop (seeds 1, 9,
+  12, 29 and 38), twice on the FIFO's ``overflow`` and three times on the
+  crosspoint's ``slot_reuse``, each on the first or second edge. The core
+  reset reaches a partition through four plain flops (the top's two
+  synchronizer stages, ``part_rst_n`` and the partition's ``reset_n``), which
+  start random. An assertion's disable term can therefore read 1 for up to
+  three edges while the state it checks is still random. The partition is
+  held in reset from the fourth edge after ``rst_n`` falls, well inside the minimum
+  reset of 16 cycles, so the hardware is not affected. The fix is to hold the
+  assertions off until ``reset_n`` has been low once. It changes the locked
+  RTL and waits for an RTL release. Sign-off's gate-level runs, which carry no
+  assertions, start from three random states and from all ones and pass.
 * The three mutant survivors above, and two in the partition's own draw,
   each a clock-gate enable held at 1 (the output gate of a column through its
   reset term, and an inbound data gate). The testbench sees neither at the

@@ -155,11 +155,74 @@ violation. Every step ran in the layout tool (see ``tools/README.rst``).
      - unchanged
      - unchanged
 
-The worst setup path of the top is still the table 3 address path of release
-1.1, 1.6 ps worse after the ECO. The ECO touched no cell on it, and the
-difference was not traced further. The figures before the ECO come from the
-sign-off of the release 1.1 top rebuilt in the same build, which equal the
-release 1.1 record.
+The figures before the ECO come from the sign-off of the release 1.1 top
+rebuilt in the same build, which equal the release 1.1 record.
+
+Worst setup path
+----------------
+
+The worst setup path of the top is still that of release 1.1, from
+``in_hdr[56]`` into the address of group table 3, and its slack fell from
++5.2 to +3.6 ps. The ECO moved no cell or wire on it. The two sign-off
+reports at SS (``timing/func/SS/setup.rpt`` of the release 1.1 top and of the
+release 1.2 run) differ as follows, in ps, with each delay taken as the
+difference of the reports' arrival times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - release 1.1
+     - after the ECO
+     - change
+   * - clock arrival at the input's reference pin
+     - 304.5
+     - 306.2
+     - +1.7
+   * - input buffer ``input8412``
+     - 56.7
+     - 58.3
+     - +1.6
+   * - slew buffer ``load_slew9487``
+     - 69.3
+     - 70.6
+     - +1.3
+   * - hold buffers and table address gate
+     - 291.3
+     - 291.4
+     - +0.1
+   * - capture clock at table 3
+     - 1,228.6
+     - 1,231.7
+     - +3.1
+   * - slack
+     - +5.2
+     - +3.6
+     - -1.6
+
+``make eco-coupling`` compares the nets of the path in both layouts and both
+sign-off extractions. None was rerouted. Each gained capacitance from ECO
+wires that now run beside it, and timing takes that coupling as load::
+
+    net8412: route unchanged, total 10.141 -> 10.813 fF, ground 7.058 -> 7.190, coupling 3.084 -> 3.623
+    clknet_3_3_0_clk: route unchanged, total 13.971 -> 15.333 fF, ground 11.033 -> 9.810, coupling 2.938 -> 5.523
+    clknet_3_0_0_clk: route unchanged, total 15.733 -> 17.929 fF, ground 11.663 -> 10.021, coupling 4.070 -> 7.907
+        net17587 (added): 0.000 -> 1.818
+        net18028 (added): 0.000 -> 1.889
+
+The new neighbours are outputs of the copied read mux gates (``eco_111``,
+``eco_113``, ``eco_127``), buffers added by the ECO's setup repair, and nets of
+the released read mux that gained tap buffers. They carry replica read data
+from the tables at the bottom of the strip up to the register port, across the
+ingress input buffers and two clock trunks. The input net's 0.67 fF cost the
+input and slew buffers 2.9 ps. The trunk on the capture side
+(``clknet_3_0_0_clk``, 2.2 fF more) gave back 3.1 ps. The trunk on the launch
+side (``clknet_3_3_0_clk``, 1.4 fF more) delays the clock of the registers
+around the input's reference pin by 2.6 ps. The port budgets are counted from
+the register nearest the mean clock arrival, which is now
+``g_input[7].u_lane.cell_open`` rather than ``g_input[7].u_credit.copy[1][3]``,
+and the input arrives 1.7 ps later. No step of the ECO was changed for this, since the
+margin still holds.
 
 Not checked
 -----------
