@@ -8,6 +8,8 @@ CRC, NO_CREDIT, EMPTY_MASK, CUT, LONG, STRAY, BUSY = range(CAUSES)
 GROUP_BASE = 0x0000
 LIMIT_BASE = 0x0100
 DROP_BASE = 0x0200
+REPLICA_BASE = 0x1000
+WORDS = 256
 
 
 def crc16(header, beats):
@@ -27,6 +29,10 @@ def is_multicast(header):
 
 def drop_address(cause, port):
     return DROP_BASE + 8 * cause + port
+
+
+def replica_address(replica, word):
+    return REPLICA_BASE + WORDS * replica + word
 
 
 class Outcome:
@@ -53,7 +59,7 @@ class OpenCell:
 
 class Plane:
     def __init__(self):
-        self.table = {}
+        self.replicas = [{} for _ in range(PORTS)]
         self.pending = {}
         self.limits = [DEFAULT_LIMIT] * PORTS
         self.reset_core()
@@ -65,15 +71,20 @@ class Plane:
 
     # register port
 
-    def write(self, address, data):
+    # a group write that met both resets may reach some replicas only
+    def write(self, address, data, replicas=range(PORTS)):
         if address < LIMIT_BASE:
-            self.table[address] = data & 0xFFFFFFFF
+            for replica in replicas:
+                self.replicas[replica][address] = data & 0xFFFFFFFF
         elif address < LIMIT_BASE + PORTS:
             self.limits[address - LIMIT_BASE] = data & 0x1F
 
     def read(self, address):
         if address < LIMIT_BASE:
-            return self.table[address]
+            return self.replicas[0][address]
+        if REPLICA_BASE <= address < REPLICA_BASE + WORDS * PORTS:
+            replica, word = divmod(address - REPLICA_BASE, WORDS)
+            return self.replicas[replica][word]
         if address < LIMIT_BASE + PORTS:
             return self.limits[address - LIMIT_BASE]
         if DROP_BASE <= address < DROP_BASE + 8 * CAUSES:
@@ -86,16 +97,18 @@ class Plane:
         self.pending[word] = data & 0xFFFFFFFF
 
     def end_write(self, word):
-        self.table[word] = self.pending.pop(word)
+        self.write(word, self.pending.pop(word))
 
-    def masks(self, header):
+    # each input looks its groups up in its own replica
+    def masks(self, port, header):
         if not is_multicast(header):
             mask = 1 << (header & 7)
             return mask, mask
         group = header & 0x3FF
         word, byte = group >> 2, group & 3
-        old = (self.table[word] >> (8 * byte)) & 0xFF
-        new = (self.pending.get(word, self.table[word]) >> (8 * byte)) & 0xFF
+        table = self.replicas[port]
+        old = (table[word] >> (8 * byte)) & 0xFF
+        new = (self.pending.get(word, table[word]) >> (8 * byte)) & 0xFF
         return old, new
 
     def count(self, cause, port):
@@ -109,7 +122,7 @@ class Plane:
         if sop:
             if cell is not None:
                 closed.append(self.close(port, CUT, pulse=False))
-            masks = self.masks(header)
+            masks = self.masks(port, header)
             cause = None
             if not credit_ok:
                 cause = NO_CREDIT
@@ -141,7 +154,8 @@ class Plane:
         cell = self.open[port]
         self.open[port] = None
         outcome = Outcome(cell.tag)
-        if cell.cause is not None:
+        # a cut also outranks a lost lookup
+        if cell.cause is not None and (cause is None or cell.cause < cause):
             cause = cell.cause
         outcome.cause = cause
         if cause is None:

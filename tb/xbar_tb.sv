@@ -37,6 +37,7 @@ module xbar_tb;
   localparam int OP_BACKLOG = 16;
   localparam int OP_FLOOD = 17;
   localparam int OP_CREDITS = 18;
+  localparam int OP_HELD = 19;
   localparam int OP_SETUP = 'h3F;
 
   localparam int FLAG_RESOLVE = 1;
@@ -46,6 +47,13 @@ module xbar_tb;
   localparam int FLAG_RESTORE = 16;
   localparam int FLAG_DURING = 32;
   localparam int FLAG_TIMED = 64;
+  localparam int FLAG_CORE_INTERRUPT = 128;
+
+  // an interrupted access that must not be acknowledged, beside its write index
+  localparam int ABANDONED = 1 << 8;
+
+  // a group table access waits this many cycles for its input before it takes the next
+  localparam int WAIT_LIMIT = 16;
 
   localparam int KIND_THROUGHPUT = 0;
   localparam int KIND_RATE = 1;
@@ -251,6 +259,7 @@ module xbar_tb;
 
   // resets, asserted and released between clock edges
   realtime core_reset_time = 0.0;
+  realtime core_release_time = 0.0;
   realtime ack_time = 0.0;
 
   task automatic core_reset(input int cycles, input bit wait_edge);
@@ -269,6 +278,7 @@ module xbar_tb;
     #(offset);
     rst_n = 1'b1;
     core_in_reset = 1'b0;
+    core_release_time = $realtime;
   endtask
 
   task automatic reg_reset(input int cycles, input bit wait_edge);
@@ -376,6 +386,137 @@ module xbar_tb;
     if (expected[31:0] == expected[63:32]) return $sformatf("%08h", expected[31:0]);
     return $sformatf("%08h or %08h", expected[31:0], expected[63:32]);
   endfunction
+
+  // longest run of edges without a credit pulse on each input, while a replica read is watched
+  bit watching = 1'b0;
+  int silence [PORTS] = '{default: 0};
+  int longest_silence [PORTS] = '{default: 0};
+
+  always @(posedge clk) begin
+    if (watching) begin
+      for (int i = 0; i < PORTS; i++) begin
+        silence[i] = in_credit[8*i+:8] != '0 ? 0 : silence[i] + 1;
+        if (silence[i] > longest_silence[i]) longest_silence[i] = silence[i];
+      end
+    end
+  end
+
+  function automatic bit streaming(int port);
+    return sending[port] || next_phase[port] <= released_phase;
+  endfunction
+
+  // A read of replica r while input r starts a multicast cell in every cycle must take its cycle
+  // after WAIT_LIMIT cycles of waiting, while input r still streams. Where an input cuts a cell
+  // short at a set period, its credits come back at that period, so the longest gap shows the
+  // wait on input r and shows that the other inputs kept their credits. The gap on input r can
+  // open up to a period before the wait, and closes when the held credits leave after it.
+  task automatic held_read(input logic [63:0] command [COMMAND_WORDS]);
+    logic [15:0] address;
+    logic [31:0] rdata;
+    logic [7:0] others;
+    int held;
+    int held_period;
+    int period;
+    int longest;
+    address = command[0][31:16];
+    held = int'(command[2][7:0]);
+    held_period = int'(command[2][15:8]);
+    others = command[3][7:0];
+    period = int'(command[3][15:8]);
+    foreach (silence[i]) begin
+      silence[i] = 0;
+      longest_silence[i] = 0;
+    end
+    watching = 1'b1;
+    reg_read(address, rdata);
+    watching = 1'b0;
+    if (!either(rdata, command[1]))
+      fail($sformatf("read of %04h while input %0d streams gave %08h, expected %s", address, held, rdata,
+                     choices(command[1])));
+    if (!streaming(held))
+      fail($sformatf("read of %04h waited until input %0d stopped starting cells, expected a cycle taken after %0d",
+                     address, held, WAIT_LIMIT));
+    longest = WAIT_LIMIT + held_period + 2;
+    if (held_period > 0 && (longest_silence[held] < WAIT_LIMIT || longest_silence[held] > longest))
+      fail($sformatf("input %0d got no credit for %0d cycles during the read of %04h, expected %0d to %0d",
+                     held, longest_silence[held], address, WAIT_LIMIT, longest));
+    for (int i = 0; i < PORTS; i++) begin
+      if (others[i] && longest_silence[i] > period)
+        fail($sformatf("input %0d got no credit for %0d cycles while input %0d waited, expected at most %0d", i,
+                       longest_silence[i], held, period));
+    end
+    if (held_period > 0)
+      $display("BENCH read of %04h held the credits of input %0d for %0d cycles", address, held, longest_silence[held]);
+  endtask
+
+  // An access with a reset after it has started. The delay of a register reset alone counts
+  // reg_clk cycles, and that of a core reset, alone or with the register reset, clk cycles.
+  task automatic interrupted(input bit we, input logic [63:0] command [COMMAND_WORDS]);
+    logic [15:0] address;
+    logic [31:0] rdata;
+    bit acknowledged;
+    bit core;
+    bit register;
+    string reset_name;
+    int write_index;
+    address = command[0][31:16];
+    core = (command[0][15:8] & FLAG_CORE_INTERRUPT) != 0;
+    register = !core || (command[0][15:8] & FLAG_INTERRUPT) != 0;
+    write_index = we ? int'(command[2][7:0]) : NO_WRITE;
+    fork
+      reg_access(we, address, command[0][63:32], rdata, acknowledged, 1'b0, write_index);
+      begin
+        access_started = 1'b0;
+        wait (access_started);
+        if (!core) begin
+          repeat (int'(command[3])) @(posedge reg_clk);
+          reg_reset(REG_RESET_CYCLES, 1'b0);
+        end else begin
+          // the streams go on until the core reset has reached the replicas that wait for them
+          repeat (int'(command[3])) @(posedge clk);
+          late_reset = 1'b1;
+          fork
+            core_reset(CORE_RESET_CYCLES, 1'b0);
+            if (register) reg_reset(REG_RESET_CYCLES, 1'b0);
+          join
+          late_reset = 1'b0;
+        end
+      end
+    join
+    reset_name = !core ? "a register reset" : register ? "both resets" : "a core reset";
+    $display("BENCH %0s of %04h with %0s after %0d cycles, %0s", we ? "write" : "read", address, reset_name,
+             command[3], acknowledged ? "acknowledged" : "not acknowledged");
+    if (core && !register && !acknowledged)
+      fail($sformatf("%0s of %04h with a core reset after %0d cycles never acknowledged", we ? "write" : "read",
+                     address, command[3]));
+    if ((command[2] & ABANDONED) != 0 && acknowledged)
+      fail($sformatf("%0s of %04h acknowledged, although %0s came before it could be", we ? "write" : "read",
+                     address, reset_name));
+    if (!we && acknowledged && !either(rdata, command[1]))
+      fail($sformatf("read of %04h with %0s gave %08h, expected %s", address, reset_name, rdata,
+                     choices(command[1])));
+    if (core) while (core_in_reset || edges_since_release < 8) @(posedge clk);
+  endtask
+
+  // the replicas must all show an interrupted write as taken or all as abandoned
+  task automatic resolve(input logic [63:0] command [COMMAND_WORDS], input logic [31:0] rdata);
+    int index;
+    bit taken;
+    index = int'(command[2][7:0]);
+    taken = rdata === command[1][31:0];
+    if (!taken && rdata !== command[1][63:32]) begin
+      fail($sformatf("group word %04h reads %08h after an interrupted write, expected %s", command[0][31:16], rdata,
+                     choices(command[1])));
+      return;
+    end
+    if (write_resolved[index] && write_resolved_new[index] != taken)
+      fail($sformatf("%04h reads %08h, but another replica showed the interrupted write %0s", command[0][31:16],
+                     rdata, write_resolved_new[index] ? "taken" : "abandoned"));
+    if (!write_resolved[index])
+      $display("BENCH interrupted write of %04h %0s", command[0][31:16], taken ? "took effect" : "was abandoned");
+    write_resolved[index] = 1'b1;
+    write_resolved_new[index] = taken;
+  endtask
 
   // waits
 
@@ -598,7 +739,7 @@ module xbar_tb;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     load(test);
     if (script[0][7:0] != 8'(OP_SETUP)) begin
-      fail($sformatf("no script for test %s in tests/cases", test));
+      fail($sformatf("no script for test %s in %s", test, CASES));
       $finish;
     end
     watchdog_cycles = int'(script[2]);
@@ -620,18 +761,8 @@ module xbar_tb;
         OP_END: break;
 
         OP_WRITE: begin
-          if ((flags & FLAG_INTERRUPT) != 0) begin
-            fork
-              reg_access(1'b1, command[0][31:16], command[0][63:32], rdata, acknowledged, 1'b0, int'(command[2]));
-              begin
-                access_started = 1'b0;
-                wait (access_started);
-                repeat (int'(command[3])) @(posedge reg_clk);
-                reg_reset(REG_RESET_CYCLES, 1'b0);
-              end
-            join
-            $display("BENCH write of %04h with a register reset after %0d cycles, %0s", command[0][31:16],
-                     command[3], acknowledged ? "acknowledged" : "not acknowledged");
+          if ((flags & (FLAG_INTERRUPT | FLAG_CORE_INTERRUPT)) != 0) begin
+            interrupted(1'b1, command);
           end else begin
             reg_write(command[0][31:16], command[0][63:32],
                       (flags & FLAG_TRACKED) != 0 ? int'(command[2]) : NO_WRITE);
@@ -639,19 +770,13 @@ module xbar_tb;
         end
 
         OP_READ: begin
-          reg_read(command[0][31:16], rdata);
-          if ((flags & FLAG_RESOLVE) != 0) begin
-            if (rdata === command[1][31:0] || rdata === command[1][63:32]) begin
-              write_resolved[int'(command[2])] = 1'b1;
-              write_resolved_new[int'(command[2])] = rdata === command[1][31:0];
-              $display("BENCH interrupted write of %04h %0s", command[0][31:16],
-                       rdata === command[1][31:0] ? "took effect" : "was abandoned");
-            end else begin
-              fail($sformatf("group word %04h reads %08h after an interrupted write, expected %s",
-                             command[0][31:16], rdata, choices(command[1])));
-            end
-          end else if (!either(rdata, command[1])) begin
-            fail($sformatf("register %04h reads %08h, expected %s", command[0][31:16], rdata, choices(command[1])));
+          if ((flags & (FLAG_INTERRUPT | FLAG_CORE_INTERRUPT)) != 0) begin
+            interrupted(1'b0, command);
+          end else begin
+            reg_read(command[0][31:16], rdata);
+            if ((flags & FLAG_RESOLVE) != 0) resolve(command, rdata);
+            else if (!either(rdata, command[1]))
+              fail($sformatf("register %04h reads %08h, expected %s", command[0][31:16], rdata, choices(command[1])));
           end
         end
 
@@ -673,6 +798,22 @@ module xbar_tb;
             end while (sent_count[int'(command[3][31:24])] < int'(command[3][15:0]));
             repeat (int'(command[3][23:16])) @(posedge clk);
             core_reset(int'(command[2]), 1'b0);
+          end else if (opcode == OP_CORE_RESET && (flags & FLAG_DURING) != 0) begin
+            // a read raised while the core is in reset waits for its end
+            fork
+              core_reset(int'(command[2]), 1'b1);
+              begin
+                wait (!rst_n);
+                @(posedge reg_clk);
+                reg_access(1'b0, command[0][31:16], '0, rdata, acknowledged, 1'b1, NO_WRITE);
+              end
+            join
+            if (!acknowledged || !either(rdata, command[1]))
+              fail($sformatf("read of %04h raised in the core reset gave %08h, expected %s", command[0][31:16],
+                             rdata, choices(command[1])));
+            else if (ack_time < core_release_time)
+              fail($sformatf("read of %04h raised in the core reset acknowledged before the reset ended",
+                             command[0][31:16]));
           end else if (opcode == OP_CORE_RESET) begin
             core_reset(int'(command[2]), 1'b1);
           end else if ((flags & FLAG_DURING) != 0) begin
@@ -759,6 +900,8 @@ module xbar_tb;
           foreach (flood_left[i]) while (flood_left[i] > 0) @(posedge clk);
           repeat (8) @(posedge clk);
         end
+
+        OP_HELD: held_read(command);
 
         OP_CREDITS: begin
           for (int k = 0; k < PORTS; k++) begin

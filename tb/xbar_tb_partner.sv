@@ -126,7 +126,8 @@ module xbar_tb_partner (
       foreach (count[k]) count[k] = 8;
       foreach (pulse_expected[k]) pulse_expected[k] = 1'b0;
       next_phase[index] = queue.size() > 0 ? phase_of(queue[0]) : 1 << 30;
-      drive_idle(reset_noise);
+      // a partner that is reset late holds its pins over the first edges, where the plane may still act on them
+      if (!late_reset || reset_low_edges >= RESET_SETTLE) drive_idle(reset_noise);
     end else begin
       // drop pulse of the end beat that the plane sampled two edges ago
       if (credit_drop && !pulse_expected[2])

@@ -4,10 +4,13 @@ package xbar_tb_pkg;
   localparam int CELL_WORDS = 49152;
   localparam int MAX_RECORDS = 4096;
   localparam int COMMAND_WORDS = 4;
-  localparam int MAX_COMMANDS = 2048;
+  localparam int MAX_COMMANDS = 4096;
   localparam int MAX_WRITES = 256;
   localparam int NO_WRITE = 255;
   localparam int NOT_ARRIVED = 1 << 30;
+
+  // sign-off runs the bench from the repository root on the patched copy of the sources
+  localparam string CASES = "build/eco/src/tests/cases/";
 
   // the plane may act on the first edges after rst_n falls, because the reset passes a synchronizer
   localparam int RESET_SETTLE = 6;
@@ -35,6 +38,7 @@ package xbar_tb_pkg;
   int next_phase [PORTS] = '{default: 0};
   bit sending [PORTS] = '{default: 1'b0};
   bit reset_noise = 1'b0;
+  bit late_reset = 1'b0;
   int flood_left [PORTS] = '{default: 0};
 
   int credit_count [PORTS][PORTS] = '{default: '{default: 8}};
@@ -159,9 +163,9 @@ package xbar_tb_pkg;
     string name;
     foreach (cells[k]) cells[k] = '0;
     foreach (script[k]) script[k] = '0;
-    name = {"tests/cases/", test, "_cells.hex"};
+    name = {CASES, test, "_cells.hex"};
     $readmemh(name, cells);
-    name = {"tests/cases/", test, "_script.hex"};
+    name = {CASES, test, "_script.hex"};
     $readmemh(name, script);
     records = 0;
     offset[0] = 0;
@@ -170,7 +174,7 @@ package xbar_tb_pkg;
       records++;
     end
     if (offset[records] + 3 > CELL_WORDS || records == MAX_RECORDS - 1)
-      fail($sformatf("tests/cases/%s_cells.hex holds more cells than the bench takes", test));
+      fail($sformatf("%s%s_cells.hex holds more cells than the bench takes", CASES, test));
     loaded = 1'b1;
   endfunction
 

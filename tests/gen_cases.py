@@ -8,7 +8,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 from xbar_model import (  # noqa: E402
     BUSY, CAUSES, CRC, CUT, DROP_BASE, EMPTY_MASK, GROUP_BASE, LIMIT_BASE, NO_CREDIT, PORTS, STRAY,
-    Plane, crc16, drop_address, is_multicast,
+    WORDS, Plane, crc16, drop_address, is_multicast, replica_address,
 )
 
 CASES = ROOT / "tests" / "cases"
@@ -18,7 +18,7 @@ NONE = 0xFF
 # script opcodes, as decoded by the bench
 END, WRITE, READ, RELEASE, WAIT_SENT, DRAIN, IDLE, CORE_RESET, REG_RESET = range(9)
 MEASURE_START, MEASURE_STOP, RECEIVER, SWEEP, SPURIOUS = range(9, 14)
-LATENCY, REPORT, BACKLOG, FLOOD, CREDITS = range(14, 19)
+LATENCY, REPORT, BACKLOG, FLOOD, CREDITS, HELD = range(14, 20)
 SETUP = 0x3F
 
 # flags of a command
@@ -29,6 +29,10 @@ INTERRUPT = 8
 RESTORE = 16
 DURING = 32
 TIMED = 64
+CORE_INTERRUPT = 128
+
+# an interrupted access that must not be acknowledged, beside its write index
+ABANDONED = 1 << 8
 
 # measurement kinds and receiver modes
 THROUGHPUT, RATE, STALL, LINE_RATE = range(4)
@@ -586,8 +590,9 @@ def table():
         case.plane.begin_write(word, value)
         for check in words + more:
             if check == word:
-                case.command(READ, RESOLVE, GROUP_BASE + word, expect=value,
-                             alternative=case.plane.read(word), a=index)
+                for address in [GROUP_BASE + word] + [replica_address(r, word) for r in range(PORTS)]:
+                    case.command(READ, RESOLVE, address, expect=value,
+                                 alternative=case.plane.read(word), a=index)
             elif check in words or check > word:
                 case.read(GROUP_BASE + check)
         for port in range(PORTS):
@@ -644,10 +649,203 @@ def resets():
     case.save()
 
 
+# Single-beat multicast cells to an empty group, one starting in every cycle on each input. Their
+# drop pulses give the credits back at once, so the partners never run short. With a period, every
+# period-th cell is left open and cut short by the next, and its credits come back on in_credit.
+def stream(case, ports, cells, group, period=0):
+    records = {}
+    for port in ports:
+        records[port] = []
+        for k in range(cells):
+            cut = period > 0 and k % period == 0 and k < cells - 1
+            records[port].append(case.cell(port, case.multicast(group), 1, eop=not cut))
+    return records
+
+
+# Which cell loses its lookup to a waiting access depends on when the access reaches the core, so
+# the model marks one of the closed cells and the cases read only counters that do not depend on it.
+def lose_lookup(records):
+    closed = [record for record in records if record.eop]
+    closed[len(closed) // 3].lookup_lost = True
+
+
+def readback():
+    case = Case("readback", 11, 230000)
+    rng = case.rng
+    empty = 4 * (WORDS - 1) + 3
+    case.table(range(WORDS), empty={empty})
+
+    # writes to the window change nothing and start no table access, so no input loses a lookup
+    busy = [0, 3, 7]
+    stream(case, busy, 260, empty)
+    case.release()
+    case.command(IDLE, a=4)
+    for replica, word in ((0, 17), (3, WORDS - 1), (7, 128)):
+        case.write(replica_address(replica, word), rng.getrandbits(32))
+    case.drain()
+    case.read_drops([BUSY], busy)
+
+    # addresses that differ from the window in one bit of the decode read as zero
+    aliases = (0x0800, 0x1800, 0x18FF, 0x1F00, 0x3000, 0x5000, 0x9000)
+    for address in aliases:
+        case.write(address, rng.getrandbits(32))
+    for address in aliases:
+        case.read(address)
+
+    # A group write meets both resets while the replicas of some inputs wait for their streams, so
+    # only the others take it. Each word is held back on the inputs with one bit of their number
+    # set, which gives every replica its own set of old and new words.
+    differing = [40, 41, 42]
+    for bit, word in enumerate(differing):
+        held = [port for port in range(PORTS) if port >> bit & 1]
+        value = case.plane.read(word) ^ 0xFFFFFFFF | 0x01010101
+        stream(case, held, 70, empty)
+        case.release()
+        case.command(IDLE, a=4)
+        case.write(GROUP_BASE + word, value, flags=INTERRUPT | CORE_INTERRUPT, a=NONE | ABANDONED, b=18)
+        case.plane.write(GROUP_BASE + word, value, [port for port in range(PORTS) if port not in held])
+        case.drain()
+
+    # the core reset alone starts the write again, and it reaches every replica
+    word = 43
+    value = case.plane.read(word) ^ 0xFFFFFFFF | 0x01010101
+    stream(case, [0, 2, 5], 120, empty)
+    case.release()
+    case.command(IDLE, a=4)
+    case.write(GROUP_BASE + word, value, flags=CORE_INTERRUPT, a=NONE, b=18)
+    case.plane.write(GROUP_BASE + word, value)
+    case.drain()
+
+    # the streams left counts that the model does not follow, so they are cleared
+    case.plane.reset_core()
+    address = replica_address(5, differing[0])
+    case.command(CORE_RESET, FIRST_ACCESS, address, expect=case.plane.read(address), a=16)
+
+    # every input looks its groups up in its own replica, while every replica is read back
+    groups = [group for group in range(4 * WORDS) if group != empty]
+    for port in range(PORTS):
+        for group in range(4 * differing[0], 4 * (differing[-1] + 1)):
+            case.cell(port, case.multicast(group), rng.randrange(1, 5), reorder=True)
+    backlog(case, 120, groups, 0.5, range(1, 9))
+    case.release()
+    for word in differing:
+        case.read(GROUP_BASE + word)
+    for word in range(WORDS):
+        for replica in range(PORTS):
+            case.read(replica_address(replica, word))
+    case.drain()
+    case.read_drops()
+    case.save()
+
+
+def readwait():
+    case = Case("readwait", 12, 120000)
+    empty = 4 * 9 + 2
+    case.table(range(16), empty={empty})
+    word = {replica: 3 + replica for replica in range(PORTS)}
+    period = 8
+
+    def held_read(replica, held_period, others):
+        case.command(HELD, 0, replica_address(replica, word[replica]),
+                     expect=case.plane.read(replica_address(replica, word[replica])),
+                     a=replica | held_period << 8, b=sum(1 << port for port in others) | period << 8)
+
+    # Every input cuts every eighth cell short, so its credits come back at that period, but
+    # input 2 gets none while the read of its replica waits.
+    others = [port for port in range(PORTS) if port != 2]
+    records = stream(case, range(PORTS), 140, empty, period)
+    lose_lookup(records[2])
+    case.release()
+    case.command(IDLE, a=8)
+    held_read(2, period, others)
+    case.drain()
+    case.read_drops([EMPTY_MASK], [2])
+    case.read_drops([EMPTY_MASK, CUT, BUSY], others)
+
+    # the core reset clears the counts of input 2, and a replica read follows it at once
+    case.plane.reset_core()
+    case.command(CORE_RESET, FIRST_ACCESS, replica_address(4, word[4]),
+                 expect=case.plane.read(replica_address(4, word[4])), a=16)
+
+    # only closed cells on input 5, so the lost lookup counts as busy
+    others = [port for port in range(PORTS) if port != 5]
+    records = stream(case, [5], 140, empty)
+    stream(case, others, 140, empty, period)
+    lose_lookup(records[5])
+    case.release()
+    case.command(IDLE, a=8)
+    held_read(5, 0, others)
+    case.read(drop_address(BUSY, 5))
+    case.drain()
+    case.read_drops([EMPTY_MASK, BUSY])
+
+    # every other replica alike, with its input alone streaming
+    for replica in range(PORTS):
+        if replica == 5:
+            continue
+        records = stream(case, [replica], 130, empty)
+        lose_lookup(records[replica])
+        case.release()
+        case.command(IDLE, a=8)
+        held_read(replica, 0, [])
+        case.read(drop_address(BUSY, replica))
+        case.drain()
+    case.read_drops([EMPTY_MASK, BUSY])
+
+    # the register reset abandons the read, which still waits and takes its cycle in replica 6
+    records = stream(case, [6], 160, empty)
+    lose_lookup(records[6])
+    case.release()
+    case.command(IDLE, a=8)
+    address = replica_address(6, word[6])
+    case.command(READ, INTERRUPT, address, expect=case.plane.read(address), a=ABANDONED, b=2)
+    case.read(replica_address(0, word[0]))
+    case.read(drop_address(BUSY, 6))
+    case.drain()
+    case.read_drops([EMPTY_MASK, BUSY], [6])
+    case.command(REG_RESET, FIRST_ACCESS, replica_address(7, word[7]),
+                 expect=case.plane.read(replica_address(7, word[7])), a=8)
+
+    # both resets abandon the read
+    stream(case, [1], 120, empty)
+    case.release()
+    case.command(IDLE, a=8)
+    address = replica_address(1, word[1])
+    case.command(READ, INTERRUPT | CORE_INTERRUPT, address, expect=case.plane.read(address),
+                 a=ABANDONED, b=20)
+    case.read(address)
+    case.drain()
+
+    # the core reset alone starts the read again, with its wait
+    case.settle()
+    case.plane.reset_core()
+    records = stream(case, [3], 240, empty)
+    lose_lookup(records[3])
+    case.release()
+    case.command(IDLE, a=8)
+    address = replica_address(3, word[3])
+    case.command(READ, CORE_INTERRUPT, address, expect=case.plane.read(address), b=20)
+    case.read(drop_address(BUSY, 3))
+    case.drain()
+
+    # A read raised in a core reset waits for its end. The reset is longer than an access, so
+    # that an acknowledge given in the reset would show.
+    case.plane.reset_core()
+    case.command(CORE_RESET, DURING, replica_address(6, word[6]),
+                 expect=case.plane.read(replica_address(6, word[6])), a=64)
+
+    # a reset at every few cycles of a replica read
+    for kind, step in ((CORE, 2), (REGISTER, 3), (BOTH, 3)):
+        address = replica_address(kind + 3, word[kind + 3])
+        case.command(SWEEP, 0, address, 0, expect=case.plane.read(address), a=kind | step << 16)
+    case.read_drops([BUSY])
+    case.save()
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     for generate in (workload, latency, rate, stall, limit, regreset, cutshort, errors, table,
-                     resets):
+                     resets, readback, readwait):
         generate()
 
 
