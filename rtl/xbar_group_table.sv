@@ -1,6 +1,4 @@
-module xbar_group_table #(
-  parameter bit READS = 1'b0
-) (
+module xbar_group_table (
   input  logic        clk,
   input  logic        rst_core_n,
 
@@ -11,6 +9,7 @@ module xbar_group_table #(
 
   input  logic        table_start,
   input  logic        table_we,
+  input  logic        table_select,
   input  logic [7:0]  table_addr,
   input  logic [31:0] table_wdata,
   output logic        table_done,
@@ -39,7 +38,7 @@ module xbar_group_table #(
       table_done <= 1'b0;
       lookup_lost <= 1'b0;
     end else begin
-      if (table_start & (table_we | READS)) begin
+      if (table_start & (table_we | table_select)) begin
         access_pending <= 1'b1;
       end else if (access_taken) begin
         access_pending <= 1'b0;
@@ -69,6 +68,6 @@ module xbar_group_table #(
   );
 
   assign lookup_data = read_data;
-  assign table_rdata = READS ? read_data : 32'd0;
+  assign table_rdata = read_data;
 
 endmodule

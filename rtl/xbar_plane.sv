@@ -57,6 +57,7 @@ module xbar_plane (
   logic [55:0] drop_event;
   logic        table_start;
   logic        table_we;
+  logic [7:0]  table_select;
   logic [7:0]  table_addr;
   logic [31:0] table_wdata;
   logic [7:0]  table_done;
@@ -94,6 +95,7 @@ module xbar_plane (
     .drop_event  (drop_event),
     .table_start (table_start),
     .table_we    (table_we),
+    .table_select(table_select),
     .table_addr  (table_addr),
     .table_wdata (table_wdata),
     .table_done  (table_done),
@@ -133,9 +135,7 @@ module xbar_plane (
     logic [7:0]  cut_return;
     logic [7:0]  end_return;
 
-    xbar_group_table #(
-      .READS(i == 0)
-    ) u_table (
+    xbar_group_table u_table (
       .clk         (clk),
       .rst_core_n  (rst_core_n),
       .lookup      (in_valid[i] & in_sop[i] & in_hdr[16 * i + 15]),
@@ -144,6 +144,7 @@ module xbar_plane (
       .lookup_lost (lookup_lost),
       .table_start (table_start),
       .table_we    (table_we),
+      .table_select(table_select[i]),
       .table_addr  (table_addr),
       .table_wdata (table_wdata),
       .table_done  (table_done[i]),
@@ -193,11 +194,11 @@ module xbar_plane (
     );
   end
 
-  // only replica 0 serves reads, the others drive zero
+  // read data of the selected replica
   always_comb begin
     table_rdata = 32'd0;
     for (int i = 0; i < 8; i++) begin
-      table_rdata = table_rdata | replica_rdata[i];
+      table_rdata = table_rdata | (replica_rdata[i] & {32{table_select[i]}});
     end
   end
 

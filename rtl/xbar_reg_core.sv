@@ -14,6 +14,7 @@ module xbar_reg_core (
 
   output logic        table_start,
   output logic        table_we,
+  output logic [7:0]  table_select,
   output logic [7:0]  table_addr,
   output logic [31:0] table_wdata,
   input  logic [7:0]  table_done,
@@ -21,11 +22,20 @@ module xbar_reg_core (
 );
 
   // address decode
-  logic select_table;
-  logic select_limit;
-  logic select_drop;
+  logic       select_group;
+  logic       select_replica;
+  logic       window_read;
+  logic       select_table;
+  logic       select_limit;
+  logic       select_drop;
+  logic [2:0] replica;
 
-  assign select_table = access_addr[15:8] == 8'h00;
+  // writes to the replica window are ignored, so they are register accesses
+  assign select_group = access_addr[15:8] == 8'h00;
+  assign select_replica = access_addr[15:11] == 5'b00010;
+  assign window_read = select_replica & !access_we;
+  assign select_table = select_group | window_read;
+  assign replica = select_replica ? access_addr[10:8] : 3'd0;
   assign select_limit = access_addr[15:3] == 13'h0020;
   assign select_drop = access_addr[15:6] == 10'h008;
 
@@ -45,7 +55,7 @@ module xbar_reg_core (
   logic       register_access;
   logic       limit_write;
 
-  assign register_access = access_start & !select_table;
+  assign register_access = access_start & !select_group;
   assign limit_write = register_access & access_we & select_limit;
 
   always_ff @(posedge clk) begin
@@ -83,8 +93,9 @@ module xbar_reg_core (
   logic [7:0] done_all;
   logic       table_finished;
 
+  // only the replica being read has an access pending during a read, so any done flag ends it
   assign done_all = done_seen | table_done;
-  assign table_finished = table_busy & (access_we ? (&done_all) : table_done[0]);
+  assign table_finished = table_busy & (access_we ? (&done_all) : (|table_done));
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
@@ -108,20 +119,28 @@ module xbar_reg_core (
   assign table_addr = access_addr[7:0];
   assign table_wdata = access_wdata;
 
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      table_select[i] = replica == 3'(i);
+    end
+  end
+
   // completion
   logic table_read_done;
 
-  assign table_read_done = table_busy & !access_we & table_done[0];
+  assign table_read_done = table_busy & !access_we & (|table_done);
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       access_done <= 1'b0;
     end else begin
-      access_done <= register_access | table_finished;
+      access_done <= (register_access & !window_read) | table_finished;
     end
   end
 
-  // read data is only taken with access_done, so it needs no reset
+  // Read data is only taken with access_done, so it needs no reset. The start
+  // of a window read loads the zero of an unmapped register, and the word of
+  // the replica follows it.
   always_ff @(posedge clk) begin
     if (register_access) begin
       access_rdata <= register_rdata;
