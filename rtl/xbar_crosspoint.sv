@@ -108,6 +108,16 @@ module xbar_crosspoint #(
   // position, because those reads are still pending.
   assign collision = write_en && read_en && write_addr[5:3] == read_addr[5:3] && write_addr[2:0] >= read_addr[2:0];
 
-  slot_reuse: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !collision);
+  // The reset arrives through flops that start unknown, so the assertions wait
+  // until it has been seen low once. Nothing but the assertions reads reset_seen.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  slot_reuse: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !collision);
 
 endmodule

@@ -70,7 +70,17 @@ module xbar_desc_fifo #(
     end
   end
 
-  overflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(push && !pop && count == (POINTER_BITS+1)'(DEPTH)));
-  underflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(pop && !not_empty));
+  // The reset arrives through flops that start unknown, so the assertions wait
+  // until it has been seen low once. Nothing but the assertions reads reset_seen.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  overflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !(push && !pop && count == (POINTER_BITS+1)'(DEPTH)));
+  underflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !(pop && !not_empty));
 
 endmodule
