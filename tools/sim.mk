@@ -1,14 +1,15 @@
 # testbench runs in Poppy, each with its verdict
 
 BENCH_TOP := xbar_tb
-BENCH_RUNS := workload latency rate stall limit regreset cutshort errors table resets
+BENCH_RUNS := workload latency rate stall limit regreset cutshort errors table resets readback readwait
 BENCH_FOURSTATE_RUN := resets
 BENCH_PERIOD_NS := 0.943
 BENCH_FILES := tb/xbar_tb_pkg.sv tb/xbar_tb_partner.sv tb/xbar_tb_receiver.sv tb/xbar_tb.sv
 BENCH_DESIGN ?= rtl/xbar_pkg.sv $(filter-out rtl/xbar_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
   $(sort $(wildcard models/*.v))
 BENCH_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-BENCH_DATA := $(wildcard tests/cases/*.hex)
+# the bench reads its cases from the copy of the sources in the build folder
+BENCH_DATA := $(wildcard tests/cases/*.hex) $(BUILD)/eco/src/patched
 BENCH_DIR := $(BUILD)/tb
 BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 BENCH_OPTIONS := --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps
