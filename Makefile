@@ -5,9 +5,11 @@ include mk/content.mk
 -include tools/tools.mk
 -include tools/sim.mk
 -include tools/scan.mk
+-include tools/equiv.mk
 -include flow/part.mk
 -include flow/plane.mk
 -include flow/eco.mk
+-include flow/fold.mk
 -include flow/checks.mk
 -include flow/doc.mk
 

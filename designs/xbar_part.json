@@ -46,7 +46,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/*.hex"
+      "build/eco/src/tests/cases/*.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -59,7 +59,9 @@
       "+test=cutshort",
       "+test=errors",
       "+test=table",
-      "+test=resets"
+      "+test=resets",
+      "+test=readback",
+      "+test=readwait"
     ],
     "instance": "dut.u_part0"
   },

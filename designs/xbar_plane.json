@@ -58,7 +58,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/*.hex"
+      "build/eco/src/tests/cases/*.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -71,7 +71,9 @@
       "+test=cutshort",
       "+test=errors",
       "+test=table",
-      "+test=resets"
+      "+test=resets",
+      "+test=readback",
+      "+test=readwait"
     ]
   },
   "spec": "doc/spec.rst",

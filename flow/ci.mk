@@ -7,12 +7,11 @@ $(PART_DIR)/2_floorplan.def: $(PART_DIR)/2_floorplan.odb flow/ci/def.tcl
 
 
 .PHONY: ci ci-sources ci-early ci-floorplan
-ci: doc ci-sources part-ci ci-early ci-floorplan check-selftest
+ci: doc ci-sources bench-random-start part-ci ci-early ci-floorplan check-selftest
 
 ci-sources: macro-views eco-sources
 	signoff run signoff/xbar_part.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/xbar_part -j $(THREADS)
 	signoff run signoff/xbar_plane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/xbar_plane -j $(THREADS)
-	signoff run signoff/xbar_plane_eco.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/xbar_plane_eco -j $(THREADS)
 
 ci-early: macro-views part-views $(PART_DIR)/5_place.def $(PLANE_SYNTH)/$(PLANE).v
 	signoff run signoff/xbar_part.toml --early $(PART_DIR)/5_place.def --out $(SIGNOFF_CI)/xbar_part.early -j $(THREADS)
@@ -35,19 +34,17 @@ $(MACRO_VIEWS)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_
 .PHONY: macro-views
 macro-views: $(MACRO_VIEWS)/fakeregfile_64x64.lib $(MACRO_VIEWS)/fakeram7_256x32.lib
 
-# Full sign-off from a clean checkout: the partition, the routed top of release 1.1 that the ECO
-# starts from, the top after the ECO, then the project's own checks. Every step runs, each with its
-# wall time in the step list, and the target fails if any of them failed.
-# SIGNOFF_FLAGS passes --release or --record to both sign-off runs.
+# Full sign-off from a clean checkout: both levels to GDS, the sign-off of each, then the project's
+# own checks. Every step runs, each with its wall time in the step list, and the target fails if any
+# of them failed. SIGNOFF_FLAGS passes --release or --record to both sign-off runs.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LIST = $(BUILD)/signoff-steps.txt
 SIGNOFF_STEPS = \
   "$(MAKE) --no-print-directory macro-views part-final part-gds part-views" \
   "signoff run signoff/xbar_part.toml --out $(BUILD)/signoff/xbar_part -j $(THREADS) $(SIGNOFF_FLAGS)" \
-  "$(MAKE) --no-print-directory plane-final plane-gds plane-power" \
-  "$(MAKE) --no-print-directory eco-final eco-gds eco-equiv" \
-  "signoff run signoff/xbar_plane_eco.toml --out $(BUILD)/signoff/xbar_plane_eco -j $(THREADS) $(SIGNOFF_FLAGS)" \
-  "$(MAKE) --no-print-directory eco-checks"
+  "$(MAKE) --no-print-directory eco-sources plane-final plane-gds plane-power" \
+  "signoff run signoff/xbar_plane.toml --out $(BUILD)/signoff/xbar_plane -j $(THREADS) $(SIGNOFF_FLAGS)" \
+  "$(MAKE) --no-print-directory release-checks"
 
 .PHONY: signoff
 signoff:
@@ -59,6 +56,26 @@ signoff:
 	done; \
 	cat $(SIGNOFF_LIST); \
 	if [ $$failed -ne 0 ]; then echo "signoff: $$failed steps failed"; exit 1; fi
+
+# the project's own checks on the routed levels: flat timing of both, scan shift through every
+# chain, and the floorplan, SLVT and IR targets. Every check runs and the target fails if any failed.
+RELEASE_CHECKS = \
+  "plane-flat" \
+  "scan-shift-part" \
+  "scan-shift-plane" \
+  "check-floorplan-part CHECK_CHAINS=1" \
+  "check-floorplan-plane PLANE_PLACE_DEF=$(PLANE_FINAL)/$(PLANE).def CHECK_CHAINS=1" \
+  "check-slvt PLANE_SLVT_INPUT=$(PLANE_FINAL)/$(PLANE).def" \
+  "check-ir"
+
+.PHONY: release-checks
+release-checks:
+	@failed=0; \
+	for check in $(RELEASE_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "== failed: $$check"; }; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "release-checks: $$failed checks failed"; exit 1; fi
 
 # hand-off views of both levels in one folder, a sub-folder a level
 HANDOFF = $(BUILD)/handoff
@@ -72,10 +89,10 @@ HANDOFF_CORNERS = slow typical fast
 HANDOFF_PART_FINAL = $(foreach suffix,gds def v spef,$(HANDOFF_PART)/$(PART).$(suffix))
 HANDOFF_PLANE_FINAL = $(foreach suffix,gds def v spef odb,$(HANDOFF_PLANE)/$(PLANE).$(suffix))
 
-# the top is handed off as the ECO of release 1.2 left it
-HANDOFF_TOP_DIR = $(ECO_DIR)
-HANDOFF_TOP_FINAL = $(ECO_FINAL)
-HANDOFF_TOP_VIEWS = $(ECO_VIEWS)
+# the top as routed by its own flow
+HANDOFF_TOP_DIR = $(PLANE_DIR)
+HANDOFF_TOP_FINAL = $(PLANE_FINAL)
+HANDOFF_TOP_VIEWS = $(PLANE_VIEWS)
 
 $(HANDOFF_PART_FINAL) &: $(PART_FINAL)/$(PART).def $(PART_FINAL)/$(PART).gds
 	@mkdir -p $(HANDOFF_PART)
@@ -149,7 +166,7 @@ HANDOFF_TIMING_INPUTS = $(HANDOFF_PART_FINAL) $(HANDOFF_PLANE_FINAL) $(HANDOFF_P
 
 $(HANDOFF)/timing.txt: $(HANDOFF_TIMING_INPUTS)
 	@mkdir -p $(HANDOFF_LOGS)
-	HANDOFF=$(HANDOFF) HANDOFF_LOGS=$(HANDOFF_LOGS) PART_SIGNOFF_RUN=$(PART_SIGNOFF_RUN) PLANE_SIGNOFF_RUN=$(ECO_SIGNOFF_RUN) \
+	HANDOFF=$(HANDOFF) HANDOFF_LOGS=$(HANDOFF_LOGS) PART_SIGNOFF_RUN=$(PART_SIGNOFF_RUN) PLANE_SIGNOFF_RUN=$(PLANE_SIGNOFF_RUN) \
 	  PART_SLOW_LIBS="$(filter-out %/fakeregfile_64x64.lib,$(PART_SS_LIBS)) $(MACRO_VIEWS)/fakeregfile_64x64.lib" \
 	  PART_FAST_LIBS="$(filter-out %/fakeregfile_64x64.lib,$(PART_FF_LIBS)) $(MACRO_VIEWS)/fakeregfile_64x64.lib" \
 	  PLANE_SLOW_LIBS="$(call asap7_libs,SS,$(PART_VT)) $(MACRO_VIEWS)/fakeram7_256x32.lib $(HANDOFF_PART)/$(PART)_slow.lib" \
