@@ -40,9 +40,9 @@ macro-views: $(MACRO_VIEWS)/fakeregfile_64x64.lib $(MACRO_VIEWS)/fakeram7_256x32
 SIGNOFF_FLAGS ?=
 SIGNOFF_LIST = $(BUILD)/signoff-steps.txt
 SIGNOFF_STEPS = \
-  "$(MAKE) --no-print-directory macro-views part-final part-gds part-views" \
+  "$(MAKE) --no-print-directory eco-sources macro-views part-final part-gds part-views" \
   "signoff run signoff/xbar_part.toml --out $(BUILD)/signoff/xbar_part -j $(THREADS) $(SIGNOFF_FLAGS)" \
-  "$(MAKE) --no-print-directory eco-sources plane-final plane-gds plane-power" \
+  "$(MAKE) --no-print-directory plane-final plane-gds plane-power" \
   "signoff run signoff/xbar_plane.toml --out $(BUILD)/signoff/xbar_plane -j $(THREADS) $(SIGNOFF_FLAGS)" \
   "$(MAKE) --no-print-directory release-checks"
 

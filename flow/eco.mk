@@ -1,11 +1,12 @@
-# Release 1.2: a functional ECO on the routed top of release 1.1. The patches in eco/ are
-# applied to a copy of the sources in the build folder, so rtl/, tb/, model/ and tests/ stay as
-# released and make still rebuilds release 1.1 from them.
+# Functional ECO on the routed top. The patches in eco/ are applied to a copy of the sources in
+# the build folder, so rtl/, tb/, model/ and tests/ stay as released and make still rebuilds the
+# released top from them. With no patch the copy equals the sources, and the released testbench
+# reads its cases from this copy.
 ECO = xbar_plane_eco
 ECO_DIR = $(BUILD)/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_LOGS = $(ECO_DIR)/logs
-ECO_PATCHES = $(wildcard eco/rtl.patch eco/bench.patch)
+ECO_PATCHES = $(wildcard eco/*.patch)
 ECO_COPIED = rtl tb model tests models
 
 # patched sources
@@ -53,18 +54,17 @@ $(ECO_DIFF)/report.json: $(PLANE_SYNTH)/$(PLANE).v $(ECO_SYNTH)/$(PLANE).v
 	$(call equiv_diff_job,$(ECO_DIFF),$(PLANE),clk reg_clk,$(filter-out $(PLANE_PART_SLOW_LIB),$(ECO_DIFF_LIBS)) in/$(notdir $(PLANE_PART_SLOW_LIB)))
 	$(call EQUIV_DIFF_RUN,$(ECO_DIFF)) > $(abspath $(ECO_LOGS))/difference.log 2>&1
 
-# The patched cones as edits of the routed top of release 1.1. The register read data keeps its
-# released logic: only the pins on replica 0's read data and done flag move to the nets that the
-# patched RTL keeps for the replica being read.
-ECO_SUBSTITUTE = 'g_input[0].u_table.u_sram.u_mem/rd_out[*]=replica_read_data[*]' \
-  'g_input[0].u_table.table_done$$_SDFF_PP0_/QN=u_reg_core.replica_done'
+# The patched cones as edits of the routed top. A patch that keeps released logic names, as
+# PIN=NET pairs, the routed pins that move onto nets which the patched RTL keeps for them. Release
+# 1.2 moved replica 0's read data and done flag in this way.
+ECO_SUBSTITUTE ?=
 
 $(ECO_DIR)/edits.tcl $(ECO_DIR)/edits.json &: $(ECO_DIFF)/report.json $(PLANE_FINAL)/$(PLANE).v scripts/eco_patch.py
 	python3 scripts/eco_patch.py --patched $(ECO_SYNTH)/$(PLANE).v \
 	  --routed $(PLANE_FINAL)/$(PLANE).v --points $(ECO_DIFF)/report.json --lib $(ECO_DIFF_LIBS) \
-	  --substitute $(ECO_SUBSTITUTE) --tcl $(ECO_DIR)/edits.tcl --summary $(ECO_DIR)/edits.json
+	  $(if $(ECO_SUBSTITUTE),--substitute $(ECO_SUBSTITUTE)) --tcl $(ECO_DIR)/edits.tcl --summary $(ECO_DIR)/edits.json
 
-# the patch applied, placed, repaired and routed on the routed top of release 1.1
+# the patch applied, placed, repaired and routed on the routed top
 ECO_INPUTS = flow/plane/settings.tcl flow/plane/eco_settings.tcl flow/plane/eco.tcl $(ECO_DIR)/edits.tcl $(PLANE_DIR)/6_route.odb $(PLANE_SDC) \
   $(PLANE_LAYOUT_HOOK)
 
@@ -156,12 +156,15 @@ $(ECO_VIEWS)/abstract_check.txt: $(ECO_VIEWS)/$(PLANE).lef $(ECO_FINAL)/$(PLANE)
 .PHONY: eco-views
 eco-views: $(ECO_VIEWS)/abstract_check.txt $(foreach corner,$(PLANE_VIEW_CORNERS),$(ECO_VIEWS)/$(PLANE)_$(corner).lib)
 
-# capacitance that the ECO added to the nets of the top's worst setup path, from both sign-off
-# extractions; the release 1.1 top must have been signed off into PLANE_SIGNOFF_RUN first
-ECO_TRACE_NETS = net8412 clknet_3_3_0_clk clknet_3_0_0_clk
+# capacitance that the ECO added to chosen nets, from both sign-off extractions; the top before
+# the ECO must have been signed off into PLANE_SIGNOFF_RUN and the top after it into
+# ECO_SIGNOFF_RUN first. Release 1.2 traced net8412 clknet_3_3_0_clk clknet_3_0_0_clk.
+ECO_SIGNOFF_RUN ?= $(BUILD)/signoff/xbar_plane_eco
+ECO_TRACE_NETS ?=
 
 .PHONY: eco-coupling
 eco-coupling: $(PLANE_FINAL)/$(PLANE).def $(ECO_FINAL)/$(PLANE).def scripts/net_coupling.py
+	@test -n "$(ECO_TRACE_NETS)" || { echo "eco-coupling: name the nets in ECO_TRACE_NETS"; exit 1; }
 	@mkdir -p $(ECO_DIR)/reports
 	python3 scripts/net_coupling.py --before-def $(PLANE_FINAL)/$(PLANE).def --after-def $(ECO_FINAL)/$(PLANE).def \
 	  --before-spef $(PLANE_SIGNOFF_RUN)/parasitics/SS.spef --after-spef $(ECO_SIGNOFF_RUN)/parasitics/SS.spef \
