@@ -1,0 +1,135 @@
+# The read window of release 1.2 was a patch on a copy of rtl/ and is now written into it. Release
+# 1.2 is rebuilt here from its commit, in the build folder, to prove that the fold changed no logic.
+FOLD_RELEASE = 851fee9
+FOLD_DIR = $(BUILD)/fold
+FOLD_LOGS = $(FOLD_DIR)/logs
+FOLD_TREE = $(FOLD_DIR)/$(FOLD_RELEASE)/tree
+FOLD_SRC = $(FOLD_DIR)/$(FOLD_RELEASE)/src
+
+# release 1.2 as committed
+$(FOLD_TREE)/extracted:
+	rm -rf $(FOLD_TREE)
+	mkdir -p $(FOLD_TREE)
+	git archive -o $(FOLD_TREE).tar $(FOLD_RELEASE) Makefile mk tools flow constraints rtl eco
+	tar -xf $(FOLD_TREE).tar -C $(FOLD_TREE)
+	touch $@
+
+# its RTL with the read window patch applied, as its top was built
+$(FOLD_DIR)/$(FOLD_RELEASE)/src.stamp: FORCE $(FOLD_TREE)/extracted
+	$(call content_stamp,$@,$(FOLD_TREE)/rtl/*.sv $(FOLD_TREE)/eco/rtl.patch)
+
+$(FOLD_SRC)/patched: $(FOLD_DIR)/$(FOLD_RELEASE)/src.stamp
+	rm -rf $(FOLD_SRC)
+	mkdir -p $(FOLD_SRC)
+	cp -r $(FOLD_TREE)/rtl $(FOLD_SRC)/
+	patch -d $(FOLD_SRC) -p1 -s --no-backup-if-mismatch < $(FOLD_TREE)/eco/rtl.patch
+	touch $@
+
+.PHONY: fold-sources
+fold-sources: $(FOLD_SRC)/patched
+
+$(FOLD_DIR)/current.stamp: FORCE
+	$(call content_stamp,$@,$(sort $(PART_RTL) $(PLANE_RTL)))
+
+# Each side of an RTL proof is written twice: as the word-level reference and in generic gates.
+# The release side reads the files that the current flow reads, from the patched copy.
+# $(call fold_side,FOLDER,SIDE,TOP,LIBS,SOURCES,BLACK BOXES)
+define fold_side
+	@mkdir -p $(1) $(FOLD_LOGS)
+	$(call synth_ref_boxed,$(3),$(4),,$(1)/$(2).v,$(5),$(6)) > $(FOLD_LOGS)/$(notdir $(1))_$(2)_reference.log 2>&1 \
+	  || (tail -20 $(FOLD_LOGS)/$(notdir $(1))_$(2)_reference.log; exit 1)
+	$(call rtl_gates,$(3),$(4),$(1)/$(2).gates.v,$(5),$(6)) > $(FOLD_LOGS)/$(notdir $(1))_$(2)_gates.log 2>&1 \
+	  || (tail -20 $(FOLD_LOGS)/$(notdir $(1))_$(2)_gates.log; exit 1)
+endef
+
+# The proof runs both ways, so that each release is once read word for word as the reference.
+# $(call fold_rtl_proof,FOLDER,REFERENCE SIDE,CANDIDATE SIDE,TOP,CLOCKS,LIBS)
+define fold_rtl_proof
+	rm -rf $(1)/by_$(2)
+	mkdir -p $(1)/by_$(2)/in $(FOLD_LOGS)
+	cp $(1)/$(2).v $(1)/by_$(2)/in/reference.v
+	cp $(1)/$(2).v.boxes $(1)/by_$(2)/in/reference.v.boxes
+	cp $(1)/$(3).gates.v $(1)/by_$(2)/in/candidate.gates.v
+	cp $(1)/$(3).v.boxes $(1)/by_$(2)/in/candidate.v.boxes
+	$(call equiv_rtl_job,$(1)/by_$(2),$(4),$(5),$(6))
+	$(call EQUIV_RUN,$(1)/by_$(2)) > $(abspath $(FOLD_LOGS))/$(notdir $(1))_by_$(2).log 2>&1 \
+	  || (tail -20 $(abspath $(FOLD_LOGS))/$(notdir $(1))_by_$(2).log; exit 1)
+	@$(call equiv_summary,$(1)/by_$(2))
+endef
+
+# partition RTL
+FOLD_PART = $(FOLD_DIR)/part
+FOLD_PART_RELEASE_RTL = $(patsubst rtl/%,$(FOLD_SRC)/rtl/%,$(PART_RTL))
+
+$(FOLD_PART)/release.v $(FOLD_PART)/release.gates.v &: $(FOLD_SRC)/patched
+	$(call fold_side,$(FOLD_PART),release,$(PART),$(PART_SS_LIBS),$(FOLD_PART_RELEASE_RTL))
+
+$(FOLD_PART)/current.v $(FOLD_PART)/current.gates.v &: $(FOLD_DIR)/current.stamp
+	$(call fold_side,$(FOLD_PART),current,$(PART),$(PART_SS_LIBS),$(PART_RTL))
+
+$(FOLD_PART)/pass: $(FOLD_PART)/release.v $(FOLD_PART)/current.v
+	@rm -f $@
+	$(call fold_rtl_proof,$(FOLD_PART),release,current,$(PART),clk,$(PART_SS_LIBS))
+	$(call fold_rtl_proof,$(FOLD_PART),current,release,$(PART),clk,$(PART_SS_LIBS))
+	@touch $@
+
+.PHONY: fold-equiv-part
+fold-equiv-part: $(FOLD_PART)/pass
+
+# top RTL, with the partition a black box on both sides
+FOLD_PLANE = $(FOLD_DIR)/plane
+FOLD_PLANE_RELEASE_RTL = $(patsubst rtl/%,$(FOLD_SRC)/rtl/%,$(PLANE_RTL))
+FOLD_PLANE_LIBS = $(call asap7_libs,SS,$(PART_VT)) $(PLANE_TABLE_LIB)
+
+$(FOLD_PLANE)/release.v $(FOLD_PLANE)/release.gates.v &: $(FOLD_SRC)/patched
+	$(call fold_side,$(FOLD_PLANE),release,$(PLANE),$(FOLD_PLANE_LIBS),$(FOLD_PLANE_RELEASE_RTL),$(PART))
+
+$(FOLD_PLANE)/current.v $(FOLD_PLANE)/current.gates.v &: $(FOLD_DIR)/current.stamp
+	$(call fold_side,$(FOLD_PLANE),current,$(PLANE),$(FOLD_PLANE_LIBS),$(PLANE_RTL),$(PART))
+
+$(FOLD_PLANE)/pass: $(FOLD_PLANE)/release.v $(FOLD_PLANE)/current.v
+	@rm -f $@
+	$(call fold_rtl_proof,$(FOLD_PLANE),release,current,$(PLANE),clk reg_clk,$(FOLD_PLANE_LIBS))
+	$(call fold_rtl_proof,$(FOLD_PLANE),current,release,$(PLANE),clk reg_clk,$(FOLD_PLANE_LIBS))
+	@touch $@
+
+.PHONY: fold-equiv-plane
+fold-equiv-plane: $(FOLD_PLANE)/pass
+
+# partition netlist of release 1.2, from its own make rules, synthesis script and settings. Settings
+# on this make's command line would override the release's own, so they are not handed on.
+FOLD_NETLIST = $(FOLD_DIR)/part_netlist
+FOLD_RELEASE_NETLIST = $(FOLD_TREE)/build/part/1_synth/$(PART).v
+
+$(FOLD_RELEASE_NETLIST): FORCE $(FOLD_TREE)/extracted
+	MAKEFLAGS="$${MAKEFLAGS%%-- *}" $(MAKE) --no-print-directory -C $(FOLD_TREE) BUILD=build part-synth
+
+$(FOLD_NETLIST)/pass: $(FOLD_RELEASE_NETLIST) $(PART_SYNTH)/$(PART).v
+	@rm -f $@
+	rm -rf $(FOLD_NETLIST)
+	mkdir -p $(FOLD_NETLIST)/in $(FOLD_LOGS)
+	cp $(FOLD_RELEASE_NETLIST) $(FOLD_NETLIST)/in/reference.v
+	cp $(PART_SYNTH)/$(PART).v $(FOLD_NETLIST)/in/candidate.v
+	$(call equiv_netlist_job,$(FOLD_NETLIST),$(PART),clk,$(PART_SS_LIBS))
+	$(call EQUIV_RUN,$(FOLD_NETLIST)) > $(abspath $(FOLD_LOGS))/part_netlist.log 2>&1 \
+	  || (tail -20 $(abspath $(FOLD_LOGS))/part_netlist.log; exit 1)
+	@$(call equiv_summary,$(FOLD_NETLIST))
+	@touch $@
+
+.PHONY: fold-equiv-part-netlist
+fold-equiv-part-netlist: $(FOLD_NETLIST)/pass
+
+# all three proofs, each with its wall time; the target fails if any failed
+FOLD_PROOFS = fold-equiv-part fold-equiv-plane fold-equiv-part-netlist
+FOLD_LIST = $(FOLD_DIR)/proofs.txt
+
+.PHONY: fold-equiv
+fold-equiv:
+	@mkdir -p $(FOLD_DIR); : > $(FOLD_LIST); failed=0; \
+	for proof in $(FOLD_PROOFS); do \
+	  echo "== $$proof"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$proof; then verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  printf '%s\t%d s\t%s\n' "$$verdict" $$(($$(date +%s) - start)) "$$proof" >> $(FOLD_LIST); \
+	done; \
+	cat $(FOLD_LIST); \
+	if [ $$failed -ne 0 ]; then echo "fold-equiv: $$failed proofs failed"; exit 1; fi
