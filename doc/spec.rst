@@ -294,8 +294,8 @@ window is an ordinary register access that changes nothing, and the start of a
 window read loads the zero of an unmapped register into the read data, which
 the replica's word then replaces. The change adds no register, because the
 replica number comes from the core's copy of the address, which is held for
-the whole access. It is made as an ECO on the routed top of release 1.1 (see
-'Release 1.2 ECO').
+the whole access. Release 1.2 added the window as an ECO on the routed top of
+release 1.1 (see 'ECO stage'), and from release 1.3 it is part of the RTL.
 
 Resets
 ------
@@ -1074,11 +1074,11 @@ and the release run's RTL check of ``xbar_plane`` proves every output,
 register and SRAM input (run record 'Release 1.0'). The partition does not
 contain the module, and its netlist and layout are unchanged.
 
-From release 1.2 the frozen RTL is changed only by ECO patches in ``eco/``,
-which ``make`` applies to a copy of the sources in the build folder (see
-'Release 1.2 ECO'). The files in ``rtl/`` stay as released.
+Release 1.2 changed the frozen RTL only by an ECO patch, which ``make``
+applied to a copy of the sources in the build folder. Release 1.3 writes that
+patch into ``rtl/`` and rebuilds both levels from it.
 
-.. list-table:: Changes by ECO
+.. list-table:: Changes at release 1.3
    :header-rows: 1
 
    * - module
@@ -1089,14 +1089,38 @@ which ``make`` applies to a copy of the sources in the build folder (see
        of the replicas' read data, read done on any replica's done flag
      - software could not read replicas 1 to 7, so a word left different
        between replicas by a write that met both resets could not be found
+       (release 1.2 ECO)
+   * - ``xbar_crosspoint``, ``xbar_desc_fifo``
+     - assertions disabled until ``reset_n`` has been seen low once, by a
+       register that only the assertions read and synthesis removes
+     - from a random start state the latency run stopped on an assertion
+       before the reset had reached the partition in 5 of 40 starts, because
+       the reset comes through four flops that start unknown
+
+The folded RTL is proved equal to the release 1.2 RTL with its patch applied,
+at both levels, and the synthesized partition equal to release 1.2's partition
+netlist (run record 'Release 1.3 RTL').
+
+ECO stage
+---------
+
+A functional change after release is made on the routed top by one scripted
+stage, ``make eco-route``, so that the frozen database and its scripts stay
+as they are. The change is an RTL and testbench patch in ``eco/``, which
+``make`` applies to a copy of the sources in the build folder, and the stage
+starts from the routed top that the released scripts rebuild. From release
+1.3 that start is the release 1.3 top, and the next change is expected to use
+its spare cells in metal alone (see 'Spare cells'). Release 1.3 itself runs no
+ECO: ``eco/`` holds no patch, and the copy of the sources equals ``rtl/``,
+``tb/``, ``model/`` and ``tests/``. The stage was last run at release 1.2,
+whose steps and figures follow.
 
 Release 1.2 ECO
----------------
+~~~~~~~~~~~~~~~
 
-The read window is built as a functional ECO on the routed top of release
-1.1, which ``make`` rebuilds from the release 1.1 scripts first. The partition
-is not touched. The ECO is one scripted stage, ``make eco-route``, with these
-steps.
+The read window was built as a functional ECO on the routed top of release
+1.1, which ``make`` rebuilt from the release 1.1 scripts first. The partition
+was not touched. The stage had these steps.
 
 1. The RTL patch ``eco/rtl.patch`` is applied to a copy of the sources, and
    the copy is synthesized with the released settings.
