@@ -2,6 +2,10 @@ source flow/common/open.tcl
 set reports $build/reports
 file mkdir $reports
 
+# spare cells, fixed ahead of repair and the clock tree
+source [file join [file dirname $::env(FLOW_SETTINGS)] spares.tcl]
+source flow/common/spares.tcl
+
 # port buffers, then slew, load and fan-out
 estimate_parasitics -placement
 buffer_ports

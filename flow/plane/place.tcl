@@ -8,6 +8,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # global placement
 global_placement -timing_driven -density $place_density
 
+# spare cells, fixed ahead of repair and the clock tree
+source flow/plane/spares.tcl
+source flow/common/spares.tcl
+
 # port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports
