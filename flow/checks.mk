@@ -26,10 +26,10 @@ PLANE_MACRO_HALO ?=
 
 check-floorplan-part: $(PART_PLACE_DEF) $(PART_FLOORPLAN_DEF)
 	$(CHECK_FLOORPLAN) --level part --def $(PART_PLACE_DEF) --floorplan-def $(PART_FLOORPLAN_DEF) \
-	  --settings flow/part/settings.tcl --lef $(CHECK_PART_LEFS) $(if $(CHECK_CHAINS),--chains)
+	  --settings flow/part/settings.tcl --spares flow/part/spares.tcl --lef $(CHECK_PART_LEFS) $(if $(CHECK_CHAINS),--chains)
 
 check-floorplan-plane: $(PLANE_PLACE_DEF) $(PLANE_PART_LEF)
-	$(CHECK_FLOORPLAN) --level plane --def $(PLANE_PLACE_DEF) --settings flow/plane/settings.tcl \
+	$(CHECK_FLOORPLAN) --level plane --def $(PLANE_PLACE_DEF) --settings flow/plane/settings.tcl --spares flow/plane/spares.tcl \
 	  --lef $(CHECK_PLANE_LEFS) $(PLANE_PART_LEF) $(if $(CHECK_CHAINS),--chains) \
 	  $(if $(PLANE_MACRO_HALO),--halo $(PLANE_MACRO_HALO))
 
@@ -55,9 +55,10 @@ selftest_case = @echo "case $(1)"; out=$$($(4) 2>&1); status=$$?; \
   if ! printf '%s\n' "$$out" | grep -qF -- '$(3)'; then echo "SELFTEST FAIL $(1): no line with '$(3)'"; exit 1; fi
 
 CHECK_PART_CASE = $(CHECK_FLOORPLAN) --level part --settings $(CHECK_CASES)/part_settings.tcl \
-  --lef $(CHECK_PART_LEFS) $(CHECK_CASES)/logic_block.lef --chains
+  --spares $(CHECK_CASES)/part_spares.tcl --lef $(CHECK_PART_LEFS) $(CHECK_CASES)/logic_block.lef --chains
 CHECK_PART_PLACED = $(CHECK_PART_CASE) --floorplan-def $(CHECK_CASES)/part_floorplan.def --def
-CHECK_PLANE_CASE = $(CHECK_FLOORPLAN) --level plane --lef $(CHECK_PLANE_LEFS) $(CHECK_CASES)/xbar_part_abstract.lef --chains
+CHECK_PLANE_CASE = $(CHECK_FLOORPLAN) --level plane --spares $(CHECK_CASES)/plane_spares.tcl \
+  --lef $(CHECK_PLANE_LEFS) $(CHECK_CASES)/xbar_part_abstract.lef --chains
 CHECK_PLANE_PLACED = $(CHECK_PLANE_CASE) --settings $(CHECK_CASES)/plane_settings.tcl --def
 CHECK_HANDOFF_SDC = $(CHECK_PYTHON) scripts/check_handoff_sdc.py --source $(CHECK_CASES)/handoff_source.sdc \
   --top handoff_block --netlist $(CHECK_CASES)/handoff_block.v --sdc
@@ -81,7 +82,13 @@ check-selftest:
 	$(call selftest_case,part-chain-broken,1,FAIL scan/chain1,$(CHECK_PART_PLACED) $(CHECK_CASES)/part_chain_broken.def)
 	$(call selftest_case,part-not-stitched,1,chains not stitched,$(CHECK_PART_PLACED) $(CHECK_CASES)/part_not_stitched.def)
 	$(call selftest_case,part-layers,1,FAIL settings/signal_layers,$(CHECK_FLOORPLAN) --level part \
-	  --settings $(CHECK_CASES)/part_settings_m7.tcl --lef $(CHECK_PART_LEFS) $(CHECK_CASES)/logic_block.lef \
+	  --settings $(CHECK_CASES)/part_settings_m7.tcl --spares $(CHECK_CASES)/part_spares.tcl \
+	  --lef $(CHECK_PART_LEFS) $(CHECK_CASES)/logic_block.lef \
+	  --floorplan-def $(CHECK_CASES)/part_floorplan.def --def $(CHECK_CASES)/part_placed.def)
+	$(call selftest_case,part-spares-missing,1,FAIL spares,$(CHECK_PART_PLACED) $(CHECK_CASES)/part_spares_missing.def)
+	$(call selftest_case,part-spare-incomplete,1,lane3 lacks nor2,$(CHECK_PART_PLACED) $(CHECK_CASES)/part_spare_incomplete.def)
+	$(call selftest_case,part-spare-chained,1,FAIL scan/spares,$(CHECK_PART_PLACED) $(CHECK_CASES)/part_spare_chained.def)
+	$(call selftest_case,part-spares-unlisted,2,FAIL cannot run,$(CHECK_PART_CASE) --spares $(CHECK_CASES)/absent.tcl \
 	  --floorplan-def $(CHECK_CASES)/part_floorplan.def --def $(CHECK_CASES)/part_placed.def)
 	$(call selftest_case,part-missing-def,2,FAIL cannot run,$(CHECK_PART_PLACED) $(CHECK_CASES)/absent.def)
 	$(call selftest_case,part-unreadable-def,2,FAIL cannot run,$(CHECK_PART_PLACED) $(CHECK_CASES)/part_settings.tcl)
@@ -92,10 +99,12 @@ check-selftest:
 	$(call selftest_case,plane-input-pin,1,FAIL pins/middle,$(CHECK_PLANE_PLACED) $(CHECK_CASES)/plane_input_pin.def)
 	$(call selftest_case,plane-output-pin,1,FAIL pins/outputs,$(CHECK_PLANE_PLACED) $(CHECK_CASES)/plane_output_pin.def)
 	$(call selftest_case,plane-chain-clocks,1,FAIL scan/chain4,$(CHECK_PLANE_PLACED) $(CHECK_CASES)/plane_chain_clocks.def)
+	$(call selftest_case,plane-spares-missing,1,FAIL spares,$(CHECK_PLANE_PLACED) $(CHECK_CASES)/plane_spares_missing.def)
 	$(call selftest_case,plane-layers,1,FAIL settings/signal_layers,$(CHECK_PLANE_CASE) \
 	  --settings $(CHECK_CASES)/plane_settings_m8.tcl --def $(CHECK_CASES)/plane_placed.def)
 	$(call selftest_case,plane-missing-lef,2,FAIL cannot run,$(CHECK_FLOORPLAN) --level plane --lef $(CHECK_PLANE_LEFS) \
-	  --settings $(CHECK_CASES)/plane_settings.tcl --def $(CHECK_CASES)/plane_placed.def)
+	  --settings $(CHECK_CASES)/plane_settings.tcl --spares $(CHECK_CASES)/plane_spares.tcl \
+	  --def $(CHECK_CASES)/plane_placed.def)
 	$(call selftest_case,slvt-good,0,slvt check: PASS,$(CHECK_TARGETS) slvt --level part=$(CHECK_CASES)/part_placed.def)
 	$(call selftest_case,slvt-over,1,FAIL slvt/netlist,$(CHECK_TARGETS) slvt --level netlist=$(CHECK_CASES)/slvt_over.v)
 	$(call selftest_case,slvt-missing,2,FAIL cannot run,$(CHECK_TARGETS) slvt --level part=$(CHECK_CASES)/absent.def)

@@ -842,7 +842,8 @@ def trace_chain(design, index):
 def check_scan(report, design, scan_enable, chains_wanted, chain_count):
     components = design.layout.components.values()
     plain = [c.name + f" ({c.master})" for c in components if PLAIN_FLOP.match(c.master)]
-    scan = [c.name for c in components if SCAN_FLOP.match(c.master)]
+    spares = [c.name for c in components if SCAN_FLOP.match(c.master) and c.name.startswith(SPARE_PREFIX)]
+    scan = [c.name for c in components if SCAN_FLOP.match(c.master) and not c.name.startswith(SPARE_PREFIX)]
     report.item("scan/flops", not plain and bool(scan),
                 f"{len(scan)} scan flops" + (f", plain flops left: {len(plain)} ({some(plain)})" if plain else ", no plain flop"))
 
@@ -882,13 +883,165 @@ def check_scan(report, design, scan_enable, chains_wanted, chain_count):
         text += f", clocked by {' and '.join(f'{root} ({len(members)})' for root, members in roots.items()) or 'nothing'}"
         report.item(f"scan/chain{index}", error is None and len(roots) <= 1, text)
     stray = sorted(set(scan) - set(on_chains))
-    report.item("scan/coverage", not stray, f"{len(set(on_chains))} of {len(scan)} scan flops on a chain"
+    report.item("scan/coverage", not stray, f"{len(set(on_chains) - set(spares))} of {len(scan)} scan flops on a chain"
                 + (f", off every chain: {some(stray)}" if stray else ""))
+    chained = sorted(set(spares) & set(on_chains))
+    report.item("scan/spares", not chained, f"{len(spares) - len(chained)} of {len(spares)} spare flops off every chain"
+                + (f", on a chain: {some(chained)}" if chained else ""))
+
+
+# spare cells
+
+SPARE_PREFIX = "spare_"
+SPARE_BOX = (10.0, 5.0)
+
+
+def tcl_words(text, path):
+    words, at = [], 0
+    while at < len(text):
+        if text[at].isspace():
+            at += 1
+        elif text[at] == "{":
+            depth, start = 1, at + 1
+            while depth:
+                at += 1
+                if at >= len(text):
+                    raise CannotRun(f"{path}: unbalanced braces")
+                depth += {"{": 1, "}": -1}.get(text[at], 0)
+            words.append(text[start:at])
+            at += 1
+        else:
+            start = at
+            while at < len(text) and not text[at].isspace():
+                at += 1
+            words.append(text[start:at])
+    return words
+
+
+def read_spares(path):
+    try:
+        lines = Path(path).read_text().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        raise CannotRun(f"cannot read the spare cell list {path}: {error}")
+    text = "\n".join(line for line in lines if not line.lstrip().startswith("#"))
+    values = {}
+    for name in ("spare_cells", "spare_clusters"):
+        match = re.search(rf'^set\s+{name}\s+(\{{.*?^\}})', text, re.M | re.S)
+        if not match:
+            raise CannotRun(f"{path} sets no {name} as a braced list")
+        values[name] = tcl_words(match.group(1), path)
+        if len(values[name]) != 1:
+            raise CannotRun(f"{path}: {name} is not one braced list")
+        values[name] = tcl_words(values[name][0], path)
+    reach = re.search(r'^set\s+spare_reach\s+([\d.]+)\s*$', text, re.M)
+    if not reach:
+        raise CannotRun(f"{path} sets no spare_reach")
+    cells, words = [], values["spare_cells"]
+    if len(words) % 3 or not words:
+        raise CannotRun(f"{path}: spare_cells is not a list of name, master and pins")
+    for at in range(0, len(words), 3):
+        pins = tcl_words(words[at + 2], path)
+        if len(pins) % 2 or any(level not in ("lo", "hi") for level in pins[1::2]):
+            raise CannotRun(f"{path}: the pins of spare cell {words[at]} are not pairs of pin and lo or hi")
+        cells.append((words[at], words[at + 1], dict(zip(pins[0::2], pins[1::2]))))
+    words = values["spare_clusters"]
+    if len(words) % 2 or not words:
+        raise CannotRun(f"{path}: spare_clusters is not a list of name and prefixes")
+    clusters = [(words[at], tcl_words(words[at + 1], path)) for at in range(0, len(words), 2)]
+    return cells, clusters, float(reach.group(1))
+
+
+def check_cluster(design, cluster, prefixes, cells, reach):
+    components = design.layout.components
+    members, faults = {}, []
+    missing = [cell for cell, _, _ in cells if f"{SPARE_PREFIX}{cluster}_{cell}" not in components]
+    if missing:
+        faults.append(f"{cluster} lacks {some(missing)}")
+    for cell, master, _ in cells:
+        component = components.get(f"{SPARE_PREFIX}{cluster}_{cell}")
+        if component is None:
+            continue
+        if component.master != master:
+            faults.append(f"{component.name} is {component.master}, not {master}")
+        elif component.status != "FIXED":
+            faults.append(f"{component.name} is {component.status}, not FIXED")
+        else:
+            members[cell] = component
+    if len(members) < len(cells):
+        return faults
+
+    boxes = [design.box(component) for component in members.values()]
+    x1, y1 = min(box[0] for box in boxes), min(box[1] for box in boxes)
+    x2, y2 = max(box[2] for box in boxes), max(box[3] for box in boxes)
+    if design.um(x2 - x1) > SPARE_BOX[0] or design.um(y2 - y1) > SPARE_BOX[1]:
+        faults.append(f"{cluster} spreads over {design.um(x2 - x1):.1f} x {design.um(y2 - y1):.1f} um")
+    logic = [component for component in components.values() if component.placed()
+             and not component.name.startswith(SPARE_PREFIX)
+             and not design.library.masters[component.master].is_block()
+             and any(component.name.startswith(prefix) for prefix in prefixes)]
+    if not logic:
+        faults.append(f"{cluster}: no placed cell starts with {some(prefixes, 2)}")
+    else:
+        centres = [design.box(component) for component in logic]
+        xs = sorted((box[0] + box[2]) / 2 for box in centres)
+        ys = sorted((box[1] + box[3]) / 2 for box in centres)
+        distance = design.um(((xs[len(xs) // 2] - (x1 + x2) / 2) ** 2 + (ys[len(ys) // 2] - (y1 + y2) / 2) ** 2) ** 0.5)
+        if distance > reach:
+            faults.append(f"{cluster} is {distance:.1f} um from the median of its {len(logic)} cells (at most {reach:g})")
+
+    ties = {}
+    for cell, master, pins in cells:
+        lef = design.library.masters[master]
+        for pin, level in pins.items():
+            if lef.pins.get(pin) is not None and lef.pins[pin].direction == "OUTPUT":
+                ties[level] = (members[cell].name, pin)
+    for cell, master, pins in cells:
+        name = members[cell].name
+        lef = design.library.masters[master]
+        for pin, level in pins.items():
+            if lef.pins.get(pin) is None:
+                faults.append(f"{master} has no pin {pin}")
+            elif lef.pins[pin].direction == "INPUT" and (level not in ties
+                                                         or design.driver.get(design.net_of(name, pin)) != ties[level]):
+                faults.append(f"{name}/{pin} is not on the cluster's {level} tie")
+        for pin in lef.signal_pins("INPUT"):
+            if pin not in pins:
+                faults.append(f"{name}/{pin} is not tied")
+        for pin in lef.signal_pins("OUTPUT"):
+            net = design.net_of(name, pin)
+            if net is None or pin in pins:
+                continue
+            loads = [entry for entry in design.layout.nets.get(net, []) if entry != (name, pin)]
+            if loads:
+                faults.append(f"{name}/{pin} drives {some(instance or 'PIN ' + other for instance, other in loads)}")
+    return faults
+
+
+def check_spares(report, design, spares):
+    cells, clusters, reach = spares
+    listed = {f"{SPARE_PREFIX}{cluster}_{cell}" for cluster, _ in clusters for cell, _, _ in cells}
+    placed = [component for component in design.layout.components.values() if component.name.startswith(SPARE_PREFIX)]
+    faults, complete = [], 0
+    for cluster, prefixes in clusters:
+        found = check_cluster(design, cluster, prefixes, cells, reach)
+        complete += not found
+        faults += found
+    unlisted = sorted(component.name for component in placed if component.name not in listed)
+    if unlisted:
+        faults.append(f"not in the list: {some(unlisted)}")
+    text = (f"{complete} of {len(clusters)} clusters complete, {len(cells)} cells each, FIXED within "
+            f"{SPARE_BOX[0]:g} x {SPARE_BOX[1]:g} um and {reach:g} um of their logic, inputs tied, outputs open")
+    report.item("spares", not faults, text + (f"; {len(faults)} faults: {some(faults)}" if faults else ""))
+
+    core = design.core()
+    core_area = design.um(core[2] - core[0]) * design.um(core[3] - core[1])
+    area = sum(design.area(component) for component in placed)
+    report.note(f"spare cells: {len(placed)}, {area:.1f} um2, {100 * area / core_area:.2f}% of the core of {core_area:.0f} um2")
 
 
 # levels
 
-def check_part(report, design, settings, floorplan, args):
+def check_part(report, design, settings, spares, floorplan, args):
     die = design.layout.die
     width, height = design.um(die[2] - die[0]), design.um(die[3] - die[1])
     report.item("outline", within(width / height, 1.4, 0.05),
@@ -911,6 +1064,7 @@ def check_part(report, design, settings, floorplan, args):
     check_keepouts(report, design, [c for c in design.layout.components.values()
                                     if design.library.masters[c.master].is_block()], halo, "macros")
     check_band(report, design, settings)
+    check_spares(report, design, spares)
     check_scan(report, design, settings.get("scan_enable", "scan_en"), args.chains,
                len(settings.get("scan_inputs", [])) or 4)
 
@@ -928,7 +1082,7 @@ OUT_LANE_BITS = {"out_data": 64, "out_hdr": 16, "out_crc": 16}
 MIDDLE_PORTS = re.compile(r'(in_.*|reg_.*|clk|rst_n|scan_.*)(\[\d+\])?')
 
 
-def check_plane(report, design, settings, args):
+def check_plane(report, design, settings, spares, args):
     components = list(design.layout.components.values())
     parts = {}
     for component in components:
@@ -1002,6 +1156,7 @@ def check_plane(report, design, settings, args):
                 + (f", elsewhere: {some(misplaced)}" if misplaced else ""))
     report.note(f"utilization of {design.layout.path}: {design.utilization()[1]}")
 
+    check_spares(report, design, spares)
     check_scan(report, design, "scan_en", args.chains, 5)
 
     library = design.library
@@ -1016,6 +1171,7 @@ def main():
     parser.add_argument("--floorplan-def", help="DEF at the floorplan stage, for the starting utilization")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
     parser.add_argument("--settings", required=True, help="the flow's settings.tcl of this level")
+    parser.add_argument("--spares", help="the level's spare cell list (default: spares.tcl beside the settings)")
     parser.add_argument("--partition", default="xbar_part", help="master of the partition instances")
     parser.add_argument("--halo", type=float, help="keep-out around each macro in um, where the DEF has none")
     parser.add_argument("--chains", action="store_true", help="fail when the scan chains are not stitched")
@@ -1029,12 +1185,13 @@ def main():
         if not library.directions:
             raise CannotRun("no technology LEF among the LEF files, so the layer directions are not known")
         settings = read_settings(args.settings)
+        spares = read_spares(args.spares or Path(args.settings).with_name("spares.tcl"))
         design = Design(Layout(args.def_file), library)
         floorplan = Design(Layout(args.floorplan_def), library) if args.floorplan_def else None
         if args.level == "part":
-            check_part(report, design, settings, floorplan, args)
+            check_part(report, design, settings, spares, floorplan, args)
         else:
-            check_plane(report, design, settings, args)
+            check_plane(report, design, settings, spares, args)
     except (CannotRun, ValueError, IndexError, KeyError) as error:
         print(f"FAIL cannot run: {error}")
         print(f"floorplan check ({args.level}): FAIL, could not run")
