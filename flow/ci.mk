@@ -91,6 +91,7 @@ HANDOFF_PLANE_FINAL = $(foreach suffix,gds def v spef odb,$(HANDOFF_PLANE)/$(PLA
 
 # the top as routed by its own flow
 HANDOFF_TOP_DIR = $(PLANE_DIR)
+HANDOFF_TOP_LAYOUT = $(PLANE_LAST)
 HANDOFF_TOP_FINAL = $(PLANE_FINAL)
 HANDOFF_TOP_VIEWS = $(PLANE_VIEWS)
 
@@ -101,7 +102,7 @@ $(HANDOFF_PART_FINAL) &: $(PART_FINAL)/$(PART).def $(PART_FINAL)/$(PART).gds
 $(HANDOFF_PLANE_FINAL) &: $(HANDOFF_TOP_FINAL)/$(PLANE).def $(HANDOFF_TOP_FINAL)/$(PLANE).gds
 	@mkdir -p $(HANDOFF_PLANE)
 	cp $(foreach suffix,gds def v spef,$(HANDOFF_TOP_FINAL)/$(PLANE).$(suffix)) $(HANDOFF_PLANE)/
-	cp $(HANDOFF_TOP_DIR)/6_route.odb $(HANDOFF_PLANE)/$(PLANE).odb
+	cp $(HANDOFF_TOP_LAYOUT).odb $(HANDOFF_PLANE)/$(PLANE).odb
 
 # abstracts and timing views
 HANDOFF_PART_VIEWS = $(addprefix $(HANDOFF_PART)/,$(PART).lef $(foreach corner,$(HANDOFF_CORNERS),$(PART)_$(corner).lib))
@@ -137,7 +138,7 @@ part_handoff_env = HANDOFF_LEFS="$(PART_TECH_LEF) $(PART_CELL_LEFS) $(PART_MACRO
   STAGE_IN=$(PART_LAST).odb SPEF=$(PART_FINAL)/$(PART).spef
 plane_handoff_env = HANDOFF_LEFS="$(PART_TECH_LEF) $(PART_CELL_LEFS) $(ASAP7)/lef/fakeram7_256x32.lef $(PLANE_PART_ABSTRACT)" \
   SLOW_LIBS="$(PLANE_SS_LIBS)" FAST_LIBS="$(PLANE_FF_LIBS)" TYPICAL_LIBS="$(PLANE_TT_LIBS)" \
-  STAGE_IN=$(HANDOFF_TOP_DIR)/6_route.odb SPEF=$(HANDOFF_TOP_FINAL)/$(PLANE).spef
+  STAGE_IN=$(HANDOFF_TOP_LAYOUT).odb SPEF=$(HANDOFF_TOP_FINAL)/$(PLANE).spef
 part_mode_sdc = $(if $(filter shift,$(1)),$(PART_SHIFT_SDC),$(PART_SDC))
 plane_mode_sdc = $(if $(filter shift,$(1)),$(PLANE_SHIFT_SDC),$(PLANE_SDC))
 

@@ -65,15 +65,15 @@ $(ECO_DIR)/edits.tcl $(ECO_DIR)/edits.json &: $(ECO_DIFF)/report.json $(PLANE_FI
 	  $(if $(ECO_SUBSTITUTE),--substitute $(ECO_SUBSTITUTE)) --tcl $(ECO_DIR)/edits.tcl --summary $(ECO_DIR)/edits.json
 
 # the patch applied, placed, repaired and routed on the routed top
-ECO_INPUTS = flow/plane/settings.tcl flow/plane/eco_settings.tcl flow/plane/eco.tcl $(ECO_DIR)/edits.tcl $(PLANE_DIR)/6_route.odb $(PLANE_SDC) \
+ECO_INPUTS = flow/plane/settings.tcl flow/plane/eco_settings.tcl flow/plane/eco.tcl $(ECO_DIR)/edits.tcl $(PLANE_LAST).odb $(PLANE_SDC) \
   $(PLANE_LAYOUT_HOOK)
 
-$(ECO_DIR)/6_route.stamp: FORCE $(ECO_DIR)/edits.tcl $(PLANE_DIR)/6_route.odb
+$(ECO_DIR)/6_route.stamp: FORCE $(ECO_DIR)/edits.tcl $(PLANE_LAST).odb
 	$(call content_stamp,$@,$(ECO_INPUTS))
 
 $(ECO_DIR)/6_route.odb: $(ECO_DIR)/6_route.stamp
 	@mkdir -p $(ECO_LOGS)
-	$(plane_layout_env) BUILD_DIR=$(ECO_DIR) ECO_START=$(PLANE_DIR)/6_route.odb ECO_EDITS=$(ECO_DIR)/edits.tcl \
+	$(plane_layout_env) BUILD_DIR=$(ECO_DIR) ECO_START=$(PLANE_LAST).odb ECO_EDITS=$(ECO_DIR)/edits.tcl \
 	  $(LAYOUT) $(call LAYOUT_LOG,$(ECO_LOGS)/6_eco.log) flow/plane/eco.tcl
 
 .PHONY: eco-route
@@ -83,7 +83,7 @@ eco-route: $(ECO_DIR)/6_route.odb
 ECO_FINAL = $(ECO_DIR)/final
 
 $(ECO_FINAL)/$(PLANE).def: $(ECO_DIR)/6_route.odb flow/plane/final.tcl
-	$(plane_layout_env) BUILD_DIR=$(ECO_DIR) $(LAYOUT) $(call LAYOUT_LOG,$(ECO_LOGS)/7_final.log) flow/plane/final.tcl
+	$(plane_layout_env) BUILD_DIR=$(ECO_DIR) STAGE_IN=$(ECO_DIR)/6_route.odb $(LAYOUT) $(call LAYOUT_LOG,$(ECO_LOGS)/7_final.log) flow/plane/final.tcl
 
 $(ECO_FINAL)/$(PLANE).gds: $(ECO_FINAL)/$(PLANE).def $(PLANE_PART_GDS) flow/plane/gds.py
 	klayout -zz -r flow/plane/gds.py -rd def_file=$< -rd out_file=$@ -rd top=$(PLANE) \

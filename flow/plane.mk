@@ -90,7 +90,8 @@ $(PLANE_DIR)/3_1_scan.odb: $(PLANE_DIR)/3_1_scan.stamp
 plane-scan: $(PLANE_DIR)/3_1_scan.odb
 
 # placement
-PLANE_PLACE_INPUTS = flow/plane/settings.tcl flow/plane/place.tcl $(PLANE_DIR)/3_1_scan.odb $(PLANE_SDC) \
+PLANE_PLACE_INPUTS = flow/plane/settings.tcl flow/plane/place.tcl flow/plane/spares.tcl flow/common/spares.tcl \
+  $(PLANE_DIR)/3_1_scan.odb $(PLANE_SDC) \
   $(PLANE_PART_FAST_LIB) \
   $(PLANE_LAYOUT_HOOK)
 
@@ -177,13 +178,29 @@ $(PLANE_DIR)/6_route.odb: $(PLANE_DIR)/6_route.stamp
 .PHONY: plane-route
 plane-route: $(PLANE_DIR)/6_route.odb
 
+# repair on the extracted routed layout, then an incremental detailed route
+PLANE_REPAIR_INPUTS = flow/plane/settings.tcl flow/plane/repair.tcl $(PLANE_DIR)/6_route.odb $(PLANE_SDC) \
+  $(PLANE_LAYOUT_HOOK)
+
+$(PLANE_DIR)/6_2_repair.stamp: FORCE $(PLANE_DIR)/6_route.odb
+	$(call content_stamp,$@,$(PLANE_REPAIR_INPUTS))
+
+$(PLANE_DIR)/6_2_repair.odb: $(PLANE_DIR)/6_2_repair.stamp
+	$(plane_layout_env) $(LAYOUT) $(call LAYOUT_LOG,$(PLANE_LOGS)/6_2_repair.log) flow/plane/repair.tcl
+
+.PHONY: plane-repair
+plane-repair: $(PLANE_DIR)/6_2_repair.odb
+
+# the last layout stage, which the final views, the ECO and the hand-off start from
+PLANE_LAST = $(PLANE_DIR)/6_2_repair
+
 # final layout, netlist and parasitics, and the GDS merged with the partition's
 PLANE_FINAL = $(PLANE_DIR)/final
 PLANE_PART_GDS ?= $(BUILD)/part/final/xbar_part.gds
 PLANE_CELL_GDS = $(foreach vt,R L,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(PLANE_FINAL)/$(PLANE).def: $(PLANE_DIR)/6_route.odb flow/plane/final.tcl
-	$(plane_layout_env) $(LAYOUT) $(call LAYOUT_LOG,$(PLANE_LOGS)/7_final.log) flow/plane/final.tcl
+$(PLANE_FINAL)/$(PLANE).def: $(PLANE_LAST).odb flow/plane/final.tcl
+	$(plane_layout_env) STAGE_IN=$(PLANE_LAST).odb $(LAYOUT) $(call LAYOUT_LOG,$(PLANE_LOGS)/7_final.log) flow/plane/final.tcl
 
 # the group tables have no layout in the platform
 $(PLANE_FINAL)/$(PLANE).gds: $(PLANE_FINAL)/$(PLANE).def $(PLANE_PART_GDS) flow/plane/gds.py
@@ -243,7 +260,7 @@ $(PLANE_VIEWS)/$(PLANE).sdc: $(PLANE_SDC)
 
 # $(call plane_view,CORNER,LIBRARIES)
 plane_view = @mkdir -p $(PLANE_VIEW_LOGS) && \
-  $(plane_layout_env) STAGE_IN=$(PLANE_DIR)/6_route.odb SPEF=$(PLANE_FINAL)/$(PLANE).spef \
+  $(plane_layout_env) STAGE_IN=$(PLANE_LAST).odb SPEF=$(PLANE_FINAL)/$(PLANE).spef \
   SDC=$(PLANE_VIEWS)/$(PLANE).sdc VIEW_CORNER=$(1) VIEW_LIBS="$(2)" \
   $(LAYOUT) $(call LAYOUT_LOG,$(PLANE_VIEW_LOGS)/views_$(1).log) flow/plane/views.tcl > /dev/null \
   || (tail -20 $(PLANE_VIEW_LOGS)/views_$(1).log; exit 1)

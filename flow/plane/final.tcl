@@ -1,7 +1,7 @@
 source flow/plane/settings.tcl
 
 read_views
-read_db $build/6_route.odb
+read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
 read_timing
 set_propagated_clock [all_clocks]

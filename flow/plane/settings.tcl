@@ -103,6 +103,14 @@ set table_clock_pin clk
 set setup_margin 0
 set hold_margin 10
 
+# Repair on the extracted routed layout aims for 25 ps of setup, so that the table address
+# paths keep the 15 ps aimed for at sign-off, and holds hold at 5 ps, above sign-off's few ps of
+# difference from the flow. The layout tool's options that keep it to a few cells come from
+# its hook.
+set routed_setup_margin 25
+set routed_hold_margin 5
+set routed_repair_options {}
+
 # routing
 set route_adjustment 0.25
 set fill_cells {}

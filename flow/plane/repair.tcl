@@ -1,0 +1,43 @@
+source flow/plane/settings.tcl
+
+read_views
+read_db $build/6_route.odb
+set ::clock_tree_built 1
+read_timing
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set reports $build/reports
+file mkdir $reports
+
+# timing on the extracted wires of the routed top
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $reports/6_2_repair_start.spef
+read_spef $reports/6_2_repair_start.spef
+foreach corner {slow fast} {
+  puts [format "routed, %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_2_repair_start_electrical.rpt
+
+# Repair where the estimates of the earlier stages were wrong: slew on long nets that hold
+# buffers split late, and setup below its routed margin. Fill comes out so that new and
+# resized cells find room, and goes back in before the detailed route.
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin $routed_setup_margin {*}$routed_repair_options
+repair_timing -hold -hold_margin $routed_hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/6_2_repair_global.rpt
+
+detailed_route -output_drc $reports/6_2_repair_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+if {[set antenna_faults [check_antennas -report_file $reports/6_2_repair_antenna.rpt]]} {
+  error "$antenna_faults antenna faults after the repair's detailed route"
+}
+
+write_db $build/6_2_repair.odb
+write_def $build/6_2_repair.def
