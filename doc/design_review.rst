@@ -430,6 +430,99 @@ read, reads in the first cycle after each reset, and the crossings, where no
 signal is added because the replica number comes from the core's copy of the
 address.
 
+Review of the spare cell and margin plans (release 1.3)
+-------------------------------------------------------
+
+The spare cell plan ('Spare cells') and the plan for the setup margin of the
+top's table address path were read against the specification and the release
+1.2 layouts before the layouts of release 1.3 were signed off, by a reviewer
+who had no part in either. The reviewer worked the cases on the release 1.2
+DEFs, netlists and sign-off reports and timed the routed release 1.2 top in
+OpenSTA.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - The plan gave each inbound write path one cluster at the median of
+       its 92 flops. These stand in two groups, about 20 header and target
+       flops at y < 10 um along the south edge and 60 to 70 beat flops at
+       y = 30 to 50 um beside the SRAMs. For input 6 the median lay at
+       y = 42.93 um, 42 um from a flop at y = 0.54 um, and 20 to 30 of the
+       92 flops of inputs 1, 2, 5 and 6 lay more than 20 um from it.
+     - moderate
+     - each inbound write path has two clusters, ``header<i>`` and
+       ``beat<i>``; the partition has 20 clusters (260 cells, 27.7 um2)
+     - floorplan check, item ``spares`` (20 of 20 clusters within 15 um of
+       their logic), release run
+   * - S2
+     - The top's share of 0.59% of the standard cell area divided by
+       release 1.0's 6,317.2 um2. Release 1.2 had 5,018.4 um2.
+     - minor
+     - shares are given from the release 1.3 run
+     - 'Spare cells', 'Sizes'
+   * - S3
+     - The plan gave 46.0% at the floorplan and 46.1% with spares. The
+       floorplan check measures 46.2% over a core of rows of 12,385 um2.
+     - minor
+     - the starting utilization and the spares' share are quoted as the
+       check measures them
+     - floorplan check, item ``utilization``
+   * - M1
+     - The margin plan's second attempt, hold repair guarded by a setup
+       margin, assumed that the address paths end 0 to 10 ps above the
+       hold margin. In the routed release 1.2 top they have +27.6 to
+       +64.5 ps of hold at FF at sign-off (+63.3 ps at table 3's
+       ``addr_in[6]``), so the hold buffers on them were set by the
+       estimated wires of the earlier stages and the guard cannot reach
+       that surplus.
+     - moderate
+     - the guard was run and did not reach the aim (+24.2 ps in the flow
+       against +43.7 without it); a repair stage on the extracted routed
+       layout now keeps the address paths at 25 ps of setup in the flow
+     - run record 'Top table address margin', repair stage of the release
+       run
+   * - M2
+     - The plan's last resort, a register on the header ahead of the table
+       address, lengthens the credit loop from 8 to 9 cycles. A single flow
+       of single-beat cells then runs at 8/9 of line rate, which the rate
+       run rejects, although the latency of 9 cycles meets the 13 allowed.
+     - moderate
+     - the register is ruled out and was not tried
+     - bench, rate run (single flow rate 1.000)
+   * - M3
+     - The third attempt moved the table groups two table pitches nearer the
+       ingress. Table 3 and its channel would then stand over all 100
+       ``out_*`` pins of output 2 (x = 155.53 to 169.79 um), and table 4
+       over output 5's, which 'Top' keeps free. One pitch clears output 5
+       by 0.27 um and gains at most about 12.6 ps.
+     - moderate
+     - not run: the aim was met without moving the tables
+     - run record 'Top table address margin'
+   * - M4
+     - The plan quoted +19.7 ps in the flow for release 1.2, which is
+       release 1.1's figure. Release 1.2 read +17.8 ps after its ECO, 14.2 ps
+       above sign-off.
+     - minor
+     - corrected in the run record
+     - run record 'Top table address margin'
+
+Cases worked without a fault: the cluster sizes and areas, every instance
+name prefix against the release 1.2 netlist, every cluster target against the
+SRAMs, their halos, the tables and the partitions (local density 35 to 66%),
+sign-off's structure, constrained, crossings, rtl, equiv and gatesim checks
+with tied inputs and open outputs, the tie cells' fanout against the
+constraints, the project's own equivalence check (taken before the spares
+exist), the floorplan check's scan items with spare flops, the mirrored
+tables' pins against the tracks, the moved header pins against the pin rules,
+and the hold guard as written.
+
 Open items
 ----------
 

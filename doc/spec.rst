@@ -959,6 +959,169 @@ reset, and the test enable is ``scan_en``. Gates cover the descriptor FIFOs,
 the delay stage over the SRAM read and the outbound registers of each column,
 and the inbound data registers. The partition has 148 gates and the top 24.
 
+Spare cells
+-----------
+
+From release 1.3 both levels carry clusters of unused gates beside the logic
+that a later change is most likely to touch, so that a small fix can be made
+in metal alone on the routed layout. Every cluster holds the same 13 RVT
+cells, in sizes that the layout's dont-use list allows.
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+
+   * - instance
+     - cell
+     - inputs tied
+   * - ``nand2_0``, ``nand2_1``
+     - ``NAND2x1_ASAP7_75t_R``
+     - high
+   * - ``nor2_0``, ``nor2_1``
+     - ``NOR2x1_ASAP7_75t_R``
+     - low
+   * - ``aoi21``
+     - ``AOI21x1_ASAP7_75t_R``
+     - A1 and A2 high, B low
+   * - ``oai21``
+     - ``OAI21x1_ASAP7_75t_R``
+     - A1 and A2 low, B high
+   * - ``xor2``
+     - ``XOR2x2_ASAP7_75t_R``
+     - low
+   * - ``inv_0``, ``inv_1``
+     - ``INVx2_ASAP7_75t_R``
+     - low
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - low
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``, the scan flop of the flow
+     - D, SI, SE and CLK low
+   * - ``tielo``, ``tiehi``
+     - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
+     - drive the cluster's own inputs
+
+A cluster is 5.13 um of cells in one row (1.385 um2). The mix follows what a
+typical metal fix needs: a condition added to or taken from a next-state or
+enable term (two levels of NAND2 and NOR2, or one AOI21 or OAI21), an
+inversion, a buffer to restore a slew, an XOR where a CRC, parity or compare
+changes, and at most one new state bit.
+
+An RTL fix to a module lands in every instance of it, so each instance of a
+listed unit has a cluster of its own. Where a unit's registers stand in two
+groups more than about 20 um apart, each group has one, so that no register
+of the unit is more than about 20 um of wire from a cluster. Each cluster is
+placed at the median position of the cells whose names start with its
+prefixes. Synthesis keeps the register names, so these are mostly the unit's
+registers.
+
+.. list-table:: Clusters
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - beside (instance name prefixes)
+   * - partition
+     - ``column0``, ``column1``
+     - column scheduler of output j: ``gen_column[j].u_column.u_arbiter``,
+       ``.read_en``, ``.beats_left``
+   * - partition
+     - ``credit0``, ``credit1``
+     - egress credit count and slot return of output j:
+       ``gen_column[j].u_column.outstanding``, ``.limit``, ``.release_``
+   * - partition
+     - ``header0`` to ``header7``
+     - inbound write path of input i at the south edge:
+       ``gen_input[i].u_inbound.header``, ``.target``
+   * - partition
+     - ``beat0`` to ``beat7``
+     - inbound write path of input i beside the SRAMs:
+       ``gen_input[i].u_inbound.beat_``
+   * - top
+     - ``regport``
+     - register port: ``u_reg_port``
+   * - top
+     - ``regcore``, ``drops``
+     - register core: ``u_reg_core.access``, ``.done_seen``, ``.table_``,
+       and the drop counters ``u_reg_core.u_drop_counters``
+   * - top
+     - ``crc0`` to ``crc7``
+     - CRC check of ingress lane i: ``g_input[i].u_lane.crc_state``,
+       ``.port_crc``
+   * - top
+     - ``lookup0`` to ``lookup7``
+     - group table lookup of lane i: ``g_input[i].u_table`` (the SRAM
+       aside), ``g_input[i].u_lane.cell_``
+   * - top
+     - ``egress0`` to ``egress7``
+     - egress CRC and credit port of output j:
+       ``g_output[j].u_lane.crc_state``, ``.out_crc``, ``.ob_credit``
+
+The inbound write path splits because its 16 header and 2 target flops stand
+along the south edge (y below 3 um) and its 70 beat flops beside the SRAMs
+(y = 20 to 50 um). The ingress lane has two clusters at the top because its
+CRC check stands near its pins and its lookup and cell mask about 15 um
+higher, beside the table's control flops. The register core has two because
+its 896 drop counter flops spread over 40 x 27 um apart from its access logic.
+
+.. list-table:: Count and area (release run)
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - cells
+     - area
+     - share of the core rows
+   * - partition
+     - 20
+     - 260
+     - 27.7 um2
+     - 0.22% of 12,385 um2
+   * - top
+     - 27
+     - 351
+     - 37.4 um2
+     - 0.14% of the strip's 26,137 um2
+
+The partition's starting utilization is measured at the floorplan, before any
+spare cell exists, as 46.2% of the core rows by the floorplan check (46.0% of
+the outline). The spares add 0.22 points beside it.
+
+Every input of a cluster is tied to the cluster's own ``tielo`` or ``tiehi``
+(nets ``spare_<cluster>_lo`` and ``spare_<cluster>_hi``), and every output is
+left open. Inputs of AND terms are tied high and those of OR terms low, so a
+gate taken into use with fewer inputs than it has computes the smaller
+function (a ``nand2`` with one input moved is an inverter). A change cuts an
+input off its tie net and connects it, in metal only. Instances are named
+``spare_<cluster>_<cell>`` (for example ``spare_beat3_flop``), so
+``get_cells spare_*`` finds all of them and ``get_cells spare_beat3_*`` one
+cluster. At the top the partition's spares are ``u_partk/spare_*``.
+
+The clusters are created in the placement stage of each level, after global
+placement and before repair, placed in one row at their targets, legalized
+with the rest of the design and then set FIXED, so that repair, the clock
+tree and routing build around them. Gates, tie cells and tie nets are
+dont-touch, so repair never resizes or removes them. Spare flops are not
+marked, because the tree builder stops on a dont-touch register. The sign-off
+configuration needs no entry for the spares. Sign-off's structure check judges
+constant outputs and unread inputs at ports only, and a clock pin tied to a
+constant is not an unclocked register.
+
+Spare flops stay out of the scan chains. Their clock pin is tied low until a
+change uses them, so a chain through one would stop shifting there, and the
+chains are stitched before the spares exist, so their lengths and order stay
+as the test patterns expect. A change that uses a spare flop connects its
+clock to a nearby leaf of the tree and, since it is a scan flop, can also take
+it into a chain in metal (SI from a chain neighbour, SE to ``scan_en``).
+
+The project's floorplan check reads each level's cluster list and judges item
+``spares``: every listed cluster is present with all 13 cells under its names
+and masters, FIXED, within a box of 10 x 5 um, its centre within 15 um of the
+median of its logic, every input on the cluster's own tie cells and every
+output open. A missing or incomplete cluster fails the item, and item
+``scan/spares`` fails where a spare flop is on a chain. The scan items leave
+spare flops out of their enable and coverage counts.
+
 Sizes
 -----
 
