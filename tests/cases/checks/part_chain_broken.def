@@ -53,7 +53,7 @@ ROW ROW_360 asap7sc7p5t 0 97200 N DO 2688 BY 1 STEP 54 0 ;
 ROW ROW_368 asap7sc7p5t 0 99360 N DO 2688 BY 1 STEP 54 0 ;
 ROW ROW_376 asap7sc7p5t 0 101520 N DO 2688 BY 1 STEP 54 0 ;
 ROW ROW_383 asap7sc7p5t 0 103410 FS DO 2688 BY 1 STEP 54 0 ;
-COMPONENTS 64 ;
+COMPONENTS 74 ;
     - gen_input\[0\].gen_output\[0\].u_crosspoint.u_sram.u_mem fakeregfile_64x64 + FIXED ( 0 47520 ) FN ;
     - gen_input\[0\].gen_output\[1\].u_crosspoint.u_sram.u_mem fakeregfile_64x64 + FIXED ( 27928 47520 ) N ;
     - gen_input\[1\].gen_output\[0\].u_crosspoint.u_sram.u_mem fakeregfile_64x64 + FIXED ( 36288 47520 ) FN ;
@@ -118,6 +118,16 @@ COMPONENTS 64 ;
     - gen_lane\[2\].u_second SDFHx1_ASAP7_75t_R + PLACED ( 43760 0 ) N ;
     - gen_lane\[3\].u_first SDFHx1_ASAP7_75t_R + PLACED ( 45920 0 ) N ;
     - gen_lane\[3\].u_second SDFHx1_ASAP7_75t_SL + PLACED ( 48080 0 ) N ;
+    - spare_lane0_nand2 NAND2x1_ASAP7_75t_R + FIXED ( 28620 2160 ) N ;
+    - spare_lane0_nor2 NOR2x1_ASAP7_75t_R + FIXED ( 28944 2160 ) N ;
+    - spare_lane0_flop SDFHx1_ASAP7_75t_R + FIXED ( 29268 2160 ) N ;
+    - spare_lane0_tielo TIELOx1_ASAP7_75t_R + FIXED ( 30618 2160 ) N ;
+    - spare_lane0_tiehi TIEHIx1_ASAP7_75t_R + FIXED ( 30780 2160 ) N ;
+    - spare_lane3_nand2 NAND2x1_ASAP7_75t_R + FIXED ( 46440 2160 ) N ;
+    - spare_lane3_nor2 NOR2x1_ASAP7_75t_R + FIXED ( 46764 2160 ) N ;
+    - spare_lane3_flop SDFHx1_ASAP7_75t_R + FIXED ( 47088 2160 ) N ;
+    - spare_lane3_tielo TIELOx1_ASAP7_75t_R + FIXED ( 48438 2160 ) N ;
+    - spare_lane3_tiehi TIEHIx1_ASAP7_75t_R + FIXED ( 48600 2160 ) N ;
 END COMPONENTS
 PINS 18 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
@@ -197,7 +207,7 @@ BLOCKAGES 2 ;
     - LAYER M6 RECT ( 0 69120 ) ( 145152 103680 ) ;
     - PLACEMENT + PARTIAL 50 RECT ( 9360 47520 ) ( 26928 103680 ) ;
 END BLOCKAGES
-NETS 28 ;
+NETS 32 ;
     - clk ( u_gate CLK ) ( gen_lane\[2\].u_first CLK ) ( gen_lane\[2\].u_second CLK ) ( gen_lane\[3\].u_first CLK ) ( gen_lane\[3\].u_second CLK ) ( PIN clk ) + USE SIGNAL ;
     - clk_enable ( u_gate ENA ) + USE SIGNAL ;
     - scan_en ( u_gate SE ) ( u_se_buf A ) ( gen_lane\[0\].u_first SE ) ( gen_lane\[2\].u_first SE ) ( PIN scan_en ) + USE SIGNAL ;
@@ -226,5 +236,9 @@ NETS 28 ;
     - rst_n ( PIN rst_n ) + USE SIGNAL ;
     - ib_valid[0] ( PIN ib_valid[0] ) + USE SIGNAL ;
     - ob_valid[0] ( PIN ob_valid[0] ) + USE SIGNAL ;
+    - spare_lane0_hi ( spare_lane0_nand2 A ) ( spare_lane0_nand2 B ) ( spare_lane0_tiehi H ) + USE SIGNAL ;
+    - spare_lane0_lo ( spare_lane0_nor2 A ) ( spare_lane0_nor2 B ) ( spare_lane0_flop D ) ( spare_lane0_flop SI ) ( spare_lane0_flop SE ) ( spare_lane0_flop CLK ) ( spare_lane0_tielo L ) + USE SIGNAL ;
+    - spare_lane3_hi ( spare_lane3_nand2 A ) ( spare_lane3_nand2 B ) ( spare_lane3_tiehi H ) + USE SIGNAL ;
+    - spare_lane3_lo ( spare_lane3_nor2 A ) ( spare_lane3_nor2 B ) ( spare_lane3_flop D ) ( spare_lane3_flop SI ) ( spare_lane3_flop SE ) ( spare_lane3_flop CLK ) ( spare_lane3_tielo L ) + USE SIGNAL ;
 END NETS
 END DESIGN

@@ -79,7 +79,7 @@ ROW ROW_568 asap7sc7p5t 2160 155520 N DO 11088 BY 1 STEP 54 0 ;
 ROW ROW_576 asap7sc7p5t 2160 157680 N DO 11088 BY 1 STEP 54 0 ;
 ROW ROW_584 asap7sc7p5t 2160 159840 N DO 11088 BY 1 STEP 54 0 ;
 ROW ROW_587 asap7sc7p5t 2160 160650 FS DO 11088 BY 1 STEP 54 0 ;
-COMPONENTS 20 ;
+COMPONENTS 30 ;
     - u_part0 xbar_part + FIXED ( 2160 57240 ) N ;
     - u_part1 xbar_part + FIXED ( 153360 57240 ) N ;
     - u_part2 xbar_part + FIXED ( 304560 57240 ) N ;
@@ -100,6 +100,16 @@ COMPONENTS 20 ;
     - g_output\[3\].u_lane.u_flop SDFHx1_ASAP7_75t_R + PLACED ( 292336 2160 ) N ;
     - u_reg_port.u_first SDFHx1_ASAP7_75t_R + PLACED ( 294496 2160 ) N ;
     - u_reg_port.u_second SDFHx1_ASAP7_75t_R + PLACED ( 296656 2160 ) N ;
+    - spare_regport_nand2 NAND2x1_ASAP7_75t_R + FIXED ( 294840 4320 ) N ;
+    - spare_regport_nor2 NOR2x1_ASAP7_75t_R + FIXED ( 295164 4320 ) N ;
+    - spare_regport_flop SDFHx1_ASAP7_75t_R + FIXED ( 295488 4320 ) N ;
+    - spare_regport_tielo TIELOx1_ASAP7_75t_R + FIXED ( 296838 4320 ) N ;
+    - spare_regport_tiehi TIEHIx1_ASAP7_75t_R + FIXED ( 297000 4320 ) N ;
+    - spare_egress0_nand2 NAND2x1_ASAP7_75t_R + FIXED ( 285930 4320 ) N ;
+    - spare_egress0_nor2 NOR2x1_ASAP7_75t_R + FIXED ( 286254 4320 ) N ;
+    - spare_egress0_flop SDFHx1_ASAP7_75t_R + FIXED ( 286578 4320 ) N ;
+    - spare_egress0_tielo TIELOx1_ASAP7_75t_R + FIXED ( 287928 4320 ) N ;
+    - spare_egress0_tiehi TIEHIx1_ASAP7_75t_R + FIXED ( 288090 4320 ) N ;
 END COMPONENTS
 PINS 29 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
@@ -219,7 +229,7 @@ PINS 29 ;
         + LAYER M5 ( -12 -42 ) ( 12 42 )
         + FIXED ( 550044 42 ) N ;
 END PINS
-NETS 52 ;
+NETS 56 ;
     - clk ( u_part0 clk ) ( u_part1 clk ) ( u_part2 clk ) ( u_part3 clk ) ( u_gate CLK ) ( PIN clk ) + USE SIGNAL ;
     - scan_en ( u_part0 scan_en ) ( u_part1 scan_en ) ( u_part2 scan_en ) ( u_part3 scan_en ) ( u_gate SE ) ( g_output\[0\].u_lane.u_flop SE ) ( g_output\[1\].u_lane.u_flop SE ) ( g_output\[2\].u_lane.u_flop SE ) ( g_output\[3\].u_lane.u_flop SE ) ( u_reg_port.u_first SE ) ( u_reg_port.u_second SE ) ( PIN scan_en ) + USE SIGNAL ;
     - gate_enable ( u_gate ENA ) + USE SIGNAL ;
@@ -272,5 +282,9 @@ NETS 52 ;
     - out_valid[4] ( PIN out_valid[4] ) + USE SIGNAL ;
     - out_credit[7] ( PIN out_credit[7] ) + USE SIGNAL ;
     - out_crc[112] ( PIN out_crc[112] ) + USE SIGNAL ;
+    - spare_regport_hi ( spare_regport_nand2 A ) ( spare_regport_nand2 B ) ( spare_regport_tiehi H ) + USE SIGNAL ;
+    - spare_regport_lo ( spare_regport_nor2 A ) ( spare_regport_nor2 B ) ( spare_regport_flop D ) ( spare_regport_flop SI ) ( spare_regport_flop SE ) ( spare_regport_flop CLK ) ( spare_regport_tielo L ) + USE SIGNAL ;
+    - spare_egress0_hi ( spare_egress0_nand2 A ) ( spare_egress0_nand2 B ) ( spare_egress0_tiehi H ) + USE SIGNAL ;
+    - spare_egress0_lo ( spare_egress0_nor2 A ) ( spare_egress0_nor2 B ) ( spare_egress0_flop D ) ( spare_egress0_flop SI ) ( spare_egress0_flop SE ) ( spare_egress0_flop CLK ) ( spare_egress0_tielo L ) + USE SIGNAL ;
 END NETS
 END DESIGN
