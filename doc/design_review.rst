@@ -10,9 +10,10 @@ testbench run or flow run that covers it. A serious fault breaks a required
 function or target in ordinary operation. A moderate one breaks it only after
 an error, a reset or a change of limits, or leaves a target unproved.
 
-The bench runs named here are the ten runs of the top-level testbench
-(workload, latency, rate, stall, limit, regreset, cutshort, errors, table and
-resets). Sign-off runs all ten on the RTL and on the netlists of both levels.
+The bench runs named here are the twelve runs of the top-level testbench
+(workload, latency, rate, stall, limit, regreset, cutshort, errors, table,
+resets, readback and readwait; the last two since release 1.2). Sign-off runs
+all twelve on the RTL and on the netlists of both levels.
 The crosspoint assertion (no SRAM word written before or on the edge of its
 pending read) and the check that no control output is unknown after the first
 reset are active in every run, and the SRAM model returns unknown data for a
@@ -528,38 +529,30 @@ Open items
 
 Nothing fails sign-off at either level. These points stay open at release:
 
-* From a random start state the testbench can stop on a partition assertion
-  before the reset has acted. The first case seen was Verilator's seed 11 in
-  sign-off's build of the bench, on the descriptor FIFO's overflow assertion
-  at 1 ns. ``make bench-random-start`` runs the latency run from 40 random
-  starts and prints the reset chain on the first edges. Five stop (seeds 1, 9,
-  12, 29 and 38), twice on the FIFO's ``overflow`` and three times on the
-  crosspoint's ``slot_reuse``, each on the first or second edge. The core
-  reset reaches a partition through four plain flops (the top's two
-  synchronizer stages, ``part_rst_n`` and the partition's ``reset_n``), which
-  start random. An assertion's disable term can therefore read 1 for up to
-  three edges while the state it checks is still random. The partition is
-  held in reset from the fourth edge after ``rst_n`` falls, well inside the minimum
-  reset of 16 cycles, so the hardware is not affected. The fix is to hold the
-  assertions off until ``reset_n`` has been low once. It changes the locked
-  RTL and waits for an RTL release. Sign-off's gate-level runs, which carry no
-  assertions, start from three random states and from all ones and pass.
 * The three mutant survivors above, and two in the partition's own draw,
   each a clock-gate enable held at 1 (the output gate of a column through its
   reset term, and an inbound data gate). The testbench sees neither at the
-  pins.
+  pins. The testbench is locked at release 1.2, so no better test was written
+  for them in release 1.3.
 * Every figure that rests on the SRAMs' typical-only timing views (paths
   through an SRAM, with a 10% derate), and the SRAM power, which is the
   specification's figure per macro. Power and IR drop are estimates for that
-  reason.
+  reason. The top's least setup margin, +25.3 ps on ``in_hdr`` into a group
+  table's address, is on such a path.
 * The SRAMs have no drawn layout in the kit, so DRC and LVS take them as their
   LEF pins.
-* The top's least setup margin is +5.2 ps at SS, on ``in_hdr`` into a group
-  table's address (case S2 of the strip's review). It passes sign-off, but
-  rests on the tables' typical-only view.
 * The top's flow does not cure coupling noise on the nets into and over the
   partitions. No limit of the specification or of sign-off asks for it, and
   no noise check was run.
 * The locked limits plan 48,000 cells for the partition and 32,000 for the
   top, twice the requirements' estimates of 24,000 and 16,000. The design
-  measures 10,294 and 24,925 synthesized cells, within both.
+  measures 10,294 and 26,151 synthesized cells, within both.
+* The released testbench reads its cases from ``build/eco/src/tests/cases/``,
+  the copy of the sources that the ECO stage makes. Every bench and sign-off
+  run needs that copy first, and the path can change only with a testbench
+  release.
+
+The random start states of release 1.2, where the testbench could stop on a
+partition assertion before the reset had acted, are closed at release 1.3:
+the assertions wait until ``reset_n`` has been seen low, and ``make
+bench-random-start`` passes 40 of 40 starts (run record 'Release 1.3 RTL').

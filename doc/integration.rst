@@ -9,11 +9,43 @@ plane as a hard macro, 32 times in a fabric element. The behaviour at the pins
 is given in 'Interface', and the structure, floorplan and budgets in
 'Specification'.
 
-Every figure in this chapter comes from the release 1.1 run (run record
-'Release 1.1'), in which ``make signoff`` rebuilt both levels from a clean
-checkout and both passed sign-off with the release bars. The ECO of release
-1.2 keeps the pins, the outline, the grid and the partition, and the figures
-of the top after it are in run record 'Release 1.2'.
+Every figure in this chapter comes from the release run of the release named
+with it (run records 'Release 1.1' and 'Release 1.3'), in which ``make
+signoff`` rebuilt both levels from a clean checkout and both passed sign-off
+with the release bars.
+
+Changes at release 1.3
+----------------------
+
+Release 1.3 rebuilds both levels from the RTL, with the read window of release
+1.2 written into it, and adds spare cells to both layouts. For chip
+integration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - change
+   * - register map
+     - none since release 1.2
+   * - pins
+     - none: every pin of both levels has the shape, layer and place of
+       release 1.2, and the outlines are those of release 1.1
+   * - views
+     - every view is written again from the release 1.3 layouts; the
+       partition's abstract has the same pins, and its timing views and the
+       top's change with the new layouts
+   * - spare cells
+     - 20 clusters in each partition and 27 in the strip, 13 cells each,
+       named ``spare_<cluster>_<cell>``, with their inputs tied and their
+       outputs open, for a later change in metal (see 'Specification',
+       section 'Spare cells')
+   * - top's database
+     - taken from the repair stage on the routed layout (``6_2_repair``),
+       which the ECO stage now starts from
+
+The spare cells add no pin, net or timing arc at either boundary. Their tie
+nets stay inside their cluster.
 
 Changes at release 1.2
 ----------------------
@@ -116,8 +148,9 @@ Clocks and port budgets
      - 30 ps, 8 ps
 
 The plane's clock trees start at the pins. At SS the registers of ``clk`` are
-reached 282.2 ps after the pin on average (209.4 ps at TT, 168.9 ps at FF),
-with 41.1 ps of skew, and those of ``reg_clk`` 66.9 ps after it. Every port
+reached 269.2 ps after the pin on average (199.2 ps at TT, 161.1 ps at FF),
+with 34.8 ps of skew, and those of ``reg_clk`` 62.2 ps after it (release 1.3
+run). Every port
 budget counts from that mean arrival, so a chip that drives a port at the
 budget from a clock edge at the plane's pin must add the mean arrival to its
 own launch or capture.
@@ -238,9 +271,10 @@ its SHA-256 and the commit. Nothing in it is committed.
      - one set of RC rules
      - ``plane-final``, ``plane-gds``
    * - ``xbar_plane.odb``
-     - top, the routed database with its four placed partition copies
+     - top, the routed and repaired database with its four placed partition
+       copies
      - none
-     - ``plane-route``
+     - ``plane-repair``
    * - ``xbar_plane.lef``
      - top abstract
      - none

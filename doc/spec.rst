@@ -432,29 +432,29 @@ sign-off'). The ``reg_clk`` tree has 6 buffers.
      - SS
      - FF
    * - partition port registers, mean after the ``clk`` pin
-     - 159.0 ps
-     - 92.0 ps (115.7 ps at TT)
+     - 152.1 ps
+     - 89.4 ps (111.3 ps at TT)
    * - partition port registers, largest distance from that mean
-     - 10.4 ps (at most 47.15 ps)
-     - 9.7 ps
+     - 13.6 ps (at most 47.15 ps)
+     - 9.9 ps
    * - partition clock pin slew, largest
-     - 34.8 ps at TT (at most 60 ps)
+     - 33.9 ps at TT (at most 60 ps)
      -
    * - top ``clk`` registers and tables, mean after the ``clk`` pin
-     - 282.2 ps
-     - 168.9 ps
+     - 269.2 ps
+     - 161.1 ps
    * - top port registers, largest distance from that mean
-     - 29.0 ps (at most 47.15 ps)
-     - 16.9 ps
+     - 21.2 ps (at most 47.15 ps)
+     - 16.3 ps
    * - registers of ``u_part0`` to ``u_part3`` against the top's mean
-     - +4.4, -0.7, -5.0, +2.8 ps
-     - +9.0, -0.7, -2.2, +4.6 ps
+     - +11.2, +10.0, -0.9, +10.2 ps
+     - +13.5, +7.9, -1.4, +8.8 ps
    * - top clock pin slew, largest
-     - 25.9 ps at TT (at most 60 ps)
+     - 26.5 ps at TT (at most 60 ps)
      -
 
-The partition's figures are from the release 1.0 run and the top's from the
-release 1.1 run (run records 'Release 1.0' and 'Release 1.1'). The offsets of the partition registers come from the top's clock tree
+The figures are from the release 1.3 run (run record 'Release 1.3'). The
+offsets of the partition registers come from the top's clock tree
 step on estimated wires, and the other figures from sign-off on extracted
 wires.
 
@@ -586,7 +586,13 @@ pins face the ingress across a channel of 6.48 um of its own, which holds only
 its wires. Table i is the i-th of its group from the west, as lane i is among
 the lanes of its half. Each table's pin edge is 110 to 130 um from its lane's
 header pins, and its address pins stand 35 to 40 um up that edge, so the
-address path crosses about 150 um of wire. The tables stood at first across the middle of the ingress, one
+address path crosses about 150 um of wire. About half of that path's delay at SS is
+hold buffers, which the table's 50 ps hold time and the minimum input delay of
+0 call for, and the number that lands on it moves with every change upstream.
+The top's flow therefore ends with a repair on its extracted routed layout,
+which holds every path at 25 ps of setup in the flow, so that the table
+address paths keep the 15 ps aimed for at sign-off (+25.3 ps in the release
+1.3 run, run record 'Top table address margin'). The tables stood at first across the middle of the ingress, one
 at the east end of each lane. There they closed M2 and M4 over 42 um of the
 strip where about 1,200 nets cross it, and the strip had to be 73.44 um (run
 record 'Top strip: what sets its height').
@@ -1129,7 +1135,7 @@ Sizes
 a single flow of single-beat cells (see Credit loop). The requirements
 estimate about 24,000 cells for the partition and 16,000 for the top, about
 112,000 for the plane, before any synthesis. The design's size is the one
-measured in the release run (run record 'Release 1.0'), given in the table,
+measured in the release run (run record 'Release 1.3'), given in the table,
 and no logic was added to reach the estimates.
 
 .. list-table::
@@ -1141,19 +1147,23 @@ and no logic was added to reach the estimates.
      - plane
    * - cells after synthesis
      - 10,294
-     - 24,925
-     - 66,101
+     - 26,151
+     - 67,327
    * - registers
      - 4,253
      - 4,846
      - 21,858
    * - cells after routing, fill and taps aside
-     - 16,607
-     - 36,013
-     - 102,441
+     - 17,084
+     - 37,432
+     - 105,768
+   * - of which spare cells
+     - 260
+     - 351
+     - 1,391
    * - standard cell area after routing
-     - 2,758.8 um2
-     - 6,317.2 um2
+     - 2,821.6 um2
+     - 5,068.4 um2
      -
    * - SRAMs
      - 16 (64x64)
@@ -1165,13 +1175,16 @@ and no logic was added to reach the estimates.
      -
 
 The plane's figures are the top's and four times the partition's. After
-synthesis the partition gains 6,313 cells, of which about 5,000 are hold, port
-and repair buffers, about 1,000 are tie cells (one for each constant load) and
-166 are clock buffers. The top has 9,447 hold, port and repair buffers, 1,680
-repair inverters and 324 clock buffers after routing. At release 1.0 it had
-24,795 such buffers, most of them set by the repair's noise cures on the nets
-into and over the partitions, which the top's flow no longer runs (see
-'Top').
+synthesis the partition gains about 6,800 cells, most of them hold, port and
+repair buffers, tie cells (one for each constant load), clock buffers and the
+260 spare cells. The top's synthesized netlist has 1,226 cells more than at
+release 1.1. Without the nets that the ECO kept, synthesis builds the register
+read data, with the window's decode and the AND-OR of the eight replicas' read
+data, as one cone, as it did for the first draft of the release 1.2 patch
+(26,114 cells, 'Design review', case E5). At release 1.0 the top had 24,795 hold, port
+and repair buffers after routing, most of them set by the repair's noise cures
+on the nets into and over the partitions, which the top's flow no longer runs
+(see 'Top').
 
 The counts at 6, 7 and 8 slots were synthesized for reference (run record
 'Partition sizing'). Only 8 is built. Each slot adds 368 registers, a

@@ -115,6 +115,14 @@ Area is the standard cell area, fill and taps aside. All runs use 4 threads.
      - not recorded
      - pass
      - 2,759
+   * - spares-01-clusters, release 1.3 layout
+     - full sign-off, PASS (run table renewed); flat timing PASS
+     - +47.6
+     - 0
+     - +13.0
+     - 168
+     - pass
+     - 2,822
 
 .. list-table:: Top ``xbar_plane``
    :header-rows: 1
@@ -330,3 +338,45 @@ Area is the standard cell area, fill and taps aside. All runs use 4 threads.
      - not recorded
      - pass
      - 5,018
+   * - plane-08-margin, release 1.3 RTL, no spares
+     - routing, then sign-off's slack, electrical and clock checks:
+       electrical FAIL on one pin
+     - +42.2
+     - 0
+     - +9.3
+     - not recorded
+     - 0
+     - not recorded
+   * - plane-08-margin, attempt 1, tables mirrored
+     - routing, the flow's final timing
+     - +21.7
+     - 0
+     - +5.9
+     - not recorded
+     - 0
+     - not recorded
+   * - plane-08-margin, attempt 2, hold repair guarded
+     - routing, the flow's final timing
+     - +24.2
+     - 0
+     - +10.4
+     - not recorded
+     - 0
+     - not recorded
+   * - spares-01-clusters, spares legalized with the rest
+     - routing, sign-off's slack, electrical and constraint checks, PASS
+     - +14.7
+     - 0
+     - +9.6
+     - not recorded
+     - 0
+     - not recorded
+   * - plane-08-margin, attempt 3, repair stage on the routed layout
+     - full sign-off, PASS (run table renewed); flat timing, scan shift
+       and own checks PASS
+     - +25.3
+     - 0
+     - +9.1
+     - 135
+     - pass
+     - 5,068
