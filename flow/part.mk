@@ -114,7 +114,7 @@ $(PART_DIR)/5_1_global.odb: $(PART_DIR)/5_1_global.stamp
 	$(call part_layout,5_1_global,flow/common/global_place.tcl,STAGE_IN=$(PART_DIR)/4_scan.odb STAGE_OUT=$@)
 
 $(PART_DIR)/5_place.stamp: FORCE $(PART_DIR)/5_1_global.odb
-	$(call content_stamp,$@,$(PART_COMMON) flow/common/place.tcl flow/common/spares.tcl flow/part/spares.tcl \
+	$(call content_stamp,$@,$(PART_COMMON) flow/common/place.tcl flow/common/spares.tcl flow/common/spare_cells.tcl flow/part/spares.tcl \
 	  flow/common/summary.tcl $(PART_DIR)/5_1_global.odb)
 
 $(PART_DIR)/5_place.odb: $(PART_DIR)/5_place.stamp

@@ -90,7 +90,7 @@ $(PLANE_DIR)/3_1_scan.odb: $(PLANE_DIR)/3_1_scan.stamp
 plane-scan: $(PLANE_DIR)/3_1_scan.odb
 
 # placement
-PLANE_PLACE_INPUTS = flow/plane/settings.tcl flow/plane/place.tcl flow/plane/spares.tcl flow/common/spares.tcl \
+PLANE_PLACE_INPUTS = flow/plane/settings.tcl flow/plane/place.tcl flow/plane/spares.tcl flow/common/spares.tcl flow/common/spare_cells.tcl \
   $(PLANE_DIR)/3_1_scan.odb $(PLANE_SDC) \
   $(PLANE_PART_FAST_LIB) \
   $(PLANE_LAYOUT_HOOK)

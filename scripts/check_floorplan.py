@@ -918,12 +918,23 @@ def tcl_words(text, path):
     return words
 
 
-def read_spares(path):
+def spare_lines(path):
     try:
         lines = Path(path).read_text().splitlines()
     except (OSError, UnicodeDecodeError) as error:
         raise CannotRun(f"cannot read the spare cell list {path}: {error}")
-    text = "\n".join(line for line in lines if not line.lstrip().startswith("#"))
+    kept = []
+    for line in lines:
+        sourced = re.match(r'\s*source\s+(\S+)\s*$', line)
+        if sourced:
+            kept += spare_lines(sourced.group(1))
+        elif not line.lstrip().startswith("#"):
+            kept.append(line)
+    return kept
+
+
+def read_spares(path):
+    text = "\n".join(spare_lines(path))
     values = {}
     for name in ("spare_cells", "spare_clusters"):
         match = re.search(rf'^set\s+{name}\s+(\{{.*?^\}})', text, re.M | re.S)
