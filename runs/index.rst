@@ -123,6 +123,15 @@ Area is the standard cell area, fill and taps aside. All runs use 4 threads.
      - 168
      - pass
      - 2,822
+   * - release-1.3
+     - clean checkout at 7170ce5, full sign-off with the release bars, PASS;
+       flat timing, scan shift and own checks PASS
+     - +47.6
+     - 0
+     - +13.0
+     - 168
+     - pass
+     - 2,822
 
 .. list-table:: Top ``xbar_plane``
    :header-rows: 1
@@ -374,6 +383,15 @@ Area is the standard cell area, fill and taps aside. All runs use 4 threads.
    * - plane-08-margin, attempt 3, repair stage on the routed layout
      - full sign-off, PASS (run table renewed); flat timing, scan shift
        and own checks PASS
+     - +25.3
+     - 0
+     - +9.1
+     - 135
+     - pass
+     - 5,068
+   * - release-1.3
+     - clean checkout at 7170ce5, full sign-off with the release bars, PASS;
+       flat timing, scan shift and own checks PASS
      - +25.3
      - 0
      - +9.1
