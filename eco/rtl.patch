@@ -13,7 +13,7 @@ diff -ru a/rtl/xbar_reg_core.sv b/rtl/xbar_reg_core.sv
    assign replica = select_replica ? access_addr[10:8] : 3'd0;
    assign select_limit = access_addr[15:3] == 13'h0020;
    assign select_drop = access_addr[15:6] == 10'h008;
-+  assign select_revision = access_addr == 16'h0238;
++  assign select_revision = access_addr == 16'h023A;
  
    // drop counters
    logic [15:0] drop_count;
