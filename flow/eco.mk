@@ -66,6 +66,42 @@ $(ECO_DIFF)/report.json: $(PLANE_SYNTH)/$(PLANE).v $(ECO_SYNTH)/$(PLANE).v
 	$(call equiv_diff_job,$(ECO_DIFF),$(PLANE),clk reg_clk,$(filter-out $(PLANE_PART_SLOW_LIB),$(ECO_DIFF_LIBS)) in/$(notdir $(PLANE_PART_SLOW_LIB)))
 	$(call EQUIV_DIFF_RUN,$(ECO_DIFF)) > $(abspath $(ECO_LOGS))/difference.log 2>&1
 
+# The ECO is made in metal alone (release 1.4 onwards), on spare cells, or as a functional change
+# that adds cells (release 1.2). Both leave the routed top of the ECO in $(ECO_DIR)/6_route.odb.
+ECO_STAGE ?= metal
+
+ifeq ($(ECO_STAGE),metal)
+
+# the difference mapped onto the spare cells that the plan names
+ECO_SPARE_PLAN = flow/plane/eco_spares.tcl
+ECO_SPARE_LEFS = $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+
+$(ECO_DIR)/spare_edits.tcl $(ECO_DIR)/spare_plan.json &: $(ECO_DIFF)/report.json $(PLANE_FINAL)/$(PLANE).def \
+    $(ECO_SPARE_PLAN) scripts/eco_spares.py
+	@mkdir -p $(ECO_DIR)/reports
+	python3 scripts/eco_spares.py --plan $(ECO_SPARE_PLAN) --netlist $(PLANE_FINAL)/$(PLANE).v \
+	  --def $(PLANE_FINAL)/$(PLANE).def --lef $(ECO_SPARE_LEFS) --lib $(call asap7_libs,SS,$(PART_VT)) \
+	  --difference $(ECO_DIFF)/report.json --tcl $(ECO_DIR)/spare_edits.tcl --summary $(ECO_DIR)/spare_plan.json \
+	  > $(ECO_DIR)/reports/spare_plan.txt || { cat $(ECO_DIR)/reports/spare_plan.txt; exit 1; }
+	@cat $(ECO_DIR)/reports/spare_plan.txt
+
+.PHONY: eco-spares
+eco-spares: $(ECO_DIR)/spare_edits.tcl
+
+# spare cells rewired and the touched nets routed again, on the routed top
+ECO_INPUTS = flow/plane/settings.tcl flow/plane/eco_metal.tcl $(ECO_DIR)/spare_edits.tcl $(PLANE_LAST).odb $(PLANE_SDC) \
+  $(PLANE_LAYOUT_HOOK)
+
+$(ECO_DIR)/6_route.stamp: FORCE $(ECO_DIR)/spare_edits.tcl $(PLANE_LAST).odb
+	$(call content_stamp,$@,$(ECO_INPUTS))
+
+$(ECO_DIR)/6_route.odb: $(ECO_DIR)/6_route.stamp
+	@mkdir -p $(ECO_LOGS)
+	$(plane_layout_env) BUILD_DIR=$(ECO_DIR) ECO_START=$(PLANE_LAST).odb ECO_EDITS=$(ECO_DIR)/spare_edits.tcl \
+	  $(LAYOUT) $(call LAYOUT_LOG,$(ECO_LOGS)/6_eco.log) flow/plane/eco_metal.tcl
+
+else
+
 # The patched cones as edits of the routed top. A patch that keeps released logic names, as
 # PIN=NET pairs, the routed pins that move onto nets which the patched RTL keeps for them. Release
 # 1.2 moved replica 0's read data and done flag in this way.
@@ -87,6 +123,8 @@ $(ECO_DIR)/6_route.odb: $(ECO_DIR)/6_route.stamp
 	@mkdir -p $(ECO_LOGS)
 	$(plane_layout_env) BUILD_DIR=$(ECO_DIR) ECO_START=$(PLANE_LAST).odb ECO_EDITS=$(ECO_DIR)/edits.tcl \
 	  $(LAYOUT) $(call LAYOUT_LOG,$(ECO_LOGS)/6_eco.log) flow/plane/eco.tcl
+
+endif
 
 .PHONY: eco-route
 eco-route: $(ECO_DIR)/6_route.odb
