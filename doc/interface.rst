@@ -359,9 +359,17 @@ new request may be raised once ``reg_ack`` has been sampled low.
      - read
      - 0
      - bits 15 to 0: drops of cause c on input i, held at 0xFFFF; c is 0 to 6
+   * - 0x023A
+     - ``REVISION``
+     - read
+     - 0x00000104
+     - bits 15 to 8: major release (1); bits 7 to 0: minor release (4); bits
+       31 to 16 read as zero
 
 Every other address reads as zero and ignores writes, and is acknowledged like
-the others. Writes to the counters are ignored.
+the others. Writes to the counters and to ``REVISION`` are ignored.
+``REVISION`` is present from release 1.4. Releases 1.0 to 1.3 read zero at
+0x023A, so software can tell them from release 1.4 and later by that word.
 
 Resets
 ------
@@ -420,6 +428,27 @@ A replica read follows the same rules as every other access.
 A read raised in the first ``reg_clk`` cycle after ``reg_rst_n`` has been
 sampled high, or while the core reset is still on, is carried out normally,
 the second once ``rst_n`` has risen.
+
+``REVISION`` holds a constant, so a read of it meets the resets as any other
+register read does and never returns a partial value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset during a read of ``REVISION``
+     - outcome
+   * - ``rst_n`` alone, before the core has taken the access
+     - the read waits for the end of the reset, is carried out again and is
+       acknowledged with 0x00000104
+   * - ``rst_n`` alone, after the core has taken the access
+     - the read is acknowledged with 0x00000104
+   * - ``reg_rst_n`` alone
+     - the request is abandoned and not acknowledged
+   * - both together
+     - the request is abandoned and not acknowledged
+   * - a read in the first ``reg_clk`` cycle after ``reg_rst_n`` is sampled
+       high, or the first one after ``rst_n`` rises
+     - acknowledged with 0x00000104
 
 Partition ports
 ---------------

@@ -88,6 +88,19 @@ $(ECO_DIR)/spare_edits.tcl $(ECO_DIR)/spare_plan.json &: $(ECO_DIFF)/report.json
 .PHONY: eco-spares
 eco-spares: $(ECO_DIR)/spare_edits.tcl
 
+# Cost of a register at other unmapped words, by the terms of the least AND of existing nets that
+# decodes each. It takes about 10 s a word, so it stays out of the build.
+ECO_RANK_WORDS = $(foreach word,8 9 A B C D E F,0x010$(word) 0x023$(word)) 0x0240 0x0280 0x0300 0x0400 0x0800 \
+  0x1800 0x2000 0x4000 0x8000 0xFFFF
+
+.PHONY: eco-address-ranking
+eco-address-ranking: $(PLANE_FINAL)/$(PLANE).def
+	@mkdir -p $(ECO_DIR)/reports
+	python3 scripts/eco_spares.py --plan $(ECO_SPARE_PLAN) --netlist $(PLANE_FINAL)/$(PLANE).v \
+	  --def $(PLANE_FINAL)/$(PLANE).def --lef $(ECO_SPARE_LEFS) --lib $(call asap7_libs,SS,$(PART_VT)) \
+	  --rank $(ECO_RANK_WORDS) > $(ECO_DIR)/reports/address_ranking.txt
+	@cat $(ECO_DIR)/reports/address_ranking.txt
+
 # spare cells rewired and the touched nets routed again, on the routed top
 ECO_INPUTS = flow/plane/settings.tcl flow/plane/eco_metal.tcl $(ECO_DIR)/spare_edits.tcl $(PLANE_LAST).odb $(PLANE_SDC) \
   $(PLANE_LAYOUT_HOOK)

@@ -215,7 +215,7 @@ class Decode:
     def target(self, address):
         return 1 << self.point(address, 0, 1)
 
-    def covers(self, address):
+    def covers(self, address, longest=8):
         """ANDs of existing nets and register outputs that are exactly the access of one address, fewest first."""
         goal = self.target(address)
         terms = []
@@ -226,7 +226,7 @@ class Decode:
         found = set()
         for first in terms:
             chosen, current = [first], first[2]
-            while current != goal and len(chosen) < 8:
+            while current != goal and len(chosen) < longest:
                 following = min(terms, key=lambda term: ((current & term[2]).bit_count(), term[0], not term[1]))
                 if (current & following[2]) == current:
                     break
@@ -235,7 +235,7 @@ class Decode:
             if current == goal:
                 found.add(tuple(sorted((net, positive) for net, positive, _ in chosen)))
         if not found:
-            raise PlanError(f"no AND of up to 8 existing nets gives the access of {address:#06x}")
+            raise PlanError(f"no AND of up to {longest} existing nets gives the access of {address:#06x}")
         return sorted(found, key=lambda cover: (len(cover), cover))
 
 
@@ -265,9 +265,12 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell LEF files, for the cells' sizes")
     parser.add_argument("--lib", nargs="+", required=True, help="Liberty files of the cells")
     parser.add_argument("--difference", help="equivalence report of the released and patched netlists")
-    parser.add_argument("--tcl", required=True, help="edits for the layout stage")
-    parser.add_argument("--summary", required=True, help="the plan as resolved on the layout")
+    parser.add_argument("--tcl", help="edits for the layout stage")
+    parser.add_argument("--summary", help="the plan as resolved on the layout")
+    parser.add_argument("--rank", nargs="+", help="word addresses to cost instead, by the terms of their least decode")
     args = parser.parse_args()
+    if not args.rank and not (args.tcl and args.summary):
+        parser.error("give --tcl and --summary, or --rank")
 
     try:
         plan = read_plan(args.plan)
@@ -275,6 +278,13 @@ def main():
         netlist = Netlist(args.netlist, functions)
         places = read_places(args.def_file, args.lef)
         decode = Decode(netlist, functions, inverted, plan)
+        if args.rank:
+            print("address  terms  2-input gates  cover")
+            for text in args.rank:
+                cover = decode.covers(int(text, 0), longest=18)[0]
+                terms = ", ".join(("" if positive else "!") + net for net, positive in cover)
+                print(f"{int(text, 0):#06x}   {len(cover):5}  {len(cover) - 1:13}  {terms}")
+            return 0
 
         # the registers whose next state the patch changes must be the data bits that the value sets
         bits = [bit for bit in range(32) if (plan["value"] >> bit) & 1]

@@ -36,10 +36,10 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# twice the estimate of the ECO's plan
+# twice the plan's estimate of 14 nets: the five new nets, six tapped nets and three tie nets
 [[goal]]
 figure = "nets_rerouted"
-max = 80
+max = 28
 
 [[mode]]
 name = "func"
