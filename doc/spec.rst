@@ -1280,16 +1280,168 @@ netlist (run record 'Release 1.3 RTL').
 ECO stage
 ---------
 
-A functional change after release is made on the routed top by one scripted
-stage, ``make eco-route``, so that the frozen database and its scripts stay
-as they are. The change is an RTL and testbench patch in ``eco/``, which
-``make`` applies to a copy of the sources in the build folder, and the stage
-starts from the routed top that the released scripts rebuild. From release
-1.3 that start is the release 1.3 top, and the next change is expected to use
-its spare cells in metal alone (see 'Spare cells'). Release 1.3 itself runs no
-ECO: ``eco/`` holds no patch, and the copy of the sources equals ``rtl/``,
-``tb/``, ``model/`` and ``tests/``. The stage was last run at release 1.2,
-whose steps and figures follow.
+A change after release is made on the routed top by one scripted stage,
+``make eco-route``, so that the frozen database and its scripts stay as they
+are. The change is an RTL and testbench patch in ``eco/``, which ``make``
+applies to a copy of the sources in ``build/eco/patched``, and the stage starts
+from the routed top that the released scripts rebuild. The released testbench
+reads its cases from a second, unpatched copy in ``build/eco/src``, because its
+case path names that folder.
+
+The stage has two forms, chosen by ``ECO_STAGE``. A metal-only ECO
+(``metal``, release 1.4) rewires spare cells and adds, removes, moves and
+resizes no cell. A functional ECO (``functional``, release 1.2) copies the
+patched logic into the layout as new cells. Both end in the routed database
+``build/eco/6_route.odb``, from which the final views, the GDS and the
+equivalence proof are made as for the released top.
+
+Release 1.4 ECO
+~~~~~~~~~~~~~~~
+
+Release 1.4 adds the read-only register ``REVISION`` (see 'Interface',
+section 'Registers') to the release 1.3 top in metal alone. The register core
+loads the read data of a register access into ``access_rdata`` on the access's
+start, and an unmapped address loads zero. ``REVISION`` needs only the access
+of its own word to set bits 8 and 2 of that load. It adds no register, no
+acknowledge path and no write path, so the clock tree and the scan chains do
+not change.
+
+The address is the unmapped word whose decode costs the fewest gates on top of
+the nets that the layout already has. ``scripts/eco_spares.py`` computes every
+net of the routed top whose inputs are only the core's copies of the address
+and write flag and the access start, as a truth table over those 18 register
+outputs, and finds for a word the shortest AND of such nets (or of the
+registers themselves) that is true exactly for a read access of that word.
+``make eco-address-ranking`` gives this cost for 26 unmapped words near the
+mapped blocks and at the ends of the space.
+
+.. list-table:: Decode cost of unmapped words on the release 1.3 top (``make eco-address-ranking``)
+   :header-rows: 1
+
+   * - words
+     - terms
+     - 2-input gates
+   * - 0x0238 to 0x023F
+     - 4
+     - 3
+   * - 0x0108 to 0x010F
+     - 7
+     - 6
+   * - 0x0300, 0x0800, 0x2000
+     - 8
+     - 7
+   * - 0x0240, 0x0280, 0x1800, 0x4000, 0x8000
+     - 11
+     - 10
+   * - 0xFFFF
+     - 16
+     - 15
+
+The words 0x0238 to 0x023F follow the last drop counter, so the drop counter
+read decode already selects them. Among them 0x023A is taken, because both
+its neighbours read zero (0x0238 lies next to ``DROP[6][7]``) and its decode
+has three terms that are low and one that is high, which fits a NOR2, a NAND2
+and a NOR2 of one cluster with no inverter. A later drop cause 7 would need
+words 0x0238 to 0x023F and would have to move ``REVISION``.
+
+The read data bits 8 and 2 each take an XOR2 of their released next state and
+the decode. This equals an OR because the released read data of 0x023A is zero
+whenever the decode is true. The equivalence proof below covers it.
+
+.. list-table:: Spare cells used (flow/plane/eco_spares.tcl)
+   :header-rows: 1
+
+   * - cell
+     - job
+     - inputs
+   * - ``spare_regcore_nor2_0``
+     - decode, first two low terms
+     - ``_08344_``, ``_08851_``
+   * - ``spare_regcore_nand2_0``
+     - decode, the high term
+     - ``eco_revision_decode_0``, ``_01439_`` (``access_addr[0]`` inverted)
+   * - ``spare_regcore_nor2_1``
+     - decode, the last low term, drives ``eco_revision_select``
+     - ``eco_revision_decode_1``, ``_08867_``
+   * - ``spare_regcore_xor2``
+     - read data bit 2
+     - ``_08609_``, ``eco_revision_select``
+   * - ``spare_regport_xor2``
+     - read data bit 8
+     - ``_09205_``, ``eco_revision_select``
+
+The net names are those of the release 1.3 layout, which the released scripts
+rebuild exactly. The script finds the nets by their function, not by name,
+and fails if the cells named in the plan do not fit the least decode, if a
+planned cell is not free, or if the registers whose next state the patch
+changes are not the read data bits that the value sets. The two clusters lie
+beside the read data registers (within 2 um of ``access_rdata[2]`` and 12 um
+of ``access_rdata[8]``), and the decode nets come from the drop counter read
+mux, 4 to 8 um away.
+
+.. list-table:: Nets of the change, half-perimeter of their cells as placed (build/eco/reports/spare_plan.txt)
+   :header-rows: 1
+
+   * - net
+     - kind
+     - before, um
+     - after, um
+   * - ``eco_revision_decode_0``, ``eco_revision_decode_1``
+     - new
+     -
+     - 0.7, 1.0
+   * - ``eco_revision_select``
+     - new, 2 loads
+     -
+     - 6.2
+   * - ``eco_revision_data_2``, ``eco_revision_data_8``
+     - new, to the D pins
+     -
+     - 1.5, 13.7
+   * - ``_08344_``
+     - tapped, 22 loads
+     - 61.1
+     - 64.4
+   * - ``_01439_``
+     - tapped
+     - 20.1
+     - 34.1
+   * - ``_08851_``, ``_08867_``
+     - tapped
+     - 2.1, 8.5
+     - 14.9, 15.8
+   * - ``_08609_``, ``_09205_``
+     - old next state of bits 2 and 8, now into the XOR2
+     - 1.2, 0.8
+     - 1.3, 13.4
+   * - ``spare_regcore_lo``, ``spare_regcore_hi``, ``spare_regport_lo``
+     - ties that lose inputs
+     -
+     -
+
+The estimate of nets rerouted is these 14, on the assumption that the
+detailed router fits them without moving a neighbour, and the sign-off
+configuration of the ECO holds the figure to twice that. The stage has these
+steps.
+
+1. The RTL patch is applied to the copy and synthesized with the released
+   settings. The equivalence tool lists the registers whose next state
+   differs from the released netlist: ``access_rdata[2]`` and
+   ``access_rdata[8]``.
+2. ``scripts/eco_spares.py`` resolves the plan on the routed netlist and
+   writes the edits.
+3. ``flow/plane/eco_metal.tcl`` opens the release 1.3 top (the repair stage's
+   database), connects each used spare input to its net in place of its tie,
+   connects the used outputs to new nets, and moves the two D pins onto the
+   XOR2 outputs. It stops if any cell, master or place differs afterwards.
+4. The touched nets lose their wires and are routed again alone, by an
+   incremental global route and a detailed route on M2 to M7. Fill, the other
+   nets and the clock tree stay as they are, and no repair runs.
+
+The ECO's netlist is proved equal to the patched RTL by the equivalence tool
+(``make eco-equiv``), in the functional mode with the scan enable and the scan
+inputs held at 0. The unused spare cells stay tied, and the floorplan check
+counts used and unused cells in each cluster against the plan.
 
 Release 1.2 ECO
 ~~~~~~~~~~~~~~~
