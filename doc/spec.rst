@@ -297,6 +297,12 @@ replica number comes from the core's copy of the address, which is held for
 the whole access. Release 1.2 added the window as an ECO on the routed top of
 release 1.1 (see 'ECO stage'), and from release 1.3 it is part of the RTL.
 
+From release 1.4 the word 0x023A reads ``REVISION``, a constant that names the
+release. The register file decodes it from the same copy of the address and
+loads it like any other unmapped word's zero, so it has the timing, the
+acknowledge and the reset behaviour of every other register read. It was added
+in metal alone, on spare cells of the release 1.3 top (see 'ECO stage').
+
 Resets
 ------
 
