@@ -28,9 +28,13 @@ check-floorplan-part: $(PART_PLACE_DEF) $(PART_FLOORPLAN_DEF)
 	$(CHECK_FLOORPLAN) --level part --def $(PART_PLACE_DEF) --floorplan-def $(PART_FLOORPLAN_DEF) \
 	  --settings flow/part/settings.tcl --spares flow/part/spares.tcl --lef $(CHECK_PART_LEFS) $(if $(CHECK_CHAINS),--chains)
 
+# an ECO's plan, whose spare cells are then counted as in use
+PLANE_ECO_SPARES ?=
+
 check-floorplan-plane: $(PLANE_PLACE_DEF) $(PLANE_PART_LEF)
 	$(CHECK_FLOORPLAN) --level plane --def $(PLANE_PLACE_DEF) --settings flow/plane/settings.tcl --spares flow/plane/spares.tcl \
 	  --lef $(CHECK_PLANE_LEFS) $(PLANE_PART_LEF) $(if $(CHECK_CHAINS),--chains) \
+	  $(if $(PLANE_ECO_SPARES),--eco-spares $(PLANE_ECO_SPARES)) \
 	  $(if $(PLANE_MACRO_HALO),--halo $(PLANE_MACRO_HALO))
 
 # SLVT share of each level's own cells
@@ -100,6 +104,10 @@ check-selftest:
 	$(call selftest_case,plane-output-pin,1,FAIL pins/outputs,$(CHECK_PLANE_PLACED) $(CHECK_CASES)/plane_output_pin.def)
 	$(call selftest_case,plane-chain-clocks,1,FAIL scan/chain4,$(CHECK_PLANE_PLACED) $(CHECK_CASES)/plane_chain_clocks.def)
 	$(call selftest_case,plane-spares-missing,1,FAIL spares,$(CHECK_PLANE_PLACED) $(CHECK_CASES)/plane_spares_missing.def)
+	$(call selftest_case,plane-spare-used,0,: PASS,$(CHECK_PLANE_PLACED) $(CHECK_CASES)/plane_spare_used.def \
+	  --eco-spares $(CHECK_CASES)/plane_eco_spares.tcl)
+	$(call selftest_case,plane-spare-unlisted,1,spare_regport_nor2 is in use but not in the ECO,$(CHECK_PLANE_PLACED) \
+	  $(CHECK_CASES)/plane_spare_used.def --eco-spares $(CHECK_CASES)/plane_eco_spares_other.tcl)
 	$(call selftest_case,plane-layers,1,FAIL settings/signal_layers,$(CHECK_PLANE_CASE) \
 	  --settings $(CHECK_CASES)/plane_settings_m8.tcl --def $(CHECK_CASES)/plane_placed.def)
 	$(call selftest_case,plane-missing-lef,2,FAIL cannot run,$(CHECK_FLOORPLAN) --level plane --lef $(CHECK_PLANE_LEFS) \

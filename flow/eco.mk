@@ -189,6 +189,28 @@ $(ECO_EQUIV)/pass: $(ECO_EQUIV)/in/ref.v $(ECO_EQUIV)/in/netlist.v $(ECO_SYNTH)/
 .PHONY: eco-equiv
 eco-equiv: $(ECO_EQUIV)/pass
 
+# the project's own checks on the top after the ECO: flat timing of both levels, scan shift
+# through every chain, and the floorplan, SLVT and IR targets, with the spare cells that the
+# ECO's plan uses counted as in use. Every check runs and the target fails if any failed.
+ECO_SIGNOFF_RUN = $(BUILD)/signoff/xbar_plane_eco
+ECO_CHECKS = \
+  "plane-flat PLANE_SIGNOFF_RUN=$(ECO_SIGNOFF_RUN)" \
+  "scan-shift-part" \
+  "scan-shift-plane SCAN_PLANE_NETLIST=$(ECO_FINAL)/$(PLANE).v" \
+  "check-floorplan-part CHECK_CHAINS=1" \
+  "check-floorplan-plane PLANE_PLACE_DEF=$(ECO_FINAL)/$(PLANE).def CHECK_CHAINS=1 PLANE_ECO_SPARES=$(ECO_SPARE_PLAN)" \
+  "check-slvt PLANE_SLVT_INPUT=$(ECO_FINAL)/$(PLANE).def" \
+  "check-ir PLANE_SIGNOFF_REPORT=$(ECO_SIGNOFF_RUN)/report.json"
+
+.PHONY: eco-checks
+eco-checks:
+	@failed=0; \
+	for check in $(ECO_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "== failed: $$check"; }; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "eco-checks: $$failed checks failed"; exit 1; fi
+
 # views of the top after the ECO, each corner in a session of its own, as for the released top
 ECO_VIEWS = $(ECO_DIR)/views
 ECO_VIEW_INPUTS = $(ECO_FINAL)/$(PLANE).def $(PLANE_VIEWS)/$(PLANE).sdc flow/plane/views.tcl
@@ -222,7 +244,6 @@ eco-views: $(ECO_VIEWS)/abstract_check.txt $(foreach corner,$(PLANE_VIEW_CORNERS
 # capacitance that the ECO added to chosen nets, from both sign-off extractions; the top before
 # the ECO must have been signed off into PLANE_SIGNOFF_RUN and the top after it into
 # ECO_SIGNOFF_RUN first. Release 1.2 traced net8412 clknet_3_3_0_clk clknet_3_0_0_clk.
-ECO_SIGNOFF_RUN ?= $(BUILD)/signoff/xbar_plane_eco
 ECO_TRACE_NETS ?=
 
 .PHONY: eco-coupling

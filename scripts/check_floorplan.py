@@ -962,7 +962,33 @@ def read_spares(path):
     return cells, clusters, float(reach.group(1))
 
 
-def check_cluster(design, cluster, prefixes, cells, reach):
+def read_eco_spares(path):
+    """Spare cells that an ECO's plan uses, from its eco_spare_cells list."""
+    text = "\n".join(spare_lines(path))
+    match = re.search(r'^set\s+eco_spare_cells\s+(\{.*?^\})', text, re.M | re.S)
+    if not match:
+        raise CannotRun(f"{path} sets no eco_spare_cells as a braced list")
+    words = tcl_words(tcl_words(match.group(1), path)[0], path)
+    if len(words) % 2 or not words:
+        raise CannotRun(f"{path}: eco_spare_cells is not a list of cell and job")
+    return set(words[0::2])
+
+
+def spare_in_use(design, name, master, pins):
+    """Whether a spare cell has left its ties: an input off them or an output with loads."""
+    lef = design.library.masters[master]
+    for pin in lef.signal_pins("INPUT"):
+        net = design.net_of(name, pin)
+        if net is None or not net.startswith(SPARE_PREFIX):
+            return True
+    for pin in lef.signal_pins("OUTPUT"):
+        net = design.net_of(name, pin)
+        if pin not in pins and net is not None and any(entry != (name, pin) for entry in design.layout.nets.get(net, [])):
+            return True
+    return False
+
+
+def check_cluster(design, cluster, prefixes, cells, reach, used=frozenset()):
     components = design.layout.components
     members, faults = {}, []
     missing = [cell for cell, _, _ in cells if f"{SPARE_PREFIX}{cluster}_{cell}" not in components]
@@ -1009,6 +1035,13 @@ def check_cluster(design, cluster, prefixes, cells, reach):
     for cell, master, pins in cells:
         name = members[cell].name
         lef = design.library.masters[master]
+        in_use = spare_in_use(design, name, master, pins)
+        if name in used:
+            if not in_use:
+                faults.append(f"{name} is in the ECO's list but still tied")
+            continue
+        if in_use:
+            faults.append(f"{name} is in use but not in the ECO's list")
         for pin, level in pins.items():
             if lef.pins.get(pin) is None:
                 faults.append(f"{master} has no pin {pin}")
@@ -1028,19 +1061,28 @@ def check_cluster(design, cluster, prefixes, cells, reach):
     return faults
 
 
-def check_spares(report, design, spares):
+def check_spares(report, design, spares, used=frozenset()):
     cells, clusters, reach = spares
     listed = {f"{SPARE_PREFIX}{cluster}_{cell}" for cluster, _ in clusters for cell, _, _ in cells}
     placed = [component for component in design.layout.components.values() if component.name.startswith(SPARE_PREFIX)]
     faults, complete = [], 0
     for cluster, prefixes in clusters:
-        found = check_cluster(design, cluster, prefixes, cells, reach)
+        found = check_cluster(design, cluster, prefixes, cells, reach, used)
         complete += not found
         faults += found
+        names = [f"{SPARE_PREFIX}{cluster}_{cell}" for cell, _, _ in cells]
+        taken = [name for name in names if name in used]
+        if taken:
+            report.note(f"spares of {cluster}: {len(taken)} used by the ECO ({', '.join(taken)}), "
+                        f"{len(names) - len(taken)} unused")
     unlisted = sorted(component.name for component in placed if component.name not in listed)
     if unlisted:
         faults.append(f"not in the list: {some(unlisted)}")
-    text = (f"{complete} of {len(clusters)} clusters complete, {len(cells)} cells each, FIXED within "
+    strays = sorted(used - listed)
+    if strays:
+        faults.append(f"the ECO's list names cells of no cluster: {some(strays)}")
+    usage = f", {len(used & listed)} used as the ECO lists" if used else ""
+    text = (f"{complete} of {len(clusters)} clusters complete{usage}, {len(cells)} cells each, FIXED within "
             f"{SPARE_BOX[0]:g} x {SPARE_BOX[1]:g} um and {reach:g} um of their logic, inputs tied, outputs open")
     report.item("spares", not faults, text + (f"; {len(faults)} faults: {some(faults)}" if faults else ""))
 
@@ -1075,7 +1117,7 @@ def check_part(report, design, settings, spares, floorplan, args):
     check_keepouts(report, design, [c for c in design.layout.components.values()
                                     if design.library.masters[c.master].is_block()], halo, "macros")
     check_band(report, design, settings)
-    check_spares(report, design, spares)
+    check_spares(report, design, spares, args.used_spares)
     check_scan(report, design, settings.get("scan_enable", "scan_en"), args.chains,
                len(settings.get("scan_inputs", [])) or 4)
 
@@ -1167,7 +1209,7 @@ def check_plane(report, design, settings, spares, args):
                 + (f", elsewhere: {some(misplaced)}" if misplaced else ""))
     report.note(f"utilization of {design.layout.path}: {design.utilization()[1]}")
 
-    check_spares(report, design, spares)
+    check_spares(report, design, spares, args.used_spares)
     check_scan(report, design, "scan_en", args.chains, 5)
 
     library = design.library
@@ -1186,7 +1228,9 @@ def main():
     parser.add_argument("--partition", default="xbar_part", help="master of the partition instances")
     parser.add_argument("--halo", type=float, help="keep-out around each macro in um, where the DEF has none")
     parser.add_argument("--chains", action="store_true", help="fail when the scan chains are not stitched")
+    parser.add_argument("--eco-spares", help="an ECO's plan, whose eco_spare_cells are the spare cells in use")
     args = parser.parse_args()
+    args.used_spares = frozenset()
 
     report = Report()
     try:
@@ -1197,6 +1241,8 @@ def main():
             raise CannotRun("no technology LEF among the LEF files, so the layer directions are not known")
         settings = read_settings(args.settings)
         spares = read_spares(args.spares or Path(args.settings).with_name("spares.tcl"))
+        if args.eco_spares:
+            args.used_spares = frozenset(read_eco_spares(args.eco_spares))
         design = Design(Layout(args.def_file), library)
         floorplan = Design(Layout(args.floorplan_def), library) if args.floorplan_def else None
         if args.level == "part":

@@ -1,0 +1,3 @@
+set eco_spare_cells {
+  spare_regport_nor2 decode
+}
