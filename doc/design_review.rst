@@ -524,6 +524,87 @@ exist), the floorplan check's scan items with spare flops, the mirrored
 tables' pins against the tracks, the moved header pins against the pin rules,
 and the hold guard as written.
 
+Review of the REVISION ECO (release 1.4)
+----------------------------------------
+
+The change (``REVISION`` in 'Interface') and its plan ('Specification',
+section 'Release 1.4 ECO') were read against the specification and the
+release 1.3 layout by a reviewer who had no part in either, before the ECO was
+signed off. The reviewer evaluated the tapped nets over every value of their
+18 register inputs, compared the release 1.3 and ECO DEFs, timed the changed
+paths of both tops in OpenSTA at SS and FF, and simulated the register port
+and core of the patched RTL under a register reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - A read of 0x023A raised at 236 ns, ``core_ack`` caught by the first
+       synchronizer stage at the 252 ns ``reg_clk`` edge, ``reg_rst_n`` low
+       at 252.05 ns. At 272 ns the pins show ``reg_rst_n`` = 0, ``reg_ack``
+       = 1 and 0x00000104, against 'Interface', which said that no
+       acknowledge comes while ``reg_rst_n`` is low. Every reset from 16 ns
+       after the request showed 1 to 3 such samples, with both resets as
+       well. The register side sees the reset through its synchronizer, as
+       at release 1.3.
+     - moderate
+     - 'Interface', section 'Resets', states the three ``reg_clk`` edges on
+       which an acknowledge can still rise and that the requester ignores it
+       while ``reg_rst_n`` is low; the RTL is not changed in a metal-only ECO
+     - the reviewer's simulation; the testbench's requester drops
+       ``reg_req`` at the reset without reading ``reg_ack``, so no bench run
+       checks the window (open item)
+   * - E2
+     - The ranking covers 26 words, the table in the plan listed 25 and left
+       out 0x0400 (9 terms, 8 gates).
+     - minor
+     - row added
+     - ``make eco-address-ranking``
+   * - E3
+     - The plan put the decode's drivers 4 to 8 um from the spare cells and
+       ``spare_regport_xor2`` 12 um from ``access_rdata[8]``. The layout
+       gives 12.9 to 23.7 um and 13.7 um, as the plan's own wire table does.
+     - minor
+     - text corrected
+     - ``build/eco/reports/spare_plan.txt``
+
+The reviewer found no fault in the decode (true at exactly one of the 2^18
+values, a read start of 0x023A), in the exclusive OR used as an OR (the read
+data bits 2 and 8 load 0 whenever the decode is high, also in the first cycle
+of a core reset), in the other addresses, in the spare cells and their ties
+(every tie keeps loads), in the 14 nets rerouted, or in the timing of the
+changed paths.
+
+.. list-table:: Changed paths in the reviewer's OpenSTA runs, slack in ps
+   :header-rows: 1
+
+   * - path into
+     - check
+     - release 1.3
+     - after the ECO
+   * - ``access_rdata[2]``
+     - setup at SS
+     - +156.7
+     - +85.5
+   * - ``access_rdata[8]``
+     - setup at SS
+     - +163.0
+     - +73.3
+   * - ``access_rdata[2]``
+     - hold at FF
+     - +49.7
+     - +50.6
+   * - ``access_rdata[8]``
+     - hold at FF
+     - +36.0
+     - +55.3
+
 Open items
 ----------
 
@@ -532,8 +613,8 @@ Nothing fails sign-off at either level. These points stay open at release:
 * The three mutant survivors above, and two in the partition's own draw,
   each a clock-gate enable held at 1 (the output gate of a column through its
   reset term, and an inbound data gate). The testbench sees neither at the
-  pins. The testbench is locked at release 1.2, so no better test was written
-  for them in release 1.3.
+  pins. No test that reaches them at the pins was found, in release 1.3 or in
+  the bench patch of release 1.4, whose draw leaves the same survivors.
 * Every figure that rests on the SRAMs' typical-only timing views (paths
   through an SRAM, with a 10% derate), and the SRAM power, which is the
   specification's figure per macro. Power and IR drop are estimates for that
@@ -548,9 +629,16 @@ Nothing fails sign-off at either level. These points stay open at release:
   top, twice the requirements' estimates of 24,000 and 16,000. The design
   measures 10,294 and 26,151 synthesized cells, within both.
 * The released testbench reads its cases from ``build/eco/src/tests/cases/``,
-  the copy of the sources that the ECO stage makes. Every bench and sign-off
-  run needs that copy first, and the path can change only with a testbench
-  release.
+  an unpatched copy of the sources that ``make eco-sources`` makes. Every
+  bench and sign-off run of the released design needs that copy first. The
+  bench patch of release 1.4 reads its cases beside its own sources, which is
+  ``tests/cases/`` once the patch is folded in.
+* An acknowledge that rises on the first three ``reg_clk`` edges of a register
+  reset (review case E1) is described in 'Interface' but checked by no bench
+  run, because the testbench's requester drops its request at the reset
+  without reading ``reg_ack``. The testbench is patched, not rewritten, at
+  release 1.4, and the check is left for the next testbench release.
+* ``REVISION`` takes the word 0x023A, which a drop cause 7 would need.
 
 The random start states of release 1.2, where the testbench could stop on a
 partition assertion before the reset had acted, are closed at release 1.3:

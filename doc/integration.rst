@@ -10,9 +10,59 @@ is given in 'Interface', and the structure, floorplan and budgets in
 'Specification'.
 
 Every figure in this chapter comes from the release run of the release named
-with it (run records 'Release 1.1' and 'Release 1.3'), in which ``make
-signoff`` rebuilt both levels from a clean checkout and both passed sign-off
-with the release bars.
+with it (run records 'Release 1.1', 'Release 1.3' and 'Release 1.4'), in which
+``make signoff`` rebuilt both levels from a clean checkout and both passed
+sign-off with the release bars.
+
+Changes at release 1.4
+----------------------
+
+Release 1.4 adds the read-only register ``REVISION`` at word 0x023A, which
+reads 0x00000104. It is made in metal alone on the release 1.3 top: five spare
+cells of the register core and register port clusters are rewired, and no
+cell is added, removed, moved or resized. For chip integration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - change
+   * - register map
+     - ``REVISION`` at 0x023A (see 'Interface', section 'Registers'); every
+       other address reads as at release 1.3
+   * - pins
+     - none: ports, pin shapes, pin order and outline are those of release
+       1.3, which the ECO's sign-off holds in its frozen table
+   * - base layers
+     - none: every cell and fill cell of release 1.3 is in its place, so the
+       change needs new masks for the routing layers and vias only
+   * - partition
+     - none: the partition's layout, views and constraint set are those of
+       release 1.3
+   * - views
+     - the top's GDS, DEF, netlist, SPEF, abstract and timing views are
+       written again from the layout after the ECO
+   * - top's database
+     - taken from the ECO stage (``build/eco/6_route``)
+
+.. list-table:: Spare cells left in the strip after release 1.4
+   :header-rows: 1
+
+   * - clusters
+     - cells used
+     - cells unused
+   * - ``regcore``
+     - ``nor2_0``, ``nor2_1``, ``nand2_0``, ``xor2``
+     - 9 (``nand2_1``, ``aoi21``, ``oai21``, ``inv_0``, ``inv_1``, ``buf``,
+       ``flop``, ``tielo``, ``tiehi``)
+   * - ``regport``
+     - ``xor2``
+     - 12
+   * - the other 25 clusters of the strip, and the 20 of each partition
+     - none
+     - 13 each
+
+The ties of both clusters still drive the unused cells' inputs.
 
 Changes at release 1.3
 ----------------------

@@ -388,9 +388,13 @@ partner's first beat may be sampled at the fourth rising edge of ``clk`` after
 core reset starts is carried out again in full once it ends. An acknowledge that
 has been raised stays high with its read data until the request falls.
 
-A register reset returns the port to idle: ``reg_ack`` is low and no request is
-taken while ``reg_rst_n`` is low. A request that has not been acknowledged is
-abandoned, except that a group table write that has reached the core is finished
+A register reset returns the port to idle: no request is taken while
+``reg_rst_n`` is low, and ``reg_ack`` is low from the fourth ``reg_clk`` edge after
+``reg_rst_n`` falls. The reset reaches the register side through a two-flop
+synchronizer, so on the first three edges an acknowledge of an access that the
+core has finished can still rise, or stay high, with its read data. The
+requester must ignore ``reg_ack`` while ``reg_rst_n`` is low. A request that has
+not been acknowledged is abandoned, except that a group table write that has reached the core is finished
 in every replica. Nothing in the core domain is reset by it, and cells flow on.
 A request may be raised in the first ``reg_clk`` cycle after ``reg_rst_n`` has
 been sampled high.
@@ -443,9 +447,11 @@ register read does and never returns a partial value.
    * - ``rst_n`` alone, after the core has taken the access
      - the read is acknowledged with 0x00000104
    * - ``reg_rst_n`` alone
-     - the request is abandoned and not acknowledged
+     - the request is abandoned; an acknowledge may still rise with
+       0x00000104 on the first three ``reg_clk`` edges of the reset, and is
+       ignored
    * - both together
-     - the request is abandoned and not acknowledged
+     - as for ``reg_rst_n`` alone
    * - a read in the first ``reg_clk`` cycle after ``reg_rst_n`` is sampled
        high, or the first one after ``rst_n`` rises
      - acknowledged with 0x00000104

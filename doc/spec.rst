@@ -1336,6 +1336,9 @@ mapped blocks and at the ends of the space.
    * - 0x0300, 0x0800, 0x2000
      - 8
      - 7
+   * - 0x0400
+     - 9
+     - 8
    * - 0x0240, 0x0280, 0x1800, 0x4000, 0x8000
      - 11
      - 10
@@ -1381,9 +1384,10 @@ rebuild exactly. The script finds the nets by their function, not by name,
 and fails if the cells named in the plan do not fit the least decode, if a
 planned cell is not free, or if the registers whose next state the patch
 changes are not the read data bits that the value sets. The two clusters lie
-beside the read data registers (within 2 um of ``access_rdata[2]`` and 12 um
-of ``access_rdata[8]``), and the decode nets come from the drop counter read
-mux, 4 to 8 um away.
+beside the read data registers (within 2 um of ``access_rdata[2]`` and 14 um
+of ``access_rdata[8]``), and the drivers of the decode's terms (the drop
+counter read mux and ``access_addr[0]``) stand 12 to 24 um from the decode
+cells.
 
 .. list-table:: Nets of the change, half-perimeter of their cells as placed (build/eco/reports/spare_plan.txt)
    :header-rows: 1
