@@ -51,16 +51,16 @@ xbar_plane_eco,bench_unicast_window_end_ns,430.5
 xbar_plane_eco,bench_unicast_window_start_ns,147.6
 xbar_plane_eco,bench_window_end_ns,2114.7
 xbar_plane_eco,bench_window_start_ns,983.1
-xbar_plane_eco,cell_area_um2,5018.42
+xbar_plane_eco,cell_area_um2,5068.42
 xbar_plane_eco,core_area_um2,26136.9
 xbar_plane_eco,die_area_um2,81411.5
 xbar_plane_eco,excepted_endpoints,344
 xbar_plane_eco,exceptions,16
-xbar_plane_eco,hold_slack_ns,0.010068
+xbar_plane_eco,hold_slack_ns,0.009101
 xbar_plane_eco,max_delays_ns,29.886
 xbar_plane_eco,period_ns,0.943
-xbar_plane_eco,power_mw,156.692
-xbar_plane_eco,setup_slack_ns,0.003601
-xbar_plane_eco,synth_cells,25043
+xbar_plane_eco,power_mw,156.47
+xbar_plane_eco,setup_slack_ns,0.02528
+xbar_plane_eco,synth_cells,26136
 xbar_plane_eco,timed_endpoints,27548
-xbar_plane_eco,wire_length_um,705822
+xbar_plane_eco,wire_length_um,691359
