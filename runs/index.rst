@@ -398,3 +398,20 @@ Area is the standard cell area, fill and taps aside. All runs use 4 threads.
      - 135
      - pass
      - 5,068
+   * - eco-02-revision, first run
+     - ECO stage, stopped at the first edit (spare cells held)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 5,068
+   * - eco-02-revision
+     - metal-only ECO, sign-off of the top after the ECO, PASS (run table
+       renewed); equivalence PASS; 14 nets rerouted
+     - +25.3
+     - 0
+     - +9.1
+     - not recorded
+     - 0 (router), pass
+     - 5,068

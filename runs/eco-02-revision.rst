@@ -1,0 +1,101 @@
+Release 1.4 ECO: REVISION on spare cells
+========================================
+
+``REVISION`` (0x023A, reads 0x00000104) was added to the routed release 1.3
+top in metal alone, by the stage and plan in 'Specification', section
+'Release 1.4 ECO'. Every run used 4 threads on the release 1.3 top that the
+released scripts rebuilt in the same build folder (its sign-off there gave
+SIGNOFF PASS with the release bars and the figures of release 1.3). Excerpts
+of the reports are in ``runs/eco-02-revision.txt``.
+
+Plan and result
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan
+     - result
+   * - registers whose next state changes
+     - ``access_rdata[2]``, ``access_rdata[8]``
+     - the same two (equivalence listing)
+   * - decode terms of 0x023A, 2-input gates
+     - 4, 3
+     - 4, 3
+   * - spare cells used
+     - 5 (``spare_regcore_nor2_0``, ``nand2_0``, ``nor2_1``, ``xor2``,
+       ``spare_regport_xor2``)
+     - 5, the same
+   * - cells added, removed, moved, resized
+     - 0
+     - 0, 0, 0, 0 (frozen check)
+   * - nets rerouted
+     - 14 (5 new, 6 tapped, 3 ties)
+     - 14 (goal at most 28)
+
+The first run of the layout stage stopped at the first edit, because the
+spare cells and their tie nets carry ``dont_touch`` from placement and the
+database refuses to change their connections. The stage now clears the flag
+on each cell and net that it edits and sets it again afterwards (see the tool
+notes in ``tools/``). The second run routed the 14 nets with 2 violations
+after the first pass of the router and none after the second, and the
+antenna check found none.
+
+The mapping script and the proof were each seen to fail once on a bad input.
+A plan that put a NAND2 in place of the XOR2 of bit 8 stopped the script
+(``spare_regport_nand2_0 is NAND2x1_ASAP7_75t_R, not an exclusive OR``), and
+so did the plan run on the layout after the ECO, whose cells are no longer
+free. A copy of the ECO's netlist with bit 8's XOR2 on the middle decode net
+failed the equivalence proof (``NOT-EQUIVALENT``). The floorplan check fails
+on a layout with a used spare that the ECO's plan does not name (self-test
+case ``plane-spare-unlisted``).
+
+Before and after
+----------------
+
+Both columns are full sign-off runs of the top in this build folder, release
+1.3 with the release bars and the top after the ECO with ``--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 top
+     - after the ECO
+   * - verdict
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+   * - setup at SS, functional mode (table address path)
+     - +25.33 ps
+     - +25.28 ps
+   * - hold at FF
+     - +9.09 ps
+     - +9.10 ps
+   * - shift mode setup at SS
+     - +5.416 ns
+     - +5.416 ns
+   * - workload power of the plane, TT
+     - 156.470 mW
+     - 156.470 mW
+   * - static IR drop of the top (worst rail)
+     - 1.61%
+     - 1.61%
+   * - placed cells, wire length
+     - 37,432, 691,277 um
+     - 37,432, 691,359 um
+
+The worst setup path moved by 0.05 ps, and the cause
+was not traced in this run. The reviewer's
+OpenSTA runs ('Design review', section 'Review of the REVISION ECO') give the
+changed read data paths +73.3 and +85.5 ps of setup after the ECO.
+
+Not done
+--------
+
+The release run from a clean checkout (``make signoff
+SIGNOFF_FLAGS=--release`` on a fresh clone) was started and stopped before
+its first sign-off, so release 1.4 is not released. The ECO's checks (flat
+timing, scan shift, floorplan, SLVT and IR on the top after the ECO), the
+ECO's views and ``make handoff`` were not run. Gate-level simulation of the
+bench and the mutant draw ran inside the sign-off run above.
