@@ -7,6 +7,8 @@ import re
 import sys
 from pathlib import Path
 
+from check_floorplan import CannotRun, tcl_words as floorplan_words
+
 
 class PlanError(Exception):
     pass
@@ -20,25 +22,10 @@ def fail(message):
 # plan
 
 def tcl_words(text):
-    words, at = [], 0
-    while at < len(text):
-        if text[at].isspace():
-            at += 1
-        elif text[at] == "{":
-            depth, start = 1, at + 1
-            while depth:
-                at += 1
-                if at >= len(text):
-                    raise PlanError("unbalanced braces in the plan")
-                depth += {"{": 1, "}": -1}.get(text[at], 0)
-            words.append(text[start:at])
-            at += 1
-        else:
-            start = at
-            while at < len(text) and not text[at].isspace():
-                at += 1
-            words.append(text[start:at])
-    return words
+    try:
+        return floorplan_words(text, "the plan")
+    except CannotRun as error:
+        raise PlanError(str(error))
 
 
 def read_plan(path):
