@@ -90,12 +90,16 @@ was not traced in this run. The reviewer's
 OpenSTA runs ('Design review', section 'Review of the REVISION ECO') give the
 changed read data paths +73.3 and +85.5 ps of setup after the ECO.
 
+The project's checks on the top after the ECO (``make eco-checks``) passed in
+the same build folder: flat timing of both levels in both modes at SS and FF,
+scan shift through the partition's 4 chains and the top's 5 on the ECO's
+netlist, the floorplan check of both levels (the top's with 5 spare cells
+used as the plan lists and 27 of 27 clusters complete), SLVT and IR.
+
 Not done
 --------
 
 The release run from a clean checkout (``make signoff
 SIGNOFF_FLAGS=--release`` on a fresh clone) was started and stopped before
-its first sign-off, so release 1.4 is not released. The ECO's checks (flat
-timing, scan shift, floorplan, SLVT and IR on the top after the ECO), the
-ECO's views and ``make handoff`` were not run. Gate-level simulation of the
-bench and the mutant draw ran inside the sign-off run above.
+its first sign-off, so release 1.4 is not released. The ECO's views and
+``make handoff`` were not run.
