@@ -85,8 +85,20 @@ Both columns are full sign-off runs of the top in this build folder, release
      - 37,432, 691,277 um
      - 37,432, 691,359 um
 
-The worst setup path moved by 0.05 ps, and the cause
-was not traced in this run. The reviewer's
+The worst setup path lost 0.05 ps on its launch side. Its input delay counts
+from the clock pin of ``g_output[0].u_lane``'s flops, which the tree reaches
+through ``clknet_4_0_0_clk``. That net's route is unchanged, but the rerouted
+decode net ``_08344_`` now crosses it on M5 under its M6 trunk, and
+``make eco-coupling`` on the clock nets of the path finds 0.093 fF of new
+coupling to it and 0.037 fF more in all (20.288 to 20.325 fF). The reference
+pin's arrival rose by about 0.05 ps (290.5 to 290.6 ps as the report rounds it). Every other clock net of
+the path and the data path's own nets kept their capacitance within 0.005 fF.
+Hold at FF gained 0.016 ps in the same way. The worst hold path's input delay
+counts from a flop on ``clknet_leaf_2_reg_clk``, and the tie net
+``spare_regport_lo``, rerouted when ``spare_regport_xor2`` left it, now
+couples 0.082 fF to that leaf net against 0.035 fF before. The data nets of
+both paths kept their capacitance. The lines are in
+``runs/eco-02-revision.txt``. The reviewer's
 OpenSTA runs ('Design review', section 'Review of the REVISION ECO') give the
 changed read data paths +73.3 and +85.5 ps of setup after the ECO.
 
