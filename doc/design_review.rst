@@ -557,9 +557,12 @@ and core of the patched RTL under a register reset.
      - 'Interface', section 'Resets', states the three ``reg_clk`` edges on
        which an acknowledge can still rise and that the requester ignores it
        while ``reg_rst_n`` is low; the RTL is not changed in a metal-only ECO
-     - the reviewer's simulation; the testbench's requester drops
-       ``reg_req`` at the reset without reading ``reg_ack``, so no bench run
-       checks the window (open item)
+     - the testbench of the bench patch checks that every acknowledge on
+       the first three edges of a register reset during a read of
+       ``REVISION`` carries 0x00000104, and the resets and readwait runs fail
+       if none came (41 and 2 came in the release 1.4 sign-off); the
+       released check that ``reg_ack`` is low from the fourth edge runs as
+       before
    * - E2
      - The ranking covers 26 words, the table in the plan listed 25 and left
        out 0x0400 (9 terms, 8 gates).
@@ -633,11 +636,6 @@ Nothing fails sign-off at either level. These points stay open at release:
   bench and sign-off run of the released design needs that copy first. The
   bench patch of release 1.4 reads its cases beside its own sources, which is
   ``tests/cases/`` once the patch is folded in.
-* An acknowledge that rises on the first three ``reg_clk`` edges of a register
-  reset (review case E1) is described in 'Interface' but checked by no bench
-  run, because the testbench's requester drops its request at the reset
-  without reading ``reg_ack``. The testbench is patched, not rewritten, at
-  release 1.4, and the check is left for the next testbench release.
 * ``REVISION`` takes the word 0x023A, which a drop cause 7 would need.
 
 The random start states of release 1.2, where the testbench could stop on a

@@ -24,7 +24,51 @@ diff -ru a/model/xbar_model.py b/model/xbar_model.py
 diff -ru a/tb/xbar_tb.sv b/tb/xbar_tb.sv
 --- a/tb/xbar_tb.sv
 +++ b/tb/xbar_tb.sv
-@@ -739,7 +739,7 @@
+@@ -65,6 +65,8 @@
+   localparam int RESET_BOTH = 2;
+ 
+   localparam logic [15:0] LIMIT_BASE = 16'h0100;
++  localparam logic [15:0] REVISION_ADDRESS = 16'h023A;
++  localparam logic [31:0] REVISION = 32'h0000_0104;
+ 
+   real period_ns = 0.943;
+   string test;
+@@ -232,6 +234,8 @@
+   logic [31:0] rdata_before = '0;
+   int reg_low_edges = 0;
+   int reg_high_edges = 0;
++  bit revision_reset = 1'b0;
++  int revision_window_acks = 0;
+ 
+   always @(posedge reg_clk) begin
+     if (!reg_rst_n) begin
+@@ -244,6 +248,17 @@
+     if (reg_low_edges >= REG_RESET_SETTLE && reg_ack !== 1'b0)
+       fail($sformatf("reg_ack %b at reg_clk edge %0d of the register reset", reg_ack, reg_low_edges));
+     if (reg_high_edges > 0 && reg_low_edges == 0 && $isunknown(reg_ack)) fail("reg_ack unknown after the register reset");
++
++    // An acknowledge can still come on the first edges of a register reset, because the reset
++    // passes a synchronizer. The requester holds reg_addr and reg_we after its last access.
++    if (reg_low_edges == 1) revision_reset = !reg_we && reg_addr == REVISION_ADDRESS;
++    if (revision_reset && reg_low_edges >= 1 && reg_low_edges < REG_RESET_SETTLE && reg_ack !== 1'b0) begin
++      revision_window_acks++;
++      if (reg_ack !== 1'b1 || reg_rdata !== REVISION)
++        fail($sformatf("REVISION read acknowledged with %08h (reg_ack %b) on reg_clk edge %0d of a register reset, expected %08h",
++                       reg_rdata, reg_ack, reg_low_edges, REVISION));
++    end
++
+     if (reg_high_edges >= 3) begin
+       if (ack_before && !reg_ack && req_before && reg_req)
+         fail("reg_ack fell while reg_req was still high");
+@@ -731,6 +746,7 @@
+     logic [31:0] rdata;
+     bit acknowledged;
+     bit had_work [PORTS];
++    bit revision_window_wanted;
+     int opcode;
+     int flags;
+     int position;
+@@ -739,10 +755,11 @@
      if (!$value$plusargs("test=%s", test)) test = "workload";
      load(test);
      if (script[0][7:0] != 8'(OP_SETUP)) begin
@@ -33,6 +77,20 @@ diff -ru a/tb/xbar_tb.sv b/tb/xbar_tb.sv
        $finish;
      end
      watchdog_cycles = int'(script[2]);
++    revision_window_wanted = script[3] != 0;
+ 
+     // power-on reset of both domains
+     fork
+@@ -920,6 +937,9 @@
+ 
+     for (int i = 0; i < PORTS; i++)
+       $display("BENCH input %0d sent %0d cells", i, sent_count[i]);
++    $display("BENCH %0d acknowledges of REVISION reads on the first reg_clk edges of a register reset", revision_window_acks);
++    if (revision_window_wanted && revision_window_acks == 0)
++      fail("no acknowledge of a REVISION read on the first reg_clk edges of a register reset, so none was checked");
+     if (failures == 0) $display("BENCH PASS");
+     else $display("BENCH FAIL %0d checks failed in test %s", failures, test);
+     $finish;
 diff -ru a/tb/xbar_tb_pkg.sv b/tb/xbar_tb_pkg.sv
 --- a/tb/xbar_tb_pkg.sv
 +++ b/tb/xbar_tb_pkg.sv
@@ -483,6 +541,15 @@ diff -ru a/tests/cases/readback_script.hex b/tests/cases/readback_script.hex
 diff -ru a/tests/cases/readwait_script.hex b/tests/cases/readwait_script.hex
 --- a/tests/cases/readwait_script.hex
 +++ b/tests/cases/readwait_script.hex
+@@ -2,7 +2,7 @@
+ 000000000000003f
+ 0000000000000000
+ 000000000001d4c0
+-0000000000000000
++0000000000000001
+ 88a9457a00000001
+ 0000000000000000
+ 0000000000000000
 @@ -635,6 +635,54 @@
  0000000000000000
  0000000000000000
@@ -568,6 +635,15 @@ diff -ru a/tests/cases/regreset_script.hex b/tests/cases/regreset_script.hex
 diff -ru a/tests/cases/resets_script.hex b/tests/cases/resets_script.hex
 --- a/tests/cases/resets_script.hex
 +++ b/tests/cases/resets_script.hex
+@@ -2,7 +2,7 @@
+ 000000000000003f
+ 0000000000000000
+ 0000000000013880
+-0000000000000000
++0000000000000001
+ 7c6e099300000001
+ 0000000000000000
+ 0000000000000000
 @@ -199,6 +199,38 @@
  0000000800000008
  0000000000000010
@@ -640,7 +716,19 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
  
  class Record:
      def __init__(self, port, phase, header, data, **options):
-@@ -270,6 +282,7 @@
+@@ -151,6 +163,11 @@
+         self.script.append([opcode | flags << 8 | address << 16 | data << 32,
+                             expect | alternative << 32, a, b])
+ 
++    # The run fails unless an acknowledge comes on the first edges of a register reset during a read
++    # of REVISION, so that the bench's check of its read data is not left idle.
++    def expect_revision_window(self):
++        self.script[0][3] = 1
++
+     def write(self, address, data, flags=0, a=0, b=0):
+         self.command(WRITE, flags, address, data, a=a, b=b)
+         if not flags & (TRACKED | INTERRUPT):
+@@ -270,6 +287,7 @@
  
  def limit():
      case = Case("limit", 5, 40000)
@@ -648,7 +736,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
      groups = case.table([0, 1])
      case.command(SPURIOUS, a=6, b=3)
      case.command(SPURIOUS, a=2, b=1)
-@@ -280,6 +293,7 @@
+@@ -280,6 +298,7 @@
      case.command(IDLE, a=200)
      for output, value in ((0, 3), (1, 12), (2, 1), (3, 31), (6, 0)):
          case.write(LIMIT_BASE + output, value)
@@ -656,7 +744,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
      case.command(IDLE, a=400)
      for output, value in ((1, 2), (3, 4), (0, 8), (6, 5), (2, 0xFFFFFFE9)):
          case.write(LIMIT_BASE + output, value)
-@@ -300,10 +314,12 @@
+@@ -300,10 +319,12 @@
          case.read(LIMIT_BASE + output)
      unused = (LIMIT_BASE + 8, LIMIT_BASE + 0x10, LIMIT_BASE + 0x80, 0x0300, 0x0500, 0x1000, 0x1100,
                0x8100, DROP_BASE + 8 * CAUSES, DROP_BASE + 0x40, DROP_BASE + 0x100)
@@ -670,7 +758,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
          case.read(address)
      for address in [GROUP_BASE, GROUP_BASE + 1] + [LIMIT_BASE + output for output in range(PORTS)]:
          case.read(address)
-@@ -328,7 +344,7 @@
+@@ -328,7 +349,7 @@
  
  
  def regreset():
@@ -679,7 +767,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
      limit_value, group_word, group_value = 5, 10, 0x5A3C9617
      case.write(GROUP_BASE + group_word, group_value)
      case.write(GROUP_BASE + group_word + 1, 0x01020408)
-@@ -340,6 +356,9 @@
+@@ -340,6 +361,9 @@
      case.command(SWEEP, RESTORE, GROUP_BASE + group_word + 1, 0x80402010, expect=0x80402010,
                   a=CORE | WRITE_ACCESS, b=0x01020408)
      case.plane.write(GROUP_BASE + group_word + 1, 0x80402010)
@@ -689,7 +777,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
      case.plane.reset_core()
      case.read(GROUP_BASE + group_word)
      case.read(GROUP_BASE + group_word + 1)
-@@ -642,6 +661,19 @@
+@@ -642,6 +666,20 @@
      case.command(REG_RESET, FIRST_ACCESS | DURING, LIMIT_BASE + 6, 3, expect=8, a=8)
      case.plane.reset_core()
      case.command(CORE_RESET, FIRST_ACCESS, LIMIT_BASE + 4, expect=8, a=16)
@@ -704,12 +792,13 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
 +    case.command(CORE_RESET, DURING, REVISION_ADDRESS, expect=REVISION, a=64)
 +    case.command(SWEEP, 0, REVISION_ADDRESS, 0, expect=REVISION, a=REGISTER | 2 << 16)
 +    case.command(SWEEP, 0, REVISION_ADDRESS, 0, expect=REVISION, a=BOTH | 2 << 16)
++    case.expect_revision_window()
 +    case.plane.reset_core()
 +    case.read(REVISION_ADDRESS)
      backlog(case, 12, groups, 0.25, range(1, 9))
      case.release()
      case.drain()
-@@ -692,6 +724,14 @@
+@@ -692,6 +730,14 @@
      for address in aliases:
          case.read(address)
  
@@ -724,7 +813,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
      # A group write meets both resets while the replicas of some inputs wait for their streams, so
      # only the others take it. Each word is held back on the inputs with one bit of their number
      # set, which gives every replica its own set of old and new words.
-@@ -721,7 +761,8 @@
+@@ -721,7 +767,8 @@
      address = replica_address(5, differing[0])
      case.command(CORE_RESET, FIRST_ACCESS, address, expect=case.plane.read(address), a=16)
  
@@ -734,7 +823,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
      groups = [group for group in range(4 * WORDS) if group != empty]
      for port in range(PORTS):
          for group in range(4 * differing[0], 4 * (differing[-1] + 1)):
-@@ -733,6 +774,8 @@
+@@ -733,6 +780,8 @@
      for word in range(WORDS):
          for replica in range(PORTS):
              case.read(replica_address(replica, word))
@@ -743,7 +832,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
      case.drain()
      case.read_drops()
      case.save()
-@@ -839,6 +882,16 @@
+@@ -839,6 +888,17 @@
          address = replica_address(kind + 3, word[kind + 3])
          case.command(SWEEP, 0, address, 0, expect=case.plane.read(address), a=kind | step << 16)
      case.read_drops([BUSY])
@@ -757,6 +846,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
 +        case.command(READ, flags, REVISION_ADDRESS, expect=REVISION,
 +                     a=ABANDONED if flags & INTERRUPT else 0, b=delay)
 +        case.read(REVISION_ADDRESS)
++    case.expect_revision_window()
      case.save()
  
  

@@ -108,6 +108,30 @@ scan shift through the partition's 4 chains and the top's 5 on the ECO's
 netlist, the floorplan check of both levels (the top's with 5 spare cells
 used as the plan lists and 27 of 27 clusters complete), SLVT and IR.
 
+Register reset window
+---------------------
+
+Review case E1 (an acknowledge on the first three ``reg_clk`` edges of a
+register reset) had no bench check, so the bench patch gained one. On those
+edges, during a read of ``REVISION``, every acknowledge must come with
+0x00000104, and the resets and readwait runs fail if none came at all. At
+sign-off's seed the resets run met 41 such acknowledges and readwait 2, every
+one with 0x00000104, and the counts stayed between 42 and 45 and at 2 over
+eight other seeds. The other ten runs and their figures are unchanged, and the
+released bench passes all 12 runs on the patched RTL.
+
+Both parts of the check were seen to fail. A scratch copy of the register
+port that cut the read data to its low byte while the register reset's first
+synchronizer stage was low failed resets 9 times and readwait once
+(``REVISION read acknowledged with 00000004 (reg_ack 1) on reg_clk edge 3 of
+a register reset, expected 00000104``), where the earlier bench patch passed
+every run. Cases generated without the resets during a ``REVISION`` read
+failed both runs with ``no acknowledge of a REVISION read on the first
+reg_clk edges of a register reset, so none was checked``. With the new patch,
+sign-off's bench check passed 16 of 16 items, coverage stayed at 100% of lines
+and branches (432 and 186), and the mutant check caught 28 of 30 and 19 of 20
+with the same three survivors.
+
 Not done
 --------
 
