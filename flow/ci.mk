@@ -71,14 +71,17 @@ RELEASE_CHECKS = \
   "check-slvt PLANE_SLVT_INPUT=$(PLANE_FINAL)/$(PLANE).def" \
   "check-ir"
 
-.PHONY: release-checks
-release-checks:
-	@failed=0; \
-	for check in $(RELEASE_CHECKS); do \
+# $(call run_checks,TARGET,CHECKS)
+run_checks = failed=0; \
+	for check in $(2); do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "== failed: $$check"; }; \
 	done; \
-	if [ $$failed -ne 0 ]; then echo "release-checks: $$failed checks failed"; exit 1; fi
+	if [ $$failed -ne 0 ]; then echo "$(1): $$failed checks failed"; exit 1; fi
+
+.PHONY: release-checks
+release-checks:
+	+@$(call run_checks,release-checks,$(RELEASE_CHECKS))
 
 # hand-off views of both levels in one folder, a sub-folder a level
 HANDOFF = $(BUILD)/handoff

@@ -204,12 +204,7 @@ ECO_CHECKS = \
 
 .PHONY: eco-checks
 eco-checks:
-	@failed=0; \
-	for check in $(ECO_CHECKS); do \
-	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "== failed: $$check"; }; \
-	done; \
-	if [ $$failed -ne 0 ]; then echo "eco-checks: $$failed checks failed"; exit 1; fi
+	+@$(call run_checks,eco-checks,$(ECO_CHECKS))
 
 # views of the top after the ECO, each corner in a session of its own, as for the released top
 ECO_VIEWS = $(ECO_DIR)/views
