@@ -193,7 +193,8 @@ handoff: $(HANDOFF)/MANIFEST
 
 # the small pictures of the routed levels that the documents show
 .PHONY: pictures
-pictures: $(HANDOFF_TOP_FINAL)/route.png $(PART_FINAL)/route.png
+pictures: $(HANDOFF_TOP_FINAL)/route.png $(PART_FINAL)/route.png $(ECO_FINAL)/eco_area.png
 	@mkdir -p doc/images
 	convert $(HANDOFF_TOP_FINAL)/route.png -resize 1000x doc/images/xbar_plane_route.png
+	convert $(ECO_FINAL)/eco_area.png -resize 1000x doc/images/xbar_plane_eco_area.png
 	convert $(PART_FINAL)/route.png -resize 600x doc/images/xbar_part_route.png

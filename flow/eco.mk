@@ -159,6 +159,18 @@ $(ECO_FINAL)/route.png: $(ECO_FINAL)/$(PLANE).def flow/plane/picture.tcl
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(ECO_DIR) PLANE_PART_ABSTRACT=$(PLANE_PART_ABSTRACT) PICTURE_DEF=$< \
 	  PICTURE=$@ PICTURE_ROUTING=1 openroad -no_splash -exit flow/plane/picture.tcl > $(ECO_LOGS)/route_picture.log 2>&1
 
+# the ECO's corner of the strip, in um, with the nets and spare cells of its plan
+ECO_PICTURE_AREA = 250 0 300 40
+plan_names = python3 -c 'import json, sys; print(" ".join(item[sys.argv[2]] for item in json.load(open(sys.argv[1]))[sys.argv[3]]))'
+
+$(ECO_FINAL)/eco_area.png: $(ECO_FINAL)/$(PLANE).def $(ECO_DIR)/spare_plan.json flow/plane/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen PLANE_PART_ABSTRACT=$(PLANE_PART_ABSTRACT) PICTURE_DEF=$< PICTURE=$@ \
+	  PICTURE_AREA="$(ECO_PICTURE_AREA)" \
+	  PICTURE_NETS="$$($(plan_names) $(ECO_DIR)/spare_plan.json net nets)" \
+	  PICTURE_CELLS="$$($(plan_names) $(ECO_DIR)/spare_plan.json cell cells)" \
+	  openroad -no_splash -exit flow/plane/eco_picture.tcl > $(ECO_LOGS)/eco_picture.log 2>&1 \
+	  || (tail -20 $(ECO_LOGS)/eco_picture.log; exit 1)
+
 .PHONY: eco-final eco-gds
 eco-final: $(ECO_FINAL)/$(PLANE).def $(ECO_FINAL)/route.png
 eco-gds: $(ECO_FINAL)/$(PLANE).gds
