@@ -1453,6 +1453,13 @@ The ECO's netlist is proved equal to the patched RTL by the equivalence tool
 inputs held at 0. The unused spare cells stay tied, and the floorplan check
 counts used and unused cells in each cluster against the plan.
 
+.. figure:: images/xbar_plane_eco_area.png
+   :width: 600
+
+   The strip from x = 250 to 300 um and y = 0 to 40 um after the ECO, with
+   the new and tapped nets and the five spare cells highlighted (``make
+   pictures``, from the top after the ECO).
+
 Release 1.2 ECO
 ~~~~~~~~~~~~~~~
 
