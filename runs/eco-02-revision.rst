@@ -132,10 +132,10 @@ sign-off's bench check passed 16 of 16 items, coverage stayed at 100% of lines
 and branches (432 and 186), and the mutant check caught 28 of 30 and 19 of 20
 with the same three survivors.
 
-Not done
---------
+Release run
+-----------
 
-The release run from a clean checkout (``make signoff
-SIGNOFF_FLAGS=--release`` on a fresh clone) was started and stopped before
-its first sign-off, so release 1.4 is not released. The ECO's views and
-``make handoff`` were not run.
+A first release run from a clean checkout was started in this run and stopped
+before its first sign-off. The release run that followed, with the bench check
+above, is in run record 'Release 1.4': it passed with the release bars and
+built the ECO's views and the hand-off set.

@@ -132,6 +132,15 @@ Area is the standard cell area, fill and taps aside. All runs use 4 threads.
      - 168
      - pass
      - 2,822
+   * - release-1.4
+     - clean checkout at 0718205, full sign-off with the release bars, PASS
+       (record check equal)
+     - +47.6
+     - 0
+     - +13.0
+     - 168
+     - pass
+     - 2,822
 
 .. list-table:: Top ``xbar_plane``
    :header-rows: 1
@@ -414,4 +423,14 @@ Area is the standard cell area, fill and taps aside. All runs use 4 threads.
      - +9.1
      - not recorded
      - 0 (router), pass
+     - 5,068
+   * - release-1.4
+     - clean checkout at 0718205, sign-off of the top after the ECO with the
+       release bars, PASS (frozen table and record check pass); flat timing,
+       scan shift and own checks PASS
+     - +25.3
+     - 0
+     - +9.1
+     - not recorded
+     - pass
      - 5,068
