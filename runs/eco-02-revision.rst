@@ -135,7 +135,7 @@ with the same three survivors.
 Release run
 -----------
 
-A first release run from a clean checkout was started in this run and stopped
-before its first sign-off. The release run that followed, with the bench check
+A first release run from a clean checkout was stopped before its first
+sign-off. The release run that followed, with the bench check
 above, is in run record 'Release 1.4': it passed with the release bars and
 built the ECO's views and the hand-off set.
