@@ -164,7 +164,8 @@ ECO_PICTURE_AREA = 250 0 300 40
 plan_names = python3 -c 'import json, sys; print(" ".join(item[sys.argv[2]] for item in json.load(open(sys.argv[1]))[sys.argv[3]]))'
 
 $(ECO_FINAL)/eco_area.png: $(ECO_FINAL)/$(PLANE).def $(ECO_DIR)/spare_plan.json flow/plane/eco_picture.tcl
-	QT_QPA_PLATFORM=offscreen PLANE_PART_ABSTRACT=$(PLANE_PART_ABSTRACT) PICTURE_DEF=$< PICTURE=$@ \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ \
+	  PICTURE_LEFS="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(ECO_SPARE_LEFS) $(ASAP7)/lef/fakeram7_256x32.lef $(PLANE_PART_ABSTRACT)" \
 	  PICTURE_AREA="$(ECO_PICTURE_AREA)" \
 	  PICTURE_NETS="$$($(plan_names) $(ECO_DIR)/spare_plan.json net nets)" \
 	  PICTURE_CELLS="$$($(plan_names) $(ECO_DIR)/spare_plan.json cell cells)" \

@@ -1,10 +1,4 @@
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach lef [list \
-  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $platform/lef/fakeram7_256x32.lef \
-  $::env(PLANE_PART_ABSTRACT)] {
+foreach lef $::env(PICTURE_LEFS) {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
