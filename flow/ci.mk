@@ -9,9 +9,21 @@ $(PART_DIR)/2_floorplan.def: $(PART_DIR)/2_floorplan.odb flow/ci/def.tcl
 .PHONY: ci ci-sources ci-early ci-floorplan
 ci: doc ci-sources bench-random-start part-ci ci-early ci-floorplan check-selftest
 
+# The three runs are independent and mostly mutant simulation, so they run side by side, each
+# with its own output folder and its log printed whole when it ends.
+CI_SOURCES_RUNS = ci-sources-part ci-sources-plane ci-sources-eco
+
 ci-sources: macro-views eco-sources
+	+$(MAKE) --no-print-directory -j 3 --output-sync=target $(CI_SOURCES_RUNS)
+
+.PHONY: $(CI_SOURCES_RUNS)
+ci-sources-part:
 	signoff run signoff/xbar_part.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/xbar_part -j $(THREADS)
+
+ci-sources-plane:
 	signoff run signoff/xbar_plane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/xbar_plane -j $(THREADS)
+
+ci-sources-eco:
 	signoff run signoff/xbar_plane_eco.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/xbar_plane_eco -j $(THREADS)
 
 ci-early: macro-views part-views $(PART_DIR)/5_place.def $(PLANE_SYNTH)/$(PLANE).v
