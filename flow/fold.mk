@@ -1,28 +1,56 @@
-# The read window of release 1.2 was a patch on a copy of rtl/ and is now written into it. Release
-# 1.2 is rebuilt here from its commit, in the build folder, to prove that the fold changed no logic.
-FOLD_RELEASE = 851fee9
-FOLD_DIR = $(BUILD)/fold
-FOLD_LOGS = $(FOLD_DIR)/logs
-FOLD_TREE = $(FOLD_DIR)/$(FOLD_RELEASE)/tree
-FOLD_SRC = $(FOLD_DIR)/$(FOLD_RELEASE)/src
+# REVISION came in at release 1.4 as a patch on a copy of rtl/, and release 1.5 writes it into rtl/
+# with its own value. Release 1.4 is rebuilt here from its commit, in the build folder, with that
+# value changed alone, to prove that the fold changed no other logic. Release 1.4 did not rebuild
+# the partition, so the partition netlist is proved against release 1.3's.
+FOLD_RELEASE = 0718205
+FOLD_NETLIST_RELEASE = 7170ce5
 
-# release 1.2 as committed
-$(FOLD_TREE)/extracted:
-	rm -rf $(FOLD_TREE)
-	mkdir -p $(FOLD_TREE)
-	git archive -o $(FOLD_TREE).tar $(FOLD_RELEASE) Makefile mk tools flow constraints rtl eco
-	tar -xf $(FOLD_TREE).tar -C $(FOLD_TREE)
+# FOLD_BAD=revision, operator or gate plants one fault on the release side, in a folder of its own,
+# so that each proof can be seen to fail
+$(if $(filter-out revision operator gate,$(FOLD_BAD)),$(error FOLD_BAD takes revision, operator or gate))
+FOLD_DIR = $(BUILD)/fold$(addprefix _,$(FOLD_BAD))
+FOLD_LOGS = $(FOLD_DIR)/logs
+
+# the value change and the planted faults
+FOLD_REVISION_EDIT = /localparam logic \[31:0\] REVISION =/s/32'h0000_0104/32'h0000_0105/
+FOLD_OPERATOR_EDIT = /assign push =/s/beat_end && beat_good/beat_end || beat_good/
+FOLD_GATE_EDIT = 0,/ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /
+
+# $(call fold_edit,FILE,SED SCRIPT) edits FILE in place and fails unless exactly one line changed
+define fold_edit
+	cp $(1) $(1).before
+	sed -i -e "$(2)" $(1)
+	diff $(1).before $(1) > $(1).diff || true
+	@if [ "$$(grep -c '^[<>]' $(1).diff)" != 2 ] || ! grep -qx '[0-9]*c[0-9]*' $(1).diff; then \
+	  cat $(1).diff; echo "$(1): the edit must change exactly one line"; exit 1; fi
+	rm $(1).before $(1).diff
+endef
+
+# released commits
+FOLD_PATHS_$(FOLD_RELEASE) = rtl eco
+FOLD_PATHS_$(FOLD_NETLIST_RELEASE) = Makefile mk tools flow constraints rtl
+
+$(FOLD_DIR)/%/extracted:
+	rm -rf $(FOLD_DIR)/$*
+	mkdir -p $(FOLD_DIR)/$*
+	git archive -o $(FOLD_DIR)/$*.tar $* $(FOLD_PATHS_$*)
+	tar -xf $(FOLD_DIR)/$*.tar -C $(FOLD_DIR)/$*
 	touch $@
 
-# its RTL with the read window patch applied, as its top was built
-$(FOLD_DIR)/$(FOLD_RELEASE)/src.stamp: FORCE $(FOLD_TREE)/extracted
-	$(call content_stamp,$@,$(FOLD_TREE)/rtl/*.sv $(FOLD_TREE)/eco/rtl.patch)
+# release 1.4 RTL with its patch applied and the release 1.5 value
+FOLD_TREE = $(FOLD_DIR)/$(FOLD_RELEASE)
+FOLD_SRC = $(FOLD_DIR)/src
 
-$(FOLD_SRC)/patched: $(FOLD_DIR)/$(FOLD_RELEASE)/src.stamp
+$(FOLD_DIR)/src.stamp: FORCE $(FOLD_TREE)/extracted
+	$(call content_stamp,$@,$(FOLD_TREE)/rtl/*.sv $(FOLD_TREE)/eco/rtl.patch flow/fold.mk)
+
+$(FOLD_SRC)/patched: $(FOLD_DIR)/src.stamp
 	rm -rf $(FOLD_SRC)
 	mkdir -p $(FOLD_SRC)
 	cp -r $(FOLD_TREE)/rtl $(FOLD_SRC)/
 	patch -d $(FOLD_SRC) -p1 -s --no-backup-if-mismatch < $(FOLD_TREE)/eco/rtl.patch
+	$(if $(filter revision,$(FOLD_BAD)),,$(call fold_edit,$(FOLD_SRC)/rtl/xbar_reg_core.sv,$(FOLD_REVISION_EDIT)))
+	$(if $(filter operator,$(FOLD_BAD)),$(call fold_edit,$(FOLD_SRC)/rtl/xbar_crosspoint.sv,$(FOLD_OPERATOR_EDIT)))
 	touch $@
 
 .PHONY: fold-sources
@@ -96,19 +124,25 @@ $(FOLD_PLANE)/pass: $(FOLD_PLANE)/release.v $(FOLD_PLANE)/current.v
 .PHONY: fold-equiv-plane
 fold-equiv-plane: $(FOLD_PLANE)/pass
 
-# partition netlist of release 1.2, from its own make rules, synthesis script and settings. Settings
-# on this make's command line would override the release's own, so they are not handed on.
-FOLD_NETLIST = $(FOLD_DIR)/part_netlist
-FOLD_RELEASE_NETLIST = $(FOLD_TREE)/build/part/1_synth/$(PART).v
+# Partition netlist of release 1.3, from its own make rules, synthesis script and settings.
+# Variables set on this make's command line also reach the environment, where they would fill the
+# release's own ?= settings, so they are taken off both MAKEFLAGS and the environment.
+FOLD_NETLIST_TREE = $(FOLD_DIR)/$(FOLD_NETLIST_RELEASE)
+FOLD_RELEASE_NETLIST = $(FOLD_NETLIST_TREE)/build/part/1_synth/$(PART).v
+FOLD_COMMAND_LINE = $(filter-out .%,$(foreach variable,$(.VARIABLES),$(if $(filter command line override,$(origin $(variable))),$(variable))))
 
-$(FOLD_RELEASE_NETLIST): FORCE $(FOLD_TREE)/extracted
-	MAKEFLAGS="$${MAKEFLAGS%%-- *}" $(MAKE) --no-print-directory -C $(FOLD_TREE) BUILD=build part-synth
+$(FOLD_RELEASE_NETLIST): FORCE $(FOLD_NETLIST_TREE)/extracted
+	env $(addprefix -u ,$(FOLD_COMMAND_LINE)) MAKEFLAGS="$${MAKEFLAGS%%-- *}" \
+	  $(MAKE) --no-print-directory -C $(FOLD_NETLIST_TREE) BUILD=build part-synth
+
+FOLD_NETLIST = $(FOLD_DIR)/part_netlist
 
 $(FOLD_NETLIST)/pass: $(FOLD_RELEASE_NETLIST) $(PART_SYNTH)/$(PART).v
 	@rm -f $@
 	rm -rf $(FOLD_NETLIST)
 	mkdir -p $(FOLD_NETLIST)/in $(FOLD_LOGS)
 	cp $(FOLD_RELEASE_NETLIST) $(FOLD_NETLIST)/in/reference.v
+	$(if $(filter gate,$(FOLD_BAD)),$(call fold_edit,$(FOLD_NETLIST)/in/reference.v,$(FOLD_GATE_EDIT)))
 	cp $(PART_SYNTH)/$(PART).v $(FOLD_NETLIST)/in/candidate.v
 	$(call equiv_netlist_job,$(FOLD_NETLIST),$(PART),clk,$(PART_SS_LIBS))
 	$(call EQUIV_RUN,$(FOLD_NETLIST)) > $(abspath $(FOLD_LOGS))/part_netlist.log 2>&1 \
