@@ -46,7 +46,7 @@
     ],
     "inc": [],
     "data": [
-      "build/eco/src/tests/cases/*.hex"
+      "tests/cases/*.hex"
     ],
     "seconds": 40,
     "plusargs": [

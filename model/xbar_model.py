@@ -1,3 +1,5 @@
+import pathlib
+
 PORTS = 8
 BEATS = 8
 CAUSES = 7
@@ -10,6 +12,21 @@ LIMIT_BASE = 0x0100
 DROP_BASE = 0x0200
 REPLICA_BASE = 0x1000
 WORDS = 256
+
+# release number that REVISION reads, kept in one file for the model and the bench
+REVISION_ADDRESS = 0x023A
+REVISION_FILE = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases" / "revision.hex"
+
+
+def read_revision(path):
+    words = [line.split("//")[0].strip() for line in path.read_text().splitlines()]
+    words = [word for word in words if word]
+    if len(words) != 1 or len(words[0]) != 8 or int(words[0], 16) == 0:
+        raise ValueError(f"{path} must hold one nonzero 32-bit word, not {words}")
+    return int(words[0], 16)
+
+
+REVISION = read_revision(REVISION_FILE)
 
 
 def crc16(header, beats):
@@ -90,6 +107,8 @@ class Plane:
         if DROP_BASE <= address < DROP_BASE + 8 * CAUSES:
             offset = address - DROP_BASE
             return self.drops[offset // 8][offset % 8]
+        if address == REVISION_ADDRESS:
+            return REVISION
         return 0
 
     # a table write whose window is open lets a cell see either mask

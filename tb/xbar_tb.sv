@@ -65,6 +65,12 @@ module xbar_tb;
   localparam int RESET_BOTH = 2;
 
   localparam logic [15:0] LIMIT_BASE = 16'h0100;
+  localparam logic [15:0] REVISION_ADDRESS = 16'h023A;
+
+  // a command with one of these bits of its third word set takes the release number in place of
+  // its expected read data (both choices) or of its write data (the complement)
+  localparam int REVISION_EXPECTED = 32;
+  localparam int REVISION_COMPLEMENT = 33;
 
   real period_ns = 0.943;
   string test;
@@ -232,6 +238,8 @@ module xbar_tb;
   logic [31:0] rdata_before = '0;
   int reg_low_edges = 0;
   int reg_high_edges = 0;
+  bit revision_reset = 1'b0;
+  int revision_window_acks = 0;
 
   always @(posedge reg_clk) begin
     if (!reg_rst_n) begin
@@ -244,6 +252,17 @@ module xbar_tb;
     if (reg_low_edges >= REG_RESET_SETTLE && reg_ack !== 1'b0)
       fail($sformatf("reg_ack %b at reg_clk edge %0d of the register reset", reg_ack, reg_low_edges));
     if (reg_high_edges > 0 && reg_low_edges == 0 && $isunknown(reg_ack)) fail("reg_ack unknown after the register reset");
+
+    // An acknowledge can still come on the first edges of a register reset, because the reset
+    // passes a synchronizer. The requester holds reg_addr and reg_we after its last access.
+    if (reg_low_edges == 1) revision_reset = !reg_we && reg_addr == REVISION_ADDRESS;
+    if (revision_reset && reg_low_edges >= 1 && reg_low_edges < REG_RESET_SETTLE && reg_ack !== 1'b0) begin
+      revision_window_acks++;
+      if (reg_ack !== 1'b1 || reg_rdata !== revision)
+        fail($sformatf("REVISION read acknowledged with %08h (reg_ack %b) on reg_clk edge %0d of a register reset, expected %08h",
+                       reg_rdata, reg_ack, reg_low_edges, revision));
+    end
+
     if (reg_high_edges >= 3) begin
       if (ack_before && !reg_ack && req_before && reg_req)
         fail("reg_ack fell while reg_req was still high");
@@ -731,6 +750,7 @@ module xbar_tb;
     logic [31:0] rdata;
     bit acknowledged;
     bit had_work [PORTS];
+    bit revision_window_wanted;
     int opcode;
     int flags;
     int position;
@@ -739,10 +759,12 @@ module xbar_tb;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     load(test);
     if (script[0][7:0] != 8'(OP_SETUP)) begin
-      fail($sformatf("no script for test %s in %s", test, CASES));
+      fail($sformatf("no script for test %s in %s", test, case_folder));
       $finish;
     end
     watchdog_cycles = int'(script[2]);
+    revision_window_wanted = script[3] != 0;
+    $display("BENCH REVISION expected as %08h from %s%s", revision, case_folder, REVISION_NAME);
 
     // power-on reset of both domains
     fork
@@ -755,6 +777,8 @@ module xbar_tb;
     forever begin
       for (int k = 0; k < COMMAND_WORDS; k++) command[k] = script[COMMAND_WORDS*position+k];
       position++;
+      if (command[2][REVISION_EXPECTED]) command[1] = {revision, revision};
+      if (command[2][REVISION_COMPLEMENT]) command[0][63:32] = ~revision;
       opcode = int'(command[0][7:0]);
       flags = int'(command[0][15:8]);
       case (opcode)
@@ -920,6 +944,9 @@ module xbar_tb;
 
     for (int i = 0; i < PORTS; i++)
       $display("BENCH input %0d sent %0d cells", i, sent_count[i]);
+    $display("BENCH %0d acknowledges of REVISION reads on the first reg_clk edges of a register reset", revision_window_acks);
+    if (revision_window_wanted && revision_window_acks == 0)
+      fail("no acknowledge of a REVISION read on the first reg_clk edges of a register reset, so none was checked");
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d checks failed in test %s", failures, test);
     $finish;

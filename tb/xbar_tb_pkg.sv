@@ -9,8 +9,15 @@ package xbar_tb_pkg;
   localparam int NO_WRITE = 255;
   localparam int NOT_ARRIVED = 1 << 30;
 
-  // sign-off runs the bench from the repository root on the patched copy of the sources
-  localparam string CASES = "build/eco/src/tests/cases/";
+  // The cases are read from tests/cases/ beside the tb/ folder that holds this file, so that a
+  // copy of the sources in the build folder reads its own. A bench compiled from the repository
+  // gets a relative name, and runs from the repository root.
+  localparam string SOURCE_NAME = "tb/xbar_tb_pkg.sv";
+  string case_folder = "";
+
+  // release number that REVISION reads, kept in the case folder for the bench and the model
+  localparam string REVISION_NAME = "revision.hex";
+  logic [31:0] revision = '0;
 
   // the plane may act on the first edges after rst_n falls, because the reset passes a synchronizer
   localparam int RESET_SETTLE = 6;
@@ -159,13 +166,32 @@ package xbar_tb_pkg;
     end
   endfunction
 
+  function automatic string folder_of_cases();
+    string source;
+    int root;
+    source = `__FILE__;
+    root = source.len() - SOURCE_NAME.len();
+    if (root < 0 || source.substr(root, source.len() - 1) != SOURCE_NAME) begin
+      fail($sformatf("bench source %s does not end in %s", source, SOURCE_NAME));
+      return "tests/cases/";
+    end
+    return {root == 0 ? "" : source.substr(0, root - 1), "tests/cases/"};
+  endfunction
+
   function automatic void load(string test);
     string name;
+    logic [31:0] revision_word [1];
     foreach (cells[k]) cells[k] = '0;
     foreach (script[k]) script[k] = '0;
-    name = {CASES, test, "_cells.hex"};
+    case_folder = folder_of_cases();
+    revision_word[0] = '0;
+    name = {case_folder, REVISION_NAME};
+    $readmemh(name, revision_word);
+    revision = revision_word[0];
+    if (revision == '0 || $isunknown(revision)) fail($sformatf("%s holds no release number", name));
+    name = {case_folder, test, "_cells.hex"};
     $readmemh(name, cells);
-    name = {CASES, test, "_script.hex"};
+    name = {case_folder, test, "_script.hex"};
     $readmemh(name, script);
     records = 0;
     offset[0] = 0;
@@ -174,7 +200,7 @@ package xbar_tb_pkg;
       records++;
     end
     if (offset[records] + 3 > CELL_WORDS || records == MAX_RECORDS - 1)
-      fail($sformatf("%s%s_cells.hex holds more cells than the bench takes", CASES, test));
+      fail($sformatf("%s%s_cells.hex holds more cells than the bench takes", case_folder, test));
     loaded = 1'b1;
   endfunction
 

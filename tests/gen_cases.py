@@ -7,8 +7,9 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 from xbar_model import (  # noqa: E402
-    BUSY, CAUSES, CRC, CUT, DROP_BASE, EMPTY_MASK, GROUP_BASE, LIMIT_BASE, NO_CREDIT, PORTS, STRAY,
-    WORDS, Plane, crc16, drop_address, is_multicast, replica_address,
+    BUSY, CAUSES, CRC, CUT, DROP_BASE, EMPTY_MASK, GROUP_BASE, LIMIT_BASE, NO_CREDIT, PORTS,
+    REPLICA_BASE, REVISION, REVISION_ADDRESS, STRAY, WORDS, Plane, crc16, drop_address,
+    is_multicast, replica_address,
 )
 
 CASES = ROOT / "tests" / "cases"
@@ -34,6 +35,11 @@ CORE_INTERRUPT = 128
 # an interrupted access that must not be acknowledged, beside its write index
 ABANDONED = 1 << 8
 
+# The bench puts the release number of tests/cases/revision.hex into a command that carries one of
+# these bits beside its other fields, so that no case holds the number.
+REVISION_EXPECTED = 1 << 32
+REVISION_COMPLEMENT = 1 << 33
+
 # measurement kinds and receiver modes
 THROUGHPUT, RATE, STALL, LINE_RATE = range(4)
 PROMPT, RANDOM_DELAY, HOLD = range(3)
@@ -41,6 +47,17 @@ PROMPT, RANDOM_DELAY, HOLD = range(3)
 # reset kinds of a sweep, and its access
 CORE, REGISTER, BOTH = range(3)
 WRITE_ACCESS = 1 << 8
+
+# Addresses around REVISION: its neighbours at the top of the drop window, and every address
+# that differs from it in one bit. Five of these are mapped (three drop counters, a group word and
+# a replica word) and read their own value.
+REVISION_NEIGHBOURS = sorted({0x0238, 0x0239, 0x023B, 0x023F}
+                             | {REVISION_ADDRESS ^ 1 << bit for bit in range(16)})
+
+
+def mapped(address):
+    return (address < LIMIT_BASE + PORTS or DROP_BASE <= address < DROP_BASE + 8 * CAUSES
+            or REPLICA_BASE <= address < REPLICA_BASE + WORDS * PORTS)
 
 
 class Record:
@@ -148,8 +165,19 @@ class Case:
     def command(self, opcode, flags=0, address=0, data=0, expect=0, alternative=None, a=0, b=0):
         if alternative is None:
             alternative = expect
+        if address == REVISION_ADDRESS and expect == alternative == REVISION:
+            expect = alternative = 0
+            a |= REVISION_EXPECTED
+        if address == REVISION_ADDRESS and data == ~REVISION & 0xFFFFFFFF:
+            data = 0
+            a |= REVISION_COMPLEMENT
         self.script.append([opcode | flags << 8 | address << 16 | data << 32,
                             expect | alternative << 32, a, b])
+
+    # The run fails unless an acknowledge comes on the first edges of a register reset during a read
+    # of REVISION, so that the bench's check of its read data is not left idle.
+    def expect_revision_window(self):
+        self.script[0][3] = 1
 
     def write(self, address, data, flags=0, a=0, b=0):
         self.command(WRITE, flags, address, data, a=a, b=b)
@@ -270,6 +298,7 @@ def stall():
 
 def limit():
     case = Case("limit", 5, 40000)
+    case.read(REVISION_ADDRESS)
     groups = case.table([0, 1])
     case.command(SPURIOUS, a=6, b=3)
     case.command(SPURIOUS, a=2, b=1)
@@ -280,6 +309,7 @@ def limit():
     case.command(IDLE, a=200)
     for output, value in ((0, 3), (1, 12), (2, 1), (3, 31), (6, 0)):
         case.write(LIMIT_BASE + output, value)
+    case.read(REVISION_ADDRESS)
     case.command(IDLE, a=400)
     for output, value in ((1, 2), (3, 4), (0, 8), (6, 5), (2, 0xFFFFFFE9)):
         case.write(LIMIT_BASE + output, value)
@@ -300,10 +330,12 @@ def limit():
         case.read(LIMIT_BASE + output)
     unused = (LIMIT_BASE + 8, LIMIT_BASE + 0x10, LIMIT_BASE + 0x80, 0x0300, 0x0500, 0x1000, 0x1100,
               0x8100, DROP_BASE + 8 * CAUSES, DROP_BASE + 0x40, DROP_BASE + 0x100)
+    unused += tuple(address for address in REVISION_NEIGHBOURS if not mapped(address))
     case.write(DROP_BASE + 3, 0x1234)
+    case.write(REVISION_ADDRESS, ~REVISION & 0xFFFFFFFF)
     for address in unused:
         case.write(address, 0xFFFFFFFF)
-    for address in (DROP_BASE + 3,) + unused:
+    for address in (DROP_BASE + 3, REVISION_ADDRESS) + unused:
         case.read(address)
     for address in [GROUP_BASE, GROUP_BASE + 1] + [LIMIT_BASE + output for output in range(PORTS)]:
         case.read(address)
@@ -328,7 +360,7 @@ def limit():
 
 
 def regreset():
-    case = Case("regreset", 6, 60000)
+    case = Case("regreset", 6, 70000)
     limit_value, group_word, group_value = 5, 10, 0x5A3C9617
     case.write(GROUP_BASE + group_word, group_value)
     case.write(GROUP_BASE + group_word + 1, 0x01020408)
@@ -340,6 +372,9 @@ def regreset():
     case.command(SWEEP, RESTORE, GROUP_BASE + group_word + 1, 0x80402010, expect=0x80402010,
                  a=CORE | WRITE_ACCESS, b=0x01020408)
     case.plane.write(GROUP_BASE + group_word + 1, 0x80402010)
+    case.command(SWEEP, 0, REVISION_ADDRESS, 0, expect=REVISION, a=CORE)
+    case.command(SWEEP, 0, REVISION_ADDRESS, ~REVISION & 0xFFFFFFFF, expect=REVISION,
+                 a=CORE | WRITE_ACCESS | 3 << 16)
     case.plane.reset_core()
     case.read(GROUP_BASE + group_word)
     case.read(GROUP_BASE + group_word + 1)
@@ -642,6 +677,20 @@ def resets():
     case.command(REG_RESET, FIRST_ACCESS | DURING, LIMIT_BASE + 6, 3, expect=8, a=8)
     case.plane.reset_core()
     case.command(CORE_RESET, FIRST_ACCESS, LIMIT_BASE + 4, expect=8, a=16)
+
+    # REVISION is a constant, and meets each reset as any other register does
+    case.command(REG_RESET, FIRST_ACCESS, REVISION_ADDRESS, expect=REVISION, a=8)
+    case.read(REVISION_ADDRESS)
+    case.plane.reset_core()
+    case.command(CORE_RESET, FIRST_ACCESS, REVISION_ADDRESS, expect=REVISION, a=16)
+    case.read(REVISION_ADDRESS)
+    case.plane.reset_core()
+    case.command(CORE_RESET, DURING, REVISION_ADDRESS, expect=REVISION, a=64)
+    case.command(SWEEP, 0, REVISION_ADDRESS, 0, expect=REVISION, a=REGISTER | 2 << 16)
+    case.command(SWEEP, 0, REVISION_ADDRESS, 0, expect=REVISION, a=BOTH | 2 << 16)
+    case.expect_revision_window()
+    case.plane.reset_core()
+    case.read(REVISION_ADDRESS)
     backlog(case, 12, groups, 0.25, range(1, 9))
     case.release()
     case.drain()
@@ -692,6 +741,14 @@ def readback():
     for address in aliases:
         case.read(address)
 
+    # REVISION ignores a write, and the addresses around it read their own value or zero
+    case.write(REVISION_ADDRESS, ~REVISION & 0xFFFFFFFF)
+    for address in REVISION_NEIGHBOURS:
+        if not mapped(address):
+            case.write(address, 0xFFFFFFFF)
+    for address in [REVISION_ADDRESS] + REVISION_NEIGHBOURS:
+        case.read(address)
+
     # A group write meets both resets while the replicas of some inputs wait for their streams, so
     # only the others take it. Each word is held back on the inputs with one bit of their number
     # set, which gives every replica its own set of old and new words.
@@ -721,7 +778,8 @@ def readback():
     address = replica_address(5, differing[0])
     case.command(CORE_RESET, FIRST_ACCESS, address, expect=case.plane.read(address), a=16)
 
-    # every input looks its groups up in its own replica, while every replica is read back
+    # every input looks its groups up in its own replica, while every replica is read back and
+    # REVISION after every 32 words
     groups = [group for group in range(4 * WORDS) if group != empty]
     for port in range(PORTS):
         for group in range(4 * differing[0], 4 * (differing[-1] + 1)):
@@ -733,6 +791,8 @@ def readback():
     for word in range(WORDS):
         for replica in range(PORTS):
             case.read(replica_address(replica, word))
+        if word % 32 == 31:
+            case.read(REVISION_ADDRESS)
     case.drain()
     case.read_drops()
     case.save()
@@ -839,6 +899,17 @@ def readwait():
         address = replica_address(kind + 3, word[kind + 3])
         case.command(SWEEP, 0, address, 0, expect=case.plane.read(address), a=kind | step << 16)
     case.read_drops([BUSY])
+
+    # Resets during a read of REVISION. A register reset abandons it before and after the core
+    # has taken it, as both resets do. A core reset alone leaves it acknowledged.
+    for flags, delay in ((INTERRUPT, 0), (INTERRUPT, 3), (INTERRUPT | CORE_INTERRUPT, 2),
+                         (INTERRUPT | CORE_INTERRUPT, 20), (CORE_INTERRUPT, 2), (CORE_INTERRUPT, 16)):
+        if flags & CORE_INTERRUPT:
+            case.plane.reset_core()
+        case.command(READ, flags, REVISION_ADDRESS, expect=REVISION,
+                     a=ABANDONED if flags & INTERRUPT else 0, b=delay)
+        case.read(REVISION_ADDRESS)
+    case.expect_revision_window()
     case.save()
 
 
