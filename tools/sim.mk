@@ -8,8 +8,8 @@ BENCH_FILES := tb/xbar_tb_pkg.sv tb/xbar_tb_partner.sv tb/xbar_tb_receiver.sv tb
 BENCH_DESIGN ?= rtl/xbar_pkg.sv $(filter-out rtl/xbar_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
   $(sort $(wildcard models/*.v))
 BENCH_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-# the bench reads its cases from the copy of the sources in the build folder
-BENCH_DATA := $(wildcard tests/cases/*.hex) $(BUILD)/eco/src/copied
+# the bench reads its cases from tests/cases/ beside its own sources
+BENCH_DATA := $(wildcard tests/cases/*.hex)
 BENCH_DIR := $(BUILD)/tb
 BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 BENCH_OPTIONS := --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps
