@@ -9,11 +9,11 @@ $(PART_DIR)/2_floorplan.def: $(PART_DIR)/2_floorplan.odb flow/ci/def.tcl
 .PHONY: ci ci-sources ci-early ci-floorplan
 ci: doc ci-sources bench-random-start part-ci ci-early ci-floorplan check-selftest
 
-# The three runs are independent and mostly mutant simulation, so they run side by side, each
+# The two runs are independent and mostly mutant simulation, so they run side by side, each
 # with its own output folder and its log printed whole when it ends.
-CI_SOURCES_RUNS = ci-sources-part ci-sources-plane ci-sources-eco
+CI_SOURCES_RUNS = ci-sources-part ci-sources-plane
 
-ci-sources: macro-views eco-sources
+ci-sources: macro-views
 	+$(MAKE) --no-print-directory -j 3 --output-sync=target $(CI_SOURCES_RUNS)
 
 .PHONY: $(CI_SOURCES_RUNS)
@@ -22,9 +22,6 @@ ci-sources-part:
 
 ci-sources-plane:
 	signoff run signoff/xbar_plane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/xbar_plane -j $(THREADS)
-
-ci-sources-eco:
-	signoff run signoff/xbar_plane_eco.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/xbar_plane_eco -j $(THREADS)
 
 ci-early: macro-views part-views $(PART_DIR)/5_place.def $(PLANE_SYNTH)/$(PLANE).v
 	signoff run signoff/xbar_part.toml --early $(PART_DIR)/5_place.def --out $(SIGNOFF_CI)/xbar_part.early -j $(THREADS)
@@ -47,19 +44,17 @@ $(MACRO_VIEWS)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_
 .PHONY: macro-views
 macro-views: $(MACRO_VIEWS)/fakeregfile_64x64.lib $(MACRO_VIEWS)/fakeram7_256x32.lib
 
-# Full sign-off from a clean checkout: both levels of release 1.3 to GDS, the ECO on the routed
-# top, the sign-off of the partition and of the top after the ECO, then the project's own checks.
-# Every step runs, each with its wall time in the step list, and the target fails if any of them
-# failed. SIGNOFF_FLAGS passes --release or --record to both sign-off runs.
+# Full sign-off from a clean checkout: both levels to GDS, the sign-off of each, then the project's
+# own checks. Every step runs, each with its wall time in the step list, and the target fails if any
+# of them failed. SIGNOFF_FLAGS passes --release or --record to both sign-off runs.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LIST = $(BUILD)/signoff-steps.txt
 SIGNOFF_STEPS = \
-  "$(MAKE) --no-print-directory eco-sources macro-views part-final part-gds part-views" \
+  "$(MAKE) --no-print-directory macro-views part-final part-gds part-views" \
   "signoff run signoff/xbar_part.toml --out $(BUILD)/signoff/xbar_part -j $(THREADS) $(SIGNOFF_FLAGS)" \
   "$(MAKE) --no-print-directory plane-final plane-gds plane-power" \
-  "$(MAKE) --no-print-directory eco-final eco-gds eco-equiv" \
-  "signoff run signoff/xbar_plane_eco.toml --out $(BUILD)/signoff/xbar_plane_eco -j $(THREADS) $(SIGNOFF_FLAGS)" \
-  "$(MAKE) --no-print-directory eco-checks"
+  "signoff run signoff/xbar_plane.toml --out $(BUILD)/signoff/xbar_plane -j $(THREADS) $(SIGNOFF_FLAGS)" \
+  "$(MAKE) --no-print-directory release-checks"
 
 .PHONY: signoff
 signoff:
@@ -107,11 +102,11 @@ HANDOFF_CORNERS = slow typical fast
 HANDOFF_PART_FINAL = $(foreach suffix,gds def v spef,$(HANDOFF_PART)/$(PART).$(suffix))
 HANDOFF_PLANE_FINAL = $(foreach suffix,gds def v spef odb,$(HANDOFF_PLANE)/$(PLANE).$(suffix))
 
-# the top after the ECO
-HANDOFF_TOP_DIR = $(ECO_DIR)
-HANDOFF_TOP_LAYOUT = $(ECO_DIR)/6_route
-HANDOFF_TOP_FINAL = $(ECO_FINAL)
-HANDOFF_TOP_VIEWS = $(ECO_VIEWS)
+# the top as routed by its own flow
+HANDOFF_TOP_DIR = $(PLANE_DIR)
+HANDOFF_TOP_LAYOUT = $(PLANE_LAST)
+HANDOFF_TOP_FINAL = $(PLANE_FINAL)
+HANDOFF_TOP_VIEWS = $(PLANE_VIEWS)
 
 $(HANDOFF_PART_FINAL) &: $(PART_FINAL)/$(PART).def $(PART_FINAL)/$(PART).gds
 	@mkdir -p $(HANDOFF_PART)
@@ -185,7 +180,7 @@ HANDOFF_TIMING_INPUTS = $(HANDOFF_PART_FINAL) $(HANDOFF_PLANE_FINAL) $(HANDOFF_P
 
 $(HANDOFF)/timing.txt: $(HANDOFF_TIMING_INPUTS)
 	@mkdir -p $(HANDOFF_LOGS)
-	HANDOFF=$(HANDOFF) HANDOFF_LOGS=$(HANDOFF_LOGS) PART_SIGNOFF_RUN=$(PART_SIGNOFF_RUN) PLANE_SIGNOFF_RUN=$(ECO_SIGNOFF_RUN) \
+	HANDOFF=$(HANDOFF) HANDOFF_LOGS=$(HANDOFF_LOGS) PART_SIGNOFF_RUN=$(PART_SIGNOFF_RUN) PLANE_SIGNOFF_RUN=$(PLANE_SIGNOFF_RUN) \
 	  PART_SLOW_LIBS="$(filter-out %/fakeregfile_64x64.lib,$(PART_SS_LIBS)) $(MACRO_VIEWS)/fakeregfile_64x64.lib" \
 	  PART_FAST_LIBS="$(filter-out %/fakeregfile_64x64.lib,$(PART_FF_LIBS)) $(MACRO_VIEWS)/fakeregfile_64x64.lib" \
 	  PLANE_SLOW_LIBS="$(call asap7_libs,SS,$(PART_VT)) $(MACRO_VIEWS)/fakeram7_256x32.lib $(HANDOFF_PART)/$(PART)_slow.lib" \
@@ -205,8 +200,7 @@ handoff: $(HANDOFF)/MANIFEST
 
 # the small pictures of the routed levels that the documents show
 .PHONY: pictures
-pictures: $(HANDOFF_TOP_FINAL)/route.png $(PART_FINAL)/route.png $(ECO_FINAL)/eco_area.png
+pictures: $(HANDOFF_TOP_FINAL)/route.png $(PART_FINAL)/route.png
 	@mkdir -p doc/images
 	convert $(HANDOFF_TOP_FINAL)/route.png -resize 1000x doc/images/xbar_plane_route.png
-	convert $(ECO_FINAL)/eco_area.png -resize 1000x doc/images/xbar_plane_eco_area.png
 	convert $(PART_FINAL)/route.png -resize 600x doc/images/xbar_part_route.png

@@ -1,25 +1,14 @@
 # Functional and metal-only ECOs on the routed top. The patches in eco/ are applied to a copy of
 # the sources in the build folder, so rtl/, tb/, model/ and tests/ stay as released and make still
-# rebuilds the released top from them. The released testbench reads its cases from a second,
-# unpatched copy, because its case path names that folder.
+# rebuilds the released top from them. The testbench reads its cases beside its own tb/ folder, so
+# the patched copy runs its own cases.
 ECO = xbar_plane_eco
 ECO_DIR = $(BUILD)/eco
-ECO_RELEASED_SRC = $(ECO_DIR)/src
 ECO_SRC = $(ECO_DIR)/patched
 ECO_LOGS = $(ECO_DIR)/logs
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_COPIED = rtl tb model tests models
 ECO_COPIED_FILES = $(sort $(shell find $(ECO_COPIED) -type f -not -name '*.pyc'))
-
-# released sources
-$(ECO_DIR)/src.stamp: FORCE
-	$(call content_stamp,$@,$(ECO_COPIED_FILES))
-
-$(ECO_RELEASED_SRC)/copied: $(ECO_DIR)/src.stamp
-	rm -rf $(ECO_RELEASED_SRC)
-	mkdir -p $(ECO_RELEASED_SRC)
-	cp -r $(ECO_COPIED) $(ECO_RELEASED_SRC)/
-	touch $@
 
 # patched sources
 $(ECO_DIR)/patched.stamp: FORCE
@@ -35,7 +24,7 @@ $(ECO_SRC)/patched: $(ECO_DIR)/patched.stamp
 	touch $@
 
 .PHONY: eco-sources
-eco-sources: $(ECO_RELEASED_SRC)/copied $(ECO_SRC)/patched
+eco-sources: $(ECO_SRC)/patched
 
 # the patched top synthesized with the released settings
 ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(PLANE_RTL))

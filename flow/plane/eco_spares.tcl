@@ -1,4 +1,6 @@
-# REVISION register of release 1.4, made from spare cells of the register core and port
+# Plan of the metal-only change of release 1.4, which made REVISION from spare cells of the register
+# core and port. Release 1.5 holds REVISION in its RTL and applies no change, and the next change
+# rewrites this plan.
 set eco_register_address 0x023A
 set eco_register_value 0x00000104
 

@@ -1,137 +1,0 @@
-include = ["signoff/xbar_plane.limits.toml", "signoff/xbar_plane_power.toml"]
-design = "designs/xbar_plane_eco.json"
-patience = 3
-
-# top outline of release 1.1, with the strip planned from the ingress data flow
-[[goal]]
-figure = "die_area_um2"
-max = 85000
-
-# the layout after the metal-only ECO, the netlist of the patched RTL, and the routed top of release
-# 1.3 that it starts from
-[files]
-synth = "build/eco/1_synth/xbar_plane.v"
-def = "build/eco/final/xbar_plane.def"
-gds = "build/eco/final/xbar_plane.gds"
-
-# Only wires and vias may change. Spare cells are rewired in place, and no cell or fill is added,
-# removed, moved or resized.
-[frozen]
-start = "build/plane/final/xbar_plane.def"
-keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# twice the plan's estimate of 14 nets: the five new nets, six tapped nets and three tie nets
-[[goal]]
-figure = "nets_rerouted"
-max = 28
-
-[[mode]]
-name = "func"
-sdc = ["constraints/xbar_plane.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/xbar_plane_shift.sdc"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["models/fakeram7_256x32.v"]
-lib = { typical = "build/views/fakeram7_256x32.lib" }
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["models/fakeregfile_64x64.v"]
-lib = { typical = "build/views/fakeregfile_64x64.lib" }
-
-[[macro]]
-name = "xbar_part"
-lef = "build/part/views/xbar_part.lef"
-gds = "build/part/final/xbar_part.gds"
-lib = { slow = "build/part/views/xbar_part_slow.lib", fast = "build/part/views/xbar_part_fast.lib", typical = "build/part/views/xbar_part_typical.lib" }
-
-# the top's chains end at the scan inputs of u_part0, which the RTL ties to the scan ports
-[[inserted]]
-hold = { scan_en = 0, "u_part0/scan_in*" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the top's chains are inserted ahead of the partitions'"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset pins, each brought into every clock domain that it resets by a two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reg_port.request*", "u_reg_port.core_ack*"]
-reason = "request and acknowledge of the register handshake"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_reg_port.hold_we*", "u_reg_port.hold_addr*", "u_reg_port.hold_wdata*", "u_reg_port.read_hold*"]
-reason = "held stable from before the request or acknowledge rises until after it has been synchronized"
-
-# scan ports carry no traffic in the functional mode
-[[timing.port]]
-name = ["scan_in*"]
-input_pct = [0, 20]
-modes = ["func"]
-
-[[timing.port]]
-name = ["scan_out*"]
-output_pct = [0, 20]
-modes = ["func"]
-
-# shift mode: the scan ports at 40% of the shift period, the others at their functional budgets
-[[timing.port]]
-name = ["scan_in*"]
-input_pct = [0, 40]
-modes = ["shift"]
-
-[[timing.port]]
-name = ["scan_out*"]
-output_pct = [0, 40]
-modes = ["shift"]
-
-[[timing.port]]
-name = ["in_credit*"]
-modes = ["shift"]
-output_ns = [0.0, 0.470]
-
-[[timing.port]]
-name = ["out_credit*"]
-modes = ["shift"]
-input_ns = [0.0, 0.470]
-
-[[timing.port]]
-name = ["in_*"]
-modes = ["shift"]
-input_ns = [0.0, 0.420]
-
-[[timing.port]]
-name = ["out_*"]
-modes = ["shift"]
-output_ns = [0.0, 0.420]
-
-[[timing.port]]
-name = ["reg_*"]
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
