@@ -631,14 +631,12 @@ Nothing fails sign-off at either level. These points stay open at release:
 * The locked limits plan 48,000 cells for the partition and 32,000 for the
   top, twice the requirements' estimates of 24,000 and 16,000. The design
   measures 10,294 and 26,151 synthesized cells, within both.
-* The released testbench reads its cases from ``build/eco/src/tests/cases/``,
-  an unpatched copy of the sources that ``make eco-sources`` makes. Every
-  bench and sign-off run of the released design needs that copy first. The
-  bench patch of release 1.4 reads its cases beside its own sources, which is
-  ``tests/cases/`` once the patch is folded in.
-* ``REVISION`` takes the word 0x023A, which a drop cause 7 would need.
 
 The random start states of release 1.2, where the testbench could stop on a
 partition assertion before the reset had acted, are closed at release 1.3:
 the assertions wait until ``reset_n`` has been seen low, and ``make
 bench-random-start`` passes 40 of 40 starts (run record 'Release 1.3 RTL').
+
+The testbench's case path is closed at release 1.5. The testbench reads its
+cases from ``tests/cases/`` beside its own sources, so a bench or sign-off run
+of the checkout needs no copy of the sources first.

@@ -10,9 +10,54 @@ is given in 'Interface', and the structure, floorplan and budgets in
 'Specification'.
 
 Every figure in this chapter comes from the release run of the release named
-with it (run records 'Release 1.1', 'Release 1.3' and 'Release 1.4'), in which
-``make signoff`` rebuilt both levels from a clean checkout and both passed
-sign-off with the release bars.
+with it (run records 'Release 1.1', 'Release 1.3', 'Release 1.4' and
+'Release 1.5'), in which ``make signoff`` rebuilt both levels from a clean
+checkout and both passed sign-off with the release bars.
+
+Changes at release 1.5
+----------------------
+
+Release 1.5 writes ``REVISION`` into the RTL and rebuilds both levels from it
+with the released scripts and settings. The spare cells that release 1.4 used
+are free again. For chip integration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - change
+   * - register map
+     - ``REVISION`` reads 0x00000105 (see 'Interface', section 'Registers');
+       nothing else changes
+   * - pins
+     - none: ports, pin shapes, pin order and outline of both levels are
+       those of release 1.4
+   * - base layers
+     - the top is placed and routed again from its RTL, so every layer of the
+       top changes; the partition's layers do not
+   * - partition
+     - none: its netlist, DEF, SPEF, GDS, abstract and timing views equal
+       those of release 1.4 file for file, and its constraint set is
+       unchanged
+   * - views
+     - the top's GDS, DEF, netlist, SPEF, abstract and timing views are
+       written again from the release 1.5 layout
+   * - top's database
+     - taken from the repair stage on the routed layout
+       (``build/plane/6_2_repair``), which the ECO stage starts from again
+
+.. list-table:: Spare cells after release 1.5
+   :header-rows: 1
+
+   * - clusters
+     - cells used
+     - cells unused
+   * - all 27 clusters of the strip, and the 20 of each partition
+     - none
+     - 13 each
+
+Every cluster is complete, with its inputs on its own ties, as the floorplan
+check of each level reports.
 
 Changes at release 1.4
 ----------------------

@@ -362,14 +362,31 @@ new request may be raised once ``reg_ack`` has been sampled low.
    * - 0x023A
      - ``REVISION``
      - read
-     - 0x00000104
-     - bits 15 to 8: major release (1); bits 7 to 0: minor release (4); bits
-       31 to 16 read as zero
+     - constant
+     - bits 15 to 8: major release; bits 7 to 0: minor release; bits 31 to 16
+       read as zero
 
-Every other address reads as zero and ignores writes, and is acknowledged like
-the others. Writes to the counters and to ``REVISION`` are ignored.
-``REVISION`` is present from release 1.4. Releases 1.0 to 1.3 read zero at
-0x023A, so software can tell them from release 1.4 and later by that word.
+The drop counters take the words 0x0200 to 0x0237, for causes 0 to 6. Of the
+eight words that follow them, 0x0238 to 0x023F, only the word of ``REVISION``
+is mapped. Every other address, the other seven of these included, reads as
+zero and ignores writes, and is acknowledged like the others. Writes to the
+counters and to ``REVISION`` are ignored.
+
+``REVISION`` names the release of the plane. Releases 1.0 to 1.3 have no
+``REVISION`` and read zero at its word, so the word tells software which of
+the releases in the table it runs on.
+
+.. list-table:: ``REVISION`` by release
+   :header-rows: 1
+
+   * - release
+     - value of ``REVISION``
+   * - 1.0 to 1.3
+     - 0x00000000
+   * - 1.4
+     - 0x00000104
+   * - 1.5
+     - 0x00000105
 
 Resets
 ------
@@ -443,18 +460,18 @@ register read does and never returns a partial value.
      - outcome
    * - ``rst_n`` alone, before the core has taken the access
      - the read waits for the end of the reset, is carried out again and is
-       acknowledged with 0x00000104
+       acknowledged with the value of ``REVISION``
    * - ``rst_n`` alone, after the core has taken the access
-     - the read is acknowledged with 0x00000104
+     - the read is acknowledged with the value of ``REVISION``
    * - ``reg_rst_n`` alone
-     - the request is abandoned; an acknowledge may still rise with
-       0x00000104 on the first three ``reg_clk`` edges of the reset, and is
-       ignored
+     - the request is abandoned; an acknowledge may still rise with the
+       value of ``REVISION`` on the first three ``reg_clk`` edges of the
+       reset, and is ignored
    * - both together
      - as for ``reg_rst_n`` alone
    * - a read in the first ``reg_clk`` cycle after ``reg_rst_n`` is sampled
        high, or the first one after ``rst_n`` rises
-     - acknowledged with 0x00000104
+     - acknowledged with the value of ``REVISION``
 
 Partition ports
 ---------------

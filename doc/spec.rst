@@ -297,11 +297,20 @@ replica number comes from the core's copy of the address, which is held for
 the whole access. Release 1.2 added the window as an ECO on the routed top of
 release 1.1 (see 'ECO stage'), and from release 1.3 it is part of the RTL.
 
-From release 1.4 the word 0x023A reads ``REVISION``, a constant that names the
-release. The register file decodes it from the same copy of the address and
-loads it like any other unmapped word's zero, so it has the timing, the
-acknowledge and the reset behaviour of every other register read. It was added
-in metal alone, on spare cells of the release 1.3 top (see 'ECO stage').
+The drop counters are decoded as one block of 64 words, 0x0200 to 0x023F, from
+address bits 15 to 6. The block holds causes 0 to 6 of the eight inputs in
+its first 56 words. The words 0x0238 to 0x023F hold ``REVISION`` (0x023A) and
+unmapped words, which read zero. No drop cause 7 is planned, and a later cause
+would need new words elsewhere in the map.
+
+The word 0x023A reads ``REVISION``, a constant that names the release. The
+register file decodes it from the same copy of the address and loads it in
+place of an unmapped word's zero, so it has the timing, the acknowledge and
+the reset behaviour of every other register read. Release 1.4 added it in
+metal alone, on spare cells of the release 1.3 top (see 'ECO stage'), and from
+release 1.5 it is part of the RTL at the same address. The register core holds
+the release number as a constant. The testbench and the model read the number
+that they expect from one file of the cases, ``tests/cases/revision.hex``.
 
 Resets
 ------
@@ -1283,182 +1292,73 @@ The folded RTL is proved equal to the release 1.2 RTL with its patch applied,
 at both levels, and the synthesized partition equal to release 1.2's partition
 netlist (run record 'Release 1.3 RTL').
 
+Release 1.4 changed the released design only in metal, with its RTL change
+kept as a patch (see 'ECO stage'). Release 1.5 writes that change into
+``rtl/`` with its own value and rebuilds both levels from it.
+
+.. list-table:: Changes at release 1.5
+   :header-rows: 1
+
+   * - module
+     - change
+     - reason
+   * - ``xbar_reg_core``
+     - ``REVISION`` decoded at 0x023A from the core's copy of the address and
+       loaded into the read data as a constant
+     - the release 1.4 top carried the register on spare cells that the RTL
+       did not describe (release 1.4 ECO)
+
+The partition's RTL does not change. The folded RTL is proved equal to the
+release 1.4 RTL, its patch applied and its value alone changed, at both
+levels, and the synthesized partition to release 1.3's partition netlist
+(``make fold-equiv``, run record 'Release 1.5 RTL').
+
 ECO stage
 ---------
 
 A change after release is made on the routed top by one scripted stage,
 ``make eco-route``, so that the frozen database and its scripts stay as they
-are. The change is an RTL and testbench patch in ``eco/``, which ``make``
-applies to a copy of the sources in ``build/eco/patched``, and the stage starts
-from the routed top that the released scripts rebuild. The released testbench
-reads its cases from a second, unpatched copy in ``build/eco/src``, because its
-case path names that folder.
+are. The stage starts from the routed top of release 1.5, the database of the
+repair stage on the routed layout (``6_2_repair``), which the released scripts
+rebuild. The change is an RTL and testbench patch in ``eco/``, which ``make``
+applies to a copy of the sources in ``build/eco/patched``. The testbench reads
+its cases from ``tests/cases/`` beside its own ``tb/`` folder, so the patched
+copy runs its own cases and the checkout runs the released ones.
 
 The stage has two forms, chosen by ``ECO_STAGE``. A metal-only ECO
-(``metal``, release 1.4) rewires spare cells and adds, removes, moves and
-resizes no cell. A functional ECO (``functional``, release 1.2) copies the
-patched logic into the layout as new cells. Both end in the routed database
-``build/eco/6_route.odb``, from which the final views, the GDS and the
-equivalence proof are made as for the released top.
+(``metal``) rewires spare cells and adds, removes, moves and resizes no cell.
+As scripted, it maps a read-only register onto spare cells. Its plan
+(``flow/plane/eco_spares.tcl``) names the word and its value, the registers
+that the decode reads and those that the value sets, and the spare cell of
+each decode term and of each read data bit that the value sets. A functional
+ECO (``functional``) copies the patched logic into the layout as new cells.
+Both end in the routed database ``build/eco/6_route.odb``, from which the
+final views, the GDS and the equivalence proof with the patched RTL are made
+as for the released top. The project's checks on the top after the ECO
+(``make eco-checks``) count the spare cells that the plan names as used in the
+floorplan check's item ``spares``, and hold every other one to its ties.
+
+At release 1.5 ``eco/`` holds no patch, and the plan file keeps the plan of
+release 1.4 as the form for the next one. The next change brings its own
+patch, its own plan and its own sign-off configuration, with the limits of the
+top, a ``[frozen]`` table against the release 1.5 layout and targets of its
+own.
 
 Release 1.4 ECO
 ~~~~~~~~~~~~~~~
 
-Release 1.4 adds the read-only register ``REVISION`` (see 'Interface',
-section 'Registers') to the release 1.3 top in metal alone. The register core
-loads the read data of a register access into ``access_rdata`` on the access's
-start, and an unmapped address loads zero. ``REVISION`` needs only the access
-of its own word to set bits 8 and 2 of that load. It adds no register, no
-acknowledge path and no write path, so the clock tree and the scan chains do
-not change.
-
-The address is the unmapped word whose decode costs the fewest gates on top of
-the nets that the layout already has. ``scripts/eco_spares.py`` computes every
-net of the routed top whose inputs are only the core's copies of the address
-and write flag and the access start, as a truth table over those 18 register
-outputs, and finds for a word the shortest AND of such nets (or of the
-registers themselves) that is true exactly for a read access of that word.
-``make eco-address-ranking`` gives this cost for 26 unmapped words near the
-mapped blocks and at the ends of the space.
-
-.. list-table:: Decode cost of unmapped words on the release 1.3 top (``make eco-address-ranking``)
-   :header-rows: 1
-
-   * - words
-     - terms
-     - 2-input gates
-   * - 0x0238 to 0x023F
-     - 4
-     - 3
-   * - 0x0108 to 0x010F
-     - 7
-     - 6
-   * - 0x0300, 0x0800, 0x2000
-     - 8
-     - 7
-   * - 0x0400
-     - 9
-     - 8
-   * - 0x0240, 0x0280, 0x1800, 0x4000, 0x8000
-     - 11
-     - 10
-   * - 0xFFFF
-     - 16
-     - 15
-
-The words 0x0238 to 0x023F follow the last drop counter, so the drop counter
-read decode already selects them. Among them 0x023A is taken, because both
-its neighbours read zero (0x0238 lies next to ``DROP[6][7]``) and its decode
-has three terms that are low and one that is high, which fits a NOR2, a NAND2
-and a NOR2 of one cluster with no inverter. A later drop cause 7 would need
-words 0x0238 to 0x023F and would have to move ``REVISION``.
-
-The read data bits 8 and 2 each take an XOR2 of their released next state and
-the decode. This equals an OR because the released read data of 0x023A is zero
-whenever the decode is true. The equivalence proof below covers it.
-
-.. list-table:: Spare cells used (flow/plane/eco_spares.tcl)
-   :header-rows: 1
-
-   * - cell
-     - job
-     - inputs
-   * - ``spare_regcore_nor2_0``
-     - decode, first two low terms
-     - ``_08344_``, ``_08851_``
-   * - ``spare_regcore_nand2_0``
-     - decode, the high term
-     - ``eco_revision_decode_0``, ``_01439_`` (``access_addr[0]`` inverted)
-   * - ``spare_regcore_nor2_1``
-     - decode, the last low term, drives ``eco_revision_select``
-     - ``eco_revision_decode_1``, ``_08867_``
-   * - ``spare_regcore_xor2``
-     - read data bit 2
-     - ``_08609_``, ``eco_revision_select``
-   * - ``spare_regport_xor2``
-     - read data bit 8
-     - ``_09205_``, ``eco_revision_select``
-
-The net names are those of the release 1.3 layout, which the released scripts
-rebuild exactly. The script finds the nets by their function, not by name,
-and fails if the cells named in the plan do not fit the least decode, if a
-planned cell is not free, or if the registers whose next state the patch
-changes are not the read data bits that the value sets. The two clusters lie
-beside the read data registers (within 2 um of ``access_rdata[2]`` and 14 um
-of ``access_rdata[8]``), and the drivers of the decode's terms (the drop
-counter read mux and ``access_addr[0]``) stand 12 to 24 um from the decode
-cells.
-
-.. list-table:: Nets of the change, half-perimeter of their cells as placed (build/eco/reports/spare_plan.txt)
-   :header-rows: 1
-
-   * - net
-     - kind
-     - before, um
-     - after, um
-   * - ``eco_revision_decode_0``, ``eco_revision_decode_1``
-     - new
-     -
-     - 0.7, 1.0
-   * - ``eco_revision_select``
-     - new, 2 loads
-     -
-     - 6.2
-   * - ``eco_revision_data_2``, ``eco_revision_data_8``
-     - new, to the D pins
-     -
-     - 1.5, 13.7
-   * - ``_08344_``
-     - tapped, 22 loads
-     - 61.1
-     - 64.4
-   * - ``_01439_``
-     - tapped
-     - 20.1
-     - 34.1
-   * - ``_08851_``, ``_08867_``
-     - tapped
-     - 2.1, 8.5
-     - 14.9, 15.8
-   * - ``_08609_``, ``_09205_``
-     - old next state of bits 2 and 8, now into the XOR2
-     - 1.2, 0.8
-     - 1.3, 13.4
-   * - ``spare_regcore_lo``, ``spare_regcore_hi``, ``spare_regport_lo``
-     - ties that lose inputs
-     -
-     -
-
-The estimate of nets rerouted is these 14, on the assumption that the
-detailed router fits them without moving a neighbour, and the sign-off
-configuration of the ECO holds the figure to twice that. The stage has these
-steps.
-
-1. The RTL patch is applied to the copy and synthesized with the released
-   settings. The equivalence tool lists the registers whose next state
-   differs from the released netlist: ``access_rdata[2]`` and
-   ``access_rdata[8]``.
-2. ``scripts/eco_spares.py`` resolves the plan on the routed netlist and
-   writes the edits.
-3. ``flow/plane/eco_metal.tcl`` opens the release 1.3 top (the repair stage's
-   database), connects each used spare input to its net in place of its tie,
-   connects the used outputs to new nets, and moves the two D pins onto the
-   XOR2 outputs. It stops if any cell, master or place differs afterwards.
-4. The touched nets lose their wires and are routed again alone, by an
-   incremental global route and a detailed route on M2 to M7. Fill, the other
-   nets and the clock tree stay as they are, and no repair runs.
-
-The ECO's netlist is proved equal to the patched RTL by the equivalence tool
-(``make eco-equiv``), in the functional mode with the scan enable and the scan
-inputs held at 0. The unused spare cells stay tied, and the floorplan check
-counts used and unused cells in each cluster against the plan.
-
-.. figure:: images/xbar_plane_eco_area.png
-   :width: 600
-
-   The strip from x = 250 to 300 um and y = 0 to 40 um after the ECO, with
-   the new and tapped nets and the five spare cells highlighted (``make
-   pictures``, from the top after the ECO).
+Release 1.4 added ``REVISION`` to the routed top of release 1.3 in metal alone.
+The word 0x023A was taken because, of the unmapped words ranked by ``make
+eco-address-ranking``, its decode cost the fewest gates on nets that the
+layout already had. Five spare cells of the ``regcore`` and ``regport``
+clusters were rewired, three for the decode and an XOR2 on each of read data
+bits 2 and 8, and 14 nets were routed again. No cell was added, removed, moved
+or resized. The RTL and testbench changes were kept as patches
+in ``eco/``, and the top after the ECO was signed off with a configuration of
+its own (``xbar_plane_eco``). Release 1.5 writes the register into the RTL,
+rebuilds the top from it with every spare cell free, and removes the patches
+and that configuration. The plan, the result and the sign-off are in run
+record 'Release 1.4 ECO', and the release run in run record 'Release 1.4'.
 
 Release 1.2 ECO
 ~~~~~~~~~~~~~~~
@@ -1467,8 +1367,8 @@ The read window was built as a functional ECO on the routed top of release
 1.1, which ``make`` rebuilt from the release 1.1 scripts first. The partition
 was not touched. The stage had these steps.
 
-1. The RTL patch ``eco/rtl.patch`` is applied to a copy of the sources, and
-   the copy is synthesized with the released settings.
+1. The RTL patch of release 1.2 is applied to a copy of the sources, and the
+   copy is synthesized with the released settings.
 2. The equivalence tool compares the released and the patched synthesized
    netlists register by register and lists the registers whose next state
    differs. For this patch they are 51: the 32 bits of ``access_rdata``,
