@@ -23,6 +23,8 @@ def read_revision(path):
     words = [word for word in words if word]
     if len(words) != 1 or len(words[0]) != 8 or int(words[0], 16) == 0:
         raise ValueError(f"{path} must hold one nonzero 32-bit word, not {words}")
+    if int(words[0], 16) >> 16:
+        raise ValueError(f"{path} holds {words[0]}, whose bits 31 to 16 must be zero")
     return int(words[0], 16)
 
 

@@ -189,6 +189,7 @@ package xbar_tb_pkg;
     $readmemh(name, revision_word);
     revision = revision_word[0];
     if (revision == '0 || $isunknown(revision)) fail($sformatf("%s holds no release number", name));
+    if (revision[31:16] != '0) fail($sformatf("%s holds %08h, whose bits 31 to 16 must be zero", name, revision));
     name = {case_folder, test, "_cells.hex"};
     $readmemh(name, cells);
     name = {case_folder, test, "_script.hex"};

@@ -51,7 +51,7 @@ WRITE_ACCESS = 1 << 8
 # Addresses around REVISION: its neighbours at the top of the drop window, and every address
 # that differs from it in one bit. Five of these are mapped (three drop counters, a group word and
 # a replica word) and read their own value.
-REVISION_NEIGHBOURS = sorted({0x0238, 0x0239, 0x023B, 0x023F}
+REVISION_NEIGHBOURS = sorted(set(range(0x0238, 0x0240)) - {REVISION_ADDRESS}
                              | {REVISION_ADDRESS ^ 1 << bit for bit in range(16)})
 
 
@@ -561,6 +561,11 @@ def errors():
         for _ in range(flood):
             case.plane.beat(port, None, 0, 0, 0, sop=False, eop=False)
     case.read_drops([STRAY, CRC])
+    for address in range(0x0238, 0x0240):
+        case.read(address)
+    case.write(REVISION_ADDRESS, ~REVISION & 0xFFFFFFFF)
+    case.write(drop_address(CRC, 5), 0)
+    case.read_drops([CRC])
 
     # a start beat that cuts an empty-mask cell short and is a single-beat empty-mask cell itself,
     # at the same edge on every input
