@@ -608,21 +608,112 @@ changed paths.
      - +36.0
      - +55.3
 
+Review of the release 1.5 tests
+-------------------------------
+
+The testbench checks of ``REVISION`` written into the sources at release 1.5,
+the release number kept in ``tests/cases/revision.hex``, and the reasons given
+for the five surviving mutants (run record 'Bench: the five surviving
+mutants') were read against 'Interface' and 'Specification' by a reviewer who
+had no part in them, before the release run. Each finding below was shown on
+a mutated RTL, revision file or partition harness that the testbench or the
+specification judged wrongly, in a scratch copy of the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - T1
+     - The words 0x023C and 0x023D were never accessed. An RTL that decodes
+       ``REVISION`` at 0x023A and at 0x023C passed the limit and readback
+       runs.
+     - moderate
+     - every word of 0x0238 to 0x023F beside ``REVISION`` is written and
+       read back as zero, with the one-bit neighbours of 0x023A as before
+     - limit and readback runs; the same RTL now fails with ``register 023c
+       reads 00000105, expected 00000000``
+   * - T2
+     - The words 0x0238 to 0x023F were read only while every drop counter
+       held zero, so a block that maps a cause 7 there (counters of cause 1
+       of inputs 1 to 8) passed the limit, readback and errors runs.
+     - moderate
+     - the errors run reads the eight words right after its CRC drops, while
+       the cause 1 counters hold 4 to 8
+     - errors run; that RTL now fails with ``register 0238 reads 00000005,
+       expected 00000000``
+   * - T3
+     - Writes to the drop counters and to ``REVISION`` were made only while
+       the counters held zero. An RTL in which any write to 0x0200 to 0x023F
+       cleared every counter passed.
+     - moderate
+     - the errors run writes the complement of ``REVISION`` to 0x023A and
+       zero to a cause 1 counter while the counters hold counts, and reads
+       them again
+     - errors run; that RTL now fails with ``register 0200 reads 00000000,
+       expected 00000005``
+   * - T4
+     - The revision file was held only to a nonzero word. With the file and
+       the RTL both at 0x00010105, against 'Interface', which says that bits
+       31 to 16 read as zero, every run passed.
+     - minor
+     - the testbench and the model reject a revision file whose bits 31 to 16
+       are not zero
+     - every run; a file of 00010105 fails with ``tests/cases/revision.hex
+       holds 00010105, whose bits 31 to 16 must be zero``, and the case
+       generator stops
+   * - T5
+     - The resets and readwait runs fail when no acknowledge of a
+       ``REVISION`` read comes on the first edges of a register reset, while
+       'Interface' said only that one may still rise. An RTL whose register
+       side resets at the pin at once met that text and failed both runs.
+     - minor
+     - 'Interface', section 'Resets', now states that the port goes on as
+       without the reset for the first two ``reg_clk`` edges after
+       ``reg_rst_n`` falls, so that an acknowledge due on them rises with its
+       read data; the testbench check stays as released
+     - resets and readwait runs (43 and 2 such acknowledges in ``make
+       bench``)
+   * - T6
+     - Mutant 96 is told apart at the pins of ``xbar_part`` by a partition
+       reset of one cycle in the middle of a cell: the unmutated partition
+       then holds a stale word on ``ob_data`` while ``ob_valid`` is low for 28
+       cycles, the mutant for one. 'Interface' gave the partition's
+       ``rst_n`` no length.
+     - minor
+     - 'Interface', section 'Partition ports', states that the top holds
+       ``rst_n`` of a partition low for at least 16 cycles, as it does; with
+       16 cycles neither version shows a stale word, and the verdict on 96
+       stands
+     - run record 'Bench: the five surviving mutants'
+
+With the fixes, the twelve runs pass, coverage stays at 432 of 432 lines and
+186 of 186 branches at the top and 155 of 155 and 56 of 56 in the partition,
+and the mutant draws catch 28 of 30 and 19 of 20 at the top and 30 of 30 and
+18 of 20 in the partition, with the same five survivors. The reviewer found
+the reasons given for mutants 7 and 100 consistent with the RTL, including
+the credit copy's restore on a dropped cell, and wrote no case against them.
+
 Open items
 ----------
 
 Nothing fails sign-off at either level. These points stay open at release:
 
-* The three mutant survivors above, and two in the partition's own draw,
-  each a clock-gate enable held at 1 (the output gate of a column through its
-  reset term, and an inbound data gate). The testbench sees neither at the
-  pins. No test that reaches them at the pins was found, in release 1.3 or in
-  the bench patch of release 1.4, whose draw leaves the same survivors.
+* Five mutants survive, three in the top's draw (7, 12 and 100) and two in
+  the partition's (96 and 109). Each changes a register only in cycles in
+  which nothing reads it, or a case that the credits and the slot count
+  exclude, so no behaviour at the pins that the specification states tells
+  it apart. The tests tried on each, and the reasons, are in run record
+  'Bench: the five surviving mutants'. Both draws meet sign-off's bars.
 * Every figure that rests on the SRAMs' typical-only timing views (paths
   through an SRAM, with a 10% derate), and the SRAM power, which is the
   specification's figure per macro. Power and IR drop are estimates for that
-  reason. The top's least setup margin, +25.3 ps on ``in_hdr`` into a group
-  table's address, is on such a path.
+  reason. The top's least setup margin on such a path is +30.3 ps, from
+  ``in_valid[3]`` into a group table's address (release 1.5 run).
 * The SRAMs have no drawn layout in the kit, so DRC and LVS take them as their
   LEF pins.
 * The top's flow does not cure coupling noise on the nets into and over the
@@ -630,7 +721,7 @@ Nothing fails sign-off at either level. These points stay open at release:
   no noise check was run.
 * The locked limits plan 48,000 cells for the partition and 32,000 for the
   top, twice the requirements' estimates of 24,000 and 16,000. The design
-  measures 10,294 and 26,151 synthesized cells, within both.
+  measures 10,294 and 26,065 synthesized cells at release 1.5, within both.
 
 The random start states of release 1.2, where the testbench could stop on a
 partition assertion before the reset had acted, are closed at release 1.3:

@@ -408,9 +408,11 @@ has been raised stays high with its read data until the request falls.
 A register reset returns the port to idle: no request is taken while
 ``reg_rst_n`` is low, and ``reg_ack`` is low from the fourth ``reg_clk`` edge after
 ``reg_rst_n`` falls. The reset reaches the register side through a two-flop
-synchronizer, so on the first three edges an acknowledge of an access that the
-core has finished can still rise, or stay high, with its read data. The
-requester must ignore ``reg_ack`` while ``reg_rst_n`` is low. A request that has
+synchronizer, so on the first two ``reg_clk`` edges after ``reg_rst_n`` falls the
+port goes on as without the reset: an acknowledge due on one of them rises
+with its read data, and one that is high stays high. It is seen high on at
+most the first three edges. The requester must ignore ``reg_ack`` while
+``reg_rst_n`` is low. A request that has
 not been acknowledged is abandoned, except that a group table write that has reached the core is finished
 in every replica. Nothing in the core domain is reset by it, and cells flow on.
 A request may be raised in the first ``reg_clk`` cycle after ``reg_rst_n`` has
@@ -464,9 +466,9 @@ register read does and never returns a partial value.
    * - ``rst_n`` alone, after the core has taken the access
      - the read is acknowledged with the value of ``REVISION``
    * - ``reg_rst_n`` alone
-     - the request is abandoned; an acknowledge may still rise with the
-       value of ``REVISION`` on the first three ``reg_clk`` edges of the
-       reset, and is ignored
+     - the request is abandoned; an acknowledge due on the first two
+       ``reg_clk`` edges of the reset still rises there with the value of
+       ``REVISION``, and is ignored
    * - both together
      - as for ``reg_rst_n`` alone
    * - a read in the first ``reg_clk`` cycle after ``reg_rst_n`` is sampled
@@ -490,6 +492,7 @@ Partition k serves outputs 2k and 2k+1. Its local output j (0 or 1) is output
      - 1 each
      - in
      - core clock; reset, active low, synchronous, registered by the top
+       and low for at least 16 cycles of ``clk``
    * - ``ib_data``, ``ib_hdr``
      - 512, 128
      - in
