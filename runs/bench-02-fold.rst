@@ -121,6 +121,12 @@ The failures include the check in the register reset window, which failed
 
 With the file removed the generator also stops, with ``FileNotFoundError``.
 
+After these runs, the review of the release 1.5 tests ('Design review',
+section 'Review of the release 1.5 tests') added reads and writes to the
+limit, readback and errors runs and the check on bits 31 to 16 of the release
+number, so those three scripts now differ from release 1.4's in more than the
+flagged commands. Every check listed above is kept.
+
 Figures
 -------
 

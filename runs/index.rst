@@ -141,6 +141,15 @@ Area is the standard cell area, fill and taps aside. All runs use 4 threads.
      - 168
      - pass
      - 2,822
+   * - release-1.5, working build
+     - release 1.5 sources, full sign-off, PASS (run table renewed, partition
+       files equal to release 1.4's)
+     - +47.6
+     - 0
+     - +13.0
+     - 168
+     - pass
+     - 2,822
 
 .. list-table:: Top ``xbar_plane``
    :header-rows: 1
@@ -434,3 +443,12 @@ Area is the standard cell area, fill and taps aside. All runs use 4 threads.
      - not recorded
      - pass
      - 5,068
+   * - release-1.5, working build
+     - rebuilt from the release 1.5 RTL, full sign-off, PASS (run table
+       renewed); flat timing, scan shift and own checks PASS
+     - +25.0
+     - 0
+     - +10.1
+     - 100
+     - pass
+     - 5,027

@@ -29,38 +29,16 @@ xbar_plane,bench_unicast_window_end_ns,430.5
 xbar_plane,bench_unicast_window_start_ns,147.6
 xbar_plane,bench_window_end_ns,2114.7
 xbar_plane,bench_window_start_ns,983.1
-xbar_plane,cell_area_um2,5068.42
+xbar_plane,cell_area_um2,5027.11
 xbar_plane,core_area_um2,26136.9
 xbar_plane,die_area_um2,81411.5
 xbar_plane,excepted_endpoints,344
 xbar_plane,exceptions,16
-xbar_plane,hold_slack_ns,0.009085
+xbar_plane,hold_slack_ns,0.010136
 xbar_plane,max_delays_ns,29.886
 xbar_plane,period_ns,0.943
-xbar_plane,power_mw,156.47
-xbar_plane,setup_slack_ns,0.025334
-xbar_plane,synth_cells,26151
+xbar_plane,power_mw,156.434
+xbar_plane,setup_slack_ns,0.025038
+xbar_plane,synth_cells,26065
 xbar_plane,timed_endpoints,27548
-xbar_plane,wire_length_um,691277
-xbar_plane_eco,bench_egress_gbps,542.95
-xbar_plane_eco,bench_ingress_gbps,253.66
-xbar_plane_eco,bench_latency_cycles,8
-xbar_plane_eco,bench_single_flow_rate,1
-xbar_plane_eco,bench_unicast_ingress_gbps,542.95
-xbar_plane_eco,bench_unicast_window_end_ns,430.5
-xbar_plane_eco,bench_unicast_window_start_ns,147.6
-xbar_plane_eco,bench_window_end_ns,2114.7
-xbar_plane_eco,bench_window_start_ns,983.1
-xbar_plane_eco,cell_area_um2,5068.42
-xbar_plane_eco,core_area_um2,26136.9
-xbar_plane_eco,die_area_um2,81411.5
-xbar_plane_eco,excepted_endpoints,344
-xbar_plane_eco,exceptions,16
-xbar_plane_eco,hold_slack_ns,0.009101
-xbar_plane_eco,max_delays_ns,29.886
-xbar_plane_eco,period_ns,0.943
-xbar_plane_eco,power_mw,156.47
-xbar_plane_eco,setup_slack_ns,0.02528
-xbar_plane_eco,synth_cells,26136
-xbar_plane_eco,timed_endpoints,27548
-xbar_plane_eco,wire_length_um,691359
+xbar_plane,wire_length_um,686131
