@@ -150,6 +150,15 @@ Area is the standard cell area, fill and taps aside. All runs use 4 threads.
      - 168
      - pass
      - 2,822
+   * - release-1.5
+     - clean checkout at 00f28f6, full sign-off with the release bars, PASS
+       (record check equal); netlist, layout and views equal to release 1.4's
+     - +47.6
+     - 0
+     - +13.0
+     - 168
+     - pass
+     - 2,822
 
 .. list-table:: Top ``xbar_plane``
    :header-rows: 1
@@ -446,6 +455,15 @@ Area is the standard cell area, fill and taps aside. All runs use 4 threads.
    * - release-1.5, working build
      - rebuilt from the release 1.5 RTL, full sign-off, PASS (run table
        renewed); flat timing, scan shift and own checks PASS
+     - +25.0
+     - 0
+     - +10.1
+     - 100
+     - pass
+     - 5,027
+   * - release-1.5
+     - clean checkout at 00f28f6, full sign-off with the release bars, PASS
+       (record check equal); flat timing, scan shift and own checks PASS
      - +25.0
      - 0
      - +10.1
