@@ -203,7 +203,7 @@ feed points for ``VDD`` and 174 for ``VSS`` over the plane. A bump map with
 fewer or smaller bumps over the plane needs the top's IR check to be run again
 with that map (``make plane-power`` writes the feed points).
 
-.. list-table:: Static IR drop on the workload run
+.. list-table:: Static IR drop on the workload run (release 1.5 run)
    :header-rows: 1
 
    * - net
@@ -211,17 +211,17 @@ with that map (``make plane-power`` writes the feed points).
      - top (at most 2.25%)
      - sum (at most 3%)
    * - ``VDD``
-     - 0.368%
+     - 0.428%
      - 1.140%
-     - 1.509%
+     - 1.568%
    * - ``VSS``
-     - 0.374%
+     - 0.445%
      - 1.612%
-     - 1.986%
+     - 2.057%
 
-The workload draws 156.6 mW in the plane, partitions included, of which
+The workload draws 156.4 mW in the plane, partitions included, of which
 141.0 mW is SRAM power at the specification's 1.5 mW for each 64x64 SRAM and
-2 mW for each 256x32 SRAM.
+2 mW for each 256x32 SRAM (release 1.5 run).
 
 Clocks and port budgets
 -----------------------
@@ -243,8 +243,8 @@ Clocks and port budgets
      - 30 ps, 8 ps
 
 The plane's clock trees start at the pins. At SS the registers of ``clk`` are
-reached 269.2 ps after the pin on average (199.2 ps at TT, 161.1 ps at FF),
-with 34.8 ps of skew, and those of ``reg_clk`` 62.2 ps after it (release 1.3
+reached 271.9 ps after the pin on average (204.1 ps at TT, 166.3 ps at FF),
+with 35.2 ps of skew, and those of ``reg_clk`` 62.7 ps after it (release 1.5
 run). Every port
 budget counts from that mean arrival, so a chip that drives a port at the
 budget from a clock edge at the plane's pin must add the mean arrival to its
@@ -441,8 +441,8 @@ and rebudgeted once from flat timing of both levels with extracted parasitics
 instance (``u_part0`` and ``u_part3``) for setup and the nearest (``u_part1``
 and ``u_part2``) for hold. In the release run, flat timing of both levels
 passes on every group of every copy in both modes at SS and FF, with a least
-setup slack of 111.0 ps (outbound of ``u_part2`` at SS) and a least hold
-slack of 35.2 ps (scan input of ``u_part0`` at FF). A chip that changes the
+setup slack of 98.8 ps (outbound of ``u_part2`` at SS) and a least hold
+slack of 50.4 ps (scan input of ``u_part0`` at FF) in the release 1.5 run. A chip that changes the
 top's floorplan must run the budget script and the flat timing again, and must
 not give one instance a constraint set of its own.
 

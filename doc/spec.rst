@@ -456,20 +456,21 @@ sign-off'). The ``reg_clk`` tree has 6 buffers.
      - 33.9 ps at TT (at most 60 ps)
      -
    * - top ``clk`` registers and tables, mean after the ``clk`` pin
-     - 269.2 ps
-     - 161.1 ps
+     - 271.9 ps
+     - 166.3 ps
    * - top port registers, largest distance from that mean
-     - 21.2 ps (at most 47.15 ps)
-     - 16.3 ps
+     - 23.1 ps (at most 47.15 ps)
+     - 24.5 ps
    * - registers of ``u_part0`` to ``u_part3`` against the top's mean
-     - +11.2, +10.0, -0.9, +10.2 ps
-     - +13.5, +7.9, -1.4, +8.8 ps
+     - +8.5, -5.4, -1.1, +5.9 ps
+     - +12.3, -3.6, -0.1, +7.8 ps
    * - top clock pin slew, largest
-     - 26.5 ps at TT (at most 60 ps)
+     - 26.0 ps at TT (at most 60 ps)
      -
 
-The figures are from the release 1.3 run (run record 'Release 1.3'). The
-offsets of the partition registers come from the top's clock tree
+The partition's figures are from the release 1.3 run (run record 'Release
+1.3'), which release 1.5 rebuilds file for file, and the top's from the
+release 1.5 run (run record 'Release 1.5'). The offsets of the partition registers come from the top's clock tree
 step on estimated wires, and the other figures from sign-off on extracted
 wires.
 
@@ -607,7 +608,8 @@ hold buffers, which the table's 50 ps hold time and the minimum input delay of
 The top's flow therefore ends with a repair on its extracted routed layout,
 which holds every path at 25 ps of setup in the flow, so that the table
 address paths keep the 15 ps aimed for at sign-off (+25.3 ps in the release
-1.3 run, run record 'Top table address margin'). The tables stood at first across the middle of the ingress, one
+1.3 run, run record 'Top table address margin', and +30.3 ps in the release
+1.5 run). The tables stood at first across the middle of the ingress, one
 at the east end of each lane. There they closed M2 and M4 over 42 um of the
 strip where about 1,200 nets cross it, and the strip had to be 73.44 um (run
 record 'Top strip: what sets its height').
@@ -1150,7 +1152,7 @@ Sizes
 a single flow of single-beat cells (see Credit loop). The requirements
 estimate about 24,000 cells for the partition and 16,000 for the top, about
 112,000 for the plane, before any synthesis. The design's size is the one
-measured in the release run (run record 'Release 1.3'), given in the table,
+measured in the release run (run record 'Release 1.5'), given in the table,
 and no logic was added to reach the estimates.
 
 .. list-table::
@@ -1162,23 +1164,23 @@ and no logic was added to reach the estimates.
      - plane
    * - cells after synthesis
      - 10,294
-     - 26,151
-     - 67,327
+     - 26,065
+     - 67,241
    * - registers
      - 4,253
      - 4,846
      - 21,858
    * - cells after routing, fill and taps aside
      - 17,084
-     - 37,432
-     - 105,768
+     - 37,191
+     - 105,527
    * - of which spare cells
      - 260
      - 351
      - 1,391
    * - standard cell area after routing
      - 2,821.6 um2
-     - 5,068.4 um2
+     - 5,027.1 um2
      -
    * - SRAMs
      - 16 (64x64)
@@ -1192,8 +1194,9 @@ and no logic was added to reach the estimates.
 The plane's figures are the top's and four times the partition's. After
 synthesis the partition gains about 6,800 cells, most of them hold, port and
 repair buffers, tie cells (one for each constant load), clock buffers and the
-260 spare cells. The top's synthesized netlist has 1,226 cells more than at
-release 1.1. Without the nets that the ECO kept, synthesis builds the register
+260 spare cells. The top's synthesized netlist of release 1.3 had 1,226 cells
+more than at release 1.1, and that of release 1.5, with ``REVISION`` in its
+RTL, has 86 fewer than release 1.3's. Without the nets that the ECO kept, synthesis builds the register
 read data, with the window's decode and the AND-OR of the eight replicas' read
 data, as one cone, as it did for the first draft of the release 1.2 patch
 (26,114 cells, 'Design review', case E5). At release 1.0 the top had 24,795 hold, port
