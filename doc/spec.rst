@@ -432,7 +432,7 @@ the south edge, built of 166 LVT buffers in 4 to 5 levels in the release run,
 with the SRAM clock pins as sinks of the same tree. LVT buffers were kept over
 RVT because they cut the latency by 64 ps and with it most of the hold repair
 at the inputs (run record 'Partition clock tree'). The top's ``clk`` tree has
-353 buffers from a BUFx24 root and drives the top's registers and the four
+308 buffers from a BUFx24 root in the release 1.5 run and drives the top's registers and the four
 partition pins. The builder takes each partition pin as a sink with the
 insertion delay of the partition's Liberty view, so it is driven that much
 earlier than the top's registers. Each group table is clocked by a buffer of
@@ -658,8 +658,9 @@ Power
      - 31.0 mW, 26.1 mW of it in the SRAMs
      - release run
    * - top without the partitions
-     - 32.7 mW (156.6 mW for the plane, less 31.0 mW for each partition)
-     - release 1.1 run; 35.4 mW (159.3 mW) at release 1.0
+     - 32.5 mW (156.4 mW for the plane, less 31.0 mW for each partition)
+     - release 1.5 run; 32.7 mW (156.6 mW) at release 1.1 and 35.4 mW
+       (159.3 mW) at release 1.0
 
 The SRAMs are counted at the specification's power through macro views that
 leave out the kit's placeholder energy tables. Their share of the partition
@@ -734,23 +735,25 @@ draws the current of a whole pad through one via stack.
      - VSS
      - limit
    * - partition
-     - 0.37% (2.58 mV)
-     - 0.37% (2.62 mV)
+     - 0.43% (2.99 mV)
+     - 0.45% (3.12 mV)
      - 0.75%
    * - top
      - 1.14% (7.98 mV)
      - 1.61% (11.3 mV)
      - 2.25%
    * - both levels
-     - 1.51%
-     - 1.99%
+     - 1.57%
+     - 2.06%
      - 3%
 
-The partition's figures are those of the release 1.0 run and the top's those
-of the release 1.1 run (run records 'Release 1.0' and 'Release 1.1'), and the
-sum of both levels is checked by ``make check-ir``. The worst partition
-points are clock leaf buffers at the north end of the channels, and the
-worst top points lie inside ``u_part1`` (VDD) and ``u_part3`` (VSS).
+The figures are those of the release 1.5 run (run record 'Release 1.5'),
+whose partition is that of release 1.3 file for file, and the sum of both
+levels is checked by ``make check-ir``. The partition dropped 0.37% on each
+rail at release 1.0; the spare cells of release 1.3 raised it to the figures
+above (run record 'Release 1.3'). The worst partition points are clock leaf
+buffers, at the north edge on VDD (y = 90.45 um) and at y = 62.1 um on VSS,
+and the worst top points lie inside ``u_part1`` (VDD) and ``u_part3`` (VSS).
 
 Timing budgets
 --------------
@@ -764,8 +767,10 @@ and 8.0% LVT, and the top 80.6% RVT and 19.4% LVT (release run).
 
 The plan gave each stage a delay and a slack before any run. The table gives
 the worst slack measured on each stage at SS. Where sign-off or flat timing
-covers the stage, the figure is from the release run named (run records
-'Release 1.0' and 'Release 1.1'), and otherwise from the placement run named.
+covers the stage, the figure is from the release 1.5 run (run record 'Release
+1.5', where the table read and the CRC check were queried by path on the
+top's sign-off layout and SS extraction), and otherwise from the placement
+run named.
 
 .. list-table:: Stage slack at 943 ps
    :header-rows: 1
@@ -778,28 +783,32 @@ covers the stage, the figure is from the release run named (run records
    * - 1
      - ``in_*`` pins (420 ps outside) to the group table
      - 380 ps
-     - +5.2 ps on extracted wires, an estimate (typical table view)
-     - release 1.1 run
+     - +25.0 ps on extracted wires (``in_valid[1]`` to table 1's wait
+       counter); +30.3 ps into a table address, an estimate (typical table
+       view)
+     - release 1.5 run
    * - 2
      - table read, byte select, mask and credit checks
      - 410 ps
-     - +103.4 ps on extracted wires (table read to a drop cause)
-     - release 1.1 run
+     - +140.9 ps on extracted wires (table 2's read data to its lane's
+       carried mask), an estimate (typical table view)
+     - release 1.5 run
    * - 2
      - CRC of the beat, compare, choice of the drop cause
      - 560 ps
-     - +36.0 ps on extracted wires
-     - release 1.1 run
+     - +85.2 ps on extracted wires (a beat register of input 5 through the
+       CRC to the carried mask)
+     - release 1.5 run
    * - 3
      - strip register to the inbound pins of the farthest partition
      - 480 ps
-     - +126.0 ps in flat timing (``u_part0``)
-     - release 1.1 run
+     - +151.6 ps in flat timing (``u_part3``)
+     - release 1.5 run
    * - 3
      - inbound pins to the inbound registers and clock gates
      -
-     - +39.1 ps (``ib_valid[3]`` to the inbound data clock gate)
-     - release 1.0 run
+     - +47.6 ps (``ib_valid[6]`` to the inbound data clock gate)
+     - release 1.5 run (the partition of release 1.3)
    * - 4
      - inbound register, free slot search, SRAM write port
      - 510 ps
@@ -813,8 +822,8 @@ covers the stage, the figure is from the release run named (run records
    * - 5
      - slot return, ``xp_free`` into the pending credit count
      -
-     - +127.4 ps in flat timing (``u_part3``)
-     - release 1.1 run
+     - +119.2 ps in flat timing (``u_part2``)
+     - release 1.5 run
    * - 6 to 7
      - SRAM read, 8:1 mux, outbound register
      - 410 ps
@@ -823,16 +832,19 @@ covers the stage, the figure is from the release run named (run records
    * - 8
      - outbound register to the egress register, CRC regenerated
      - 550 ps
-     - +111.0 ps in flat timing (``u_part2``)
-     - release 1.1 run
+     - +98.8 ps in flat timing (``u_part2``)
+     - release 1.5 run
 
-The top is signed off with +5.2 ps of setup at SS, from ``in_hdr`` into a
-group table, and +10.0 ps of hold at FF. Flat timing of both levels passes
-with at least 111.0 ps of setup (outbound of ``u_part2``) and 35.2 ps of
-hold (scan input of ``u_part0`` at FF) at every group and copy. These are
-figures of the release 1.1 run (run record 'Release 1.1'). At release 1.0,
-with the tables beside their lanes, the top had +38.0 ps and +9.7 ps, and
-flat timing +60.9 ps and +52.1 ps. Before the rebudget
+The top is signed off with +25.0 ps of setup at SS, from ``in_valid[1]``
+into table 1's wait counter, and +10.1 ps of hold at FF. Flat timing of both
+levels passes with at least 98.8 ps of setup (outbound of ``u_part2``) and
+50.4 ps of hold (scan input of ``u_part0`` at FF) at every group and copy.
+These are figures of the release 1.5 run (run record 'Release 1.5'). At
+release 1.1 the top had +5.2 ps and +10.0 ps, from ``in_hdr`` into a group
+table, and flat timing +111.0 ps and +35.2 ps; the repair on the extracted
+layout of release 1.3 raised the top's least setup (run record 'Top table
+address margin'). At release 1.0, with the tables beside their lanes, the
+top had +38.0 ps and +9.7 ps, and flat timing +60.9 ps and +52.1 ps. Before the rebudget
 the top's worst path ran from the slot return pins of ``u_part3`` into the
 pending credit count, with +13.8 ps of setup at SS and +5.4 ps of hold at FF
 in the sign-off of its third layout (run record 'Top sign-off').

@@ -168,6 +168,45 @@ Two worst paths of a group moved by more:
 
 The table address aim of +15 ps holds with 15.3 ps to spare.
 
+Stage slack of the top
+----------------------
+
+The stage slack table of the specification ('Timing budgets') takes its top
+figures from this run. Sign-off reports each endpoint's worst path only, so the
+stages behind the group tables were queried after the run on the top's
+sign-off layout, with sign-off's SS libraries, SS extraction and
+``constraints/xbar_plane.sdc`` in ``func`` mode, propagated clocks and
+on-chip variation. The session's worst setup slack was +25.038 ps, equal to
+sign-off's. Each line is ``report_checks -path_delay max -from`` the named
+objects:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - worst setup slack at SS
+     - endpoint
+   * - every input pin, to the tables' pins
+     - +30.3 ps
+     - table 3's address, from ``in_valid[3]``
+   * - read data of the eight tables (256 pins)
+     - +140.9 ps
+     - ``carry_mask`` of input 2
+   * - the lanes' beat registers (``port_data``, 512)
+     - +85.2 ps
+     - ``carry_mask`` of input 5, through the CRC
+   * - the lanes' CRC registers (``crc_state``, 128)
+     - +87.6 ps
+     - ``drop_event[4]`` of input 6
+   * - the lanes' CRC field registers (``port_crc``, 128)
+     - +459.2 ps
+     - ``carry_mask`` of input 5
+
+At release 1.1 the table read had +103.4 ps and the CRC check +36.0 ps. The
+top has been placed and routed again at releases 1.3 and 1.5 since then; the
+cause of these two gains was not traced, since both stages keep more than
+the 25 ps that the top's repair holds.
+
 Not checked
 -----------
 
