@@ -719,6 +719,14 @@ Nothing fails sign-off at either level. These points stay open at release:
 * The top's flow does not cure coupling noise on the nets into and over the
   partitions. No limit of the specification or of sign-off asks for it, and
   no noise check was run.
+* A partition reset shorter than the 16 cycles that the Interface chapter,
+  section 'Partition ports', requires can leave a stale word on ``ob_data``
+  and ``ob_hdr`` while ``ob_valid`` is low, against the rule of that section.
+  A one-cycle reset in the middle of 8-beat cells showed it in 480 column
+  cycles (run record 'Bench: the five surviving mutants'). The top holds each
+  partition's ``rst_n`` low for as many cycles as it samples its own
+  ``rst_n`` low, at least 16, so the plane cannot give such a reset, and no
+  run with a reset of 16 cycles or more showed it.
 * The locked limits plan 48,000 cells for the partition and 32,000 for the
   top, twice the requirements' estimates of 24,000 and 16,000. The design
   measures 10,294 and 26,065 synthesized cells at release 1.5, within both.
