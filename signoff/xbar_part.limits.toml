@@ -10,12 +10,14 @@ top_layer = "M6"
 top_supply_layer = "M6"
 
 [power]
-macro_mw = { fakeregfile_64x64 = 1.5 }
+# 1.5 mW per macro at 1.06 GHz, scaled to the 1.15 GHz grade
+macro_mw = { fakeregfile_64x64 = 1.63 }
 
 [[timing.clock]]
+# 1.15 GHz grade
 name = "clk"
 modes = ["func"]
-period_ns = 0.943
+period_ns = 0.869
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]

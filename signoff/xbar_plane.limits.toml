@@ -10,12 +10,14 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
-macro_mw = { fakeram7_256x32 = 2.0 }
+# 2 mW per macro at 1.06 GHz, scaled to the 1.15 GHz grade
+macro_mw = { fakeram7_256x32 = 2.18 }
 
 [[timing.clock]]
+# 1.15 GHz grade
 name = "clk"
 modes = ["func"]
-period_ns = 0.943
+period_ns = 0.869
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
@@ -61,9 +63,10 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# one beat of 64 bits per cycle on each of the 8 outputs at 1.15 GHz
 [[goal]]
 figure = "bench_egress_gbps"
-min = 542.7
+min = 588.8
 
 [[goal]]
 figure = "bench_latency_cycles"
@@ -72,4 +75,4 @@ max = 13
 # ingress at one beat per cycle on every input, unicast, all inputs backlogged
 [[goal]]
 figure = "bench_unicast_ingress_gbps"
-min = 542.7
+min = 588.8
