@@ -3,7 +3,7 @@
 source /opt/signoff/sdc.tcl
 
 # core clock
-set period 943
+set period 869
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

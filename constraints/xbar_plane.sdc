@@ -3,7 +3,7 @@
 source /opt/signoff/sdc.tcl
 
 # core clock
-set core_period 943
+set core_period 869
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

@@ -11,7 +11,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
-PERIOD = 943.0
+PERIOD = 869.0
 SETUP_UNCERTAINTY = 30.0
 
 # share of a group's spare time that is given to the top
