@@ -77,7 +77,7 @@ module xbar_reg_core (
   end
 
   // register read data
-  localparam logic [31:0] REVISION = 32'h0000_0105;  // release 1.5
+  localparam logic [31:0] REVISION = 32'h0000_0200;  // release 2.0
 
   logic [31:0] register_rdata;
 
