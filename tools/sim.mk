@@ -3,7 +3,7 @@
 BENCH_TOP := xbar_tb
 BENCH_RUNS := workload latency rate stall limit regreset cutshort errors table resets readback readwait
 BENCH_FOURSTATE_RUN := resets
-BENCH_PERIOD_NS := 0.943
+BENCH_PERIOD_NS := 0.869
 BENCH_FILES := tb/xbar_tb_pkg.sv tb/xbar_tb_partner.sv tb/xbar_tb_receiver.sv tb/xbar_tb.sv
 BENCH_DESIGN ?= rtl/xbar_pkg.sv $(filter-out rtl/xbar_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
   $(sort $(wildcard models/*.v))
