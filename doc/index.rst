@@ -13,3 +13,4 @@ that switches cells of 1 to 8 beats of 64 bits among 8 inputs and 8 outputs at
    interface
    design_review
    integration
+   releases

@@ -1,0 +1,165 @@
+Release history
+===============
+
+Releases 1.0 to 1.5 of the plane run the core clock at 1.06 GHz (0.943 ns),
+and each was signed off at both levels with the release bars. Each release
+builds from its own commit. Release 1.2, with its ECO, builds from 851fee9,
+whose ``make signoff`` rebuilds release 1.1 and applies the ECO, and release
+1.4 from 0718205, whose ``make signoff`` rebuilds release 1.3 and applies its
+ECO.
+
+Release 1.0
+-----------
+
+The release commit is 7a4d322. On it, ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout passed every step in 49 minutes at 4 threads, with
+SIGNOFF PASS for ``xbar_part`` (29 checks passed) and for ``xbar_plane`` (30
+passed), and ``make handoff`` built the hand-off set (run record 'Release
+1.0').
+
+Closed in this release: the fixed partition outline with its utilization
+check, the unicast ingress figure, the rule-breaking partner in the errors
+run (100% line and branch coverage), a complete RTL proof of the top after
+the CRC change, constraints that read only the signed-off budgets, the top's
+abstract and timing views, stand-alone SDC of each mode, and the documents
+built in CI. What stayed open is listed in 'Design review', section 'Open
+items'. The hand-off views come from ``make handoff`` on the release commit,
+and its MANIFEST names each file with its checksum. Nothing in it is
+committed.
+
+Release 1.1
+-----------
+
+The release commit is 264e3fa. On it, ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout passed every step in 59 minutes at 4 threads, with
+SIGNOFF PASS for ``xbar_part`` (29 checks passed) and for ``xbar_plane`` (30
+passed), and ``make handoff`` built the hand-off set (run record 'Release
+1.1').
+
+Release 1.1 recovers area of the top. The group tables leave the middle of
+the ingress, where they closed M2 and M4 across the lanes and the inbound
+bus, and stand upright in two groups of four at the bottom of the strip,
+beside the ingress. The strip falls from 73.44 to 48.6 um and the die from
+551.232 x 172.53 um (95,104 um2) to 551.232 x 147.69 um (81,412 um2). The
+top's repair no longer buffers against coupling noise, which no limit asks
+for, and its placed cells fall from 50,086 to 36,013.
+
+The RTL, the partition and its signed-off constraint set are those of
+release 1.0, and flat timing of the new top with the released partition
+passes at every group, so no budget changed. The cause, the layouts tried and
+the chosen height are in the run records 'Top strip: what sets its height'
+and 'Top strip replanned', and the release run in 'Release 1.1'. The sign-off
+configuration of the top has a goal on its die area of at most 85,000 um2.
+
+Release 1.2
+-----------
+
+The release commit is 851fee9. Release 1.2 adds the ``REPLICA[r][w]`` read
+window onto every group table replica, as a functional ECO on the routed top
+of release 1.1. On 851fee9, ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout passed every step in 54 minutes at 4 threads, with SIGNOFF PASS
+for ``xbar_part`` (29 checks passed) and for the top after the ECO,
+``xbar_plane_eco`` (31 passed), and ``make handoff`` built the hand-off set of
+the top after the ECO (run record 'Release 1.2').
+
+The ECO copies the cones of the 51 registers whose next state changes, keeps
+the register read mux of release 1.1 with 37 of its pins moved, and is proved
+equal to the patched RTL. Against the release 1.1 top no cell moved, 707
+cells were added and 43 removed, and 1,208 nets were routed again (run record
+'Release 1.2 ECO'). The pins, the power grid, the partition and its
+constraint set are those of release 1.1, and the register map is the only
+change for chip integration. Release 1.1 stays buildable from its own commit.
+
+Release 1.3
+-----------
+
+The release commit is 7170ce5. On it, ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout passed every step in 59 min 37 s at 4 threads, with
+SIGNOFF PASS for ``xbar_part`` (29 checks passed) and ``xbar_plane`` (30
+passed), and ``make handoff`` built the hand-off set (run record 'Release
+1.3').
+
+Release 1.3 writes the read window into the RTL, holds the partition's
+assertions until their reset, adds spare cells to both levels and a repair
+stage on the routed top, and rebuilds and signs off both levels. The RTL of
+both levels is proved equal to release 1.2's RTL with its patch applied, and
+the synthesized partition to release 1.2's partition netlist (``make
+fold-equiv``, run record 'Release 1.3 RTL'). The partition's assertions now
+wait until their reset has been seen, so the latency run passes from 40 of 40
+random start states. The spare cells are planned in 'Specification', section
+'Spare cells', and the top's table address margin rose from +3.6 to +25.3 ps
+(run record 'Top table address margin'). The pins, outlines, layers, power
+grid, register map and the partition's constraint set are those of release
+1.2.
+
+The ECO stage (``make eco-route`` and the targets around it) stays for the
+next change and starts from the release 1.3 top, whose spare cells such a
+change is meant to use. Release 1.3 runs no ECO, and ``eco/`` holds no patch.
+The stage was last run at release 1.2, for the read window.
+
+Release 1.4
+-----------
+
+The release commit is 0718205. Release 1.4 adds the ``REVISION`` register as
+a metal-only ECO on spare cells of the release 1.3 top. On 0718205, ``make
+signoff SIGNOFF_FLAGS=--release`` from a clean checkout passed every step in
+61 minutes at 4 threads, with SIGNOFF PASS for ``xbar_part`` (29 checks
+passed) and for the top after the ECO, ``xbar_plane_eco`` (31 passed), and
+``make handoff`` built the hand-off set of the top after the ECO (run record
+'Release 1.4').
+
+The ECO rewires five spare cells of the register core and register port
+clusters into the decode of 0x023A and the read data bits 2 and 8, and routes
+14 nets again. Against the release 1.3 top, no cell was added, removed, moved
+or resized. The top's setup slack at SS went from +25.33 to +25.28 ps and its
+hold slack at FF from +9.09 to +9.10 ps, both through coupling of rerouted
+nets to a clock net, and workload power and IR drop are unchanged (run record
+'Release 1.4 ECO'). The testbench, model and cases are patched in ``eco/``
+with ``REVISION`` checks, among them one of the acknowledge that can still
+rise on the first register clock edges of a register reset. The pins,
+outlines, power grid, the partition and its constraint set are those of
+release 1.3, and the register map is the only change for chip integration.
+Release 1.3 stays buildable from its own commit.
+
+Release 1.5
+-----------
+
+The release commit is 00f28f6. Release 1.5 writes the read-only register
+``REVISION`` (0x023A), which release 1.4 added in metal, into the RTL with the
+value 0x00000105, folds the testbench checks of release 1.4 into the
+testbench, and rebuilds both levels. The partition is the same as release
+1.4's, file for file, and the top's 27 spare clusters are complete again (run
+records 'Release 1.5 RTL', 'Release 1.5 testbench' and 'Release 1.5').
+
+On 00f28f6, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
+passed every step in 60 min 39 s at 4 threads, and ``make handoff`` built the
+hand-off set in 1 min 37 s (run record 'Release 1.5').
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sign-off verdict
+   * - ``xbar_part``
+     - SIGNOFF PASS, release bars
+   * - ``xbar_plane``
+     - SIGNOFF PASS, release bars, with the partition's run on the same GDS
+   * - flat timing, both levels
+     - PASS, every group of every copy in both modes at SS and FF
+
+``REVISION`` stays at 0x023A, where release 1.4 software finds it, and reads
+0x00000105. The RTL of both levels is proved equal to release 1.4's RTL with
+its patch applied and only that value changed, and the synthesized partition
+to release 1.3's partition netlist (``make fold-equiv``, run record 'Release
+1.5 RTL'). The testbench reads its cases from ``tests/cases/`` of the
+checkout, and the release number that it and the model expect is kept once,
+in ``tests/cases/revision.hex`` (run record 'Release 1.5 testbench'). A review
+of these tests against the specification found six faults, which are fixed
+('Design review', section 'Review of the release 1.5 tests'). The five
+surviving mutants were studied and stay listed (run record 'Bench: the five
+surviving mutants').
+
+The partition's netlist, layout, views and constraint set equal release
+1.4's, the top is placed and routed again with the released scripts, and its
+pins and outline are unchanged. The ECO stages stay for the next change and
+start from the release 1.5 top, and ``eco/`` holds no patch.
