@@ -10,6 +10,7 @@ CHECK_PLANE_LEFS = $(CHECK_LEFS) $(ASAP7)/lef/fakeram7_256x32.lef
 
 CHECK_FLOORPLAN = $(CHECK_PYTHON) scripts/check_floorplan.py
 CHECK_TARGETS = $(CHECK_PYTHON) scripts/check_targets.py
+CHECK_PERIOD = $(CHECK_PYTHON) scripts/check_period.py
 
 # layouts under test
 PART_FLOORPLAN_DEF ?= $(BUILD)/part/2_floorplan.def
@@ -22,7 +23,7 @@ CHECK_CHAINS ?=
 # keep-out around the group tables, in um; empty leaves them unjudged
 PLANE_MACRO_HALO ?=
 
-.PHONY: check-floorplan-part check-floorplan-plane check-slvt check-ir check-selftest
+.PHONY: check-floorplan-part check-floorplan-plane check-slvt check-ir check-period check-selftest
 
 check-floorplan-part: $(PART_PLACE_DEF) $(PART_FLOORPLAN_DEF)
 	$(CHECK_FLOORPLAN) --level part --def $(PART_PLACE_DEF) --floorplan-def $(PART_FLOORPLAN_DEF) \
@@ -51,6 +52,10 @@ PLANE_SIGNOFF_REPORT ?= $(BUILD)/signoff/xbar_plane/report.json
 check-ir:
 	$(CHECK_TARGETS) ir --part $(PART_SIGNOFF_REPORT) --plane $(PLANE_SIGNOFF_REPORT)
 
+# every stated clock period against the limits
+check-period:
+	$(CHECK_PERIOD)
+
 # Each check must pass on its good case and fail on each bad one with the line given.
 # Arguments: case name, expected exit status, expected line, command.
 selftest_case = @echo "case $(1)"; out=$$($(4) 2>&1); status=$$?; \
@@ -66,6 +71,9 @@ CHECK_PLANE_CASE = $(CHECK_FLOORPLAN) --level plane --spares $(CHECK_CASES)/plan
 CHECK_PLANE_PLACED = $(CHECK_PLANE_CASE) --settings $(CHECK_CASES)/plane_settings.tcl --def
 CHECK_HANDOFF_SDC = $(CHECK_PYTHON) scripts/check_handoff_sdc.py --source $(CHECK_CASES)/handoff_source.sdc \
   --top handoff_block --netlist $(CHECK_CASES)/handoff_block.v --sdc
+# The period cases read the repository with one file swapped. The specification is
+# also swapped for an excerpt at the limits' periods, so that its wording decides no case.
+CHECK_PERIOD_CASE = $(CHECK_PERIOD) --replace doc/spec.rst=$(CHECK_CASES)/period_spec.rst
 # The cases print their findings, so the report file of the abstract check is dropped.
 CHECK_ABSTRACT = openroad -no_splash -python -exit scripts/check_abstract.py $(ASAP7)/lef/asap7_tech_1x_201209.lef
 
@@ -148,4 +156,19 @@ check-selftest:
 	  $(CHECK_CASES)/abstract_block.def)
 	$(call selftest_case,abstract-missing-def,2,FAIL cannot run,$(CHECK_ABSTRACT) $(CHECK_CASES)/abstract_good.lef /dev/null \
 	  $(CHECK_CASES)/absent.def)
+	$(call selftest_case,period-good,0,period check: PASS,$(CHECK_PERIOD_CASE))
+	$(call selftest_case,period-sdc,1,set core_period: 943 ps,$(CHECK_PERIOD_CASE) \
+	  --replace constraints/xbar_plane.sdc=$(CHECK_CASES)/period_plane_943.sdc)
+	$(call selftest_case,period-design,1,clk target_ns: 0.943 ns,$(CHECK_PERIOD_CASE) \
+	  --replace designs/xbar_part.json=$(CHECK_CASES)/period_part_target.json)
+	$(call selftest_case,period-spec,1,opening frequency: 1.06 GHz,$(CHECK_PERIOD) \
+	  --replace doc/spec.rst=$(CHECK_CASES)/period_spec_943.rst)
+	$(call selftest_case,period-renamed,2,FAIL cannot run: constraints/xbar_plane.sdc,$(CHECK_PERIOD_CASE) \
+	  --replace constraints/xbar_plane.sdc=$(CHECK_CASES)/period_plane_renamed.sdc)
+	$(call selftest_case,period-unit,2,869ps is not a number,$(CHECK_PERIOD_CASE) \
+	  --replace constraints/xbar_part.sdc=$(CHECK_CASES)/period_part_suffix.sdc)
+	$(call selftest_case,period-limits,2,no [[timing.clock]] for clk in signoff/xbar_plane.limits.toml,$(CHECK_PERIOD_CASE) \
+	  --replace signoff/xbar_plane.limits.toml=$(CHECK_CASES)/period_plane_limits_no_clk.toml)
+	$(call selftest_case,period-missing,2,FAIL cannot run,$(CHECK_PERIOD_CASE) \
+	  --replace designs/xbar_plane.json=$(CHECK_CASES)/absent.json)
 	@echo "check-selftest: PASS"
