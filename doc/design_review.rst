@@ -492,11 +492,16 @@ OpenSTA.
    * - M2
      - The plan's last resort, a register on the header ahead of the table
        address, lengthens the credit loop from 8 to 9 cycles. A single flow
-       of single-beat cells then runs at 8/9 of line rate, which the rate
-       run rejects, although the latency of 9 cycles meets the 13 allowed.
+       of single-beat cells then runs at 8/9 of line rate, although the
+       latency of 9 cycles meets the 13 allowed. The testbench's rate run
+       cannot reject it, because its partner and receiver each answer one
+       cycle sooner than the specification's. Its loops are 7 cycles, and
+       with the register they are 8 and still read 1.000.
      - moderate
      - the register is ruled out and was not tried
-     - bench, rate run (single flow rate 1.000)
+     - loop check, ``make loop-check`` (1.000 through each loop, and 0.888
+       to 0.890 with one register added to either loop), run record 'Credit
+       loop check'
    * - M3
      - The third attempt moved the table groups two table pitches nearer the
        ingress. Table 3 and its channel would then stand over all 100
@@ -730,6 +735,12 @@ Nothing fails sign-off at either level. These points stay open at release:
 * The locked limits plan 48,000 cells for the partition and 32,000 for the
   top, twice the requirements' estimates of 24,000 and 16,000. The design
   measures 10,294 and 26,065 synthesized cells at release 1.5, within both.
+* The testbench's partner sends a beat on the edge at which it first sees a
+  credit, and its receiver returns a credit on the edge of a cell's last
+  beat, one cycle sooner each than the partner and receiver of the
+  specification. Its rate run therefore cannot see one cycle added to either
+  credit loop. The loop check covers both loops with the specification's
+  timing (run record 'Credit loop check').
 
 The random start states of release 1.2, where the testbench could stop on a
 partition assertion before the reset had acted, are closed at release 1.3:
