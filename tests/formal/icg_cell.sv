@@ -1,0 +1,21 @@
+// Function of the kit's clock gate cell, for the proofs. The kit's simulation
+// model is built on a latch primitive with timing checks, which the prover
+// cannot read.
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
