@@ -6,11 +6,13 @@ include mk/content.mk
 -include tools/sim.mk
 -include tools/scan.mk
 -include tools/equiv.mk
+-include tools/loop.mk
 -include flow/part.mk
 -include flow/plane.mk
 -include flow/eco.mk
 -include flow/fold.mk
 -include flow/checks.mk
+-include flow/proofs.mk
 -include flow/doc.mk
 
 .PHONY: all
