@@ -7,15 +7,16 @@ testbench of release 1.4 with its bench patch, which reads its cases from
 ``tests/cases/``. The mutants were taken from the draws of the last CI run and
 switched on one at a time in sign-off's own mutated netlist, with the same
 simulator options and plusargs as sign-off's runs. The study ran in a scratch
-copy of the repository, and its probes, extra cases and proofs are not part of
-the project. The top's three came from
-the draw of the top after the ECO, where they carry the numbers 7, 12 and 100
-with the same changes, as in the top's draw of release 1.5 (13 was 12's
-number in release 1.4's draw of the released top). The RTL was that of release 1.4 after the ECO, so that
-``REVISION`` reads 0x00000104 as that bench expects. Release 1.5 changes only
-that constant, and its own draws (run record 'Release 1.5 testbench') leave
-the same five survivors. The partition's two act in
-all four partitions, because its draw changes the module.
+copy of the repository, and its probes and extra cases are not part of the
+project. Its proofs are now part of it, as ``make survivor-proofs`` (section
+'Proofs'). The top's three came from the draw of the top after the ECO, where
+they carry the numbers 7, 12 and 100 with the same changes, as in the top's
+draw of release 1.5 (13 was 12's number in release 1.4's draw of the released
+top). The RTL was that of release 1.4 after the ECO, so that ``REVISION``
+reads 0x00000104 as that bench expects. Release 1.5 changes only that
+constant, and its own draws (run record 'Release 1.5 testbench') leave the
+same five survivors. The partition's two act in all four partitions, because
+its draw changes the module.
 
 .. list-table::
    :header-rows: 1
@@ -132,21 +133,70 @@ though the Interface chapter keeps ``scan_en`` low in functional mode. The
 run stops after 20 failures within a few cycles of the window, on the
 unmutated design as on each mutant, with the same pin hashes.
 
-For 12, 109 and 96 the argument was also proved on the modules themselves,
-with SymbiYosys by k-induction from any start state and a reset in the first
-cycle, and with each clock gate taken as a load enable with its test input
-low. Beside the unmutated inbound stage, both mutants give the same flags,
-index, header and targets in every cycle and the same beat data whenever
-``beat_valid`` is high. Beside the unmutated outbound stage, with its inputs
-left free, mutant 96 gives the same ``ob_valid`` in every cycle and the same
-other outputs whenever ``ob_valid`` is high. Both proofs passed in about a
-second. With the guard on ``beat_valid`` or ``ob_valid`` taken out, each check
-failed, at step 1 and step 2::
+Proofs
+------
 
-  inbound_prove   successful proof by k-induction.   DONE (PASS, rc=0)
-  inbound_bmc_bad failed assertion ... at miter.sv:25.5-25.38 step 1
-  outstage_prove  successful proof by k-induction.   DONE (PASS, rc=0)
-  outstage_bmc_bad failed assertion ... at outstage.sv:40.5-40.66 step 2
+For 12, 109 and 96 the argument is also proved on the modules themselves, by
+``make survivor-proofs``. Each mutant is kept as a patch in ``tests/formal/``
+(``survivor_12.patch``, ``survivor_109.patch`` and ``survivor_96.patch``). The
+patch is applied with no fuzz to a copy of ``rtl/`` in the build folder, so
+each run takes the current RTL, and a line that has moved stops the proof. A
+harness places the current module and the patched one side by side on the
+same inputs. SymbiYosys proves the comparison by k-induction (depth 20) from
+any start state with a reset in the first cycle, with every clock gate cell
+taken as a load enable and its test input low. The target fails unless every
+proof passes, so an error, an undecided induction or the 600 s time-out fails
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - module and harness
+     - compared
+   * - 12, 109
+     - ``xbar_inbound``, ``inbound_miter.sv``
+     - the four flags, ``beat_index``, ``header``, ``target`` and the beat
+       counter in every cycle, ``beat_data`` whenever ``beat_valid`` is high
+   * - 96
+     - ``xbar_column``, ``column_miter.sv``, with the delay stage and read mux
+       cut so that the outbound registers of both copies take the same free
+       inputs
+     - ``ob_valid`` in every cycle, ``ob_sop``, ``ob_eop``, ``ob_hdr`` and
+       ``ob_data`` whenever ``ob_valid`` is high
+
+The beat counter is internal and is compared because the induction step needs
+it. Without it, the proof of 12 ended undecided (``DONE (UNKNOWN, rc=4)``),
+with a stale count hidden behind ``beat_start``. The column's own FIFO
+assertions are left out of its proof, because its free inputs can overflow a
+FIFO (with them, it failed at step 10). These proofs replace the study's own,
+which were run on hand-made copies of the release 1.4 modules.
+
+The run on the current RTL (ad7ffd1, ``REVISION`` 0x00000200) with the files
+of 081c2b5 took 2.6 s of wall time. Each proof ended in the same two lines,
+and the target's list follows them::
+
+  [run] summary: successful proof by k-induction.
+  [run] DONE (PASS, rc=0)
+
+  pass    1 s     survivor-proof-12
+  pass    0 s     survivor-proof-109
+  pass    1 s     survivor-proof-96
+
+``make survivor-proofs-selftest`` adds to each survivor's patch a change that
+reaches an output (``bad_inbound.patch`` opens the header gate on a start beat
+without a valid beat, and ``bad_column.patch`` loads ``delay_hdr`` into
+``ob_hdr`` on every beat). A case passes only on a counterexample at an
+assertion of the harness. All three failed at step 2, on ``target``,
+``header`` and ``ob_hdr``::
+
+  survivor-bad-12    failed assertion ... at inbound_miter.sv:87.7-87.50 step 2
+  survivor-bad-109   failed assertion ... at inbound_miter.sv:86.7-86.50 step 2
+  survivor-bad-96    failed assertion ... at column_miter.sv:97.9-97.46 step 2
+
+The proof target was also seen to fail on a file that the prover could not
+read (``DONE (ERROR, rc=16)``), on the undecided induction above and on a
+patch that no longer applied. No time-out was tried.
 
 No proof was run for 7 and 100, which rest on the slot accounting of the
 crosspoint and the credit copy of the top. Their case rests on the argument
