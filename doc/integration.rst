@@ -234,7 +234,7 @@ Clocks and port budgets
      - ``shift``
      - uncertainty, setup and hold
    * - ``clk``
-     - 0.943 ns
+     - 0.869 ns
      - 10 ns
      - 30 ps, 8 ps
    * - ``reg_clk``
@@ -254,7 +254,7 @@ own launch or capture.
    :header-rows: 1
 
    * - ports
-     - outside the plane, of 943 ps
+     - outside the plane, of 869 ps
    * - ``in_*`` (inputs)
      - 420 ps
    * - ``out_*`` (outputs)

@@ -34,7 +34,7 @@ Top-level ports
    * - ``clk``
      - 1
      - in
-     - core clock, 0.943 ns
+     - core clock, 0.869 ns
    * - ``rst_n``
      - 1
      - in

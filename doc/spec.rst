@@ -3,7 +3,7 @@ Specification
 
 Ritzville-XBAR is one plane of a fabric element. It is a multicast buffered
 crossbar that switches cells of 1 to 8 beats of 64 bits among 8 inputs and 8
-outputs at 1.06 GHz (0.943 ns) on ASAP7. The top level ``xbar_plane`` holds
+outputs at 1.15 GHz (0.869 ns) on ASAP7. The top level ``xbar_plane`` holds
 four placed copies of one hardened partition ``xbar_part`` (``u_part0`` to
 ``u_part3``, all R0) above a strip with the ingress, egress and register
 logic. Partition k serves outputs 2k and 2k+1 for all 8 inputs and contains 16
@@ -22,7 +22,7 @@ gives the structure behind them, with the derivation of its sizes and margins.
    * - top level, partition, instances
      - ``xbar_plane``, ``xbar_part``, ``u_part0`` to ``u_part3``
    * - core clock, register clock
-     - ``clk`` (0.943 ns), ``reg_clk`` (8 ns, asynchronous to ``clk``)
+     - ``clk`` (0.869 ns), ``reg_clk`` (8 ns, asynchronous to ``clk``)
    * - modes
      - ``func``, ``shift`` (scan shift at 10 ns on both clocks)
    * - resets, active low
@@ -398,7 +398,7 @@ Clocking
      - ``shift``
      - drives
    * - ``clk``
-     - 0.943 ns
+     - 0.869 ns
      - 10 ns
      - every core flop and SRAM at both levels
    * - ``reg_clk``
