@@ -765,6 +765,144 @@ Figures that rest on the SRAM arcs are estimates of the typical-only view. No
 SLVT cell is used at either level. At placement the partition is 92.0% RVT
 and 8.0% LVT, and the top 80.6% RVT and 19.4% LVT (release run).
 
+The 1.15 GHz grade
+~~~~~~~~~~~~~~~~~~
+
+Release 2.0 runs ``clk`` at 0.869 ns with the cycle timing of release 1.5 at
+every port. A path therefore has 839 ps after the setup uncertainty, 74 ps
+less than at 0.943 ns. No register can be added on any path of the ingress
+credit loop (edge 1 to the grant, the grant to ``in_credit``) or of the egress
+loop (the grant to ``out_*``, ``out_credit`` and the outstanding count), since
+each loop is exactly 8 cycles and a ninth cycle costs a single flow of
+single-beat cells 1/9 of line rate. Every stage keeps its edge, so a fix is
+found in the logic, the clock tree, the cells and the placement of a stage,
+or in the partition budgets.
+
+The table takes each stage of release 1.5, its slack at 0.943 ns, and the
+slack that remains once 74 ps are taken off. Both flows repair setup at every
+stage, and the top's last repair works to a margin of 25 ps on its extracted
+wires, so a stage is planned to be fixed where its reduced slack is under
+25 ps. A stage that the repair already worked on at
+0.943 ns (the top's input paths, the partition's inbound clock gates) ended
+near that margin because the repair stopped there, not because its cells could
+go no faster.
+
+.. list-table:: Plan for 0.869 ns
+   :header-rows: 1
+
+   * - stage
+     - slack at 0.943 ns
+     - less 74 ps
+     - cause of the path's length
+     - fix
+   * - ``in_*`` pins to a table address, and to a table's wait counter
+     - +30.3 ps, +25.0 ps
+     - -43.7 ps, -49.0 ps
+     - about half of the 380 ps is hold buffers, from the table's 50 ps
+       hold time, the input's minimum delay of 0 and a table clock later than
+       the budgets' reference register
+     - the repair on the extracted routed top (25 ps of setup, 5 ps of
+       hold) sizes the cells of these paths and sets hold buffers only where
+       setup allows; the tables are clocked no later than the reference,
+       within the 43.5 ps skew bar at port registers; SLVT cells on these
+       paths only if both fall short
+   * - partition inbound pins to the inbound clock gates
+     - +47.6 ps
+     - -26.4 ps
+     - the clock gates sit near the tree's root and are clocked about 70 ps
+       before the mean, and their setup time is 80 to 115 ps at SS
+     - a new inbound budget at 0.869 ns, because the strip side of the bus
+       keeps +77.6 ps
+   * - CRC of the beat, compare, drop cause
+     - +85.2 ps
+     - +11.2 ps
+     - a parity tree of 40 to 50 inputs for each CRC bit
+     - sizing by the top's repair, which works to 25 ps
+   * - column scheduler loop
+     - +94.3 ps with ideal clocks
+     - +20.3 ps
+     - the prefix search over 8 requests and the outstanding count
+     - sizing by the partition's repair; the grant logic stays as it is
+   * - outbound register to the egress register, CRC regenerated
+     - +98.8 ps flat
+     - +24.8 ps
+     - wire from the partition's pins to the strip
+     - the rebudget of the outbound group from flat timing
+   * - slot return into the pending credit count
+     - +119.2 ps flat
+     - +45.2 ps
+     -
+     - none
+   * - table read, byte select, mask and credit checks
+     - +140.9 ps
+     - +66.9 ps
+     -
+     - none
+   * - strip register to the farthest partition's inbound pins
+     - +151.6 ps flat
+     - +77.6 ps
+     -
+     - none, and it gives the inbound budget its room
+
+The partition budgets are derived again at 0.869 ns from the top floorplan and
+then rebudgeted once from flat timing of both levels, with both figures in
+the budget record. No RTL change is planned. If a stage still misses after the
+fixes above, the next means are SLVT cells on that stage within the 25% limit,
+then logic taken off the path inside its own cycle, proved equal to the release
+1.5 unit.
+
+The grade adds power, because the logic switches 8.5% faster and the
+specification scales the SRAMs' power with the clock (1.63 mW for each
+64x64 SRAM and 2.18 mW for each 256x32 SRAM). The estimate scales release
+1.5's measured figures:
+
+.. list-table:: Estimates for 0.869 ns
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - estimate at 0.869 ns
+     - limit
+   * - partition power, workload
+     - 31.0 mW (26.1 mW in the SRAMs)
+     - 33.9 mW (28.4 mW in the SRAMs)
+     -
+   * - top without the partitions
+     - 32.5 mW (16.0 mW in the tables)
+     - 35.3 mW (17.4 mW in the tables)
+     -
+   * - plane, workload at TT
+     - 156.4 mW
+     - about 171 mW
+     - none in the limits
+   * - static IR drop, partition, VDD and VSS
+     - 0.43%, 0.45%
+     - 0.47%, 0.49%
+     - 0.75%
+   * - static IR drop, top, VDD and VSS
+     - 1.14%, 1.61%
+     - 1.25%, 1.76%
+     - 2.25%
+   * - IR drop of both levels, VDD and VSS
+     - 1.57%, 2.06%
+     - 1.72%, 2.25%
+     - 3%
+   * - partition utilization at the floorplan
+     - 46.2%
+     - 46.1% (synthesized at 0.869 ns, 10,351 cells)
+     - 46% within one point
+   * - top synthesized cells
+     - 26,065
+     - 26,448 (synthesized at 0.869 ns)
+     - 32,000 planned
+
+The drop scales with the current, and so with the power at one supply. The
+cell counts are those of synthesis at 0.869 ns with the rebudgeted partition
+constraints.
+
+Stage slack at 0.943 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
 The plan gave each stage a delay and a slack before any run. The table gives
 the worst slack measured on each stage at SS. Where sign-off or flat timing
 covers the stage, the figure is from the release 1.5 run (run record 'Release
@@ -772,7 +910,7 @@ covers the stage, the figure is from the release 1.5 run (run record 'Release
 top's sign-off layout and SS extraction), and otherwise from the placement
 run named.
 
-.. list-table:: Stage slack at 943 ps
+.. list-table:: Stage slack at 943 ps, release 1.5
    :header-rows: 1
 
    * - edge
