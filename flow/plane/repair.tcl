@@ -24,6 +24,30 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # resized cells find room, and goes back in before the detailed route.
 remove_fillers
 global_route -start_incremental
+
+# Hold buffers on the input paths were set on the estimated wires of the earlier
+# stages. A buffer comes out where its path misses the routed setup margin and keeps
+# more hold than the buffer gives at FF, one at a time so that a chain loses only what
+# it can spare. The hold repair below puts back what the extracted wires need.
+set hold_room [expr {$routed_hold_margin + $hold_buffer_fast_delay}]
+set hold_buffers_removed 0
+foreach name [lmap cell [get_cells hold*] {get_full_name $cell}] {
+  set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  if {[get_property $output slack_max] >= $routed_setup_margin} {
+    continue
+  }
+  if {[get_property $output slack_min] <= $hold_room} {
+    continue
+  }
+  remove_buffers $name
+  incr hold_buffers_removed
+}
+puts "hold buffers removed from paths under the setup margin: $hold_buffers_removed"
+foreach corner {slow fast} {
+  puts [format "without them, %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $routed_setup_margin {*}$routed_repair_options
 repair_timing -hold -hold_margin $routed_hold_margin

@@ -109,6 +109,9 @@ set hold_margin 10
 # its hook.
 set routed_setup_margin 25
 set routed_hold_margin 5
+
+# a BUFx2 to BUFx4 hold buffer on a short net at FF, which the repair's hold buffers are
+set hold_buffer_fast_delay 20
 set routed_repair_options {}
 
 # routing
