@@ -1,20 +1,17 @@
-# REVISION came in at release 1.4 as a patch on a copy of rtl/, and release 1.5 writes it into rtl/
-# with its own value. Release 1.4 is rebuilt here from its commit, in the build folder, with that
-# value changed alone, to prove that the fold changed no other logic. Release 1.4 did not rebuild
-# the partition, so the partition netlist is proved against release 1.3's.
-FOLD_RELEASE = 0718205
-FOLD_NETLIST_RELEASE = 7170ce5
+# Release 2.0 differs from release 1.5 only in the value of REVISION. Release 1.5 is rebuilt here
+# from its commit, in the build folder, with that value changed alone, to prove that no other logic
+# changed. The partition is synthesized again at the 2.0 clock, so its netlist is not compared.
+FOLD_RELEASE = 00f28f6
 
-# FOLD_BAD=revision, operator or gate plants one fault on the release side, in a folder of its own,
-# so that each proof can be seen to fail
-$(if $(filter-out revision operator gate,$(FOLD_BAD)),$(error FOLD_BAD takes revision, operator or gate))
+# FOLD_BAD=revision leaves the value edit out and FOLD_BAD=operator plants a fault on the release
+# side, each in a folder of its own, so that each proof can be seen to fail
+$(if $(filter-out revision operator,$(FOLD_BAD)),$(error FOLD_BAD takes revision or operator))
 FOLD_DIR = $(BUILD)/fold$(addprefix _,$(FOLD_BAD))
 FOLD_LOGS = $(FOLD_DIR)/logs
 
-# the value change and the planted faults
-FOLD_REVISION_EDIT = /localparam logic \[31:0\] REVISION =/s/32'h0000_0104/32'h0000_0105/
+# the value change and the planted fault
+FOLD_REVISION_EDIT = /localparam logic \[31:0\] REVISION =/s/32'h0000_0105/32'h0000_0200/
 FOLD_OPERATOR_EDIT = /assign push =/s/beat_end && beat_good/beat_end || beat_good/
-FOLD_GATE_EDIT = 0,/ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /
 
 # $(call fold_edit,FILE,SED SCRIPT) edits FILE in place and fails unless exactly one line changed
 define fold_edit
@@ -26,41 +23,36 @@ define fold_edit
 	rm $(1).before $(1).diff
 endef
 
-# released commits
-FOLD_PATHS_$(FOLD_RELEASE) = rtl eco
-FOLD_PATHS_$(FOLD_NETLIST_RELEASE) = Makefile mk tools flow constraints rtl
-
-$(FOLD_DIR)/%/extracted:
-	rm -rf $(FOLD_DIR)/$*
-	mkdir -p $(FOLD_DIR)/$*
-	git archive -o $(FOLD_DIR)/$*.tar $* $(FOLD_PATHS_$*)
-	tar -xf $(FOLD_DIR)/$*.tar -C $(FOLD_DIR)/$*
-	touch $@
-
-# release 1.4 RTL with its patch applied and the release 1.5 value
+# release 1.5 RTL with the release 2.0 value
 FOLD_TREE = $(FOLD_DIR)/$(FOLD_RELEASE)
 FOLD_SRC = $(FOLD_DIR)/src
 
-$(FOLD_DIR)/src.stamp: FORCE $(FOLD_TREE)/extracted
-	$(call content_stamp,$@,$(FOLD_TREE)/rtl/*.sv $(FOLD_TREE)/eco/rtl.patch flow/fold.mk)
+$(FOLD_TREE)/extracted:
+	rm -rf $(FOLD_TREE)
+	mkdir -p $(FOLD_TREE)
+	git archive -o $(FOLD_TREE).tar $(FOLD_RELEASE) rtl
+	tar -xf $(FOLD_TREE).tar -C $(FOLD_TREE)
+	touch $@
 
-$(FOLD_SRC)/patched: $(FOLD_DIR)/src.stamp
+$(FOLD_DIR)/src.stamp: FORCE $(FOLD_TREE)/extracted
+	$(call content_stamp,$@,$(FOLD_TREE)/rtl/*.sv flow/fold.mk)
+
+$(FOLD_SRC)/edited: $(FOLD_DIR)/src.stamp
 	rm -rf $(FOLD_SRC)
 	mkdir -p $(FOLD_SRC)
 	cp -r $(FOLD_TREE)/rtl $(FOLD_SRC)/
-	patch -d $(FOLD_SRC) -p1 -s --no-backup-if-mismatch < $(FOLD_TREE)/eco/rtl.patch
 	$(if $(filter revision,$(FOLD_BAD)),,$(call fold_edit,$(FOLD_SRC)/rtl/xbar_reg_core.sv,$(FOLD_REVISION_EDIT)))
 	$(if $(filter operator,$(FOLD_BAD)),$(call fold_edit,$(FOLD_SRC)/rtl/xbar_crosspoint.sv,$(FOLD_OPERATOR_EDIT)))
 	touch $@
 
 .PHONY: fold-sources
-fold-sources: $(FOLD_SRC)/patched
+fold-sources: $(FOLD_SRC)/edited
 
 $(FOLD_DIR)/current.stamp: FORCE
 	$(call content_stamp,$@,$(sort $(PART_RTL) $(PLANE_RTL)))
 
 # Each side of an RTL proof is written twice: as the word-level reference and in generic gates.
-# The release side reads the files that the current flow reads, from the patched copy.
+# The release side reads the files that the current flow reads, from the edited copy.
 # $(call fold_side,FOLDER,SIDE,TOP,LIBS,SOURCES,BLACK BOXES)
 define fold_side
 	@mkdir -p $(1) $(FOLD_LOGS)
@@ -89,7 +81,7 @@ endef
 FOLD_PART = $(FOLD_DIR)/part
 FOLD_PART_RELEASE_RTL = $(patsubst rtl/%,$(FOLD_SRC)/rtl/%,$(PART_RTL))
 
-$(FOLD_PART)/release.v $(FOLD_PART)/release.gates.v &: $(FOLD_SRC)/patched
+$(FOLD_PART)/release.v $(FOLD_PART)/release.gates.v &: $(FOLD_SRC)/edited
 	$(call fold_side,$(FOLD_PART),release,$(PART),$(PART_SS_LIBS),$(FOLD_PART_RELEASE_RTL))
 
 $(FOLD_PART)/current.v $(FOLD_PART)/current.gates.v &: $(FOLD_DIR)/current.stamp
@@ -109,7 +101,7 @@ FOLD_PLANE = $(FOLD_DIR)/plane
 FOLD_PLANE_RELEASE_RTL = $(patsubst rtl/%,$(FOLD_SRC)/rtl/%,$(PLANE_RTL))
 FOLD_PLANE_LIBS = $(call asap7_libs,SS,$(PART_VT)) $(PLANE_TABLE_LIB)
 
-$(FOLD_PLANE)/release.v $(FOLD_PLANE)/release.gates.v &: $(FOLD_SRC)/patched
+$(FOLD_PLANE)/release.v $(FOLD_PLANE)/release.gates.v &: $(FOLD_SRC)/edited
 	$(call fold_side,$(FOLD_PLANE),release,$(PLANE),$(FOLD_PLANE_LIBS),$(FOLD_PLANE_RELEASE_RTL),$(PART))
 
 $(FOLD_PLANE)/current.v $(FOLD_PLANE)/current.gates.v &: $(FOLD_DIR)/current.stamp
@@ -124,37 +116,8 @@ $(FOLD_PLANE)/pass: $(FOLD_PLANE)/release.v $(FOLD_PLANE)/current.v
 .PHONY: fold-equiv-plane
 fold-equiv-plane: $(FOLD_PLANE)/pass
 
-# Partition netlist of release 1.3, from its own make rules, synthesis script and settings.
-# Variables set on this make's command line also reach the environment, where they would fill the
-# release's own ?= settings, so they are taken off both MAKEFLAGS and the environment.
-FOLD_NETLIST_TREE = $(FOLD_DIR)/$(FOLD_NETLIST_RELEASE)
-FOLD_RELEASE_NETLIST = $(FOLD_NETLIST_TREE)/build/part/1_synth/$(PART).v
-FOLD_COMMAND_LINE = $(filter-out .%,$(foreach variable,$(.VARIABLES),$(if $(filter command line override,$(origin $(variable))),$(variable))))
-
-$(FOLD_RELEASE_NETLIST): FORCE $(FOLD_NETLIST_TREE)/extracted
-	env $(addprefix -u ,$(FOLD_COMMAND_LINE)) MAKEFLAGS="$${MAKEFLAGS%%-- *}" \
-	  $(MAKE) --no-print-directory -C $(FOLD_NETLIST_TREE) BUILD=build part-synth
-
-FOLD_NETLIST = $(FOLD_DIR)/part_netlist
-
-$(FOLD_NETLIST)/pass: $(FOLD_RELEASE_NETLIST) $(PART_SYNTH)/$(PART).v
-	@rm -f $@
-	rm -rf $(FOLD_NETLIST)
-	mkdir -p $(FOLD_NETLIST)/in $(FOLD_LOGS)
-	cp $(FOLD_RELEASE_NETLIST) $(FOLD_NETLIST)/in/reference.v
-	$(if $(filter gate,$(FOLD_BAD)),$(call fold_edit,$(FOLD_NETLIST)/in/reference.v,$(FOLD_GATE_EDIT)))
-	cp $(PART_SYNTH)/$(PART).v $(FOLD_NETLIST)/in/candidate.v
-	$(call equiv_netlist_job,$(FOLD_NETLIST),$(PART),clk,$(PART_SS_LIBS))
-	$(call EQUIV_RUN,$(FOLD_NETLIST)) > $(abspath $(FOLD_LOGS))/part_netlist.log 2>&1 \
-	  || (tail -20 $(abspath $(FOLD_LOGS))/part_netlist.log; exit 1)
-	@$(call equiv_summary,$(FOLD_NETLIST))
-	@touch $@
-
-.PHONY: fold-equiv-part-netlist
-fold-equiv-part-netlist: $(FOLD_NETLIST)/pass
-
-# all three proofs, each with its wall time; the target fails if any failed
-FOLD_PROOFS = fold-equiv-part fold-equiv-plane fold-equiv-part-netlist
+# both proofs, each with its wall time; the target fails if either failed
+FOLD_PROOFS = fold-equiv-part fold-equiv-plane
 FOLD_LIST = $(FOLD_DIR)/proofs.txt
 
 .PHONY: fold-equiv
