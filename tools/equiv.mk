@@ -27,23 +27,6 @@ define equiv_rtl_job
 	  "log_file: eqcheck.log" > $(1)/job.yaml
 endef
 
-# $(call equiv_netlist_job,FOLDER,TOP,CLOCKS,LIBS) writes FOLDER/job.yaml, which proves
-# FOLDER/in/candidate.v against FOLDER/in/reference.v, both netlists, register by register
-define equiv_netlist_job
-	@printf '%s\n' \
-	  "input_paths: ['in/reference.v', 'in/candidate.v']" \
-	  "verilog_design1_top: '$(2)'" \
-	  "verilog_design2_top: '$(2)'" \
-	  "liberty_files: $(call quoted_list,$(4))" \
-	  "registers: paired" \
-	  "clock: $(call quoted_list,$(3))" \
-	  $(if $(word 2,$(3)),"control_rule: off") \
-	  "threads: $(THREADS)" \
-	  "budget_wall_s: 1800" \
-	  "report_json: report.json" \
-	  "log_file: eqcheck.log" > $(1)/job.yaml
-endef
-
 # $(call equiv_summary,FOLDER) prints the verdict and the size of the proof from FOLDER/report.json
 equiv_summary = python3 -c 'import json, sys; \
   report = json.load(open(sys.argv[1])); golden = report["designs"][0]; \
