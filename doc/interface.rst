@@ -387,6 +387,8 @@ the releases in the table it runs on.
      - 0x00000104
    * - 1.5
      - 0x00000105
+   * - 2.0
+     - 0x00000200
 
 Resets
 ------

@@ -1464,7 +1464,13 @@ kept as a patch (see 'ECO stage'). Release 1.5 writes that change into
 The partition's RTL does not change. The folded RTL is proved equal to the
 release 1.4 RTL, its patch applied and its value alone changed, at both
 levels, and the synthesized partition to release 1.3's partition netlist
-(``make fold-equiv``, run record 'Release 1.5 RTL').
+(run record 'Release 1.5 RTL').
+
+Release 2.0 changes the RTL only in the value of ``REVISION``, which reads
+0x00000200. Both levels' RTL is proved equal to release 1.5's with that value
+alone changed (``make fold-equiv``, run record 'Release 2.0 RTL fold'). The
+partition is synthesized again at 0.869 ns, so its netlist is no longer
+compared with a released one.
 
 ECO stage
 ---------
