@@ -1477,7 +1477,7 @@ ECO stage
 
 A change after release is made on the routed top by one scripted stage,
 ``make eco-route``, so that the frozen database and its scripts stay as they
-are. The stage starts from the routed top of release 1.5, the database of the
+are. The stage starts from the routed top of release 2.0, the database of the
 repair stage on the routed layout (``6_2_repair``), which the released scripts
 rebuild. The change is an RTL and testbench patch in ``eco/``, which ``make``
 applies to a copy of the sources in ``build/eco/patched``. The testbench reads
