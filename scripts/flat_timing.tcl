@@ -41,10 +41,14 @@ if {![info exists ::env(FLAT_MODE)]} {
   file mkdir $out
   set rows {}
   set faults {}
+  # FLAT_LOGS=reuse judges the logs of an earlier run again, as with another budget file
+  set reuse [expr {[info exists ::env(FLAT_LOGS)] && $::env(FLAT_LOGS) eq "reuse"}]
   foreach {mode sdc} $modes {
     foreach corner $corners {
       set log $out/$mode.$corner.log
-      if {[catch {exec env FLAT_MODE=$mode FLAT_SDC=$sdc FLAT_CORNER=$corner \
+      if {$reuse} {
+        need $log
+      } elseif {[catch {exec env FLAT_MODE=$mode FLAT_SDC=$sdc FLAT_CORNER=$corner \
           sta -no_splash -exit $script > $log 2>@1} message]} {
         lappend faults "$mode $corner: the session failed, see $log"
         continue
@@ -148,6 +152,72 @@ if {![info exists ::env(FLAT_MODE)]} {
       [lindex $hold 1] [lindex $setup 0] [lindex $hold 0] [lindex $setup 3] [lindex $hold 2]]
   }
   close $csv
+
+  # The top's side of each group's worst path must fit the partition budget in force, at
+  # every copy: a positive path slack alone can hide a partition that is left short.
+  set budget_file [expr {[info exists ::env(FLAT_BUDGETS)] ? $::env(FLAT_BUDGETS) : "constraints/xbar_part_budgets.sdc"}]
+  set channel [open [need $budget_file]]
+  set budgets [dict create]
+  set group ""
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^# (.+)$} $line -> name] && [dict exists $groups $name]} {
+      set group $name
+    } elseif {[regexp {^set_(input|output)_delay \S+ -(max|min) (-?[\d.]+) } $line -> direction bound value] && $group ne ""} {
+      dict set budgets $group $bound $value
+    }
+  }
+  close $channel
+  # the cycle that an output budget is taken from, as the partition's constraints give it
+  set channel [open [need constraints/xbar_part.sdc]]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\nset period (\d+)\n} $text -> period] || ![regexp {set_clock_uncertainty -setup (\d+) } $text -> uncertainty]} {
+    error "no period or setup uncertainty in constraints/xbar_part.sdc"
+  }
+  set usable [expr {$period - $uncertainty}]
+  set margins [open $out/flat_margins.txt w]
+  puts $margins [format "%-8s %-14s %10s %10s %10s %10s" instance group budget_max top_max budget_min top_min]
+  dict for {group entry} $groups {
+    if {[string match "scan *" $group]} {
+      continue
+    }
+    if {![dict exists $budgets $group max] || ![dict exists $budgets $group min]} {
+      lappend faults "$group: no budget in $budget_file"
+      continue
+    }
+    set kind [lindex $entry 0]
+    foreach part $parts {
+      set setup {}
+      set hold {}
+      foreach row $rows {
+        lassign $row mode corner name group_name side slack arrival required mean
+        if {$mode ne "func" || $name ne $part || $group_name ne $group} {
+          continue
+        }
+        # an input's arrival at the pin, or what an output leaves the top, from the copy's mean
+        if {$side eq "setup" && $corner eq "SS"} {
+          set setup [expr {$kind eq "input" ? $arrival - $mean : $usable - ($required - $mean)}]
+        }
+        if {$side eq "hold" && $corner eq "FF"} {
+          set hold [expr {$kind eq "input" ? $arrival - $mean : $mean - $required}]
+        }
+      }
+      if {$setup eq "" || $hold eq ""} {
+        lappend faults "$part $group: no functional figures for the budget check"
+        continue
+      }
+      set max [dict get $budgets $group max]
+      set min [dict get $budgets $group min]
+      puts $margins [format "%-8s %-14s %10.1f %10.1f %10.1f %10.1f" $part $group $max $setup $min $hold]
+      if {$setup > $max} {
+        lappend faults [format "%s %s: the top takes %.1f ps of a %s ps budget" $part $group $setup $max]
+      }
+      if {$hold < $min} {
+        lappend faults [format "%s %s: the top's earliest is %.1f ps, under a %s ps hold budget" $part $group $hold $min]
+      }
+    }
+  }
+  close $margins
 
   foreach fault $faults {
     puts $table "FAIL $fault"
