@@ -75,7 +75,7 @@ RELEASE_CHECKS = \
   "scan-shift-plane" \
   "check-floorplan-part CHECK_CHAINS=1" \
   "check-floorplan-plane PLANE_PLACE_DEF=$(PLANE_FINAL)/$(PLANE).def CHECK_CHAINS=1" \
-  "check-slvt PLANE_SLVT_INPUT=$(PLANE_FINAL)/$(PLANE).def" \
+  "check-slvt PART_SLVT_INPUT=$(PART_FINAL)/$(PART).def PLANE_SLVT_INPUT=$(PLANE_FINAL)/$(PLANE).def" \
   "check-ir"
 
 # $(call run_checks,TARGET,CHECKS)
