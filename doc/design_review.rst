@@ -703,6 +703,115 @@ and the mutant draws catch 28 of 30 and 19 of 20 at the top and 30 of 30 and
 the reasons given for mutants 7 and 100 consistent with the RTL, including
 the credit copy's restore on a dropped cell, and wrote no case against them.
 
+Review of the 1.15 GHz plan (release 2.0)
+-----------------------------------------
+
+The plan in 'Specification', section 'The 1.15 GHz grade', was read against
+the requirements, the limits of the grade and the rest of the specification
+by a reviewer who had no part in it, once the first layouts at 0.869 ns and
+the rebudget existed. The reviewer worked both credit loops cycle by cycle,
+the drop pulse, a core reset in mid-cell, the inbound budget at the nearest and
+the farthest copy, the skew bar at port registers, the SLVT limit and the
+estimates, and ran the testbench, the loop check and flat timing on those
+layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G1
+     - The plan met the inbound clock gates by a new budget, because the
+       strip keeps +77.6 ps. That figure is the flat slack of a path into a
+       register. The gates, whose enables come from ``ib_valid`` and
+       ``ib_sop``, need a budget of at most 579.8 ps at the first layouts,
+       where the strip delivered the last data bit 556.4 ps after the copy's
+       mean (``u_part3``), so one budget had a window of 23.4 ps. The
+       rebudget set 518 ps from the gates' slack and the register path's flat
+       slack together, which the first top missed by 38.4 ps. The top
+       rebuilt on the new views meets it by 4.5 ps (513.5 ps at
+       ``u_part3``), and the gates keep +50.5 ps. Flat timing judged path
+       slack alone, so a top that drifted back would not have failed.
+     - moderate
+     - flat timing now holds the top's side of each group's worst path to the
+       budget in force at every copy, and fails where a copy is left short;
+       the margins are recorded per group in the budget record. A group of
+       its own for ``ib_valid`` and ``ib_sop``, which reach the farthest
+       copies 70 ps ahead of the data, is left to the next derivation of the
+       budgets (see 'Open items').
+     - flat timing of the release run (``flat_margins.txt``); the first top
+       fails it against the rebudget with ``u_part3 inbound: the top takes
+       556.4 ps of a 518 ps budget``
+   * - G2
+     - The plan holds SLVT cells within 25% per level, but the SLVT check
+       read the partition's placement, and three later repair stages of the
+       partition could size cells that it never counts.
+     - moderate
+     - the release checks count the partition's routed layout
+     - SLVT check of the release run
+   * - G3
+     - The plan named the partition's repair as the fix of the scheduler
+       loop (+20.3 ps after 74 ps are taken off), and a rebudget as the fix of
+       the outbound path (+24.8 ps flat). The partition repairs to a setup
+       margin of 0, so it never acts on a path with +20.3 ps, and a rebudget
+       moves only the split of a path, not its flat slack.
+     - minor
+     - the plan names no fix for these two stages and quotes their measured
+       slack: +48.7 ps on the scheduler loop in the partition's sign-off and
+       +63.8 ps on outbound in flat timing
+     - partition sign-off and flat timing of the release run
+   * - G4
+     - The plan gave the cost of a ninth cycle in either loop as 1/9 of line
+       rate for a single flow. On the egress loop the outstanding count
+       limits every output, whatever the number of inputs, to 8 cells in 9
+       cycles, so every output of single-beat cells would fall to 523.7 Gb/s.
+     - minor
+     - the plan states the egress cost on its own
+     - loop check (egress run)
+   * - G5
+     - Figures derived from the period stayed at 0.943 ns: 913 ps for a path,
+       493 and 443 ps inside the plane for the data and credit ports, a skew
+       bar of 47.15 ps and a reset of 19 ns for 20 cycles.
+     - minor
+     - 839 ps, 419 and 369 ps, 43.45 ps and 17.4 ns
+     - period check (periods only); the figures were read again
+   * - G6
+     - The estimates added up to 33.9 mW per partition and about 171 mW for
+       the plane. The figures given make 33.7 mW and 170.1 mW, with IR drops
+       of 0.47% and 0.48% for the partition and 1.24% and 1.75% for the top.
+       The utilization compared a figure of the core rows (46.2%) with one of
+       the outline (46.1%).
+     - minor
+     - the estimates are corrected, and the utilization is quoted as the
+       floorplan check measures it
+     - power and IR checks of the release run
+   * - G7
+     - 'Power' still gave 1.5 and 2 mW per SRAM, and the README pointed to it
+       for the grade's estimate, which stood in 'Timing budgets'.
+     - minor
+     - 'Power' gives the grade's figures per SRAM, the estimate and the
+       measured power
+     - power check of the release run
+   * - G8
+     - The table of ``REVISION`` by release in 'Interface' ended at release
+       1.5, while the RTL reads 0x00000200.
+     - minor
+     - release 2.0's row added
+     - limit and readback runs
+
+Cases worked without a fault: both loops at 8 slots and limit 8 (the loop
+check reads 1.000 on each, and 0.890 and 0.888 with a cycle added), latency
+of 8 cycles, 589.18 Gb/s at the egress and unicast ingress, the edge of
+``in_credit_drop`` (no fix touches it, and the outputs keep +116.7 ps inside
+369 ps), a core reset in mid-cell (13 of the 16 cycles needed), the inbound
+hold at the nearest copy (earliest arrival 36.6 ps against a budget of
+-2 ps), and the table clocks, which are not among sign-off's port registers,
+so the skew bar does not bind them.
+
 Open items
 ----------
 
@@ -734,7 +843,13 @@ Nothing fails sign-off at either level. These points stay open at release:
   run with a reset of 16 cycles or more showed it.
 * The locked limits plan 48,000 cells for the partition and 32,000 for the
   top, twice the requirements' estimates of 24,000 and 16,000. The design
-  measures 10,294 and 26,065 synthesized cells at release 1.5, within both.
+  measures 10,335 and 26,448 synthesized cells at release 2.0, within both.
+* The inbound group has one budget for the clock gate enables (``ib_valid``
+  and ``ib_sop``) and for the data. The gates are clocked early and need a
+  small budget, and the data arrive late from the strip, so the window is
+  narrow: the release 2.0 top takes 513.5 ps of the 518 ps budget at
+  ``u_part3``, and flat timing fails if it takes more (finding G1). The next
+  derivation of the budgets should give those two ports a group of their own.
 * The testbench's partner sends a beat on the edge at which it first sees a
   credit, and its receiver returns a credit on the edge of a cell's last
   beat, one cycle sooner each than the partner and receiver of the

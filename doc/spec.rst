@@ -375,7 +375,7 @@ not acknowledged.
        the acknowledge's fall to come back, 7 cycles in all. It is also
        longer than the longest replica write, 16 cycles of waiting and 1 of
        writing plus the request synchronizer (about 20 ``clk`` cycles,
-       19 ns), so that write has finished before a new request can be raised
+       17.4 ns), so that write has finished before a new request can be raised
 
 After ``rst_n`` rises, the partner's first beat may be sampled at the fourth
 rising edge of ``clk``, and the plane takes it. The synchronizer's two stages
@@ -760,7 +760,7 @@ Timing budgets
 
 Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 30 ps of
 setup and 8 ps of hold uncertainty, 5% OCV on cells and nets, and 10% on the
-SRAMs, which have only a typical view. A cycle thus leaves 913 ps for a path.
+SRAMs, which have only a typical view. A cycle thus leaves 839 ps for a path.
 Figures that rest on the SRAM arcs are estimates of the typical-only view. No
 SLVT cell is used at either level. At placement the partition is 92.0% RVT
 and 8.0% LVT, and the top 80.6% RVT and 19.4% LVT (release run).
@@ -773,8 +773,10 @@ every port. A path therefore has 839 ps after the setup uncertainty, 74 ps
 less than at 0.943 ns. No register can be added on any path of the ingress
 credit loop (edge 1 to the grant, the grant to ``in_credit``) or of the egress
 loop (the grant to ``out_*``, ``out_credit`` and the outstanding count), since
-each loop is exactly 8 cycles and a ninth cycle costs a single flow of
-single-beat cells 1/9 of line rate. Every stage keeps its edge, so a fix is
+each loop is exactly 8 cycles. A ninth cycle in the ingress loop costs a
+single flow of single-beat cells 1/9 of line rate. In the egress loop it
+limits every output of single-beat cells to 8 cells in 9 cycles (523.7 Gb/s),
+whatever the number of inputs. Every stage keeps its edge, so a fix is
 found in the logic, the clock tree, the cells and the placement of a stage,
 or in the partition budgets.
 
@@ -811,8 +813,11 @@ go no faster.
      - -26.4 ps
      - the clock gates sit near the tree's root and are clocked about 70 ps
        before the mean, and their setup time is 80 to 115 ps at SS
-     - a new inbound budget at 0.869 ns, because the strip side of the bus
-       keeps +77.6 ps
+     - a new inbound budget at 0.869 ns. The gates' enables
+       (``ib_valid``, ``ib_sop``) need at most about 580 ps outside the
+       partition and the strip delivers the data bits up to 556 ps, so the
+       window is narrow, and flat timing holds the strip to the budget at
+       every copy ('Design review', finding G1)
    * - CRC of the beat, compare, drop cause
      - +85.2 ps
      - +11.2 ps
@@ -822,12 +827,14 @@ go no faster.
      - +94.3 ps with ideal clocks
      - +20.3 ps
      - the prefix search over 8 requests and the outstanding count
-     - sizing by the partition's repair; the grant logic stays as it is
+     - none; the partition repairs to a margin of 0, so this stage rests on
+       its measured slack (+48.7 ps in the partition's sign-off at 0.869 ns)
    * - outbound register to the egress register, CRC regenerated
      - +98.8 ps flat
      - +24.8 ps
      - wire from the partition's pins to the strip
-     - the rebudget of the outbound group from flat timing
+     - none; a rebudget moves only the split of the path, and flat timing
+       measures +63.8 ps at 0.869 ns
    * - slot return into the pending credit count
      - +119.2 ps flat
      - +45.2 ps
@@ -865,7 +872,7 @@ specification scales the SRAMs' power with the clock (1.63 mW for each
      - limit
    * - partition power, workload
      - 31.0 mW (26.1 mW in the SRAMs)
-     - 33.9 mW (28.4 mW in the SRAMs)
+     - 33.7 mW (28.4 mW in the SRAMs)
      -
    * - top without the partitions
      - 32.5 mW (16.0 mW in the tables)
@@ -873,19 +880,19 @@ specification scales the SRAMs' power with the clock (1.63 mW for each
      -
    * - plane, workload at TT
      - 156.4 mW
-     - about 171 mW
+     - about 170 mW
      - none in the limits
    * - static IR drop, partition, VDD and VSS
      - 0.43%, 0.45%
-     - 0.47%, 0.49%
+     - 0.47%, 0.48%
      - 0.75%
    * - static IR drop, top, VDD and VSS
      - 1.14%, 1.61%
-     - 1.25%, 1.76%
+     - 1.24%, 1.75%
      - 2.25%
    * - IR drop of both levels, VDD and VSS
      - 1.57%, 2.06%
-     - 1.72%, 2.25%
+     - 1.71%, 2.24%
      - 3%
    * - partition utilization at the floorplan
      - 46.2%
@@ -1003,13 +1010,13 @@ of skew between a top register and the partition registers' mean arrival.
      - inside the plane
    * - ``in_*`` inputs
      - 420 ps
-     - 493 ps
+     - 419 ps
    * - ``out_*`` outputs
      - 420 ps
-     - 493 ps
+     - 419 ps
    * - ``in_credit``, ``in_credit_drop`` outputs and ``out_credit`` input
      - 470 ps
-     - 443 ps
+     - 369 ps
    * - ``reg_*``
      - 4 ns
      - 3.97 ns
