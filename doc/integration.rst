@@ -10,9 +10,49 @@ is given in 'Interface', and the structure, floorplan and budgets in
 'Specification'.
 
 Every figure in this chapter comes from the release run of the release named
-with it (run records 'Release 1.1', 'Release 1.3', 'Release 1.4' and
-'Release 1.5'), in which ``make signoff`` rebuilt both levels from a clean
+with it (run records 'Release 1.1', 'Release 1.3', 'Release 1.4',
+'Release 1.5' and 'Release 2.0'), in which ``make signoff`` rebuilt both levels from a clean
 checkout and both passed sign-off with the release bars.
+
+Changes at release 2.0
+----------------------
+
+Release 2.0 is the 1.15 GHz grade of the plane. ``clk`` runs at 0.869 ns
+(1.15 GHz) at both levels, with the uncertainties, derates and top port
+budgets in ns of release 1.5. Function, ports, cycle timing at every port,
+latency (8 cycles) and the line-side protocol are unchanged, and so are the
+outlines and the SRAMs. For chip integration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - change
+   * - clock
+     - ``clk`` at 0.869 ns; ``reg_clk`` (8 ns) and scan shift (10 ns)
+       unchanged; the mean arrival of ``clk`` at the registers is 284.0 ps
+       after the pin at SS (271.9 ps at release 1.5)
+   * - port budgets
+     - unchanged in ns (420 ps at ingress and egress, 470 ps on the credit
+       ports, 4 ns on the register port), so each leaves the plane 74 ps
+       less of the cycle
+   * - register map
+     - ``REVISION`` reads 0x00000200; nothing else changes
+   * - pins and outline
+     - none: ports, pin shapes, pin order and outline of both levels are
+       those of release 1.5
+   * - power
+     - 169.0 mW on the workload at TT (156.4 mW at release 1.5), with the
+       SRAMs at 1.63 mW for each 64x64 and 2.18 mW for each 256x32
+   * - IR drop
+     - 1.64% on ``VDD`` and 2.15% on ``VSS`` for both levels together (1.57%
+       and 2.06% at release 1.5), with the same bump map
+   * - partition
+     - synthesized and laid out again at 0.869 ns, with new port budgets in
+       its one constraint set; its abstract keeps its pins and outline
+   * - views
+     - every view of both levels is written again from the release 2.0
+       layouts
 
 Changes at release 1.5
 ----------------------
@@ -203,7 +243,7 @@ feed points for ``VDD`` and 174 for ``VSS`` over the plane. A bump map with
 fewer or smaller bumps over the plane needs the top's IR check to be run again
 with that map (``make plane-power`` writes the feed points).
 
-.. list-table:: Static IR drop on the workload run (release 1.5 run)
+.. list-table:: Static IR drop on the workload run (release 2.0 run)
    :header-rows: 1
 
    * - net
@@ -211,17 +251,17 @@ with that map (``make plane-power`` writes the feed points).
      - top (at most 2.25%)
      - sum (at most 3%)
    * - ``VDD``
-     - 0.428%
-     - 1.140%
-     - 1.568%
+     - 0.409%
+     - 1.230%
+     - 1.639%
    * - ``VSS``
-     - 0.445%
-     - 1.612%
-     - 2.057%
+     - 0.411%
+     - 1.739%
+     - 2.150%
 
-The workload draws 156.4 mW in the plane, partitions included, of which
-141.0 mW is SRAM power at the specification's 1.5 mW for each 64x64 SRAM and
-2 mW for each 256x32 SRAM (release 1.5 run).
+The workload draws 169.0 mW in the plane, partitions included, of which
+152.1 mW is SRAM power at the specification's 1.63 mW for each 64x64 SRAM and
+2.18 mW for each 256x32 SRAM (release 2.0 run).
 
 Clocks and port budgets
 -----------------------
@@ -243,8 +283,8 @@ Clocks and port budgets
      - 30 ps, 8 ps
 
 The plane's clock trees start at the pins. At SS the registers of ``clk`` are
-reached 271.9 ps after the pin on average (204.1 ps at TT, 166.3 ps at FF),
-with 35.2 ps of skew, and those of ``reg_clk`` 62.7 ps after it (release 1.5
+reached 284.0 ps after the pin on average (211.7 ps at TT, 171.5 ps at FF),
+with 36.4 ps of skew, and those of ``reg_clk`` 63.5 ps after it (release 2.0
 run). Every port
 budget counts from that mean arrival, so a chip that drives a port at the
 budget from a clock edge at the plane's pin must add the mean arrival to its
@@ -435,14 +475,17 @@ Constraint set and budgets
 --------------------------
 
 The partition has one constraint set, a file per mode, used by all four
-instances without change. Its port budgets were set from the top floorplan
-and rebudgeted once from flat timing of both levels with extracted parasitics
-(run record 'Partition port budgets'). One input budget holds the farthest
-instance (``u_part0`` and ``u_part3``) for setup and the nearest (``u_part1``
-and ``u_part2``) for hold. In the release run, flat timing of both levels
-passes on every group of every copy in both modes at SS and FF, with a least
-setup slack of 98.8 ps (outbound of ``u_part2`` at SS) and a least hold
-slack of 50.4 ps (scan input of ``u_part0`` at FF) in the release 1.5 run. A chip that changes the
+instances without change. Its port budgets were derived at 0.869 ns from the
+top floorplan and rebudgeted once from flat timing of both levels with
+extracted parasitics (run record 'Partition port budgets'). One input budget
+holds the farthest instance (``u_part0`` and ``u_part3``) for setup and the
+nearest (``u_part1`` and ``u_part2``) for hold. In the release 2.0 run, flat
+timing of both levels passes on every group of every copy in both modes at SS
+and FF, with a least setup slack of 63.8 ps (outbound of ``u_part2`` at SS)
+and a least hold slack of 51.0 ps (outbound of ``u_part3`` at FF), and the
+top's side of every group's worst path fits the budget at every copy. The
+inbound group has the least room: the top takes 513.5 ps of its 518 ps at
+``u_part3``. A chip that changes the
 top's floorplan must run the budget script and the flat timing again, and must
 not give one instance a constraint set of its own.
 

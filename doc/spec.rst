@@ -428,11 +428,11 @@ Clock trees
 ~~~~~~~~~~~
 
 The partition's tree is one buffer tree from its ``clk`` pin at the middle of
-the south edge, built of 166 LVT buffers in 4 to 5 levels in the release run,
+the south edge, built of 132 LVT buffers in the release 2.0 run,
 with the SRAM clock pins as sinks of the same tree. LVT buffers were kept over
 RVT because they cut the latency by 64 ps and with it most of the hold repair
 at the inputs (run record 'Partition clock tree'). The top's ``clk`` tree has
-308 buffers from a BUFx24 root in the release 1.5 run and drives the top's registers and the four
+333 buffers from a BUFx24 root in the release 2.0 run and drives the top's registers and the four
 partition pins. The builder takes each partition pin as a sink with the
 insertion delay of the partition's Liberty view, so it is driven that much
 earlier than the top's registers. Each group table is clocked by a buffer of
@@ -447,30 +447,28 @@ sign-off'). The ``reg_clk`` tree has 6 buffers.
      - SS
      - FF
    * - partition port registers, mean after the ``clk`` pin
-     - 152.1 ps
-     - 89.4 ps (111.3 ps at TT)
+     - 151.6 ps
+     - 90.7 ps (112.1 ps at TT)
    * - partition port registers, largest distance from that mean
-     - 13.6 ps (at most 47.15 ps)
-     - 9.9 ps
+     - 14.8 ps (at most 43.45 ps)
+     - 8.8 ps
    * - partition clock pin slew, largest
      - 33.9 ps at TT (at most 60 ps)
      -
    * - top ``clk`` registers and tables, mean after the ``clk`` pin
-     - 271.9 ps
-     - 166.3 ps
+     - 284.0 ps
+     - 171.5 ps
    * - top port registers, largest distance from that mean
-     - 23.1 ps (at most 47.15 ps)
-     - 24.5 ps
+     - 21.3 ps (at most 43.45 ps)
+     - 13.8 ps
    * - registers of ``u_part0`` to ``u_part3`` against the top's mean
-     - +8.5, -5.4, -1.1, +5.9 ps
-     - +12.3, -3.6, -0.1, +7.8 ps
+     - +5.2, -7.2, -13.0, -3.2 ps
+     - +12.5, -2.0, -5.2, +6.2 ps
    * - top clock pin slew, largest
-     - 26.0 ps at TT (at most 60 ps)
+     - 24.4 ps at TT (at most 60 ps)
      -
 
-The partition's figures are from the release 1.3 run (run record 'Release
-1.3'), which release 1.5 rebuilds file for file, and the top's from the
-release 1.5 run (run record 'Release 1.5'). The offsets of the partition registers come from the top's clock tree
+The figures are from the release 2.0 run (run record 'Release 2.0'). The offsets of the partition registers come from the top's clock tree
 step on estimated wires, and the other figures from sign-off on extracted
 wires.
 
