@@ -647,23 +647,24 @@ Power
      - power
      - source
    * - 64x64 SRAM
-     - 1.5 mW each, 24 mW per partition
-     - specification
+     - 1.63 mW each, 26.08 mW per partition
+     - specification at 1.15 GHz (1.5 mW at 1.06 GHz)
    * - 256x32 SRAM
-     - 2 mW each, 16 mW in the strip
-     - specification
+     - 2.18 mW each, 17.44 mW in the strip
+     - specification at 1.15 GHz (2 mW at 1.06 GHz)
    * - partition on the workload run
-     - 31.0 mW, 26.1 mW of it in the SRAMs
-     - release run
+     - 33.4 mW, 28.2 mW of it in the SRAMs
+     - release 2.0 run; 31.0 mW at release 1.5
    * - top without the partitions
-     - 32.5 mW (156.4 mW for the plane, less 31.0 mW for each partition)
-     - release 1.5 run; 32.7 mW (156.6 mW) at release 1.1 and 35.4 mW
-       (159.3 mW) at release 1.0
+     - 35.4 mW (169.0 mW for the plane, less 33.4 mW for each partition)
+     - release 2.0 run; 32.5 mW (156.4 mW) at release 1.5, 32.7 mW
+       (156.6 mW) at release 1.1 and 35.4 mW (159.3 mW) at release 1.0
 
 The SRAMs are counted at the specification's power through macro views that
 leave out the kit's placeholder energy tables. Their share of the partition
-is the specification's 24 mW and 2.1 mW of leakage and pin switching from
-those views. With the kit's tables the first partition sign-off counted
+is the specification's 26.08 mW and 2.1 mW of leakage and pin switching
+from those views. The grade's estimate of about 170 mW for the plane
+('The 1.15 GHz grade') was met within 1 mW. With the kit's tables the first partition sign-off counted
 7.34 mW for each 64x64 SRAM (run record 'Partition sign-off, first full run').
 
 The static IR drop limit of 3% per rail is divided between the levels, because
@@ -733,25 +734,27 @@ draws the current of a whole pad through one via stack.
      - VSS
      - limit
    * - partition
-     - 0.43% (2.99 mV)
-     - 0.45% (3.12 mV)
+     - 0.41% (2.86 mV)
+     - 0.41% (2.88 mV)
      - 0.75%
    * - top
-     - 1.14% (7.98 mV)
-     - 1.61% (11.3 mV)
+     - 1.23% (8.61 mV)
+     - 1.74% (12.2 mV)
      - 2.25%
    * - both levels
-     - 1.57%
-     - 2.06%
+     - 1.64%
+     - 2.15%
      - 3%
 
-The figures are those of the release 1.5 run (run record 'Release 1.5'),
-whose partition is that of release 1.3 file for file, and the sum of both
-levels is checked by ``make check-ir``. The partition dropped 0.37% on each
-rail at release 1.0; the spare cells of release 1.3 raised it to the figures
-above (run record 'Release 1.3'). The worst partition points are clock leaf
-buffers, at the north edge on VDD (y = 90.45 um) and at y = 62.1 um on VSS,
-and the worst top points lie inside ``u_part1`` (VDD) and ``u_part3`` (VSS).
+The figures are those of the release 2.0 run (run record 'Release 2.0'), and
+the sum of both levels is checked by ``make check-ir``. At release 1.5 the
+partition dropped 0.43% and 0.45% and the top 1.14% and 1.61%. The top's drop
+rose with its current, close to the grade's estimate, while the partition's
+fell, because its laid-out clock tree has 132 buffers against 171 and its
+worst points moved (run record 'Release 2.0'). The worst partition points are
+clock leaf buffers, at y = 62.37 um on VDD and at the north edge on VSS
+(y = 90.18 um), and the worst top points lie inside ``u_part1`` (VDD) and
+``u_part3`` (VSS).
 
 Timing budgets
 --------------
