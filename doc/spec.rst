@@ -749,9 +749,10 @@ draws the current of a whole pad through one via stack.
 The figures are those of the release 2.0 run (run record 'Release 2.0'), and
 the sum of both levels is checked by ``make check-ir``. At release 1.5 the
 partition dropped 0.43% and 0.45% and the top 1.14% and 1.61%. The top's drop
-rose with its current, close to the grade's estimate, while the partition's
-fell, because its laid-out clock tree has 132 buffers against 171 and its
-worst points moved (run record 'Release 2.0'). The worst partition points are
+rose with its current, close to the grade's estimate. The partition's fell
+against the estimate of 0.47% and 0.48%. Its worst points are still clock
+leaf buffers, and its clock tree has 132 buffers against 171 at release 1.5,
+but the cause of the fall was not traced. The worst partition points are
 clock leaf buffers, at y = 62.37 um on VDD and at the north edge on VSS
 (y = 90.18 um), and the worst top points lie inside ``u_part1`` (VDD) and
 ``u_part3`` (VSS).
