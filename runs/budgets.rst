@@ -2,8 +2,8 @@ Partition port budgets
 ======================
 
 Every port of ``xbar_part`` is registered on both sides of the boundary, so a
-boundary path is one core cycle of 943 ps split between the partition and the
-strip of ``xbar_plane``. The four instances share one constraint set, so one
+boundary path is one core cycle (869 ps from release 2.0, 943 ps before it)
+split between the partition and the strip of ``xbar_plane``. The four instances share one constraint set, so one
 budget per port group has to hold the farthest instance for setup and the
 nearest one for hold. ``scripts/budgets.py`` derives the budgets from the top
 floorplan and writes ``constraints/xbar_part_budgets.sdc``, which the
@@ -312,3 +312,84 @@ again (run record 'Top strip replanned').
      - not recorded
      - 268.5 (``u_part3``)
      - 127.1 (``u_part1``)
+
+Release 2.0
+-----------
+
+At 0.869 ns every boundary path has 74 ps less, so the budgets were derived
+again from the top floorplan (``make plane-budgets``) and then rebudgeted
+once from flat timing (``make plane-rebudget``). The derivation uses the same
+wire model and register figures as above. Flat timing ran on the partition
+laid out at the derived budgets and the top built on its views (run record
+'Timing at 0.869 ns'), and the partition's own slack per group came from its
+sign-off at those budgets.
+
+.. list-table:: Budgets at 0.869 ns, ps (delay outside the partition, max and min)
+   :header-rows: 1
+
+   * - group
+     - derived
+     - partition slack at the derived budget
+     - flat slack, first layouts
+     - rebudgeted
+     - partition slack at the rebudget
+     - top's side at the rebudget, worst copy
+   * - inbound
+     - 663, 10
+     - -82.2
+     - 125.0 (``u_part3``)
+     - 518, -2
+     - +50.0
+     - 513.5 (``u_part3``)
+   * - slot return
+     - 615, -28
+     - +34.6
+     - 92.6 (``u_part2``)
+     - 603, 6
+     - +80.0
+     - 561.9 (``u_part1``)
+   * - outbound
+     - 557, -28
+     - +44.8
+     - 62.4 (``u_part0``)
+     - 571, -32
+     - +67.3
+     - 553.7 (``u_part3``)
+   * - egress credit
+     - 377, 10
+     - +110.1
+     - 252.6 (``u_part2``)
+     - 361, 14
+     - +105.0
+     - 251.0 (``u_part2``)
+   * - credit limit
+     - 398, 10
+     - +265.0
+     - 214.5 (``u_part3``)
+     - 556, -2
+     - +65.3
+     - 489.9 (``u_part0``)
+   * - reset
+     - 594, 10
+     - +91.0
+     - 201.4 (``u_part0``)
+     - 584, 62
+     - +146.7
+     - 505.4 (``u_part0``)
+
+The derived inbound budget missed the partition's inbound clock gates by
+82.2 ps, because the wire model charges the farthest copy 850 ps/mm over
+432.6 um while the gates, near the tree's root, need the earliest budget of
+the group. The rebudget moved each budget by the partition's slack less half
+the flat slack. For the inbound group the two figures come from different
+paths (the gates, and a register of ``u_part3``), so the top's side of the
+rebudget is narrow: the final top takes 513.5 ps of 518 ps (finding G1 of
+'Design review'). Flat timing now checks the top's side of every group at
+every copy against the budget in force (``flat_margins.txt``). The first top
+fails that check against the rebudget (556.4 ps at ``u_part3``), and the
+final pair passes it at every group and copy.
+
+With the rebudget the partition signed off its timing with +48.7 ps of setup
+and +12.5 ps of hold, and flat timing of the final pair in the release run
+passes with at least 63.8 ps of setup (outbound of ``u_part2`` at SS) and
+51.0 ps of hold (outbound of ``u_part3`` at FF).
