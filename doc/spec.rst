@@ -1042,59 +1042,60 @@ timing found: the partition's own worst slack per group comes from its
 sign-off run, the top's share is the flat slack less that, and the budget
 moves by half their difference (run record 'Partition port budgets').
 
-.. list-table:: Partition port budgets, ps (delay outside the partition)
+.. list-table:: Partition port budgets at 0.869 ns, ps (delay outside the partition)
    :header-rows: 1
 
    * - group
      - direction
-     - initial max, min
+     - derived max, min
      - flat slack before the rebudget, setup at SS
      - after the rebudget, max, min
-     - setup from, hold from
+     - top's side after it, worst copy
    * - inbound (``ib_*``)
      - in
-     - 647, 9
-     - 102
-     - 620, 2
-     - ``u_part3``, ``u_part1``
+     - 663, 10
+     - 125
+     - 518, -2
+     - 513.5 (``u_part3``)
    * - slot return (``xp_free``)
      - out
-     - 600, -29
-     - 52
-     - 648, -8
-     - ``u_part3``, ``u_part2``
+     - 615, -28
+     - 93
+     - 603, 6
+     - 561.9 (``u_part1``)
    * - outbound (``ob_*``)
      - out
-     - 595, -29
-     - 77
-     - 618, -5
-     - ``u_part0``, ``u_part2``
+     - 557, -28
+     - 62
+     - 571, -32
+     - 553.7 (``u_part3``)
    * - egress credit (``ob_credit``)
      - in
-     - 415, 9
-     - 276
-     - 437, 15
-     - ``u_part2``, ``u_part3``
+     - 377, 10
+     - 253
+     - 361, 14
+     - 251.0 (``u_part2``)
    * - credit limit (``cfg_credit_limit``)
      - in
-     - 436, 9
-     - 205
-     - 630, 51
-     - ``u_part1``, ``u_part1``
+     - 398, 10
+     - 215
+     - 556, -2
+     - 489.9 (``u_part0``)
    * - reset (``rst_n``)
      - in
-     - 633, 9
-     - 304
-     - 602, 61
-     - ``u_part0``, ``u_part2``
+     - 594, 10
+     - 201
+     - 584, 62
+     - 505.4 (``u_part0``)
 
-The initial budgets come from the floorplan with the 55.08 um strip, and the
-flat timing before the rebudget from the second top layout, with the 73.44 um
-strip. The partition's sign-off passed against the initial budgets, and again
-after the rebudget, with +39.1 ps of setup and +12.3 ps of hold in the release
-run, whose rule is given in the run record 'Partition port budgets'
-(inbound 620, slot return 648, outbound 618, egress credit 437, credit limit
-630 and reset 602 ps).
+The budgets of release 2.0 were derived at 0.869 ns from the top floorplan,
+and the flat timing before the rebudget came from the first layouts at
+0.869 ns. The partition missed its inbound clock gates by 82.2 ps against the
+derived budgets, and signed off with +48.7 ps of setup and +12.5 ps of hold
+after the rebudget in the release 2.0 run. The top's side of each group's
+worst path is held to the budget by flat timing ('Design review', finding
+G1). Release 1.5's budgets at 0.943 ns were 620, 648, 618, 437, 630 and
+602 ps in the order of the table (run record 'Partition port budgets').
 
 Scan and clock gating
 ---------------------
