@@ -57,7 +57,7 @@ Top
    * - 3, hold buffers taken off critical paths
      - +25.3
      - +21.5
-     - +20.3 (``in_sop[4]`` to table 4's address)
+     - +20.3 (``in_sop[4]`` to table 4's write enable)
      - +10.3
 
 The first top, built on the released scripts, met 0.869 ns at sign-off,
@@ -86,8 +86,10 @@ that a chain loses only what it can spare. The hold repair that follows puts
 back what the extracted wires need. On layout 3 it took out 57 buffers and
 raised the routed top from -3.0 to +25.3 ps before the rest of the repair,
 with hold at FF still +7.4 ps. The router left no violation, and the top
-signed off its timing with +20.3 ps of setup and +10.3 ps of hold, which meets
-the aim with 5.3 ps to spare.
+signed off its timing with +20.3 ps of setup, on table 4's write enable, and
++10.3 ps of hold. The least setup into a table address is +21.7 ps (table 7),
+which meets the aim of +15 ps with 6.7 ps to spare (run record 'Worst paths
+against release 1.5').
 
 Not run
 -------
