@@ -909,92 +909,95 @@ The drop scales with the current, and so with the power at one supply. The
 cell counts are those of synthesis at 0.869 ns with the rebudgeted partition
 constraints.
 
-Stage slack at 0.943 ns
-~~~~~~~~~~~~~~~~~~~~~~~
+Stage slack
+~~~~~~~~~~~
 
-The plan gave each stage a delay and a slack before any run. The table gives
-the worst slack measured on each stage at SS. Where sign-off or flat timing
-covers the stage, the figure is from the release 1.5 run (run record 'Release
-1.5', where the table read and the CRC check were queried by path on the
-top's sign-off layout and SS extraction), and otherwise from the placement
-run named.
+The plan gave each stage a delay and a slack at 0.943 ns before any run. The
+table gives the worst slack measured on each stage at SS at both periods.
+Where sign-off or flat timing covers the stage, the figures are from the
+release runs (run records 'Release 1.5' and 'Release 2.0'), with the stages
+behind the group tables and inside the partition queried by path on the
+sign-off layouts and SS extraction (run record 'Worst paths against release
+1.5'), and otherwise from the placement run named.
 
-.. list-table:: Stage slack at 943 ps, release 1.5
+.. list-table:: Stage slack, release 1.5 at 943 ps and release 2.0 at 869 ps
    :header-rows: 1
 
    * - edge
      - path
-     - planned slack
-     - measured slack
-     - source
+     - planned slack at 943 ps
+     - release 1.5
+     - release 2.0
    * - 1
      - ``in_*`` pins (420 ps outside) to the group table
      - 380 ps
-     - +25.0 ps on extracted wires (``in_valid[1]`` to table 1's wait
-       counter); +30.3 ps into a table address, an estimate (typical table
-       view)
-     - release 1.5 run
+     - +30.3 ps into a table address, +25.0 ps into table 1's wait counter
+     - +21.7 ps into a table address (table 7), +20.3 ps into table 4's
+       write enable, +31.5 ps into table 1's wait counter
    * - 2
      - table read, byte select, mask and credit checks
      - 410 ps
-     - +140.9 ps on extracted wires (table 2's read data to its lane's
-       carried mask), an estimate (typical table view)
-     - release 1.5 run
+     - +140.9 ps
+     - +80.3 ps (table 1's read data to its lane's carried credit flag)
    * - 2
      - CRC of the beat, compare, choice of the drop cause
      - 560 ps
-     - +85.2 ps on extracted wires (a beat register of input 5 through the
-       CRC to the carried mask)
-     - release 1.5 run
+     - +85.2 ps
+     - +43.1 ps (a beat register of input 3 through the CRC to the carried
+       mask)
    * - 3
      - strip register to the inbound pins of the farthest partition
      - 480 ps
      - +151.6 ps in flat timing (``u_part3``)
-     - release 1.5 run
+     - +118.6 ps in flat timing (``u_part3``)
    * - 3
      - inbound pins to the inbound registers and clock gates
      -
      - +47.6 ps (``ib_valid[6]`` to the inbound data clock gate)
-     - release 1.5 run (the partition of release 1.3)
+     - +50.5 ps (inbound clock gates)
    * - 4
      - inbound register, free slot search, SRAM write port
      - 510 ps
-     - +620.1 ps with ideal clocks
-     - 'Partition placement'
+     - +620.1 ps with ideal clocks ('Partition placement')
+     - not queried
    * - 5
      - scheduler loop to the read address
      - 360 ps
-     - +94.3 ps with ideal clocks
-     - 'Partition placement'
+     - +69.3 ps on extracted wires (+94.3 ps with ideal clocks)
+     - +48.7 ps (the outstanding count into a column's read header)
    * - 5
      - slot return, ``xp_free`` into the pending credit count
      -
      - +119.2 ps in flat timing (``u_part2``)
-     - release 1.5 run
+     - +88.3 ps in flat timing
    * - 6 to 7
      - SRAM read, 8:1 mux, outbound register
      - 410 ps
-     - +410.8 ps with ideal clocks, an estimate (typical SRAM view)
-     - 'Partition placement'
+     - +410.8 ps with ideal clocks ('Partition placement')
+     - not queried
    * - 8
      - outbound register to the egress register, CRC regenerated
      - 550 ps
      - +98.8 ps in flat timing (``u_part2``)
-     - release 1.5 run
+     - +63.8 ps in flat timing (``u_part2``)
 
-The top is signed off with +25.0 ps of setup at SS, from ``in_valid[1]``
-into table 1's wait counter, and +10.1 ps of hold at FF. Flat timing of both
-levels passes with at least 98.8 ps of setup (outbound of ``u_part2``) and
-50.4 ps of hold (scan input of ``u_part0`` at FF) at every group and copy.
-These are figures of the release 1.5 run (run record 'Release 1.5'). At
-release 1.1 the top had +5.2 ps and +10.0 ps, from ``in_hdr`` into a group
-table, and flat timing +111.0 ps and +35.2 ps; the repair on the extracted
-layout of release 1.3 raised the top's least setup (run record 'Top table
-address margin'). At release 1.0, with the tables beside their lanes, the
-top had +38.0 ps and +9.7 ps, and flat timing +60.9 ps and +52.1 ps. Before the rebudget
-the top's worst path ran from the slot return pins of ``u_part3`` into the
-pending credit count, with +13.8 ps of setup at SS and +5.4 ps of hold at FF
-in the sign-off of its third layout (run record 'Top sign-off').
+Figures through an SRAM are estimates of its typical-only view.
+
+The top is signed off at 0.869 ns with +20.3 ps of setup at SS, from
+``in_sop[4]`` into table 4's write enable, and +10.3 ps of hold at FF. Flat
+timing of both levels passes with at least 63.8 ps of setup (outbound of
+``u_part2``) and 51.0 ps of hold (outbound of ``u_part3`` at FF) at every
+group and copy. These are figures of the release 2.0 run (run record
+'Release 2.0'). At release 1.5 the top had +25.0 ps and +10.1 ps, and flat
+timing +98.8 ps and +50.4 ps. At release 1.1 the top had +5.2 ps and +10.0 ps,
+from ``in_hdr`` into a group table, and flat timing +111.0 ps and +35.2 ps;
+the repair on the extracted layout of release 1.3 raised the top's least
+setup (run record 'Top table address margin'). At release 1.0, with the
+tables beside their lanes, the top had +38.0 ps and +9.7 ps, and flat timing
++60.9 ps and +52.1 ps. Before the rebudget of release 1.0 the top's worst
+path ran from the slot return pins of ``u_part3`` into the pending credit
+count, with +13.8 ps of setup at SS and +5.4 ps of hold at FF in the sign-off
+of its third layout (run record 'Top sign-off').
 
 The plan's slack on the CRC check, on the ingress lookup and on the inbound bus
 was far too large. The partition's own worst path is the inbound clock gate,
