@@ -159,6 +159,39 @@ Area is the standard cell area, fill and taps aside. All runs use 4 threads.
      - 168
      - pass
      - 2,822
+   * - grade-01-timing, release 1.5 budgets at 0.869 ns
+     - routing, the flow's report only
+     - +11.9
+     - 0
+     - +11.5
+     - not recorded
+     - 0 (router)
+     - 2,775
+   * - grade-01-timing, budgets derived at 0.869 ns
+     - routing, sign-off's timing checks, FAIL (inbound clock gates)
+     - -83.2
+     - -524.4
+     - +12.3
+     - not recorded
+     - 0 (router)
+     - 2,744
+   * - grade-01-timing, rebudgeted
+     - routing, sign-off's timing checks, PASS
+     - +48.7
+     - 0
+     - +12.5
+     - 134
+     - 0 (router)
+     - 2,870
+   * - release-2.0, working build
+     - full sign-off at 0.869 ns, PASS (run table renewed); flat timing,
+       scan shift and own checks PASS
+     - +48.7
+     - 0
+     - +12.5
+     - 134
+     - pass
+     - 2,870
 
 .. list-table:: Top ``xbar_plane``
    :header-rows: 1
@@ -470,3 +503,37 @@ Area is the standard cell area, fill and taps aside. All runs use 4 threads.
      - 100
      - pass
      - 5,027
+   * - grade-01-timing, layout 1, partition at the derived budgets
+     - routing and repair, sign-off's timing checks, PASS
+     - +17.0
+     - 0
+     - +10.6
+     - not recorded
+     - 0 (router)
+     - not recorded
+   * - grade-01-timing, layout 2, partition rebudgeted
+     - routing and repair, sign-off's timing checks, PASS, under the table
+       address aim
+     - +10.5
+     - 0
+     - +11.3
+     - not recorded
+     - 0 (router)
+     - not recorded
+   * - grade-01-timing, layout 3, hold buffers taken off critical paths
+     - routing and repair, sign-off's timing checks, PASS
+     - +20.3
+     - 0
+     - +10.3
+     - 114
+     - 0 (router)
+     - 5,162
+   * - release-2.0, working build
+     - full sign-off at 0.869 ns, PASS (run table renewed); flat timing with
+       the budget check, scan shift and own checks PASS
+     - +20.3
+     - 0
+     - +10.3
+     - 114
+     - pass
+     - 5,162
