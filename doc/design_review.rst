@@ -818,7 +818,8 @@ Open items
 Nothing fails sign-off at either level. These points stay open at release:
 
 * Five mutants survive, three in the top's draw (7, 12 and 100) and two in
-  the partition's (96 and 109). Each changes a register only in cycles in
+  the partition's (96 and 109), the same at release 2.0, whose RTL differs
+  from release 1.5's only in ``REVISION``'s value. Each changes a register only in cycles in
   which nothing reads it, or a case that the credits and the slot count
   exclude, so no behaviour at the pins that the specification states tells
   it apart. The tests tried on each, and the reasons, are in run record
@@ -826,8 +827,8 @@ Nothing fails sign-off at either level. These points stay open at release:
 * Every figure that rests on the SRAMs' typical-only timing views (paths
   through an SRAM, with a 10% derate), and the SRAM power, which is the
   specification's figure per macro. Power and IR drop are estimates for that
-  reason. The top's least setup margin on such a path is +30.3 ps, from
-  ``in_valid[3]`` into a group table's address (release 1.5 run).
+  reason. The top's least setup margin on such a path is +20.3 ps, from
+  ``in_sop[4]`` into a group table's write enable (release 2.0 run).
 * The SRAMs have no drawn layout in the kit, so DRC and LVS take them as their
   LEF pins.
 * The top's flow does not cure coupling noise on the nets into and over the
