@@ -896,13 +896,14 @@ specification scales the SRAMs' power with the clock (1.63 mW for each
      - 1.57%, 2.06%
      - 1.71%, 2.24%
      - 3%
-   * - partition utilization at the floorplan
+   * - partition utilization at the floorplan, as the floorplan check
+       measures it
      - 46.2%
-     - 46.1% (synthesized at 0.869 ns, 10,351 cells)
+     - 46.2% (synthesized at 0.869 ns, 10,335 cells)
      - 46% within one point
    * - top synthesized cells
      - 26,065
-     - 26,448 (synthesized at 0.869 ns)
+     - 26,436 (synthesized at 0.869 ns)
      - 32,000 planned
 
 The drop scales with the current, and so with the power at one supply. The
@@ -1315,7 +1316,7 @@ Sizes
 a single flow of single-beat cells (see Credit loop). The requirements
 estimate about 24,000 cells for the partition and 16,000 for the top, about
 112,000 for the plane, before any synthesis. The design's size is the one
-measured in the release run (run record 'Release 1.5'), given in the table,
+measured in the release 2.0 run (run record 'Release 2.0'), given in the table,
 and no logic was added to reach the estimates.
 
 .. list-table::
@@ -1326,24 +1327,24 @@ and no logic was added to reach the estimates.
      - top
      - plane
    * - cells after synthesis
-     - 10,294
-     - 26,065
-     - 67,241
+     - 10,335
+     - 26,436
+     - 67,776
    * - registers
      - 4,253
      - 4,846
      - 21,858
    * - cells after routing, fill and taps aside
-     - 17,084
-     - 37,191
-     - 105,527
+     - 17,718
+     - 38,305
+     - 109,177
    * - of which spare cells
      - 260
      - 351
      - 1,391
    * - standard cell area after routing
-     - 2,821.6 um2
-     - 5,027.1 um2
+     - 2,869.8 um2
+     - 5,161.9 um2
      -
    * - SRAMs
      - 16 (64x64)
@@ -1354,8 +1355,11 @@ and no logic was added to reach the estimates.
      -
      -
 
-The plane's figures are the top's and four times the partition's. After
-synthesis the partition gains about 6,800 cells, most of them hold, port and
+The plane's figures are the top's and four times the partition's. At
+0.869 ns synthesis gives the partition 41 cells more than at 0.943 ns and the
+top 371 more, and the routed partition has 634 cells more and the routed top
+1,114 more than at release 1.5. After
+synthesis the partition gains about 7,400 cells, most of them hold, port and
 repair buffers, tie cells (one for each constant load), clock buffers and the
 260 spare cells. The top's synthesized netlist of release 1.3 had 1,226 cells
 more than at release 1.1, and that of release 1.5, with ``REVISION`` in its
