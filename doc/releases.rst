@@ -2,7 +2,8 @@ Release history
 ===============
 
 Releases 1.0 to 1.5 of the plane run the core clock at 1.06 GHz (0.943 ns),
-and each was signed off at both levels with the release bars. Each release
+and release 2.0 at 1.15 GHz (0.869 ns). Each was signed off at both levels
+with the release bars. Each release
 builds from its own commit. Release 1.2, with its ECO, builds from 851fee9,
 whose ``make signoff`` rebuilds release 1.1 and applies the ECO, and release
 1.4 from 0718205, whose ``make signoff`` rebuilds release 1.3 and applies its
@@ -163,3 +164,44 @@ The partition's netlist, layout, views and constraint set equal release
 1.4's, the top is placed and routed again with the released scripts, and its
 pins and outline are unchanged. The ECO stages stay for the next change and
 start from the release 1.5 top, and ``eco/`` holds no patch.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.15 GHz grade: both levels run ``clk`` at 0.869 ns with
+the function, ports, cycle timing at every port, protocol, outlines and SRAMs
+of release 1.5. The release commit is 686ba92. On it, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout passed every step in 60 min 9 s at
+4 threads, and ``make handoff`` built the hand-off set in 1 min 34 s (run record
+'Release 2.0').
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sign-off verdict
+   * - ``xbar_part``
+     - SIGNOFF PASS, release bars
+   * - ``xbar_plane``
+     - SIGNOFF PASS, release bars, with the partition's run on the same GDS
+   * - flat timing, both levels
+     - PASS, every group of every copy in both modes at SS and FF, with the
+       top's side of every partition budget met
+
+The RTL changes only in ``REVISION``, which reads 0x00000200, and is proved
+equal to release 1.5's with that value alone changed (``make fold-equiv``, run
+record 'Release 2.0 RTL fold'). The plan of the grade and its review are in
+'Specification', section 'The 1.15 GHz grade', and 'Design review', section
+'Review of the 1.15 GHz plan (release 2.0)'. The partition budgets were
+derived again at 0.869 ns and rebudgeted once from flat timing (run record
+'Partition port budgets'), and the top's repair on its routed layout takes
+out hold buffers of the earlier stages where their path misses the setup
+margin (run record 'Timing at 0.869 ns'). A loop check with the
+specification's partner and receiver shows both credit loops at line rate
+(run record 'Credit loop check'), and a period check holds every statement of
+the clock to the limits. The top signed off with +20.3 ps of setup and
++10.3 ps of hold, the partition with +48.7 ps and +12.5 ps, and the plane
+draws 169.0 mW on the workload.
+
+Release 1.5 stays buildable from 00f28f6, and is the signed-off release at
+1.06 GHz.
