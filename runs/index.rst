@@ -192,6 +192,15 @@ Area is the standard cell area, fill and taps aside. All runs use 4 threads.
      - 134
      - pass
      - 2,870
+   * - release-2.0
+     - clean checkout at 686ba92, full sign-off with the release bars, PASS
+       (record check equal); flat timing, scan shift and own checks PASS
+     - +48.7
+     - 0
+     - +12.5
+     - 134
+     - pass
+     - 2,870
 
 .. list-table:: Top ``xbar_plane``
    :header-rows: 1
@@ -531,6 +540,16 @@ Area is the standard cell area, fill and taps aside. All runs use 4 threads.
    * - release-2.0, working build
      - full sign-off at 0.869 ns, PASS (run table renewed); flat timing with
        the budget check, scan shift and own checks PASS
+     - +20.3
+     - 0
+     - +10.3
+     - 114
+     - pass
+     - 5,162
+   * - release-2.0
+     - clean checkout at 686ba92, full sign-off with the release bars, PASS
+       (record check equal); flat timing with the budget check, scan shift
+       and own checks PASS
      - +20.3
      - 0
      - +10.3
