@@ -129,7 +129,11 @@ Release 1.5's figures are from its release run on 00f28f6 at 0.943 ns.
      - the same
 
 The power rose by 8.1%, close to the 8.5% of the clock, since the SRAMs'
-power per macro is scaled with it and they draw 90% of the plane's power. The working build's full sign-off, which
+power per macro is scaled with it and they draw most of the plane's power:
+112.8 mW in the partitions' SRAMs (4 x 28.2 mW) and 18.5 mW in the group
+tables (the top's macro power of 152.1 mW less the four partitions' 133.7 mW),
+131.3 mW or 78% of 169.0 mW. An earlier version of this record gave 90%, which
+these figures do not support. The working build's full sign-off, which
 renewed the run table before the release run, gave the same figures, and its
 flat timing table and budget margins equal the release run's. Each
 group's worst path that moved by more than 2 ps beyond the 74 ps of the period
@@ -137,6 +141,38 @@ is traced to its cause in run record 'Worst paths against release 1.5'. The
 largest moves come from the routed repair's removal of hold buffers on the
 top's input paths, the new inbound and outbound budgets of the partition, and
 synthesis at the new clock.
+
+Partition IR drop
+-----------------
+
+The partition's drop fell from 0.43% and 0.45% to 0.41% on both rails while
+its power rose from 31.0 to 33.4 mW. The node voltages of both release runs
+(sign-off's ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of the
+partition) were compared. The worst node at both releases is the rail pin of
+a BUFx12f clock leaf buffer that drives one SRAM's clock, in the rows between
+and above the SRAM rows, and its drop is set mostly by that buffer and its
+neighbour on the same rail span. The mean of the 100 worst nodes rose with the
+power, from 2.15 to 2.24 mV on VDD and from 2.29 to 2.39 mV on VSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - release 1.5, worst node
+     - release 2.0, worst node
+   * - VDD
+     - 2.99 mV, two leaf buffers at (110.106, 90.45)
+     - 2.86 mV, leaf buffer at (88.182, 62.37)
+   * - VSS
+     - 3.12 mV, leaf buffer at (77.058, 62.10)
+     - 2.88 mV, two leaf buffers at (110.106, 90.18)
+
+At release 1.5 two leaf buffers of 19.6 uW each shared the VDD rail span at
+(110.106, 90.45). At release 2.0 the clock tree was built again from the new
+netlist, and the buffers at that x stand on other rows, so the same spot drops
+1.72 mV on VDD. The fall of the worst node is therefore a matter of where the
+tree builder put two leaf buffers, not of the grid or the power, and the next
+placement can raise it again by about 0.1 mV (0.02% of the supply).
 
 Pins, outline and macros
 ------------------------
