@@ -1,0 +1,97 @@
+GLITCH = $(BUILD)/glitch
+
+# known misses of the check 'glitch' name their item LEVEL:NET, such as part:_09848_
+GLITCH_MISSES ?= flow/known_misses.tsv
+
+# the sign-off runs whose netlists and parasitics are judged, a later layout's among them
+GLITCH_PART_RUN ?= $(PART_SIGNOFF_RUN)
+GLITCH_PLANE_RUN ?= $(PLANE_SIGNOFF_RUN)
+GLITCH_MERGED ?= $(BUILD)/merged
+
+# input ports are driven as sign-off drives them
+GLITCH_PART_DRIVER = $(shell sed -n 's/^driver = "\(.*\)"$$/\1/p' signoff/xbar_part_budgets.toml | head -1)
+GLITCH_PLANE_DRIVER = $(shell sed -n 's/^set_driving_cell -lib_cell \([^ ]*\) -pin \([^ ]*\) .*/\1\/\2/p' $(PLANE_SDC) | head -1)
+
+.PHONY: glitch-part glitch-plane glitch-flat glitch-selftest
+
+# Liberty files of each corner, as sign-off read them; the flat check leaves out the partition's view
+$(GLITCH)/part/libs_%.txt: $(GLITCH_PART_RUN)/timing/func/%/sta.tcl scripts/glitch.py
+	@mkdir -p $(dir $@)
+	python3 scripts/glitch.py libs $* $(GLITCH_PART_RUN) > $@
+
+$(GLITCH)/plane/libs_%.txt: $(GLITCH_PLANE_RUN)/timing/func/%/sta.tcl scripts/glitch.py
+	@mkdir -p $(dir $@)
+	python3 scripts/glitch.py libs $* $(GLITCH_PLANE_RUN) > $@
+
+$(GLITCH)/flat/libs_%.txt: $(GLITCH_PLANE_RUN)/timing/func/%/sta.tcl $(GLITCH_PART_RUN)/timing/func/%/sta.tcl scripts/glitch.py
+	@mkdir -p $(dir $@)
+	python3 scripts/glitch.py libs $* $(GLITCH_PLANE_RUN) $(GLITCH_PART_RUN) --drop xbar_part > $@
+
+# $(call net_classes,DIR,TOP,NETLIST,SDC,BLOCKS) writes DIR/net_classes.tsv
+net_classes = @mkdir -p $(1) && CLASS_OUT=$(1)/net_classes.tsv CLASS_TOP=$(2) CLASS_NETLIST=$(3) CLASS_SDC=$(4) CLASS_BLOCKS="$(5)" \
+  CLASS_LIBS="$$(cat $(1)/libs_SS.txt)" SIGNOFF_MODE=func SIGNOFF_CORNER=SS SIGNOFF_ROLE=slow \
+  sta -no_splash -exit scripts/net_classes.tcl > $(1)/net_classes.log 2>&1 \
+  || (grep -E '^(FAIL|Error)' $(1)/net_classes.log || tail -20 $(1)/net_classes.log; exit 1)
+
+# $(call glitch_check,DIR,LEVEL,SS SPEF,FF SPEF,PORT DRIVER,DEF,MISSES)
+glitch_check = python3 scripts/glitch.py --level $(2) --table $(1)/net_classes.tsv \
+  --corner SS:$(3):$(1)/libs_SS.txt --corner FF:$(4):$(1)/libs_FF.txt --port-driver '$(5)' \
+  --misses $(7) $(if $(6),--def $(6)) --report $(1)/glitch.txt --nets $(1)/glitch_nets.tsv
+
+# partition
+$(GLITCH)/part/net_classes.tsv: $(GLITCH_PART_RUN)/layout/final.v $(PART_SDC) $(PART_BUDGETS) scripts/net_classes.tcl \
+    $(GLITCH)/part/libs_SS.txt
+	$(call net_classes,$(GLITCH)/part,$(PART),$<,$(PART_SDC))
+
+glitch-part: $(GLITCH)/part/net_classes.tsv $(GLITCH)/part/libs_SS.txt $(GLITCH)/part/libs_FF.txt
+	$(call glitch_check,$(GLITCH)/part,part,$(GLITCH_PART_RUN)/parasitics/SS.spef,$(GLITCH_PART_RUN)/parasitics/FF.spef,$(GLITCH_PART_DRIVER),$(GLITCH_PART_RUN)/layout/final.def,$(GLITCH_MISSES))
+
+# top: a partition pin takes the class of what it drives inside, from the partition's table
+$(GLITCH)/plane/net_classes.tsv: $(GLITCH_PLANE_RUN)/layout/final.v $(PLANE_SDC) scripts/net_classes.tcl \
+    $(GLITCH)/plane/libs_SS.txt $(GLITCH)/part/net_classes.tsv
+	$(call net_classes,$(GLITCH)/plane,$(PLANE),$<,$(PLANE_SDC),$(PART)=$(GLITCH)/part/net_classes.tsv)
+
+glitch-plane: $(GLITCH)/plane/net_classes.tsv $(GLITCH)/plane/libs_SS.txt $(GLITCH)/plane/libs_FF.txt
+	$(call glitch_check,$(GLITCH)/plane,plane,$(GLITCH_PLANE_RUN)/parasitics/SS.spef,$(GLITCH_PLANE_RUN)/parasitics/FF.spef,$(GLITCH_PLANE_DRIVER),$(GLITCH_PLANE_RUN)/layout/final.def,$(GLITCH_MISSES))
+
+# The merged layout is extracted once, without a coupling threshold, for both corners. Each
+# boundary net is one net there and is judged at the bar of its final sinks.
+glitch-flat: merged-extract $(GLITCH)/flat/libs_SS.txt $(GLITCH)/flat/libs_FF.txt
+	$(call net_classes,$(GLITCH)/flat,$(PLANE),$(GLITCH_MERGED)/$(PLANE).v,$(PLANE_SDC))
+	$(call glitch_check,$(GLITCH)/flat,flat,$(GLITCH_MERGED)/$(PLANE).spef,$(GLITCH_MERGED)/$(PLANE).spef,$(GLITCH_PLANE_DRIVER),$(GLITCH_MERGED)/$(PLANE).def,$(GLITCH_MISSES))
+
+# self-test on a small hand-written block, with the kit's libraries and no layout
+GLITCH_TEST = tests/glitch
+GLITCH_SELF = $(GLITCH)/selftest
+GLITCH_TEST_LIBS = $(ASAP7_LIB)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_RVT_$(1)_nldm_211120.lib.gz $(ASAP7_LIB)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib
+
+# $(call glitch_case,NAME,STATUS,LINE,COMMAND) passes when COMMAND exits with STATUS and prints LINE
+glitch_case = @echo "case $(1)"; out=$$($(4) 2>&1); status=$$?; \
+  printf '%s\n' "$$out" | grep -E '^(FAIL|glitch:|net classes:)' | sed 's/^/  /'; \
+  if [ $$status -ne $(2) ]; then echo "SELFTEST FAIL $(1): exit status $$status, expected $(2)"; exit 1; fi; \
+  if ! printf '%s\n' "$$out" | grep -qF -- '$(3)'; then echo "SELFTEST FAIL $(1): no line with '$(3)'"; exit 1; fi
+
+glitch_table = CLASS_OUT=$(GLITCH_SELF)/$(1).tsv CLASS_TOP=glitch_block CLASS_NETLIST=$(GLITCH_TEST)/block.v \
+  CLASS_SDC=$(GLITCH_TEST)/$(1).sdc CLASS_LIBS="$(call GLITCH_TEST_LIBS,SS)" sta -no_splash -exit scripts/net_classes.tcl
+glitch_test = python3 scripts/glitch.py --level selftest --table $(GLITCH_SELF)/block.tsv \
+  --corner SS:$(GLITCH_TEST)/$(1):$(GLITCH_SELF)/libs_SS.txt --corner FF:$(GLITCH_TEST)/$(1):$(GLITCH_SELF)/libs_FF.txt \
+  --port-driver BUFx4_ASAP7_75t_R --misses $(GLITCH_TEST)/$(2) --report $(GLITCH_SELF)/$(basename $(1)).txt
+
+glitch-selftest:
+	@mkdir -p $(GLITCH_SELF)
+	@printf '%s\n' $(call GLITCH_TEST_LIBS,SS) > $(GLITCH_SELF)/libs_SS.txt
+	@printf '%s\n' $(call GLITCH_TEST_LIBS,FF) > $(GLITCH_SELF)/libs_FF.txt
+	$(call glitch_case,table,0,net classes: PASS,$(call glitch_table,block))
+	$(call glitch_case,table-first-stage-named,1,sync_stage1/SI is named as a synchronizer,$(call glitch_table,block_named))
+	$(call glitch_case,good,0,glitch: PASS,$(call glitch_test,good.spef,misses_none.tsv))
+	$(call glitch_case,coupling-raised,1,FAIL en_buf: peak,$(call glitch_test,bad_coupling.spef,misses_none.tsv))
+	$(call glitch_case,net-unlisted,1,15 coupled nets judged,$(call glitch_test,bad_unlisted.spef,misses_none.tsv))
+	$(call glitch_case,known-miss,0,accepted as known misses: 1,$(call glitch_test,bad_coupling.spef,misses_accepted.tsv))
+	$(call glitch_case,known-miss-worse,1,FAIL en_buf: peak,$(call glitch_test,bad_coupling.spef,misses_short.tsv))
+	$(call glitch_case,spef-unparsed,2,cannot run,$(call glitch_test,unparsed.spef,misses_none.tsv))
+	$(call glitch_case,spef-missing,2,cannot run,$(call glitch_test,absent.spef,misses_none.tsv))
+	@echo "glitch self-test: PASS"
+
+# continuous integration
+ci: glitch-selftest

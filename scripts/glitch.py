@@ -1,0 +1,1021 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import gzip
+import hashlib
+import heapq
+import math
+import re
+import sys
+from pathlib import Path
+
+CHECK = "glitch"
+
+# bar on the peak, in percent of the supply; None is not held to a bar
+BARS = {
+    "clock": 20.0,
+    "async reset": 20.0,
+    "scan enable": 20.0,
+    "clock gate enable": 20.0,
+    "synchronizer first stage": 20.0,
+    "register": 30.0,
+    "macro pin": 30.0,
+    "output port only": None,
+    "no endpoint": None,
+}
+
+# Tie cells have no timing arcs. Their output device has two fins against three in INVx1 of
+# the same threshold (the kit's cell netlists), so they hold with 1.5 times its drive.
+TIE_CELL = re.compile(r"^TIE(HI|LO)x1_(ASAP7_\w+)$")
+TIE_SCALE = 1.5
+
+WORST_PER_CLASS = 5
+LISTED = 20
+
+
+class CannotRun(Exception):
+    pass
+
+
+def open_text(path, what):
+    try:
+        if str(path).endswith(".gz"):
+            with gzip.open(path, "rt") as handle:
+                return handle.read()
+        with open(path) as handle:
+            return handle.read()
+    except (OSError, UnicodeDecodeError, EOFError) as error:
+        raise CannotRun(f"cannot read the {what} {path}: {error}")
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+# liberty
+
+TOKEN = re.compile(r'"(?:[^"\\]|\\[\s\S])*"|[{}();:,\n]|\\[ \t\r]*\n|[^\s{}();:,"]+')
+CELL_START = re.compile(r'\bcell\s*\(\s*"?([^"\s)]+)"?\s*\)\s*\{')
+BRACE = re.compile(r"[{}]")
+COMMENT = re.compile(r"/\*.*?\*/", re.S)
+TIME_UNITS = {"1ps": 1.0, "10ps": 10.0, "100ps": 100.0, "1ns": 1000.0}
+CAP_UNITS = {"ff": 1.0, "pf": 1000.0}
+DRIVING_ARCS = ("combinational", "combinational_rise", "combinational_fall", "rising_edge", "falling_edge",
+                "three_state_enable", "preset", "clear")
+
+
+class Group:
+    __slots__ = ("kind", "args", "attributes", "repeated", "groups")
+
+    def __init__(self, kind, args):
+        self.kind = kind
+        self.args = args
+        self.attributes = {}
+        self.repeated = []
+        self.groups = []
+
+    def get(self, name, default=None):
+        return self.attributes.get(name, default)
+
+
+class Tokens:
+    def __init__(self, text):
+        self.items = []
+        for match in TOKEN.finditer(text):
+            token = match.group()
+            if token.startswith("\\"):
+                continue
+            self.items.append(token[1:-1] if token.startswith('"') else token)
+        self.at = 0
+
+    def take(self, skip_lines=True):
+        while self.at < len(self.items):
+            token = self.items[self.at]
+            self.at += 1
+            if token != "\n" or not skip_lines:
+                return token
+        return None
+
+    def put_back(self):
+        self.at -= 1
+
+
+def parse_group(tokens, group, path):
+    """Statements up to the closing brace of group. A simple attribute ends at its semicolon or,
+    where the semicolon is missing, at the end of its line; so does a complex one."""
+    while True:
+        name = tokens.take()
+        if name is None:
+            raise CannotRun(f"unclosed group {group.kind} in {path}")
+        if name == "}":
+            return group
+        if name == ";":
+            continue
+        mark = tokens.take()
+        if mark == ":":
+            values = []
+            while (value := tokens.take(skip_lines=False)) not in (";", "\n", None):
+                values.append(value)
+            group.attributes[name] = " ".join(values)
+        elif mark == "(":
+            args = []
+            while (value := tokens.take()) != ")":
+                if value is None:
+                    raise CannotRun(f"unclosed arguments of {name} in {path}")
+                if value != ",":
+                    args.append(value)
+            after = tokens.take()
+            if after == "{":
+                group.groups.append(parse_group(tokens, Group(name, args), path))
+                continue
+            group.attributes.setdefault(name, args)
+            group.repeated.append((name, args))
+            if after != ";":
+                tokens.put_back()
+        else:
+            raise CannotRun(f"unparsed statement in {path} near {name} {mark}")
+
+
+def numbers(args, path):
+    try:
+        return [float(part) for arg in args for part in arg.replace(",", " ").split()]
+    except ValueError:
+        raise CannotRun(f"unparsed numbers in {path}: {args}")
+
+
+class Table:
+    """A delay or transition table, in ps against load in fF, at the smallest input slew."""
+
+    def __init__(self, group, templates, time_scale, cap_scale, path):
+        template = templates.get(group.args[0] if group.args else "", {})
+        axes = []
+        loads = slews = None
+        for n in (1, 2):
+            variable = template.get(f"variable_{n}")
+            index = group.get(f"index_{n}") or template.get(f"index_{n}")
+            if variable is None:
+                continue
+            if index is None:
+                raise CannotRun(f"table {group.kind} without index_{n} in {path}")
+            if variable in ("input_net_transition", "related_pin_transition", "input_transition_time"):
+                slews = numbers(index, path)
+                axes.append("slew")
+            elif variable == "total_output_net_capacitance":
+                loads = [value * cap_scale for value in numbers(index, path)]
+                axes.append("load")
+            else:
+                raise CannotRun(f"table variable {variable} in {path}")
+        values = [value * time_scale for value in numbers(group.get("values", []), path)]
+        expected = (len(slews) if slews else 1) * (len(loads) if loads else 1)
+        if not values or len(values) != expected:
+            raise CannotRun(f"table {group.kind} with {len(values)} values for {expected} points in {path}")
+        if loads is None:
+            self.loads = [0.0]
+            self.row = values[:1]
+        elif axes[0] == "load" and slews:
+            self.loads = loads
+            self.row = values[::len(slews)]
+        else:
+            self.loads = loads
+            self.row = values[:len(loads)]
+
+    def segment(self, load):
+        at = 0
+        while at < len(self.loads) - 2 and load > self.loads[at + 1]:
+            at += 1
+        return at, min(at + 1, len(self.loads) - 1)
+
+    def value(self, load):
+        first, second = self.segment(load)
+        if first == second:
+            return self.row[first]
+        return self.row[first] + self.slope(load) * (load - self.loads[first])
+
+    def slope(self, load):
+        """ps per fF between the two table loads around load."""
+        first, second = self.segment(load)
+        if first == second:
+            return 0.0
+        return (self.row[second] - self.row[first]) / (self.loads[second] - self.loads[first])
+
+
+Pin = collections.namedtuple("Pin", "name direction capacitance arcs")
+
+
+class Library:
+    def __init__(self, path, wanted):
+        self.path = path
+        text = COMMENT.sub(" ", open_text(path, "Liberty"))
+        starts = [(match.start(), match.end(), match.group(1)) for match in CELL_START.finditer(text)]
+        if "{" not in text:
+            raise CannotRun(f"no library group in {path}")
+        header_end = starts[0][0] if starts else len(text)
+        header = parse_group(Tokens(text[text.index("{") + 1:header_end] + "}"), Group("library", []), path)
+
+        # units, supply and slew thresholds
+        self.time_scale = self.unit(header.get("time_unit", "1ns").lower(), TIME_UNITS, "time")
+        load_unit = header.get("capacitive_load_unit")
+        if not load_unit or len(load_unit) != 2:
+            raise CannotRun(f"no capacitive_load_unit in {path}")
+        self.cap_scale = float(load_unit[0]) * self.unit(load_unit[1].lower(), CAP_UNITS, "capacitance")
+        self.voltage = None
+        for name, value in header.repeated:
+            if name == "voltage_map" and len(value) == 2 and value[0] in ("VDD", "VPWR"):
+                self.voltage = float(value[1])
+        if self.voltage is None and header.get("nom_voltage"):
+            self.voltage = float(header.get("nom_voltage"))
+        self.ramp = {}
+        self.single_pole = {}
+        derate = float(header.get("slew_derate_from_library", 1))
+        for edge in ("rise", "fall"):
+            lower = float(header.get(f"slew_lower_threshold_pct_{edge}", 20))
+            upper = float(header.get(f"slew_upper_threshold_pct_{edge}", 80))
+            self.ramp[edge] = derate * 100.0 / (upper - lower)
+            self.single_pole[edge] = math.log((100.0 - lower) / (100.0 - upper))
+        self.templates = {group.args[0]: group.attributes for group in header.groups
+                          if group.kind == "lu_table_template" and group.args}
+
+        # only the cells that the design uses
+        self.cells = {}
+        for start, body, name in starts:
+            if name not in wanted:
+                continue
+            depth = 1
+            for match in BRACE.finditer(text, body):
+                depth += 1 if match.group() == "{" else -1
+                if depth == 0:
+                    break
+            else:
+                raise CannotRun(f"unclosed cell {name} in {path}")
+            self.cells[name] = self.cell(parse_group(Tokens(text[body:match.end()]), Group("cell", [name]), path))
+
+    def unit(self, text, table, what):
+        if text not in table:
+            raise CannotRun(f"unknown {what} unit {text} in {self.path}")
+        return table[text]
+
+    def pin(self, group, inherited):
+        attributes = dict(inherited)
+        attributes.update(group.attributes)
+        capacitance = attributes.get("capacitance")
+        if capacitance is None:
+            capacitance = max(float(attributes.get("rise_capacitance", 0)), float(attributes.get("fall_capacitance", 0)))
+        direction = attributes.get("direction", "")
+        arcs = []
+        for timing in group.groups:
+            if timing.kind != "timing" or direction not in ("output", "inout"):
+                continue
+            if timing.get("timing_type", "combinational") not in DRIVING_ARCS:
+                continue
+            tables = {table.kind: Table(table, self.templates, self.time_scale, self.cap_scale, self.path)
+                      for table in timing.groups
+                      if table.kind in ("cell_rise", "cell_fall", "rise_transition", "fall_transition")}
+            if tables:
+                arcs.append(tables)
+        return [Pin(plain(name), direction, float(capacitance) * self.cap_scale, arcs) for name in group.args]
+
+    def cell(self, group):
+        pins = {}
+        for sub in group.groups:
+            found = []
+            if sub.kind == "pin":
+                found = self.pin(sub, {})
+            elif sub.kind in ("bus", "bundle"):
+                inherited = {key: value for key, value in sub.attributes.items() if key in ("direction", "capacitance")}
+                for member in sub.groups:
+                    if member.kind == "pin":
+                        found += self.pin(member, inherited)
+                found += self.pin(sub, {})
+            for pin in found:
+                pins[pin.name] = pin
+        return pins
+
+
+Drive = collections.namedtuple("Drive", "hold_low hold_high ramp_rise ramp_fall source")
+
+
+class Corner:
+    """The cells of one corner, each from the first of its Liberty files that has it."""
+
+    def __init__(self, name, paths, wanted):
+        self.name = name
+        self.cells = {}
+        voltages = set()
+        for path in paths:
+            library = Library(path, wanted - set(self.cells))
+            for cell, pins in library.cells.items():
+                self.cells.setdefault(cell, (pins, library))
+            if Path(path).name.startswith("asap7sc7p5t_") and library.voltage is not None:
+                voltages.add(library.voltage)
+        if len(voltages) != 1:
+            raise CannotRun(f"corner {name}: the cell libraries give supplies {sorted(voltages)}, not one")
+        self.vdd = voltages.pop()
+
+    def pin(self, cell, pin):
+        if cell not in self.cells:
+            return None, None
+        pins, library = self.cells[cell]
+        found = pins.get(pin)
+        if found is None and "[" in pin:
+            found = pins.get(pin[:pin.index("[")])
+        return found, library
+
+    def capacitance(self, cell, pin):
+        found, _ = self.pin(cell, pin)
+        return None if found is None else found.capacitance
+
+    def output(self, cell):
+        pins, _ = self.cells.get(cell, ({}, None))
+        outputs = [pin.name for pin in pins.values() if pin.direction == "output"]
+        return outputs[0] if len(outputs) == 1 else None
+
+    def drive(self, cell, pin, load):
+        """Holding resistance (kohm) low and high and the whole ramp (ps) of each output edge,
+        at a load (fF) and the smallest input slew; None where the cell has no model."""
+        tie = TIE_CELL.match(cell)
+        if tie:
+            inverter = self.drive(f"INVx1_{tie.group(2)}", "Y", load)
+            if inverter is None:
+                return None
+            if tie.group(1) == "HI":
+                return Drive(None, inverter.hold_high * TIE_SCALE, None, None, "tie")
+            return Drive(inverter.hold_low * TIE_SCALE, None, None, None, "tie")
+        found, library = self.pin(cell, pin)
+        if found is None or not found.arcs:
+            return None
+        hold = {}
+        ramp = {}
+        source = "delay"
+        for edge in ("rise", "fall"):
+            slopes = [arc[f"cell_{edge}"].slope(load) for arc in found.arcs if f"cell_{edge}" in arc]
+            transitions = [arc[f"{edge}_transition"] for arc in found.arcs if f"{edge}_transition" in arc]
+            if not transitions:
+                return None
+            resistance = max(slopes, default=0.0) / math.log(2)
+            if resistance <= 0:
+                # The SRAM views give a delay that does not change with load, so their drive
+                # is taken from the transition table as a single pole would give it.
+                resistance = max(table.slope(load) for table in transitions) / library.single_pole[edge]
+                source = "transition"
+            if resistance <= 0:
+                return None
+            hold[edge] = resistance
+            ramp[edge] = max(min(table.value(load) for table in transitions) * library.ramp[edge], 1e-3)
+        # held low, the falling arc's pull-down holds; held high, the rising arc's pull-up
+        return Drive(hold["fall"], hold["rise"], ramp["rise"], ramp["fall"], source)
+
+
+# parasitics
+
+class Net:
+    __slots__ = ("name", "total", "couplings", "resistance", "walked")
+
+    def __init__(self, name):
+        self.name = name
+        self.total = 0.0
+        self.couplings = {}
+        self.resistance = 0.0
+        self.walked = True
+
+
+def spef_scale(text, units):
+    fields = text.split()
+    if len(fields) != 3 or fields[2].upper() not in units:
+        raise CannotRun(f"unknown unit line {text}")
+    return float(fields[1]) * units[fields[2].upper()]
+
+
+def read_spef(path):
+    """Each net's capacitance (fF), couplings by neighbour (fF) and wire resistance (kohm)."""
+    names = {}
+    nets = {}
+    pin_nets = {}
+    port_nets = {}
+    raw = {}
+    cap_scale = res_scale = None
+    section = None
+    key = current = None
+    edges = []
+    drivers = []
+    for number, line in enumerate(open_lines(path), 1):
+        text = line.strip()
+        if not text or text.startswith("//"):
+            continue
+        try:
+            if current is None and not text.startswith("*D_NET"):
+                if text.startswith("*C_UNIT"):
+                    cap_scale = spef_scale(text, {"PF": 1000.0, "FF": 1.0})
+                elif text.startswith("*R_UNIT"):
+                    res_scale = spef_scale(text, {"OHM": 1e-3, "KOHM": 1.0})
+                elif text.startswith("*NAME_MAP"):
+                    section = "map"
+                elif section == "map" and text[0] == "*" and " " in text:
+                    index, value = text.split(None, 1)
+                    names[index] = plain(value)
+                else:
+                    section = None
+                continue
+            if text.startswith("*D_NET"):
+                if cap_scale is None or res_scale is None:
+                    raise CannotRun(f"no *C_UNIT or *R_UNIT ahead of the nets in {path}")
+                if current is not None:
+                    raise CannotRun(f"{path} line {number}: a net begins inside {current.name}")
+                key = text.split()[1]
+                current = nets[key] = Net(names.get(key, plain(key)))
+                raw[key] = []
+                section = None
+                edges = []
+                drivers = []
+                continue
+            if text.startswith("*END"):
+                current.resistance, current.walked = wire_resistance(edges, drivers, res_scale)
+                current = None
+                section = None
+                continue
+            if text in ("*CONN", "*CAP", "*RES"):
+                section = text
+                continue
+            fields = text.split()
+            if section == "*CONN":
+                if fields[0] in ("*P", "*I") and len(fields) >= 3:
+                    (port_nets if fields[0] == "*P" else pin_nets)[fields[1]] = key
+                    if fields[2] == "B" or fields[2] == ("I" if fields[0] == "*P" else "O"):
+                        drivers.append(fields[1])
+                elif fields[0] not in ("*N", "*C", "*L", "*S", "*D"):
+                    raise CannotRun(f"unparsed connection line in {path} line {number}: {text}")
+            elif section == "*CAP" and len(fields) in (3, 4):
+                value = float(fields[-1]) * cap_scale
+                current.total += value
+                if len(fields) == 4 and value > 0:
+                    raw[key].append((fields[1], fields[2], value))
+            elif section == "*RES" and len(fields) == 4:
+                edges.append((fields[1], fields[2], float(fields[3])))
+            else:
+                raise CannotRun(f"unparsed line in {path} line {number}: {text}")
+        except (ValueError, IndexError):
+            raise CannotRun(f"unparsed line in {path} line {number}: {text}")
+    if current is not None:
+        raise CannotRun(f"the last net of {path} has no *END")
+    if not nets:
+        raise CannotRun(f"no nets in {path}")
+
+    # the net at the other end of each coupling
+    def owner(node):
+        head, colon, _ = node.rpartition(":")
+        if colon and head in nets:
+            return head
+        return pin_nets.get(node) or port_nets.get(node) or (node if node in nets else None)
+
+    unresolved = []
+    for key, couplings in raw.items():
+        net = nets[key]
+        for first, second, value in couplings:
+            one, other = owner(first), owner(second)
+            if one != key:
+                one, other = other, one
+            if one != key or other is None:
+                unresolved.append(f"{net.name}: {first} {second}")
+            elif other != key:
+                name = nets[other].name
+                net.couplings[name] = net.couplings.get(name, 0.0) + value
+    by_name = {}
+    for net in nets.values():
+        if net.name in by_name:
+            raise CannotRun(f"{path} holds the net {net.name} twice")
+        by_name[net.name] = net
+    return by_name, unresolved
+
+
+def open_lines(path):
+    try:
+        with open(path) as handle:
+            yield from handle
+    except (OSError, UnicodeDecodeError) as error:
+        raise CannotRun(f"cannot read the SPEF {path}: {error}")
+
+
+def wire_resistance(edges, drivers, res_scale):
+    """Largest resistance from the driver to any node of the net, and whether the driver was
+    found; where it is not, all of the net's resistance is summed."""
+    if not edges:
+        return 0.0, True
+    graph = {}
+    for first, second, value in edges:
+        graph.setdefault(first, []).append((second, value))
+        graph.setdefault(second, []).append((first, value))
+    starts = [node for node in drivers if node in graph]
+    if not starts:
+        return sum(value for _, _, value in edges) * res_scale, False
+    distance = dict.fromkeys(starts, 0.0)
+    queue = [(0.0, node) for node in starts]
+    while queue:
+        reached, node = heapq.heappop(queue)
+        if reached > distance[node]:
+            continue
+        for other, value in graph[node]:
+            if reached + value < distance.get(other, math.inf):
+                distance[other] = reached + value
+                heapq.heappush(queue, (reached + value, other))
+    return max(distance.values()) * res_scale, True
+
+
+def count_coupled(path):
+    """Nets with a coupling capacitance above zero, counted from the file alone."""
+    coupled = 0
+    in_cap = counted = False
+    try:
+        with open(path) as handle:
+            for line in handle:
+                if line.startswith("*D_NET"):
+                    in_cap = counted = False
+                elif line.startswith("*"):
+                    in_cap = line.startswith("*CAP")
+                elif in_cap and not counted:
+                    fields = line.split()
+                    if len(fields) == 4 and float(fields[3]) > 0:
+                        coupled += 1
+                        counted = True
+    except (OSError, UnicodeDecodeError, ValueError) as error:
+        raise CannotRun(f"cannot count the coupled nets of {path}: {error}")
+    return coupled
+
+
+def file_digest(path):
+    digest = hashlib.sha256()
+    try:
+        with open(path, "rb") as handle:
+            for block in iter(lambda: handle.read(1 << 20), b""):
+                digest.update(block)
+    except OSError as error:
+        raise CannotRun(f"cannot read the SPEF {path}: {error}")
+    return digest.hexdigest()
+
+
+# net table, known misses and routes
+
+Row = collections.namedtuple("Row", "name driver instance sinks loads net_class")
+
+
+def read_table(path):
+    rows = {}
+    stages = []
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise CannotRun(f"cannot read the net table {path}: {error}")
+    if not lines or lines[0].split("\t") != ["net", "driver", "instance", "sinks", "loads", "class"]:
+        raise CannotRun(f"unexpected header in {path}")
+    for line in lines[1:]:
+        if line.startswith("# synchronizer first stage "):
+            stages.append(line[len("# synchronizer first stage "):])
+            continue
+        fields = line.split("\t")
+        if len(fields) != 6:
+            raise CannotRun(f"unparsed line in {path}: {line}")
+        if fields[0] == "-":
+            continue
+        row = Row(plain(fields[0]), *fields[1:])
+        if row.net_class not in BARS:
+            raise CannotRun(f"unknown class {row.net_class} in {path}")
+        rows[row.name] = row
+    if not rows:
+        raise CannotRun(f"no nets in {path}")
+    return rows, stages
+
+
+def read_misses(path):
+    entries = {}
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise CannotRun(f"cannot read the known misses {path}: {error}")
+    if not lines or lines[0].split("\t") != ["check", "item", "figure", "cause"]:
+        raise CannotRun(f"unexpected header in {path}")
+    for line in lines[1:]:
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        if len(fields) != 4:
+            raise CannotRun(f"unparsed line in {path}: {line}")
+        if fields[0] != CHECK:
+            continue
+        try:
+            entries[fields[1]] = (float(fields[2]), fields[3])
+        except ValueError:
+            raise CannotRun(f"unparsed figure in {path}: {line}")
+    return entries
+
+
+def def_lengths(path, wanted):
+    """Routed length per layer, in um, of the wanted nets."""
+    lengths = {}
+    scale = None
+    current = layer = last = None
+    in_nets = False
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise CannotRun(f"cannot read the DEF {path}: {error}")
+    with handle:
+        for line in handle:
+            text = line.strip()
+            if text.startswith("UNITS DISTANCE MICRONS"):
+                scale = float(text.split()[3])
+            elif text.startswith("NETS "):
+                in_nets = True
+                continue
+            elif text.startswith("END NETS"):
+                break
+            if not in_nets:
+                continue
+            if scale is None:
+                raise CannotRun(f"no UNITS line ahead of the nets in {path}")
+            if text.startswith("- "):
+                name = plain(text.split()[1])
+                current = name if name in wanted else None
+                if current:
+                    lengths[current] = {}
+                layer = last = None
+            if current is None:
+                continue
+            tokens = text.replace("(", " ( ").replace(")", " ) ").split()
+            at = 0
+            while at < len(tokens):
+                token = tokens[at]
+                if token in ("ROUTED", "NEW", "FIXED", "COVER") and at + 1 < len(tokens):
+                    layer, last = tokens[at + 1], None
+                    at += 2
+                    continue
+                if token == "(" and layer and ")" in tokens[at + 3:at + 5]:
+                    x, y = tokens[at + 1], tokens[at + 2]
+                    try:
+                        point = (last[0] if x == "*" else float(x), last[1] if y == "*" else float(y))
+                    except (TypeError, ValueError):
+                        at += 1
+                        continue
+                    if last:
+                        run = abs(point[0] - last[0]) + abs(point[1] - last[1])
+                        lengths[current][layer] = lengths[current].get(layer, 0.0) + run / scale
+                    last = point
+                    at = tokens.index(")", at) + 1
+                    continue
+                at += 1
+            if text.endswith(";"):
+                current = None
+    return lengths
+
+
+# the peak
+
+def peak(hold, total, aggressors):
+    """Peak of a quiet net, as a share of the supply, with each aggressor's part and whether the
+    charge-sharing bound held it."""
+    parts = [(hold * coupling / ramp * (1.0 - math.exp(-ramp / (hold * total))), name)
+             for name, coupling, ramp in aggressors]
+    summed = sum(part for part, _ in parts)
+    bound = sum(coupling for _, coupling, _ in aggressors) / total
+    return min(summed, bound), summed > bound, parts
+
+
+def judge(args):
+    table, stages = read_table(args.table)
+    misses = read_misses(args.misses)
+    port_driver = args.port_driver.split("/")
+    if not port_driver[0] or len(port_driver) > 2:
+        raise CannotRun(f"--port-driver takes CELL or CELL/PIN, not '{args.port_driver}'")
+
+    # the cells the nets use, tie cells by the inverter that stands in for them
+    wanted = {port_driver[0]}
+    for row in table.values():
+        if row.driver != "none" and not row.driver.startswith("port "):
+            wanted.add(row.driver.split()[0].split("/")[0])
+        for load in row.loads.split():
+            wanted.add(load.rpartition("*")[0].split("/")[0])
+    wanted.discard("port")
+    wanted |= {f"INVx1_{tie.group(2)}" for tie in map(TIE_CELL.match, list(wanted)) if tie}
+
+    # each corner's parasitics and libraries; one extraction read once for both
+    corners = []
+    spefs = {}
+    for entry in args.corner:
+        parts = entry.split(":", 2)
+        if len(parts) != 3:
+            raise CannotRun(f"--corner takes NAME:SPEF:LIBLIST, not {entry}")
+        name, spef, libs = parts
+        lib_paths = open_text(libs, "library list").split()
+        if not lib_paths:
+            raise CannotRun(f"no libraries in {libs}")
+        digest = file_digest(spef)
+        if digest not in spefs:
+            spefs[digest] = read_spef(spef) + (count_coupled(spef),)
+        corner = Corner(name, lib_paths, wanted)
+        if len(port_driver) == 1:
+            output = corner.output(port_driver[0])
+            if output is None:
+                raise CannotRun(f"the port driver {port_driver[0]} has no single output in the libraries of {name}")
+            port_driver.append(output)
+        corners.append((corner, spef, *spefs[digest]))
+
+    faults = []
+    results = {}
+    notes = []
+    for corner, spef, nets, unresolved, coupled_count in corners:
+        for text in unresolved[:LISTED]:
+            faults.append(f"{corner.name}: coupling to an unknown node, {text}")
+        if len(unresolved) > LISTED:
+            faults.append(f"{corner.name}: {len(unresolved) - LISTED} more couplings to unknown nodes")
+
+        # each net's load and drive
+        loads = {}
+        drives = {}
+        missing = set()
+        for name, net in nets.items():
+            row = table.get(name)
+            pins = 0.0
+            for load in row.loads.split() if row else []:
+                pin_text, _, count = load.rpartition("*")
+                if pin_text == "port":
+                    continue
+                capacitance = corner.capacitance(*pin_text.split("/", 1))
+                if capacitance is None:
+                    missing.add(pin_text)
+                else:
+                    pins += capacitance * int(count)
+            loads[name] = net.total + pins
+            if row is None or row.driver == "none":
+                drives[name] = None
+            elif row.driver.startswith("port "):
+                drives[name] = corner.drive(*port_driver, loads[name])
+            else:
+                drives[name] = corner.drive(*row.driver.split()[0].split("/", 1), loads[name])
+        for pin_text in sorted(missing):
+            faults.append(f"{corner.name}: no Liberty pin {pin_text}")
+
+        # every coupled net, held low against rising neighbours and high against falling ones
+        judged = 0
+        strangers = set()
+        for name, net in nets.items():
+            if not net.couplings:
+                continue
+            row = table.get(name)
+            if row is None:
+                faults.append(f"{name}: coupled, but no class in the net table")
+                continue
+            drive = drives[name]
+            if drive is None:
+                faults.append(f"{name}: coupled, but no driver model for {row.driver}")
+                continue
+            best = None
+            for held, hold, edge in (("low", drive.hold_low, "rise"), ("high", drive.hold_high, "fall")):
+                if hold is None:
+                    continue
+                hold += net.resistance
+                aggressors = []
+                for other, coupling in net.couplings.items():
+                    if other not in table:
+                        strangers.add(other)
+                        continue
+                    other_drive = drives[other]
+                    if table[other].driver == "none" or (other_drive and other_drive.source == "tie"):
+                        continue
+                    if other_drive is None:
+                        faults.append(f"{other}: couples to {name}, but has no driver model for {table[other].driver}")
+                        continue
+                    aggressors.append((other, coupling, other_drive.ramp_rise if edge == "rise" else other_drive.ramp_fall))
+                share, capped, parts = peak(hold, loads[name], aggressors) if aggressors else (0.0, False, [])
+                figure = {
+                    "peak": 100.0 * share, "held": held, "hold": hold, "wire": net.resistance, "total": loads[name],
+                    "capped": capped, "parts": parts, "aggressors": aggressors, "source": drive.source,
+                    "walked": net.walked, "corner": corner.name,
+                }
+                if best is None or figure["peak"] > best["peak"]:
+                    best = figure
+            judged += 1
+            if name not in results or best["peak"] > results[name]["peak"]:
+                results[name] = best
+        for other in sorted(strangers):
+            faults.append(f"{corner.name}: {other} couples to judged nets, but the net table lacks it")
+        if judged < coupled_count:
+            faults.append(f"{corner.name}: {judged} coupled nets judged, but {spef} holds {coupled_count}")
+        notes.append((corner.name, corner.vdd, spef, coupled_count, judged))
+    return table, stages, misses, results, faults, notes
+
+
+# report
+
+def report(args, table, stages, misses, results, faults, notes):
+    lines = []
+    say = lines.append
+    say(f"glitch check of {args.level}")
+    say("")
+    for corner, vdd, spef, coupled, judged in notes:
+        say(f"{corner}: supply {vdd:.3f} V, {spef}: {coupled} coupled nets, {judged} judged")
+    say("")
+    say(f"known misses of '{CHECK}' in {args.misses}: {len(misses) or 'none'}")
+    for item, (figure, cause) in sorted(misses.items()):
+        say(f"  {item}\t{figure:.1f}%\t{cause}")
+    say(f"synchronizer first stages in the net table: {len(stages) or 'none'}")
+    for stage in stages:
+        say(f"  {stage}")
+    say("")
+
+    # each net against its bar
+    over = []
+    accepted = []
+    for name, figure in results.items():
+        bar = BARS[table[name].net_class]
+        if bar is None or figure["peak"] < bar:
+            continue
+        item = f"{args.level}:{name}"
+        if item in misses and figure["peak"] <= misses[item][0]:
+            accepted.append(name)
+        else:
+            over.append(name)
+            faults.append(f"{name}: peak {figure['peak']:.1f}% of the supply, bar {bar:.0f}% ({table[name].net_class})")
+    over.sort(key=lambda name: -results[name]["peak"])
+    ranked = {net_class: sorted((name for name in results if table[name].net_class == net_class),
+                                key=lambda name: -results[name]["peak"]) for net_class in BARS}
+
+    lengths = {}
+    if args.def_file:
+        shown = set(over) | set(accepted)
+        for names in ranked.values():
+            shown.update(names[:WORST_PER_CLASS])
+        lengths = def_lengths(args.def_file, shown)
+
+    def row_text(name, count=3):
+        row = table[name]
+        figure = results[name]
+        bar = BARS[row.net_class]
+        largest = max(figure["aggressors"], key=lambda item: item[1], default=("-", 0.0, 0.0))
+        summed = sum(part for part, _ in figure["parts"]) or 1.0
+        coupling = {other: (cc, ramp) for other, cc, ramp in figure["aggressors"]}
+        main = ", ".join(f"{other} {100 * part / summed:.0f}% ({coupling[other][0]:.2f} fF, {coupling[other][1]:.0f} ps)"
+                         for part, other in sorted(figure["parts"], reverse=True)[:count])
+        routes = lengths.get(name, {})
+        layers = " ".join(f"{layer} {run:.1f}" for layer, run in sorted(routes.items(), key=lambda item: -item[1])
+                          if run >= 0.05)
+        return " | ".join([
+            name, row.net_class, f"{figure['peak']:.2f}", "-" if bar is None else f"{bar:.0f}", figure["corner"],
+            figure["held"], f"{figure['hold']:.3f}", f"{figure['wire']:.3f}", f"{figure['total']:.2f}",
+            f"{largest[1]:.2f}", f"{largest[2]:.0f}", main or "-", f"{row.driver} {row.instance}", layers or "-",
+        ])
+
+    say("nets per class")
+    say(f"  {'class':26} {'bar':>5} {'nets':>7} {'judged':>7} {'over':>6} {'worst %':>8}")
+    for net_class, bar in BARS.items():
+        members = sum(1 for row in table.values() if row.net_class == net_class)
+        worst = results[ranked[net_class][0]]["peak"] if ranked[net_class] else None
+        count_over = sum(1 for name in over if table[name].net_class == net_class)
+        say(f"  {net_class:26} {'-' if bar is None else f'{bar:.0f}%':>5} {members:7d} {len(ranked[net_class]):7d} "
+            f"{count_over:6d} {'-' if worst is None else f'{worst:.2f}':>8}")
+    say("")
+
+    say("worst nets per class, the larger figure of the corners; Rh is the driver's holding resistance with the "
+        "wire's, Ct the net's capacitance with its pin loads, Cc and tr the largest coupling and its aggressor's ramp")
+    say("  " + " | ".join(["net", "class", "peak %", "bar %", "corner", "held", "Rh kohm", "wire kohm", "Ct fF",
+                           "Cc fF", "tr ps", "main aggressors (share of the peak, Cc, tr)", "driver", "route um"]))
+    for names in ranked.values():
+        for name in names[:WORST_PER_CLASS]:
+            say("  " + row_text(name))
+    say("")
+
+    say(f"nets over their bar: {len(over)}")
+    for name in over:
+        say("  " + row_text(name, count=5))
+    if accepted:
+        say(f"nets over their bar, accepted as known misses: {len(accepted)}")
+        for name in accepted:
+            say("  " + row_text(name))
+    say("")
+
+    free = sorted((name for name in results if BARS[table[name].net_class] is None), key=lambda name: -results[name]["peak"])
+    say(f"nets not held to a bar (output port only, no endpoint): {len(free)}")
+    for name in free[:10]:
+        say(f"  {name}\t{table[name].net_class}\t{results[name]['peak']:.2f}%")
+    say("")
+
+    say(f"drive from the transition table (flat delay in the view): "
+        f"{sum(1 for figure in results.values() if figure['source'] == 'transition')} nets")
+    say(f"wire resistance summed, no driver node in the parasitics: "
+        f"{sum(1 for figure in results.values() if not figure['walked'])} nets")
+    say(f"peaks held to the charge-sharing bound: {sum(1 for figure in results.values() if figure['capped'])} nets")
+    say("")
+
+    faults = list(dict.fromkeys(faults))
+    for fault in faults:
+        say(f"FAIL {fault}")
+    if faults:
+        say(f"{CHECK}: FAIL, {len(faults)} {'fault' if len(faults) == 1 else 'faults'}")
+    else:
+        say(f"{CHECK}: PASS")
+    return lines, faults
+
+
+def short(lines, report_path):
+    """The report with its list of nets over the bar and their faults cut short."""
+    kept = []
+    listed = failed = 0
+    in_list = False
+    for line in lines:
+        if line.startswith("nets over their bar"):
+            in_list = True
+        elif not line.startswith("  "):
+            in_list = False
+        if in_list and line.startswith("  "):
+            listed += 1
+            if listed > LISTED:
+                continue
+        if line.startswith("FAIL ") and " peak " in line:
+            failed += 1
+            if failed > LISTED:
+                continue
+        kept.append(line)
+    if listed > LISTED or failed > LISTED:
+        kept.insert(len(kept) - 1, f"(lists cut at {LISTED} lines, the whole report is {report_path})")
+    return kept
+
+
+def write_nets(path, table, results):
+    with open(path, "w") as handle:
+        handle.write("net\tclass\tpeak_pct\tbar_pct\tcorner\theld\trh_kohm\twire_kohm\tct_ff\tcoupling_ff\taggressors\n")
+        for name, figure in sorted(results.items(), key=lambda item: -item[1]["peak"]):
+            bar = BARS[table[name].net_class]
+            handle.write("\t".join([
+                name, table[name].net_class, f"{figure['peak']:.3f}", "-" if bar is None else f"{bar:.0f}",
+                figure["corner"], figure["held"], f"{figure['hold']:.4f}", f"{figure['wire']:.4f}",
+                f"{figure['total']:.3f}", f"{sum(cc for _, cc, _ in figure['aggressors']):.3f}",
+                str(len(figure["aggressors"])),
+            ]) + "\n")
+
+
+def signoff_libs(run, corner):
+    """The Liberty files that a sign-off run timed a corner with. Files that it kept in its own
+    folder are taken from the run as given, wherever the run was first written."""
+    script = Path(run) / "timing" / "func" / corner / "sta.tcl"
+    text = open_text(script, "sign-off timing script")
+    found = re.search(r"^set ::so::libs \[list ([^\]]*)\]$", text, re.M)
+    here = re.search(r'^set ::so::here "([^"]*)"$', text, re.M)
+    if not found or not here:
+        raise CannotRun(f"no library list in {script}")
+    recorded = str(Path(here.group(1)).parents[2])
+    paths = []
+    for path in re.findall(r'"([^"]*)"', found.group(1)):
+        if path.startswith(recorded + "/"):
+            path = str(Path(run) / path[len(recorded) + 1:])
+        paths.append(path)
+    return paths
+
+
+def list_libs(argv):
+    parser = argparse.ArgumentParser(prog="glitch.py libs", description="Liberty files of sign-off runs at one corner")
+    parser.add_argument("corner")
+    parser.add_argument("runs", nargs="+")
+    parser.add_argument("--drop", action="append", default=[], help="leave out files whose name contains this")
+    args = parser.parse_args(argv)
+    seen = {}
+    for run in args.runs:
+        for path in signoff_libs(run, args.corner):
+            name = Path(path).name
+            if any(text in name for text in args.drop) or name in seen:
+                continue
+            if not Path(path).exists():
+                raise CannotRun(f"missing Liberty file {path}")
+            seen[name] = path
+    print("\n".join(seen.values()))
+    return 0
+
+
+def main():
+    if len(sys.argv) > 1 and sys.argv[1] == "libs":
+        return list_libs(sys.argv[2:])
+    parser = argparse.ArgumentParser(description="peak coupling noise of every quiet net against its bar")
+    parser.add_argument("--level", required=True, help="level name that known misses put before the net, LEVEL:NET")
+    parser.add_argument("--table", required=True, help="net table written by net_classes.tcl")
+    parser.add_argument("--corner", action="append", required=True, help="NAME:SPEF:LIBLIST, the list one path a line")
+    parser.add_argument("--port-driver", required=True, help="CELL or CELL/PIN that drives each input port")
+    parser.add_argument("--misses", required=True, help="known misses, tab-separated")
+    parser.add_argument("--def", dest="def_file", help="routed layout, for the routes of the nets reported")
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--nets", help="every judged net with its figures, tab-separated")
+    args = parser.parse_args()
+
+    table, stages, misses, results, faults, notes = judge(args)
+    lines, faults = report(args, table, stages, misses, results, faults, notes)
+    Path(args.report).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.report).write_text("\n".join(lines) + "\n")
+    if args.nets:
+        write_nets(args.nets, table, results)
+    print("\n".join(short(lines, args.report)))
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except CannotRun as error:
+        print(f"FAIL cannot run: {error}", file=sys.stderr)
+        print(f"{CHECK}: FAIL, cannot run")
+        sys.exit(2)
