@@ -235,12 +235,13 @@ plane-flat:
 	FLAT_TOP_RUN=$(PLANE_SIGNOFF_RUN) FLAT_PART_RUN=$(PART_SIGNOFF_RUN) FLAT_OUT=$(FLAT_DIR) \
 	  sta -no_splash -exit scripts/flat_timing.tcl
 
-# the partition's own slack per group, at the budgets in force, from its sign-off run
-$(FLAT_DIR)/part_slack.csv: $(PART_SIGNOFF_RUN)/report.json scripts/part_groups.tcl
+# the partition's own setup and hold slack per group, at the budgets in force, from its sign-off
+# run and with its libraries
+$(FLAT_DIR)/part_slack.csv: $(PART_SIGNOFF_RUN)/report.json $(PART_BUDGETS) scripts/part_groups.tcl
 	@mkdir -p $(dir $@)
 	GROUP_PART_RUN=$(PART_SIGNOFF_RUN) GROUP_OUT=$@ \
-	  GROUP_LIBS="$(filter-out %/fakeregfile_64x64.lib,$(PART_SS_LIBS)) $(BUILD)/views/fakeregfile_64x64.lib" \
-	  sta -no_splash -exit scripts/part_groups.tcl > $(FLAT_DIR)/part_slack.log 2>&1
+	  sta -no_splash -exit scripts/part_groups.tcl > $(FLAT_DIR)/part_slack.log 2>&1 \
+	  || (cat $(FLAT_DIR)/part_slack.log; exit 1)
 
 plane-rebudget: $(FLAT_DIR)/flat_budgets.csv $(FLAT_DIR)/part_slack.csv
 	python3 scripts/budgets.py --flat $< --part-slack $(FLAT_DIR)/part_slack.csv --record $(PLANE_DIR)/rebudget.json

@@ -38,9 +38,14 @@ PLAN_SIZE = (145.0, 104.0)
 
 # where each group ends at the top, and the logic that each side adds to the
 # wire at SS; a launch group starts at a top register, a capture group ends at one
+# The ports of the first inbound group drive the enables of the lane clock gates, whose clock
+# runs about 60 ps ahead of the registers' mean (release 2.0), so the partition's figure counts
+# that too. The other inbound ports end at registers only.
 GROUPS = [
-    {"name": "inbound", "ports": ["ib_*"], "kind": "launch", "anchor": "ingress", "broadcast": True,
-     "top_logic": 0.0, "part_logic": 60.0},
+    {"name": "inbound enable", "ports": ["ib_valid*", "ib_sop*"], "kind": "launch", "anchor": "ingress",
+     "broadcast": True, "top_logic": 0.0, "part_logic": 120.0},
+    {"name": "inbound", "ports": ["ib_data*", "ib_hdr*", "ib_dest*", "ib_eop*", "ib_good*"], "kind": "launch",
+     "anchor": "ingress", "broadcast": True, "top_logic": 0.0, "part_logic": 60.0},
     {"name": "slot return", "ports": ["xp_free*"], "kind": "capture", "anchor": "ingress", "broadcast": False,
      "top_logic": 140.0, "part_logic": 80.0},
     {"name": "outbound", "ports": ["ob_data*", "ob_hdr*", "ob_valid*", "ob_sop*", "ob_eop*"], "kind": "capture",
@@ -201,65 +206,67 @@ def initial_budget(group, near, far, wire):
             "setup_ps": round(top_need + TOP_SHARE * spare), "hold_ps": round(hold)}
 
 
-def rebudget(budgets, flat_path, part_path=None):
-    """Move each budget to the middle of the slack that flat timing found.
+def rebudget(budgets, flat_path, part_path):
+    """Move each setup budget to the middle of the window between the two levels.
 
-    One row per group: group, setup_arrival_ps and setup_required_ps at the
-    partition pins (the partition's own for an output group, the top's for an
-    input group), and hold_arrival_ps at the nearest instance, all counted from
-    the partition registers' mean clock arrival.
+    The top's side is the latest arrival over every pin of the group at the worst copy (for an
+    output group, the cycle less the earliest required time), from flat timing. The partition's
+    side is the budget in force plus the group's own setup slack at the partition's sign-off.
+    Hold budgets are the earliest flat arrival over every pin, less the skew.
     """
     rows = {row["group"]: row for row in csv.DictReader(flat_path.open())}
-    own = {}
-    if part_path:
-        own = {row["group"]: float(row["partition_setup_slack_ps"]) for row in csv.DictReader(part_path.open())}
+    own = {row["group"]: row for row in csv.DictReader(part_path.open())}
     for budget in budgets:
         row = rows.get(budget["group"])
         if row is None:
-            sys.exit(f"flat timing has no row for group {budget['group']}")
-        arrival = float(row["setup_arrival_ps"])
-        required = float(row["setup_required_ps"])
-        slack = required - arrival
-        budget["flat_slack_ps"] = round(slack)
+            sys.exit(f"{flat_path} has no row for group {budget['group']}")
+        if budget["group"] not in own:
+            sys.exit(f"{part_path} has no row for group {budget['group']}")
+        top_side = float(row["top_setup_ps"])
+        part_slack = float(own[budget["group"]]["partition_setup_slack_ps"])
+        part_side = budget["setup_ps"] + part_slack
         budget["before_setup_ps"] = budget["setup_ps"]
         budget["before_hold_ps"] = budget["hold_ps"]
-        if budget["kind"] == "launch":
-            budget["setup_ps"] = round(arrival + TOP_SHARE * slack)
-            budget["hold_ps"] = round(float(row["hold_arrival_ps"]) - CLOCK_SKEW)
-        else:
-            budget["setup_ps"] = round(PERIOD - SETUP_UNCERTAINTY - required + TOP_SHARE * slack)
-            budget["hold_ps"] = round(-float(row["hold_arrival_ps"]) - CLOCK_SKEW)
-
-        # The flat required time at an input group can come from another path than the
-        # partition's own worst one (a clock gate's enable, whose clock is early). Where the
-        # partition's own slack at the old budget is known, the move splits the flat slack
-        # evenly between the levels instead: the top's part is the flat slack less the
-        # partition's, and the budget moves by half their difference.
-        if budget["group"] in own:
-            part_slack = own[budget["group"]]
-            budget["part_slack_ps"] = round(part_slack)
-            budget["setup_ps"] = round(budget["before_setup_ps"] + part_slack - TOP_SHARE * slack)
-        elif part_path:
-            sys.exit(f"{part_path} has no row for group {budget['group']}")
+        budget["top_side_ps"] = round(top_side, 1)
+        budget["top_instance"] = row["top_setup_instance"]
+        budget["part_slack_ps"] = round(part_slack, 1)
+        budget["part_side_ps"] = round(part_side, 1)
+        budget["setup_ps"] = round(top_side + TOP_SHARE * (part_side - top_side))
+        budget["hold_ps"] = round(float(row["top_hold_ps"]) - CLOCK_SKEW)
     return budgets
 
 
 def read_budgets(path):
-    """The budgets in force, from the SDC that this script wrote."""
-    found = {}
-    group = None
+    """The budgets in force per group, from an SDC that this script wrote.
+
+    A port's budget is the last constraint that names it, as the timer reads the file, so an
+    SDC written for other groups gives each group the budget of its ports. Every port of a
+    group must have the same one.
+    """
+    constraints = []
     for line in path.read_text().splitlines():
-        if line.startswith("# ") and not line.startswith("# generated"):
-            group = line[2:].strip()
-        match = re.match(r"set_(input|output)_delay \S+ -(max|min) (-?[\d.]+) ", line)
-        if match and group:
-            entry = found.setdefault(group, {"group": group, "kind": "launch" if match.group(1) == "input" else "capture"})
-            entry["setup_ps" if match.group(2) == "max" else "hold_ps"] = round(float(match.group(3)))
+        match = re.match(r"set_(input|output)_delay \S+ -(max|min) (-?[\d.]+) \[get_ports \{([^}]*)\}\]", line)
+        if match:
+            constraints.append(("launch" if match.group(1) == "input" else "capture", match.group(2),
+                                round(float(match.group(3))), match.group(4).split()))
     budgets = []
     for group in GROUPS:
-        entry = found.get(group["name"])
-        if entry is None or "setup_ps" not in entry or "hold_ps" not in entry:
-            sys.exit(f"{path} has no budget for group {group['name']}")
+        entry = {"group": group["name"], "kind": group["kind"]}
+        for bound, key in (("max", "setup_ps"), ("min", "hold_ps")):
+            found = set()
+            for port in group["ports"]:
+                name = port.replace("*", "[0]")
+                value = None
+                for kind, constraint_bound, constraint_value, patterns in constraints:
+                    if kind == group["kind"] and constraint_bound == bound and matcher(patterns)(name):
+                        value = constraint_value
+                found.add(value)
+            if None in found:
+                sys.exit(f"{path} has no {bound} budget for every port of group {group['name']}")
+            if len(found) > 1:
+                sys.exit(f"{path} gives the ports of group {group['name']} different {bound} budgets: "
+                         f"{sorted(found)}")
+            entry[key] = found.pop()
         budgets.append(entry)
     return budgets
 
@@ -331,8 +338,9 @@ def write_toml(path, budgets, source):
 def rst_table(budgets):
     columns = ["group", "near_um", "far_um", "wire_slow_ps", "wire_fast_ps", "top_need_ps",
                "part_need_ps", "spare_ps", "setup_ps", "hold_ps"]
-    if "flat_slack_ps" in budgets[0]:
-        columns = ["group", "before_setup_ps", "before_hold_ps", "flat_slack_ps", "setup_ps", "hold_ps"]
+    if "top_side_ps" in budgets[0]:
+        columns = ["group", "before_setup_ps", "before_hold_ps", "top_side_ps", "top_instance", "part_slack_ps",
+                   "part_side_ps", "setup_ps", "hold_ps"]
     rows = [columns] + [[str(budget[column]) for column in columns] for budget in budgets]
     widths = [max(len(row[index]) for row in rows) for index in range(len(columns))]
     rule = "  ".join("=" * width for width in widths)
@@ -351,7 +359,8 @@ def main():
     parser.add_argument("--flat", type=Path,
                         help="flat timing per group (CSV): rebudget the SDC given by --out from it")
     parser.add_argument("--part-slack", type=Path,
-                        help="the partition's own worst setup slack per group at the budgets in force (CSV)")
+                        help="the partition's own worst setup slack per group at the budgets in force (CSV), "
+                             "needed with --flat")
     parser.add_argument("--out", type=Path, default=ROOT / "constraints" / "xbar_part_budgets.sdc")
     parser.add_argument("--toml", type=Path, default=ROOT / "signoff" / "xbar_part_budgets.toml",
                         help="the same budgets as sign-off limits of the partition")
@@ -359,6 +368,8 @@ def main():
     args = parser.parse_args()
 
     if args.flat:
+        if not args.part_slack:
+            parser.error("--flat needs --part-slack")
         budgets = rebudget(read_budgets(args.out), args.flat, args.part_slack)
         source = "flat timing of both levels"
         write_sdc(args.out, budgets, source)

@@ -8,7 +8,8 @@ set corners {SS FF}
 
 # port groups of the partition, as the budgets have them
 set groups {
-  inbound {input {ib_*}}
+  {inbound enable} {input {ib_valid* ib_sop*}}
+  inbound {input {ib_data* ib_hdr* ib_dest* ib_eop* ib_good*}}
   {slot return} {output {xp_free*}}
   outbound {output {ob_data* ob_hdr* ob_valid* ob_sop* ob_eop*}}
   {egress credit} {input {ob_credit*}}
@@ -40,6 +41,7 @@ proc signoff_libs {run corner} {
 if {![info exists ::env(FLAT_MODE)]} {
   file mkdir $out
   set rows {}
+  set pin_rows {}
   set faults {}
   # FLAT_LOGS=reuse judges the logs of an earlier run again, as with another budget file
   set reuse [expr {[info exists ::env(FLAT_LOGS)] && $::env(FLAT_LOGS) eq "reuse"}]
@@ -61,6 +63,20 @@ if {![info exists ::env(FLAT_MODE)]} {
           set annotated 1
           if {$loaded} {
             lappend faults "$mode $corner: $loaded loaded nets without parasitics"
+          }
+          continue
+        }
+        if {[string match "flat-pin\t*" $line]} {
+          # flat-pin MODE CORNER INSTANCE GROUP PORT PIN TIME
+          set fields [lrange [split $line \t] 1 end]
+          if {[llength $fields] != 7} {
+            lappend faults "$mode $corner: unparsed line: $line"
+          } elseif {[lindex $fields 6] eq "untimed"} {
+            lappend faults "$mode $corner [lindex $fields 2] [lindex $fields 3]: no time at [lindex $fields 5]"
+          } elseif {![string is double -strict [lindex $fields 6]]} {
+            lappend faults "$mode $corner: unparsed line: $line"
+          } else {
+            lappend pin_rows $fields
           }
           continue
         }
@@ -116,11 +132,79 @@ if {![info exists ::env(FLAT_MODE)]} {
     puts $table [format "%-6s %-3s %-8s %-14s %10s %10s" {*}$key {*}$figures]
   }
 
+  # the cycle that an output budget is taken from, as the partition's constraints give it
+  set channel [open [need constraints/xbar_part.sdc]]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\nset period (\d+)\n} $text -> period] || ![regexp {set_clock_uncertainty -setup (\d+) } $text -> uncertainty]} {
+    error "no period or setup uncertainty in constraints/xbar_part.sdc"
+  }
+  set usable [expr {$period - $uncertainty}]
+
+  # The top's side of each group at each copy is taken over all of the group's pins, not only
+  # the worst path's, because one budget has to hold them all. Setup at SS takes the latest
+  # arrival at an input or the earliest required time at an output, and hold at FF the earliest
+  # arrival or the latest hold requirement, all from the copy's mean.
+  set sides [dict create]
+  set csv [open $out/flat_pins.csv w]
+  puts $csv "corner,instance,group,port,pin,time_ps"
+  foreach row $pin_rows {
+    lassign $row mode corner part group port pin time
+    puts $csv [join [list $corner $part $group $port $pin $time] ,]
+    if {$mode ne "func" || ![dict exists $groups $group]} {
+      continue
+    }
+    set kind [lindex [dict get $groups $group] 0]
+    if {$corner eq "SS"} {
+      set side setup
+      set value [expr {$kind eq "input" ? $time : $usable - $time}]
+    } else {
+      set side hold
+      set value [expr {$kind eq "input" ? $time : -$time}]
+    }
+    set key [list $part $group $side]
+    if {![dict exists $sides $key] || ($side eq "setup" ? $value > [lindex [dict get $sides $key] 0] : $value < [lindex [dict get $sides $key] 0])} {
+      dict set sides $key [list $value $port]
+    }
+  }
+  close $csv
+
+  # per group and copy, for the margin report
+  set csv [open $out/flat_groups.csv w]
+  puts $csv "group,instance,top_setup_ps,setup_port,top_hold_ps,hold_port,flat_setup_slack_ps,flat_hold_slack_ps"
+  dict for {group entry} $groups {
+    if {[string match "scan *" $group]} {
+      continue
+    }
+    foreach part $parts {
+      set figures {}
+      foreach side {setup hold} {
+        if {![dict exists $sides [list $part $group $side]]} {
+          lappend faults "$part $group: no $side time over the group's pins"
+          set figures {}
+          break
+        }
+        lassign [dict get $sides [list $part $group $side]] value port
+        lappend figures [format %.1f $value] $port
+      }
+      set slack_key [list func SS $part $group]
+      set hold_key [list func FF $part $group]
+      if {![llength $figures] || ![dict exists $slacks $slack_key setup] || ![dict exists $slacks $hold_key hold]} {
+        lappend faults "$part $group: no functional figures"
+        continue
+      }
+      puts $csv [join [list $group $part {*}$figures [format %.1f [dict get $slacks $slack_key setup]] \
+        [format %.1f [dict get $slacks $hold_key hold]]] ,]
+    }
+  }
+  close $csv
+
   # For the rebudget: the worst instance's setup figures at SS and the most
-  # demanding hold figure at FF, in the functional mode. The scan ports keep
-  # their share of the shift period and are not rebudgeted.
+  # demanding hold figure at FF, in the functional mode, for the worst path and
+  # over all pins. The scan ports keep their share of the shift period and are
+  # not rebudgeted.
   set csv [open $out/flat_budgets.csv w]
-  puts $csv "group,setup_arrival_ps,setup_required_ps,hold_arrival_ps,setup_slack_ps,hold_slack_ps,setup_instance,hold_instance"
+  puts $csv "group,setup_arrival_ps,setup_required_ps,hold_arrival_ps,setup_slack_ps,hold_slack_ps,setup_instance,hold_instance,top_setup_ps,top_setup_instance,top_hold_ps,top_hold_instance"
   dict for {group entry} $groups {
     if {[string match "scan *" $group]} {
       continue
@@ -144,37 +228,74 @@ if {![info exists ::env(FLAT_MODE)]} {
         }
       }
     }
-    if {$setup eq "" || $hold eq ""} {
+    set top_setup {}
+    set top_hold {}
+    foreach part $parts {
+      if {[dict exists $sides [list $part $group setup]]} {
+        set value [lindex [dict get $sides [list $part $group setup]] 0]
+        if {$top_setup eq "" || $value > [lindex $top_setup 0]} {
+          set top_setup [list $value $part]
+        }
+      }
+      if {[dict exists $sides [list $part $group hold]]} {
+        set value [lindex [dict get $sides [list $part $group hold]] 0]
+        if {$top_hold eq "" || $value < [lindex $top_hold 0]} {
+          set top_hold [list $value $part]
+        }
+      }
+    }
+    if {$setup eq "" || $hold eq "" || $top_setup eq "" || $top_hold eq ""} {
       lappend faults "$group: no functional figures"
       continue
     }
-    puts $csv [format "%s,%.1f,%.1f,%.1f,%.1f,%.1f,%s,%s" $group [lindex $setup 1] [lindex $setup 2] \
-      [lindex $hold 1] [lindex $setup 0] [lindex $hold 0] [lindex $setup 3] [lindex $hold 2]]
+    puts $csv [format "%s,%.1f,%.1f,%.1f,%.1f,%.1f,%s,%s,%.1f,%s,%.1f,%s" $group [lindex $setup 1] [lindex $setup 2] \
+      [lindex $hold 1] [lindex $setup 0] [lindex $hold 0] [lindex $setup 3] [lindex $hold 2] \
+      {*}$top_setup {*}$top_hold]
   }
   close $csv
 
-  # The top's side of each group's worst path must fit the partition budget in force, at
-  # every copy: a positive path slack alone can hide a partition that is left short.
+  # The budget of a port is the last constraint in the file that names it, as the timer reads
+  # it, so a file written for other groups is read port by port. Every port of a group must
+  # have the same budget.
   set budget_file [expr {[info exists ::env(FLAT_BUDGETS)] ? $::env(FLAT_BUDGETS) : "constraints/xbar_part_budgets.sdc"}]
   set channel [open [need $budget_file]]
-  set budgets [dict create]
-  set group ""
+  set constraints {}
   foreach line [split [read $channel] \n] {
-    if {[regexp {^# (.+)$} $line -> name] && [dict exists $groups $name]} {
-      set group $name
-    } elseif {[regexp {^set_(input|output)_delay \S+ -(max|min) (-?[\d.]+) } $line -> direction bound value] && $group ne ""} {
-      dict set budgets $group $bound $value
+    if {[regexp {^set_(input|output)_delay \S+ -(max|min) (-?[\d.]+) \[get_ports \{([^\}]*)\}\]} $line -> direction bound value patterns]} {
+      lappend constraints [list $direction $bound $value $patterns]
     }
   }
   close $channel
-  # the cycle that an output budget is taken from, as the partition's constraints give it
-  set channel [open [need constraints/xbar_part.sdc]]
-  set text [read $channel]
-  close $channel
-  if {![regexp {\nset period (\d+)\n} $text -> period] || ![regexp {set_clock_uncertainty -setup (\d+) } $text -> uncertainty]} {
-    error "no period or setup uncertainty in constraints/xbar_part.sdc"
+  set budgets [dict create]
+  dict for {group entry} $groups {
+    lassign $entry kind ports
+    foreach bound {max min} {
+      set found {}
+      foreach port $ports {
+        set name [string map {* {[0]}} $port]
+        set value {}
+        foreach constraint $constraints {
+          lassign $constraint direction constraint_bound constraint_value patterns
+          if {$direction eq $kind && $constraint_bound eq $bound} {
+            foreach pattern $patterns {
+              if {[string match $pattern $name]} {
+                set value $constraint_value
+              }
+            }
+          }
+        }
+        lappend found $value
+      }
+      if {[llength [lsort -unique $found]] == 1 && [lindex $found 0] ne ""} {
+        dict set budgets $group $bound [lindex $found 0]
+      } elseif {[llength [lsort -unique $found]] > 1} {
+        lappend faults "$group: its ports have different $bound budgets in $budget_file ([join $found {, }])"
+      }
+    }
   }
-  set usable [expr {$period - $uncertainty}]
+
+  # The top's side of each group must fit the partition budget in force, at every copy: a
+  # positive path slack alone can hide a partition that is left short.
   set margins [open $out/flat_margins.txt w]
   puts $margins [format "%-8s %-14s %10s %10s %10s %10s" instance group budget_max top_max budget_min top_min]
   dict for {group entry} $groups {
@@ -185,27 +306,13 @@ if {![info exists ::env(FLAT_MODE)]} {
       lappend faults "$group: no budget in $budget_file"
       continue
     }
-    set kind [lindex $entry 0]
     foreach part $parts {
-      set setup {}
-      set hold {}
-      foreach row $rows {
-        lassign $row mode corner name group_name side slack arrival required mean
-        if {$mode ne "func" || $name ne $part || $group_name ne $group} {
-          continue
-        }
-        # an input's arrival at the pin, or what an output leaves the top, from the copy's mean
-        if {$side eq "setup" && $corner eq "SS"} {
-          set setup [expr {$kind eq "input" ? $arrival - $mean : $usable - ($required - $mean)}]
-        }
-        if {$side eq "hold" && $corner eq "FF"} {
-          set hold [expr {$kind eq "input" ? $arrival - $mean : $mean - $required}]
-        }
-      }
-      if {$setup eq "" || $hold eq ""} {
+      if {![dict exists $sides [list $part $group setup]] || ![dict exists $sides [list $part $group hold]]} {
         lappend faults "$part $group: no functional figures for the budget check"
         continue
       }
+      set setup [lindex [dict get $sides [list $part $group setup]] 0]
+      set hold [lindex [dict get $sides [list $part $group hold]] 0]
       set max [dict get $budgets $group max]
       set min [dict get $budgets $group min]
       puts $margins [format "%-8s %-14s %10.1f %10.1f %10.1f %10.1f" $part $group $max $setup $min $hold]
@@ -317,6 +424,27 @@ proc crossing {path part kind} {
   return $found
 }
 
+# The loads of an input port inside a copy, or the driver of an output port, with the latest
+# arrival or earliest required time of the clk data at SS and the opposite at FF.
+proc boundary_times {port kind} {
+  set direction [expr {$kind eq "input" ? "input" : "output"}]
+  set report [expr {$kind eq "input" ? "report_arrival" : "report_required"}]
+  set found {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $port] -filter "direction == $direction"] {
+    with_output_to_variable text [list $report -digits 3 $pin]
+    set times {}
+    foreach {-> rise_early rise_late fall_early fall_late} [regexp -all -inline {\(clk [\^v]\) r (\S+):(\S+) f (\S+):(\S+)} $text] {
+      foreach value [expr {$::corner eq "SS" ? [list $rise_late $fall_late] : [list $rise_early $fall_early]}] {
+        if {[string is double -strict $value]} {
+          lappend times $value
+        }
+      }
+    }
+    lappend found [get_full_name $pin] $times
+  }
+  return $found
+}
+
 foreach part $parts {
   set mean [register_mean $part]
   dict for {group entry} $groups {
@@ -338,6 +466,27 @@ foreach part $parts {
       set required [expr {$side eq "setup" ? $arrival + $slack : $arrival - $slack}]
       puts [format "flat %s\t%s\t%s\t%s\t%s\t%.2f\t%.2f\t%.2f\t%.2f" $mode $corner $part $group $side \
         $slack $arrival $required $mean]
+    }
+
+    # every pin of the group, in the functional mode
+    if {$mode ne "func" || [string match "scan *" $group]} {
+      continue
+    }
+    set late [expr {($kind eq "input") == ($corner eq "SS")}]
+    foreach port [get_pins [lmap port $ports {string cat $part/ $port}]] {
+      set times_at [boundary_times [get_full_name $port] $kind]
+      set name [string range [get_full_name $port] [string length $part/] end]
+      if {![llength $times_at]} {
+        puts [format "flat-pin\t%s\t%s\t%s\t%s\t%s\t%s\tuntimed" $mode $corner $part $group $name [get_full_name $port]]
+      }
+      foreach {pin times} $times_at {
+        if {![llength $times]} {
+          puts [format "flat-pin\t%s\t%s\t%s\t%s\t%s\t%s\tuntimed" $mode $corner $part $group $name $pin]
+          continue
+        }
+        set time [tcl::mathfunc::[expr {$late ? "max" : "min"}] {*}$times]
+        puts [format "flat-pin\t%s\t%s\t%s\t%s\t%s\t%s\t%.2f" $mode $corner $part $group $name $pin [expr {$time - $mean}]]
+      }
     }
   }
 }

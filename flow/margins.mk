@@ -1,0 +1,11 @@
+# margins of every partition port group at every copy, for the top, the partition and flat timing,
+# from the flat timing of plane-flat and the partition's own slack per group
+MARGINS_FLAT ?= $(FLAT_DIR)/flat_groups.csv
+MARGINS_PART ?= $(FLAT_DIR)/part_slack.csv
+MARGINS_BUDGETS ?= $(PART_BUDGETS)
+MARGINS_OUT ?= $(FLAT_DIR)/group_margins.txt
+
+.PHONY: group-margins
+group-margins: $(MARGINS_PART)
+	python3 scripts/group_margins.py --flat $(MARGINS_FLAT) --part-slack $(MARGINS_PART) \
+	  --budgets $(MARGINS_BUDGETS) --known flow/known_misses.tsv --out $(MARGINS_OUT)
