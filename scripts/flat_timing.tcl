@@ -389,10 +389,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
 # mean clock arrival of each copy's registers, as the budgets count it
+# The SRAMs are left out, as sign-off leaves them out of the partition's own mean.
 proc register_mean {part} {
   set total 0.0
   set count 0
-  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+  dict for {pin corners} [dict get [::clock_arrival::latencies {fakeregfile_64x64 fakeram7_256x32}] clk] {
     if {[string match $part/* [get_full_name $pin]]} {
       set total [expr {$total + [lindex [dict values $corners] 0] * 1e12}]
       incr count

@@ -27,7 +27,7 @@ if {![info exists ::env(GROUP_CORNER)]} {
   set faults {}
   foreach {corner delay side} $corners {
     set log [file rootname $out].$corner.log
-    if {[catch {exec env GROUP_CORNER=$corner sta -no_splash -exit $script > $log 2>@1}]} {
+    if {[catch {exec env GROUP_CORNER=$corner openroad -no_splash -exit $script > $log 2>@1}]} {
       lappend faults "$corner: the session failed, see $log"
       continue
     }
@@ -66,7 +66,9 @@ if {![info exists ::env(GROUP_CORNER)]} {
   exit 0
 }
 
-# one session: the libraries, layout and parasitics that sign-off timed the corner with
+# One session: the libraries, layout and parasitics that sign-off timed the corner with. The
+# session reads the database, as sign-off does, so that the macros are left out of the
+# registers' mean and the budgets count from the same reference pin.
 set corner $::env(GROUP_CORNER)
 set delay [dict get [dict create SS max FF min] $corner]
 set channel [open [need $run/timing/func/$corner/sta.tcl]]
@@ -77,8 +79,7 @@ close $channel
 foreach lib $libs {
   read_liberty [need $lib]
 }
-read_verilog [need $run/layout/final.v]
-link_design xbar_part
+read_db [need $run/layout/final.odb]
 read_spef [need $run/parasitics/$corner.spef]
 
 set ::clock_tree_built 1
