@@ -10,11 +10,11 @@ set_input_delay {*}$budget_clock -max 506 [get_ports {ib_valid* ib_sop*}]
 set_input_delay {*}$budget_clock -min 1 [get_ports {ib_valid* ib_sop*}]
 
 # inbound
-set_input_delay {*}$budget_clock -max 554 [get_ports {ib_data* ib_hdr* ib_dest* ib_eop* ib_good*}]
+set_input_delay {*}$budget_clock -max 555 [get_ports {ib_data* ib_hdr* ib_dest* ib_eop* ib_good*}]
 set_input_delay {*}$budget_clock -min 6 [get_ports {ib_data* ib_hdr* ib_dest* ib_eop* ib_good*}]
 
 # slot return
-set_output_delay {*}$budget_clock -max 624 [get_ports {xp_free*}]
+set_output_delay {*}$budget_clock -max 623 [get_ports {xp_free*}]
 set_output_delay {*}$budget_clock -min 25 [get_ports {xp_free*}]
 
 # outbound
@@ -22,7 +22,7 @@ set_output_delay {*}$budget_clock -max 598 [get_ports {ob_data* ob_hdr* ob_valid
 set_output_delay {*}$budget_clock -min -36 [get_ports {ob_data* ob_hdr* ob_valid* ob_sop* ob_eop*}]
 
 # egress credit
-set_input_delay {*}$budget_clock -max 358 [get_ports {ob_credit*}]
+set_input_delay {*}$budget_clock -max 359 [get_ports {ob_credit*}]
 set_input_delay {*}$budget_clock -min 16 [get_ports {ob_credit*}]
 
 # credit limit
