@@ -8,7 +8,9 @@ MERGED_PLANE_FINAL ?= $(PLANE_FINAL)
 MERGED_PART_FINAL ?= $(PART_FINAL)
 MERGED_LAYOUTS = $(MERGED_PLANE_FINAL)/$(PLANE).def $(MERGED_PART_FINAL)/$(PART).def
 MERGED_NETLISTS = $(MERGED_PART_FINAL)/$(PART).v $(MERGED_PLANE_FINAL)/$(PLANE).v
-MERGED_INPUTS = $(MERGED_LAYOUTS) $(MERGED_NETLISTS) scripts/merge_layout.py flow/plane/merged_extract.tcl $(PLANE_SDC)
+MERGED_MISSES = flow/known_misses.tsv
+MERGED_INPUTS = $(MERGED_LAYOUTS) $(MERGED_NETLISTS) scripts/merge_layout.py flow/plane/merged_extract.tcl $(PLANE_SDC) \
+  $(MERGED_MISSES)
 MERGED_LEFS = $(PART_CELL_LEFS) $(PART_MACRO_LEFS) $(ASAP7)/lef/fakeram7_256x32.lef
 MERGED_LIBS = $(filter-out $(PLANE_PART_SLOW_LIB),$(PLANE_SS_LIBS)) $(PART_MACRO_LIBS)
 
@@ -31,9 +33,10 @@ $(MERGED)/$(PLANE).def $(MERGED)/copies.tsv $(MERGED)/boundary.tsv &: $(MERGED)/
 MERGED_EXTRACT = openroad -threads $(THREADS) -no_splash -no_init -exit -log
 
 $(MERGED)/$(PLANE).spef $(MERGED)/report.txt &: $(MERGED)/$(PLANE).def
-	MERGED_DIR=$(MERGED) TECH_LEF=$(PART_TECH_LEF) CELL_LEFS="$(MERGED_LEFS)" \
+	MERGED_DIR=$(MERGED) MERGED_MISSES=$(MERGED_MISSES) TECH_LEF=$(PART_TECH_LEF) CELL_LEFS="$(MERGED_LEFS)" \
 	  $(MERGED_EXTRACT) $(MERGED_LOGS)/extract.log flow/plane/merged_extract.tcl > /dev/null \
 	  || (tail -20 $(MERGED_LOGS)/extract.log; exit 1)
+	@grep -E '^known miss' $(MERGED_LOGS)/extract.log
 
 # The two levels' routed netlists together, so that each copy's ports stay pins
 # (u_part0/ib_valid) and the copy's names in the parasitics resolve through it.
@@ -44,11 +47,11 @@ $(MERGED)/$(PLANE).v: $(MERGED)/inputs.stamp
 # the timer reads both with the top's constraints, and every loaded net has parasitics
 $(MERGED)/check.pass: $(MERGED)/$(PLANE).spef $(MERGED)/$(PLANE).v
 	@rm -f $@
-	MERGED_CHECK=1 MERGED_DIR=$(MERGED) MERGED_LIBS="$(MERGED_LIBS)" MERGED_SDC=$(PLANE_SDC) \
+	MERGED_CHECK=1 MERGED_DIR=$(MERGED) MERGED_MISSES=$(MERGED_MISSES) MERGED_LIBS="$(MERGED_LIBS)" MERGED_SDC=$(PLANE_SDC) \
 	  SIGNOFF_MODE=func SIGNOFF_CORNER=SS SIGNOFF_ROLE=slow \
 	  sta -no_splash -exit flow/plane/merged_extract.tcl > $(MERGED_LOGS)/check.log 2>&1 \
 	  || (grep -E '^(FAIL|merged)' $(MERGED_LOGS)/check.log || tail -20 $(MERGED_LOGS)/check.log; exit 1)
-	@grep -E '^(unannotated|copy pins|merged)' $(MERGED_LOGS)/check.log
+	@grep -E '^(known miss|unannotated|copy pins|merged)' $(MERGED_LOGS)/check.log
 	@touch $@
 
 .PHONY: merged-extract

@@ -8,6 +8,51 @@ proc table {file} {
   lmap row $rows {split $row \t}
 }
 
+# the project's accepted misses of one check, printed as they are read
+proc known_misses {check} {
+  set file $::env(MERGED_MISSES)
+  set channel [open $file]
+  set lines [split [string trimright [read $channel] \n] \n]
+  close $channel
+  if {[lindex $lines 0] ne "check\titem\tfigure\tcause"} {
+    error "no header in $file"
+  }
+  set accepted [dict create]
+  foreach line [lrange $lines 1 end] {
+    set fields [split $line \t]
+    if {[llength $fields] != 4 || ![string is double -strict [lindex $fields 2]]} {
+      error "unparsed line in $file: $line"
+    }
+    lassign $fields name item figure cause
+    if {$name eq $check} {
+      puts "known miss: $check $item $figure ($cause)"
+      dict set accepted $item $figure
+    }
+  }
+  if {![dict size $accepted]} {
+    puts "known misses of $check: none"
+  }
+  return $accepted
+}
+
+# A miss passes only where a known miss names its item with a figure no better
+# than its own. Figures are worse when higher, or when lower with worse = lower.
+proc judge {check misses {worse higher}} {
+  set accepted [known_misses $check]
+  set faults {}
+  foreach {item figure} $misses {
+    if {[dict exists $accepted $item]} {
+      set limit [dict get $accepted $item]
+      if {$worse eq "higher" ? $figure <= $limit : $figure >= $limit} {
+        puts "known miss held: $check $item $figure"
+        continue
+      }
+    }
+    lappend faults "$check $item $figure"
+  }
+  return $faults
+}
+
 # the timer's reading of the result: a session of its own after the extraction
 if {[info exists ::env(MERGED_CHECK)]} {
   # what a command prints, so that its warnings can be judged
@@ -24,21 +69,21 @@ if {[info exists ::env(MERGED_CHECK)]} {
     lsearch -all -inline -regexp [split $text \n] {^(Warning|Error)}
   }
 
-  set faults {}
+  set misses {}
   foreach lib $::env(MERGED_LIBS) {
     read_liberty $lib
   }
   read_verilog $merged/xbar_plane.v
   link_design xbar_plane
   foreach line [warnings [printed {read_spef $merged/xbar_plane.spef}]] {
-    lappend faults "parasitics: $line"
+    lappend misses "parasitics: [regsub {^\S+ \d+: \S+ line \d+, } $line {}]" 1
   }
 
   # Drivers without parasitics count only where their net has a load.
   set annotation [printed {report_parasitic_annotation -report_unannotated}]
   set unannotated unknown
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    lappend faults "no count of unannotated drivers in the annotation report"
+    error "no count of unannotated drivers in the annotation report"
   }
   set loaded 0
   foreach line [split $annotation \n] {
@@ -46,7 +91,7 @@ if {[info exists ::env(MERGED_CHECK)]} {
       set net [get_nets -quiet -of_objects $pin]
       if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
         incr loaded
-        lappend faults "no parasitics on the loaded net of $name"
+        lappend misses "no parasitics on the loaded net of $name" 1
       }
     }
   }
@@ -54,7 +99,7 @@ if {[info exists ::env(MERGED_CHECK)]} {
 
   set ::clock_tree_built 1
   foreach line [warnings [printed {read_sdc $::env(MERGED_SDC)}]] {
-    lappend faults "constraints: $line"
+    lappend misses "constraints: [regsub {^\S+ \d+: \S+ line \d+, } $line {}]" 1
   }
 
   # each joined port is a pin of its copy, on the net that the merge joined it with
@@ -63,17 +108,18 @@ if {[info exists ::env(MERGED_CHECK)]} {
     lassign $row copy port net
     set pin [get_pins -quiet $copy/$port]
     if {![llength $pin]} {
-      lappend faults "no pin $copy/$port"
+      lappend misses "no pin $copy/$port" 1
       continue
     }
     set found [get_full_name [get_nets -of_objects $pin]]
     if {[string map {\\ {}} $found] ne [string map {\\ {}} $net]} {
-      lappend faults "$copy/$port is on $found, and the merge joined it with $net"
+      lappend misses "$copy/$port is on $found, and the merge joined it with $net" 1
     }
     incr ports
   }
   puts "copy pins found: $ports"
 
+  set faults [judge merged-reading $misses]
   foreach fault [lrange $faults 0 49] {
     puts "FAIL $fault"
   }
@@ -92,7 +138,6 @@ read_def $merged/xbar_plane.def
 set block [ord::get_db_block]
 
 # every copy's cells, nets and connections, against what the two layouts hold
-set faults {}
 set expected [dict create]
 foreach row [table $merged/copies.tsv] {
   lassign $row copy x y cells nets connections joined
@@ -129,13 +174,16 @@ foreach net [$block getNets] {
     }
   }
 }
+set misses {}
 dict for {copy counts} $expected {
   foreach what {cells nets connections} want $counts have [dict get $found $copy] {
     if {$want != $have} {
-      lappend faults "$copy: $have $what in the merged layout, $want in its own"
+      puts "$copy: $have $what in the merged layout, $want in its own"
+      lappend misses "$copy $what" [expr {abs($have - $want)}]
     }
   }
 }
+set faults [judge merged-counts $misses]
 foreach fault $faults {
   puts "FAIL $fault"
 }
@@ -221,8 +269,9 @@ while {[gets $channel line] >= 0} {
       lappend pins $node
       set parent($node) $node
     } elseif {[string trim $line] eq "*END"} {
-      if {[llength [lsort -unique [lmap pin $pins {root $pin}]]] > 1} {
-        lappend split [dict get $names $net]
+      set pieces [llength [lsort -unique [lmap pin $pins {root $pin}]]]
+      if {$pieces > 1} {
+        lappend split [dict get $names $net] $pieces
       }
     } else {
       set section [string trim $line]
@@ -289,8 +338,9 @@ if {$capacitors != $mirrored || abs($low - $high) > 1e-9 * max($low, 1.0)} {
   error [format "couplings are not written under both nets: %d of %.3f fF against %d of %.3f fF" \
     $capacitors $low $mirrored $high]
 }
-if {[llength $split]} {
-  error "[llength $split] nets have pins that their resistors do not join, such as [lrange $split 0 4]"
+set faults [judge merged-nets $split]
+if {[llength $faults]} {
+  error "[llength $faults] nets have pins that their resistors do not join (net, pieces): [lrange $faults 0 4]"
 }
 
 # per copy: its own nets against top nets that do not meet it
@@ -359,8 +409,13 @@ close $report
 
 # The top's wires cross every copy, over the band and around it. A copy with no
 # coupling to them means the couplings between layers went to ground.
+set misses {}
 foreach copy $parts {
   if {![llength $across($copy)]} {
-    error "$copy: no coupling with the top's nets that cross it"
+    lappend misses $copy 0
   }
+}
+set faults [judge merged-coupling $misses lower]
+if {[llength $faults]} {
+  error "no coupling with the top's nets that cross the copy (copy, pairs): $faults"
 }
