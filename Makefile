@@ -12,6 +12,10 @@ include mk/content.mk
 -include flow/eco.mk
 -include flow/fold.mk
 -include flow/checks.mk
+-include flow/merged.mk
+-include flow/xtalk.mk
+-include flow/glitch.mk
+-include flow/margins.mk
 -include flow/proofs.mk
 -include flow/doc.mk
 
