@@ -30,6 +30,7 @@ TIE_CELL = re.compile(r"^TIE(HI|LO)x1_(ASAP7_\w+)$")
 TIE_SCALE = 1.5
 
 WORST_PER_CLASS = 5
+WORST_OF_LEVEL = 10
 LISTED = 20
 
 
@@ -291,7 +292,8 @@ class Library:
         return pins
 
 
-Drive = collections.namedtuple("Drive", "hold_low hold_high ramp_rise ramp_fall source")
+# slew_scale turns a slew that timing measured at the library's thresholds into a whole ramp
+Drive = collections.namedtuple("Drive", "hold_low hold_high ramp_rise ramp_fall source slew_scale")
 
 
 class Corner:
@@ -338,8 +340,8 @@ class Corner:
             if inverter is None:
                 return None
             if tie.group(1) == "HI":
-                return Drive(None, inverter.hold_high * TIE_SCALE, None, None, "tie")
-            return Drive(inverter.hold_low * TIE_SCALE, None, None, None, "tie")
+                return Drive(None, inverter.hold_high * TIE_SCALE, None, None, "tie", None)
+            return Drive(inverter.hold_low * TIE_SCALE, None, None, None, "tie", None)
         found, library = self.pin(cell, pin)
         if found is None or not found.arcs:
             return None
@@ -362,20 +364,22 @@ class Corner:
             hold[edge] = resistance
             ramp[edge] = max(min(table.value(load) for table in transitions) * library.ramp[edge], 1e-3)
         # held low, the falling arc's pull-down holds; held high, the rising arc's pull-up
-        return Drive(hold["fall"], hold["rise"], ramp["rise"], ramp["fall"], source)
+        return Drive(hold["fall"], hold["rise"], ramp["rise"], ramp["fall"], source, min(library.ramp.values()))
 
 
 # parasitics
 
 class Net:
-    __slots__ = ("name", "total", "couplings", "resistance", "walked")
+    __slots__ = ("name", "total", "couplings", "resistance", "sinks", "seen", "fallback")
 
     def __init__(self, name):
         self.name = name
         self.total = 0.0
         self.couplings = {}
         self.resistance = 0.0
-        self.walked = True
+        self.sinks = []
+        self.seen = {}
+        self.fallback = None
 
 
 def spef_scale(text, units):
@@ -385,18 +389,64 @@ def spef_scale(text, units):
     return float(fields[1]) * units[fields[2].upper()]
 
 
-def read_spef(path):
-    """Each net's capacitance (fF), couplings by neighbour (fF) and wire resistance (kohm)."""
-    names = {}
-    nets = {}
+def connections(path):
+    """The net of every pin and port, the nets themselves, and the nets with a coupling
+    capacitance above zero, counted from the file alone."""
+    nets = set()
     pin_nets = {}
     port_nets = {}
-    raw = {}
+    coupled = 0
+    key = section = None
+    counted = False
+    try:
+        for line in open_lines(path):
+            if line.startswith("*D_NET"):
+                key = line.split()[1]
+                nets.add(key)
+                section = None
+                counted = False
+            elif line.startswith("*CONN"):
+                section = "conn"
+            elif line.startswith("*CAP"):
+                section = "cap"
+            elif line.startswith("*"):
+                if section == "conn" and line[:3] in ("*P ", "*I "):
+                    fields = line.split()
+                    (port_nets if fields[0] == "*P" else pin_nets)[fields[1]] = key
+                elif section != "conn":
+                    section = None
+            elif section == "cap" and not counted:
+                fields = line.split()
+                if len(fields) == 4 and float(fields[3]) > 0:
+                    coupled += 1
+                    counted = True
+    except (IndexError, ValueError) as error:
+        raise CannotRun(f"cannot count the coupled nets of {path}: {error}")
+    return nets, pin_nets, port_nets, coupled
+
+
+def read_spef(path):
+    """Each net's capacitance (fF), couplings by neighbour (fF), the wire resistance (kohm) that
+    each neighbour's coupling sees at each sink, and the whole wire resistance of the net."""
+    net_keys, pin_nets, port_nets, coupled_count = connections(path)
+
+    def owner(node):
+        head, colon, _ = node.rpartition(":")
+        if colon and head in net_keys:
+            return head
+        return pin_nets.get(node) or port_nets.get(node) or (node if node in net_keys else None)
+
+    def pin_name(node):
+        head, colon, tail = node.rpartition(":")
+        return f"{names.get(head, plain(head))}/{tail}" if colon else names.get(node, plain(node))
+
+    names = {}
+    nets = {}
+    unresolved = []
     cap_scale = res_scale = None
     section = None
     key = current = None
-    edges = []
-    drivers = []
+    raw = edges = drivers = bidirects = sinks = None
     for number, line in enumerate(open_lines(path), 1):
         text = line.strip()
         if not text or text.startswith("//"):
@@ -422,13 +472,36 @@ def read_spef(path):
                     raise CannotRun(f"{path} line {number}: a net begins inside {current.name}")
                 key = text.split()[1]
                 current = nets[key] = Net(names.get(key, plain(key)))
-                raw[key] = []
                 section = None
-                edges = []
-                drivers = []
+                raw, edges, drivers, bidirects, sinks = [], [], [], [], []
                 continue
             if text.startswith("*END"):
-                current.resistance, current.walked = wire_resistance(edges, drivers, res_scale)
+                couplings = []
+                for first, second, value in raw:
+                    one, other, own = owner(first), owner(second), first
+                    if one != key:
+                        one, other, own = other, one, second
+                    if one != key or other is None:
+                        unresolved.append(f"{current.name}: {first} {second}")
+                    elif other != key:
+                        couplings.append((own, other, value))
+                        current.couplings[other] = current.couplings.get(other, 0.0) + value
+                if not drivers:
+                    drivers, bidirects = bidirects, []
+                sinks = list(dict.fromkeys(sinks + [node for node in bidirects if node not in drivers]))
+                current.resistance = wire_resistance(edges, drivers, res_scale)
+                shared = walk(edges, drivers, sinks, {own for own, _, _ in couplings})
+                if isinstance(shared, str):
+                    current.fallback = shared
+                else:
+                    current.sinks = [pin_name(sink) for sink in sinks]
+                    seen = {}
+                    for own, other, value in couplings:
+                        row = seen.setdefault(other, [0.0] * len(sinks))
+                        for index, resistance in enumerate(shared[own]):
+                            row[index] += value * resistance * res_scale
+                    current.seen = {other: [part / current.couplings[other] for part in row]
+                                    for other, row in seen.items()}
                 current = None
                 section = None
                 continue
@@ -438,16 +511,20 @@ def read_spef(path):
             fields = text.split()
             if section == "*CONN":
                 if fields[0] in ("*P", "*I") and len(fields) >= 3:
-                    (port_nets if fields[0] == "*P" else pin_nets)[fields[1]] = key
-                    if fields[2] == "B" or fields[2] == ("I" if fields[0] == "*P" else "O"):
+                    driving = "I" if fields[0] == "*P" else "O"
+                    if fields[2] == driving:
                         drivers.append(fields[1])
+                    elif fields[2] == "B":
+                        bidirects.append(fields[1])
+                    else:
+                        sinks.append(fields[1])
                 elif fields[0] not in ("*N", "*C", "*L", "*S", "*D"):
                     raise CannotRun(f"unparsed connection line in {path} line {number}: {text}")
             elif section == "*CAP" and len(fields) in (3, 4):
                 value = float(fields[-1]) * cap_scale
                 current.total += value
                 if len(fields) == 4 and value > 0:
-                    raw[key].append((fields[1], fields[2], value))
+                    raw.append((fields[1], fields[2], value))
             elif section == "*RES" and len(fields) == 4:
                 edges.append((fields[1], fields[2], float(fields[3])))
             else:
@@ -459,31 +536,15 @@ def read_spef(path):
     if not nets:
         raise CannotRun(f"no nets in {path}")
 
-    # the net at the other end of each coupling
-    def owner(node):
-        head, colon, _ = node.rpartition(":")
-        if colon and head in nets:
-            return head
-        return pin_nets.get(node) or port_nets.get(node) or (node if node in nets else None)
-
-    unresolved = []
-    for key, couplings in raw.items():
-        net = nets[key]
-        for first, second, value in couplings:
-            one, other = owner(first), owner(second)
-            if one != key:
-                one, other = other, one
-            if one != key or other is None:
-                unresolved.append(f"{net.name}: {first} {second}")
-            elif other != key:
-                name = nets[other].name
-                net.couplings[name] = net.couplings.get(name, 0.0) + value
     by_name = {}
     for net in nets.values():
         if net.name in by_name:
             raise CannotRun(f"{path} holds the net {net.name} twice")
         by_name[net.name] = net
-    return by_name, unresolved
+    for net in nets.values():
+        net.couplings = {nets[other].name: value for other, value in net.couplings.items()}
+        net.seen = {nets[other].name: row for other, row in net.seen.items()}
+    return by_name, unresolved, coupled_count
 
 
 def open_lines(path):
@@ -494,18 +555,76 @@ def open_lines(path):
         raise CannotRun(f"cannot read the SPEF {path}: {error}")
 
 
-def wire_resistance(edges, drivers, res_scale):
-    """Largest resistance from the driver to any node of the net, and whether the driver was
-    found; where it is not, all of the net's resistance is summed."""
+def walk(edges, drivers, sinks, nodes):
+    """For each node, the resistance that its path from the driver shares with the path to each
+    sink, in the SPEF's unit; where the net is no tree hanging from one driver, the reason."""
+    if not drivers:
+        return "no driver node"
+    if len(drivers) > 1:
+        return "several drivers"
+    if not sinks:
+        return "no sink"
     if not edges:
-        return 0.0, True
+        return {node: [0.0] * len(sinks) for node in nodes}
+    graph = {}
+    for number, (first, second, value) in enumerate(edges):
+        graph.setdefault(first, []).append((second, value, number))
+        graph.setdefault(second, []).append((first, value, number))
+    root = drivers[0]
+    if root not in graph:
+        return "no driver node"
+
+    # breadth first from the driver; an edge back to a node already reached closes a loop
+    parent = {root: None}
+    distance = {root: 0.0}
+    through = {root: None}
+    queue = [root]
+    for node in queue:
+        for other, value, number in graph[node]:
+            if number == through[node]:
+                continue
+            if other in parent:
+                return "loop"
+            parent[other] = node
+            distance[other] = distance[node] + value
+            through[other] = number
+            queue.append(other)
+    if any(node not in parent for node in sinks) or any(node not in parent for node in nodes):
+        return "node off the tree"
+
+    # The path from the driver to the sink is marked first. Each node then climbs to the first
+    # marked node, and every node on its way takes that node's distance.
+    shared = {node: [] for node in nodes}
+    for sink in sinks:
+        meet = {}
+        node = sink
+        while node is not None:
+            meet[node] = distance[node]
+            node = parent[node]
+        for start in nodes:
+            path = []
+            node = start
+            while node not in meet:
+                path.append(node)
+                node = parent[node]
+            for step in path:
+                meet[step] = meet[node]
+            shared[start].append(meet[node])
+    return shared
+
+
+def wire_resistance(edges, drivers, res_scale):
+    """Largest resistance from the driver to any node of the net; without a driver node, all of
+    the net's resistance summed."""
+    if not edges:
+        return 0.0
     graph = {}
     for first, second, value in edges:
         graph.setdefault(first, []).append((second, value))
         graph.setdefault(second, []).append((first, value))
     starts = [node for node in drivers if node in graph]
     if not starts:
-        return sum(value for _, _, value in edges) * res_scale, False
+        return sum(value for _, _, value in edges) * res_scale
     distance = dict.fromkeys(starts, 0.0)
     queue = [(0.0, node) for node in starts]
     while queue:
@@ -516,28 +635,7 @@ def wire_resistance(edges, drivers, res_scale):
             if reached + value < distance.get(other, math.inf):
                 distance[other] = reached + value
                 heapq.heappush(queue, (reached + value, other))
-    return max(distance.values()) * res_scale, True
-
-
-def count_coupled(path):
-    """Nets with a coupling capacitance above zero, counted from the file alone."""
-    coupled = 0
-    in_cap = counted = False
-    try:
-        with open(path) as handle:
-            for line in handle:
-                if line.startswith("*D_NET"):
-                    in_cap = counted = False
-                elif line.startswith("*"):
-                    in_cap = line.startswith("*CAP")
-                elif in_cap and not counted:
-                    fields = line.split()
-                    if len(fields) == 4 and float(fields[3]) > 0:
-                        coupled += 1
-                        counted = True
-    except (OSError, UnicodeDecodeError, ValueError) as error:
-        raise CannotRun(f"cannot count the coupled nets of {path}: {error}")
-    return coupled
+    return max(distance.values()) * res_scale
 
 
 def file_digest(path):
@@ -553,10 +651,13 @@ def file_digest(path):
 
 # net table, known misses and routes
 
-Row = collections.namedtuple("Row", "name driver instance sinks loads net_class")
+Row = collections.namedtuple("Row", "name driver instance sinks loads net_class slews")
+COLUMNS = ["net", "driver", "instance", "sinks", "loads", "class"]
 
 
 def read_table(path):
+    """Rows by net name, with the driver's slew (ps) of each corner column slew_NAME, None where
+    timing gave none."""
     rows = {}
     stages = []
     try:
@@ -564,24 +665,35 @@ def read_table(path):
             lines = handle.read().splitlines()
     except OSError as error:
         raise CannotRun(f"cannot read the net table {path}: {error}")
-    if not lines or lines[0].split("\t") != ["net", "driver", "instance", "sinks", "loads", "class"]:
+    header = lines[0].split("\t") if lines else []
+    corners = [column[len("slew_"):] for column in header[len(COLUMNS):]]
+    if header[:len(COLUMNS)] != COLUMNS or not all(column.startswith("slew_") and column[5:] for column in header[6:]):
         raise CannotRun(f"unexpected header in {path}")
     for line in lines[1:]:
         if line.startswith("# synchronizer first stage "):
             stages.append(line[len("# synchronizer first stage "):])
             continue
         fields = line.split("\t")
-        if len(fields) != 6:
+        if len(fields) != len(header):
             raise CannotRun(f"unparsed line in {path}: {line}")
         if fields[0] == "-":
             continue
-        row = Row(plain(fields[0]), *fields[1:])
+        try:
+            slews = {corner: None if text == "-" else float(text)
+                     for corner, text in zip(corners, fields[len(COLUMNS):])}
+        except ValueError:
+            raise CannotRun(f"unparsed slew in {path}: {line}")
+        row = Row(plain(fields[0]), *fields[1:len(COLUMNS)], slews)
         if row.net_class not in BARS:
             raise CannotRun(f"unknown class {row.net_class} in {path}")
         rows[row.name] = row
     if not rows:
         raise CannotRun(f"no nets in {path}")
-    return rows, stages
+    return rows, stages, corners
+
+
+# LEVEL:class:CLASS accepts every net of the class at the level up to its figure
+CLASS_ITEM = re.compile(r"^([^:]+):class:(.+)$")
 
 
 def read_misses(path):
@@ -605,6 +717,9 @@ def read_misses(path):
             entries[fields[1]] = (float(fields[2]), fields[3])
         except ValueError:
             raise CannotRun(f"unparsed figure in {path}: {line}")
+        named = CLASS_ITEM.match(fields[1])
+        if named and named.group(2) not in BARS:
+            raise CannotRun(f"unknown class in {path}: {line}")
     return entries
 
 
@@ -670,17 +785,20 @@ def def_lengths(path, wanted):
 # the peak
 
 def peak(hold, total, aggressors):
-    """Peak of a quiet net, as a share of the supply, with each aggressor's part and whether the
-    charge-sharing bound held it."""
-    parts = [(hold * coupling / ramp * (1.0 - math.exp(-ramp / (hold * total))), name)
-             for name, coupling, ramp in aggressors]
+    """Peak of a quiet net at one sink, as a share of the supply, with each aggressor's part and
+    whether the charge-sharing bound held it. Each aggressor's charge flows out through the
+    holding resistance and the wire resistance that its coupling shares with the path to the sink."""
+    parts = []
+    for name, coupling, ramp, _, wire in aggressors:
+        resistance = hold + wire
+        parts.append((resistance * coupling / ramp * (1.0 - math.exp(-ramp / (resistance * total))), name))
     summed = sum(part for part, _ in parts)
-    bound = sum(coupling for _, coupling, _ in aggressors) / total
+    bound = sum(coupling for _, coupling, _, _, _ in aggressors) / total
     return min(summed, bound), summed > bound, parts
 
 
 def judge(args):
-    table, stages = read_table(args.table)
+    table, stages, slew_corners = read_table(args.table)
     misses = read_misses(args.misses)
     port_driver = args.port_driver.split("/")
     if not port_driver[0] or len(port_driver) > 2:
@@ -704,12 +822,14 @@ def judge(args):
         if len(parts) != 3:
             raise CannotRun(f"--corner takes NAME:SPEF:LIBLIST, not {entry}")
         name, spef, libs = parts
+        if args.ramp == "timing" and name not in slew_corners:
+            raise CannotRun(f"the net table {args.table} has no slew_{name} column")
         lib_paths = open_text(libs, "library list").split()
         if not lib_paths:
             raise CannotRun(f"no libraries in {libs}")
         digest = file_digest(spef)
         if digest not in spefs:
-            spefs[digest] = read_spef(spef) + (count_coupled(spef),)
+            spefs[digest] = read_spef(spef)
         corner = Corner(name, lib_paths, wanted)
         if len(port_driver) == 1:
             output = corner.output(port_driver[0])
@@ -756,6 +876,7 @@ def judge(args):
         # every coupled net, held low against rising neighbours and high against falling ones
         judged = 0
         strangers = set()
+        untimed = set()
         for name, net in nets.items():
             if not net.couplings:
                 continue
@@ -767,11 +888,12 @@ def judge(args):
             if drive is None:
                 faults.append(f"{name}: coupled, but no driver model for {row.driver}")
                 continue
+            whole = args.wire == "whole" or net.fallback is not None
+            sinks = ["-"] if whole else net.sinks
             best = None
             for held, hold, edge in (("low", drive.hold_low, "rise"), ("high", drive.hold_high, "fall")):
                 if hold is None:
                     continue
-                hold += net.resistance
                 aggressors = []
                 for other, coupling in net.couplings.items():
                     if other not in table:
@@ -783,15 +905,27 @@ def judge(args):
                     if other_drive is None:
                         faults.append(f"{other}: couples to {name}, but has no driver model for {table[other].driver}")
                         continue
-                    aggressors.append((other, coupling, other_drive.ramp_rise if edge == "rise" else other_drive.ramp_fall))
-                share, capped, parts = peak(hold, loads[name], aggressors) if aggressors else (0.0, False, [])
-                figure = {
-                    "peak": 100.0 * share, "held": held, "hold": hold, "wire": net.resistance, "total": loads[name],
-                    "capped": capped, "parts": parts, "aggressors": aggressors, "source": drive.source,
-                    "walked": net.walked, "corner": corner.name,
-                }
-                if best is None or figure["peak"] > best["peak"]:
-                    best = figure
+                    slew = table[other].slews.get(corner.name) if args.ramp == "timing" else None
+                    if slew:
+                        aggressors.append((other, coupling, max(slew * other_drive.slew_scale, 1e-3), "timing"))
+                    else:
+                        if args.ramp == "timing":
+                            untimed.add(other)
+                        ramp = other_drive.ramp_rise if edge == "rise" else other_drive.ramp_fall
+                        aggressors.append((other, coupling, ramp, "library"))
+                summed = sum(coupling for _, coupling, _, _ in aggressors)
+                for index, sink in enumerate(sinks):
+                    seen = [(*aggressor, net.resistance if whole else net.seen[aggressor[0]][index])
+                            for aggressor in aggressors]
+                    share, capped, parts = peak(hold, loads[name], seen) if seen else (0.0, False, [])
+                    if best is not None and 100.0 * share <= best["peak"]:
+                        continue
+                    best = {
+                        "peak": 100.0 * share, "held": held, "hold": hold, "sink": sink,
+                        "wire": sum(item[1] * item[4] for item in seen) / summed if summed else 0.0,
+                        "total": loads[name], "capped": capped, "parts": parts, "aggressors": seen,
+                        "source": drive.source, "fallback": net.fallback, "corner": corner.name,
+                    }
             judged += 1
             if name not in results or best["peak"] > results[name]["peak"]:
                 results[name] = best
@@ -799,18 +933,30 @@ def judge(args):
             faults.append(f"{corner.name}: {other} couples to judged nets, but the net table lacks it")
         if judged < coupled_count:
             faults.append(f"{corner.name}: {judged} coupled nets judged, but {spef} holds {coupled_count}")
-        notes.append((corner.name, corner.vdd, spef, coupled_count, judged))
+        notes.append((corner.name, corner.vdd, spef, coupled_count, judged, sorted(untimed)))
     return table, stages, misses, results, faults, notes
 
 
 # report
+
+WIRE_FORMS = {
+    "shared": "the part of the path to each sink that each coupling shares, judged at every sink",
+    "whole": "the whole of it from the driver to the farthest node, for every coupling",
+}
+RAMP_FORMS = {
+    "timing": "the driver's slew from timing, the faster edge, as a whole ramp",
+    "library": "the driver's Liberty transition at the smallest input slew",
+}
+
 
 def report(args, table, stages, misses, results, faults, notes):
     lines = []
     say = lines.append
     say(f"glitch check of {args.level}")
     say("")
-    for corner, vdd, spef, coupled, judged in notes:
+    say(f"wire resistance: {WIRE_FORMS[args.wire]}")
+    say(f"aggressor ramp: {RAMP_FORMS[args.ramp]}")
+    for corner, vdd, spef, coupled, judged, _ in notes:
         say(f"{corner}: supply {vdd:.3f} V, {spef}: {coupled} coupled nets, {judged} judged")
     say("")
     say(f"known misses of '{CHECK}' in {args.misses}: {len(misses) or 'none'}")
@@ -821,26 +967,32 @@ def report(args, table, stages, misses, results, faults, notes):
         say(f"  {stage}")
     say("")
 
-    # each net against its bar
+    # each net against its bar; an entry for the net comes before one for its class
     over = []
     accepted = []
     for name, figure in results.items():
-        bar = BARS[table[name].net_class]
+        net_class = table[name].net_class
+        bar = BARS[net_class]
         if bar is None or figure["peak"] < bar:
             continue
         item = f"{args.level}:{name}"
+        if item not in misses:
+            item = f"{args.level}:class:{net_class}"
         if item in misses and figure["peak"] <= misses[item][0]:
-            accepted.append(name)
+            accepted.append((name, item))
         else:
             over.append(name)
-            faults.append(f"{name}: peak {figure['peak']:.1f}% of the supply, bar {bar:.0f}% ({table[name].net_class})")
+            faults.append(f"{name}: peak {figure['peak']:.1f}% of the supply, bar {bar:.0f}% ({net_class})")
     over.sort(key=lambda name: -results[name]["peak"])
+    accepted.sort(key=lambda entry: -results[entry[0]]["peak"])
     ranked = {net_class: sorted((name for name in results if table[name].net_class == net_class),
                                 key=lambda name: -results[name]["peak"]) for net_class in BARS}
+    worst = sorted((name for name in results if BARS[table[name].net_class] is not None),
+                   key=lambda name: -results[name]["peak"])[:WORST_OF_LEVEL]
 
     lengths = {}
     if args.def_file:
-        shown = set(over) | set(accepted)
+        shown = set(over[:LISTED]) | {name for name, _ in accepted[:LISTED]} | set(worst)
         for names in ranked.values():
             shown.update(names[:WORST_PER_CLASS])
         lengths = def_lengths(args.def_file, shown)
@@ -849,34 +1001,47 @@ def report(args, table, stages, misses, results, faults, notes):
         row = table[name]
         figure = results[name]
         bar = BARS[row.net_class]
-        largest = max(figure["aggressors"], key=lambda item: item[1], default=("-", 0.0, 0.0))
+        largest = max(figure["aggressors"], key=lambda item: item[1], default=("-", 0.0, 0.0, "-", 0.0))
         summed = sum(part for part, _ in figure["parts"]) or 1.0
-        coupling = {other: (cc, ramp) for other, cc, ramp in figure["aggressors"]}
-        main = ", ".join(f"{other} {100 * part / summed:.0f}% ({coupling[other][0]:.2f} fF, {coupling[other][1]:.0f} ps)"
+        coupling = {item[0]: item for item in figure["aggressors"]}
+        main = ", ".join(f"{other} {100 * part / summed:.0f}% ({coupling[other][1]:.2f} fF, {coupling[other][2]:.0f} ps, "
+                         f"{coupling[other][4]:.3f} kohm)"
                          for part, other in sorted(figure["parts"], reverse=True)[:count])
         routes = lengths.get(name, {})
         layers = " ".join(f"{layer} {run:.1f}" for layer, run in sorted(routes.items(), key=lambda item: -item[1])
                           if run >= 0.05)
         return " | ".join([
             name, row.net_class, f"{figure['peak']:.2f}", "-" if bar is None else f"{bar:.0f}", figure["corner"],
-            figure["held"], f"{figure['hold']:.3f}", f"{figure['wire']:.3f}", f"{figure['total']:.2f}",
-            f"{largest[1]:.2f}", f"{largest[2]:.0f}", main or "-", f"{row.driver} {row.instance}", layers or "-",
+            figure["held"], figure["sink"], f"{figure['hold']:.3f}", f"{figure['wire']:.3f}", f"{figure['total']:.2f}",
+            f"{largest[1]:.2f}", f"{largest[2]:.0f} {largest[3]}", main or "-", f"{row.driver} {row.instance}",
+            layers or "-",
         ])
 
     say("nets per class")
     say(f"  {'class':26} {'bar':>5} {'nets':>7} {'judged':>7} {'over':>6} {'worst %':>8}")
     for net_class, bar in BARS.items():
         members = sum(1 for row in table.values() if row.net_class == net_class)
-        worst = results[ranked[net_class][0]]["peak"] if ranked[net_class] else None
+        highest = results[ranked[net_class][0]]["peak"] if ranked[net_class] else None
         count_over = sum(1 for name in over if table[name].net_class == net_class)
         say(f"  {net_class:26} {'-' if bar is None else f'{bar:.0f}%':>5} {members:7d} {len(ranked[net_class]):7d} "
-            f"{count_over:6d} {'-' if worst is None else f'{worst:.2f}':>8}")
+            f"{count_over:6d} {'-' if highest is None else f'{highest:.2f}':>8}")
     say("")
 
-    say("worst nets per class, the larger figure of the corners; Rh is the driver's holding resistance with the "
-        "wire's, Ct the net's capacitance with its pin loads, Cc and tr the largest coupling and its aggressor's ramp")
-    say("  " + " | ".join(["net", "class", "peak %", "bar %", "corner", "held", "Rh kohm", "wire kohm", "Ct fF",
-                           "Cc fF", "tr ps", "main aggressors (share of the peak, Cc, tr)", "driver", "route um"]))
+    columns = ["net", "class", "peak %", "bar %", "corner", "held", "sink", "Rh kohm", "wire kohm", "Ct fF", "Cc fF",
+               "tr ps", "main aggressors (share of the peak, Cc, tr, wire)", "driver", "route um"]
+    say("Rh is the driver's holding resistance, wire the wire resistance that the couplings see at the sink, "
+        "weighted by their capacitance, Ct the net's capacitance with its pin loads, Cc and tr the largest "
+        "coupling and its aggressor's ramp, from timing or the library; each net at the corner, state and "
+        "sink of its highest peak")
+    say("")
+    say(f"worst {WORST_OF_LEVEL} nets held to a bar")
+    say("  " + " | ".join(columns))
+    for name in worst:
+        say("  " + row_text(name))
+    say("")
+
+    say("worst nets per class")
+    say("  " + " | ".join(columns))
     for names in ranked.values():
         for name in names[:WORST_PER_CLASS]:
             say("  " + row_text(name))
@@ -887,8 +1052,8 @@ def report(args, table, stages, misses, results, faults, notes):
         say("  " + row_text(name, count=5))
     if accepted:
         say(f"nets over their bar, accepted as known misses: {len(accepted)}")
-        for name in accepted:
-            say("  " + row_text(name))
+        for name, item in accepted:
+            say(f"  {row_text(name)} | {item}")
     say("")
 
     free = sorted((name for name in results if BARS[table[name].net_class] is None), key=lambda name: -results[name]["peak"])
@@ -899,8 +1064,12 @@ def report(args, table, stages, misses, results, faults, notes):
 
     say(f"drive from the transition table (flat delay in the view): "
         f"{sum(1 for figure in results.values() if figure['source'] == 'transition')} nets")
-    say(f"wire resistance summed, no driver node in the parasitics: "
-        f"{sum(1 for figure in results.values() if not figure['walked'])} nets")
+    reasons = collections.Counter(figure["fallback"] for figure in results.values() if figure["fallback"])
+    say(f"wire resistance taken whole, the net's tree not walked: {sum(reasons.values())} nets"
+        + (f" ({', '.join(f'{reason} {count}' for reason, count in reasons.most_common())})" if reasons else ""))
+    for corner, _, _, _, _, untimed in notes:
+        say(f"{corner}: aggressors ramped at the Liberty figure, no slew from timing: {len(untimed)} nets"
+            + (f" ({', '.join(untimed[:10])}{', ...' if len(untimed) > 10 else ''})" if untimed else ""))
     say(f"peaks held to the charge-sharing bound: {sum(1 for figure in results.values() if figure['capped'])} nets")
     say("")
 
@@ -940,14 +1109,16 @@ def short(lines, report_path):
 
 def write_nets(path, table, results):
     with open(path, "w") as handle:
-        handle.write("net\tclass\tpeak_pct\tbar_pct\tcorner\theld\trh_kohm\twire_kohm\tct_ff\tcoupling_ff\taggressors\n")
+        handle.write("net\tclass\tpeak_pct\tbar_pct\tcorner\theld\tsink\trh_kohm\twire_kohm\tct_ff\tcoupling_ff"
+                     "\taggressors\tlargest_cc_ff\tlargest_tr_ps\ttr_from\n")
         for name, figure in sorted(results.items(), key=lambda item: -item[1]["peak"]):
             bar = BARS[table[name].net_class]
+            largest = max(figure["aggressors"], key=lambda item: item[1], default=("-", 0.0, 0.0, "-", 0.0))
             handle.write("\t".join([
                 name, table[name].net_class, f"{figure['peak']:.3f}", "-" if bar is None else f"{bar:.0f}",
-                figure["corner"], figure["held"], f"{figure['hold']:.4f}", f"{figure['wire']:.4f}",
-                f"{figure['total']:.3f}", f"{sum(cc for _, cc, _ in figure['aggressors']):.3f}",
-                str(len(figure["aggressors"])),
+                figure["corner"], figure["held"], figure["sink"], f"{figure['hold']:.4f}", f"{figure['wire']:.4f}",
+                f"{figure['total']:.3f}", f"{sum(item[1] for item in figure['aggressors']):.3f}",
+                str(len(figure["aggressors"])), f"{largest[1]:.3f}", f"{largest[2]:.1f}", largest[3],
             ]) + "\n")
 
 
@@ -1000,6 +1171,8 @@ def main():
     parser.add_argument("--def", dest="def_file", help="routed layout, for the routes of the nets reported")
     parser.add_argument("--report", required=True)
     parser.add_argument("--nets", help="every judged net with its figures, tab-separated")
+    parser.add_argument("--wire", choices=WIRE_FORMS, default="shared", help="wire resistance that a coupling sees")
+    parser.add_argument("--ramp", choices=RAMP_FORMS, default="timing", help="where an aggressor's ramp comes from")
     args = parser.parse_args()
 
     table, stages, misses, results, faults, notes = judge(args)

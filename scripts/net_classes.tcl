@@ -37,7 +37,7 @@ if {[info exists ::env(CLASS_BLOCKS)]} {
     set channel [open [need $table]]
     foreach line [split [read $channel] \n] {
       set fields [split $line \t]
-      if {[llength $fields] == 6 && [regexp {^port (\S+)$} [lindex $fields 1] -> port]} {
+      if {[llength $fields] >= 6 && [regexp {^port (\S+)$} [lindex $fields 1] -> port]} {
         dict set ports $port [lindex $fields 5]
       }
     }
@@ -46,6 +46,25 @@ if {[info exists ::env(CLASS_BLOCKS)]} {
       error "no input port rows in $table"
     }
     dict set blocks $cell $ports
+  }
+}
+
+# each driver pin's slew at each corner, from the timing pass: CORNER=TABLE
+set slew_corners {}
+if {[info exists ::env(CLASS_SLEWS)]} {
+  foreach entry $::env(CLASS_SLEWS) {
+    lassign [split $entry =] corner path
+    set channel [open [need $path]]
+    set lines [split [string trimright [read $channel] \n] \n]
+    close $channel
+    if {[lindex $lines 0] ne "pin\tslew_ps" || [llength $lines] < 2} {
+      error "no slews in $path"
+    }
+    foreach line [lrange $lines 1 end] {
+      lassign [split $line \t] pin slew
+      set slews($corner,$pin) $slew
+    }
+    lappend slew_corners $corner
   }
 }
 
@@ -460,9 +479,22 @@ proc driver_text {net} {
   list $text $instance
 }
 
+# the faster driver where a net has several, and - where timing gave none
+proc slew_text {net corner} {
+  global slews
+  set found {}
+  foreach pin [drivers $net] {
+    set key $corner,[name $pin]
+    if {[info exists slews($key)] && $slews($key) ne "-"} {
+      lappend found $slews($key)
+    }
+  }
+  expr {[llength $found] ? [tcl::mathfunc::min {*}$found] : "-"}
+}
+
 # one row a net name: net, driver, driver instance, load kinds, load pins, class
 set table [open $out w]
-puts $table [join {net driver instance sinks loads class} \t]
+puts $table [join [concat {net driver instance sinks loads class} [lmap corner $slew_corners { string cat slew_ $corner }]] \t]
 dict for {pin from} $first_stages {
   puts $table "# synchronizer first stage $pin from $from"
 }
@@ -493,13 +525,14 @@ foreach net [get_nets -hierarchical *] {
   lassign [driver_text $net] driver instance
   set sinks [join [lmap {kind count} $kinds { string cat [string map {" " _} $kind] * $count }] " "]
   set load_text [join [lmap {pin count} $pins { string cat $pin * $count }] " "]
-  puts $table [join [list [name $net] $driver $instance $sinks $load_text $class] \t]
+  set timing [lmap corner $slew_corners { slew_text $net $corner }]
+  puts $table [join [concat [list [name $net] $driver $instance $sinks $load_text $class] $timing] \t]
 }
 
 # unconnected input ports, so that the level above finds every port
 foreach port [all [[sta::top_instance] pin_iterator]] {
   if {[sta::pin_direction $port] eq "input" && [pin_net $port] eq "NULL"} {
-    puts $table [join [list - "port [name $port]" - - - "no endpoint"] \t]
+    puts $table [join [concat [list - "port [name $port]" - - - "no endpoint"] [lmap corner $slew_corners { string cat - }]] \t]
   }
 }
 close $table
