@@ -1101,6 +1101,160 @@ worst path is held to the budget by flat timing ('Design review', finding
 G1). Release 1.5's budgets at 0.943 ns were 620, 648, 618, 437, 630 and
 602 ps in the order of the table (run record 'Partition port budgets').
 
+Signal integrity
+----------------
+
+Coupling between neighbouring wires is the largest part of the capacitance on
+the plane's long nets. The inbound bus runs up to 430 um from the lanes to the
+farthest copy, mostly on M6 at the least spacing, and crosses each partition on
+the M6 band over the inbound registers and clock gates. The clock nets of both
+levels run beside data wires on M4 to M7. Nominal sign-off takes every
+coupling capacitance as a grounded load at its extracted value, so two bounds
+of the project's own are added: a delay bound and a glitch check. Both run in
+``make signoff`` on each level and on the merged plane, and neither is a limit
+of sign-off.
+
+Delay bound
+~~~~~~~~~~~
+
+Late paths take each coupling capacitance at twice its value and early paths
+at zero. The parasitics are read twice into one on-chip variation analysis,
+as ``-max`` with a coupling factor of 2 and as ``-min`` with a factor of 0,
+with clock reconvergence pessimism removed on the shared clock segment. A
+single factor on every net would slow the capture clock too and hand back
+slack. Setup is judged at SS, and hold at SS and FF, in both modes. Setup and
+hold slack must be at least 0 under the bound at both levels and flat, and
+the nominal sign-off must still pass.
+
+A neighbour that switches against the victim at the same rate doubles the
+coupling's share of the victim's delay, and one that switches with it takes
+that share away, so 2 and 0 bound the effect only while no neighbour switches
+much faster than its victim. A faster aggressor can raise the factor above 2.
+The check reports, for the nets of the worst paths, the transition of each
+net's largest aggressor against the net's own.
+
+Every read of parasitics can reset the factor, and flat timing across the
+hierarchy reads the top's file and then the partition's once per copy. The
+check therefore proves its input. For every net on the worst paths of each
+level and each copy, the capacitance that the timer uses late and early must
+equal the file's ground capacitance plus the factor times its coupling, and
+the check fails where a coupled net shows its nominal load.
+
+A port path counts from the budget's reference, the registers' mean clock
+arrival (see Timing budgets), which the timer takes late on a setup path and
+early on a hold path. With no common clock segment to credit, a port path
+under the bound loses the spread of the whole clock tree on both sides of its
+window. This falls hardest on the top's table address paths, whose window at
+nominal timing is about 30 ps.
+
+Flat extraction
+~~~~~~~~~~~~~~~
+
+Coupling between the top's wires over a partition and the partition's own
+wires is in neither level's extraction. The partition has nothing above M5
+under the band, and the top sees the partition as an abstract. The flat bound
+and the flat glitch check therefore run on an extraction of the merged
+layout: the top's routed layout with each copy's cells, wires and power
+wires in place, each boundary net joined with the partition's port net into
+one net. It is extracted whole with no coupling threshold, so that small
+crossings are not grounded. In release 2.0's layouts each copy's own nets
+couple 8 to 37 fF in all to top nets that do not meet that copy (1,091 to
+5,508 pairs), and an interior net's capacitance rises by a median of 1.6%
+over the partition's own extraction, 1.3 points of it from the threshold
+(run record 'Crosstalk bound on release 2.0').
+
+Glitch
+~~~~~~
+
+For every coupled net, the peak that its neighbours raise while it is held by
+its driver is estimated with all of them switching together. An aggressor of
+coupling capacitance C\ :sub:`c` that ramps in t\ :sub:`r` into a victim of
+total capacitance C\ :sub:`t`, held through a resistance R, peaks at
+
+   V = V\ :sub:`dd` (R C\ :sub:`c` / t\ :sub:`r`) (1 - exp(-t\ :sub:`r` / (R C\ :sub:`t`)))
+
+The peaks of all aggressors are added, and the sum never exceeds the charge
+sharing limit V\ :sub:`dd` C\ :sub:`c,total` / C\ :sub:`t`. R is the holding
+resistance of the victim's driver, from the kit's Liberty (the slope of its
+delay against load at the smallest input slew, divided by ln 2, for the
+polarity that is held), plus the wire resistance that each coupling sees on
+the way from the driver to the sink that is judged. t\ :sub:`r` is the full
+ramp of the aggressor driver's transition from timing, from the Liberty's
+slew thresholds. Each net is judged at SS and at FF, as a share of that
+corner's supply, and the worse is kept.
+
+.. list-table:: Glitch bars, share of the supply
+   :header-rows: 1
+
+   * - net
+     - bar
+   * - clock nets, clock gate enables, asynchronous resets, the scan enable
+       and the first stage of each synchronizer
+     - 20%
+   * - every other net that ends at a register or a macro pin
+     - 30%
+
+A boundary net is judged whole, at the bar of its final sinks (``ib_valid``
+ends at an inbound clock gate's enable, so it is held to 20%). At the top, a
+partition pin takes the class of what it drives inside the partition. A net
+that ends only at output ports is listed at its level and judged in the flat
+check. The check fails if it judges fewer coupled nets than the parasitics
+file holds.
+
+Plan for release 2.1
+~~~~~~~~~~~~~~~~~~~~
+
+The bound was first run on release 2.0's routed layouts with sign-off's
+parasitics (run record 'Crosstalk bound on release 2.0').
+
+.. list-table:: Release 2.0 under the delay bound, worst slack in ps
+   :header-rows: 1
+
+   * - level
+     - setup at SS, nominal and bound
+     - hold at SS, nominal and bound
+     - hold at FF, nominal and bound
+   * - partition
+     - +48.7, -3.3
+     - +43.7, +16.0
+     - +12.5, -7.8
+   * - top
+     - +20.4, -101.5
+     - +32.2, -22.3
+     - +10.1, -39.8
+   * - flat, levels' files per copy
+     - +23.3, -136.2 (``u_part0``)
+     - +32.2, -32.5
+     - +10.7, -41.3
+
+In the partition the setup loss of 52 ps is on the columns' read paths, and
+three quarters of the hold loss is in the clock, whose leaf nets carry as much
+coupling as ground capacitance on M4 and M5. At the top the loss is on the
+inbound bus, whose M6 segments carry 15 to 25 fF of coupling against 7 to
+11 fF to ground, and on the input paths into the tables' addresses and the
+lanes' port registers. The glitch check as first written found 1,205 nets
+over a bar in the partition, 4,192 at the top and 9,352 in the merged plane,
+and 6, 4 and 28 with the largest aggressor alone.
+
+The fixes, each judged on the routed layout under the bound:
+
+1. Clock nets at twice the layers' spacing at both levels, so that the clock
+   loses less to the bound and raises less on its neighbours.
+2. The inbound group split into the clock gate enables and the rest (see
+   Timing budgets), which gives the top's inbound bus 37 ps more of the cycle.
+3. The top's routed repair works to the bound on the paths between registers
+   and on into the partitions, by sizing the bus's drivers and repeaters. Port
+   paths are repaired on nominal wires, because the bound's clock spread
+   leaves no window for the table addresses.
+4. The glitch model takes the wire resistance that each coupling sees and the
+   aggressor's transition from timing, in place of the whole wire and the
+   fastest ramp. Nets still over a bar get stronger drivers.
+
+The layers stay as the limits state, with a third of each partition's M6 for
+the top. The layout tool's own noise repair stays off at the top. What still
+misses after three attempts goes into the project's list of known misses,
+with its figure and cause.
+
 Scan and clock gating
 ---------------------
 
