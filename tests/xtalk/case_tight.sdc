@@ -1,0 +1,19 @@
+# test block at a period that only the bound misses, in ps and fF
+
+set period 350
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {a b}]
+set_load 2 [get_ports y]
+
+set_input_delay -clock clk -max 100 [get_ports {a b}]
+set_input_delay -clock clk -min 80 [get_ports {a b}]
+set_output_delay -clock clk -max 100 [get_ports y]
+set_output_delay -clock clk -min 0 [get_ports y]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
