@@ -5,6 +5,8 @@ file mkdir $reports
 # global route on the level's own layers. The reserved band is a routing obstruction of the
 # floorplan, so no wire enters it.
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+create_ndr -name clock_spacing -spacing $clock_spacing
+assign_ndr -ndr clock_spacing -all_clocks
 global_route -congestion_report_file $reports/$::env(STAGE)_congestion.rpt -verbose
 
 # repair on global-route parasitics, then the touched nets again

@@ -65,7 +65,10 @@ set clock_gate_test_pin SE
 
 # placement
 set place_density 0.62
-set setup_margin 0
+
+# Repairs hold 15 ps of setup, the least that each port group must leave to the
+# partition at sign-off.
+set setup_margin 15
 set hold_margin 15
 
 # clock tree
@@ -77,6 +80,9 @@ set macro_clock_spread 10
 
 # routing
 set route_adjustment 0.25
+
+# clock nets keep twice the layers' spacing, so that data wires beside them couple less
+set clock_spacing *2
 set antenna_diode ""
 set antenna_margin 10
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
