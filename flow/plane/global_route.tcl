@@ -13,6 +13,8 @@ file mkdir $reports
 # abstract gives by its obstructions. The guides of both routes are kept for
 # the congestion cuts across the strip.
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+create_ndr -name clock_spacing -spacing $clock_spacing
+assign_ndr -ndr clock_spacing -all_clocks
 global_route -congestion_iterations 50 -congestion_report_file $reports/6_1_global_first.rpt \
   -guide_file $reports/6_1_global_first.guide -verbose
 

@@ -116,6 +116,9 @@ set routed_repair_options {}
 
 # routing
 set route_adjustment 0.25
+
+# clock nets keep twice the layers' spacing, so that data wires beside them couple less
+set clock_spacing *2
 set fill_cells {}
 foreach flavor {R L} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
