@@ -6,29 +6,29 @@ if {[info commands at_mean_arrival] eq ""} {
 set budget_clock [at_mean_arrival clk]
 
 # inbound enable
-set_input_delay {*}$budget_clock -max 506 [get_ports {ib_valid* ib_sop*}]
-set_input_delay {*}$budget_clock -min 1 [get_ports {ib_valid* ib_sop*}]
+set_input_delay {*}$budget_clock -max 542 [get_ports {ib_valid* ib_sop*}]
+set_input_delay {*}$budget_clock -min 19 [get_ports {ib_valid* ib_sop*}]
 
 # inbound
-set_input_delay {*}$budget_clock -max 555 [get_ports {ib_data* ib_hdr* ib_dest* ib_eop* ib_good*}]
-set_input_delay {*}$budget_clock -min 6 [get_ports {ib_data* ib_hdr* ib_dest* ib_eop* ib_good*}]
+set_input_delay {*}$budget_clock -max 584 [get_ports {ib_data* ib_hdr* ib_dest* ib_eop* ib_good*}]
+set_input_delay {*}$budget_clock -min 10 [get_ports {ib_data* ib_hdr* ib_dest* ib_eop* ib_good*}]
 
 # slot return
-set_output_delay {*}$budget_clock -max 623 [get_ports {xp_free*}]
-set_output_delay {*}$budget_clock -min 25 [get_ports {xp_free*}]
+set_output_delay {*}$budget_clock -max 640 [get_ports {xp_free*}]
+set_output_delay {*}$budget_clock -min -9 [get_ports {xp_free*}]
 
 # outbound
-set_output_delay {*}$budget_clock -max 598 [get_ports {ob_data* ob_hdr* ob_valid* ob_sop* ob_eop*}]
-set_output_delay {*}$budget_clock -min -36 [get_ports {ob_data* ob_hdr* ob_valid* ob_sop* ob_eop*}]
+set_output_delay {*}$budget_clock -max 583 [get_ports {ob_data* ob_hdr* ob_valid* ob_sop* ob_eop*}]
+set_output_delay {*}$budget_clock -min -33 [get_ports {ob_data* ob_hdr* ob_valid* ob_sop* ob_eop*}]
 
 # egress credit
-set_input_delay {*}$budget_clock -max 359 [get_ports {ob_credit*}]
-set_input_delay {*}$budget_clock -min 16 [get_ports {ob_credit*}]
+set_input_delay {*}$budget_clock -max 357 [get_ports {ob_credit*}]
+set_input_delay {*}$budget_clock -min 27 [get_ports {ob_credit*}]
 
 # credit limit
 set_input_delay {*}$budget_clock -max 556 [get_ports {cfg_credit_limit*}]
-set_input_delay {*}$budget_clock -min 12 [get_ports {cfg_credit_limit*}]
+set_input_delay {*}$budget_clock -min 30 [get_ports {cfg_credit_limit*}]
 
 # reset
-set_input_delay {*}$budget_clock -max 618 [get_ports {rst_n}]
-set_input_delay {*}$budget_clock -min 47 [get_ports {rst_n}]
+set_input_delay {*}$budget_clock -max 627 [get_ports {rst_n}]
+set_input_delay {*}$budget_clock -min 36 [get_ports {rst_n}]
