@@ -35,6 +35,7 @@ XTALK_CASE_OUT = $(XTALK)/selftest
 
 xtalk-selftest:
 	$(call selftest_case,xtalk-good,0,xtalk case: PASS,$(XTALK_CASE_GOOD) --out $(XTALK_CASE_OUT)/good)
+	$(call selftest_case,xtalk-fast-aggressor,0,out_q against c,$(XTALK_CASE_GOOD) --out $(XTALK_CASE_OUT)/fast_aggressor)
 	$(call selftest_case,xtalk-factor-one,1,the SPEF gives,$(XTALK_CASE_GOOD) \
 	  --reads $(XTALK_CASE)/reads_factor_one.txt --out $(XTALK_CASE_OUT)/factor_one)
 	$(call selftest_case,xtalk-read-again,1,the SPEF gives,$(XTALK_CASE_GOOD) \

@@ -247,6 +247,29 @@ if {[catch {
     set late [expr {[$net wire_capacitance $scene max] * 1e15}]
     report_line xtalk-net $name [format %.6f $early] [format %.6f $late] {*}[dict keys $segments]
   }
+
+  # late transitions at the drivers of the listed nets and of their largest aggressors
+  foreach name $transitions {
+    set net [sta::find_net $name]
+    if {$net eq "NULL"} {
+      set pin [sta::find_pin $name]
+      if {$pin ne "NULL"} {
+        set net [net_of $pin]
+      }
+    }
+    if {$net eq "NULL" || $net eq ""} {
+      report_line xtalk-slew $name - missing
+      continue
+    }
+    set drivers [sta::net_driver_pins $net]
+    if {![llength $drivers]} {
+      report_line xtalk-slew $name - undriven
+    }
+    foreach pin $drivers {
+      report_line xtalk-slew $name [bare [get_full_name $pin]] \
+        [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]
+    }
+  }
   report_line xtalk-done
 } message]} {
   report_line xtalk-error [string map {\n { } \t { }} $message]

@@ -27,6 +27,10 @@ TOLERANCE_FF = 0.002
 TOLERANCE_SHARE = 0.001
 TELLING = 10.0
 
+# The factors 2 and 0 bound the coupling only while no aggressor switches much faster than its
+# victim, so a listed net whose largest aggressor is more than this much faster is flagged.
+FAST_AGGRESSOR = 2.0
+
 COPIES = ["u_part0", "u_part1", "u_part2", "u_part3"]
 CORNERS = {"SS": ("slow", ["setup", "hold"]), "FF": ("fast", ["hold"])}
 LEVEL_SDCS = {
@@ -177,7 +181,7 @@ def case_reads(path):
     return reads
 
 
-def write_settings(session, kind, matches, path):
+def write_settings(session, kind, matches, transitions, path):
     reads = session.reads if kind == "bound" else nominal_reads(session.reads)
     lines = [
         f"set libs [list {tcl_list(session.libs)}]",
@@ -192,15 +196,16 @@ def write_settings(session, kind, matches, path):
         f"set copies [list {tcl_list(session.copies)}]",
         f"set sides [list {tcl_list(session.sides)}]",
         f"set matches [list {tcl_list(matches)}]",
+        f"set transitions [list {tcl_list(transitions)}]",
     ]
     path.write_text("\n".join(lines) + "\n")
     return reads
 
 
-def run_sta(session, kind, matches, out, timeout):
+def run_sta(session, kind, matches, transitions, out, timeout):
     settings = out / f"{session.name}.{kind}.tcl"
     log = out / f"{session.name}.{kind}.log"
-    reads = write_settings(session, kind, matches, settings)
+    reads = write_settings(session, kind, matches, transitions, settings)
     start = time.time()
     with open(log, "w") as handle:
         try:
@@ -229,6 +234,7 @@ class Run:
         self.matches = {}
         self.reports = {}
         self.nets = {}
+        self.slews = {}
         self.unannotated = None
         self.parse()
 
@@ -278,6 +284,14 @@ class Run:
                 elif kind == "xtalk-net":
                     name, early, late, *segments = fields[1:]
                     self.nets[name] = (float(early), float(late), segments)
+                elif kind == "xtalk-slew":
+                    name, pin, *figures = fields[1:]
+                    drivers = self.slews.setdefault(name, [])
+                    if pin != "-":
+                        rise, fall = figures
+                        drivers.append((pin, float(rise), float(fall)))
+                    elif figures not in (["missing"], ["undriven"]):
+                        raise ValueError
                 elif kind == "xtalk-fault":
                     self.faults.append(f"{self.label()}: {fields[1]}")
                 elif kind == "xtalk-error":
@@ -436,7 +450,7 @@ def prove(run, parsed, keys, least_telling):
         neighbours = {}
         for segment in segments:
             for file, local, path in segment_source(segment, scopes):
-                net = parsed[keys[file]].get(local)
+                net = parsed[keys[file]][0].get(local)
                 if net is None:
                     continue
                 found += 1
@@ -472,6 +486,113 @@ def prove(run, parsed, keys, least_telling):
                       f"to tell the factor, {least_telling} wanted")
     summary = dict(nets=len(rows), telling=telling, disagreements=len(disagreements), bare=len(bare_nets),
                    worst=max((item[0] for item in disagreements), default=0.0))
+    return rows, summary, faults
+
+
+def load_parasitics(runs, keys, parsed):
+    """Parse each SPEF once for the segments of the runs' nets that no earlier pass asked for."""
+    wanted = {}
+    for run in runs:
+        scopes = read_scopes(run.reads)
+        for name, (_, _, segments) in run.nets.items():
+            for segment in segments:
+                for file, local, _ in segment_source(segment, scopes):
+                    wanted.setdefault(file, set()).add(local)
+    for file in wanted:
+        if file not in keys:
+            keys[file] = file_key(file)
+    for key in {keys[file] for file in wanted}:
+        files = [file for file in wanted if keys[file] == key]
+        names = set().union(*(wanted[file] for file in files))
+        asked = parsed.setdefault(key, ({}, set()))
+        missing = names - asked[1]
+        if missing:
+            asked[0].update(spef_nets(files[0], missing))
+            asked[1].update(missing)
+
+
+# transitions
+
+def listed_nets(run, rows):
+    """The nets that paths.txt shows for each of the first three paths of a group, most coupling first."""
+    listed = {}
+    for (group, side), ends in run.ends.items():
+        for end in ends:
+            if end["rank"] > 3:
+                continue
+            nets = [(rows[name]["coupling"], kind, name) for kind, name in
+                    run.path_nets.get((group, side, end["rank"]), []) if name in rows]
+            listed[(group, side, end["rank"])] = sorted(nets, reverse=True)[:6]
+    return listed
+
+
+def listed_names(run, rows):
+    return sorted({name for nets in listed_nets(run, rows).values() for _, _, name in nets})
+
+
+def largest_aggressor(row):
+    if not row["neighbours"]:
+        return None
+    return max(row["neighbours"].items(), key=lambda item: item[1])
+
+
+def slew_text(value):
+    return f"{value:.1f} ps" if value is not None else "not read"
+
+
+def transition_text(row):
+    text = f"transition {slew_text(row['victim'])}"
+    if row["aggressor"] is None:
+        return text + ", no aggressor"
+    text += f" against {row['aggressor']} {slew_text(row['aggressor_slew'])}"
+    if row["ratio"] is not None:
+        text += f", ratio {row['ratio']:.2f}"
+        if row["ratio"] > FAST_AGGRESSOR:
+            text += " FASTER"
+    return text
+
+
+def compare_transitions(run, aggressors):
+    """The victim's slower edge against its largest aggressor's faster edge, both late, at the drivers."""
+    rows = {}
+    alone = []
+    unread = []
+    faster = []
+    for name, aggressor in sorted(aggressors.items()):
+        drivers = run.slews.get(name) or []
+        victim = max((max(rise, fall) for _, rise, fall in drivers), default=None)
+        row = dict(victim=victim, aggressor=None, coupling=None, aggressor_slew=None, ratio=None)
+        rows[name] = row
+        if aggressor is None:
+            alone.append(name)
+            continue
+        row["aggressor"], row["coupling"] = aggressor
+        drivers = run.slews.get(aggressor[0]) or []
+        row["aggressor_slew"] = min((min(rise, fall) for _, rise, fall in drivers), default=None)
+        if victim is None or row["aggressor_slew"] is None:
+            unread.append(name)
+            continue
+        row["ratio"] = victim / row["aggressor_slew"] if row["aggressor_slew"] > 0 else float("inf")
+        if row["ratio"] > FAST_AGGRESSOR:
+            faster.append(name)
+    read = [name for name in rows if rows[name]["ratio"] is not None]
+    worst = max(read, key=lambda name: rows[name]["ratio"], default=None)
+    notes = []
+    faults = []
+    for name in unread:
+        row = rows[name]
+        missing = [label for label, value in ((name, row["victim"]), (row["aggressor"], row["aggressor_slew"]))
+                   if value is None]
+        notes.append(f"{run.label()}: transition: {name} against {row['aggressor']} not read "
+                     f"(no driver transition of {' '.join(missing)})")
+    for name in faster:
+        row = rows[name]
+        notes.append(f"{run.label()}: transition: {name} {row['victim']:.1f} ps, its largest aggressor "
+                     f"{row['aggressor']} {row['aggressor_slew']:.1f} ps is {row['ratio']:.1f} times faster")
+    if not read:
+        faults.append(f"{run.label()}: transition: none of {len(rows)} listed nets has both transitions read")
+    summary = dict(nets=len(rows), alone=len(alone), unread=len(unread), faster=len(faster), worst=worst,
+                   notes=notes)
     return rows, summary, faults
 
 
@@ -632,48 +753,58 @@ def main():
         for path in session.sdcs:
             need(session.root / path)
 
-    # each session bound first, then nominal through the bound's worst paths
-    def both(session):
-        bound = run_sta(session, "bound", [], out, args.timeout)
+    # bound sessions
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.threads)) as pool:
+        bounds = list(pool.map(lambda session: run_sta(session, "bound", [], [], out, args.timeout), sessions))
+
+    # the input proof of the bound, and the largest aggressor of every listed net
+    keys = {}
+    parsed = {}
+    load_parasitics(bounds, keys, parsed)
+    proofs = {}
+    faults = [fault for run in bounds for fault in run.faults]
+    aggressors = {}
+    for run in bounds:
+        rows, summary, proof_faults = prove(run, parsed, keys, args.least_telling)
+        proofs[(run.session.name, run.kind)] = (rows, summary)
+        faults += proof_faults
+        aggressors[run.session.name] = {name: largest_aggressor(rows[name]) for name in listed_names(run, rows)}
+
+    # nominal sessions through the bound's worst paths, with the transitions of the listed nets
+    def nominal(bound):
         matches = []
         for (group, side), ends in sorted(bound.ends.items()):
             for end in ends:
                 matches += [side, end["start"], end["end"]]
-        nominal = run_sta(session, "nominal", matches, out, args.timeout)
-        return bound, nominal
+        names = set()
+        for name, aggressor in aggressors[bound.session.name].items():
+            names.add(name)
+            if aggressor:
+                names.add(aggressor[0])
+        return run_sta(bound.session, "nominal", matches, sorted(names), out, args.timeout)
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.threads)) as pool:
-        pairs = list(pool.map(both, sessions))
+        nominals = list(pool.map(nominal, bounds))
+    pairs = list(zip(bounds, nominals))
     runs = [run for pair in pairs for run in pair]
-    faults = [fault for run in runs for fault in run.faults]
+    faults += [fault for run in nominals for fault in run.faults]
 
-    # the input proof
-    wanted = {}
-    for run in runs:
-        scopes = read_scopes(run.reads)
-        for name, (_, _, segments) in run.nets.items():
-            for segment in segments:
-                for file, local, _ in segment_source(segment, scopes):
-                    wanted.setdefault(file, set()).add(local)
-    keys = {}
-    parsed = {}
-    for file in wanted:
-        keys[file] = file_key(file)
-    for key in set(keys.values()):
-        files = [file for file in keys if keys[file] == key]
-        names = set().union(*(wanted[file] for file in files))
-        parsed[key] = spef_nets(files[0], names)
     # The nominal figures only show what the bound costs, so a nominal reading that differs from
     # its SPEF is noted, and the cost of that session is then approximate.
-    proofs = {}
+    load_parasitics(nominals, keys, parsed)
     notes = []
-    for run in runs:
+    for run in nominals:
         rows, summary, proof_faults = prove(run, parsed, keys, args.least_telling)
         proofs[(run.session.name, run.kind)] = (rows, summary)
-        if run.kind == "bound":
-            faults += proof_faults
-        else:
-            notes += [fault.replace(": proof: ", ": nominal reading: ", 1) for fault in proof_faults]
+        notes += [fault.replace(": proof: ", ": nominal reading: ", 1) for fault in proof_faults]
+
+    # transitions of the listed nets against their largest aggressors
+    transitions = {}
+    for bound, plain in pairs:
+        rows, summary, transition_faults = compare_transitions(plain, aggressors[bound.session.name])
+        transitions[bound.session.name] = (rows, summary)
+        notes += summary["notes"]
+        faults += transition_faults
 
     # slack under the bound, against the known misses
     table = []
@@ -703,10 +834,14 @@ def main():
 
     # paths and the nets that carry most coupling
     paths = [f"rank {'bound':>9} {'nominal':>9} {'loss':>7} {'clock':>7} {'data':>7} {'margin':>7}  "
-             "start -> end, in ps; the loss split into clocks, data path and check margin", ""]
+             "start -> end, in ps; the loss split into clocks, data path and check margin",
+             "each net's transition is its slower edge, against the faster edge of its largest aggressor, "
+             "both late at the drivers in the nominal session", ""]
     for bound, nominal in pairs:
         session = bound.session
         rows = proofs[(session.name, "bound")][0]
+        listed = listed_nets(bound, rows)
+        slews = transitions[session.name][0]
         layers = {}
         scopes = session.defs
         for def_file, path in scopes:
@@ -733,11 +868,7 @@ def main():
                 else:
                     figures = f"{end['slack']:9.1f} {'-':>9} {'-':>7} {'-':>7} {'-':>7} {'-':>7}"
                 paths.append(f"  {end['rank']:2d} {figures}  {end['start']} -> {end['end']}")
-                if end["rank"] > 3:
-                    continue
-                nets = [(rows[name]["coupling"], kind, name) for kind, name in
-                        bound.path_nets.get((group, side, end["rank"]), []) if name in rows]
-                for coupling, kind, name in sorted(nets, reverse=True)[:6]:
+                for coupling, kind, name in listed.get((group, side, end["rank"]), []):
                     row = rows[name]
                     neighbours = sorted(row["neighbours"].items(), key=lambda item: -item[1])[:3]
                     near = ", ".join(f"{other} {value:.2f}" for other, value in neighbours) or "no neighbour"
@@ -745,7 +876,7 @@ def main():
                     route = " ".join(f"{layer} {length:.1f}" for layer, length in sorted(route.items())) + " um" \
                         if route else "no routed layers read"
                     paths.append(f"       {kind:5s} {name}: ground {row['ground']:.2f} fF, coupling "
-                                 f"{coupling:.2f} fF ({near}); {route}")
+                                 f"{coupling:.2f} fF ({near}); {route}; {transition_text(slews[name])}")
             if losses:
                 total = sum(loss for loss, _ in losses)
                 clock = sum(part for _, part in losses)
@@ -770,6 +901,18 @@ def main():
         lines.append(f"{run.session.name + ' ' + run.kind:22s} {summary['nets']:5d} {summary['telling']:7d} "
                      f"{summary['bare']:5d} {summary['disagreements']:5d} {summary['worst']:9.4f} "
                      f"{run.seconds:8.0f}")
+    lines.append("")
+    lines.append(f"{'transitions':22s} {'nets':>5s} {'alone':>5s} {'unread':>6s} {'faster':>6s} {'worst':>6s}  "
+                 f"net against its largest aggressor")
+    for bound in bounds:
+        rows, summary = transitions[bound.session.name]
+        worst = summary["worst"]
+        if worst is None:
+            ratio, names = "-", "-"
+        else:
+            ratio, names = f"{rows[worst]['ratio']:.2f}", f"{worst} against {rows[worst]['aggressor']}"
+        lines.append(f"{bound.session.name + ' nominal':22s} {summary['nets']:5d} {summary['alone']:5d} "
+                     f"{summary['unread']:6d} {summary['faster']:6d} {ratio:>6s}  {names}")
     lines.append("")
     for note in notes:
         lines.append(f"note {note}")

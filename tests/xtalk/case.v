@@ -1,7 +1,8 @@
-module xtalk_case (clk, a, b, y);
+module xtalk_case (clk, a, b, c, y);
   input clk;
   input a;
   input b;
+  input c;
   output y;
 
   wire clk_root;
