@@ -103,12 +103,12 @@ set table_clock_pin clk
 set setup_margin 0
 set hold_margin 10
 
-# Repair on the extracted routed layout aims for 25 ps of setup, so that the table address
-# paths keep the 15 ps aimed for at sign-off, and holds hold at 5 ps, above sign-off's few ps of
-# difference from the flow. The layout tool's options that keep it to a few cells come from
-# its hook.
-set routed_setup_margin 25
-set routed_hold_margin 5
+# Repair on the extracted routed layout aims for 30 ps of setup, so that the table address
+# paths keep the 15 ps aimed for at sign-off, and holds hold at 3 ps. The flow's extraction
+# reads hold about 4 ps worse than sign-off's on the table paths, whose window is about 30 ps
+# at sign-off. The layout tool's options that keep it to a few cells come from its hook.
+set routed_setup_margin 30
+set routed_hold_margin 3
 
 # a BUFx2 to BUFx4 hold buffer on a short net at FF, which the repair's hold buffers are
 set hold_buffer_fast_delay 20
