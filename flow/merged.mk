@@ -32,10 +32,19 @@ $(MERGED)/$(PLANE).def $(MERGED)/copies.tsv $(MERGED)/boundary.tsv &: $(MERGED)/
 # over the copies almost no coupling to the copies' nets.
 MERGED_EXTRACT = openroad -threads $(THREADS) -no_splash -no_init -exit -log
 
+# Twice at release 2.1 the extraction ended after its last net with no message and no
+# parasitics, and passed when run again on the same layout. It runs once more in that case
+# only, and the first log is kept.
+MERGED_EXTRACT_RUN = MERGED_DIR=$(MERGED) MERGED_MISSES=$(MERGED_MISSES) TECH_LEF=$(PART_TECH_LEF) CELL_LEFS="$(MERGED_LEFS)" \
+	  $(MERGED_EXTRACT) $(MERGED_LOGS)/extract.log flow/plane/merged_extract.tcl > /dev/null
+
 $(MERGED)/$(PLANE).spef $(MERGED)/report.txt &: $(MERGED)/$(PLANE).def
-	MERGED_DIR=$(MERGED) MERGED_MISSES=$(MERGED_MISSES) TECH_LEF=$(PART_TECH_LEF) CELL_LEFS="$(MERGED_LEFS)" \
-	  $(MERGED_EXTRACT) $(MERGED_LOGS)/extract.log flow/plane/merged_extract.tcl > /dev/null \
-	  || (tail -20 $(MERGED_LOGS)/extract.log; exit 1)
+	rm -f $(MERGED)/$(PLANE).spef $(MERGED_LOGS)/extract.first.log
+	$(MERGED_EXTRACT_RUN) || { test ! -s $(MERGED)/$(PLANE).spef \
+	  && ! grep -q '^Error' $(MERGED_LOGS)/extract.log \
+	  && mv $(MERGED_LOGS)/extract.log $(MERGED_LOGS)/extract.first.log \
+	  && echo "merged extraction ended without parasitics or message; running it again" \
+	  && $(MERGED_EXTRACT_RUN); } || (tail -20 $(MERGED_LOGS)/extract.log; exit 1)
 	@grep -E '^known miss' $(MERGED_LOGS)/extract.log
 
 # The two levels' routed netlists together, so that each copy's ports stay pins
