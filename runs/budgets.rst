@@ -393,3 +393,146 @@ With the rebudget the partition signed off its timing with +48.7 ps of setup
 and +12.5 ps of hold, and flat timing of the final pair in the release run
 passes with at least 63.8 ps of setup (outbound of ``u_part2`` at SS) and
 51.0 ps of hold (outbound of ``u_part3`` at FF).
+
+Release 2.1
+-----------
+
+The inbound clock gates' enables (``ib_valid`` and ``ib_sop``) were split from
+the inbound group into a group of their own, ``inbound enable``. In the
+partition's sign-off netlist only the 16 inbound gates have an enable that a
+port reaches: ``ib_valid`` feeds both gates of its lane and ``ib_sop`` the
+header gate. For the rest of the inbound ports both extremes lie on one clock
+branch behind the data gate. The top's latest arrival is ``ib_data[219]`` at
+``u_part3`` (513.5 ps) and the partition's worst slack is ``ib_data[149]``
+into a data register (+77.8 ps), so no further split was made. The enables
+reach ``u_part3`` at 441.4 ps, 72 ps before the data.
+
+Flat timing now gives the top's side of every group at every copy over all of
+the group's pins (``flat_groups.csv``), and the partition's group slack is
+read from the sign-off database, so that it counts from sign-off's own
+reference. The rebudget (``make plane-rebudget``) sets each budget midway
+between the top's side and the partition's side. The old rule took the flat
+slack of the worst path, which can come from a different pin or copy than the
+top's latest arrival, and would have given 493 ps for the enables and 536 ps
+for the rest of inbound.
+
+.. list-table:: Setup margin at SS on release 2.0's layouts, worst copy, ps (top, partition)
+   :header-rows: 1
+
+   * - group
+     - release 2.0 groups and budgets
+     - new groups at release 2.0's budgets
+     - release 2.1 budget, max and min
+   * - inbound enable
+     - (in inbound)
+     - 74.4, 50.5
+     - 506, 1
+   * - inbound
+     - 4.5 (``u_part3``), 50.5
+     - 4.5, 77.8
+     - 555, 6
+   * - slot return
+     - 38.9, 79.5
+     - 38.9, 79.5
+     - 623, 25
+   * - outbound
+     - 13.5 (``u_part2``), 66.8
+     - 13.5, 66.8
+     - 598, -36
+   * - egress credit
+     - 110.0, 105.5
+     - 110.0, 105.5
+     - 359, 16
+   * - credit limit
+     - 66.1, 65.8
+     - 66.1, 65.8
+     - 556, 12
+   * - reset
+     - 78.6, 147.2
+     - 78.6, 147.2
+     - 618, 47
+
+``make group-margins`` fails on release 2.0's figures, on inbound at
+``u_part3`` (4.5 ps to the top) and on outbound at ``u_part2`` (13.5 ps), with
+the old groups and the new. The outbound miss was hidden before, because the
+worst path alone gave 17.3 ps.
+
+The gates themselves are ICG cells that the clock tree stage sizes up to the
+DC variants (ICGx6p67DC and ICGx8DC), which need 80 to 89 ps of setup, and
+their clock stands 35 to 70 ps ahead of the registers' mean. On release 2.0's
+partition the data gate of lane 1 had 83.0 ps of setup, a clock arrival of
+98.6 to 118.4 ps against a mean of 151.6 ps, and +50.5 ps of slack. Laid out at
+the new budgets it had 82.8 ps, 116.8 to 138.5 ps against 170.7 ps, and
++60.0 ps, so no partition change was made for the gates. Keeping the DC
+variants out of the partition's layout was tried: their setup fell to 69.9 ps,
+but the tree grew a level, the mean moved 5 ps later and the gates kept
++48.7 ps, while slot return and outbound fell to 19.2 ps. That change was not
+kept.
+
+A budget change of 1 ps moved the partition's worst setup by 11 ps in these
+trials, so the partition's repairs now hold 15 ps of setup, the margin that
+each group must leave to it.
+
+The first release 2.1 pair (the partition at these budgets, +26.9 ps and
++12.1 ps at its sign-off timing, and the top with clock spacing, +22.3 ps and
++11.1 ps) failed flat timing's budget check and the margin report. The top
+took 549.8 of 555 ps of inbound at ``u_part3``, and held slot return at
+``u_part1`` to 21.3 ps against a hold budget of 25 ps. The top's flow times the
+partition pins against the partition's views, which carry its own timing and
+not the budget, so the top's side follows the partition's side and not the
+budget. The budgets were therefore set once more, midway, from the flat timing
+of that pair (``make plane-rebudget`` on its sign-off timing runs).
+
+.. list-table:: Budgets from the first release 2.1 pair, ps
+   :header-rows: 1
+
+   * - group
+     - before, max and min
+     - top's side (copy)
+     - partition slack
+     - partition's side
+     - after, max and min
+   * - inbound enable
+     - 506, 1
+     - 487.4 (``u_part3``)
+     - 91.1
+     - 597.1
+     - 542, 19
+   * - inbound
+     - 555, 6
+     - 549.8 (``u_part3``)
+     - 62.2
+     - 617.2
+     - 584, 10
+   * - slot return
+     - 623, 25
+     - 599.0 (``u_part1``)
+     - 57.9
+     - 680.9
+     - 640, -9
+   * - outbound
+     - 598, -36
+     - 540.2 (``u_part2``)
+     - 26.9
+     - 624.9
+     - 583, -33
+   * - egress credit
+     - 359, 16
+     - 242.1 (``u_part2``)
+     - 112.1
+     - 471.1
+     - 357, 27
+   * - credit limit
+     - 556, 12
+     - 453.1 (``u_part3``)
+     - 101.9
+     - 657.9
+     - 556, 30
+   * - reset
+     - 618, 47
+     - 525.2 (``u_part3``)
+     - 111.4
+     - 729.4
+     - 627, 36
+
+The margins of the released pair are in run record 'Release 2.1'.
