@@ -1037,69 +1037,70 @@ Every partition port is launched and captured by registers on both sides, so
 each boundary path is one cycle split between the levels. A script derives the
 partition budgets from the top floorplan, with one budget for each port group
 that holds the farthest instance for setup and the nearest for hold, counted
-from the mean clock arrival at the partition registers. The initial budget
-gives each side its estimated delay and half of the spare. It was rebudgeted
-once from flat timing of both levels with extracted parasitics, in which every
-boundary path of every instance met, in both modes, at SS and FF. Each budget
-was then moved so that both levels keep the same share of the slack that flat
-timing found: the partition's own worst slack per group comes from its
-sign-off run, the top's share is the flat slack less that, and the budget
-moves by half their difference (run record 'Partition port budgets').
+from the mean clock arrival at the partition registers. The budgets are then
+set once from flat timing of both levels with extracted parasitics. The top's
+side of a group is the latest arrival over every pin of the group at every
+copy. The partition's side is the budget plus the group's own slack at the
+partition's sign-off. Each budget is set midway between the two, and the one
+partition constraint set serves all four copies. Every group must leave at
+least 15 ps of setup at SS to each level at every copy, and hold at FF must
+stay at least +10 ps at both levels and in flat timing (``make
+group-margins``).
+
+The ports that drive the inbound clock gates' enables (``ib_valid`` into both
+gates of a lane, ``ib_sop`` into the header gate) form a group of their own.
+Until release 2.0 they shared the inbound group with the data and header
+ports, and the one rebudget moved that group by figures from two different
+paths, the gates and a data register of ``u_part3``, so that the top kept
+4.5 ps of its 518 ps budget (design review, finding G1). The gates' setup and
+clock arrival differ from the data registers' by 80 ps or more, so each needs
+its own window. The rest of the inbound ports end at registers on one clock
+branch behind the data and header gates and stay one group.
 
 .. list-table:: Partition port budgets at 0.869 ns, ps (delay outside the partition)
    :header-rows: 1
 
    * - group
      - direction
-     - derived max, min
-     - flat slack before the rebudget, setup at SS
-     - after the rebudget, max, min
-     - top's side after it, worst copy
-   * - inbound (``ib_*``)
+     - release 2.0, max, min
+     - release 2.1, max, min
+   * - inbound enable (``ib_valid``, ``ib_sop``)
      - in
-     - 663, 10
-     - 125
+     - 518, -2 (with inbound)
+     - 542, 19
+   * - inbound (``ib_data``, ``ib_hdr``, ``ib_dest``, ``ib_eop``, ``ib_good``)
+     - in
      - 518, -2
-     - 513.5 (``u_part3``)
+     - 584, 10
    * - slot return (``xp_free``)
      - out
-     - 615, -28
-     - 93
      - 603, 6
-     - 561.9 (``u_part1``)
-   * - outbound (``ob_*``)
+     - 640, -9
+   * - outbound (``ob_*`` but ``ob_credit``)
      - out
-     - 557, -28
-     - 62
      - 571, -32
-     - 553.7 (``u_part3``)
+     - 583, -33
    * - egress credit (``ob_credit``)
      - in
-     - 377, 10
-     - 253
      - 361, 14
-     - 251.0 (``u_part2``)
+     - 357, 27
    * - credit limit (``cfg_credit_limit``)
      - in
-     - 398, 10
-     - 215
      - 556, -2
-     - 489.9 (``u_part0``)
+     - 556, 30
    * - reset (``rst_n``)
      - in
-     - 594, 10
-     - 201
      - 584, 62
-     - 505.4 (``u_part0``)
+     - 627, 36
 
-The budgets of release 2.0 were derived at 0.869 ns from the top floorplan,
-and the flat timing before the rebudget came from the first layouts at
-0.869 ns. The partition missed its inbound clock gates by 82.2 ps against the
-derived budgets, and signed off with +48.7 ps of setup and +12.5 ps of hold
-after the rebudget in the release 2.0 run. The top's side of each group's
-worst path is held to the budget by flat timing ('Design review', finding
-G1). Release 1.5's budgets at 0.943 ns were 620, 648, 618, 437, 630 and
-602 ps in the order of the table (run record 'Partition port budgets').
+Release 2.1's budgets were first set from release 2.0's flat timing. The top
+laid out on the partition's new views then took 549.8 of the 555 ps of
+inbound at ``u_part3``, because its flow times the partition pins against the
+views, which carry the partition's own timing and not the budget. The budgets
+were therefore set again from the flat timing of that first release 2.1 pair,
+and the table gives those (run record 'Partition port budgets', section
+'Release 2.1'). The margins of each group at each copy are in the run record
+of the release.
 
 Signal integrity
 ----------------
@@ -1119,8 +1120,13 @@ Delay bound
 
 Late paths take each coupling capacitance at twice its value and early paths
 at zero. The parasitics are read twice into one on-chip variation analysis,
-as ``-max`` with a coupling factor of 2 and as ``-min`` with a factor of 0,
-with clock reconvergence pessimism removed on the shared clock segment. A
+for the late side with a coupling factor of 2 and for the early side with a
+factor of 0, with clock reconvergence pessimism removed on the shared clock
+segment. The timer applies a factor only to coupling that it keeps, and each
+unnamed ``-max`` or ``-min`` read replaces the whole earlier set, so the
+check reads each file with ``-keep_capacitive_coupling`` into a named set for
+each side, which ``define_scene`` attaches (run record 'Crosstalk bound on
+release 2.0'). A
 single factor on every net would slow the capture clock too and hand back
 slack. Setup is judged at SS, and hold at SS and FF, in both modes. Setup and
 hold slack must be at least 0 under the bound at both levels and flat, and
@@ -1177,10 +1183,14 @@ The peaks of all aggressors are added, and the sum never exceeds the charge
 sharing limit V\ :sub:`dd` C\ :sub:`c,total` / C\ :sub:`t`. R is the holding
 resistance of the victim's driver, from the kit's Liberty (the slope of its
 delay against load at the smallest input slew, divided by ln 2, for the
-polarity that is held), plus the wire resistance that each coupling sees on
-the way from the driver to the sink that is judged. t\ :sub:`r` is the full
-ramp of the aggressor driver's transition from timing, from the Liberty's
-slew thresholds. Each net is judged at SS and at FF, as a share of that
+polarity that is held), plus the part of the wire that the coupling's path
+from the driver shares with the path to the sink that is judged. Every sink
+is judged. t\ :sub:`r` is the aggressor driver's transition from timing on
+the nominal extraction at the same corner, the faster of rise and fall, taken
+as a whole ramp at its library's slew thresholds. A driver that timing leaves
+untimed keeps its Liberty transition at the smallest input slew, and a net
+whose parasitics form no tree from one driver is judged with its whole
+resistance. A known miss may name a net or a whole class at a level. Each net is judged at SS and at FF, as a share of that
 corner's supply, and the worse is kept.
 
 .. list-table:: Glitch bars, share of the supply
@@ -1197,9 +1207,9 @@ corner's supply, and the worse is kept.
 A boundary net is judged whole, at the bar of its final sinks (``ib_valid``
 ends at an inbound clock gate's enable, so it is held to 20%). At the top, a
 partition pin takes the class of what it drives inside the partition. A net
-that ends only at output ports is listed at its level and judged in the flat
-check. The check fails if it judges fewer coupled nets than the parasitics
-file holds.
+that ends only at the plane's output ports ends at no register or macro pin,
+so it is listed and not held. The check fails if it judges fewer coupled nets
+than the parasitics file holds.
 
 Plan for release 2.1
 ~~~~~~~~~~~~~~~~~~~~
@@ -1241,7 +1251,7 @@ The fixes, each judged on the routed layout under the bound:
 1. Clock nets at twice the layers' spacing at both levels, so that the clock
    loses less to the bound and raises less on its neighbours.
 2. The inbound group split into the clock gate enables and the rest (see
-   Timing budgets), which gives the top's inbound bus 37 ps more of the cycle.
+   Timing budgets), which gives the top's inbound bus more of the cycle.
 3. The top's routed repair works to the bound on the paths between registers
    and on into the partitions, by sizing the bus's drivers and repeaters. Port
    paths are repaired on nominal wires, because the bound's clock spread
@@ -1254,6 +1264,52 @@ The layers stay as the limits state, with a third of each partition's M6 for
 the top. The layout tool's own noise repair stays off at the top. What still
 misses after three attempts goes into the project's list of known misses,
 with its figure and cause.
+
+Result at release 2.1
+~~~~~~~~~~~~~~~~~~~~~
+
+Fixes 1 and 2 are in the release. The repair to the bound (fix 3) was tried
+in four forms at the top and one in the partition, and each broke the nominal
+table address paths or missed the aim of +15 ps there, so the release keeps
+release 2.0's routed repair (run record 'Crosstalk bound: layout attempts').
+The layout tool's extraction puts the coupling between layers into ground, so
+its repair saw much less coupling than sign-off's extraction holds. Fix 4
+changed the model, and the driver sizes were not changed, because the far
+copies' nets stay over their bars even with the strongest buffer (design
+review, finding M3).
+
+.. list-table:: Release 2.1 under the delay bound, worst slack in ps (nominal, bound)
+   :header-rows: 1
+
+   * - level
+     - setup at SS
+     - hold at SS
+     - hold at FF
+   * - partition
+     - +45.9, -10.0
+     - +29.9, -0.7
+     - +12.6, -6.0
+   * - top
+     - +23.6, -105.9
+     - +33.4, -15.2
+     - +7.3, -47.7
+   * - flat, merged extraction, worst copy
+     - +45.4, -174.3 (``u_part3``)
+     - +35.7, +19.2
+     - +12.5, -5.4
+   * - flat, merged extraction, top's own paths
+     - +24.0, -111.4
+     - +33.4, -38.2
+     - +2.0, -57.9
+
+Clock spacing cut the clock nets' glitch peaks (the partition's worst from
+15.8% to 8.6%), but the bound's delay misses did not close: the top's input
+paths and the far copies' inbound bus keep the gaps that the review found.
+Every miss of the bound, the glitch check and the margins is in the project's
+list of known misses (``flow/known_misses.tsv``) with its figure and cause,
+each check prints the entries it uses, and a miss that is not listed, or is
+worse than its entry, fails ``make signoff``. The figures are from the
+release run (run record 'Release 2.1').
 
 Scan and clock gating
 ---------------------
