@@ -812,6 +812,117 @@ hold at the nearest copy (earliest arrival 36.6 ps against a budget of
 -2 ps), and the table clocks, which are not among sign-off's port registers,
 so the skew bar does not bind them.
 
+Review of the signal integrity plan (release 2.1)
+-------------------------------------------------
+
+The plan in 'Specification', section 'Signal integrity', with the checks'
+scripts and their results on release 2.0's layouts, was read against the
+requirements and the rest of the specification by a reviewer who had no part
+in it. The reviewer worked the farthest copies' inbound bus over the band, a
+clock net beside a strip bus, the register port's synchronizers, both
+inbound groups at both ends at setup and hold, and the reading of the
+parasitics, and reran parts of the checks from their own scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - Under the bound the inbound window at the far copies is negative by
+       130 to 185 ps. On the worst ``u_part0`` path (``ib_data[62]``) the
+       bound adds 136.2 ps to the top's wire and 51.9 ps inside the
+       partition, and the clocks move 21.1 ps late at launch and 26.7 ps
+       early at capture. The budget split moves time from a partition that
+       keeps 8 ps under the bound, and clock spacing acts on about 48 of the
+       259 ps. No planned fix reaches the gap.
+     - serious
+     - not closed at release 2.1. The setup misses under the bound are
+       entered in the list of known misses with their figures after the
+       attempts of run record 'Crosstalk bound: layout attempts', and the
+       physical changes that the gap calls for (spacing on the band's spare
+       tracks, more repeaters on the bus, the partition's input buffers) are
+       an open item.
+     - ``make xtalk-flat`` of the release run
+   * - M1
+     - The plan asks for slack of at least 0 under the bound at the top,
+       but repairs the port paths on nominal wires, and they fail even with
+       no clock loss: ``in_hdr[53]`` into table 3's address goes from
+       +36.5 ps to -87.3 ps at SS, and -39.9 ps remain with the clock loss
+       taken out.
+     - moderate
+     - the specification states that the port paths can only pass as known
+       misses, and they are entered with their figures
+     - ``make xtalk-plane`` of the release run
+   * - M2
+     - The margin rule takes the partition's side from the partition alone,
+       with the budget file's light load and sharp slew at its port cells.
+       ``xp_free[3]`` of ``u_part2`` drives 3.1 fF in 37.2 ps alone and
+       16.8 fF in 69.2 ps flat, so the two levels' margins (53.6 and
+       79.5 ps) add to more than the 88.3 ps of flat slack.
+     - moderate
+     - not changed at release 2.1: the margins follow the rule of the
+       release, and flat timing, which must pass, times each boundary path
+       whole. Constraining the partition with the top's measured load and
+       slew per group is an open item.
+     - ``make group-margins`` and ``plane-flat`` of the release run
+   * - M3
+     - Stronger drivers cannot bring the far copies' inbound nets under their
+       glitch bars: ``net10687`` peaks at 61.4% and at 56.7% with a BUFx16f,
+       ``ib_sop[7]`` into ``u_part0`` (``net18794``) at 51.4% and 44.1%
+       against 20%, because 2.0 to 2.6 kohm of wire dominates.
+     - moderate
+     - the glitch misses are entered per level and class with their worst
+       peak; a repeater on the last segment or another route, sized with
+       the check first, is an open item
+     - ``make glitch-flat`` of the release run
+   * - M4
+     - The specification says that the bound check reports each worst-path
+       net's largest aggressor's transition against its own, and the check
+       did not. ``net8771`` switches in 121.1 ps beside ``net2754`` at
+       43.2 ps, 2.8 times faster, where the factor 2 is no bound.
+     - moderate
+     - the check now reports both transitions for every net on the worst
+       paths and counts the nets whose largest aggressor is more than twice
+       as fast
+     - ``make xtalk-selftest`` (case with a fast aggressor)
+   * - m1
+     - The plane's own output ports stay unbarred in the flat check
+       (``out_valid[5]`` at 29.8%), though the plan said they are judged
+       there.
+     - minor
+     - the specification now says that a net that ends only at the plane's
+       output ports is listed and not held, since the requirement bars nets
+       that end at a register or a macro pin
+     - ``make glitch-flat``
+   * - m2
+     - A ``-max`` read with factor 2 and no kept coupling gives 5.30 fF in
+       the open timer where the layout tool gives 8.00 fF.
+     - minor
+     - the specification gives the reading that the check uses (coupling
+       kept, named sets for the late and early side); the layout stages do
+       not read the bound
+     - ``make xtalk-selftest`` (case ``xtalk-folded``)
+   * - m3
+     - The specification's budget table did not match the constraint set.
+     - minor
+     - the table gives the budgets in force
+     - reading of 'Timing budgets'
+
+Cases worked without a fault: the bound's factors, the one analysis with
+reconvergence pessimism removed, the corners and modes at both levels and
+flat, the input proof (a flat run with ``u_part2``'s file read again without
+the factor failed on 729 nets), all five synchronizer first stages at the
+20% bar (worst 17.19%), ``ib_valid`` and ``ib_sop`` judged whole at the clock
+gate enable bar, the clock nets beside the strip bus under 20%, and the
+margin figures, which follow the rule as written. The merged flat bound, the
+shift mode's windows and the top's side of the output groups under the bound
+were not worked.
+
 Open items
 ----------
 
