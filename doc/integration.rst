@@ -14,6 +14,47 @@ with it (run records 'Release 1.1', 'Release 1.3', 'Release 1.4',
 'Release 1.5' and 'Release 2.0'), in which ``make signoff`` rebuilt both levels from a clean
 checkout and both passed sign-off with the release bars.
 
+Changes at release 2.1
+----------------------
+
+Release 2.1 adds the project's own crosstalk bound and glitch check
+('Specification', section 'Signal integrity') and gives the partition's
+inbound clock gate enables a budget of their own. Function, ports, pins, pin
+order, outlines, latency (8 cycles), the line-side protocol, the clock
+(0.869 ns) and the SRAMs are those of release 2.0. For chip integration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - change
+   * - register map
+     - ``REVISION`` reads 0x00000201; nothing else changes
+   * - pins and outline
+     - none: ports, pin shapes, pin order and outline of both levels are
+       those of release 2.0
+   * - clock
+     - unchanged; every clock net of both levels is routed at twice the
+       layers' spacing
+   * - partition
+     - a new port group, inbound enable (``ib_valid``, ``ib_sop``), with its
+       own budget, and every budget set again (see 'Specification',
+       section 'Timing budgets'); one constraint set serves all four copies
+   * - crosstalk bound
+     - late paths with coupling doubled and early paths without it miss at
+       both levels and flat, most on the top's input paths into the tables
+       and on the inbound bus to the far copies; each miss is listed with its
+       figure in the project's list of known misses, and the nominal
+       sign-off passes
+   * - glitch
+     - clock nets stay under 20% of the supply at both levels (15.3% at the
+       top, 8.6% in the partition); clock gate enables, the top's scan enable
+       and thousands of data nets exceed their bars with all neighbours
+       switching together, and are listed per level and class
+   * - views
+     - every view of both levels is written again from the release 2.1
+       layouts
+
 Changes at release 2.0
 ----------------------
 
