@@ -926,11 +926,11 @@ were not worked.
 Open items
 ----------
 
-Nothing fails sign-off at either level. These points stay open at release:
+Nothing fails sign-off at either level. These points stay open at release 2.1:
 
 * Five mutants survive, three in the top's draw (7, 12 and 100) and two in
-  the partition's (96 and 109), the same at release 2.0, whose RTL differs
-  from release 1.5's only in ``REVISION``'s value. Each changes a register only in cycles in
+  the partition's (96 and 109), the same at release 2.1, whose RTL differs
+  from release 2.0's only in ``REVISION``'s value. Each changes a register only in cycles in
   which nothing reads it, or a case that the credits and the slot count
   exclude, so no behaviour at the pins that the specification states tells
   it apart. The tests tried on each, and the reasons, are in run record
@@ -938,13 +938,26 @@ Nothing fails sign-off at either level. These points stay open at release:
 * Every figure that rests on the SRAMs' typical-only timing views (paths
   through an SRAM, with a 10% derate), and the SRAM power, which is the
   specification's figure per macro. Power and IR drop are estimates for that
-  reason. The top's least setup margin on such a path is +20.3 ps, from
-  ``in_sop[4]`` into a group table's write enable (release 2.0 run).
+  reason. The top's least setup margin on such a path is +25.7 ps, from
+  ``in_hdr[52]`` into table 3's address (release 2.1 run).
 * The SRAMs have no drawn layout in the kit, so DRC and LVS take them as their
   LEF pins.
 * The top's flow does not cure coupling noise on the nets into and over the
-  partitions. No limit of the specification or of sign-off asks for it, and
-  no noise check was run.
+  partitions, and the layout tool's noise repair stays off there. The
+  project's glitch check (release 2.1) finds nets over their bars at both
+  levels and in the merged plane with every neighbour switching together,
+  and the crosstalk bound misses at both levels and flat. Every such miss is
+  in the project's list of known misses with its figure and cause (findings
+  S1, M1 and M3, and run record 'Crosstalk bound: layout attempts'). The
+  physical changes that the gaps call for (spacing and repeaters for the bus
+  on the band, the partition's inbound input buffers, a rule for port paths
+  under the bound) are not done.
+* The margin rule takes the partition's side of a group from the partition
+  alone, with its budget file's light port loads and sharp input slews, so
+  the two levels' margins can add to more than the flat slack (finding M2).
+  The outbound group at ``u_part2`` leaves the top 3.5 ps, a known miss,
+  because the top's flow times the partition pins against the views and not
+  the budget.
 * A partition reset shorter than the 16 cycles that the Interface chapter,
   section 'Partition ports', requires can leave a stale word on ``ob_data``
   and ``ob_hdr`` while ``ob_valid`` is low, against the rule of that section.
@@ -955,13 +968,7 @@ Nothing fails sign-off at either level. These points stay open at release:
   run with a reset of 16 cycles or more showed it.
 * The locked limits plan 48,000 cells for the partition and 32,000 for the
   top, twice the requirements' estimates of 24,000 and 16,000. The design
-  measures 10,335 and 26,448 synthesized cells at release 2.0, within both.
-* The inbound group has one budget for the clock gate enables (``ib_valid``
-  and ``ib_sop``) and for the data. The gates are clocked early and need a
-  small budget, and the data arrive late from the strip, so the window is
-  narrow: the release 2.0 top takes 513.5 ps of the 518 ps budget at
-  ``u_part3``, and flat timing fails if it takes more (finding G1). The next
-  derivation of the budgets should give those two ports a group of their own.
+  measures 10,328 and 26,222 synthesized cells at release 2.1, within both.
 * The testbench's partner sends a beat on the edge at which it first sees a
   credit, and its receiver returns a credit on the edge of a cell's last
   beat, one cycle sooner each than the partner and receiver of the
