@@ -1526,7 +1526,7 @@ Sizes
 a single flow of single-beat cells (see Credit loop). The requirements
 estimate about 24,000 cells for the partition and 16,000 for the top, about
 112,000 for the plane, before any synthesis. The design's size is the one
-measured in the release 2.0 run (run record 'Release 2.0'), given in the table,
+measured in the release 2.1 run (run record 'Release 2.1'), given in the table,
 and no logic was added to reach the estimates.
 
 .. list-table::
@@ -1537,24 +1537,24 @@ and no logic was added to reach the estimates.
      - top
      - plane
    * - cells after synthesis
-     - 10,335
-     - 26,436
-     - 67,776
+     - 10,328
+     - 26,222
+     - 67,534
    * - registers
      - 4,253
      - 4,846
      - 21,858
    * - cells after routing, fill and taps aside
-     - 17,718
-     - 38,305
-     - 109,177
+     - 16,701
+     - 38,854
+     - 105,658
    * - of which spare cells
      - 260
      - 351
      - 1,391
    * - standard cell area after routing
-     - 2,869.8 um2
-     - 5,161.9 um2
+     - 2,772.7 um2
+     - 5,207.1 um2
      -
    * - SRAMs
      - 16 (64x64)
@@ -1566,9 +1566,10 @@ and no logic was added to reach the estimates.
      -
 
 The plane's figures are the top's and four times the partition's. At
-0.869 ns synthesis gives the partition 41 cells more than at 0.943 ns and the
-top 371 more, and the routed partition has 634 cells more and the routed top
-1,114 more than at release 1.5. After
+release 2.1 synthesis gives the partition 7 cells fewer than at release 2.0,
+with its new budgets, and the top 214 fewer. The routed partition has 1,017
+cells fewer and the routed top 549 more. The partition's fall, under its new
+budgets and clock spacing, was not traced cell by cell. After
 synthesis the partition gains about 7,400 cells, most of them hold, port and
 repair buffers, tie cells (one for each constant load), clock buffers and the
 260 spare cells. The top's synthesized netlist of release 1.3 had 1,226 cells
