@@ -11,7 +11,7 @@ is given in 'Interface', and the structure, floorplan and budgets in
 
 Every figure in this chapter comes from the release run of the release named
 with it (run records 'Release 1.1', 'Release 1.3', 'Release 1.4',
-'Release 1.5' and 'Release 2.0'), in which ``make signoff`` rebuilt both levels from a clean
+'Release 1.5', 'Release 2.0' and 'Release 2.1'), in which ``make signoff`` rebuilt both levels from a clean
 checkout and both passed sign-off with the release bars.
 
 Changes at release 2.1
