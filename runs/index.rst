@@ -201,6 +201,46 @@ Area is the standard cell area, fill and taps aside. All runs use 4 threads.
      - 134
      - pass
      - 2,870
+   * - si-02-layout, P1
+     - routing and a repair stage to the crosstalk bound (flow's own timing); not kept
+     - -11.2
+     - -16.4
+     - +11.6
+     - not read
+     - not read
+     - not read
+   * - si-02-layout, P2
+     - routing with clock spacing, sign-off timing; not kept
+     - +13.4
+     - 0
+     - +11.2
+     - not read
+     - not run
+     - not read
+   * - si-02-layout, P3
+     - as P2 with 15 ps repair margins, sign-off timing
+     - +26.9
+     - 0
+     - +12.1
+     - not read
+     - not run
+     - not read
+   * - release-2.1, working build
+     - full sign-off at the budgets set from the first 2.1 pair, PASS (run table renewed); own checks PASS with the known misses
+     - +45.9
+     - 0
+     - +12.6
+     - not read
+     - pass
+     - 2,773
+   * - release-2.1
+     - clean checkout at ffc1064, full sign-off with the release bars, PASS (record check equal); own checks PASS with the known misses
+     - +45.9
+     - 0
+     - +12.6
+     - not read
+     - pass
+     - 2,773
 
 .. list-table:: Top ``xbar_plane``
    :header-rows: 1
@@ -556,3 +596,67 @@ Area is the standard cell area, fill and taps aside. All runs use 4 threads.
      - 114
      - pass
      - 5,162
+   * - si-02-layout, A1
+     - repair to the crosstalk bound for setup and hold (flow's own timing); not kept
+     - -26.7
+     - -131.5
+     - +10.8
+     - not read
+     - not read
+     - not read
+   * - si-02-layout, A2
+     - as A1, hold on nominal wires (flow); not kept
+     - -18.1
+     - -35.9
+     - +9.6
+     - not read
+     - not read
+     - not read
+   * - si-02-layout, A3
+     - ports out of the repair to the bound, sign-off timing; not kept (table address +14.7)
+     - +14.7
+     - 0
+     - +11.0
+     - not read
+     - not run
+     - not read
+   * - si-02-layout, A4
+     - nominal repair, then the bound without ports (flow); not kept
+     - -11.0
+     - -11.0
+     - +10.4
+     - not read
+     - not read
+     - not read
+   * - si-02-layout, final form
+     - clock spacing with release 2.0's repair, partition at the first 2.1 budgets, sign-off timing
+     - +22.3
+     - 0
+     - +11.1
+     - not read
+     - not run
+     - not read
+   * - release-2.1, 25 and 5 ps repair aims
+     - partition at the budgets set from the first pair, sign-off timing; not kept (table address +13.8)
+     - +13.8
+     - 0
+     - +5.5
+     - not read
+     - not run
+     - not read
+   * - release-2.1, working build
+     - routed repair aims 30 and 3 ps, full sign-off PASS (run table renewed); own checks PASS with the known misses
+     - +25.7
+     - 0
+     - +7.4
+     - not read
+     - pass
+     - 5,207
+   * - release-2.1
+     - clean checkout at ffc1064, full sign-off with the release bars, PASS (record check equal); own checks PASS with the known misses
+     - +25.7
+     - 0
+     - +7.4
+     - not read
+     - pass
+     - 5,207
