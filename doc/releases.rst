@@ -2,7 +2,7 @@ Release history
 ===============
 
 Releases 1.0 to 1.5 of the plane run the core clock at 1.06 GHz (0.943 ns),
-and release 2.0 at 1.15 GHz (0.869 ns). Each was signed off at both levels
+and releases 2.0 and 2.1 at 1.15 GHz (0.869 ns). Each was signed off at both levels
 with the release bars. Each release
 builds from its own commit. Release 1.2, with its ECO, builds from 851fee9,
 whose ``make signoff`` rebuilds release 1.1 and applies the ECO, and release
@@ -205,3 +205,44 @@ draws 169.0 mW on the workload.
 
 Release 1.5 stays buildable from 00f28f6, and is the signed-off release at
 1.06 GHz.
+
+Release 2.1
+-----------
+
+Release 2.1 adds the project's crosstalk bound and glitch check to release
+2.0's 1.15 GHz grade, with the same function, ports, pins, cycle timing,
+protocol, outlines and SRAMs. The release commit is ffc1064. On it, ``make
+signoff SIGNOFF_FLAGS=--release`` from a clean checkout passed every step in
+77 min 36 s at 4 threads, and ``make handoff`` built the hand-off set in
+1 min 19 s (run record 'Release 2.1').
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sign-off verdict
+   * - ``xbar_part``
+     - SIGNOFF PASS, release bars
+   * - ``xbar_plane``
+     - SIGNOFF PASS, release bars, with the partition's run on the same GDS
+   * - flat timing, group margins, crosstalk bound and glitch check
+     - PASS, with the known misses of ``flow/known_misses.tsv``
+
+The RTL changes only in ``REVISION``, which reads 0x00000201, and is proved
+equal to release 2.0's with that value alone changed (run record 'Release 2.1
+RTL fold'). The bound, the glitch check and the merged extraction they run on
+are described in 'Specification', section 'Signal integrity', with the plan,
+its review ('Design review', section 'Review of the signal integrity plan
+(release 2.1)') and its result. The inbound clock gate enables have a budget
+of their own, and every budget was set again, twice (run record 'Partition
+port budgets'). Every clock net of both levels routes at twice the layers'
+spacing, the partition's repairs hold 15 ps of setup, and the top's routed
+repair aims for 30 ps of setup and 3 ps of hold. The top signed off with
++25.7 ps of setup and +7.4 ps of hold, the partition with +45.9 ps and
++12.6 ps, and the plane draws 169.6 mW on the workload. The bound misses at
+both levels and flat, the glitch check finds nets over their bars at every
+level, and the outbound group at ``u_part2`` leaves the top 3.5 ps of margin;
+each is a known miss with its figure (run record 'Crosstalk bound: layout
+attempts').
+
+Release 2.0 stays buildable from 686ba92.
