@@ -1,7 +1,7 @@
-# Release 2.1 differs from release 2.0 only in the value of REVISION. Release 2.0 is rebuilt here
+# Release 2.2 differs from release 2.1 only in the value of REVISION. Release 2.1 is rebuilt here
 # from its commit, in the build folder, with that value changed alone, to prove that no other logic
 # changed.
-FOLD_RELEASE = 686ba92
+FOLD_RELEASE = ffc1064
 
 # FOLD_BAD=revision leaves the value edit out and FOLD_BAD=operator plants a fault on the release
 # side, each in a folder of its own, so that each proof can be seen to fail
@@ -10,7 +10,7 @@ FOLD_DIR = $(BUILD)/fold$(addprefix _,$(FOLD_BAD))
 FOLD_LOGS = $(FOLD_DIR)/logs
 
 # the value change and the planted fault
-FOLD_REVISION_EDIT = /localparam logic \[31:0\] REVISION =/s/32'h0000_0200/32'h0000_0201/
+FOLD_REVISION_EDIT = /localparam logic \[31:0\] REVISION =/s/32'h0000_0201/32'h0000_0202/
 FOLD_OPERATOR_EDIT = /assign push =/s/beat_end && beat_good/beat_end || beat_good/
 
 # $(call fold_edit,FILE,SED SCRIPT) edits FILE in place and fails unless exactly one line changed
@@ -23,7 +23,7 @@ define fold_edit
 	rm $(1).before $(1).diff
 endef
 
-# release 2.0 RTL with the release 2.1 value
+# release 2.1 RTL with the release 2.2 value
 FOLD_TREE = $(FOLD_DIR)/$(FOLD_RELEASE)
 FOLD_SRC = $(FOLD_DIR)/src
 
