@@ -9,6 +9,8 @@ import re
 import sys
 from pathlib import Path
 
+import numpy
+
 CHECK = "glitch"
 
 # bar on the peak, in percent of the supply; None is not held to a bar
@@ -28,6 +30,12 @@ BARS = {
 # the same threshold (the kit's cell netlists), so they hold with 1.5 times its drive.
 TIE_CELL = re.compile(r"^TIE(HI|LO)x1_(ASAP7_\w+)$")
 TIE_SCALE = 1.5
+
+# faults that the self-test plants to see its own cases fail: a span at the other clock edge, no
+# decay after an aggressor's window, asynchronous clocks taken as related, resets judged as data
+# and taken as timed aggressors, aggressors without a window taken as quiet, and windows of
+# another session accepted
+FAULTS = ("span", "decay", "async", "reset", "missing", "session")
 
 WORST_PER_CLASS = 5
 WORST_OF_LEVEL = 10
@@ -651,8 +659,8 @@ def file_digest(path):
 
 # net table, known misses and routes
 
-Row = collections.namedtuple("Row", "name driver instance sinks loads net_class slews")
-COLUMNS = ["net", "driver", "instance", "sinks", "loads", "class"]
+Row = collections.namedtuple("Row", "name driver instance sinks loads net_class gate_clocks slews")
+COLUMNS = ["net", "driver", "instance", "sinks", "loads", "class", "gate_clocks"]
 
 
 def read_table(path):
@@ -667,7 +675,8 @@ def read_table(path):
         raise CannotRun(f"cannot read the net table {path}: {error}")
     header = lines[0].split("\t") if lines else []
     corners = [column[len("slew_"):] for column in header[len(COLUMNS):]]
-    if header[:len(COLUMNS)] != COLUMNS or not all(column.startswith("slew_") and column[5:] for column in header[6:]):
+    if header[:len(COLUMNS)] != COLUMNS or not all(column.startswith("slew_") and column[5:]
+                                                   for column in header[len(COLUMNS):]):
         raise CannotRun(f"unexpected header in {path}")
     for line in lines[1:]:
         if line.startswith("# synchronizer first stage "):
@@ -683,7 +692,8 @@ def read_table(path):
                      for corner, text in zip(corners, fields[len(COLUMNS):])}
         except ValueError:
             raise CannotRun(f"unparsed slew in {path}: {line}")
-        row = Row(plain(fields[0]), *fields[1:len(COLUMNS)], slews)
+        gate_clocks = tuple(plain(net) for net in fields[6].split()) if fields[6] != "-" else ()
+        row = Row(plain(fields[0]), *fields[1:6], gate_clocks, slews)
         if row.net_class not in BARS:
             raise CannotRun(f"unknown class {row.net_class} in {path}")
         rows[row.name] = row
@@ -692,12 +702,13 @@ def read_table(path):
     return rows, stages, corners
 
 
-# LEVEL:class:CLASS accepts every net of the class at the level up to its figure
 CLASS_ITEM = re.compile(r"^([^:]+):class:(.+)$")
 
 
 def read_misses(path):
+    """Entries of this check by item, LEVEL:NET, and the class entries, which are refused."""
     entries = {}
+    refused = []
     try:
         with open(path) as handle:
             lines = handle.read().splitlines()
@@ -714,13 +725,14 @@ def read_misses(path):
         if fields[0] != CHECK:
             continue
         try:
-            entries[fields[1]] = (float(fields[2]), fields[3])
+            figure = float(fields[2])
         except ValueError:
             raise CannotRun(f"unparsed figure in {path}: {line}")
-        named = CLASS_ITEM.match(fields[1])
-        if named and named.group(2) not in BARS:
-            raise CannotRun(f"unknown class in {path}: {line}")
-    return entries
+        if CLASS_ITEM.match(fields[1]):
+            refused.append(fields[1])
+            continue
+        entries[fields[1]] = (figure, fields[3])
+    return entries, refused
 
 
 def def_lengths(path, wanted):
@@ -782,6 +794,264 @@ def def_lengths(path, wanted):
     return lengths
 
 
+# switching windows
+
+WINDOW_COLUMNS = ["net", "clock", "period", "edge", "early", "late", "setup_required", "hold_required", "reason"]
+WINDOW_REASONS = ("timed", "untimed", "no-arrival", "reset", "fast-aggressor")
+WINDOW_NAME = re.compile(r"^windows_(\w+)_(\w+)\.tsv$")
+Window = collections.namedtuple("Window", "clock period edge early late setup hold reason")
+
+# periods are in ps; two periods closer than this are the same
+PERIOD_TOLERANCE = 0.5
+
+
+def clock_periods(path):
+    """Clock periods (ps) that a mode's constraints create, from create_clock and the plain
+    numeric variables that it names."""
+    text = open_text(path, "constraints")
+    values = dict(re.findall(r"^\s*set\s+(\w+)\s+([-+0-9.eE]+)\s*$", text, re.M))
+    periods = {}
+    for line in re.findall(r"^\s*create_clock\b.*$", text, re.M):
+        name = re.search(r"-name\s+(\S+)", line)
+        period = re.search(r"-period\s+(\$?)(\w[\w.]*)", line)
+        if not name or not period:
+            raise CannotRun(f"unparsed clock in {path}: {line.strip()}")
+        figure = values.get(period.group(2)) if period.group(1) else period.group(2)
+        try:
+            periods[name.group(1)] = float(figure)
+        except (TypeError, ValueError):
+            raise CannotRun(f"unparsed clock period in {path}: {line.strip()}")
+    if not periods:
+        raise CannotRun(f"no clocks in {path}")
+    return periods
+
+
+def read_windows(path, mode, corner, periods, fault):
+    """Rows by net of one session's window file, after its name and periods are checked
+    against the session."""
+    faults = []
+    named = WINDOW_NAME.match(Path(path).name)
+    if fault != "session" and (not named or named.groups() != (mode, corner)):
+        faults.append(f"{mode}/{corner}: the window file {path} is not the session's own "
+                      f"(windows_{mode}_{corner}.tsv)")
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        raise CannotRun(f"cannot read the window file {path}: {error}")
+    if not lines or lines[0].split("\t") != WINDOW_COLUMNS:
+        raise CannotRun(f"unexpected header in {path}")
+
+    def number(text, line):
+        if text == "-":
+            return None
+        try:
+            return float(text)
+        except ValueError:
+            raise CannotRun(f"unparsed number in {path}: {line}")
+
+    windows = {}
+    mismatched = {}
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != len(WINDOW_COLUMNS) or fields[3] not in ("rise", "fall", "any") \
+                or fields[8] not in WINDOW_REASONS:
+            raise CannotRun(f"unparsed line in {path}: {line}")
+        net, clock, period, edge, early, late, setup, hold, reason = fields
+        period = number(period, line)
+        early, late = number(early, line), number(late, line)
+        if clock == "*" or edge == "any":
+            window = Window("*", None, "any", None, None, number(setup, line), number(hold, line), reason)
+        else:
+            if period is None or period <= 0 or early is None or late is None or late < early:
+                raise CannotRun(f"a timed row without its period or window in {path}: {line}")
+            if clock not in periods:
+                faults.append(f"{mode}/{corner}: {path} names the clock {clock}, which the session's constraints lack")
+            elif abs(periods[clock] - period) > PERIOD_TOLERANCE and fault != "session":
+                mismatched.setdefault(clock, period)
+            window = Window(clock, period, edge, early, late, number(setup, line), number(hold, line), reason)
+        windows.setdefault(plain(net), []).append(window)
+    for clock, period in mismatched.items():
+        faults.append(f"{mode}/{corner}: {path} gives {clock} a period of {period:g} ps, the session's "
+                      f"constraints {periods[clock]:g} ps")
+    if not windows:
+        raise CannotRun(f"no windows in {path}")
+    return windows, faults
+
+
+class Session:
+    """The windows of one mode at one corner, as the victim's sensitive time and the instants
+    at which each aggressor can switch, both on the victim's clock."""
+
+    def __init__(self, mode, corner, path, windows, asynchronous, fault):
+        self.mode = mode
+        self.corner = corner
+        self.path = path
+        self.windows = windows
+        self.asynchronous = asynchronous
+        self.fault = fault
+        self.cache = {}
+        self.quiet = set()
+        self.unlisted = set()
+
+    def name(self):
+        return f"{self.mode}/{self.corner}"
+
+    def related(self, clock, other, period, other_period):
+        """Whether edges of other fall at fixed instants on clock's cycle."""
+        if clock == other:
+            return True
+        if self.fault != "async" and frozenset((clock, other)) in self.asynchronous:
+            return False
+        return abs(period - other_period) <= PERIOD_TOLERANCE
+
+    def spans(self, name, net_class, gate_clocks):
+        """The victim's sensitive time per clock as (clock, period, start, length), the length None
+        for the whole cycle, and why it is whole where it is."""
+        rows = self.windows.get(name)
+
+        # A clock pin and an asynchronous reset take a glitch at any instant, so their nets and
+        # the nets that lead to them are sensitive all the time, whatever the required times say.
+        if net_class == "clock":
+            return self.whole(rows), "clock"
+        if net_class == "async reset" and self.fault != "reset":
+            return self.whole(rows), "async reset"
+        if not rows:
+            return self.whole(rows), "no window"
+        found = []
+        for row in rows:
+            if row.clock == "*" or row.reason != "timed" or row.setup is None or row.hold is None:
+                return self.whole(rows), "no required time"
+
+            # The setup required time belongs to the next capture edge, so the span runs from
+            # one period before it to the hold required time.
+            start = row.setup - row.period
+            length = max(row.hold - start, 0.0)
+            if self.fault == "span":
+                start += row.period / 2
+
+            # A clock gate's latch is open from the fall of its clock pin to the rise, and a glitch
+            # on its enable then passes into the latch. The span is the setup and hold span moved
+            # earlier by the longest open phase of the gate clocks that the net reaches.
+            if net_class == "clock gate enable":
+                phase = self.open_phase(gate_clocks, row.period)
+                if phase is None:
+                    return self.whole(rows), "gate clock without window"
+                start -= phase
+                length += phase
+            if length >= row.period:
+                return self.whole(rows), "span of a whole cycle"
+            span = (row.clock, row.period, start % row.period, length)
+            if span not in found:
+                found.append(span)
+        return found, None
+
+    def whole(self, rows):
+        clocks = {(row.clock, row.period) for row in rows or () if row.clock != "*"}
+        return [(clock, period, 0.0, None) for clock, period in sorted(clocks)] or [(None, None, 0.0, None)]
+
+    def open_phase(self, gate_clocks, period):
+        longest = None
+        for net in gate_clocks:
+            edges = {}
+            for row in self.windows.get(net, ()):
+                if row.clock == "*" or abs(row.period - period) > PERIOD_TOLERANCE:
+                    return None
+                edges.setdefault(row.edge, []).append(row)
+            if "rise" not in edges or "fall" not in edges:
+                return None
+            # either edge may open the latch where the tree inverts the clock
+            for opens, closes in (("fall", "rise"), ("rise", "fall")):
+                for first in edges[opens]:
+                    for second in edges[closes]:
+                        phase = (second.late - first.early) % period
+                        longest = phase if longest is None else max(longest, phase)
+        return longest
+
+    def plateaus(self, name, edge, is_clock, clock, period, ramp):
+        """Where on the victim's clock the aggressor's transition of the given edge holds the
+        glitch at its peak: from half a ramp before its earliest arrival to half a ramp after the
+        latest. None where it can switch at any instant, and an empty list where it never makes
+        that transition."""
+        key = (name, edge, clock)
+        if key in self.cache:
+            return self.cache[key]
+        rows = self.windows.get(name)
+        found = []
+        if not rows:
+            if self.fault == "missing":
+                self.cache[key] = []
+                return []
+            self.unlisted.add(name)
+            found = None
+        else:
+            for row in rows:
+                if row.clock == "*" or row.edge == "any" or (row.reason != "timed" and self.fault != "reset"):
+                    found = None
+                    break
+
+                # a clock net's rows are the clock's edges, and either can be the net's rise
+                if not is_clock and row.edge != edge:
+                    continue
+                if clock is None or not self.related(clock, row.clock, period, row.period):
+                    found = None
+                    break
+                length = row.late - row.early + ramp
+                if length >= period:
+                    found = None
+                    break
+                found.append(((row.early - ramp / 2) % period, length))
+        if found == []:
+            self.quiet.add((name, edge))
+        self.cache[key] = found
+        return found
+
+
+def windowed(span, total, items, fault):
+    """The highest peak that the aggressors can raise together at one instant of the span, as
+    (peak, instant, weights, capped). Each item is (part, coupling, decay, plateaus), with the
+    part of the peak that the aggressor raises alone and the victim's decay constant through it.
+    Outside its plateaus an aggressor's part decays from the end of the last one."""
+    clock, period, start, length = span
+    always = [index for index, item in enumerate(items) if item[3] is None]
+    timed = [index for index, item in enumerate(items) if item[3]]
+    weights = [0.0] * len(items)
+    for index in always:
+        weights[index] = 1.0
+    if not timed:
+        summed = sum(items[index][0] for index in always)
+        bound = sum(items[index][1] for index in always) / total
+        return min(summed, bound), start, weights, summed > bound
+
+    starts = numpy.array([plateau[0] for index in timed for plateau in items[index][3]])
+    lengths = numpy.array([plateau[1] for index in timed for plateau in items[index][3]])
+    decays = numpy.array([items[index][2] for index in timed for _ in items[index][3]])
+    offsets = numpy.cumsum([0] + [len(items[index][3]) for index in timed])[:-1]
+    if length is None:
+        candidates = numpy.concatenate([[0.0], starts])
+    else:
+        inside = numpy.mod(starts - start, period) <= length
+        candidates = numpy.concatenate([[start], starts[inside]])
+    since = numpy.mod(candidates[:, None] - starts[None, :], period)
+    beyond = since - lengths[None, :]
+    if fault == "decay":
+        levels = (beyond <= 0).astype(float)
+    else:
+        levels = numpy.where(beyond <= 0, 1.0, numpy.exp(-numpy.maximum(beyond, 0.0) / decays[None, :]))
+    levels = numpy.maximum.reduceat(levels, offsets, axis=1)
+    parts = numpy.array([items[index][0] for index in timed])
+    couplings = numpy.array([items[index][1] for index in timed])
+    fixed = sum(items[index][0] for index in always)
+    fixed_coupling = sum(items[index][1] for index in always)
+    summed = levels @ parts + fixed
+    bound = (levels @ couplings + fixed_coupling) / total
+    peaks = numpy.minimum(summed, bound)
+    best = int(numpy.argmax(peaks))
+    for column, index in enumerate(timed):
+        weights[index] = float(levels[best, column])
+    return float(peaks[best]), float(candidates[best]), weights, bool(summed[best] > bound[best])
+
+
 # the peak
 
 def peak(hold, total, aggressors):
@@ -799,7 +1069,7 @@ def peak(hold, total, aggressors):
 
 def judge(args):
     table, stages, slew_corners = read_table(args.table)
-    misses = read_misses(args.misses)
+    misses, refused = read_misses(args.misses)
     port_driver = args.port_driver.split("/")
     if not port_driver[0] or len(port_driver) > 2:
         raise CannotRun(f"--port-driver takes CELL or CELL/PIN, not '{args.port_driver}'")
@@ -838,8 +1108,38 @@ def judge(args):
             port_driver.append(output)
         corners.append((corner, spef, *spefs[digest]))
 
-    faults = []
+    # each session's windows, checked against its mode's constraints
+    faults = [f"known miss {item}: class entries are not accepted, each net over its bar needs its own"
+              for item in refused]
+    periods = {}
+    for entry in args.constraints:
+        mode, _, path = entry.partition("=")
+        if not path:
+            raise CannotRun(f"--constraints takes MODE=SDC, not {entry}")
+        periods[mode] = clock_periods(path)
+    asynchronous = set()
+    for entry in args.asynchronous:
+        pair = entry.split(":")
+        if len(pair) != 2:
+            raise CannotRun(f"--async takes CLOCK:CLOCK, not {entry}")
+        asynchronous.add(frozenset(pair))
+    sessions = {}
+    for entry in args.windows:
+        name, _, path = entry.partition("=")
+        mode, _, corner_name = name.partition("/")
+        if not path or not corner_name:
+            raise CannotRun(f"--windows takes MODE/CORNER=FILE, not {entry}")
+        if mode not in periods:
+            raise CannotRun(f"no constraints given for the mode {mode}")
+        windows, found = read_windows(path, mode, corner_name, periods[mode], args.fault)
+        faults += found
+        sessions.setdefault(corner_name, []).append(Session(mode, corner_name, path, windows, asynchronous, args.fault))
+    for corner, *_ in corners:
+        if corner.name not in sessions:
+            raise CannotRun(f"no window file for the corner {corner.name}")
+
     results = {}
+    windowed_results = {}
     notes = []
     for corner, spef, nets, unresolved, coupled_count in corners:
         for text in unresolved[:LISTED]:
@@ -891,6 +1191,7 @@ def judge(args):
             whole = args.wire == "whole" or net.fallback is not None
             sinks = ["-"] if whole else net.sinks
             best = None
+            states = []
             for held, hold, edge in (("low", drive.hold_low, "rise"), ("high", drive.hold_high, "fall")):
                 if hold is None:
                     continue
@@ -918,6 +1219,7 @@ def judge(args):
                     seen = [(*aggressor, net.resistance if whole else net.seen[aggressor[0]][index])
                             for aggressor in aggressors]
                     share, capped, parts = peak(hold, loads[name], seen) if seen else (0.0, False, [])
+                    states.append((100.0 * share, held, hold, edge, sink, seen, parts))
                     if best is not None and 100.0 * share <= best["peak"]:
                         continue
                     best = {
@@ -929,12 +1231,47 @@ def judge(args):
             judged += 1
             if name not in results or best["peak"] > results[name]["peak"]:
                 results[name] = best
+
+            # The windowed peak never exceeds the aligned one at the same sink, so sinks are
+            # taken from the highest aligned peak down until none can beat the best so far.
+            states.sort(key=lambda state: -state[0])
+            for session in sessions[corner.name]:
+                spans, whole_reason = session.spans(name, row.net_class, row.gate_clocks)
+                for aligned, held, hold, edge, sink, seen, parts in states:
+                    if name in windowed_results and aligned <= windowed_results[name]["peak"]:
+                        break
+                    for span in spans:
+                        items = []
+                        for (other, coupling, ramp, _, wire), (part, _) in zip(seen, parts):
+                            plateaus = session.plateaus(other, edge, table[other].net_class == "clock",
+                                                        span[0], span[1], ramp)
+                            items.append((part, coupling, (hold + wire) * loads[name], plateaus))
+                        value, instant, weights, capped = windowed(span, loads[name], items, args.fault)
+                        figure = windowed_results.get(name)
+                        if figure is not None and 100.0 * value <= figure["peak"]:
+                            continue
+                        windowed_results[name] = {
+                            "peak": 100.0 * value, "aligned": aligned, "session": session.name(), "held": held,
+                            "sink": sink, "span": span, "whole": whole_reason, "instant": instant, "capped": capped,
+                            "counted": sorted(((part * weight, other, weight) for (part, other), weight
+                                               in zip(parts, weights) if weight > 0), reverse=True),
+                            "aggressors": len(seen),
+                        }
         for other in sorted(strangers):
             faults.append(f"{corner.name}: {other} couples to judged nets, but the net table lacks it")
         if judged < coupled_count:
             faults.append(f"{corner.name}: {judged} coupled nets judged, but {spef} holds {coupled_count}")
         notes.append((corner.name, corner.vdd, spef, coupled_count, judged, sorted(untimed)))
-    return table, stages, misses, results, faults, notes
+
+    # a window file that names none of the coupled nets is not the level's own
+    for corner, spef, nets, *_ in corners:
+        coupled = [name for name, net in nets.items() if net.couplings]
+        for session in sessions[corner.name]:
+            listed = sum(1 for name in coupled if name in session.windows)
+            session.listed = (listed, len(coupled))
+            if coupled and not listed:
+                faults.append(f"{session.name()}: {session.path} lists none of the {len(coupled)} coupled nets")
+    return table, stages, misses, results, windowed_results, sessions, faults, notes
 
 
 # report
@@ -949,7 +1286,7 @@ RAMP_FORMS = {
 }
 
 
-def report(args, table, stages, misses, results, faults, notes):
+def report(args, table, stages, misses, results, windowed_results, sessions, faults, notes):
     lines = []
     say = lines.append
     say(f"glitch check of {args.level}")
@@ -958,110 +1295,144 @@ def report(args, table, stages, misses, results, faults, notes):
     say(f"aggressor ramp: {RAMP_FORMS[args.ramp]}")
     for corner, vdd, spef, coupled, judged, _ in notes:
         say(f"{corner}: supply {vdd:.3f} V, {spef}: {coupled} coupled nets, {judged} judged")
-    say("")
-    say(f"known misses of '{CHECK}' in {args.misses}: {len(misses) or 'none'}")
-    for item, (figure, cause) in sorted(misses.items()):
-        say(f"  {item}\t{figure:.1f}%\t{cause}")
+    for corner in sessions.values():
+        for session in corner:
+            listed, coupled = getattr(session, "listed", (0, 0))
+            say(f"{session.name()}: windows {session.path}, {len(session.windows)} nets, "
+                f"{listed} of {coupled} coupled nets listed")
+    if args.asynchronous:
+        say(f"asynchronous clocks: {', '.join(args.asynchronous)}")
+    if args.fault:
+        say(f"planted fault: {args.fault}")
     say(f"synchronizer first stages in the net table: {len(stages) or 'none'}")
     for stage in stages:
         say(f"  {stage}")
     say("")
 
-    # each net against its bar; an entry for the net comes before one for its class
+    # every net over its bar in the windowed form against its own entry
+    level_entries = {item: entry for item, entry in misses.items() if item.startswith(f"{args.level}:")}
     over = []
     accepted = []
-    for name, figure in results.items():
-        net_class = table[name].net_class
-        bar = BARS[net_class]
+    for name, figure in windowed_results.items():
+        bar = BARS[table[name].net_class]
         if bar is None or figure["peak"] < bar:
             continue
         item = f"{args.level}:{name}"
-        if item not in misses:
-            item = f"{args.level}:class:{net_class}"
-        if item in misses and figure["peak"] <= misses[item][0]:
-            accepted.append((name, item))
+        if item in level_entries and figure["peak"] <= level_entries[item][0]:
+            accepted.append(name)
         else:
             over.append(name)
-            faults.append(f"{name}: peak {figure['peak']:.1f}% of the supply, bar {bar:.0f}% ({net_class})")
-    over.sort(key=lambda name: -results[name]["peak"])
-    accepted.sort(key=lambda entry: -results[entry[0]]["peak"])
-    ranked = {net_class: sorted((name for name in results if table[name].net_class == net_class),
-                                key=lambda name: -results[name]["peak"]) for net_class in BARS}
-    worst = sorted((name for name in results if BARS[table[name].net_class] is not None),
-                   key=lambda name: -results[name]["peak"])[:WORST_OF_LEVEL]
+            entry = f", entry {level_entries[item][0]:.2f}%" if item in level_entries else ""
+            faults.append(f"{name}: peak {figure['peak']:.1f}% of the supply, bar {bar:.0f}% "
+                          f"({table[name].net_class}){entry}")
+    over.sort(key=lambda name: -windowed_results[name]["peak"])
+    accepted.sort(key=lambda name: -windowed_results[name]["peak"])
+    used = {f"{args.level}:{name}" for name in accepted}
+
+    say(f"known misses of '{CHECK}' in {args.misses} for {args.level}: {len(level_entries) or 'none'}, "
+        f"{len(used)} used")
+    for item in sorted(used, key=lambda item: -level_entries[item][0]):
+        figure, cause = level_entries[item]
+        say(f"  {item}\t{figure:.2f}%\t{windowed_results[item.split(':', 1)[1]]['peak']:.2f}%\t{cause}")
+    unused = sorted(set(level_entries) - used)
+    if unused:
+        say(f"entries not used, their net under its bar or over its figure: {len(unused)}")
+        for item in unused:
+            say(f"  {item}\t{level_entries[item][0]:.2f}%")
+    say("")
+
+    # both forms per bar
+    held = {name for name in results if BARS[table[name].net_class] is not None}
+    aligned_over = {name for name in held if results[name]["peak"] >= BARS[table[name].net_class]}
+    windowed_over = {name for name in held if name in windowed_results
+                     and windowed_results[name]["peak"] >= BARS[table[name].net_class]}
+    say("both forms per bar: aligned, every neighbour at once (release 2.1, reported only); windowed, held to the bars")
+    say(f"  {'form':9} {'bar':>5} {'nets':>7} {'over':>6} {'worst %':>8}  worst net")
+    for form, figures, counted in (("aligned", results, aligned_over), ("windowed", windowed_results, windowed_over)):
+        for bar in sorted({value for value in BARS.values() if value is not None}):
+            members = [name for name in held if BARS[table[name].net_class] == bar and name in figures]
+            worst = max(members, key=lambda name: figures[name]["peak"], default=None)
+            say(f"  {form:9} {bar:4.0f}% {len(members):7d} {sum(1 for name in members if name in counted):6d} "
+                f"{'-' if worst is None else format(figures[worst]['peak'], '.2f'):>8}  {worst or '-'}")
+    say(f"nets over a bar in the aligned form: {len(aligned_over)}, of which {len(aligned_over - windowed_over)} "
+        f"are under it once windows are applied and {len(aligned_over & windowed_over)} stay over")
+    say("")
 
     lengths = {}
+    ranked = {net_class: sorted((name for name in windowed_results if table[name].net_class == net_class),
+                                key=lambda name: -windowed_results[name]["peak"]) for net_class in BARS}
+    worst = sorted((name for name in windowed_results if BARS[table[name].net_class] is not None),
+                   key=lambda name: -windowed_results[name]["peak"])[:WORST_OF_LEVEL]
     if args.def_file:
-        shown = set(over[:LISTED]) | {name for name, _ in accepted[:LISTED]} | set(worst)
+        shown = set(over[:LISTED]) | set(accepted[:LISTED]) | set(worst)
         for names in ranked.values():
             shown.update(names[:WORST_PER_CLASS])
         lengths = def_lengths(args.def_file, shown)
 
+    def span_text(figure):
+        clock, period, start, length = figure["span"]
+        if length is None:
+            return f"whole ({figure['whole']})"
+        return f"{clock} {start:.0f}+{length:.0f}/{period:g}"
+
     def row_text(name, count=3):
         row = table[name]
-        figure = results[name]
+        figure = windowed_results[name]
+        aligned = results[name]
         bar = BARS[row.net_class]
-        largest = max(figure["aggressors"], key=lambda item: item[1], default=("-", 0.0, 0.0, "-", 0.0))
-        summed = sum(part for part, _ in figure["parts"]) or 1.0
-        coupling = {item[0]: item for item in figure["aggressors"]}
-        main = ", ".join(f"{other} {100 * part / summed:.0f}% ({coupling[other][1]:.2f} fF, {coupling[other][2]:.0f} ps, "
-                         f"{coupling[other][4]:.3f} kohm)"
-                         for part, other in sorted(figure["parts"], reverse=True)[:count])
+        main = ", ".join(f"{other} {100 * part:.1f} ({weight:.2f})" for part, other, weight in figure["counted"][:count])
         routes = lengths.get(name, {})
         layers = " ".join(f"{layer} {run:.1f}" for layer, run in sorted(routes.items(), key=lambda item: -item[1])
                           if run >= 0.05)
         return " | ".join([
-            name, row.net_class, f"{figure['peak']:.2f}", "-" if bar is None else f"{bar:.0f}", figure["corner"],
-            figure["held"], figure["sink"], f"{figure['hold']:.3f}", f"{figure['wire']:.3f}", f"{figure['total']:.2f}",
-            f"{largest[1]:.2f}", f"{largest[2]:.0f} {largest[3]}", main or "-", f"{row.driver} {row.instance}",
+            name, row.net_class, f"{figure['peak']:.2f}", f"{aligned['peak']:.2f}", "-" if bar is None else f"{bar:.0f}",
+            figure["session"], figure["held"], figure["sink"], span_text(figure), f"{figure['instant']:.0f}",
+            f"{len(figure['counted'])}/{figure['aggressors']}", main or "-", f"{row.driver} {row.instance}",
             layers or "-",
         ])
 
-    say("nets per class")
-    say(f"  {'class':26} {'bar':>5} {'nets':>7} {'judged':>7} {'over':>6} {'worst %':>8}")
-    for net_class, bar in BARS.items():
-        members = sum(1 for row in table.values() if row.net_class == net_class)
-        highest = results[ranked[net_class][0]]["peak"] if ranked[net_class] else None
-        count_over = sum(1 for name in over if table[name].net_class == net_class)
-        say(f"  {net_class:26} {'-' if bar is None else f'{bar:.0f}%':>5} {members:7d} {len(ranked[net_class]):7d} "
-            f"{count_over:6d} {'-' if highest is None else f'{highest:.2f}':>8}")
+    columns = ["net", "class", "windowed %", "aligned %", "bar %", "session", "held", "sink", "span ps", "at ps",
+               "counted", "main aggressors (points of the supply, weight)", "driver", "route um"]
+    say("span is the victim's sensitive time on its clock (start+length/period), at the instant of the windowed "
+        "peak, counted the aggressors that add there out of all coupled ones; a weight below 1 is an aggressor's "
+        "glitch decaying after its window")
     say("")
-
-    columns = ["net", "class", "peak %", "bar %", "corner", "held", "sink", "Rh kohm", "wire kohm", "Ct fF", "Cc fF",
-               "tr ps", "main aggressors (share of the peak, Cc, tr, wire)", "driver", "route um"]
-    say("Rh is the driver's holding resistance, wire the wire resistance that the couplings see at the sink, "
-        "weighted by their capacitance, Ct the net's capacitance with its pin loads, Cc and tr the largest "
-        "coupling and its aggressor's ramp, from timing or the library; each net at the corner, state and "
-        "sink of its highest peak")
-    say("")
-    say(f"worst {WORST_OF_LEVEL} nets held to a bar")
+    say(f"worst {WORST_OF_LEVEL} nets held to a bar, windowed")
     say("  " + " | ".join(columns))
     for name in worst:
         say("  " + row_text(name))
     say("")
 
-    say("worst nets per class")
+    say("worst nets per class, windowed")
     say("  " + " | ".join(columns))
     for names in ranked.values():
         for name in names[:WORST_PER_CLASS]:
             say("  " + row_text(name))
     say("")
 
-    say(f"nets over their bar: {len(over)}")
+    say(f"nets over their bar, windowed: {len(over)}")
     for name in over:
         say("  " + row_text(name, count=5))
     if accepted:
         say(f"nets over their bar, accepted as known misses: {len(accepted)}")
-        for name, item in accepted:
-            say(f"  {row_text(name)} | {item}")
+        for name in accepted:
+            say(f"  {row_text(name)} | {args.level}:{name}")
     say("")
 
-    free = sorted((name for name in results if BARS[table[name].net_class] is None), key=lambda name: -results[name]["peak"])
+    free = sorted((name for name in windowed_results if BARS[table[name].net_class] is None),
+                  key=lambda name: -windowed_results[name]["peak"])
     say(f"nets not held to a bar (output port only, no endpoint): {len(free)}")
     for name in free[:10]:
-        say(f"  {name}\t{table[name].net_class}\t{results[name]['peak']:.2f}%")
+        say(f"  {name}\t{table[name].net_class}\t{windowed_results[name]['peak']:.2f}%\t{results[name]['peak']:.2f}%")
     say("")
 
+    whole = collections.Counter(figure["whole"] for figure in windowed_results.values() if figure["whole"])
+    say(f"victims sensitive all the time: {sum(whole.values())}"
+        + (f" ({', '.join(f'{reason} {count}' for reason, count in whole.most_common())})" if whole else ""))
+    for corner in sessions.values():
+        for session in corner:
+            say(f"{session.name()}: aggressors without a window, taken as switching at any instant: "
+                f"{len(session.unlisted)}; aggressor edges that timing never gives: {len(session.quiet)}")
     say(f"drive from the transition table (flat delay in the view): "
         f"{sum(1 for figure in results.values() if figure['source'] == 'transition')} nets")
     reasons = collections.Counter(figure["fallback"] for figure in results.values() if figure["fallback"])
@@ -1070,7 +1441,8 @@ def report(args, table, stages, misses, results, faults, notes):
     for corner, _, _, _, _, untimed in notes:
         say(f"{corner}: aggressors ramped at the Liberty figure, no slew from timing: {len(untimed)} nets"
             + (f" ({', '.join(untimed[:10])}{', ...' if len(untimed) > 10 else ''})" if untimed else ""))
-    say(f"peaks held to the charge-sharing bound: {sum(1 for figure in results.values() if figure['capped'])} nets")
+    say(f"peaks held to the charge-sharing bound: aligned {sum(1 for figure in results.values() if figure['capped'])}, "
+        f"windowed {sum(1 for figure in windowed_results.values() if figure['capped'])} nets")
     say("")
 
     faults = list(dict.fromkeys(faults))
@@ -1080,7 +1452,7 @@ def report(args, table, stages, misses, results, faults, notes):
         say(f"{CHECK}: FAIL, {len(faults)} {'fault' if len(faults) == 1 else 'faults'}")
     else:
         say(f"{CHECK}: PASS")
-    return lines, faults
+    return lines, faults, over + accepted
 
 
 def short(lines, report_path):
@@ -1107,19 +1479,33 @@ def short(lines, report_path):
     return kept
 
 
-def write_nets(path, table, results):
+def write_nets(path, table, results, windowed_results):
     with open(path, "w") as handle:
-        handle.write("net\tclass\tpeak_pct\tbar_pct\tcorner\theld\tsink\trh_kohm\twire_kohm\tct_ff\tcoupling_ff"
-                     "\taggressors\tlargest_cc_ff\tlargest_tr_ps\ttr_from\n")
-        for name, figure in sorted(results.items(), key=lambda item: -item[1]["peak"]):
+        handle.write("net\tclass\tpeak_pct\taligned_pct\tbar_pct\tsession\theld\tsink\tspan\tcounted\taggressors"
+                     "\tcorner_aligned\trh_kohm\twire_kohm\tct_ff\tcoupling_ff\tlargest_cc_ff\tlargest_tr_ps\ttr_from\n")
+        for name, figure in sorted(windowed_results.items(), key=lambda item: -item[1]["peak"]):
+            aligned = results[name]
             bar = BARS[table[name].net_class]
-            largest = max(figure["aggressors"], key=lambda item: item[1], default=("-", 0.0, 0.0, "-", 0.0))
+            clock, period, start, length = figure["span"]
+            span = f"whole {figure['whole']}" if length is None else f"{clock} {start:.1f}+{length:.1f}/{period:g}"
+            largest = max(aligned["aggressors"], key=lambda item: item[1], default=("-", 0.0, 0.0, "-", 0.0))
             handle.write("\t".join([
-                name, table[name].net_class, f"{figure['peak']:.3f}", "-" if bar is None else f"{bar:.0f}",
-                figure["corner"], figure["held"], figure["sink"], f"{figure['hold']:.4f}", f"{figure['wire']:.4f}",
-                f"{figure['total']:.3f}", f"{sum(item[1] for item in figure['aggressors']):.3f}",
-                str(len(figure["aggressors"])), f"{largest[1]:.3f}", f"{largest[2]:.1f}", largest[3],
+                name, table[name].net_class, f"{figure['peak']:.3f}", f"{aligned['peak']:.3f}",
+                "-" if bar is None else f"{bar:.0f}", figure["session"], figure["held"], figure["sink"], span,
+                str(len(figure["counted"])), str(figure["aggressors"]), aligned["corner"], f"{aligned['hold']:.4f}",
+                f"{aligned['wire']:.4f}", f"{aligned['total']:.3f}", f"{sum(item[1] for item in aligned['aggressors']):.3f}",
+                f"{largest[1]:.3f}", f"{largest[2]:.1f}", largest[3],
             ]) + "\n")
+
+
+def write_entries(path, level, table, windowed_results, names):
+    """Entries that would accept the nets over their bar at their present figures."""
+    with open(path, "w") as handle:
+        handle.write("check\titem\tfigure\tcause\n")
+        for name in names:
+            figure = windowed_results[name]
+            handle.write(f"{CHECK}\t{level}:{name}\t{math.ceil(figure['peak'] * 100) / 100:.2f}\t"
+                         f"{table[name].net_class}, {figure['session']}, windowed\n")
 
 
 def signoff_libs(run, corner):
@@ -1173,14 +1559,24 @@ def main():
     parser.add_argument("--nets", help="every judged net with its figures, tab-separated")
     parser.add_argument("--wire", choices=WIRE_FORMS, default="shared", help="wire resistance that a coupling sees")
     parser.add_argument("--ramp", choices=RAMP_FORMS, default="timing", help="where an aggressor's ramp comes from")
+    parser.add_argument("--windows", action="append", required=True,
+                        help="MODE/CORNER=FILE, the switching windows of one session")
+    parser.add_argument("--constraints", action="append", required=True,
+                        help="MODE=SDC, for the clock periods that the windows must carry")
+    parser.add_argument("--async", dest="asynchronous", action="append", default=[],
+                        help="CLOCK:CLOCK, a pair of clocks asynchronous in every mode")
+    parser.add_argument("--entries", help="entries that would accept the nets over their bar, tab-separated")
+    parser.add_argument("--fault", choices=FAULTS, help="plant one known fault, so that the self-test is seen to catch it")
     args = parser.parse_args()
 
-    table, stages, misses, results, faults, notes = judge(args)
-    lines, faults = report(args, table, stages, misses, results, faults, notes)
+    table, stages, misses, results, windowed_results, sessions, faults, notes = judge(args)
+    lines, faults, over = report(args, table, stages, misses, results, windowed_results, sessions, faults, notes)
     Path(args.report).parent.mkdir(parents=True, exist_ok=True)
     Path(args.report).write_text("\n".join(lines) + "\n")
     if args.nets:
-        write_nets(args.nets, table, results)
+        write_nets(args.nets, table, results, windowed_results)
+    if args.entries:
+        write_entries(args.entries, args.level, table, windowed_results, over)
     print("\n".join(short(lines, args.report)))
     return 1 if faults else 0
 

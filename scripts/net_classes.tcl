@@ -441,6 +441,41 @@ proc cone {net} {
   return $mask
 }
 
+# The nets on the clock pins of the clock gates that a net's cone reaches, or of the partition
+# that holds them, for the time that each gate's latch is open.
+proc clock_inputs {instance} {
+  lsort -unique [lmap pin [all [$instance pin_iterator]] {
+    if {[sta::pin_direction $pin] ne "input" || ![sta::is_clock $pin] || [pin_net $pin] eq "NULL"} continue
+    name [[pin_net $pin] highest_connected_net]
+  }]
+}
+
+proc gate_clocks {net} {
+  global gate_cache
+  set key [name [$net highest_connected_net]]
+  if {[info exists gate_cache($key)]} {
+    return $gate_cache($key)
+  }
+  set gate_cache($key) {}
+  set found {}
+  foreach pin [loads $net] {
+    lassign [load_kind $pin] kind
+    if {$kind in {"clock gate enable" "partition clock gate enable"}} {
+      lappend found {*}[clock_inputs [$pin instance]]
+    } elseif {$kind eq "logic"} {
+      set info [cell_info [cell_of $pin]]
+      foreach to [dict get $info through [[$pin liberty_port] name]] {
+        set output [[$pin instance] find_pin $to]
+        if {$output ne "NULL" && [pin_net $output] ne "NULL"} {
+          lappend found {*}[gate_clocks [pin_net $output]]
+        }
+      }
+    }
+  }
+  set gate_cache($key) [lsort -unique $found]
+  return $gate_cache($key)
+}
+
 proc net_class {net mask} {
   global classes bit
   foreach pin [net_pins $net] {
@@ -492,13 +527,14 @@ proc slew_text {net corner} {
   expr {[llength $found] ? [tcl::mathfunc::min {*}$found] : "-"}
 }
 
-# one row a net name: net, driver, driver instance, load kinds, load pins, class
+# one row a net name: net, driver, driver instance, load kinds, load pins, class, gate clocks
 set table [open $out w]
-puts $table [join [concat {net driver instance sinks loads class} [lmap corner $slew_corners { string cat slew_ $corner }]] \t]
+puts $table [join [concat {net driver instance sinks loads class gate_clocks} [lmap corner $slew_corners { string cat slew_ $corner }]] \t]
 dict for {pin from} $first_stages {
   puts $table "# synchronizer first stage $pin from $from"
 }
 set counts [dict create]
+set ungated [dict create]
 foreach net [get_nets -hierarchical *] {
   if {[$net is_power] || [$net is_ground]} {
     continue
@@ -526,13 +562,21 @@ foreach net [get_nets -hierarchical *] {
   set sinks [join [lmap {kind count} $kinds { string cat [string map {" " _} $kind] * $count }] " "]
   set load_text [join [lmap {pin count} $pins { string cat $pin * $count }] " "]
   set timing [lmap corner $slew_corners { slew_text $net $corner }]
-  puts $table [join [concat [list [name $net] $driver $instance $sinks $load_text $class] $timing] \t]
+  set gates -
+  if {$class eq "clock gate enable"} {
+    set gates [join [gate_clocks $net] " "]
+    if {$gates eq ""} {
+      set gates -
+      dict incr ungated $class
+    }
+  }
+  puts $table [join [concat [list [name $net] $driver $instance $sinks $load_text $class $gates] $timing] \t]
 }
 
 # unconnected input ports, so that the level above finds every port
 foreach port [all [[sta::top_instance] pin_iterator]] {
   if {[sta::pin_direction $port] eq "input" && [pin_net $port] eq "NULL"} {
-    puts $table [join [concat [list - "port [name $port]" - - - "no endpoint"] [lmap corner $slew_corners { string cat - }]] \t]
+    puts $table [join [concat [list - "port [name $port]" - - - "no endpoint" -] [lmap corner $slew_corners { string cat - }]] \t]
   }
 }
 close $table
@@ -540,6 +584,7 @@ close $table
 dict for {class count} $counts {
   puts [format "net-class %-26s %6d" $class $count]
 }
+puts "clock gate enables without a gate clock: [expr {[dict exists $ungated {clock gate enable}] ? [dict get $ungated {clock gate enable}] : 0}]"
 puts "first stages: [dict size $first_stages]"
 dict for {pin from} $first_stages {
   puts "  $pin from $from"
