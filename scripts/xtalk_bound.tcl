@@ -15,6 +15,64 @@ proc report_line {args} {
   puts [join $args \t]
 }
 
+# drivers of the reset ports' nets up to the first sequential cell
+proc reset_drivers {ports} {
+  set queue {}
+  foreach name $ports {
+    set pin [sta::find_pin $name]
+    if {$pin ne "NULL"} {
+      lappend queue $pin
+    }
+  }
+  set found [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue pin]
+    if {[dict exists $found $pin]} {
+      continue
+    }
+    dict set found $pin 1
+    set net [net_of $pin]
+    if {$net eq "NULL" || $net eq ""} {
+      continue
+    }
+    foreach load [sta::net_load_pins $net] {
+      set instance [$load instance]
+      if {[$instance liberty_cell] eq "NULL"} {
+        continue
+      }
+      set outputs {}
+      set sequential 0
+      set iterator [$instance pin_iterator]
+      while {[$iterator has_next]} {
+        set other [$iterator next]
+        if {[$other is_driver]} {
+          lappend outputs $other
+        }
+        if {[get_property $other is_register_clock]} {
+          set sequential 1
+        }
+      }
+      $iterator finish
+      if {!$sequential} {
+        lappend queue {*}$outputs
+      }
+    }
+  }
+  dict keys $found
+}
+
+proc dump_pin {pin scene} {
+  set name [bare [get_full_name $pin]]
+  if {[$pin is_driver]} {
+    sta::report_line "driver\t$name\t[sta::is_clock $pin]\t[get_property $pin slew_max_rise]\t[get_property $pin slew_max_fall]"
+    sta::report_arrival_wrt_clks $pin $scene 0 3
+  }
+  if {[$pin is_load]} {
+    sta::report_line "load\t$name"
+    sta::report_required_wrt_clks $pin $scene 0 3
+  }
+}
+
 # the sign-off libraries repeat 1212 for every cell with an output-side timing group
 suppress_msg 1212
 
@@ -232,6 +290,52 @@ if {[catch {
     report_line xtalk-match $side {*}[end_figures [lindex $found 0]]
   }
 
+  # every endpoint below 0
+  if {$below} {
+    foreach side $sides {
+      set delay [dict get {setup max hold min} $side]
+      set count 0
+      foreach end [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 1000000 \
+          -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack] {
+        report_line xtalk-below $side [format %.3f [get_property $end slack]] \
+          [bare [get_full_name [get_property $end startpoint]]] [bare [get_full_name [$end pin]]]
+        incr count
+      }
+      report_line xtalk-below-count $side $count
+    }
+  }
+
+  # arrivals at every driver and required times at every load, for the switching windows
+  if {$dump ne ""} {
+    with_output_to_variable units {report_units}
+    if {![regexp {time\s+1ps} $units]} {
+      error "the timer's time unit is not 1 ps"
+    }
+    set scene [sta::cmd_scene]
+    sta::redirect_file_begin $dump
+    foreach clock [all_clocks] {
+      sta::report_line "clock\t[get_name $clock]\t[get_property $clock period]"
+    }
+    foreach pin [reset_drivers $reset_ports] {
+      sta::report_line "reset\t[bare [get_full_name $pin]]"
+    }
+    set iterator [[sta::top_instance] pin_iterator]
+    while {[$iterator has_next]} {
+      dump_pin [$iterator next] $scene
+    }
+    $iterator finish
+    foreach instance [sta::network_leaf_instances] {
+      set iterator [$instance pin_iterator]
+      while {[$iterator has_next]} {
+        dump_pin [$iterator next] $scene
+      }
+      $iterator finish
+    }
+    sta::report_line "end"
+    sta::redirect_file_end
+    report_line xtalk-dump $dump
+  }
+
   # what the timer holds for every checked net, with the net segments that make up its wire
   set scene [sta::cmd_scene]
   dict for {name net} $checked {
@@ -248,30 +352,9 @@ if {[catch {
     report_line xtalk-net $name [format %.6f $early] [format %.6f $late] {*}[dict keys $segments]
   }
 
-  # late transitions at the drivers of the listed nets and of their largest aggressors
-  foreach name $transitions {
-    set net [sta::find_net $name]
-    if {$net eq "NULL"} {
-      set pin [sta::find_pin $name]
-      if {$pin ne "NULL"} {
-        set net [net_of $pin]
-      }
-    }
-    if {$net eq "NULL" || $net eq ""} {
-      report_line xtalk-slew $name - missing
-      continue
-    }
-    set drivers [sta::net_driver_pins $net]
-    if {![llength $drivers]} {
-      report_line xtalk-slew $name - undriven
-    }
-    foreach pin $drivers {
-      report_line xtalk-slew $name [bare [get_full_name $pin]] \
-        [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]
-    }
-  }
   report_line xtalk-done
 } message]} {
+  catch {sta::redirect_file_end}
   report_line xtalk-error [string map {\n { } \t { }} $message]
   puts $::errorInfo
   exit 1

@@ -5,6 +5,7 @@ import argparse
 import concurrent.futures
 import hashlib
 import json
+import math
 import os
 import re
 import shlex
@@ -30,6 +31,14 @@ TELLING = 10.0
 # The factors 2 and 0 bound the coupling only while no aggressor switches much faster than its
 # victim, so a listed net whose largest aggressor is more than this much faster is flagged.
 FAST_AGGRESSOR = 2.0
+
+# clock pairs that never share an edge (specification, 'Clocking'); the constraints cannot say so
+ASYNC_CLOCKS = [{"clk", "reg_clk"}]
+RESET_PORTS = ["rst_n", "reg_rst_n"]
+
+# faults that the self-test injects into the factors, each of which the check must catch
+FAULTS = ["overlap-nominal", "quiet-late", "quiet-early", "async-synchronous", "reset-quiet", "missing-quiet",
+          "other-corner", "no-period", "clock-span", "clock-rise-only", "fold-nominal"]
 
 COPIES = ["u_part0", "u_part1", "u_part2", "u_part3"]
 CORNERS = {"SS": ("slow", ["setup", "hold"]), "FF": ("fast", ["hold"])}
@@ -66,12 +75,26 @@ def tcl_list(items):
     return " ".join(tcl_word(item) for item in items)
 
 
-def signoff_libs(run, corner):
+def signoff_libs(run, corner, views):
+    """The Liberty files that a sign-off run timed a corner with. A file that the run kept in its own
+    folder is taken from the run wherever it was first written, and a view that has moved since is
+    taken by its name from the views folders."""
     script = need(Path(run) / "timing" / "func" / corner / "sta.tcl")
-    found = re.search(r"set ::so::libs \[list ([^\]]*)\]", script.read_text())
-    if not found:
+    text = script.read_text()
+    found = re.search(r"set ::so::libs \[list ([^\]]*)\]", text)
+    here = re.search(r'^set ::so::here "([^"]*)"$', text, re.M)
+    if not found or not here:
         raise CannotRun(f"no library list in {script}")
-    return re.findall(r'"([^"]*)"', found.group(1))
+    recorded = str(Path(here.group(1)).parents[2])
+    paths = []
+    for path in re.findall(r'"([^"]*)"', found.group(1)):
+        if path.startswith(recorded + "/"):
+            path = str(Path(run) / path[len(recorded) + 1:])
+        if not Path(path).exists():
+            path = next((str(Path(folder) / Path(path).name) for folder in views
+                         if (Path(folder) / Path(path).name).exists()), path)
+        paths.append(path)
+    return paths
 
 
 # sessions
@@ -91,8 +114,8 @@ class Session:
         self.sram_derates = settings.get("sram_derates", False)
         self.copies = settings.get("copies", [])
         self.reads = settings.get("reads") or bound_reads(self.spefs)
-        self.defs = settings.get("defs", [])
         self.root = settings["root"]
+        self.windowed_reads = []
 
     def groups(self):
         return self.copies + ["top"] if self.copies else ["all"]
@@ -134,32 +157,26 @@ def level_sessions(args):
         for corner in args.corners:
             if args.level in ("part", "plane"):
                 run = part_run if args.level == "part" else plane_run
-                settings = dict(libs=signoff_libs(run, corner), netlists=[run / "layout" / "final.v"],
+                settings = dict(libs=signoff_libs(run, corner, args.views), netlists=[run / "layout" / "final.v"],
                                 top=f"xbar_{args.level}", spefs=[(run / "parasitics" / f"{corner}.spef", "")],
-                                sdcs=[LEVEL_SDCS[args.level][mode]], defs=[(run / "layout" / "final.def", "")])
-            elif args.level in ("flat", "flat-levels"):
+                                sdcs=[LEVEL_SDCS[args.level][mode]])
+            elif args.level == "flat":
                 # the cells of both levels, the partition's view left out
                 libs = {}
                 for run in (plane_run, part_run):
-                    for lib in signoff_libs(run, corner):
+                    for lib in signoff_libs(run, corner, args.views):
                         if "xbar_part" not in Path(lib).name:
                             libs.setdefault(Path(lib).name, lib)
-                defs = [(plane_run / "layout" / "final.def", "")]
-                defs += [(part_run / "layout" / "final.def", copy) for copy in COPIES]
-                if args.level == "flat":
-                    merged = Path(args.merged).absolute()
-                    netlists = [merged / "xbar_plane.v"]
-                    spefs = [(merged / "xbar_plane.spef", "")]
-                else:
-                    netlists = [part_run / "layout" / "final.v", plane_run / "layout" / "final.v"]
-                    spefs = [(plane_run / "parasitics" / f"{corner}.spef", "")]
-                    spefs += [(part_run / "parasitics" / f"{corner}.spef", copy) for copy in COPIES]
+                merged = Path(args.merged).absolute()
+                netlists = [merged / "xbar_plane.v"]
+                spefs = [(merged / "xbar_plane.spef", "")]
                 settings = dict(libs=list(libs.values()), netlists=netlists, top="xbar_plane", spefs=spefs,
-                                sdcs=[FLAT_SDCS[mode]], sram_derates=True, copies=COPIES, defs=defs)
+                                sdcs=[FLAT_SDCS[mode]], sram_derates=True, copies=COPIES)
             else:
                 if mode != "func":
                     continue
-                settings = dict(libs=[Path(lib).absolute() for lib in args.libs],
+                libs = args.fast_libs if corner == "FF" and args.fast_libs else args.libs
+                settings = dict(libs=[Path(lib).absolute() for lib in libs],
                                 netlists=[Path(args.netlist).absolute()], top=args.top,
                                 spefs=[(Path(args.spef).absolute(), "")], sdcs=[args.sdc])
             if args.reads:
@@ -181,8 +198,8 @@ def case_reads(path):
     return reads
 
 
-def write_settings(session, kind, matches, transitions, path):
-    reads = session.reads if kind == "bound" else nominal_reads(session.reads)
+def write_settings(session, kind, matches, path, dump=None):
+    reads = {"bound": session.reads, "nominal": nominal_reads(session.reads)}.get(kind) or session.windowed_reads
     lines = [
         f"set libs [list {tcl_list(session.libs)}]",
         f"set netlists [list {tcl_list(session.netlists)}]",
@@ -196,16 +213,18 @@ def write_settings(session, kind, matches, transitions, path):
         f"set copies [list {tcl_list(session.copies)}]",
         f"set sides [list {tcl_list(session.sides)}]",
         f"set matches [list {tcl_list(matches)}]",
-        f"set transitions [list {tcl_list(transitions)}]",
+        f"set below {int(kind != 'nominal')}",
+        f"set dump {tcl_word(dump or '')}",
+        f"set reset_ports [list {tcl_list(RESET_PORTS)}]",
     ]
     path.write_text("\n".join(lines) + "\n")
     return reads
 
 
-def run_sta(session, kind, matches, transitions, out, timeout):
+def run_sta(session, kind, matches, out, timeout, dump=None):
     settings = out / f"{session.name}.{kind}.tcl"
     log = out / f"{session.name}.{kind}.log"
-    reads = write_settings(session, kind, matches, transitions, settings)
+    reads = write_settings(session, kind, matches, settings, dump)
     start = time.time()
     with open(log, "w") as handle:
         try:
@@ -234,7 +253,9 @@ class Run:
         self.matches = {}
         self.reports = {}
         self.nets = {}
-        self.slews = {}
+        self.below = {}
+        self.below_counts = {}
+        self.dump = None
         self.unannotated = None
         self.parse()
 
@@ -284,14 +305,13 @@ class Run:
                 elif kind == "xtalk-net":
                     name, early, late, *segments = fields[1:]
                     self.nets[name] = (float(early), float(late), segments)
-                elif kind == "xtalk-slew":
-                    name, pin, *figures = fields[1:]
-                    drivers = self.slews.setdefault(name, [])
-                    if pin != "-":
-                        rise, fall = figures
-                        drivers.append((pin, float(rise), float(fall)))
-                    elif figures not in (["missing"], ["undriven"]):
-                        raise ValueError
+                elif kind == "xtalk-below":
+                    side, slack, start, end = fields[1:5]
+                    self.below.setdefault(side, []).append((float(slack), start, end))
+                elif kind == "xtalk-below-count":
+                    self.below_counts[fields[1]] = int(fields[2])
+                elif kind == "xtalk-dump":
+                    self.dump = Path(fields[1])
                 elif kind == "xtalk-fault":
                     self.faults.append(f"{self.label()}: {fields[1]}")
                 elif kind == "xtalk-error":
@@ -316,6 +336,10 @@ class Run:
                 self.faults.append(f"{self.label()}: no count of unannotated drivers")
             if not self.nets:
                 self.faults.append(f"{self.label()}: no net to prove")
+            if self.kind != "nominal":
+                for side in self.session.sides:
+                    if self.below_counts.get(side) != len(self.below.get(side, [])):
+                        self.faults.append(f"{self.label()}: no full list of {side} endpoints below 0")
 
 
 # parasitics
@@ -511,163 +535,621 @@ def load_parasitics(runs, keys, parsed):
             asked[1].update(missing)
 
 
-# transitions
+# coupling of every net, for the windows and the factors
 
-def listed_nets(run, rows):
-    """The nets that paths.txt shows for each of the first three paths of a group, most coupling first."""
-    listed = {}
-    for (group, side), ends in run.ends.items():
-        for end in ends:
-            if end["rank"] > 3:
-                continue
-            nets = [(rows[name]["coupling"], kind, name) for kind, name in
-                    run.path_nets.get((group, side, end["rank"]), []) if name in rows]
-            listed[(group, side, end["rank"])] = sorted(nets, reverse=True)[:6]
-    return listed
+class Coupling:
+    """Ground capacitance, coupling to each neighbouring net in fF, and the driver and load pins of every
+    net of one SPEF file. A coupled node that is neither a net's node nor a pin or port of a net keeps
+    the label '?NODE', which has no window."""
+
+    def __init__(self, path):
+        self.path = Path(path)
+        self.ground = {}
+        self.neighbours = {}
+        self.drivers = {}
+        self.loads = {}
+        self.read()
+
+    def read(self):
+        names = {}
+        pins = {}
+        raw = {}
+        scale = None
+        delimiter = ":"
+        section = None
+        current = None
+        own = set()
+        try:
+            handle = open(self.path, errors="replace")
+        except OSError as error:
+            raise CannotRun(f"cannot read {self.path}: {error}")
+
+        def pin_name(node):
+            if delimiter in node:
+                owner, suffix = node.rsplit(delimiter, 1)
+                return f"{names.get(owner, bare(owner))}/{suffix}"
+            return names.get(node, bare(node))
+
+        self.names = names
+        self.pins = pins
+
+        with handle:
+            for number, line in enumerate(handle, 1):
+                fields = line.split()
+                if not fields:
+                    continue
+                head = fields[0]
+                if section == "cap" and head[0] != "*":
+                    try:
+                        value = float(fields[-1]) * scale
+                    except ValueError:
+                        raise CannotRun(f"{self.path}:{number}: unparsed capacitance: {line.strip()}")
+                    if len(fields) == 3:
+                        self.ground[current] += value
+                    elif len(fields) == 4:
+                        first, second = fields[1:3]
+                        other = second if node_owner(first, delimiter) in own or first in own else first
+                        found = raw[current]
+                        found[other] = found.get(other, 0.0) + value
+                    else:
+                        raise CannotRun(f"{self.path}:{number}: unparsed capacitance: {line.strip()}")
+                    continue
+                if section == "conn" and head in ("*P", "*I"):
+                    pin = pin_name(fields[1])
+                    pins[fields[1]] = current
+                    own.add(fields[1])
+                    direction = fields[2]
+                    driving = direction == "B" or (direction == "I") == (head == "*P")
+                    loading = direction == "B" or not driving
+                    if driving:
+                        self.drivers.setdefault(current, []).append(pin)
+                    if loading:
+                        self.loads.setdefault(current, []).append(pin)
+                    continue
+                if section == "map" and len(fields) == 2 and head[0] == "*" and head[1:].isdigit():
+                    names[head] = bare(fields[1])
+                    continue
+                if head == "*C_UNIT":
+                    units = {"PF": 1000.0, "FF": 1.0}
+                    if len(fields) != 3 or fields[2].upper() not in units:
+                        raise CannotRun(f"{self.path}:{number}: unknown capacitance unit")
+                    scale = float(fields[1]) * units[fields[2].upper()]
+                elif head == "*DELIMITER":
+                    delimiter = fields[1]
+                    self.delimiter = delimiter
+                elif head == "*NAME_MAP":
+                    section = "map"
+                elif head == "*D_NET":
+                    if scale is None:
+                        raise CannotRun(f"{self.path}: no *C_UNIT ahead of the nets")
+                    current = names.get(fields[1], bare(fields[1]))
+                    self.ground[current] = 0.0
+                    raw[current] = {}
+                    own = {fields[1], current}
+                    pins[fields[1]] = current
+                    section = None
+                elif head == "*CONN":
+                    section = "conn"
+                elif head == "*CAP":
+                    section = "cap"
+                elif head in ("*RES", "*INDUC", "*END", "*PORTS"):
+                    section = None
+        if not self.ground:
+            raise CannotRun(f"{self.path}: no nets")
+        self.delimiter = delimiter
+        for net, found in raw.items():
+            neighbours = {}
+            for node, value in found.items():
+                other = self.net_of(node)
+                neighbours[other] = neighbours.get(other, 0.0) + value
+            self.neighbours[net] = neighbours
+
+    def net_of(self, node):
+        delimiter = self.delimiter
+        if delimiter in node:
+            owner, suffix = node.rsplit(delimiter, 1)
+            if suffix.isdigit() and owner in self.pins:
+                return self.pins[owner]
+        if node in self.pins:
+            return self.pins[node]
+        if delimiter in node:
+            owner, suffix = node.rsplit(delimiter, 1)
+            return f"?{self.names.get(owner, bare(owner))}/{suffix}"
+        return f"?{self.names.get(node, bare(node))}"
 
 
-def listed_names(run, rows):
-    return sorted({name for nets in listed_nets(run, rows).values() for _, _, name in nets})
+# timer's arrivals and required times
+
+ARRIVAL = re.compile(r"^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$")
+UNCLOCKED = re.compile(r"^ ?r (\S+):(\S+) f (\S+):(\S+)$")
 
 
-def largest_aggressor(row):
-    if not row["neighbours"]:
-        return None
-    return max(row["neighbours"].items(), key=lambda item: item[1])
+def figure(text):
+    return None if text.startswith("-") and set(text) <= {"-"} else float(text)
 
 
-def slew_text(value):
-    return f"{value:.1f} ps" if value is not None else "not read"
+class Dump:
+    def __init__(self, path):
+        self.path = Path(path)
+        self.clocks = {}
+        self.resets = set()
+        self.drivers = {}
+        self.loads = {}
+        entry = None
+        finished = False
+        try:
+            handle = open(self.path, errors="replace")
+        except OSError as error:
+            raise CannotRun(f"cannot read {self.path}: {error}")
+        with handle:
+            for number, line in enumerate(handle, 1):
+                line = line.rstrip("\n")
+                fields = line.split("\t")
+                try:
+                    if fields[0] == "driver":
+                        pin, clock, rise, fall = fields[1:5]
+                        entry = dict(clock=clock == "1", slews=(float(rise), float(fall)), arrivals={})
+                        self.drivers[pin] = entry
+                    elif fields[0] == "load":
+                        entry = dict(arrivals={})
+                        self.loads[fields[1]] = entry
+                    elif fields[0] == "clock":
+                        self.clocks[fields[1]] = float(fields[2])
+                    elif fields[0] == "reset":
+                        self.resets.add(fields[1])
+                    elif fields[0] == "end":
+                        finished = True
+                    elif ARRIVAL.match(line) and entry is not None:
+                        clock, edge, *values = ARRIVAL.match(line).groups()
+                        entry["arrivals"][(clock, edge)] = tuple(figure(value) for value in values)
+                    elif UNCLOCKED.match(line) and entry is not None:
+                        entry["arrivals"][(None, None)] = tuple(figure(value) for value in
+                                                                UNCLOCKED.match(line).groups())
+                    else:
+                        raise ValueError
+                except (ValueError, IndexError):
+                    raise CannotRun(f"{self.path}:{number}: unparsed line: {line}")
+        if not finished:
+            raise CannotRun(f"{self.path}: cut short")
 
 
-def transition_text(row):
-    text = f"transition {slew_text(row['victim'])}"
-    if row["aggressor"] is None:
-        return text + ", no aggressor"
-    text += f" against {row['aggressor']} {slew_text(row['aggressor_slew'])}"
-    if row["ratio"] is not None:
-        text += f", ratio {row['ratio']:.2f}"
-        if row["ratio"] > FAST_AGGRESSOR:
-            text += " FASTER"
-    return text
+# switching windows
+
+class Window:
+    __slots__ = ("clock", "period", "edge", "early", "late", "setup", "hold", "reason")
+
+    def __init__(self, clock, period, edge, early, late, setup, hold, reason):
+        self.clock, self.period, self.edge = clock, period, edge
+        self.early, self.late, self.setup, self.hold, self.reason = early, late, setup, hold, reason
+
+    def anytime(self):
+        return self.clock == "*"
+
+    def key(self):
+        return (self.clock, self.period, self.edge, self.early, self.late, self.reason)
 
 
-def compare_transitions(run, aggressors):
-    """The victim's slower edge against its largest aggressor's faster edge, both late, at the drivers."""
-    rows = {}
-    alone = []
-    unread = []
-    faster = []
-    for name, aggressor in sorted(aggressors.items()):
-        drivers = run.slews.get(name) or []
-        victim = max((max(rise, fall) for _, rise, fall in drivers), default=None)
-        row = dict(victim=victim, aggressor=None, coupling=None, aggressor_slew=None, ratio=None)
-        rows[name] = row
-        if aggressor is None:
-            alone.append(name)
+def text(value):
+    return "-" if value is None else f"{value:.3f}"
+
+
+WINDOW_COLUMNS = ["net", "clock", "period", "edge", "early", "late", "setup_required", "hold_required", "reason"]
+
+
+def session_windows(coupling, dump):
+    """Windows of every net of the SPEF, keyed by net, with the nets whose driver is a clock pin."""
+    windows = {}
+    clocks = set()
+    for net in coupling.ground:
+        drivers = coupling.drivers.get(net, [])
+        requireds = [dump.loads[pin]["arrivals"] for pin in coupling.loads.get(net, []) if pin in dump.loads]
+
+        def required(clock):
+            setup = [value for found in requireds for (name, _), values in found.items()
+                     if clock in (None, name) and name is not None for value in values[1::2] if value is not None]
+            hold = [value for found in requireds for (name, _), values in found.items()
+                    if clock in (None, name) and name is not None for value in values[0::2] if value is not None]
+            return min(setup, default=None), max(hold, default=None)
+
+        def anytime(reason):
+            windows[net] = [Window("*", None, "any", None, None, *required(None), reason)]
+
+        if any(pin in dump.resets for pin in drivers):
+            anytime("reset")
             continue
-        row["aggressor"], row["coupling"] = aggressor
-        drivers = run.slews.get(aggressor[0]) or []
-        row["aggressor_slew"] = min((min(rise, fall) for _, rise, fall in drivers), default=None)
-        if victim is None or row["aggressor_slew"] is None:
-            unread.append(name)
+        if len(drivers) != 1 or drivers[0] not in dump.drivers:
+            anytime("no-arrival")
             continue
-        row["ratio"] = victim / row["aggressor_slew"] if row["aggressor_slew"] > 0 else float("inf")
-        if row["ratio"] > FAST_AGGRESSOR:
-            faster.append(name)
-    read = [name for name in rows if rows[name]["ratio"] is not None]
-    worst = max(read, key=lambda name: rows[name]["ratio"], default=None)
-    notes = []
-    faults = []
-    for name in unread:
-        row = rows[name]
-        missing = [label for label, value in ((name, row["victim"]), (row["aggressor"], row["aggressor_slew"]))
-                   if value is None]
-        notes.append(f"{run.label()}: transition: {name} against {row['aggressor']} not read "
-                     f"(no driver transition of {' '.join(missing)})")
-    for name in faster:
-        row = rows[name]
-        notes.append(f"{run.label()}: transition: {name} {row['victim']:.1f} ps, its largest aggressor "
-                     f"{row['aggressor']} {row['aggressor_slew']:.1f} ps is {row['ratio']:.1f} times faster")
-    if not read:
-        faults.append(f"{run.label()}: transition: none of {len(rows)} listed nets has both transitions read")
-    summary = dict(nets=len(rows), alone=len(alone), unread=len(unread), faster=len(faster), worst=worst,
-                   notes=notes)
-    return rows, summary, faults
-
-
-# layers of the routed nets
-
-def def_layers(path, wanted):
-    """Routed length per layer in um of the wanted nets, or None where the DEF can't be read."""
-    lengths = {}
-    units = 1.0
-    in_nets = False
-    current = None
-    layer = None
-    point = None
-    try:
-        handle = open(path, errors="replace")
-    except OSError:
-        return None
-    with handle:
-        for line in handle:
-            tokens = line.split()
-            if not tokens:
-                continue
-            if tokens[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
-                units = float(tokens[3])
-            if tokens[0] == "NETS":
-                in_nets = True
-                continue
-            if tokens[:2] == ["END", "NETS"]:
+        driver = dump.drivers[drivers[0]]
+        arrivals = {key: values for key, values in driver["arrivals"].items() if key[0] is not None}
+        if not arrivals:
+            anytime("untimed")
+            continue
+        rows = []
+        for clock in sorted({name for name, _ in arrivals}):
+            if clock not in dump.clocks:
+                rows = None
                 break
-            if not in_nets:
-                continue
-            if tokens[0] == "-":
-                name = bare(tokens[1])
-                current = name if name in wanted else None
-                layer = None
-                if current is not None:
-                    lengths[current] = {}
-                continue
-            if current is None:
-                continue
-            at = 0
-            while at < len(tokens):
-                token = tokens[at]
-                if token in ("ROUTED", "NEW", "FIXED", "COVER") and at + 1 < len(tokens):
-                    layer = tokens[at + 1]
-                    point = None
-                    at += 2
-                elif token == "(" and layer is not None and ")" in tokens[at:]:
-                    close = tokens.index(")", at)
-                    values = tokens[at + 1:close]
-                    if len(values) >= 2 and (point is not None or "*" not in values[:2]):
-                        x = point[0] if values[0] == "*" else float(values[0])
-                        y = point[1] if values[1] == "*" else float(values[1])
-                        if point is not None:
-                            step = abs(x - point[0]) + abs(y - point[1])
-                            lengths[current][layer] = lengths[current].get(layer, 0.0) + step / units
-                        point = (x, y)
-                    at = close + 1
-                elif token in ("RECT", "VIRTUAL") and ")" in tokens[at:]:
-                    at = tokens.index(")", at) + 1
-                elif token == ";":
-                    current = None
-                    break
+            period = dump.clocks[clock]
+            setup, hold = required(clock)
+            spans = {}
+            for (name, edge), (rise_early, rise_late, fall_early, fall_late) in arrivals.items():
+                if name != clock:
+                    continue
+                pairs = [(rise_early, rise_late), (fall_early, fall_late)]
+                if driver["clock"]:
+                    spans.setdefault("rise" if edge == "^" else "fall", []).extend(pairs)
                 else:
-                    at += 1
-    return lengths
+                    spans.setdefault("rise", []).append(pairs[0])
+                    spans.setdefault("fall", []).append(pairs[1])
+            for edge in ("rise", "fall"):
+                early = [value for value, _ in spans.get(edge, []) if value is not None]
+                late = [value for _, value in spans.get(edge, []) if value is not None]
+                if early and late:
+                    rows.append(Window(clock, period, edge, min(early), max(late), setup, hold, "timed"))
+        if not rows:
+            anytime("no-arrival")
+            continue
+        windows[net] = rows
+        if driver["clock"]:
+            clocks.add(net)
+
+    # a net whose largest aggressor is more than twice as fast switches at any time
+    for net, rows in windows.items():
+        if rows[0].anytime() or not coupling.neighbours.get(net):
+            continue
+        aggressor = max(coupling.neighbours[net].items(), key=lambda item: item[1])[0]
+        own = coupling.drivers.get(net, [])
+        theirs = coupling.drivers.get(aggressor, [])
+        if len(own) != 1 or len(theirs) != 1 or theirs[0] not in dump.drivers:
+            continue
+        slow = max(dump.drivers[own[0]]["slews"])
+        fast = min(dump.drivers[theirs[0]]["slews"])
+        if fast <= 0 or slow / fast > FAST_AGGRESSOR:
+            setup, hold = min((row.setup for row in rows if row.setup is not None), default=None), \
+                max((row.hold for row in rows if row.hold is not None), default=None)
+            windows[net] = [Window("*", None, "any", None, None, setup, hold, "fast-aggressor")]
+    return windows, clocks
+
+
+def write_windows(windows, path):
+    lines = ["\t".join(WINDOW_COLUMNS)]
+    for net in sorted(windows):
+        for row in windows[net]:
+            period = "-" if row.period is None else f"{row.period:g}"
+            lines.append("\t".join([net, row.clock, period, row.edge, text(row.early), text(row.late),
+                                    text(row.setup), text(row.hold), row.reason]))
+    path.write_text("\n".join(lines) + "\n")
+
+
+def asynchronous(first, second):
+    return any({first, second} == pair for pair in ASYNC_CLOCKS)
+
+
+def spans_meet(victim, aggressor, period):
+    """Whether two closed spans meet once both are taken modulo the period."""
+    if victim.late - victim.early >= period or aggressor.late - aggressor.early >= period:
+        return True
+    shift = math.floor((victim.early - aggressor.late) / period)
+    for step in range(shift, shift + 3):
+        if aggressor.early + step * period <= victim.late and victim.early <= aggressor.late + step * period:
+            return True
+    return False
+
+
+def overlap(victim, aggressor, victim_clock, aggressor_clock, fault=None):
+    """Whether an aggressor's windows can meet the victim's: a clock victim is judged at its rising edge
+    only, an aggressor clock at both edges, and a net without a window meets every other."""
+    if not victim or not aggressor:
+        return fault != "missing-quiet"
+    for rows in (victim, aggressor):
+        if rows[0].anytime():
+            if fault == "reset-quiet" and rows[0].reason == "reset":
+                return False
+            if fault == "missing-quiet" and rows[0].reason in ("untimed", "no-arrival"):
+                return False
+            return True
+    if victim_clock:
+        if fault == "clock-span":
+            victim = [Window(row.clock, row.period, "rise", min(other.early for other in victim),
+                             max(other.late for other in victim), None, None, "timed") for row in victim[:1]]
+        else:
+            victim = [row for row in victim if row.edge == "rise"]
+    if aggressor_clock and fault == "clock-rise-only":
+        aggressor = [row for row in aggressor if row.edge == "rise"]
+    for mine in victim:
+        for theirs in aggressor:
+            if asynchronous(mine.clock, theirs.clock) and fault != "async-synchronous":
+                return True
+            if mine.period != theirs.period and not (fault == "async-synchronous"):
+                return True
+            if fault == "no-period":
+                if theirs.early <= mine.late and mine.early <= theirs.late:
+                    return True
+            elif spans_meet(mine, theirs, mine.period):
+                return True
+    return False
+
+
+def side_factors(meets, fault=None):
+    if meets:
+        return NOMINAL if fault == "overlap-nominal" else BOUND
+    if fault == "quiet-late":
+        return (BOUND[0], NOMINAL[1])
+    if fault == "quiet-early":
+        return (NOMINAL[0], BOUND[1])
+    return NOMINAL
+
+
+def session_factors(coupling, windows, clocks, fault=None):
+    factors = {}
+    for net, neighbours in coupling.neighbours.items():
+        mine = windows.get(net)
+        found = {}
+        for other in neighbours:
+            meets = overlap(mine, windows.get(other), net in clocks, other in clocks, fault)
+            found[other] = side_factors(meets, fault)
+        factors[net] = found
+    return factors
+
+
+def digest(path):
+    return hashlib.sha256(Path(path).read_bytes()).hexdigest()
+
+
+def write_factors(session, coupling, windows, factors, windows_path, path):
+    """The factor of each side of every coupling, with the windows that gave it, ahead of the read."""
+    lines = [f"session\t{session.level}\t{session.mode}\t{session.corner}",
+             f"windows\t{windows_path}\t{digest(windows_path)}",
+             f"parasitics\t{coupling.path}"]
+    for net in sorted(factors):
+        for row in windows.get(net, []):
+            period = "-" if row.period is None else f"{row.period:g}"
+            lines.append("\t".join(["window", net, row.clock, period, row.edge, text(row.early), text(row.late),
+                                    row.reason]))
+        for other, (late, early) in sorted(factors[net].items()):
+            lines.append(f"factor\t{net}\t{other}\t{coupling.neighbours[net][other]:.6f}\t{late:g}\t{early:g}")
+    path.write_text("\n".join(lines) + "\n")
+
+
+def read_factors(path):
+    header = {}
+    windows = {}
+    factors = {}
+    for number, line in enumerate(need(path).read_text().splitlines(), 1):
+        fields = line.split("\t")
+        try:
+            if fields[0] == "factor":
+                net, other, coupling, late, early = fields[1:6]
+                factors.setdefault(net, {})[other] = (float(coupling), float(late), float(early))
+            elif fields[0] == "window":
+                net, clock, period, edge, early, late, reason = fields[1:8]
+                windows.setdefault(net, set()).add((clock, None if period == "-" else float(period), edge,
+                                                    None if early == "-" else float(early),
+                                                    None if late == "-" else float(late), reason))
+            elif fields[0] in ("session", "windows", "parasitics"):
+                header[fields[0]] = fields[1:]
+            else:
+                raise ValueError
+        except (ValueError, IndexError):
+            raise CannotRun(f"{path}:{number}: unparsed line: {line}")
+    return header, windows, factors
+
+
+def read_windows(path):
+    """The shared windows file, as a reader other than the bound takes it."""
+    lines = need(path).read_text().splitlines()
+    if not lines or lines[0].split("\t") != WINDOW_COLUMNS:
+        raise CannotRun(f"{path}: the header is not {' '.join(WINDOW_COLUMNS)}")
+    rows = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(WINDOW_COLUMNS):
+            raise CannotRun(f"{path}:{number}: unparsed line: {line}")
+        net, clock, period, edge, early, late, _, _, reason = fields
+        try:
+            rows.setdefault(net, set()).add((clock, None if period == "-" else float(period), edge,
+                                             None if early == "-" else float(early),
+                                             None if late == "-" else float(late), reason))
+        except ValueError:
+            raise CannotRun(f"{path}:{number}: unparsed line: {line}")
+    return rows
+
+
+def due(victim, aggressor, victim_clock, aggressor_clock):
+    """The factors that a side is owed, from the windows file alone."""
+    if not victim or not aggressor:
+        return BOUND
+    if any(row[0] == "*" for row in victim) or any(row[0] == "*" for row in aggressor):
+        return BOUND
+    edges = [row for row in victim if row[2] == "rise" or not victim_clock]
+    for clock, period, _, early, late, _ in edges:
+        for other, other_period, _, other_early, other_late, _ in aggressor:
+            if asynchronous(clock, other) or period != other_period:
+                return BOUND
+            if late - early >= period or other_late - other_early >= period:
+                return BOUND
+            # the aggressor's start lies within the victim's span, or the victim's within the aggressor's
+            if (other_early - early) % period <= late - early or (early - other_early) % period <= \
+                    other_late - other_early:
+                return BOUND
+    return NOMINAL
+
+
+def audit_factors(session, report_path, windows_path, clocks):
+    """The factor report against the session's own windows file."""
+    header, used, factors = read_factors(report_path)
+    faults = []
+    expected = [session.level, session.mode, session.corner]
+    if header.get("session") != expected:
+        faults.append(f"factors of {' '.join(header.get('session', ['none']))} where {' '.join(expected)} is due")
+    if header.get("windows", [None])[0] != str(windows_path) or header["windows"][1] != digest(windows_path):
+        faults.append(f"factors taken from {header.get('windows', ['none'])[0]}, not from {windows_path}")
+    rows = read_windows(windows_path)
+    moved = [net for net, found in used.items() if rows.get(net) != found]
+    if moved:
+        faults.append(f"{len(moved)} nets' windows in the factor report are not the session's, "
+                      f"among them {' '.join(sorted(moved)[:3])}")
+    wrong = []
+    for net, found in factors.items():
+        for other, (_, late, early) in found.items():
+            owed = due(rows.get(net), rows.get(other), net in clocks, other in clocks)
+            if (late, early) != owed:
+                wrong.append((net, other, late, early, owed))
+    for net, other, late, early, owed in wrong[:10]:
+        faults.append(f"{net} takes {late:g} late and {early:g} early beside {other}, "
+                      f"the windows give {owed[0]:g} and {owed[1]:g}")
+    if len(wrong) > 10:
+        faults.append(f"{len(wrong) - 10} more sides with factors that the windows do not give")
+    return [f"{session.level} {session.mode} {session.corner} factors: {fault}" for fault in faults], factors
+
+
+def fold(coupling, outputs):
+    """Write the SPEF again once per output with every coupling capacitor grounded at its own node, scaled
+    by the factor of its side. outputs: (path, factors, side index) each, side 0 late and 1 early."""
+    handles = [open(path, "w") for path, _, _ in outputs]
+    names = coupling.names
+    delimiter = coupling.delimiter
+    scale = None
+    section = None
+    current = None
+    own = set()
+    held = []
+
+    def flush():
+        if not held:
+            return
+        header, body = held[0], held[1:]
+        for number, (_, found, side) in enumerate(outputs):
+            total = 0.0
+            lines = []
+            for kind, content in body:
+                if kind == "ground":
+                    value, original = content
+                    total += value
+                    lines.append(original)
+                elif kind == "coupling":
+                    index, node, other, value = content
+                    factor = found.get(current, {}).get(other)
+                    if factor is None:
+                        raise CannotRun(f"no factor for {current} beside {other}")
+                    factor = factor[side]
+                    total += value * factor
+                    lines.append(f"{index} {node} {value * factor / scale:.6g}\n")
+                else:
+                    lines.append(content)
+            handles[number].write(f"*D_NET {header} {total / scale:.6g}\n")
+            handles[number].writelines(lines)
+        held.clear()
+
+    section = None
+    with open(coupling.path, errors="replace") as handle:
+        for line in handle:
+            fields = line.split()
+            if held:
+                if fields and fields[0] == "*END":
+                    held.append(("line", line))
+                    flush()
+                    continue
+                if fields and fields[0] == "*CAP":
+                    section = "cap"
+                elif fields and fields[0] in ("*RES", "*INDUC"):
+                    section = None
+                elif fields and fields[0] == "*CONN":
+                    section = "conn"
+                elif section == "conn" and fields and fields[0] in ("*P", "*I"):
+                    own.add(fields[1])
+                elif section == "cap" and fields and fields[0][0] != "*":
+                    value = float(fields[-1]) * scale
+                    if len(fields) == 3:
+                        held.append(("ground", (value, line)))
+                    else:
+                        first, second = fields[1:3]
+                        mine = node_owner(first, delimiter) in own or first in own
+                        node, other = (first, second) if mine else (second, first)
+                        held.append(("coupling", (fields[0], node, coupling.net_of(other), value)))
+                    continue
+                held.append(("line", line))
+                continue
+            if fields and fields[0] == "*C_UNIT":
+                units = {"PF": 1000.0, "FF": 1.0}
+                scale = float(fields[1]) * units[fields[2].upper()]
+            if fields and fields[0] == "*D_NET":
+                current = names.get(fields[1], bare(fields[1]))
+                own = {fields[1], current}
+                section = None
+                held.append(fields[1])
+                continue
+            for out in handles:
+                out.write(line)
+    for out in handles:
+        out.close()
+
+
+def prove_windowed(run, coupling, factors, least_telling):
+    """The timer's load late and early against ground plus each coupling times its side's factor."""
+    rows = {}
+    disagreements = []
+    bare_nets = []
+    telling = 0
+    for name, (early, late, segments) in sorted(run.nets.items()):
+        ground = 0.0
+        expected = [0.0, 0.0]
+        coupled = 0.0
+        found = 0
+        for segment in segments:
+            if segment not in coupling.ground:
+                continue
+            found += 1
+            ground += coupling.ground[segment]
+            for other, value in coupling.neighbours.get(segment, {}).items():
+                entry = factors.get(segment, {}).get(other)
+                if entry is None:
+                    disagreements.append((float("inf"), name, f"factor beside {other}", None, None))
+                    continue
+                coupled += value
+                expected[0] += value * entry[1]
+                expected[1] += value * entry[2]
+        expected_late, expected_early = ground + expected[0], ground + expected[1]
+        rows[name] = dict(ground=ground, coupling=coupled, early=early, late=late,
+                          expected_early=expected_early, expected_late=expected_late)
+        if not found:
+            bare_nets.append(name)
+            continue
+        if coupled > TELLING * tolerance(ground + coupled):
+            telling += 1
+        for side, held, want in (("late", late, expected_late), ("early", early, expected_early)):
+            if abs(held - want) > tolerance(want):
+                disagreements.append((abs(held - want), name, side, held, want))
+    faults = []
+    for gap, name, side, held, want in sorted(disagreements, key=lambda item: -item[0])[:10]:
+        if held is None:
+            faults.append(f"{run.label()}: proof: {name} has no {side} in the factor report")
+        else:
+            faults.append(f"{run.label()}: proof: {name} holds {held:.4f} fF for {side} timing, the SPEF "
+                          f"with the report's factors gives {want:.4f} fF")
+    if len(disagreements) > 10:
+        faults.append(f"{run.label()}: proof: {len(disagreements) - 10} more disagreements")
+    if bare_nets:
+        faults.append(f"{run.label()}: proof: {len(bare_nets)} nets on the worst paths have no parasitics, "
+                      f"among them {' '.join(bare_nets[:5])}")
+    if telling < least_telling:
+        faults.append(f"{run.label()}: proof: only {telling} of {len(rows)} nets carry enough coupling "
+                      f"to tell the factor, {least_telling} wanted")
+    summary = dict(nets=len(rows), telling=telling, disagreements=len(disagreements), bare=len(bare_nets),
+                   worst=max((item[0] for item in disagreements if item[3] is not None), default=0.0))
+    return rows, summary, faults
 
 
 # known misses
 
 def known_misses(path):
+    """Entries of this check, each one endpoint with its figure: LEVEL/MODE/CORNER/SIDE[/COPY]:ENDPOINT."""
     lines = need(path).read_text().splitlines()
     if not lines or lines[0].split("\t") != ["check", "item", "figure", "cause"]:
         raise CannotRun(f"{path}: the header is not check, item, figure, cause")
     entries = {}
+    faults = []
     for number, line in enumerate(lines[1:], 2):
         if not line.strip():
             continue
@@ -679,9 +1161,39 @@ def known_misses(path):
             figure = float(figure)
         except ValueError:
             raise CannotRun(f"{path}:{number}: the figure {figure} is not a number")
-        if check == CHECK:
-            entries[item] = (figure, cause)
-    return entries
+        if check != CHECK:
+            continue
+        scope, _, endpoint = item.partition(":")
+        if not endpoint or "*" in item or len(scope.split("/")) not in (4, 5):
+            faults.append(f"{path}:{number}: {item} names no single endpoint; an entry is "
+                          "LEVEL/MODE/CORNER/SIDE[/COPY]:ENDPOINT")
+            continue
+        entries[item] = (figure, cause)
+    return entries, faults
+
+
+def end_group(session, start, end):
+    for copy in session.copies:
+        if end.startswith(copy + "/"):
+            return copy
+    for copy in session.copies:
+        if start.startswith(copy + "/"):
+            return copy
+    return "top" if session.copies else "all"
+
+
+def below_by_group(run):
+    groups = {}
+    for side, ends in run.below.items():
+        for slack, start, end in ends:
+            if slack < 0:
+                groups.setdefault((end_group(run.session, start, end), side), []).append((slack, start, end))
+    return groups
+
+
+def miss_item(session, group, side, end):
+    scope = [session.level, session.mode, session.corner, side] + ([group] if group != "all" else [])
+    return "/".join(scope) + ":" + end
 
 
 # report
@@ -710,9 +1222,51 @@ def parts_of_loss(bound, nominal, bound_terms, nominal_terms):
     return [loss, *parts]
 
 
+def window_text(rows):
+    if not rows:
+        return "no window"
+    if rows[0].anytime():
+        return f"any ({rows[0].reason})"
+    return " ".join(f"{row.clock}/{row.edge} {row.early:.1f}..{row.late:.1f}" for row in rows)
+
+
+def windowed_paths(run, windows, factors, coupling):
+    """Every net of the first three paths of each group with its windows, its largest aggressors'
+    windows and the factor of each side."""
+    lines = [f"{run.session.level} {run.session.mode} {run.session.corner}, windowed"]
+    for (group, side), ends in sorted(run.ends.items()):
+        lines.append(f"{group} {side}")
+        for end in ends:
+            lines.append(f"  {end['rank']:2d} {end['slack']:9.1f}  {end['start']} -> {end['end']}")
+            if end["rank"] > 3:
+                continue
+            for kind, name in run.path_nets.get((group, side, end["rank"]), []):
+                if name not in coupling.ground:
+                    lines.append(f"       {kind:5s} {name}: no parasitics of its own (a segment of a longer net)")
+                    continue
+                lines.append(f"       {kind:5s} {name}: {window_text(windows.get(name))}")
+                neighbours = sorted(coupling.neighbours.get(name, {}).items(), key=lambda item: -item[1])
+                for other, value in neighbours[:4]:
+                    mine = factors.get(name, {}).get(other)
+                    theirs = factors.get(other, {}).get(name)
+                    mine = f"{mine[1]:g}/{mine[2]:g}" if mine else "-"
+                    theirs = f"{theirs[1]:g}/{theirs[2]:g}" if theirs else "-"
+                    lines.append(f"             {value:6.2f} fF {other}: {window_text(windows.get(other))}; "
+                                 f"factor late/early {mine} here, {theirs} on its side")
+                if len(neighbours) > 4:
+                    lines.append(f"             and {len(neighbours) - 4} more aggressors, "
+                                 f"{sum(value for _, value in neighbours[4:]):.2f} fF")
+    return lines
+
+
+def parallel(threads, work, items):
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, threads)) as pool:
+        return list(pool.map(work, items))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", required=True, choices=["part", "plane", "flat", "flat-levels", "case"])
+    parser.add_argument("--level", required=True, choices=["part", "plane", "flat", "case"])
     parser.add_argument("--out", required=True)
     parser.add_argument("--part-run")
     parser.add_argument("--plane-run")
@@ -722,6 +1276,8 @@ def main():
     parser.add_argument("--spef")
     parser.add_argument("--sdc")
     parser.add_argument("--libs", nargs="*", default=[])
+    parser.add_argument("--views", nargs="*", default=[], help="folders of the macros' and the partition's views")
+    parser.add_argument("--fast-libs", nargs="*", default=[], help="a case's libraries at FF, where not --libs")
     parser.add_argument("--constraints", default=str(ROOT),
                         help="folder that the constraints and the files they source are read from")
     parser.add_argument("--reads", help="a file of read_spef arguments, one read a line, in place of the bound's")
@@ -730,21 +1286,21 @@ def main():
     parser.add_argument("--least-telling", type=int, default=20)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=float, default=7200.0)
+    parser.add_argument("--fault", choices=FAULTS, help="a fault put into the factors, for the self-test")
     args = parser.parse_args()
 
+    began = time.time()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    if args.level in ("part", "plane", "flat", "flat-levels") and not (args.part_run and args.plane_run):
+    if args.level in ("part", "plane", "flat") and not (args.part_run and args.plane_run):
         raise CannotRun("--part-run and --plane-run are needed")
     if args.level == "flat" and not args.merged:
         raise CannotRun("--merged is needed")
     if args.level == "case" and not all((args.netlist, args.top, args.spef, args.sdc, args.libs)):
         raise CannotRun("a case needs --netlist, --top, --spef, --sdc and --libs")
 
-    misses = known_misses(args.known_misses)
+    misses, faults = known_misses(args.known_misses)
     print(f"{CHECK}: {len(misses)} known misses in {args.known_misses}")
-    for item, (figure, cause) in sorted(misses.items()):
-        print(f"  {item}\t{figure:g} ps\t{cause}")
 
     sessions = level_sessions(args)
     for session in sessions:
@@ -753,166 +1309,206 @@ def main():
         for path in session.sdcs:
             need(session.root / path)
 
-    # bound sessions
-    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.threads)) as pool:
-        bounds = list(pool.map(lambda session: run_sta(session, "bound", [], [], out, args.timeout), sessions))
+    # release 2.1's form, with every arrival and required time for the windows
+    couplings = {}
 
-    # the input proof of the bound, and the largest aggressor of every listed net
-    keys = {}
-    parsed = {}
-    load_parasitics(bounds, keys, parsed)
-    proofs = {}
-    faults = [fault for run in bounds for fault in run.faults]
-    aggressors = {}
+    def bound(session):
+        return run_sta(session, "bound", [], out, args.timeout, dump=out / f"{session.name}.arrivals.txt")
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=1) as reader:
+        pending = {str(file): reader.submit(Coupling, file) for file in {session.spefs[0][0] for session in sessions}}
+        bounds = parallel(args.threads, bound, sessions)
+        for file, future in pending.items():
+            couplings[file] = future.result()
+    broken = [fault for run in bounds for fault in run.faults]
+    if broken:
+        for fault in broken:
+            print(f"FAIL {fault}")
+        raise CannotRun("the sessions of release 2.1's form did not give the windows")
+    print(f"{CHECK}: release 2.1's form and the parasitics read, {time.time() - began:.0f} s")
+
+    # windows, then the factor of each side, written before any parasitics are read with them
+    windows = {}
     for run in bounds:
-        rows, summary, proof_faults = prove(run, parsed, keys, args.least_telling)
-        proofs[(run.session.name, run.kind)] = (rows, summary)
-        faults += proof_faults
-        aggressors[run.session.name] = {name: largest_aggressor(rows[name]) for name in listed_names(run, rows)}
+        session = run.session
+        coupling = couplings[str(session.spefs[0][0])]
+        if run.dump is None:
+            raise CannotRun(f"{run.label()}: no arrivals written")
+        found, clocks = session_windows(coupling, Dump(run.dump))
+        path = out / f"windows_{session.mode}_{session.corner}.tsv"
+        write_windows(found, path)
+        windows[session.name] = (found, clocks, path)
+    reports = {}
+    for session in sessions:
+        coupling = couplings[str(session.spefs[0][0])]
+        used = session.name
+        if args.fault == "other-corner":
+            others = [other.name for other in sessions if other.name != session.name]
+            if not others:
+                raise CannotRun("the fault other-corner needs a second session")
+            used = others[0]
+        found, clocks, path = windows[used]
+        factors = session_factors(coupling, found, clocks, args.fault)
+        report = out / f"factors_{session.mode}_{session.corner}.tsv"
+        write_factors(session, coupling, found, factors, path, report)
+        reports[session.name] = (report, factors)
+    by_file = {}
+    for session in sessions:
+        by_file.setdefault(str(session.spefs[0][0]), []).append(session)
+    for file, group in by_file.items():
+        outputs = []
+        for session in group:
+            factors = reports[session.name][1]
+            if args.fault == "fold-nominal":
+                factors = {net: {other: NOMINAL for other in found} for net, found in factors.items()}
+            late, early = out / f"{session.name}.late.spef", out / f"{session.name}.early.spef"
+            outputs += [(late, factors, 0), (early, factors, 1)]
+            session.windowed_reads = [["-name", "late", str(late)], ["-name", "early", str(early)]]
+        fold(couplings[file], outputs)
+    print(f"{CHECK}: windows, factors and parasitics written, {time.time() - began:.0f} s")
 
-    # nominal sessions through the bound's worst paths, with the transitions of the listed nets
+    # the audit of the factors against the windows file alone
+    for session in sessions:
+        found, clocks, path = windows[session.name]
+        audit, _ = audit_factors(session, reports[session.name][0], path, clocks)
+        faults += audit
+
+    # the windowed form, and the nominal reading through release 2.1's worst paths
     def nominal(bound):
         matches = []
         for (group, side), ends in sorted(bound.ends.items()):
             for end in ends:
                 matches += [side, end["start"], end["end"]]
-        names = set()
-        for name, aggressor in aggressors[bound.session.name].items():
-            names.add(name)
-            if aggressor:
-                names.add(aggressor[0])
-        return run_sta(bound.session, "nominal", matches, sorted(names), out, args.timeout)
+        return run_sta(bound.session, "nominal", matches, out, args.timeout)
 
-    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.threads)) as pool:
-        nominals = list(pool.map(nominal, bounds))
-    pairs = list(zip(bounds, nominals))
-    runs = [run for pair in pairs for run in pair]
-    faults += [fault for run in nominals for fault in run.faults]
+    def second(item):
+        kind, run = item
+        return nominal(run) if kind == "nominal" else run_sta(run.session, "windowed", [], out, args.timeout)
 
-    # The nominal figures only show what the bound costs, so a nominal reading that differs from
-    # its SPEF is noted, and the cost of that session is then approximate.
-    load_parasitics(nominals, keys, parsed)
+    done = parallel(args.threads, second, [("windowed", run) for run in bounds] + [("nominal", run) for run in bounds])
+    windowed, nominals = done[:len(bounds)], done[len(bounds):]
+    faults += [fault for run in windowed + nominals for fault in run.faults]
+    print(f"{CHECK}: windowed and nominal sessions, {time.time() - began:.0f} s")
+
+    # input proofs: release 2.1's form at 2 and 0, the windowed form at the report's factors
+    keys = {}
+    parsed = {}
+    load_parasitics(bounds + nominals, keys, parsed)
+    proofs = {}
     notes = []
+    for run in bounds:
+        rows, summary, proof_faults = prove(run, parsed, keys, args.least_telling)
+        proofs[(run.session.name, run.kind)] = (rows, summary)
+        faults += proof_faults
     for run in nominals:
         rows, summary, proof_faults = prove(run, parsed, keys, args.least_telling)
         proofs[(run.session.name, run.kind)] = (rows, summary)
         notes += [fault.replace(": proof: ", ": nominal reading: ", 1) for fault in proof_faults]
+    for run in windowed:
+        coupling = couplings[str(run.session.spefs[0][0])]
+        _, _, factors = read_factors(reports[run.session.name][0])
+        rows, summary, proof_faults = prove_windowed(run, coupling, factors, args.least_telling)
+        proofs[(run.session.name, run.kind)] = (rows, summary)
+        faults += proof_faults
 
-    # transitions of the listed nets against their largest aggressors
-    transitions = {}
-    for bound, plain in pairs:
-        rows, summary, transition_faults = compare_transitions(plain, aggressors[bound.session.name])
-        transitions[bound.session.name] = (rows, summary)
-        notes += summary["notes"]
-        faults += transition_faults
-
-    # slack under the bound, against the known misses
+    # every windowed endpoint below 0 against the known misses
     table = []
-    used = set()
-    for bound, nominal in pairs:
-        session = bound.session
+    used = {}
+    counts = {}
+    for plain_run, bound_run, window_run in zip(nominals, bounds, windowed):
+        session = window_run.session
+        counts[session.name] = {side: len([end for end in window_run.below.get(side, []) if end[0] < 0])
+                                for side in session.sides}
+        bound_below = below_by_group(bound_run)
+        window_below = below_by_group(window_run)
         for group in session.groups():
             for side in session.sides:
-                slack = bound.worst.get((group, side))
-                plain = nominal.worst.get((group, side))
-                item = "/".join([session.level, session.mode, session.corner, side]
-                                + ([group] if group != "all" else []))
-                status = "ok"
-                if slack is None:
-                    status = "not timed"
-                elif slack < 0:
+                ends = window_below.get((group, side), [])
+                unlisted = []
+                for slack, start, end in ends:
+                    item = miss_item(session, group, side, end)
                     if item in misses and slack >= misses[item][0]:
-                        status = "known miss"
-                        used.add(item)
+                        used[item] = slack
                     else:
-                        status = "MISS"
-                        faults.append(f"{item}: setup slack {slack:.1f} ps under the bound" if side == "setup"
-                                      else f"{item}: hold slack {slack:.1f} ps under the bound")
-                table.append((session, group, side, slack, plain, status))
-    for item in sorted(set(misses) - used):
-        print(f"note: known miss {item} is not needed by this run")
+                        unlisted.append((slack, item))
+                for slack, item in sorted(unlisted)[:20]:
+                    faults.append(f"{item}: {side} slack {slack:.1f} ps under the windowed bound"
+                                  + (f" against its entry of {misses[item][0]:g} ps" if item in misses else ""))
+                if len(unlisted) > 20:
+                    faults.append(f"{miss_item(session, group, side, '')[:-1]}: {len(unlisted) - 20} more "
+                                  "endpoints below 0 that no entry covers")
+                status = "ok" if not ends else ("MISS" if unlisted else "known misses")
+                table.append((session, group, side, bound_run.worst.get((group, side)),
+                              len(bound_below.get((group, side), [])), window_run.worst.get((group, side)),
+                              len(ends), plain_run.worst.get((group, side)), status))
+    print(f"{CHECK}: {len(used)} known misses used")
+    for item in sorted(used):
+        print(f"  {item}\t{misses[item][0]:g} ps\t{used[item]:.1f} ps now\t{misses[item][1]}")
+    for item in sorted(set(misses) - set(used)):
+        if item.split("/")[0] == args.level:
+            print(f"note: known miss {item} is not needed by this run")
 
-    # paths and the nets that carry most coupling
+    # paths: release 2.1's form with the loss split, then the windowed form with windows and factors
     paths = [f"rank {'bound':>9} {'nominal':>9} {'loss':>7} {'clock':>7} {'data':>7} {'margin':>7}  "
-             "start -> end, in ps; the loss split into clocks, data path and check margin",
-             "each net's transition is its slower edge, against the faster edge of its largest aggressor, "
-             "both late at the drivers in the nominal session", ""]
-    for bound, nominal in pairs:
-        session = bound.session
-        rows = proofs[(session.name, "bound")][0]
-        listed = listed_nets(bound, rows)
-        slews = transitions[session.name][0]
-        layers = {}
-        scopes = session.defs
-        for def_file, path in scopes:
-            names = {name[len(path) + 1:] if path else name for name in rows
-                     if (not path or name.startswith(path + "/"))}
-            if path == "":
-                names = {name for name in names if not any(name.startswith(copy + "/") for copy in session.copies)}
-            found = def_layers(def_file, names) if names else {}
-            if found is None:
-                continue
-            for name, lengths in found.items():
-                layers[f"{path}/{name}" if path else name] = lengths
-        for (group, side), ends in sorted(bound.ends.items()):
+             "start -> end, in ps, release 2.1's form; the loss split into clocks, data path and check margin", ""]
+    for bound_run, plain_run in zip(bounds, nominals):
+        session = bound_run.session
+        for (group, side), ends in sorted(bound_run.ends.items()):
             paths.append(f"{session.level} {session.mode} {session.corner} {group} {side}")
-            losses = []
             for end in ends:
-                match = nominal.matches.get((side, end["start"], end["end"]))
-                if match and end["serial"] in bound.reports and match["serial"] in nominal.reports:
-                    loss, clock, data, margin = parts_of_loss(end, match, bound.reports[end["serial"]],
-                                                              nominal.reports[match["serial"]])
-                    losses.append((loss, clock))
+                match = plain_run.matches.get((side, end["start"], end["end"]))
+                if match and end["serial"] in bound_run.reports and match["serial"] in plain_run.reports:
+                    loss, clock, data, margin = parts_of_loss(end, match, bound_run.reports[end["serial"]],
+                                                              plain_run.reports[match["serial"]])
                     figures = (f"{end['slack']:9.1f} {match['slack']:9.1f} {loss:7.1f} {clock:7.1f} "
                                f"{data:7.1f} {margin:7.1f}")
                 else:
                     figures = f"{end['slack']:9.1f} {'-':>9} {'-':>7} {'-':>7} {'-':>7} {'-':>7}"
                 paths.append(f"  {end['rank']:2d} {figures}  {end['start']} -> {end['end']}")
-                for coupling, kind, name in listed.get((group, side, end["rank"]), []):
-                    row = rows[name]
-                    neighbours = sorted(row["neighbours"].items(), key=lambda item: -item[1])[:3]
-                    near = ", ".join(f"{other} {value:.2f}" for other, value in neighbours) or "no neighbour"
-                    route = layers.get(name)
-                    route = " ".join(f"{layer} {length:.1f}" for layer, length in sorted(route.items())) + " um" \
-                        if route else "no routed layers read"
-                    paths.append(f"       {kind:5s} {name}: ground {row['ground']:.2f} fF, coupling "
-                                 f"{coupling:.2f} fF ({near}); {route}; {transition_text(slews[name])}")
-            if losses:
-                total = sum(loss for loss, _ in losses)
-                clock = sum(part for _, part in losses)
-                share = f"{100 * clock / total:.0f}%" if total > 0 else "-"
-                paths.append(f"  loss over {len(losses)} paths {total:.1f} ps, "
-                             f"of it the clock {clock:.1f} ps ({share})")
+    paths.append("")
+    paths.append("windowed form: windows in ps as clock/edge early..late, factors late/early of each side")
+    for run in windowed:
+        coupling = couplings[str(run.session.spefs[0][0])]
+        found = windows[run.session.name][0]
+        _, _, factors = read_factors(reports[run.session.name][0])
+        paths += [""] + windowed_paths(run, found, factors, coupling)
 
     # the record
-    lines = [f"{'level':11s} {'mode':5s} {'pvt':3s} {'group':7s} {'side':5s} {'bound_ps':>9s} {'nominal_ps':>10s} "
-             f"{'cost_ps':>8s}  status"]
-    for session, group, side, slack, plain, status in table:
-        bound_text = f"{slack:.1f}" if slack is not None else "-"
-        plain_text = f"{plain:.1f}" if plain is not None else "-"
-        cost = f"{plain - slack:.1f}" if slack is not None and plain is not None else "-"
-        lines.append(f"{session.level:11s} {session.mode:5s} {session.corner:3s} {group:7s} {side:5s} "
-                     f"{bound_text:>9s} {plain_text:>10s} {cost:>8s}  {status}")
+    lines = [f"{'level':5s} {'mode':5s} {'pvt':3s} {'group':7s} {'side':5s} {'2.1_ps':>8s} {'below':>5s} "
+             f"{'windowed_ps':>11s} {'below':>5s} {'nominal_ps':>10s}  status"]
+
+    def slack_text(value):
+        return f"{value:.1f}" if value is not None else "-"
+
+    for session, group, side, old, old_count, new, new_count, plain, status in table:
+        lines.append(f"{session.level:5s} {session.mode:5s} {session.corner:3s} {group:7s} {side:5s} "
+                     f"{slack_text(old):>8s} {old_count:5d} {slack_text(new):>11s} {new_count:5d} "
+                     f"{slack_text(plain):>10s}  {status}")
+    lines.append("")
+    lines.append("windowed endpoints below 0 per session: " + ", ".join(
+        f"{name} " + " ".join(f"{side} {count}" for side, count in found.items()) for name, found in counts.items()))
+    lines.append("")
+    lines.append(f"{'windows':14s} {'nets':>7s} {'timed':>7s} {'clock':>6s} {'reset':>6s} {'untimed':>7s} "
+                 f"{'no-arrival':>10s} {'fast':>6s} {'quiet_sides':>11s} {'sides':>8s}")
+    for session in sessions:
+        found, clocks, _ = windows[session.name]
+        reasons = {}
+        for rows in found.values():
+            reasons[rows[0].reason] = reasons.get(rows[0].reason, 0) + 1
+        factors = reports[session.name][1]
+        sides = sum(len(entry) for entry in factors.values())
+        quiet = sum(1 for entry in factors.values() for pair in entry.values() if pair == NOMINAL)
+        lines.append(f"{session.name:14s} {len(found):7d} {reasons.get('timed', 0):7d} {len(clocks):6d} "
+                     f"{reasons.get('reset', 0):6d} {reasons.get('untimed', 0):7d} {reasons.get('no-arrival', 0):10d} "
+                     f"{reasons.get('fast-aggressor', 0):6d} {quiet:11d} {sides:8d}")
     lines.append("")
     lines.append(f"{'proof':22s} {'nets':>5s} {'telling':>7s} {'bare':>5s} {'wrong':>5s} {'worst_fF':>9s} "
                  f"{'seconds':>8s}")
-    for run in runs:
+    for run in bounds + windowed + nominals:
         summary = proofs[(run.session.name, run.kind)][1]
         lines.append(f"{run.session.name + ' ' + run.kind:22s} {summary['nets']:5d} {summary['telling']:7d} "
                      f"{summary['bare']:5d} {summary['disagreements']:5d} {summary['worst']:9.4f} "
                      f"{run.seconds:8.0f}")
-    lines.append("")
-    lines.append(f"{'transitions':22s} {'nets':>5s} {'alone':>5s} {'unread':>6s} {'faster':>6s} {'worst':>6s}  "
-                 f"net against its largest aggressor")
-    for bound in bounds:
-        rows, summary = transitions[bound.session.name]
-        worst = summary["worst"]
-        if worst is None:
-            ratio, names = "-", "-"
-        else:
-            ratio, names = f"{rows[worst]['ratio']:.2f}", f"{worst} against {rows[worst]['aggressor']}"
-        lines.append(f"{bound.session.name + ' nominal':22s} {summary['nets']:5d} {summary['alone']:5d} "
-                     f"{summary['unread']:6d} {summary['faster']:6d} {ratio:>6s}  {names}")
     lines.append("")
     for note in notes:
         lines.append(f"note {note}")
@@ -920,7 +1516,7 @@ def main():
         lines.append(f"FAIL {fault}")
     verdict = "FAIL" if faults else "PASS"
     count = f", {len(faults)} fault{'s' if len(faults) > 1 else ''}" if faults else ""
-    lines.append(f"{CHECK} {args.level}: {verdict}{count}")
+    lines.append(f"{CHECK} {args.level}: {verdict}{count}, {time.time() - began:.0f} s")
     (out / "xtalk.txt").write_text("\n".join(lines) + "\n")
     (out / "paths.txt").write_text("\n".join(paths) + "\n")
     print("\n".join(lines))

@@ -1,8 +1,14 @@
-module xtalk_case (clk, a, b, c, y);
+module xtalk_case (clk, reg_clk, rst_n, a, b, c, late_d, mid_d, reg_d, quiet_d, y);
   input clk;
+  input reg_clk;
+  input rst_n;
   input a;
   input b;
   input c;
+  input late_d;
+  input mid_d;
+  input reg_d;
+  input quiet_d;
   output y;
 
   wire clk_root;
@@ -21,4 +27,9 @@ module xtalk_case (clk, a, b, c, y);
   BUFx2_ASAP7_75t_R drive (.A(sum), .Y(sum_far));
   DFFHQNx1_ASAP7_75t_R out_reg (.D(sum_far), .CLK(clk_root), .QN(out_q));
   BUFx2_ASAP7_75t_R out_buffer (.A(out_q), .Y(y));
+  DFFHQNx1_ASAP7_75t_R late_reg (.D(late_d), .CLK(clk_root), .QN());
+  DFFHQNx1_ASAP7_75t_R mid_reg (.D(mid_d), .CLK(clk_root), .QN());
+  DFFHQNx1_ASAP7_75t_R reg_side (.D(reg_d), .CLK(reg_clk), .QN());
+  DFFHQNx1_ASAP7_75t_R reset_sync (.D(rst_n), .CLK(clk_root), .QN());
+  DFFHQNx1_ASAP7_75t_R quiet_reg (.D(quiet_d), .CLK(clk_root), .QN());
 endmodule
