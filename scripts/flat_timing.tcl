@@ -114,6 +114,49 @@ if {![info exists ::env(FLAT_MODE)]} {
     }
   }
 
+  # The loads and transitions that the top presents at each copy's pins, from the top alone
+  # with the partition's views: the load beyond an output pin (wire and load pins, without the
+  # view's own pin) and the transition at an input pin, largest at SS and least at FF.
+  set port_rows {}
+  foreach corner $corners {
+    set log $out/ports.$corner.log
+    if {$reuse} {
+      need $log
+    } elseif {[catch {exec env FLAT_MODE=ports FLAT_CORNER=$corner sta -no_splash -exit $script > $log 2>@1}]} {
+      lappend faults "ports $corner: the session failed, see $log"
+      continue
+    }
+    set channel [open $log]
+    set found [dict create]
+    foreach line [split [read $channel] \n] {
+      if {![string match "flat-port\t*" $line]} {
+        continue
+      }
+      # flat-port CORNER INSTANCE GROUP PORT QUANTITY VALUE
+      set fields [lrange [split $line \t] 1 end]
+      if {[llength $fields] != 6 || ![dict exists $groups [lindex $fields 2]] || ![string is double -strict [lindex $fields 5]]} {
+        lappend faults "ports $corner: unparsed line: $line"
+        continue
+      }
+      lappend port_rows $fields
+      dict set found [lindex $fields 1] [lindex $fields 2] 1
+    }
+    close $channel
+    foreach part $parts {
+      dict for {group entry} $groups {
+        if {![string match "scan *" $group] && ![dict exists $found $part $group]} {
+          lappend faults "ports $corner $part $group: no load or transition"
+        }
+      }
+    }
+  }
+  set csv [open $out/flat_ports.csv w]
+  puts $csv "corner,instance,group,port,quantity,value"
+  foreach row $port_rows {
+    puts $csv [join $row ,]
+  }
+  close $csv
+
   # worst slack per group, instance, mode and corner; setup at SS and hold at both
   set table [open $out/flat_timing.txt w]
   puts $table [format "%-6s %-3s %-8s %-14s %10s %10s" mode pvt instance group setup_ps hold_ps]
@@ -336,9 +379,63 @@ if {![info exists ::env(FLAT_MODE)]} {
   exit [expr {[llength $faults] ? 1 : 0}]
 }
 
-# one session: a mode at a corner
+# one session: the top alone at a corner, for the loads and transitions at the copies' pins
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
+if {$mode eq "ports"} {
+  foreach lib [signoff_libs $top_run $corner] {
+    read_liberty [need $lib]
+  }
+  read_verilog [need $top_run/layout/final.v]
+  link_design xbar_plane
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER [need $top_run/parasitics/$corner.spef]] 1]
+  read_spef $top_run/parasitics/$corner.spef
+  sta::set_path_divider /
+  set ::clock_tree_built 1
+  read_sdc constraints/xbar_plane.sdc
+  set_propagated_clock [all_clocks]
+
+  # a figure or a range of two, in the report's order
+  proc bounds {text} {
+    if {![regexp {^(-?[\d.]+)(?:-(-?[\d.]+))?$} $text -> low high]} {
+      error "unparsed capacitance: $text"
+    }
+    list $low [expr {$high eq "" ? $low : $high}]
+  }
+  set side [expr {$corner eq "SS" ? 1 : 0}]
+  foreach part $parts {
+    dict for {group entry} $groups {
+      lassign $entry kind ports
+      if {[string match "scan *" $group]} {
+        continue
+      }
+      foreach pin [get_pins [lmap port $ports {string cat $part/ $port}]] {
+        set name [string range [get_full_name $pin] [string length $part/] end]
+        if {$kind eq "input"} {
+          set slews [lmap edge {rise fall} {get_property $pin slew_[expr {$side ? "max" : "min"}]_$edge}]
+          set value [tcl::mathfunc::[expr {$side ? "max" : "min"}] {*}$slews]
+          puts [format "flat-port\t%s\t%s\t%s\t%s\ttransition_ps\t%.2f" $corner $part $group $name $value]
+          continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} {
+          puts [format "flat-port\t%s\t%s\t%s\t%s\tload_ff\tunconnected" $corner $part $group $name]
+          continue
+        }
+        with_output_to_variable text [list report_net -digits 4 [get_full_name $net]]
+        set own [regexp -inline -line "^\\s+[string map {[ \\[ ] \\]} [get_full_name $pin]] output \\(\\S+\\) (\\S+)" $text]
+        if {![regexp -line {^\s*Total capacitance: (\S+)$} $text -> total] || [llength $own] != 2} {
+          error "$part $name: no total or pin capacitance in the net report"
+        }
+        set value [expr {[lindex [bounds $total] $side] - [lindex [bounds [lindex $own 1]] $side]}]
+        puts [format "flat-port\t%s\t%s\t%s\t%s\tload_ff\t%.3f" $corner $part $group $name $value]
+      }
+    }
+  }
+  exit
+}
+
+# one session: a mode at a corner
 
 # the cells of both levels, the partition's view left out
 set libs [dict create]
