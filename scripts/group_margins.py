@@ -12,6 +12,7 @@ CHECK = "margins"
 COPIES = ["u_part0", "u_part1", "u_part2", "u_part3"]
 SETUP_FLOOR = 15.0
 HOLD_FLOOR = 10.0
+FLAT_SETUP_FLOOR = 0.0
 
 
 def number(text, where):
@@ -21,11 +22,14 @@ def number(text, where):
         sys.exit(f"{where}: not a number: {text!r}")
 
 
-def read_rows(path, key_columns):
+def read_rows(path, key_columns, columns):
     if not path.exists():
         sys.exit(f"missing: {path}")
     with path.open() as channel:
         reader = csv.DictReader(channel)
+        absent = [column for column in key_columns + columns if column not in (reader.fieldnames or [])]
+        if absent:
+            sys.exit(f"{path}: no column {', '.join(absent)}")
         rows = {}
         for row in reader:
             if None in row.values() or None in row:
@@ -64,13 +68,14 @@ def main():
     parser.add_argument("--out", type=Path, help="the report, as printed")
     args = parser.parse_args()
 
-    flat = read_rows(args.flat, ["group", "instance"])
-    part = read_rows(args.part_slack, ["group"])
+    flat = read_rows(args.flat, ["group", "instance"],
+                     ["top_setup_ps", "top_hold_ps", "flat_setup_slack_ps", "flat_hold_slack_ps"])
+    part = read_rows(args.part_slack, ["group"], ["partition_setup_slack_ps", "partition_hold_slack_ps"])
     budgets = {budget["group"]: budget for budget in read_budgets(args.budgets)}
     known = read_known(args.known)
 
     lines = [f"known miss: {item}: {figure:.1f} ps, {cause}" for item, (figure, cause) in sorted(known.items())]
-    columns = ["group", "instance", "budget_max", "top_max", "top_setup", "part_setup",
+    columns = ["group", "instance", "budget_max", "top_max", "top_setup", "part_setup", "flat_setup",
                "budget_min", "top_min", "top_hold", "part_hold", "flat_hold"]
     table = [columns]
     figures = []
@@ -89,15 +94,17 @@ def main():
                 sys.exit(f"{args.flat} has no row for group {name} at {copy}")
             top_max = number(row["top_setup_ps"], args.flat)
             top_min = number(row["top_hold_ps"], args.flat)
+            flat_setup = number(row["flat_setup_slack_ps"], args.flat)
             flat_hold = number(row["flat_hold_slack_ps"], args.flat)
             top_setup = budget["setup_ps"] - top_max
             top_hold = top_min - budget["hold_ps"]
             figures.append((f"{name}/{copy}/top setup", top_setup, SETUP_FLOOR))
             figures.append((f"{name}/{copy}/top hold", top_hold, HOLD_FLOOR))
+            figures.append((f"{name}/{copy}/flat setup", flat_setup, FLAT_SETUP_FLOOR))
             figures.append((f"{name}/{copy}/flat hold", flat_hold, HOLD_FLOOR))
             table.append([name, copy, f"{budget['setup_ps']}", f"{top_max:.1f}", f"{top_setup:.1f}",
-                          f"{part_setup:.1f}", f"{budget['hold_ps']}", f"{top_min:.1f}", f"{top_hold:.1f}",
-                          f"{part_hold:.1f}", f"{flat_hold:.1f}"])
+                          f"{part_setup:.1f}", f"{flat_setup:.1f}", f"{budget['hold_ps']}", f"{top_min:.1f}",
+                          f"{top_hold:.1f}", f"{part_hold:.1f}", f"{flat_hold:.1f}"])
 
     widths = [max(len(row[index]) for row in table) for index in range(len(columns))]
     lines += [""] + ["  ".join(cell.rjust(width) if index > 1 else cell.ljust(width)

@@ -86,6 +86,10 @@ set ::clock_tree_built 1
 read_sdc constraints/xbar_part.sdc
 set_propagated_clock [all_clocks]
 
+# The budget file's port loads come after the constraints' first arrival, which fixed each net's
+# reduced model, so the parasitics are read again as sign-off reads them.
+read_spef [need $run/parasitics/$corner.spef]
+
 # The budgets read here must be those that the run was timed at, or its slack says nothing
 # about them, so the constraints as read are written out and compared with the run's own.
 # The two files may differ in their time unit, which the clock period shows.
