@@ -536,3 +536,238 @@ of that pair (``make plane-rebudget`` on its sign-off timing runs).
      - 627, 36
 
 The margins of the released pair are in run record 'Release 2.1'.
+
+Release 2.2
+-----------
+
+Up to release 2.1 the partition's constraints gave every output 3 fF of load
+and every input a BUFx4_ASAP7_75t_R with a sharp input, so the partition's
+side of a group was timed with lighter loads and faster transitions than the
+top presents (finding M2 of 'Design review'). ``xp_free[3]`` of ``u_part2``
+drives 3.1 fF in 37.2 ps alone and 16.8 fF in 69.2 ps flat. The delay budgets
+stay as release 2.1 set them, and each group now also carries the load or
+transition that the top presents.
+
+Loads and transitions
+~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing (``make plane-flat``) times the top alone at SS and FF, with the
+partition's views, and writes ``flat_ports.csv``: the load beyond every output
+pin of every copy (the net's total capacitance less the view's own pin) and
+the transition at every input pin. ``make part-port-loads`` writes the
+budget constraints and the sign-off limits from it. A group's ``-max`` figure
+is the largest at SS over the pins of the copy where the top takes most of
+the setup budget, and its ``-min`` figure the least at FF at the copy that
+holds least. The figures below come from the sign-off runs of release 2.1.
+
+.. list-table:: Loads and transitions of release 2.1's top
+   :header-rows: 1
+
+   * - group
+     - quantity
+     - max (copy)
+     - min (copy)
+   * - inbound enable
+     - transition, ps
+     - 160 (``u_part0``)
+     - 17 (``u_part1``)
+   * - inbound
+     - transition, ps
+     - 215 (``u_part3``)
+     - 8 (``u_part2``)
+   * - slot return
+     - load, fF
+     - 24.2 (``u_part2``)
+     - 1.7 (``u_part2``)
+   * - outbound
+     - load, fF
+     - 19.6 (``u_part2``)
+     - 1.3 (``u_part2``)
+   * - egress credit
+     - transition, ps
+     - 91 (``u_part2``)
+     - 20 (``u_part3``)
+   * - credit limit
+     - transition, ps
+     - 198 (``u_part3``)
+     - 43 (``u_part2``)
+   * - reset
+     - transition, ps
+     - 92 (``u_part3``)
+     - 35 (``u_part1``)
+
+Output groups take ``set_load -max`` and ``-min``, and the sign-off limits
+hold each output group to its ``-max`` load (``load_ff``). Sign-off holds
+every input to one driver, BUFx4_ASAP7_75t_R, and the timer ignores
+``set_input_transition`` on a port that has a driving cell (``ib_valid[3]``
+stayed at 13.5 ps with 80 ps given). The transition of an input group is
+therefore given as that driver's input transition. The driver sharpens it, so
+the partition sees less than the top presents: ``ib_data[219]`` goes from
+13.2 to 23.0 ps against 215 ps at the copy's pin, and ``ib_valid[3]`` from
+13.5 to 20.8 ps. On the output side ``xp_free[3]`` now rises in 106.3 ps,
+against 69.2 ps flat, because the group's largest load stands on every pin.
+
+The views for the top are written from the partition's constraints, less the
+``set_driving_cell`` lines of ``constraints/xbar_part.sdc``, and they still
+read the budget file with its loads and drivers. The slow view written by
+the router's session from the routed partition of release 2.1 is identical
+with the new constraints, with release 2.1's, and to the released view, so
+neither the loads nor the input transitions reach the top. The fast and
+typical views were not compared.
+
+Margins before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/part_groups.tcl`` timed the partition's sign-off layout of release
+2.1 with the new constraints, with its parasitics read again after them, as
+sign-off reads them. The top's side and flat timing are those of the same
+pair and do not change. Every copy's figures are in the group margin report
+(``make group-margins``), which now lists flat setup beside the rest. The
+table gives the least top margin and flat slack over the four copies.
+
+.. list-table:: Group margins at release 2.1's pair, ps (setup at SS, hold at FF)
+   :header-rows: 1
+
+   * - group
+     - top setup (copy)
+     - partition setup, before and after
+     - flat setup
+     - top hold (copy)
+     - partition hold, before and after
+     - flat hold
+   * - inbound enable
+     - 78.1 (``u_part0``)
+     - 52.4, 49.4
+     - 158.3
+     - 21.7 (``u_part1``)
+     - 19.2, 19.2
+     - 62.3
+   * - inbound
+     - 35.4 (``u_part3``)
+     - 56.8, 52.6
+     - 122.8
+     - 30.9 (``u_part2``)
+     - 14.4, 14.4
+     - 66.2
+   * - slot return
+     - 39.1 (``u_part2``)
+     - 52.2, 2.6
+     - 102.6
+     - 36.3 (``u_part2``)
+     - 33.1, 31.7
+     - 71.3
+   * - outbound
+     - 3.5 (``u_part2``)
+     - 51.8, -3.5
+     - 59.1
+     - 35.6 (``u_part2``)
+     - 23.7, 21.5
+     - 60.2
+   * - egress credit
+     - 113.1 (``u_part2``)
+     - 113.5, 112.3
+     - 235.4
+     - 31.3 (``u_part3``)
+     - 54.3, 54.3
+     - 99.2
+   * - credit limit
+     - 104.3 (``u_part3``)
+     - 130.9, 127.2
+     - 221.2
+     - 27.8 (``u_part2``)
+     - 29.1, 29.5
+     - 80.8
+   * - reset
+     - 142.5 (``u_part3``)
+     - 108.8, 107.6
+     - 246.3
+     - 53.6 (``u_part1``)
+     - 30.5, 30.8
+     - 102.3
+
+Slot return loses 49.6 ps of setup and outbound 55.3 ps, both in the
+partition's output buffers driving the top's load. ``xp_free[14]`` from
+``release_valid[7]`` of column 0 is the worst slot return path at either
+load::
+
+  release 2.1   output2703/Y (BUFx3_ASAP7_75t_R)   3.2 fF   22.0 ps   slack 52.2
+  release 2.2   output2703/Y (BUFx3_ASAP7_75t_R)  24.4 fF  128.6 ps   slack  2.6
+
+The parasitics must be read again after the constraints. A session that
+asked for a port's transition before reading them again timed this path at
+4.3 ps and ``xp_free[3]`` at 97.9 ps.
+
+The inbound groups lose 3.0 and 4.2 ps and the other inputs 1.2 to 3.7 ps of
+setup. Hold moves by 2.2 ps at most. ``make group-margins`` on this pair
+fails on slot return (2.6 ps) and outbound (-3.5 ps) of the partition, which
+must be laid out again with these constraints. Its repair keeps 15 ps of
+setup, so it has to gain about 12.4 and 18.5 ps on those outputs. One load
+per group stands on every pin, so the two levels' margins at outbound now
+add to less than the flat slack (0.0 against 59.1 ps at ``u_part2``) where
+they added to more before.
+
+The top's repair against the budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's flow times the copies' pins against their views, which carry the
+partition's own timing. The top could therefore take what the partition
+left, as at outbound of ``u_part2`` (579.5 of 583 ps). ``flow/plane/part_budgets.tcl``
+constrains each copy's pins to the top's share of each budget for the repair
+in the layout session, and is never read by sign-off. Each input of a copy
+gets an output delay and each output an input delay, so that the slack is
+the top's margin as flat timing reports it less a margin kept (15 ps of
+setup and 10 ps of hold, ``part_budget_setup_margin`` and
+``part_budget_hold_margin``). The delays count from each copy's mean
+register clock arrival, its clock pin's arrival plus the mean of its view's
+clock tree paths, which came within 1.5 ps of flat timing's mean at every
+copy. The output delays take the place of the views' checks at the copies'
+inputs in the router's session.
+
+An input delay at a copy's output counts from the clock pin of a top
+register that the output reaches, chosen so that it follows the copy's mean
+at both corners, because a fixed delay would overstate hold at the slow
+corner by the difference of the copies' insertion delays (-69.8 ps at
+outbound in a first form). No common clock path is credited to these input
+delays, so the output groups read about 14 ps more strictly for setup and 8
+ps for hold than flat timing (outbound at ``u_part2``: -10.7 ps against 3.5
+ps, both with no margin kept, on release 2.1's signed-off top).
+
+.. list-table:: Least slack over the copies on release 2.1's routed top before its repair, ps
+   :header-rows: 1
+
+   * - group
+     - views, setup and hold
+     - budgets with no margin
+     - budgets with 15 and 10 ps kept
+   * - inbound enable
+     - 151.6, 63.4
+     - 70.0, 22.3
+     - 55.0, 12.3
+   * - inbound
+     - 106.3, 67.2
+     - 21.9, 33.4
+     - 6.9, 23.4
+   * - slot return
+     - 64.6, 73.3
+     - -9.1, 29.0
+     - -24.1, 19.0
+   * - outbound
+     - 48.3, 62.7
+     - -18.7, 28.1
+     - -33.7, 18.1
+   * - egress credit
+     - 217.0, 97.5
+     - 105.8, 33.2
+     - 90.8, 23.2
+   * - credit limit
+     - 189.4, 84.0
+     - 68.3, 29.6
+     - 53.3, 19.6
+   * - reset
+     - 211.6, 105.7
+     - 109.6, 56.1
+     - 94.6, 46.1
+
+The top was not laid out again here, so the known miss at outbound of
+``u_part2`` (3.5 ps to the top) stands until it is. Neither level was signed
+off with the new constraints, and the shift mode was not timed with them.
