@@ -8,6 +8,8 @@ PART_SIGNOFF_RUN ?= $(BUILD)/signoff/xbar_part
 PLANE_SIGNOFF_RUN ?= $(BUILD)/signoff/xbar_plane
 XTALK_MERGED ?= $(BUILD)/merged
 XTALK_CONSTRAINTS ?= .
+
+# folders where the macros' and the partition's views are found when a sign-off run has moved
 XTALK_VIEWS ?= $(BUILD)/views $(BUILD)/part/views
 XTALK_MISSES ?= flow/known_misses.tsv
 XTALK_INPUTS = --part-run $(PART_SIGNOFF_RUN) --plane-run $(PLANE_SIGNOFF_RUN) --constraints $(XTALK_CONSTRAINTS) \
@@ -32,7 +34,7 @@ XTALK_CASE_GOOD = $(XTALK_CASE_CHECK) --sdc $(XTALK_CASE)/case.sdc --known-misse
 XTALK_CASE_TIGHT = $(XTALK_CASE_CHECK) --sdc $(XTALK_CASE)/case_tight.sdc
 XTALK_CASE_OUT = $(XTALK)/selftest
 
-# each fault in the factors, and the line that its failure must print
+# each fault put into the factors and the line that its failure must print, with @ for a space
 XTALK_FAULTS = \
   overlap-nominal:takes@1@late@and@1@early@beside \
   quiet-late:takes@2@late@and@1@early@beside \

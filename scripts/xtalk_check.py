@@ -1254,8 +1254,10 @@ def windowed_paths(run, windows, factors, coupling):
                     lines.append(f"             {value:6.2f} fF {other}: {window_text(windows.get(other))}; "
                                  f"factor late/early {mine} here, {theirs} on its side")
                 if len(neighbours) > 4:
-                    lines.append(f"             and {len(neighbours) - 4} more aggressors, "
-                                 f"{sum(value for _, value in neighbours[4:]):.2f} fF")
+                    rest = neighbours[4:]
+                    quiet = sum(value for other, value in rest if factors.get(name, {}).get(other, (2,))[1] == 1)
+                    lines.append(f"             and {len(rest)} more aggressors, "
+                                 f"{sum(value for _, value in rest):.2f} fF, {quiet:.2f} fF of it at 1/1 here")
     return lines
 
 
@@ -1441,6 +1443,12 @@ def main():
                 table.append((session, group, side, bound_run.worst.get((group, side)),
                               len(bound_below.get((group, side), [])), window_run.worst.get((group, side)),
                               len(ends), plain_run.worst.get((group, side)), status))
+    below = ["item\tfigure\tstart"]
+    for run in windowed:
+        for (group, side), ends in sorted(below_by_group(run).items()):
+            for slack, start, end in sorted(ends):
+                below.append(f"{miss_item(run.session, group, side, end)}\t{slack:.1f}\t{start}")
+    (out / "below.tsv").write_text("\n".join(below) + "\n")
     print(f"{CHECK}: {len(used)} known misses used")
     for item in sorted(used):
         print(f"  {item}\t{misses[item][0]:g} ps\t{used[item]:.1f} ps now\t{misses[item][1]}")
