@@ -37,6 +37,9 @@ TIE_SCALE = 1.5
 # another session accepted
 FAULTS = ("span", "decay", "async", "reset", "missing", "session")
 
+# an aggressor whose glitch has decayed below this share of its peak is not listed as counted
+FADED = 0.01
+
 WORST_PER_CLASS = 5
 WORST_OF_LEVEL = 10
 LISTED = 20
@@ -450,6 +453,7 @@ def read_spef(path):
 
     names = {}
     nets = {}
+    inputs = {}
     unresolved = []
     cap_scale = res_scale = None
     section = None
@@ -526,6 +530,9 @@ def read_spef(path):
                         bidirects.append(fields[1])
                     else:
                         sinks.append(fields[1])
+                        if fields[0] == "*I":
+                            head = fields[1].rpartition(":")[0]
+                            inputs.setdefault(names.get(head, plain(head)), set()).add(key)
                 elif fields[0] not in ("*N", "*C", "*L", "*S", "*D"):
                     raise CannotRun(f"unparsed connection line in {path} line {number}: {text}")
             elif section == "*CAP" and len(fields) in (3, 4):
@@ -552,7 +559,8 @@ def read_spef(path):
     for net in nets.values():
         net.couplings = {nets[other].name: value for other, value in net.couplings.items()}
         net.seen = {nets[other].name: row for other, row in net.seen.items()}
-    return by_name, unresolved, coupled_count
+    inputs = {instance: {nets[key].name for key in keys} for instance, keys in inputs.items()}
+    return by_name, unresolved, coupled_count, inputs
 
 
 def open_lines(path):
@@ -804,6 +812,11 @@ Window = collections.namedtuple("Window", "clock period edge early late setup ho
 # periods are in ps; two periods closer than this are the same
 PERIOD_TOLERANCE = 0.5
 
+# how far back through nets without a clock, and over how many nets a step, a victim's launching
+# clocks are looked for
+LAUNCH_DEPTH = 6
+LAUNCH_WIDTH = 2000
+
 
 def clock_periods(path):
     """Clock periods (ps) that a mode's constraints create, from create_clock and the plain
@@ -891,6 +904,11 @@ class Session:
         self.asynchronous = asynchronous
         self.fault = fault
         self.cache = {}
+        self.launched = {}
+        self.phases = {}
+        self.clock_nets = ()
+        self.drivers = {}
+        self.inputs = {}
         self.quiet = set()
         self.unlisted = set()
 
@@ -913,60 +931,106 @@ class Session:
         # A clock pin and an asynchronous reset take a glitch at any instant, so their nets and
         # the nets that lead to them are sensitive all the time, whatever the required times say.
         if net_class == "clock":
-            return self.whole(rows), "clock"
+            return self.whole(name, rows), "clock"
         if net_class == "async reset" and self.fault != "reset":
-            return self.whole(rows), "async reset"
+            return self.whole(name, rows), "async reset"
         if not rows:
-            return self.whole(rows), "no window"
+            return self.whole(name, rows), "no window"
         found = []
         for row in rows:
-            if row.clock == "*" or row.reason != "timed" or row.setup is None or row.hold is None:
-                return self.whole(rows), "no required time"
+            if row.setup is None or row.hold is None:
+                return self.whole(name, rows), "no required time"
 
-            # The setup required time belongs to the next capture edge, so the span runs from
-            # one period before it to the hold required time.
-            start = row.setup - row.period
-            length = max(row.hold - start, 0.0)
-            if self.fault == "span":
-                start += row.period / 2
+            # A net that may switch at any time keeps its required times but loses its clock, so
+            # they are taken on the clocks that launch the nets into its driver.
+            clocks = [(row.clock, row.period)] if row.clock != "*" else self.launch_clocks(name)
+            if not clocks:
+                return self.whole(name, rows), "no launching clock"
+            for clock, period in clocks:
 
-            # A clock gate's latch is open from the fall of its clock pin to the rise, and a glitch
-            # on its enable then passes into the latch. The span is the setup and hold span moved
-            # earlier by the longest open phase of the gate clocks that the net reaches.
-            if net_class == "clock gate enable":
-                phase = self.open_phase(gate_clocks, row.period)
-                if phase is None:
-                    return self.whole(rows), "gate clock without window"
-                start -= phase
-                length += phase
-            if length >= row.period:
-                return self.whole(rows), "span of a whole cycle"
-            span = (row.clock, row.period, start % row.period, length)
-            if span not in found:
-                found.append(span)
+                # The setup required time belongs to the next capture edge, so the span runs from
+                # one period before it to the hold required time.
+                start = row.setup - period
+                length = max(row.hold - start, 0.0)
+                if self.fault == "span":
+                    start += period / 2
+
+                # A clock gate's latch is open from the fall of its clock pin to the rise, and a
+                # glitch on its enable then passes into the latch. The span is the setup and hold
+                # span moved earlier by the longest open phase of the gate clocks that it reaches.
+                if net_class == "clock gate enable":
+                    phase = self.open_phase(gate_clocks, period)
+                    if phase is None:
+                        return self.whole(name, rows), "gate clock without window"
+                    start -= phase
+                    length += phase
+                if length >= period:
+                    return self.whole(name, rows), "span of a whole cycle"
+                span = (clock, period, start % period, length)
+                if span not in found:
+                    found.append(span)
         return found, None
 
-    def whole(self, rows):
-        clocks = {(row.clock, row.period) for row in rows or () if row.clock != "*"}
+    def launch_clocks(self, name):
+        """Clocks of the timed nets that reach the net's driver, through nets without a clock."""
+        if name in self.launched:
+            return self.launched[name]
+        found = set()
+        seen = {name}
+        frontier = [name]
+        for _ in range(LAUNCH_DEPTH):
+            ahead = []
+            for net in frontier:
+                for other in self.inputs.get(self.drivers.get(net), ()):
+                    if other in seen:
+                        continue
+                    seen.add(other)
+                    timed = {(row.clock, row.period) for row in self.windows.get(other, ()) if row.clock != "*"}
+                    if timed:
+                        found |= timed
+                    else:
+                        ahead.append(other)
+            frontier = ahead[:LAUNCH_WIDTH]
+            if not frontier:
+                break
+        self.launched[name] = sorted(found)
+        return self.launched[name]
+
+    def whole(self, name, rows):
+        clocks = {(row.clock, row.period) for row in rows or () if row.clock != "*"} or set(self.launch_clocks(name))
         return [(clock, period, 0.0, None) for clock, period in sorted(clocks)] or [(None, None, 0.0, None)]
 
     def open_phase(self, gate_clocks, period):
         longest = None
         for net in gate_clocks:
-            edges = {}
-            for row in self.windows.get(net, ()):
-                if row.clock == "*" or abs(row.period - period) > PERIOD_TOLERANCE:
-                    return None
-                edges.setdefault(row.edge, []).append(row)
-            if "rise" not in edges or "fall" not in edges:
+            phase = self.phase_of(net, period)
+
+            # A gate clock that may switch at any time has lost its edges, so it takes the longest
+            # open phase of every clock net of that period.
+            if phase is None and all(row.clock == "*" for row in self.windows.get(net, ())):
+                phase = self.longest_phase(period)
+            if phase is None:
                 return None
-            # either edge may open the latch where the tree inverts the clock
-            for opens, closes in (("fall", "rise"), ("rise", "fall")):
-                for first in edges[opens]:
-                    for second in edges[closes]:
-                        phase = (second.late - first.early) % period
-                        longest = phase if longest is None else max(longest, phase)
+            longest = max(phase, longest or 0.0)
         return longest
+
+    def phase_of(self, net, period):
+        edges = {}
+        for row in self.windows.get(net, ()):
+            if row.clock == "*" or abs(row.period - period) > PERIOD_TOLERANCE:
+                return None
+            edges.setdefault(row.edge, []).append(row)
+        if "rise" not in edges or "fall" not in edges:
+            return None
+        # either edge may open the latch where the tree inverts the clock
+        return max((second.late - first.early) % period for opens, closes in (("fall", "rise"), ("rise", "fall"))
+                   for first in edges[opens] for second in edges[closes])
+
+    def longest_phase(self, period):
+        if period not in self.phases:
+            phases = [self.phase_of(net, period) for net in self.clock_nets if net in self.windows]
+            self.phases[period] = max((phase for phase in phases if phase is not None), default=None)
+        return self.phases[period]
 
     def plateaus(self, name, edge, is_clock, clock, period, ramp):
         """Where on the victim's clock the aggressor's transition of the given edge holds the
@@ -1134,14 +1198,20 @@ def judge(args):
         windows, found = read_windows(path, mode, corner_name, periods[mode], args.fault)
         faults += found
         sessions.setdefault(corner_name, []).append(Session(mode, corner_name, path, windows, asynchronous, args.fault))
-    for corner, *_ in corners:
+    drivers = {name: row.instance for name, row in table.items() if row.instance != "-"}
+    clock_nets = [name for name, row in table.items() if row.net_class == "clock"]
+    for corner, *_, inputs in corners:
         if corner.name not in sessions:
             raise CannotRun(f"no window file for the corner {corner.name}")
+        for session in sessions[corner.name]:
+            session.drivers = drivers
+            session.inputs = inputs
+            session.clock_nets = clock_nets
 
     results = {}
     windowed_results = {}
     notes = []
-    for corner, spef, nets, unresolved, coupled_count in corners:
+    for corner, spef, nets, unresolved, coupled_count, _ in corners:
         for text in unresolved[:LISTED]:
             faults.append(f"{corner.name}: coupling to an unknown node, {text}")
         if len(unresolved) > LISTED:
@@ -1254,7 +1324,7 @@ def judge(args):
                             "peak": 100.0 * value, "aligned": aligned, "session": session.name(), "held": held,
                             "sink": sink, "span": span, "whole": whole_reason, "instant": instant, "capped": capped,
                             "counted": sorted(((part * weight, other, weight) for (part, other), weight
-                                               in zip(parts, weights) if weight > 0), reverse=True),
+                                               in zip(parts, weights) if weight >= FADED), reverse=True),
                             "aggressors": len(seen),
                         }
         for other in sorted(strangers):
@@ -1375,6 +1445,10 @@ def report(args, table, stages, misses, results, windowed_results, sessions, fau
             return f"whole ({figure['whole']})"
         return f"{clock} {start:.0f}+{length:.0f}/{period:g}"
 
+    def counted_text(figure):
+        full = sum(1 for _, _, weight in figure["counted"] if weight >= 1.0)
+        return f"{full}+{len(figure['counted']) - full}/{figure['aggressors']}"
+
     def row_text(name, count=3):
         row = table[name]
         figure = windowed_results[name]
@@ -1387,15 +1461,16 @@ def report(args, table, stages, misses, results, windowed_results, sessions, fau
         return " | ".join([
             name, row.net_class, f"{figure['peak']:.2f}", f"{aligned['peak']:.2f}", "-" if bar is None else f"{bar:.0f}",
             figure["session"], figure["held"], figure["sink"], span_text(figure), f"{figure['instant']:.0f}",
-            f"{len(figure['counted'])}/{figure['aggressors']}", main or "-", f"{row.driver} {row.instance}",
+            counted_text(figure), main or "-", f"{row.driver} {row.instance}",
             layers or "-",
         ])
 
     columns = ["net", "class", "windowed %", "aligned %", "bar %", "session", "held", "sink", "span ps", "at ps",
                "counted", "main aggressors (points of the supply, weight)", "driver", "route um"]
-    say("span is the victim's sensitive time on its clock (start+length/period), at the instant of the windowed "
-        "peak, counted the aggressors that add there out of all coupled ones; a weight below 1 is an aggressor's "
-        "glitch decaying after its window")
+    say("span is the victim's sensitive time on its clock (start+length/period), at ps the instant of the windowed "
+        "peak on that clock, counted the aggressors inside their windows there, plus those whose glitch is still "
+        f"decaying above {FADED:.0%} of its peak, out of all coupled ones; the weight is the share of an aggressor's "
+        "peak that remains at that instant")
     say("")
     say(f"worst {WORST_OF_LEVEL} nets held to a bar, windowed")
     say("  " + " | ".join(columns))
@@ -1492,7 +1567,8 @@ def write_nets(path, table, results, windowed_results):
             handle.write("\t".join([
                 name, table[name].net_class, f"{figure['peak']:.3f}", f"{aligned['peak']:.3f}",
                 "-" if bar is None else f"{bar:.0f}", figure["session"], figure["held"], figure["sink"], span,
-                str(len(figure["counted"])), str(figure["aggressors"]), aligned["corner"], f"{aligned['hold']:.4f}",
+                str(sum(1 for item in figure["counted"] if item[2] >= 1.0)), str(figure["aggressors"]), aligned["corner"],
+                f"{aligned['hold']:.4f}",
                 f"{aligned['wire']:.4f}", f"{aligned['total']:.3f}", f"{sum(item[1] for item in aligned['aggressors']):.3f}",
                 f"{largest[1]:.3f}", f"{largest[2]:.1f}", largest[3],
             ]) + "\n")
