@@ -125,6 +125,10 @@ glitch_test = python3 scripts/glitch.py --level selftest --table $(GLITCH_SELF)/
   --constraints func=$(GLITCH_TEST)/block.sdc \
   --port-driver BUFx4_ASAP7_75t_R --misses $(GLITCH_TEST)/$(2) --report $(GLITCH_SELF)/$(basename $(1)).txt
 
+# the same with timed windows for the clock gate: its enable's aggressor switches while the latch
+# is open, well before the setup and hold span at the gate's rising edge
+gate_test = $(subst windows/block/,windows/gate/,$(call glitch_test,$(1),$(2))) $(if $(3),--fault $(3))
+
 # A second block for the windows: victims into registers of clk, one two buffers ahead of its
 # register, a reset net, and aggressors of clk and of reg_clk. Both clocks have one period, so
 # that only their names keep them apart.
@@ -177,6 +181,8 @@ glitch-selftest:
 	$(call glitch_case,known-miss-class-unknown,1,class entries are not accepted,$(call glitch_test,bad_coupling.spef,misses_class_unknown.tsv))
 	$(call glitch_case,spef-unparsed,2,cannot run,$(call glitch_test,unparsed.spef,misses_none.tsv))
 	$(call glitch_case,spef-missing,2,cannot run,$(call glitch_test,absent.spef,misses_none.tsv))
+	$(call glitch_case,gate-open,1,FAIL en_buf: peak,$(call gate_test,bad_coupling.spef,misses_none.tsv))
+	$(call glitch_fault,gate-open-shut,FAIL en_buf: peak,$(call gate_test,bad_coupling.spef,misses_none.tsv,gate))
 	$(call glitch_case,window-slews,0,net slews: PASS,$(window_slews))
 	$(call glitch_case,window-table,0,net classes: PASS,$(window_table))
 	$(call glitch_case,window-pass,0,glitch: PASS;accepted as known misses: 2;selftest:v_rst,$(call window_test,pass/windows_func_SS.tsv,misses_window.tsv))

@@ -31,11 +31,11 @@ BARS = {
 TIE_CELL = re.compile(r"^TIE(HI|LO)x1_(ASAP7_\w+)$")
 TIE_SCALE = 1.5
 
-# faults that the self-test plants to see its own cases fail: a span at the other clock edge, no
-# decay after an aggressor's window, asynchronous clocks taken as related, resets judged as data
+# faults that the self-test plants to see its own cases fail: a span at the other clock edge, a
+# clock gate enable without the open phase, no decay after an aggressor's window, asynchronous clocks taken as related, resets judged as data
 # and taken as timed aggressors, aggressors without a window taken as quiet, and windows of
 # another session accepted
-FAULTS = ("span", "decay", "async", "reset", "missing", "session")
+FAULTS = ("span", "gate", "decay", "async", "reset", "missing", "session")
 
 # an aggressor whose glitch has decayed below this share of its peak is not listed as counted
 FADED = 0.01
@@ -958,7 +958,7 @@ class Session:
                 # A clock gate's latch is open from the fall of its clock pin to the rise, and a
                 # glitch on its enable then passes into the latch. The span is the setup and hold
                 # span moved earlier by the longest open phase of the gate clocks that it reaches.
-                if net_class == "clock gate enable":
+                if net_class == "clock gate enable" and self.fault != "gate":
                     phase = self.open_phase(gate_clocks, period)
                     if phase is None:
                         return self.whole(name, rows), "gate clock without window"
