@@ -64,7 +64,8 @@ xtalk-selftest:
 	  echo "case xtalk-fault-$$fault"; \
 	  status=0; out=$$($(XTALK_CASE_GOOD) --fault $$fault --out $(XTALK_CASE_OUT)/fault_$$fault 2>&1) || status=$$?; \
 	  printf '%s\n' "$$out" | grep '^FAIL\|^xtalk case' | sed 's/^/  /'; \
-	  if [ $$status -ne 1 ]; then echo "SELFTEST FAIL xtalk-fault-$$fault: exit status $$status, expected 1"; exit 1; fi; \
+	  if [ $$status -ne 1 ]; then \
+	    echo "SELFTEST FAIL xtalk-fault-$$fault: exit status $$status, expected 1"; exit 1; fi; \
 	  if ! printf '%s\n' "$$out" | grep -qF -- "$$line"; then \
 	    echo "SELFTEST FAIL xtalk-fault-$$fault: no line with '$$line'"; exit 1; fi; \
 	done

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Crosstalk delay bound of a level or of the merged plane, with the proof of its parasitics."""
+"""Crosstalk delay bound of a level or of the merged plane in its windowed form and in release 2.1's,
+with the proof of its parasitics."""
 
 import argparse
 import concurrent.futures
@@ -29,14 +30,15 @@ TOLERANCE_SHARE = 0.001
 TELLING = 10.0
 
 # The factors 2 and 0 bound the coupling only while no aggressor switches much faster than its
-# victim, so a listed net whose largest aggressor is more than this much faster is flagged.
+# victim, so a net whose largest aggressor is more than this much faster switches at any time.
 FAST_AGGRESSOR = 2.0
 
-# clock pairs that never share an edge (specification, 'Clocking'); the constraints cannot say so
+# The constraints cannot declare clock groups, so the asynchronous pairs are taken from the
+# specification, section 'Clocking'.
 ASYNC_CLOCKS = [{"clk", "reg_clk"}]
 RESET_PORTS = ["rst_n", "reg_rst_n"]
 
-# faults that the self-test injects into the factors, each of which the check must catch
+# faults put into the factors by the self-test
 FAULTS = ["overlap-nominal", "quiet-late", "quiet-early", "async-synchronous", "reset-quiet", "missing-quiet",
           "other-corner", "no-period", "clock-span", "clock-rise-only", "fold-nominal"]
 
@@ -745,10 +747,12 @@ def session_windows(coupling, dump):
         requireds = [dump.loads[pin]["arrivals"] for pin in coupling.loads.get(net, []) if pin in dump.loads]
 
         def required(clock):
-            setup = [value for found in requireds for (name, _), values in found.items()
-                     if clock in (None, name) and name is not None for value in values[1::2] if value is not None]
-            hold = [value for found in requireds for (name, _), values in found.items()
-                    if clock in (None, name) and name is not None for value in values[0::2] if value is not None]
+            setup, hold = [], []
+            for found in requireds:
+                for (name, _), values in found.items():
+                    if name is not None and clock in (None, name):
+                        setup += [value for value in values[1::2] if value is not None]
+                        hold += [value for value in values[0::2] if value is not None]
             return min(setup, default=None), max(hold, default=None)
 
         def anytime(reason):
@@ -806,8 +810,8 @@ def session_windows(coupling, dump):
         slow = max(dump.drivers[own[0]]["slews"])
         fast = min(dump.drivers[theirs[0]]["slews"])
         if fast <= 0 or slow / fast > FAST_AGGRESSOR:
-            setup, hold = min((row.setup for row in rows if row.setup is not None), default=None), \
-                max((row.hold for row in rows if row.hold is not None), default=None)
+            setup = min((row.setup for row in rows if row.setup is not None), default=None)
+            hold = max((row.hold for row in rows if row.hold is not None), default=None)
             windows[net] = [Window("*", None, "any", None, None, setup, hold, "fast-aggressor")]
     return windows, clocks
 
@@ -861,7 +865,7 @@ def overlap(victim, aggressor, victim_clock, aggressor_clock, fault=None):
         for theirs in aggressor:
             if asynchronous(mine.clock, theirs.clock) and fault != "async-synchronous":
                 return True
-            if mine.period != theirs.period and not (fault == "async-synchronous"):
+            if mine.period != theirs.period:
                 return True
             if fault == "no-period":
                 if theirs.early <= mine.late and mine.early <= theirs.late:
@@ -1387,7 +1391,8 @@ def main():
         kind, run = item
         return nominal(run) if kind == "nominal" else run_sta(run.session, "windowed", [], out, args.timeout)
 
-    done = parallel(args.threads, second, [("windowed", run) for run in bounds] + [("nominal", run) for run in bounds])
+    work = [("windowed", run) for run in bounds] + [("nominal", run) for run in bounds]
+    done = parallel(args.threads, second, work)
     windowed, nominals = done[:len(bounds)], done[len(bounds):]
     faults += [fault for run in windowed + nominals for fault in run.faults]
     print(f"{CHECK}: windowed and nominal sessions, {time.time() - began:.0f} s")
@@ -1443,11 +1448,13 @@ def main():
                 table.append((session, group, side, bound_run.worst.get((group, side)),
                               len(bound_below.get((group, side), [])), window_run.worst.get((group, side)),
                               len(ends), plain_run.worst.get((group, side)), status))
+    # figures rounded down, so that an entry taken from this list covers its endpoint
     below = ["item\tfigure\tstart"]
     for run in windowed:
         for (group, side), ends in sorted(below_by_group(run).items()):
             for slack, start, end in sorted(ends):
-                below.append(f"{miss_item(run.session, group, side, end)}\t{slack:.1f}\t{start}")
+                figure = math.floor(slack * 10) / 10
+                below.append(f"{miss_item(run.session, group, side, end)}\t{figure:.1f}\t{start}")
     (out / "below.tsv").write_text("\n".join(below) + "\n")
     print(f"{CHECK}: {len(used)} known misses used")
     for item in sorted(used):
@@ -1507,7 +1514,8 @@ def main():
         sides = sum(len(entry) for entry in factors.values())
         quiet = sum(1 for entry in factors.values() for pair in entry.values() if pair == NOMINAL)
         lines.append(f"{session.name:14s} {len(found):7d} {reasons.get('timed', 0):7d} {len(clocks):6d} "
-                     f"{reasons.get('reset', 0):6d} {reasons.get('untimed', 0):7d} {reasons.get('no-arrival', 0):10d} "
+                     f"{reasons.get('reset', 0):6d} {reasons.get('untimed', 0):7d} "
+                     f"{reasons.get('no-arrival', 0):10d} "
                      f"{reasons.get('fast-aggressor', 0):6d} {quiet:11d} {sides:8d}")
     lines.append("")
     lines.append(f"{'proof':22s} {'nets':>5s} {'telling':>7s} {'bare':>5s} {'wrong':>5s} {'worst_fF':>9s} "
