@@ -61,10 +61,21 @@ proc reset_drivers {ports} {
   dict keys $found
 }
 
+proc read_parasitics {reads} {
+  foreach entry $reads {
+    set file [need [lindex $entry end]]
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $file] 1]
+    read_spef {*}$entry
+    sta::set_path_divider /
+    report_line xtalk-read {*}$entry
+  }
+}
+
 proc dump_pin {pin scene} {
   set name [bare [get_full_name $pin]]
   if {[$pin is_driver]} {
-    sta::report_line "driver\t$name\t[sta::is_clock $pin]\t[get_property $pin slew_max_rise]\t[get_property $pin slew_max_fall]"
+    set slews "[get_property $pin slew_max_rise]\t[get_property $pin slew_max_fall]"
+    sta::report_line "driver\t$name\t[sta::is_clock $pin]\t$slews"
     sta::report_arrival_wrt_clks $pin $scene 0 3
   }
   if {[$pin is_load]} {
@@ -92,13 +103,7 @@ if {[catch {
   # Each entry holds the arguments of one read, so the record shows how the timer was loaded.
   set_operating_conditions -analysis_type on_chip_variation
   sta::set_crpr_enabled 1
-  foreach entry $reads {
-    set file [need [lindex $entry end]]
-    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $file] 1]
-    read_spef {*}$entry
-    sta::set_path_divider /
-    report_line xtalk-read {*}$entry
-  }
+  read_parasitics $reads
 
   # A read with -min or -max but no name starts a new set of parasitics each time and drops
   # the one before, so the bound reads into named sets, which a scene then takes.
@@ -133,6 +138,10 @@ if {[catch {
   }
   sta::set_recovery_removal_checks_enabled 1
   sta::set_gated_clk_checks_enabled 1
+
+  # A port load set after the parasitics were read leaves its net with wrong wire loads in the
+  # scene, so the parasitics are read again after the constraints, as sign-off reads them.
+  read_parasitics $reads
 
   # The partition's SRAMs have a typical view only, and the top's constraints derate only its tables.
   if {$sram_derates} {
