@@ -381,10 +381,11 @@ Limits of the run
 The bound writes a net with a fast aggressor, and an untimed one, with the
 clock ``*`` and its loads' required times. For such a victim the check takes
 the clocks of the timed nets that reach its driver through the parasitics'
-connections, up to six nets back. Six victims in the partition found none
-and were judged over the whole cycle, one of them over its bar. A gate clock that the bound gives as
-switching at any time takes the longest open phase of the clock nets of its
-period. Where a victim reached several clocks, the worst span was kept.
+connections, up to six nets back. Six victims in the partition found none and
+were judged over the whole cycle, one of them over its bar. A gate clock that
+the bound gives as switching at any time takes the longest open phase of the
+clock nets of its period. Where a victim reached several clocks, the worst
+span was kept.
 
 The counting from half a ramp before the earliest arrival is pessimistic by
 up to one ramp, because the glitch peaks at the end of the aggressor's
