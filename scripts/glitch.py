@@ -32,9 +32,9 @@ TIE_CELL = re.compile(r"^TIE(HI|LO)x1_(ASAP7_\w+)$")
 TIE_SCALE = 1.5
 
 # faults that the self-test plants to see its own cases fail: a span at the other clock edge, a
-# clock gate enable without the open phase, no decay after an aggressor's window, asynchronous clocks taken as related, resets judged as data
-# and taken as timed aggressors, aggressors without a window taken as quiet, and windows of
-# another session accepted
+# clock gate enable without the open phase, no decay after an aggressor's window, asynchronous
+# clocks taken as related, resets judged as data and taken as timed aggressors, aggressors without a
+# window taken as quiet, and windows of another session accepted
 FAULTS = ("span", "gate", "decay", "async", "reset", "missing", "session")
 
 # an aggressor whose glitch has decayed below this share of its peak is not listed as counted
