@@ -91,10 +91,11 @@ the partition's hold loss and 57 to 80% of the top's (run record 'Crosstalk
 bound on release 2.0'). With most of the clock's coupling at its own value
 the partition's FF hold rises from -6.0 to +3.1 ps.
 
-Setup of the partition's columns was mostly alignment as well. Release 2.1's
-worst path (``not_empty`` of a column FIFO into ``read_hdr[3]``, -10.0 ps)
-is no longer below 0. Flat, the column paths of ``u_part1`` and ``u_part2``
-fall from 10 and 47 endpoints to one each.
+Most of the partition's setup loss was alignment as well. Its worst
+endpoint, ``gen_column[1].u_column.read_hdr[3]``, rises from -10.0 to
+-2.0 ps, and its worst path now starts at ``outstanding[2]`` instead of
+``not_empty`` of a column FIFO. Flat, ``u_part1`` and ``u_part2`` fall from
+10 and 47 endpoints below 0 to one each, the same ``read_hdr[3]``.
 
 What stays
 ~~~~~~~~~~
@@ -164,8 +165,9 @@ Windows
      - 5,232
      - 8,009 (6,209)
 
-The untimed nets include the tie cells' outputs and constant inputs of the
-SRAMs, which switch at any time under the rule although they never switch.
+The untimed nets include the tie cells' outputs (on the SRAMs' write masks,
+for example), which switch at any time under the rule although they never
+switch.
 The transitions that decide a fast aggressor come from release 2.1's form
 of the bound (late, at the drivers), not from nominal timing as in release
 2.1's report.
@@ -173,7 +175,8 @@ of the bound (late, at the drivers), not from nominal timing as in release
 Run time
 ~~~~~~~~
 
-.. list-table::
+.. list-table:: Run time of each level, the flat check beside the partition
+   and the top
    :header-rows: 1
 
    * - level
@@ -182,25 +185,26 @@ Run time
      - windows, factors and folded parasitics
      - windowed and nominal sessions
    * - partition
-     - 87 s
-     - 25 s
-     - 16 s
-     - 41 s
+     - 124 s
+     - 35 s
+     - 20 s
+     - 62 s
    * - top
-     - 185 s
-     - 49 s
-     - 41 s
-     - 95 s
+     - 234 s
+     - 70 s
+     - 47 s
+     - 101 s
    * - flat
-     - 722 s
-     - 230 s
-     - 128 s
-     - 364 s
+     - 1,016 s
+     - 334 s
+     - 142 s
+     - 479 s
 
-Each level ran beside one other run of the check. Release 2.1's own flat check
-took about 6 minutes with its transitions, so the windows add about 6
-minutes flat, of which about 2 are the windows and the two copies of the
-merged parasitics (315 MB) per session.
+Release 2.1's own flat check took about 6 minutes. The windows and the two
+folded copies of the merged parasitics (315 MB) per session take about 2
+minutes flat, and each session now reads its parasitics twice (see below).
+An earlier run of the same check that read them once took 87 s, 185 s and
+722 s, with the same figures.
 
 Current constraints
 ~~~~~~~~~~~~~~~~~~~
