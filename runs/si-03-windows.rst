@@ -215,16 +215,16 @@ both forms (``ob_data[40]`` held 1.88 fF early and 0 fF late where the
 parasitics give 0.18 and 0.56 fF), because the loads were set after the
 parasitics had been read. The bound now reads the parasitics again after the
 constraints, as sign-off does, and the proof is clean. With the current
-constraints the partition's functional mode at SS gives -2.3 ps nominal,
--19.0 ps (35 endpoints) in release 2.1's form and -15.7 ps (28 endpoints)
-windowed, 26 of them on the outbound ports (``ob_valid[1]`` worst).
+constraints the partition's setup at SS is -2.3 ps nominal, -19.0 ps (35
+endpoints) in release 2.1's form and -15.7 ps (28 endpoints) windowed, 26 of
+them on the outbound ports (``ob_valid[1]`` worst). Its holds are those of
+release 2.1's constraints.
 
 Not checked
 ~~~~~~~~~~~
 
-Only the partition's SS sessions were run with the current constraints. The
-figures above use release 2.1's constraints, where the top and the flat
-check read the same files as now. Release 2.1's form of the bound no longer
+The figures of the tables use release 2.1's constraints, which the top and
+the flat check still read unchanged. Release 2.1's form of the bound no longer
 prints the transition table of its report, since a net with a fast
 aggressor now switches at any time in the windows. The read of the levels'
 own parasitics per copy (``xtalk-flat-levels``) is gone, because the windows
