@@ -1190,7 +1190,7 @@ the nominal extraction at the same corner, the faster of rise and fall, taken
 as a whole ramp at its library's slew thresholds. A driver that timing leaves
 untimed keeps its Liberty transition at the smallest input slew, and a net
 whose parasitics form no tree from one driver is judged with its whole
-resistance. A known miss may name a net or a whole class at a level. Each net is judged at SS and at FF, as a share of that
+resistance. Each net is judged at SS and at FF, as a share of that
 corner's supply, and the worse is kept.
 
 .. list-table:: Glitch bars, share of the supply
@@ -1210,6 +1210,72 @@ partition pin takes the class of what it drives inside the partition. A net
 that ends only at the plane's output ports ends at no register or macro pin,
 so it is listed and not held. The check fails if it judges fewer coupled nets
 than the parasitics file holds.
+
+Switching windows
+~~~~~~~~~~~~~~~~~
+
+From release 2.2 both checks are held in a windowed form, in which a
+coupling counts only where the two nets can switch together, as production
+crosstalk analysis takes it. Release 2.1's form, with every neighbour
+switching at the worst instant, is still run and reported beside it, but is
+not held.
+
+A net's switching window, for each mode and corner, runs from its earliest to
+its latest arrival, rise and fall, at its driver. The windows are taken from
+a session of release 2.1's form at the same mode and corner (coupling at 2
+late and 0 early), so they already hold the widening that crosstalk causes.
+Windows are compared modulo their clock's period, so a data net whose latest
+arrival passes the next edge overlaps that edge. A clock net has one window
+for each edge. As a victim it is judged at its rising edge only, since every
+register, SRAM and clock gate of the design takes that edge, and as an
+aggressor both of its edges count.
+
+The following nets are taken as switching at any time:
+
+* a net whose window cannot be found, because it is untimed or its arrival is
+  missing from the timer's report,
+* a net of a clock asynchronous to the victim's. The pair ``clk`` and
+  ``reg_clk`` is taken by name from section 'Clocking', in both modes,
+  because the constraints cannot declare clock groups and the timer relates
+  the two clocks from a common zero,
+* the reset pins ``rst_n`` and ``reg_rst_n`` and the nets that they drive
+  ahead of their synchronizers,
+* a net whose largest aggressor switches more than twice as fast as it does,
+  since a factor of 2 does not bound its own widening.
+
+For delay, each side of a coupling takes its own factor. On the victim's
+side the coupling counts at 2 late and 0 early where an aggressor's window
+overlaps the victim's, and at its extracted value where it cannot. The
+factors are written to a report before the parasitics are read, and folded
+into one copy of the parasitics for each side, which the timer reads into
+the named late and early sets. The input proof takes the factors from that
+report: on every net of each level's and each copy's worst paths the
+timer's late and early load must equal the ground capacitance plus each
+coupling times that side's factor. Every endpoint below 0 in each session
+is counted and compared with the known misses, not only the worst.
+
+For glitch, a victim's peak adds only the aggressors that can switch
+together at one instant of its sensitive time, each aggressor's window
+widened by the glitch's decay through the victim's holding resistance. An
+aggressor counts in full from half a ramp before its earliest arrival to
+half a ramp after its latest. A data pin of a register or a synchronous SRAM
+pin is sensitive from its setup required time to its hold required time
+around the capture edge, with the clock's spread under the bound. A clock
+pin and an asynchronous reset are sensitive at all times, and a clock
+gate's enable while the gate's latch is open, from the fall to the rise at
+the gate's own clock pin. A net that reaches such a pin through gates or
+repeaters takes that pin's span moved earlier by the least to the greatest
+delay from the net to it, which the required times at the net's loads give
+directly. Where no required time is found the net is sensitive for the
+whole cycle. The bars stay at 20% and 30%.
+
+The windows assume that the timer's arrivals bound every transition, so a
+glitch that propagates and switches a later net outside its window is not
+covered, and neither is a net whose largest aggressor is much faster than
+the window's own crosstalk widening, which is why such nets switch at any
+time. Release 2.1's form still bounds what the windows leave out: a
+miscalculated window, a path left untimed by an exception, and glitches
+that propagate.
 
 Plan for release 2.1
 ~~~~~~~~~~~~~~~~~~~~
@@ -1310,6 +1376,65 @@ list of known misses (``flow/known_misses.tsv``) with its figure and cause,
 each check prints the entries it uses, and a miss that is not listed, or is
 worse than its entry, fails ``make signoff``. The figures are from the
 release run (run record 'Release 2.1').
+
+Plan for release 2.2
+~~~~~~~~~~~~~~~~~~~~
+
+The windowed checks were first run on release 2.1's routed layouts (run
+record 'Switching windows on release 2.1').
+
+.. list-table:: Release 2.1, worst slack in ps and endpoints below 0, release
+   2.1's form and the windowed form
+   :header-rows: 1
+
+   * - level
+     - setup at SS
+     - hold at SS
+     - hold at FF
+   * - partition
+     - -10.0 (2), -2.0 (1)
+     - -0.7 (1), +14.5
+     - -6.0 (106), +3.1
+   * - top
+     - -105.9 (478), -76.2 (181)
+     - -15.2 (17), +29.1
+     - -47.7 (698), -11.8 (25)
+   * - flat, worst copy
+     - -174.3 (371), -126.1 (211)
+     - +19.2, +29.4
+     - -5.4 (20), +2.5
+   * - flat, top's own paths
+     - -111.4 (200), -56.4 (82)
+     - -38.2 (146), +15.9
+     - -57.9 (803), -18.3 (54)
+
+Every hold miss of the partition and of the copies, and most of the top's,
+was alignment: the clock's rising edge passes long before the data that it
+launches. The glitch check's nets over a bar fell from 859, 2,510 and 6,290
+to 91, 394 and 1,148 (partition, top, merged plane), nearly all register
+nets. What stays is the inbound bus into the far copies, whose bits launch
+in the same cycle, the top's table address ports, whose window the locked
+input delays fix, one column read path of the partition, and, for glitch,
+the buses into the SRAMs and the clock gate enables.
+
+The fixes, each judged on the routed layout under the windowed bound with
+the nominal sign-off still passing:
+
+1. The far copies' inbound branches and the table address ports at twice the
+   layers' spacing, on the nets that serve only ``u_part0`` or ``u_part3``
+   and on the ports' repeater chains.
+2. The layout tool's setup repair timed with the coupling of the nets whose
+   windows meet, as the bound takes it, so that it buffers and sizes the bus
+   where the bound misses. Hold repair stays on nominal timing, since the
+   table address ports have no room for hold buffers.
+3. The partition's repair keeps 30 ps of setup, for the column read paths
+   and the outbound ports with the top's loads.
+4. The partition's budget constraints take the loads and transitions that the
+   top presents, and the top's repair holds the copies' pins to the top's
+   share of each budget (see Timing budgets).
+
+The layers stay as the limits state. A miss that stays after three attempts
+is entered by endpoint or by net in the project's list of known misses.
 
 Scan and clock gating
 ---------------------
