@@ -923,6 +923,123 @@ margin figures, which follow the rule as written. The merged flat bound, the
 shift mode's windows and the top's side of the output groups under the bound
 were not worked.
 
+Review of the switching-window plan (release 2.2)
+-------------------------------------------------
+
+The plan in 'Specification', section 'Signal integrity', subsections
+'Switching windows' and 'Plan for release 2.2', was read against the
+requirements for the windows and against section 'Clocking', together with
+the scripts, make rules and self-tests of the crosstalk bound and the glitch
+check. The cases worked were a clock trunk beside a data net launched by the
+same edge, the far copies' inbound bits beside neighbours launched in the same
+cycle, ``ib_valid`` into the inbound clock gates, a ``reg_clk`` aggressor
+beside a core net and the table address ports.
+
+Both self-tests pass. The glitch check was run again on release 2.1's
+partition and top with the windows of run record 'Switching windows on
+release 2.1' and gives the same 91 and 394 nets over a bar. Hand-made window
+files and arrival reports were put through the checks' own code. Because the
+checks write neither the arrivals at load pins nor the early transitions, the
+timer was run once more in release 2.1's form (func, SS) at the top for the
+arrival at every load pin, and in the partition for every driver's early
+transition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 24 16 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test
+     - status
+   * - W1
+     - Each window is taken at the net's driver, so the time that a long net
+       takes to reach its loads is left out. At the top (func, SS)
+       ``net17668`` drives ``u_part3/ib_data[8]``, switches from 507.4 to
+       901.7 ps at its driver and arrives at the pin until 926.4 ps.
+       ``net5245`` beside it (1.72 fF) switches from 364.2 to 495.3 ps at its
+       driver and arrives at its load until 540.6 ps. The bound takes the
+       coupling at 1 on both sides, although both nets are switching from
+       507.4 to 540.6 ps, where the rule asks for 2 late and 0 early. Across
+       the top 2,434 coupling sides change in this way, and the latest
+       arrival grows by up to 218.2 ps (``net9316``, write data of tables 4
+       to 7). The glitch check takes its aggressors' windows from the same
+       files. The requirement asks for the net's earliest to latest arrival,
+       and 'Switching windows' narrows it to the driver.
+     - serious
+     - take each net's latest arrival over its driver and every load pin,
+       rise and fall, and state in 'Switching windows' that a window spans
+       the arrivals at all of the net's pins
+     - ``make xtalk-selftest``, a net with a resistive wire whose load
+       arrival meets a neighbour's window while its driver's does not,
+       expected at 2 and 0
+     - open
+   * - W2
+     - A net that lacks one of its arrivals keeps a window for the other.
+       With the fall arrival of ``mid_d`` blanked in the bound self-test's
+       arrival report, ``mid_d`` is written as timed with its rise window
+       alone and ``clk_root`` takes 1 and 1 beside it. With the rising-edge
+       arrival of ``clk_root`` blanked, the clock keeps only its falling
+       window, is judged at no edge and takes 1 and 1 beside every
+       neighbour (beside ``late_d`` it takes 2 and 0 with the arrival). In
+       the glitch self-test's windows with the fall row of ``q_in`` removed,
+       ``v_in`` reaches 0.01% against falling aggressors and the check
+       passes, with the missing edge counted only among the aggressor edges
+       that timing never gives. The rule takes a net whose arrival is missing as switching at
+       any time, which gives 2 and 0 beside ``mid_d`` and ``clk_root``, and
+       38.34% for ``v_in`` against its bar of 30%. No data net of the top's
+       func SS windows and no clock net of either level lacks an edge at
+       release 2.1.
+     - moderate
+     - write a net without its rise or fall arrival on a clock that reaches
+       it, and a clock net without its rising-edge window, as no-arrival,
+       and have the glitch check take an aggressor edge without a row as
+       switching at any instant
+     - ``make xtalk-selftest`` with an arrival blanked and ``make
+       glitch-selftest`` with a window row removed, each expected to fail
+     - open
+   * - W3
+     - The fast-aggressor rule compares transitions from the late analysis
+       alone, in which the aggressor's own coupling counts twice. In the
+       partition (func, SS) ``_06255_`` switches in 186.7 ps beside its
+       largest aggressor ``_06254_`` (1.31 fF) at 97.3 ps, 1.92 times
+       faster, and keeps its window. In the early analysis the two switch
+       in 108.9 and 17.6 ps, 6.2 times faster, where the early factor of 0
+       no longer bounds an aggressor that switches with the victim. At least
+       549 of the partition's 15,774 timed nets are in this case. The rule
+       takes such a net as switching at any time.
+     - moderate
+     - write both transitions of every driver and mark a net whose largest
+       aggressor is more than twice as fast on either side, with both
+       transitions taken from that side
+     - ``make xtalk-selftest``, a victim beside an input whose driving
+       transition is sharp for ``-min`` and slow for ``-max``, expected as
+       fast-aggressor
+     - open
+
+Cases worked without a fault: in the bound's self-test block the clock trunk
+``clk_root`` (37.6 to 52.2 ps at its rising edge) takes 1 and 1 beside
+``a_q`` (124.0 to 180.9 ps), which its edge launches, while ``sum_far``
+takes 2 and 0 beside the clock's falling edge (243.0 to 256.7 ps) and
+``late_d``, whose latest arrival passes the next edge, meets the rising edge.
+The far copies' inbound bits launched in the same cycle meet and take 2 and 0
+(apart from W1). ``clk`` and ``reg_clk`` are taken as asynchronous by name in
+both modes and both checks, including the shift mode, where both run at
+10 ns. In the partition ``ib_valid[0]`` is sensitive from 285.6 ps for
+714.7 ps, which covers the open latch at ``clknet_leaf_2_clk`` (fall from
+540.3 ps, rise until 147.6 ps of the next cycle) moved earlier by the path to
+the enable, and at the top each copy's pin takes the phase of the net on that
+copy's clock pin. The table address nets switch over about 650 ps
+(``_06556_`` into table 0's ``addr_in[0]``, 468.3 to 1,118.1 ps), so every
+neighbour of the port group meets them, and the address pin's glitch span
+(248.9 to 358.2 ps) is compared modulo the period. The reset ports and the
+nets up to their synchronizers (``net8229`` and ``net8195`` at the top) are
+written as switching at any time. The flat level, the FF sessions, the
+windowed input proof and the comparison with the known misses were not
+worked beyond the self-tests.
+
 Open items
 ----------
 
