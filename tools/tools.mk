@@ -46,6 +46,11 @@ LAYOUT_CTS_SKEW_OPTION = -max_skew
 # repair settings of the top's layout stages, sourced behind its constraints
 PLANE_LAYOUT_HOOK = tools/plane_repair.tcl
 
+# repair settings of the partition's layout stages, sourced behind its constraints, and
+# the views' own
+PART_LAYOUT_HOOK = tools/part_repair.tcl
+PART_VIEWS_HOOK = tools/part_views.tcl
+
 # $(call equiv_diff_job,FOLDER,TOP,CLOCKS,LIBS) writes FOLDER/job.yaml, which lists the registers
 # whose next state differs between FOLDER/in/released.v and FOLDER/in/patched.v
 define equiv_diff_job
