@@ -67,13 +67,13 @@ $(PART_DIR)/sizing/slots%/$(PART).v: $(PART_DIR)/1_synth.stamp
 
 # layout stages, each from the saved database of the one before
 PART_LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
-PART_COMMON = flow/common/open.tcl flow/part/settings.tcl $(PART_SDC) $(PART_BUDGETS)
+PART_COMMON = flow/common/open.tcl flow/part/settings.tcl $(PART_SDC) $(PART_BUDGETS) $(PART_LAYOUT_HOOK)
 
 # $(call part_layout,STAGE,SCRIPT,ENVIRONMENT)
 part_layout = @mkdir -p $(PART_LOGS) && \
   FLOW_SETTINGS=flow/part/settings.tcl BUILD_DIR=$(PART_DIR) THREADS=$(THREADS) \
   SLOW_LIBS="$(PART_SS_LIBS)" FAST_LIBS="$(PART_FF_LIBS)" TYPICAL_LIBS="$(PART_TT_LIBS)" LAYOUT_DONT_USE="$(PART_LAYOUT_DONT_USE)" \
-  STAGE=$(1) $(3) $(LAYOUT) $(call LAYOUT_LOG,$(PART_LOGS)/$(1).log) $(2) > /dev/null \
+  LAYOUT_HOOK=$(if $(filter views%,$(1)),$(PART_VIEWS_HOOK),$(PART_LAYOUT_HOOK)) STAGE=$(1) $(3) $(LAYOUT) $(call LAYOUT_LOG,$(PART_LOGS)/$(1).log) $(2) > /dev/null \
   || (tail -20 $(PART_LOGS)/$(1).log; exit 1)
 
 # floorplan
@@ -230,7 +230,7 @@ part-equiv: $(PART_EQUIV)/pass
 # session of its own, timed on the extracted wires from constraints without the port drivers
 PART_VIEWS = $(PART_DIR)/views
 PART_VIEW_CORNERS = slow fast typical
-PART_VIEW_INPUTS = $(PART_FINAL)/$(PART).def $(PART_VIEWS)/$(PART).sdc flow/common/views.tcl
+PART_VIEW_INPUTS = $(PART_FINAL)/$(PART).def $(PART_VIEWS)/$(PART).sdc flow/common/views.tcl $(PART_VIEWS_HOOK)
 part_view_env = STAGE_IN=$(PART_LAST).odb SPEF=$(PART_FINAL)/$(PART).spef SDC=$(PART_VIEWS)/$(PART).sdc $(PART_TREE)
 
 $(PART_VIEWS)/$(PART).sdc: $(PART_SDC)

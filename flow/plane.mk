@@ -124,7 +124,7 @@ plane-budgets: $(PLANE_DIR)/2_floorplan.odb $(PLANE_INBOUND)
 # clock tree against the partitions' insertion delay, then repair against the budgets that follow it
 PLANE_CTS_INPUTS = flow/plane/settings.tcl flow/plane/cts.tcl $(PLANE_DIR)/4_place.odb $(PLANE_SDC) \
   $(PLANE_PART_SLOW_LIB) $(PLANE_PART_FAST_LIB) \
-  $(PLANE_LAYOUT_HOOK)
+  $(PLANE_LAYOUT_HOOK) flow/plane/part_budgets.tcl $(PART_BUDGETS)
 
 $(PLANE_DIR)/5_cts.stamp: FORCE $(PLANE_DIR)/4_place.odb $(PLANE_PART_FAST_LIB)
 	$(call content_stamp,$@,$(PLANE_CTS_INPUTS))
@@ -138,7 +138,7 @@ plane-cts: $(PLANE_DIR)/5_cts.odb
 
 # global routing with repair on the global routes, at both corners
 PLANE_GLOBAL_INPUTS = flow/plane/settings.tcl flow/plane/global_route.tcl $(PLANE_DIR)/5_cts.odb $(PLANE_SDC) \
-  $(PLANE_LAYOUT_HOOK)
+  $(PLANE_LAYOUT_HOOK) flow/plane/part_budgets.tcl $(PART_BUDGETS)
 
 $(PLANE_DIR)/6_1_global.stamp: FORCE $(PLANE_DIR)/5_cts.odb
 	$(call content_stamp,$@,$(PLANE_GLOBAL_INPUTS))
@@ -180,7 +180,7 @@ plane-route: $(PLANE_DIR)/6_route.odb
 
 # repair on the extracted routed layout, then an incremental detailed route
 PLANE_REPAIR_INPUTS = flow/plane/settings.tcl flow/plane/repair.tcl $(PLANE_DIR)/6_route.odb $(PLANE_SDC) \
-  $(PLANE_LAYOUT_HOOK)
+  $(PLANE_LAYOUT_HOOK) flow/plane/part_budgets.tcl $(PART_BUDGETS)
 
 $(PLANE_DIR)/6_2_repair.stamp: FORCE $(PLANE_DIR)/6_route.odb
 	$(call content_stamp,$@,$(PLANE_REPAIR_INPUTS))

@@ -34,7 +34,7 @@ report_clock_skew > $reports/$::env(STAGE)_skew.rpt
 
 # setup, then hold at both corners with some margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_connect

@@ -32,7 +32,7 @@ if {[info exists ::env(ECO_BUFFERS)] && [file exists $::env(ECO_BUFFERS)]} {
 # repair of what is left, with the stage's margins
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental

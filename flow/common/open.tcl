@@ -35,6 +35,9 @@ proc read_constraints {file} {
   if {[info exists ::scan_enable] && [llength [get_ports -quiet $::scan_enable]]} {
     unset_case_analysis [get_ports $::scan_enable]
   }
+  if {[info commands ::constraints_read] ne ""} {
+    ::constraints_read
+  }
 }
 
 # behind a built tree the port budgets count from the registers' mean clock arrival
@@ -49,3 +52,19 @@ if {[info exists ::env(SDC)]} {
 read_constraints $sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use
+
+# hold repair, between the hook's own steps where it times hold apart from setup
+proc repair_hold {args} {
+  if {[info commands ::hold_repair_begin] ne ""} {
+    ::hold_repair_begin
+  }
+  repair_timing -hold {*}$args
+  if {[info commands ::hold_repair_end] ne ""} {
+    ::hold_repair_end
+  }
+}
+
+# repair settings that name the layout tool stand in its own hook
+if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
+  source $::env(LAYOUT_HOOK)
+}

@@ -15,7 +15,7 @@ detailed_placement
 # setup, then hold at both corners with some margin
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_connect

@@ -66,9 +66,10 @@ set clock_gate_test_pin SE
 # placement
 set place_density 0.62
 
-# Repairs hold 15 ps of setup, the least that each port group must leave to the
-# partition at sign-off.
-set setup_margin 15
+# Repairs hold 30 ps of setup: the 15 ps that each port group must leave to the
+# partition at sign-off, and room for the crosstalk bound, which takes up to 30 ps
+# more on the column read paths and the outbound ports.
+set setup_margin 30
 set hold_margin 15
 
 # clock tree

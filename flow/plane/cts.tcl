@@ -178,6 +178,10 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# the copies' pins held to the top's share of each budget; the repair keeps its own hold margin
+set part_budget_hold_margin 0
+source flow/plane/part_budgets.tcl
+
 # arrival of the partitions' registers against the top's own
 proc pin_arrival {corner pin} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]

@@ -20,8 +20,13 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/6_1_glob
 
 # repair on the global routes, at both corners
 estimate_parasitics -global_routing
+
+# the copies' pins held to the top's share of each budget, once the clock has its wires
+set part_budget_hold_margin 0
+source flow/plane/part_budgets.tcl
+
 repair_design
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_setup_crosstalk -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

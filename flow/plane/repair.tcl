@@ -13,6 +13,11 @@ file mkdir $reports
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $reports/6_2_repair_start.spef
 read_spef $reports/6_2_repair_start.spef
+
+# the copies' pins against the budgets, within the routed margins that the repair keeps itself
+set part_budget_setup_margin 0
+set part_budget_hold_margin 7
+source flow/plane/part_budgets.tcl
 foreach corner {slow fast} {
   puts [format "routed, %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner \
     [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]

@@ -131,3 +131,15 @@ set bump_layer M9
 set bump_pitch 50.0
 set bump_point_pitch 10.0
 set bump_margin 10.0
+
+# setup repair on the global routes, between the hook's own steps where it times
+# crosstalk for that repair
+proc repair_setup_crosstalk {args} {
+  if {[info commands ::crosstalk_repair_begin] ne ""} {
+    ::crosstalk_repair_begin
+  }
+  repair_timing -setup {*}$args
+  if {[info commands ::crosstalk_repair_end] ne ""} {
+    ::crosstalk_repair_end
+  }
+}
