@@ -34,6 +34,12 @@ XTALK_CASE_GOOD = $(XTALK_CASE_CHECK) --sdc $(XTALK_CASE)/case.sdc --known-misse
 XTALK_CASE_TIGHT = $(XTALK_CASE_CHECK) --sdc $(XTALK_CASE)/case_tight.sdc
 XTALK_CASE_OUT = $(XTALK)/selftest
 
+# variants: y on a resistive wire beside clk_root, mid_d without a fall arrival, and c beside out_q
+# sharp only in the early analysis
+XTALK_CASE_WIRE = $(subst case.spef,case_wire.spef,$(XTALK_CASE_GOOD))
+XTALK_CASE_EDGE = $(subst case.sdc,case_edge.sdc,$(XTALK_CASE_GOOD))
+XTALK_CASE_EARLY = $(subst case.sdc,case_early.sdc,$(XTALK_CASE_GOOD))
+
 # each fault put into the factors and the line that its failure must print, with @ for a space
 XTALK_FAULTS = \
   overlap-nominal:takes@1@late@and@1@early@beside \
@@ -51,6 +57,26 @@ xtalk-selftest:
 	$(call selftest_case,xtalk-good,0,xtalk case: PASS,$(XTALK_CASE_GOOD) --out $(XTALK_CASE_OUT)/good)
 	$(call selftest_case,xtalk-fast-aggressor,0,fast-aggressor,\
 	  grep '^out_q.*fast-aggressor' $(XTALK_CASE_OUT)/good/windows_func_SS.tsv)
+	$(call selftest_case,xtalk-early-only,0,xtalk case: PASS,$(XTALK_CASE_EARLY) --out $(XTALK_CASE_OUT)/early)
+	$(call selftest_case,xtalk-fast-aggressor-early,0,fast-aggressor,\
+	  grep '^out_q.*fast-aggressor' $(XTALK_CASE_OUT)/early/windows_func_SS.tsv)
+	$(call selftest_case,xtalk-early-only-late-slews,0,xtalk case: PASS,$(XTALK_CASE_EARLY) --fault late-slews \
+	  --out $(XTALK_CASE_OUT)/early_late)
+	$(call selftest_case,xtalk-fault-late-slews,1,,grep '^out_q.*fast-aggressor' $(XTALK_CASE_OUT)/early_late/windows_func_SS.tsv)
+	$(call selftest_case,xtalk-load-arrival,0,xtalk case: PASS,$(XTALK_CASE_WIRE) --out $(XTALK_CASE_OUT)/wire)
+	$(call selftest_case,xtalk-load-arrival-factor,0,,grep -P '^factor\ty\tclk_root\t\S+\t2\t0$$' \
+	  $(XTALK_CASE_OUT)/wire/factors_func_SS.tsv)
+	$(call selftest_case,xtalk-fault-driver-only,0,xtalk case: PASS,$(XTALK_CASE_WIRE) --fault driver-only \
+	  --out $(XTALK_CASE_OUT)/wire_driver)
+	$(call selftest_case,xtalk-fault-driver-only-factor,1,,grep -P '^factor\ty\tclk_root\t\S+\t2\t0$$' \
+	  $(XTALK_CASE_OUT)/wire_driver/factors_func_SS.tsv)
+	$(call selftest_case,xtalk-one-edge,0,xtalk case: PASS,$(XTALK_CASE_EDGE) --out $(XTALK_CASE_OUT)/edge)
+	$(call selftest_case,xtalk-one-edge-factor,0,,grep -P '^factor\tclk_root\tmid_d\t\S+\t2\t0$$' \
+	  $(XTALK_CASE_OUT)/edge/factors_func_SS.tsv)
+	$(call selftest_case,xtalk-fault-edge-kept,0,xtalk case: PASS,$(XTALK_CASE_EDGE) --fault edge-kept \
+	  --out $(XTALK_CASE_OUT)/edge_kept)
+	$(call selftest_case,xtalk-fault-edge-kept-factor,1,,grep -P '^factor\tclk_root\tmid_d\t\S+\t2\t0$$' \
+	  $(XTALK_CASE_OUT)/edge_kept/factors_func_SS.tsv)
 	$(call selftest_case,xtalk-factor-one,1,the SPEF gives,$(XTALK_CASE_GOOD) \
 	  --reads $(XTALK_CASE)/reads_factor_one.txt --out $(XTALK_CASE_OUT)/factor_one)
 	$(call selftest_case,xtalk-read-again,1,the SPEF gives,$(XTALK_CASE_GOOD) \

@@ -75,12 +75,15 @@ proc dump_pin {pin scene} {
   set name [bare [get_full_name $pin]]
   if {[$pin is_driver]} {
     set slews "[get_property $pin slew_max_rise]\t[get_property $pin slew_max_fall]"
+    append slews "\t[get_property $pin slew_min_rise]\t[get_property $pin slew_min_fall]"
     sta::report_line "driver\t$name\t[sta::is_clock $pin]\t$slews"
     sta::report_arrival_wrt_clks $pin $scene 0 3
   }
   if {[$pin is_load]} {
     sta::report_line "load\t$name"
     sta::report_required_wrt_clks $pin $scene 0 3
+    sta::report_line "reached"
+    sta::report_arrival_wrt_clks $pin $scene 0 3
   }
 }
 
@@ -314,7 +317,7 @@ if {[catch {
     }
   }
 
-  # arrivals at every driver and required times at every load, for the switching windows
+  # arrivals at every driver and load and required times at every load, for the switching windows
   if {$dump ne ""} {
     with_output_to_variable units {report_units}
     if {![regexp {time\s+1ps} $units]} {

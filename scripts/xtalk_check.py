@@ -38,9 +38,10 @@ FAST_AGGRESSOR = 2.0
 ASYNC_CLOCKS = [{"clk", "reg_clk"}]
 RESET_PORTS = ["rst_n", "reg_rst_n"]
 
-# faults put into the factors by the self-test
+# faults put into the windows and factors by the self-test
 FAULTS = ["overlap-nominal", "quiet-late", "quiet-early", "async-synchronous", "reset-quiet", "missing-quiet",
-          "other-corner", "no-period", "clock-span", "clock-rise-only", "fold-nominal"]
+          "other-corner", "no-period", "clock-span", "clock-rise-only", "fold-nominal", "driver-only", "edge-kept",
+          "late-slews"]
 
 COPIES = ["u_part0", "u_part1", "u_part2", "u_part3"]
 CORNERS = {"SS": ("slow", ["setup", "hold"]), "FF": ("fast", ["hold"])}
@@ -677,7 +678,7 @@ class Dump:
         self.resets = set()
         self.drivers = {}
         self.loads = {}
-        entry = None
+        entry = load = None
         finished = False
         try:
             handle = open(self.path, errors="replace")
@@ -689,12 +690,16 @@ class Dump:
                 fields = line.split("\t")
                 try:
                     if fields[0] == "driver":
-                        pin, clock, rise, fall = fields[1:5]
-                        entry = dict(clock=clock == "1", slews=(float(rise), float(fall)), arrivals={})
+                        pin, clock, rise, fall, early_rise, early_fall = fields[1:7]
+                        entry = dict(clock=clock == "1", slews=(float(rise), float(fall)),
+                                     early_slews=(float(early_rise), float(early_fall)), arrivals={})
                         self.drivers[pin] = entry
                     elif fields[0] == "load":
-                        entry = dict(arrivals={})
-                        self.loads[fields[1]] = entry
+                        load = dict(arrivals={}, reached={})
+                        self.loads[fields[1]] = load
+                        entry = load
+                    elif fields[0] == "reached" and entry is load:
+                        entry = dict(arrivals=load["reached"])
                     elif fields[0] == "clock":
                         self.clocks[fields[1]] = float(fields[2])
                     elif fields[0] == "reset":
@@ -738,13 +743,16 @@ def text(value):
 WINDOW_COLUMNS = ["net", "clock", "period", "edge", "early", "late", "setup_required", "hold_required", "reason"]
 
 
-def session_windows(coupling, dump):
+def session_windows(coupling, dump, fault=None):
     """Windows of every net of the SPEF, keyed by net, with the nets whose driver is a clock pin."""
     windows = {}
     clocks = set()
     for net in coupling.ground:
         drivers = coupling.drivers.get(net, [])
         requireds = [dump.loads[pin]["arrivals"] for pin in coupling.loads.get(net, []) if pin in dump.loads]
+        reached = [dump.loads[pin]["reached"] for pin in coupling.loads.get(net, []) if pin in dump.loads]
+        if fault == "driver-only":
+            reached = []
 
         def required(clock):
             setup, hold = [], []
@@ -769,6 +777,21 @@ def session_windows(coupling, dump):
         if not arrivals:
             anytime("untimed")
             continue
+        def spans(found, clock):
+            edges = {}
+            for (name, edge), (rise_early, rise_late, fall_early, fall_late) in found.items():
+                if name != clock:
+                    continue
+                pairs = [(rise_early, rise_late), (fall_early, fall_late)]
+                if driver["clock"]:
+                    edges.setdefault("rise" if edge == "^" else "fall", []).extend(pairs)
+                else:
+                    edges.setdefault("rise", []).append(pairs[0])
+                    edges.setdefault("fall", []).append(pairs[1])
+            return edges
+
+        # A window runs from the earliest arrival at the driver to the latest at any of its pins,
+        # because a long wire can still be switching at a load after the driver has settled.
         rows = []
         for clock in sorted({name for name, _ in arrivals}):
             if clock not in dump.clocks:
@@ -776,21 +799,19 @@ def session_windows(coupling, dump):
                 break
             period = dump.clocks[clock]
             setup, hold = required(clock)
-            spans = {}
-            for (name, edge), (rise_early, rise_late, fall_early, fall_late) in arrivals.items():
-                if name != clock:
-                    continue
-                pairs = [(rise_early, rise_late), (fall_early, fall_late)]
-                if driver["clock"]:
-                    spans.setdefault("rise" if edge == "^" else "fall", []).extend(pairs)
-                else:
-                    spans.setdefault("rise", []).append(pairs[0])
-                    spans.setdefault("fall", []).append(pairs[1])
+            own = spans(arrivals, clock)
+            further = [spans(found, clock) for found in reached]
             for edge in ("rise", "fall"):
-                early = [value for value, _ in spans.get(edge, []) if value is not None]
-                late = [value for _, value in spans.get(edge, []) if value is not None]
+                early = [value for value, _ in own.get(edge, []) if value is not None]
+                late = [value for _, value in own.get(edge, []) if value is not None]
                 if early and late:
+                    late += [value for found in further for _, value in found.get(edge, []) if value is not None]
                     rows.append(Window(clock, period, edge, min(early), max(late), setup, hold, "timed"))
+                elif fault != "edge-kept":
+                    rows = None
+                    break
+            if rows is None:
+                break
         if not rows:
             anytime("no-arrival")
             continue
@@ -798,7 +819,10 @@ def session_windows(coupling, dump):
         if driver["clock"]:
             clocks.add(net)
 
-    # a net whose largest aggressor is more than twice as fast switches at any time
+    # A net whose largest aggressor is more than twice as fast switches at any time. The late and
+    # the early analysis are each compared, since an early factor of 0 does not bound an aggressor
+    # that is fast only there.
+    sides = ["slews"] if fault == "late-slews" else ["slews", "early_slews"]
     for net, rows in windows.items():
         if rows[0].anytime() or not coupling.neighbours.get(net):
             continue
@@ -807,9 +831,12 @@ def session_windows(coupling, dump):
         theirs = coupling.drivers.get(aggressor, [])
         if len(own) != 1 or len(theirs) != 1 or theirs[0] not in dump.drivers:
             continue
-        slow = max(dump.drivers[own[0]]["slews"])
-        fast = min(dump.drivers[theirs[0]]["slews"])
-        if fast <= 0 or slow / fast > FAST_AGGRESSOR:
+        ratios = []
+        for side in sides:
+            slow = max(dump.drivers[own[0]][side])
+            fast = min(dump.drivers[theirs[0]][side])
+            ratios.append(math.inf if fast <= 0 else slow / fast)
+        if max(ratios) > FAST_AGGRESSOR:
             setup = min((row.setup for row in rows if row.setup is not None), default=None)
             hold = max((row.hold for row in rows if row.hold is not None), default=None)
             windows[net] = [Window("*", None, "any", None, None, setup, hold, "fast-aggressor")]
@@ -859,6 +886,8 @@ def overlap(victim, aggressor, victim_clock, aggressor_clock, fault=None):
                              max(other.late for other in victim), None, None, "timed") for row in victim[:1]]
         else:
             victim = [row for row in victim if row.edge == "rise"]
+            if not victim:
+                return True
     if aggressor_clock and fault == "clock-rise-only":
         aggressor = [row for row in aggressor if row.edge == "rise"]
     for mine in victim:
@@ -967,6 +996,8 @@ def due(victim, aggressor, victim_clock, aggressor_clock):
     if any(row[0] == "*" for row in victim) or any(row[0] == "*" for row in aggressor):
         return BOUND
     edges = [row for row in victim if row[2] == "rise" or not victim_clock]
+    if not edges:
+        return BOUND
     for clock, period, _, early, late, _ in edges:
         for other, other_period, _, other_early, other_late, _ in aggressor:
             if asynchronous(clock, other) or period != other_period:
@@ -1340,7 +1371,7 @@ def main():
         coupling = couplings[str(session.spefs[0][0])]
         if run.dump is None:
             raise CannotRun(f"{run.label()}: no arrivals written")
-        found, clocks = session_windows(coupling, Dump(run.dump))
+        found, clocks = session_windows(coupling, Dump(run.dump), args.fault)
         path = out / f"windows_{session.mode}_{session.corner}.tsv"
         write_windows(found, path)
         windows[session.name] = (found, clocks, path)
