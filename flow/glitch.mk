@@ -200,6 +200,8 @@ glitch-selftest:
 	$(call glitch_fault,window-reset-aggressor-timed,FAIL v_byrst: peak,$(call window_test,reset/windows_func_SS.tsv,misses_window.tsv,reset))
 	$(call glitch_case,window-unlisted,1,FAIL v_nowin: peak;taken as switching at any instant: 1,$(call window_test,nowin/windows_func_SS.tsv,misses_window.tsv))
 	$(call glitch_fault,window-unlisted-quiet,FAIL v_nowin: peak,$(call window_test,nowin/windows_func_SS.tsv,misses_window.tsv,missing))
+	$(call glitch_case,window-one-edge,1,FAIL v_in: peak,$(call window_test,edge/windows_func_SS.tsv,misses_window.tsv))
+	$(call glitch_fault,window-one-edge-quiet,FAIL v_in: peak,$(call window_test,edge/windows_func_SS.tsv,misses_window.tsv,edge))
 	$(call glitch_case,window-corner,1,is not the session,$(call window_test,corner/windows_func_FF.tsv,misses_window.tsv))
 	$(call glitch_fault,window-corner-taken,is not the session,$(call window_test,corner/windows_func_FF.tsv,misses_window.tsv,session))
 	$(call glitch_case,window-mode,1,gives clk a period of 10000 ps,$(call window_test,mode/windows_func_SS.tsv,misses_window.tsv))

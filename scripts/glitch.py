@@ -34,8 +34,9 @@ TIE_SCALE = 1.5
 # faults that the self-test plants to see its own cases fail: a span at the other clock edge, a
 # clock gate enable without the open phase, no decay after an aggressor's window, asynchronous
 # clocks taken as related, resets judged as data and taken as timed aggressors, aggressors without a
-# window taken as quiet, and windows of another session accepted
-FAULTS = ("span", "gate", "decay", "async", "reset", "missing", "session")
+# window taken as quiet, a timed net without one edge's window taken as quiet on that edge, and windows
+# of another session accepted
+FAULTS = ("span", "gate", "decay", "async", "reset", "missing", "edge", "session")
 
 # an aggressor whose glitch has decayed below this share of its peak is not listed as counted
 FADED = 0.01
@@ -1065,6 +1066,14 @@ class Session:
                     found = None
                     break
                 found.append(((row.early - ramp / 2) % period, length))
+
+            # A timed net without a window for one of its edges has lost that arrival, not the
+            # transition, so it can switch at any instant.
+            if found is not None and self.fault != "edge":
+                for other in {row.clock for row in rows}:
+                    if {row.edge for row in rows if row.clock == other} != {"rise", "fall"}:
+                        found = None
+                        break
         if found == []:
             self.quiet.add((name, edge))
         self.cache[key] = found
