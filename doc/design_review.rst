@@ -975,7 +975,7 @@ transition.
      - ``make xtalk-selftest``, a net with a resistive wire whose load
        arrival meets a neighbour's window while its driver's does not,
        expected at 2 and 0
-     - open
+     - fixed in 1d1afc9, case ``xtalk-load-arrival-factor``
    * - W2
      - A net that lacks one of its arrivals keeps a window for the other.
        With the fall arrival of ``mid_d`` blanked in the bound self-test's
@@ -999,7 +999,8 @@ transition.
        switching at any instant
      - ``make xtalk-selftest`` with an arrival blanked and ``make
        glitch-selftest`` with a window row removed, each expected to fail
-     - open
+     - fixed in 1d1afc9 and 475355c, cases ``xtalk-one-edge-factor`` and
+       ``window-one-edge``
    * - W3
      - The fast-aggressor rule compares transitions from the late analysis
        alone, in which the aggressor's own coupling counts twice. In the
@@ -1017,7 +1018,7 @@ transition.
      - ``make xtalk-selftest``, a victim beside an input whose driving
        transition is sharp for ``-min`` and slow for ``-max``, expected as
        fast-aggressor
-     - open
+     - fixed in 1d1afc9, case ``xtalk-fast-aggressor-early``
 
 Cases worked without a fault: in the bound's self-test block the clock trunk
 ``clk_root`` (37.6 to 52.2 ps at its rising edge) takes 1 and 1 beside
