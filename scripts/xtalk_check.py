@@ -777,6 +777,7 @@ def session_windows(coupling, dump, fault=None):
         if not arrivals:
             anytime("untimed")
             continue
+
         def spans(found, clock):
             edges = {}
             for (name, edge), (rise_early, rise_late, fall_early, fall_late) in found.items():
