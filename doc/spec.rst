@@ -1102,6 +1102,18 @@ and the table gives those (run record 'Partition port budgets', section
 'Release 2.1'). The margins of each group at each copy are in the run record
 of the release.
 
+From release 2.2 the budget constraints also carry the load and transition
+that the top presents at each group's pins, measured on the top alone by flat
+timing: each output group takes ``set_load -max`` and ``-min`` (slot return
+24.2 and 1.7 fF, outbound 19.6 and 1.3 fF, both at ``u_part2``), and each
+input group the input transition of its BUFx4_ASAP7_75t_R driver (inbound
+215 and 8 ps). The ``-max`` figure comes from the copy worst for setup and the
+``-min`` figure from the copy worst for hold, since one constraint set serves
+all four copies. The delay budgets stay as release 2.1 set them. The top's
+repairs hold each copy's pins to the top's share of every budget, with
+15 ps of setup kept, in place of the partition's views alone (run record
+'Partition port budgets', section 'Release 2.2').
+
 Signal integrity
 ----------------
 
