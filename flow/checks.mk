@@ -172,3 +172,13 @@ check-selftest:
 	$(call selftest_case,period-missing,2,FAIL cannot run,$(CHECK_PERIOD_CASE) \
 	  --replace designs/xbar_plane.json=$(CHECK_CASES)/absent.json)
 	@echo "check-selftest: PASS"
+
+# The crosstalk and glitch entries of flow/known_misses.tsv are written from a build's own lists
+# of the endpoints below 0 and the nets over a bar, each with the cause of its pattern in
+# flow/miss_causes.tsv. Entries of the other checks are kept.
+.PHONY: known-miss-entries
+known-miss-entries:
+	python3 scripts/miss_entries.py --keep flow/known_misses.tsv \
+	  --xtalk $(foreach level,part plane flat,$(BUILD)/xtalk/$(level)/below.tsv) \
+	  --glitch $(foreach level,part plane flat,$(BUILD)/glitch/$(level)/entries.tsv) \
+	  --causes flow/miss_causes.tsv --out flow/known_misses.tsv
