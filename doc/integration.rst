@@ -11,8 +11,49 @@ is given in 'Interface', and the structure, floorplan and budgets in
 
 Every figure in this chapter comes from the release run of the release named
 with it (run records 'Release 1.1', 'Release 1.3', 'Release 1.4',
-'Release 1.5', 'Release 2.0' and 'Release 2.1'), in which ``make signoff`` rebuilt both levels from a clean
+'Release 1.5', 'Release 2.0', 'Release 2.1' and 'Release 2.2'), in which ``make signoff`` rebuilt both levels from a clean
 checkout and both passed sign-off with the release bars.
+
+Changes at release 2.2
+----------------------
+
+Release 2.2 holds the project's crosstalk bound and glitch check in their
+windowed form ('Specification', section 'Signal integrity', subsection
+'Switching windows'): a coupling counts only where the two nets can switch
+together. Pins, outline, latency (8 cycles), the line-side protocol, the clock
+(0.869 ns), the function and the SRAMs are those of release 2.1. For chip
+integration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - change
+   * - register map
+     - ``REVISION`` reads 0x00000202; nothing else changes
+   * - pins and outline
+     - none: ports, pin shapes, pin order and outline of both levels are
+       those of release 2.1
+   * - clock
+     - unchanged
+   * - partition ports
+     - the budget constraints now assume at each output group the largest
+       load that the top presents (slot return 24.2 fF, outbound 19.6 fF)
+       and at least 1.7 and 1.3 fF, and at each input group a BUFx4 driver
+       whose input ramps as slowly as the top's pins do (inbound up to
+       215 ps); the delay budgets are those of release 2.1
+   * - crosstalk bound, windowed
+     - met in the partition for setup; the top's input paths into the
+       tables' addresses and write enables, an input of a lane's port
+       register, one bit of the bus into ``u_part3``, three SRAM write data
+       pins of one crosspoint at FF, and inside the far copies on the merged
+       plane the inbound bus, stay below 0; each is a known miss by endpoint
+   * - glitch, windowed
+     - nets over their bar remain at every level, buses into SRAMs and clock
+       gate enables among them; each is a known miss by net
+   * - views
+     - every view of both levels is written again from the release 2.2
+       layouts
 
 Changes at release 2.1
 ----------------------
