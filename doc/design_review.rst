@@ -1044,7 +1044,7 @@ worked beyond the self-tests.
 Open items
 ----------
 
-Nothing fails sign-off at either level. These points stay open at release 2.1:
+Nothing fails sign-off at either level. These points stay open at release 2.2:
 
 * Five mutants survive, three in the top's draw (7, 12 and 100) and two in
   the partition's (96 and 109), the same at release 2.1, whose RTL differs
@@ -1056,26 +1056,26 @@ Nothing fails sign-off at either level. These points stay open at release 2.1:
 * Every figure that rests on the SRAMs' typical-only timing views (paths
   through an SRAM, with a 10% derate), and the SRAM power, which is the
   specification's figure per macro. Power and IR drop are estimates for that
-  reason. The top's least setup margin on such a path is +25.7 ps, from
-  ``in_hdr[52]`` into table 3's address (release 2.1 run).
+  reason. The top's least setup margin on such a path is +27.1 ps, from
+  ``in_hdr[100]`` into table 6's address (release 2.2 working build).
 * The SRAMs have no drawn layout in the kit, so DRC and LVS take them as their
   LEF pins.
-* The top's flow does not cure coupling noise on the nets into and over the
-  partitions, and the layout tool's noise repair stays off there. The
-  project's glitch check (release 2.1) finds nets over their bars at both
-  levels and in the merged plane with every neighbour switching together,
-  and the crosstalk bound misses at both levels and flat. Every such miss is
-  in the project's list of known misses with its figure and cause (findings
-  S1, M1 and M3, and run record 'Crosstalk bound: layout attempts'). The
-  physical changes that the gaps call for (spacing and repeaters for the bus
-  on the band, the partition's inbound input buffers, a rule for port paths
-  under the bound) are not done.
-* The margin rule takes the partition's side of a group from the partition
-  alone, with its budget file's light port loads and sharp input slews, so
-  the two levels' margins can add to more than the flat slack (finding M2).
-  The outbound group at ``u_part2`` leaves the top 3.5 ps, a known miss,
-  because the top's flow times the partition pins against the views and not
-  the budget.
+* The windowed crosstalk bound misses at both levels and flat, and the
+  windowed glitch check finds nets over their bars at every level (run
+  record 'Windowed bound: layout attempts' and 'Specification', section
+  'Signal integrity', subsection 'Result at release 2.2'). What stays is the
+  top's input paths into the tables' SRAM pins and the lanes' port registers,
+  whose windows the locked input delays of 0 and 420 ps fix, the inbound bus
+  inside the far copies on the merged plane (finding S1), three SRAM write
+  data pins of one crosspoint at FF, and, for glitch, clock gate enables and
+  buses into the SRAMs. Each endpoint and net is a known miss with its figure
+  (647 and 1,119 entries). The entries were made after the layout attempts of
+  that run record, which aimed at the bus, the table ports and the
+  partition's paths, not at each endpoint or net, and the glitch nets had no
+  attempt of their own.
+* The partition's margin rule now takes the top's loads and transitions, and
+  every group leaves at least 15 ps of setup and 10 ps of hold to each level
+  at every copy (finding M2 closed at release 2.2).
 * A partition reset shorter than the 16 cycles that the Interface chapter,
   section 'Partition ports', requires can leave a stale word on ``ob_data``
   and ``ob_hdr`` while ``ob_valid`` is low, against the rule of that section.
@@ -1086,7 +1086,7 @@ Nothing fails sign-off at either level. These points stay open at release 2.1:
   run with a reset of 16 cycles or more showed it.
 * The locked limits plan 48,000 cells for the partition and 32,000 for the
   top, twice the requirements' estimates of 24,000 and 16,000. The design
-  measures 10,328 and 26,222 synthesized cells at release 2.1, within both.
+  measures 10,782 and 26,414 synthesized cells at release 2.2, within both.
 * The testbench's partner sends a beat on the edge at which it first sees a
   credit, and its receiver returns a credit on the edge of a cell's last
   beat, one cycle sooner each than the partner and receiver of the

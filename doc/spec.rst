@@ -1448,6 +1448,54 @@ the nominal sign-off still passing:
 The layers stay as the limits state. A miss that stays after three attempts
 is entered by endpoint or by net in the project's list of known misses.
 
+Result at release 2.2
+~~~~~~~~~~~~~~~~~~~~~
+
+Fixes 2, 3 and 4 are in the release. Fix 1, spacing on the far copies'
+branches and the table ports, made the spaced nets detour and left both worse
+(run record 'Windowed bound: layout attempts', attempt T3), so it is not
+kept. The layout tool's windowed setup repair cleared the bus into the far
+copies at the top but for one bit, and the top's cell area rose from 5,207
+to 5,707 um2. The partition's setup under the bound went from
+-36.6 ps to +3.1 ps. The design review's findings W1 to W3 (windows at the
+loads, a missing edge, early transitions) are fixed in both checks, and the
+figures below include them.
+
+.. list-table:: Release 2.2, worst slack in ps and endpoints below 0, release
+   2.1's form and the windowed form (working build, the release run's
+   layouts)
+   :header-rows: 1
+
+   * - level
+     - setup at SS
+     - hold at SS
+     - hold at FF
+   * - partition
+     - -5.8 (2), +3.1
+     - -13.5 (151), +3.8
+     - -6.6 (226), -4.0 (3)
+   * - top
+     - -79.9 (109), -50.8 (58)
+     - -10.5 (3), +16.5
+     - -37.9 (756), -21.0 (46)
+   * - flat, worst copy
+     - -104.0 (46), -54.4 (9) (``u_part3``)
+     - +18.3, +24.9
+     - -6.1 (4), -4.4 (3)
+   * - flat, top's own paths
+     - -105.4 (108), -67.3 (77)
+     - -43.3 (495), +0.8
+     - -60.3 (966), -26.7 (186)
+
+The windowed glitch check leaves 145 nets over a bar in the partition, 230 at
+the top and 744 in the merged plane (release 2.1's form: 865, 3,373 and
+7,032), clock gate enables and buses into the SRAMs the most. What stays is
+the top's input paths into the tables' SRAM pins and the lanes' port
+registers, whose windows the locked input delays fix, the inbound bus inside
+the far copies on the merged plane, and three SRAM write data pins of one
+crosspoint at FF. Each endpoint and net is a known miss with its figure, so
+the aims of the bound and the glitch check are not met at release 2.2.
+
 Scan and clock gating
 ---------------------
 
