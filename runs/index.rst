@@ -241,6 +241,46 @@ Area is the standard cell area, fill and taps aside. All runs use 4 threads.
      - not read
      - pass
      - 2,773
+   * - si-04-layout, P1
+     - budgets with the top's loads, release 2.1's flow; sign-off timing; windowed -36.6
+     - +27.0
+     - 0
+     - +10.8
+     - not read
+     - not run
+     - not read
+   * - si-04-layout, P2
+     - the layout tool's windowed setup repair; sign-off timing; windowed -5.3
+     - +18.1
+     - 0
+     - +6.8
+     - not read
+     - not run
+     - not read
+   * - si-04-layout, P3
+     - P2 with 30 ps setup margin, kept; sign-off timing; windowed +2.0 setup, -3.9 FF hold
+     - +20.4
+     - 0
+     - +13.3
+     - not read
+     - not run
+     - not read
+   * - si-04-layout, P4
+     - P3 with 25 ps hold margin, not kept
+     - -14.7
+     - not read
+     - +15.5
+     - not read
+     - not run
+     - not read
+   * - release-2.2, working build
+     - P3 with the views written without the aim, full sign-off PASS (run table renewed); windowed checks with their known misses
+     - +20.4
+     - 0
+     - +13.3
+     - not read
+     - pass
+     - 2,776
 
 .. list-table:: Top ``xbar_plane``
    :header-rows: 1
@@ -660,3 +700,51 @@ Area is the standard cell area, fill and taps aside. All runs use 4 threads.
      - not read
      - pass
      - 5,207
+   * - si-04-layout, T1
+     - 2x spacing on the whole bus and input ports, abandoned
+     - -247 at global route
+     - not read
+     - not read
+     - not read
+     - 2,010
+     - not read
+   * - si-04-layout, T2
+     - windowed repair in every stage; table ports broken
+     - -89.8
+     - not read
+     - +13.6
+     - not read
+     - not run
+     - not read
+   * - si-04-layout, T3
+     - 2x spacing on the far copies' branches and table ports; windowed -90.3
+     - +23.9
+     - 0
+     - +3.0
+     - not read
+     - not run
+     - not read
+   * - si-04-layout, T4
+     - windowed setup repair in every stage, nominal hold; table ports broken
+     - -41.3
+     - not read
+     - +9.4
+     - not read
+     - not run
+     - not read
+   * - si-04-layout, T5
+     - windowed setup repair on the global routes only; windowed -62.9
+     - +22.7
+     - 0
+     - +2.9
+     - not read
+     - not run
+     - not read
+   * - release-2.2, working build
+     - T5 on the P3 partition, full sign-off PASS (run table renewed); windowed checks with their known misses
+     - +27.1
+     - 0
+     - +6.7
+     - not read
+     - pass
+     - 5,707
