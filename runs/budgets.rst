@@ -771,3 +771,78 @@ ps, both with no margin kept, on release 2.1's signed-off top).
 The top was not laid out again here, so the known miss at outbound of
 ``u_part2`` (3.5 ps to the top) stands until it is. Neither level was signed
 off with the new constraints, and the shift mode was not timed with them.
+
+Margins of the release 2.2 layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels were laid out again with these constraints, the partition's
+repairs keeping 30 ps of setup and the top's repairs holding the copies' pins
+to the budgets (run record 'Windowed bound: layout attempts'). ``make
+group-margins`` on the working build's pair passes with no known miss, and
+the outbound entry of release 2.1 is no longer needed. The table gives the
+least margin over the four copies.
+
+.. list-table:: Group margins at release 2.2's pair, ps (setup at SS, hold at FF)
+   :header-rows: 1
+
+   * - group
+     - top setup (copy)
+     - partition setup
+     - flat setup (copy)
+     - top hold (copy)
+     - partition hold
+     - flat hold (copy)
+   * - inbound enable
+     - 70.8 (``u_part0``)
+     - 49.4
+     - 132.1 (``u_part0``)
+     - 59.7 (``u_part2``)
+     - 19.5
+     - 93.7 (``u_part2``)
+   * - inbound
+     - 31.0 (``u_part3``)
+     - 59.6
+     - 121.4 (``u_part3``)
+     - 38.1 (``u_part1``)
+     - 13.3
+     - 71.8 (``u_part2``)
+   * - slot return
+     - 38.9 (``u_part0``)
+     - 33.2
+     - 91.8 (``u_part1``)
+     - 51.8 (``u_part1``)
+     - 31.4
+     - 83.1 (``u_part1``)
+   * - outbound
+     - 66.6 (``u_part2``)
+     - 20.4
+     - 106.4 (``u_part2``)
+     - 32.8 (``u_part0``)
+     - 14.9
+     - 45.6 (``u_part0``)
+   * - egress credit
+     - 41.1 (``u_part1``)
+     - 130.3
+     - 208.8 (``u_part2``)
+     - 81.2 (``u_part0``)
+     - 54.8
+     - 149.7 (``u_part0``)
+   * - credit limit
+     - 67.3 (``u_part1``)
+     - 137.7
+     - 241.4 (``u_part1``)
+     - 64.6 (``u_part2``)
+     - 31.3
+     - 103.0 (``u_part2``)
+   * - reset
+     - 77.8 (``u_part0``)
+     - 95.5
+     - 184.9 (``u_part0``)
+     - 142.7 (``u_part1``)
+     - 29.5
+     - 189.9 (``u_part1``)
+
+Outbound at ``u_part2`` leaves the top 66.6 ps, against 3.5 ps at release
+2.1, and the partition's slot return and outbound keep 33.2 and 20.4 ps with
+the top's loads. The least setup margin is the partition's outbound at
+20.4 ps and the least hold margin the partition's inbound at 13.3 ps.
