@@ -1711,7 +1711,7 @@ Sizes
 a single flow of single-beat cells (see Credit loop). The requirements
 estimate about 24,000 cells for the partition and 16,000 for the top, about
 112,000 for the plane, before any synthesis. The design's size is the one
-measured in the release 2.1 run (run record 'Release 2.1'), given in the table,
+measured in the release 2.2 run (run record 'Release 2.2'), given in the table,
 and no logic was added to reach the estimates.
 
 .. list-table::
@@ -1722,24 +1722,24 @@ and no logic was added to reach the estimates.
      - top
      - plane
    * - cells after synthesis
-     - 10,328
-     - 26,222
-     - 67,534
+     - 10,782
+     - 26,414
+     - 69,542
    * - registers
      - 4,253
      - 4,846
      - 21,858
    * - cells after routing, fill and taps aside
-     - 16,701
-     - 38,854
-     - 105,658
+     - 16,897
+     - 42,234
+     - 109,822
    * - of which spare cells
      - 260
      - 351
      - 1,391
    * - standard cell area after routing
-     - 2,772.7 um2
-     - 5,207.1 um2
+     - 2,776.0 um2
+     - 5,707.5 um2
      -
    * - SRAMs
      - 16 (64x64)
@@ -1751,6 +1751,11 @@ and no logic was added to reach the estimates.
      -
 
 The plane's figures are the top's and four times the partition's. At
+release 2.2 synthesis gives the partition 454 cells more than at release 2.1,
+under budget constraints with the top's loads, and the top 192 more. The
+routed partition has 196 cells more and the routed top 3,380 more. The top's
+came with the windowed setup repair and the budgets at the copies' pins, and
+was not traced cell by cell. At
 release 2.1 synthesis gives the partition 7 cells fewer than at release 2.0,
 with its new budgets, and the top 214 fewer. The routed partition has 1,017
 cells fewer and the routed top 549 more. The partition's fall, under its new
