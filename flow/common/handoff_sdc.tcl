@@ -30,7 +30,14 @@ write_sdc -digits 6 $::env(SDC_OUT)
 set channel [open $::env(SDC_OUT)]
 set text [read $channel]
 close $channel
-regsub -all -line {^(set_driving_cell) -library \S+} $text {\1} text
+set lines {}
+foreach line [split $text \n] {
+  if {[string match "set_driving_cell *" $line]} {
+    regsub { -library \S+} $line {} line
+  }
+  lappend lines $line
+}
+set text [join $lines \n]
 set channel [open $::env(SDC_OUT) w]
 puts -nonewline $channel $text
 close $channel
