@@ -246,3 +246,48 @@ each is a known miss with its figure (run record 'Crosstalk bound: layout
 attempts').
 
 Release 2.0 stays buildable from 686ba92.
+
+Release 2.2
+-----------
+
+Release 2.2 holds the project's crosstalk bound and glitch check in their
+windowed form on release 2.1's 1.15 GHz grade, with the same function, ports,
+pins, cycle timing, protocol, outlines and SRAMs. The release commit is
+b3c8981. On it, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout passed every step in 125 min 12 s at 4 threads, and ``make handoff`` built
+the hand-off set in 1 min 21 s (run record 'Release 2.2').
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sign-off verdict
+   * - ``xbar_part``
+     - SIGNOFF PASS, release bars
+   * - ``xbar_plane``
+     - SIGNOFF PASS, release bars, with the partition's run on the same GDS
+   * - flat timing and group margins
+     - PASS, with no known miss
+   * - crosstalk bound and glitch check, windowed
+     - PASS, with the known misses of ``flow/known_misses.tsv``, so their
+       aims are not met
+
+The RTL changes only in ``REVISION``, which reads 0x00000202, and is proved
+equal to release 2.1's with that value alone changed (run record 'Release 2.2
+RTL fold'). The switching windows of both checks, the plan and its result are
+in 'Specification', section 'Signal integrity', and the plan's review, whose
+three findings are fixed, in 'Design review', section 'Review of the
+switching-window plan (release 2.2)'. The partition's budget constraints
+carry the top's loads and transitions, the top's repairs hold the copies'
+pins to the budgets, and every group keeps at least 15 ps of setup and 10 ps
+of hold (run record 'Partition port budgets', section 'Release 2.2'). Both
+levels' setup repairs time crosstalk by the windows, the partition's with
+30 ps of setup kept (run record 'Windowed bound: layout attempts'). The top
+signed off with +27.1 ps of setup and +6.7 ps of hold, the partition with
++20.4 ps and +13.3 ps, and the plane draws 171.5 mW on the workload. The
+windowed bound leaves 647 endpoints below 0 and the windowed glitch check
+1,119 nets over their bar, each a known miss with its figure.
+
+Release 2.2's hand-off failed at b3c8981 and was built at 801b0a8, which fixes
+the hand-off SDC script alone. A release run at 801b0a8 is pending, and
+release 2.1 stays the released version, buildable from ffc1064.

@@ -281,6 +281,14 @@ Area is the standard cell area, fill and taps aside. All runs use 4 threads.
      - not read
      - pass
      - 2,776
+   * - release-2.2
+     - clean checkout at b3c8981, full sign-off with the release bars, PASS (record check equal); own checks PASS, the windowed bound and glitch check with their known misses
+     - +20.4
+     - 0
+     - +13.3
+     - not read
+     - pass
+     - 2,776
 
 .. list-table:: Top ``xbar_plane``
    :header-rows: 1
@@ -742,6 +750,14 @@ Area is the standard cell area, fill and taps aside. All runs use 4 threads.
      - not read
    * - release-2.2, working build
      - T5 on the P3 partition, full sign-off PASS (run table renewed); windowed checks with their known misses
+     - +27.1
+     - 0
+     - +6.7
+     - not read
+     - pass
+     - 5,707
+   * - release-2.2
+     - clean checkout at b3c8981, full sign-off with the release bars, PASS (record check equal); own checks PASS, the windowed bound and glitch check with their known misses
      - +27.1
      - 0
      - +6.7
