@@ -41,7 +41,11 @@ module xbar_credit_return (
       end
     end
 
-    assign credit_available[j] = copy[j] != 4'd0;
+    // A drop's restore reaches the copy one edge after the lane presents it.
+    // A start beat judged in that cycle counts it, since the partner may hold
+    // that credit: a header damaged on the line takes a credit of the output
+    // that it names, which the partner never spent.
+    assign credit_available[j] = (copy[j] != 4'd0) | credit_restore[j];
   end
 
   always_ff @(posedge clk) begin

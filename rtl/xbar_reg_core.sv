@@ -77,7 +77,7 @@ module xbar_reg_core (
   end
 
   // register read data
-  localparam logic [31:0] REVISION = 32'h0000_0202;  // release 2.2
+  localparam logic [31:0] REVISION = 32'h0000_0203;  // release 2.3
 
   logic [31:0] register_rdata;
 
