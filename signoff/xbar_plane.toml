@@ -57,7 +57,7 @@ reason = "request and acknowledge of the register handshake"
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.hold_we*", "u_reg_port.hold_addr*", "u_reg_port.hold_wdata*", "u_reg_port.read_hold*"]
-reason = "held stable from before the request or acknowledge rises until after it has been synchronized"
+reason = "loaded on the edge that raises the request or acknowledge, bounded to one core period and sampled only after that signal has passed its two-stage synchronizer"
 
 # scan ports carry no traffic in the functional mode
 [[timing.port]]

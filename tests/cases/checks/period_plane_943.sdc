@@ -83,17 +83,18 @@ set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[4]}]
 
 # register handshake into the core
 # The request crosses on its own synchronizer. The held write flag, address
-# and data are stable from a register edge before the request rises until the
-# acknowledge, so they cross as qualified data. One core period bounds both,
-# so the data has settled before the synchronized request can take it.
+# and data load on the reg_clk edge that raises the request and hold until the
+# acknowledge. The core copies them only after the request has passed its
+# two-stage synchronizer, so one core period bounds them as qualified data.
 set request_paths [get_pins {u_reg_port.u_request_sync.stage1*/D u_reg_port.access_we*/D u_reg_port.access_addr*/D u_reg_port.access_wdata*/D}]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to $request_paths
 set_false_path -hold -from [get_clocks reg_clk] -to $request_paths
 
 # register handshake back to the register side
-# The acknowledge crosses on its own synchronizer. The read data hold is
-# loaded one core cycle before the acknowledge rises and kept until the request
-# falls, so it crosses as qualified data under the same bound.
+# The acknowledge crosses on its own synchronizer. The read data hold loads
+# on the clk edge that raises the acknowledge and holds until the next access.
+# The register side takes it only after the acknowledge has passed its
+# two-stage synchronizer, so the same bound covers it as qualified data.
 set answer_paths [get_pins {u_reg_port.u_ack_sync.stage1*/D u_reg_port.reg_rdata*/D}]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to $answer_paths
 set_false_path -hold -from [get_clocks clk] -to $answer_paths
