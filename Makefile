@@ -4,11 +4,12 @@ THREADS ?= 4
 include mk/content.mk
 -include tools/tools.mk
 -include tools/sim.mk
--include tools/scan.mk
 -include tools/equiv.mk
 -include tools/loop.mk
+-include tools/damaged.mk
 -include flow/part.mk
 -include flow/plane.mk
+-include tools/scan.mk
 -include flow/eco.mk
 -include flow/fold.mk
 -include flow/checks.mk
