@@ -14,8 +14,8 @@ define scan_shift
 	@python3 scripts/scan_shift.py check --out $(1)
 endef
 
-# partition netlist from the placed database, as the equivalence netlist is written
-SCAN_PART_DB = $(BUILD)/part/5_place.odb
+# partition netlist from its last stage, so that the chains shift through the delivered layout
+SCAN_PART_DB = $(PART_LAST).odb
 SCAN_PART_WRITTEN = $(SCAN_DIR)/part/xbar_part.v
 SCAN_PART_NETLIST ?= $(SCAN_PART_WRITTEN)
 
