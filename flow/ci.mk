@@ -75,7 +75,7 @@ RELEASE_CHECKS = \
   "group-margins" \
   "scan-shift-part" \
   "scan-shift-plane" \
-  "check-floorplan-part CHECK_CHAINS=1" \
+  "check-floorplan-part PART_PLACE_DEF=$(PART_FINAL)/$(PART).def CHECK_CHAINS=1" \
   "check-floorplan-plane PLANE_PLACE_DEF=$(PLANE_FINAL)/$(PLANE).def CHECK_CHAINS=1" \
   "check-slvt PART_SLVT_INPUT=$(PART_FINAL)/$(PART).def PLANE_SLVT_INPUT=$(PLANE_FINAL)/$(PLANE).def" \
   "check-ir" \

@@ -199,9 +199,9 @@ ECO_CHECKS = \
   "plane-flat PLANE_SIGNOFF_RUN=$(ECO_SIGNOFF_RUN)" \
   "scan-shift-part" \
   "scan-shift-plane SCAN_PLANE_NETLIST=$(ECO_FINAL)/$(PLANE).v" \
-  "check-floorplan-part CHECK_CHAINS=1" \
+  "check-floorplan-part PART_PLACE_DEF=$(PART_FINAL)/$(PART).def CHECK_CHAINS=1" \
   "check-floorplan-plane PLANE_PLACE_DEF=$(ECO_FINAL)/$(PLANE).def CHECK_CHAINS=1 PLANE_ECO_SPARES=$(ECO_SPARE_PLAN)" \
-  "check-slvt PLANE_SLVT_INPUT=$(ECO_FINAL)/$(PLANE).def" \
+  "check-slvt PART_SLVT_INPUT=$(PART_FINAL)/$(PART).def PLANE_SLVT_INPUT=$(ECO_FINAL)/$(PLANE).def" \
   "check-ir PLANE_SIGNOFF_REPORT=$(ECO_SIGNOFF_RUN)/report.json"
 
 .PHONY: eco-checks
