@@ -59,6 +59,30 @@ bench-fourstate: $(BENCH_DESIGN) $(BENCH_FILES) $(BENCH_DATA)
 	  echo "bench fourstate: FAIL"; grep -m 5 -e 'BENCH FAIL' -e 'rror' $$log; exit 1; \
 	fi
 
+# the four-state run on a copy of the RTL whose credit return leaves its pending counts unreset
+# must fail on an unknown control output
+BENCH_FOURSTATE_BAD := tests/fourstate/pending_unreset.patch
+
+.PHONY: bench-fourstate-selftest
+bench-fourstate-selftest:
+	@dir=$(BENCH_DIR)/fourstate-selftest; \
+	rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+	if ! patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -d $$dir \
+	    < $(BENCH_FOURSTATE_BAD) > $$dir/patch.log 2>&1; then \
+	  cat $$dir/patch.log; echo "bench fourstate selftest: FAIL, $(BENCH_FOURSTATE_BAD) does not apply"; exit 1; \
+	fi; \
+	design="$$dir/rtl/xbar_pkg.sv $$(ls $$dir/rtl/*.sv | grep -v '/xbar_pkg.sv$$' | sort | tr '\n' ' ') $(sort $(wildcard models/*.v))"; \
+	if $(MAKE) --no-print-directory bench-fourstate BENCH_DESIGN="$$design" BENCH_DIR=$$dir > $$dir/check.log 2>&1; then \
+	  echo "bench fourstate selftest: FAIL, the run passed without the pending count reset"; exit 1; \
+	fi; \
+	if grep -q 'unknown control output: in_credit' $$dir/fourstate/run.log; then \
+	  grep -m 1 'unknown control output' $$dir/fourstate/run.log; \
+	  echo "bench fourstate selftest: PASS, the run fails on the unknown credit pulses"; \
+	else \
+	  tail -n 5 $$dir/check.log; \
+	  echo "bench fourstate selftest: FAIL, the run failed for another reason"; exit 1; \
+	fi
+
 # latency run from random start states, with the reset chain printed on the first edges
 BENCH_START_SEEDS := $(shell seq 1 40)
 BENCH_START_DIR := $(BENCH_DIR)/random_start
