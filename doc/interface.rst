@@ -155,7 +155,8 @@ in byte g[1:0] of word g[9:2] of the group table, bits 8m+7 to 8m for byte m.
 Cells from one input to one output leave in the order in which they arrived.
 Between inputs, an output serves its crosspoints in round-robin order, one
 whole cell at a time: after a cell from input k, the search for the next cell
-starts at input k+1 (modulo 8). A cell's beats leave on consecutive cycles, and
+starts at input k+1 (modulo 8). After the core reset, the search of every
+output starts at input 0. A cell's beats leave on consecutive cycles, and
 the next cell follows without an idle cycle when it is already stored. A cell
 is stored before it is sent (store and forward), so a cell never leaves before
 its last beat has arrived.
@@ -185,8 +186,9 @@ per crosspoint in a cycle. Credits come back in three ways:
   for it.
 
 Where two of these meet in one cycle, the plane keeps the second in a pending
-count and returns it later. The order in which pending credits of different
-crosspoints leave is free, but none is lost or doubled.
+count. A crosspoint returns one credit in every cycle in which it owes one,
+except while a table access holds the credits of its input (see Group tables).
+No credit is lost or doubled.
 
 The loop from a grant to the next grant in the same slot is 8 cycles with a
 partner that sends a beat on the cycle after it registers the credit, so a
@@ -231,7 +233,8 @@ code among the causes that apply to it. Each cause has a counter per input
      - that beat (counted, nothing is dropped)
    * - 6
      - busy: the group lookup lost its cycle to a table write or a replica
-       read
+       read, so the mask is not read and cause 2 does not apply, whatever the
+       group's mask
      - start beat
 
 A dropped cell is never delivered, in part or whole, and takes no slot. The
@@ -358,7 +361,8 @@ new request may be raised once ``reg_ack`` has been sampled low.
      - ``DROP[c][i]``
      - read
      - 0
-     - bits 15 to 0: drops of cause c on input i, held at 0xFFFF; c is 0 to 6
+     - bits 15 to 0: drops of cause c on input i (c from 0 to 6), held at
+       0xFFFF; bits 31 to 16 read as zero
    * - 0x023A
      - ``REVISION``
      - read
@@ -389,6 +393,12 @@ the releases in the table it runs on.
      - 0x00000105
    * - 2.0
      - 0x00000200
+   * - 2.1
+     - 0x00000201
+   * - 2.2
+     - 0x00000202
+   * - 2.3
+     - 0x00000203
 
 Resets
 ------
