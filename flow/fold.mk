@@ -1,16 +1,17 @@
-# Release 2.2 differs from release 2.1 only in the value of REVISION. Release 2.1 is rebuilt here
-# from its commit, in the build folder, with that value changed alone, to prove that no other logic
-# changed.
-FOLD_RELEASE = ffc1064
+# Release 2.3 differs from release 2.2 in the value of REVISION and in one line of the credit check.
+# Release 2.2 is rebuilt here from its commit, in the build folder, with those two lines changed
+# alone, to prove that no other logic changed.
+FOLD_RELEASE = b3c8981
 
-# FOLD_BAD=revision leaves the value edit out and FOLD_BAD=operator plants a fault on the release
-# side, each in a folder of its own, so that each proof can be seen to fail
-$(if $(filter-out revision operator,$(FOLD_BAD)),$(error FOLD_BAD takes revision or operator))
+# FOLD_BAD=revision or FOLD_BAD=credit leaves that edit out and FOLD_BAD=operator plants a fault on
+# the release side, each in a folder of its own, so that each proof can be seen to fail
+$(if $(filter-out revision credit operator,$(FOLD_BAD)),$(error FOLD_BAD takes revision, credit or operator))
 FOLD_DIR = $(BUILD)/fold$(addprefix _,$(FOLD_BAD))
 FOLD_LOGS = $(FOLD_DIR)/logs
 
-# the value change and the planted fault
-FOLD_REVISION_EDIT = /localparam logic \[31:0\] REVISION =/s/32'h0000_0201/32'h0000_0202/
+# the value change, the credit check and the planted fault
+FOLD_REVISION_EDIT = /localparam logic \[31:0\] REVISION =/s/32'h0000_0202/32'h0000_0203/
+FOLD_CREDIT_EDIT = /assign credit_available\[j\] =/s/= copy\[j\] != 4'd0;/= (copy[j] != 4'd0) | credit_restore[j];/
 FOLD_OPERATOR_EDIT = /assign push =/s/beat_end && beat_good/beat_end || beat_good/
 
 # $(call fold_edit,FILE,SED SCRIPT) edits FILE in place and fails unless exactly one line changed
@@ -23,7 +24,7 @@ define fold_edit
 	rm $(1).before $(1).diff
 endef
 
-# release 2.1 RTL with the release 2.2 value
+# release 2.2 RTL with the release 2.3 lines
 FOLD_TREE = $(FOLD_DIR)/$(FOLD_RELEASE)
 FOLD_SRC = $(FOLD_DIR)/src
 
@@ -42,6 +43,7 @@ $(FOLD_SRC)/edited: $(FOLD_DIR)/src.stamp
 	mkdir -p $(FOLD_SRC)
 	cp -r $(FOLD_TREE)/rtl $(FOLD_SRC)/
 	$(if $(filter revision,$(FOLD_BAD)),,$(call fold_edit,$(FOLD_SRC)/rtl/xbar_reg_core.sv,$(FOLD_REVISION_EDIT)))
+	$(if $(filter credit,$(FOLD_BAD)),,$(call fold_edit,$(FOLD_SRC)/rtl/xbar_credit_return.sv,$(FOLD_CREDIT_EDIT)))
 	$(if $(filter operator,$(FOLD_BAD)),$(call fold_edit,$(FOLD_SRC)/rtl/xbar_crosspoint.sv,$(FOLD_OPERATOR_EDIT)))
 	touch $@
 
