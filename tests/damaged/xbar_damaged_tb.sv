@@ -96,7 +96,6 @@ module xbar_damaged_tb;
     forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
   end
 
-  // ------------------------------------------------------------------------------------------------
   // bench state
 
   typedef struct {
@@ -182,7 +181,6 @@ module xbar_damaged_tb;
     foreach (delivered[j]) delivered[j] = 0;
   endfunction
 
-  // ------------------------------------------------------------------------------------------------
   // partner of input 0 and receivers of all outputs, on the rising edges of clk
 
   logic [7:0] credit_due = '0;
@@ -336,7 +334,6 @@ module xbar_damaged_tb;
     end
   end
 
-  // ------------------------------------------------------------------------------------------------
   // resets and the register port
 
   task automatic core_reset();
@@ -446,7 +443,6 @@ module xbar_damaged_tb;
     return 1'b1;
   endfunction
 
-  // ------------------------------------------------------------------------------------------------
   // one variant
 
   bit passed [string];
@@ -624,7 +620,6 @@ module xbar_damaged_tb;
     end
   endtask
 
-  // ------------------------------------------------------------------------------------------------
 
   initial begin
     logic [15:0] check;
