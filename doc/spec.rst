@@ -187,6 +187,12 @@ top restores only its own copy. No ``in_credit`` pulse is given for such a
 cell, so a bit error in a header cannot return a credit for a crosspoint that
 was never spent.
 
+The copy adds a restore on the edge after the lane presents it, so the credit
+check of a start beat in that cycle counts the restore as available. A header
+damaged on the line takes a credit of the output that it names, which the
+partner never spent, and without this a correct cell that starts on the next
+edge could find the copy one below the partner's count and be dropped.
+
 A cell cut short by a start has no drop pulse, because the cutting beat starts
 a new cell on the same input. Its header has not been checked by a CRC, so a
 cell that is both damaged and cut short can return the wrong credits. This is a
@@ -1448,20 +1454,21 @@ the nominal sign-off still passing:
 The layers stay as the limits state. A miss that stays after three attempts
 is entered by endpoint or by net in the project's list of known misses.
 
-Result at release 2.2
+Result at release 2.3
 ~~~~~~~~~~~~~~~~~~~~~
 
 Fixes 2, 3 and 4 are in the release. Fix 1, spacing on the far copies'
 branches and the table ports, made the spaced nets detour and left both worse
 (run record 'Windowed bound: layout attempts', attempt T3), so it is not
-kept. The layout tool's windowed setup repair cleared the bus into the far
-copies at the top but for one bit, and the top's cell area rose from 5,207
-to 5,707 um2. The partition's setup under the bound went from
--36.6 ps to +3.1 ps. The design review's findings W1 to W3 (windows at the
-loads, a missing edge, early transitions) are fixed in both checks, and the
-figures below include them.
+kept. The partition's setup under the bound went from -36.6 ps to +3.1 ps
+with the layout tool's windowed setup repair. The design review's findings W1
+to W3 (windows at the loads, a missing edge, early transitions) are fixed in
+both checks, and the figures below include them. The partition is that of
+release 2.2. The top is laid out again with release 2.3's credit check, and
+its windowed figures moved with the new layout, to which no attempt of its
+own was made.
 
-.. list-table:: Release 2.2, worst slack in ps and endpoints below 0, release
+.. list-table:: Release 2.3, worst slack in ps and endpoints below 0, release
    2.1's form and the windowed form (working build, the release run's
    layouts)
    :header-rows: 1
@@ -1475,26 +1482,27 @@ figures below include them.
      - -13.5 (151), +3.8
      - -6.6 (226), -4.0 (3)
    * - top
-     - -79.9 (109), -50.8 (58)
-     - -10.5 (3), +16.5
-     - -37.9 (756), -21.0 (46)
+     - -99.5 (190), -67.0 (113)
+     - -17.1 (6), +14.1
+     - -53.5 (480), -21.5 (37)
    * - flat, worst copy
-     - -104.0 (46), -54.4 (9) (``u_part3``)
-     - +18.3, +24.9
-     - -6.1 (4), -4.4 (3)
+     - -142.9 (30), -101.5 (9) (``u_part0``)
+     - +18.3, +24.7
+     - -6.1 (4), -4.3 (3)
    * - flat, top's own paths
-     - -105.4 (108), -67.3 (77)
-     - -43.3 (495), +0.8
-     - -60.3 (966), -26.7 (186)
+     - -134.3 (243), -95.6 (132)
+     - -32.7 (76), +7.6
+     - -64.1 (853), -28.6 (55)
 
-The windowed glitch check leaves 145 nets over a bar in the partition, 230 at
-the top and 744 in the merged plane (release 2.1's form: 865, 3,373 and
-7,032), clock gate enables and buses into the SRAMs the most. What stays is
+The windowed glitch check leaves 145 nets over a bar in the partition, 192 at
+the top and 744 in the merged plane (release 2.1's form: 865, 3,252 and
+6,870), clock gate enables and buses into the SRAMs the most. What stays is
 the top's input paths into the tables' SRAM pins and the lanes' port
 registers, whose windows the locked input delays fix, the inbound bus inside
-the far copies on the merged plane, and three SRAM write data pins of one
-crosspoint at FF. Each endpoint and net is a known miss with its figure, so
-the aims of the bound and the glitch check are not met at release 2.2.
+the copies ``u_part0`` and ``u_part3`` on the merged plane, and three SRAM
+write data pins of one crosspoint at FF. Each endpoint and net is a known
+miss with its figure, so the aims of the bound and the glitch check are not
+met at release 2.3.
 
 Scan and clock gating
 ---------------------
@@ -1531,10 +1539,14 @@ chain. The chains shift at 10 ns. The SRAMs are outside the chains.
      - 87
 
 Every chain of both levels shifted correctly in the simulator on the routed
-netlists (run record 'Scan shift simulation'). In the release run every chain
-passed again, with the routed top netlist over the placed partition netlist.
-The shift mode has +5.61 ns of setup slack in the partition's sign-off and
-+5.36 ns in the top's (release run).
+netlists (run record 'Scan shift simulation'). The release run checks the
+layouts that are handed off. Both scan shift simulations read the partition
+netlist written from its routed layout, with its hold buffers, and the top's
+routed netlist over it, and every chain shifted correctly. The floorplan and
+chain check of each level reads its routed layout, so the keep-outs, the
+spare clusters and the stitched chains are judged after clock tree synthesis,
+repair and routing. The shift mode has +5.75 ns of setup slack in the
+partition's sign-off and +5.44 ns in the top's (release 2.3 run).
 
 Clock gates are ICG cells behind a wrapper. Each enable includes the active
 reset, and the test enable is ``scan_en``. Gates cover the descriptor FIFOs,
@@ -1711,7 +1723,7 @@ Sizes
 a single flow of single-beat cells (see Credit loop). The requirements
 estimate about 24,000 cells for the partition and 16,000 for the top, about
 112,000 for the plane, before any synthesis. The design's size is the one
-measured in the release 2.2 run (run record 'Release 2.2'), given in the table,
+measured in the release 2.3 run (run record 'Release 2.3'), given in the table,
 and no logic was added to reach the estimates.
 
 .. list-table::
@@ -1723,23 +1735,23 @@ and no logic was added to reach the estimates.
      - plane
    * - cells after synthesis
      - 10,782
-     - 26,414
-     - 69,542
+     - 26,443
+     - 69,571
    * - registers
      - 4,253
      - 4,846
      - 21,858
    * - cells after routing, fill and taps aside
      - 16,897
-     - 42,234
-     - 109,822
+     - 43,369
+     - 110,957
    * - of which spare cells
      - 260
      - 351
      - 1,391
    * - standard cell area after routing
      - 2,776.0 um2
-     - 5,707.5 um2
+     - 5,761.5 um2
      -
    * - SRAMs
      - 16 (64x64)
@@ -1751,6 +1763,10 @@ and no logic was added to reach the estimates.
      -
 
 The plane's figures are the top's and four times the partition's. At
+release 2.3 the partition is unchanged, and synthesis gives the top 29 cells
+more than at release 2.2, with an OR in each crosspoint's credit check. The
+routed top has 1,135 cells more, which came with its repair and were not
+traced cell by cell. At
 release 2.2 synthesis gives the partition 454 cells more than at release 2.1,
 under budget constraints with the top's loads, and the top 192 more. The
 routed partition has 196 cells more and the routed top 3,380 more. The top's
