@@ -14,6 +14,34 @@ with it (run records 'Release 1.1', 'Release 1.3', 'Release 1.4',
 'Release 1.5', 'Release 2.0', 'Release 2.1' and 'Release 2.2'), in which ``make signoff`` rebuilt both levels from a clean
 checkout and both passed sign-off with the release bars.
 
+Changes at release 2.3
+----------------------
+
+Release 2.3 mends the credit check of the ingress lanes ('Interface', section
+'Ingress credits'): a correct cell on the edge after a cell whose header was
+damaged on the line is stored. Pins, outline, latency (8 cycles), the
+line-side protocol, the clock (0.869 ns), the partition and the SRAMs are
+those of release 2.2. For chip integration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - change
+   * - register map
+     - ``REVISION`` reads 0x00000203; nothing else changes
+   * - pins and outline
+     - none: ports, pin shapes, pin order and outline of both levels are
+       those of release 2.2
+   * - partition
+     - none: netlist, layout and views equal release 2.2's
+   * - top
+     - laid out again; setup +4.0 ps and hold +5.1 ps at sign-off, the table
+       address paths below their +15 ps aim
+   * - spare cells
+     - 13 in each of the 27 top clusters and the 20 partition clusters, none
+       used
+
 Changes at release 2.2
 ----------------------
 

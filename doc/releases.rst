@@ -289,5 +289,46 @@ windowed bound leaves 647 endpoints below 0 and the windowed glitch check
 1,119 nets over their bar, each a known miss with its figure.
 
 Release 2.2's hand-off failed at b3c8981 and was built at 801b0a8, which fixes
-the hand-off SDC script alone. A release run at 801b0a8 is pending, and
-release 2.1 stays the released version, buildable from ffc1064.
+the hand-off SDC script alone. Release 2.2 was not released, and release 2.3
+takes its place.
+
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2 with its credit check mended. The copy of a
+partner's count takes a drop's restore one edge after the lane presents it,
+and the credit check of a start beat in that cycle now counts the restore as
+available. A correct cell on the edge after a cell whose header was damaged on
+the line is stored, as 'Interface', section 'Ingress credits', requires. The
+release commit is ae60f65. On it, ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout passed every step in 99 min 17 s at 4 threads, and
+``make handoff`` built the hand-off set in 1 min 24 s (run record 'Release 2.3').
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sign-off verdict
+   * - ``xbar_part``
+     - SIGNOFF PASS, release bars
+   * - ``xbar_plane``
+     - SIGNOFF PASS, release bars, with the partition's run on the same GDS
+   * - flat timing and group margins
+     - PASS, with no known miss
+   * - crosstalk bound and glitch check, windowed
+     - PASS, with the known misses of ``flow/known_misses.tsv``, so their
+       aims are not met
+
+The RTL changes in the credit check and in ``REVISION``, which reads
+0x00000203, and is proved equal to release 2.2's with those two lines alone
+changed (run record 'Release 2.3 RTL fold'). A bench beside the released
+testbench sends the damaged cell and the correct cell in four forms, and fails
+each on release 2.2's RTL (run record 'Bench: a damaged header and the
+correct cell after it'). The partition is release 2.2's, file for file, and
+the top is laid out again. The release run's floorplan, chain and scan shift
+checks read the routed partition, and ``make signoff`` starts with the
+four-state resets run. The top signed off with +4.0 ps of setup, under the
+table address aim of +15 ps, and +5.1 ps of hold, the partition with +20.4 ps
+and +13.3 ps, and the plane draws 171.6 mW on the workload. The windowed bound
+leaves 479 endpoints below 0 and the windowed glitch check 1,081 nets over
+their bar, each a known miss with its figure.
