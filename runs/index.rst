@@ -289,6 +289,14 @@ Area is the standard cell area, fill and taps aside. All runs use 4 threads.
      - not read
      - pass
      - 2,776
+   * - release-2.3
+     - clean checkout at ae60f65, the partition of release 2.2 file for file, full sign-off with the release bars, PASS (record check equal)
+     - +20.4
+     - 0
+     - +13.3
+     - not read
+     - pass
+     - 2,776
 
 .. list-table:: Top ``xbar_plane``
    :header-rows: 1
@@ -764,3 +772,19 @@ Area is the standard cell area, fill and taps aside. All runs use 4 threads.
      - not read
      - pass
      - 5,707
+   * - release-2.3, working build
+     - the top laid out again with the credit check's change, full sign-off PASS (run table renewed); table address aim missed; windowed checks with their known misses written again
+     - +4.0
+     - 0
+     - +5.1
+     - not read
+     - pass
+     - 5,761
+   * - release-2.3
+     - clean checkout at ae60f65, full sign-off with the release bars, PASS (record check equal); own checks PASS, the windowed bound and glitch check with their known misses
+     - +4.0
+     - 0
+     - +5.1
+     - not read
+     - pass
+     - 5,761
