@@ -1,4 +1,4 @@
-// helpers of the damaged header bench: the CRC of 'Interface', 'Cell format', and the cell contents
+// crc of the cell format and the contents of each cell
 package xbar_damaged_pkg;
 
   // crc-16/ccitt-false: polynomial 0x1021, bits taken most significant first, no reflection
