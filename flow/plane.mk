@@ -48,17 +48,46 @@ $(PLANE_SYNTH)/$(PLANE).v: $(PLANE_DIR)/1_synth.stamp
 .PHONY: plane-synth
 plane-synth: $(PLANE_SYNTH)/$(PLANE).v
 
+# The top's layout is release 2.2's: its stages up to the repair on the routed layout run on the
+# netlist synthesized from release 2.2's RTL, taken from its commit, and the ECO stage below brings
+# the credit check and the REVISION value of release 2.3 onto it in metal. The netlist above, of the
+# RTL in rtl/, is the one that sign-off and the ECO's proof compare the layout with.
+PLANE_BASE_RELEASE = b3c8981
+PLANE_BASE = $(PLANE_DIR)/base
+PLANE_BASE_RTL = $(patsubst rtl/%,$(PLANE_BASE)/rtl/%,$(PLANE_RTL))
+PLANE_BASE_SYNTH = $(PLANE_BASE)/1_synth
+
+$(PLANE_BASE)/extracted:
+	rm -rf $(PLANE_BASE)/rtl
+	mkdir -p $(PLANE_BASE)
+	git archive -o $(PLANE_BASE)/rtl.tar $(PLANE_BASE_RELEASE) rtl
+	tar -xf $(PLANE_BASE)/rtl.tar -C $(PLANE_BASE)
+	touch $@
+
+$(PLANE_BASE)/1_synth.stamp: FORCE $(PLANE_BASE)/extracted $(PLANE_PART_SLOW_LIB)
+	$(call content_stamp,$@,$(PLANE_BASE_RTL) $(PLANE_SDC) tools/synth.tcl $(PLANE_PART_SLOW_LIB))
+
+$(PLANE_BASE_SYNTH)/$(PLANE).v: $(PLANE_BASE)/1_synth.stamp
+	@mkdir -p $(PLANE_LOGS)
+	SYNTH_TOP=$(PLANE) SYNTH_FILES="$(PLANE_BASE_RTL)" SYNTH_SDC=$(PLANE_SDC) SYNTH_BLACKBOXES=xbar_part \
+	  SYNTH_LIBS="$(PLANE_SS_LIBS)" SYNTH_DONT_USE="$(PLANE_DONT_USE)" SYNTH_SDC_DIRS=/opt/signoff \
+	  SYNTH_OUT=$(PLANE_BASE_SYNTH) THREADS=$(THREADS) $(SYNTH) $(call SYNTH_LOG,$(PLANE_LOGS)/1_synth_base.log)
+
+.PHONY: plane-base-synth
+plane-base-synth: $(PLANE_BASE_SYNTH)/$(PLANE).v
+
 # floorplan: die, partitions, group tables, pins
-PLANE_FLOORPLAN_INPUTS = flow/plane/settings.tcl flow/plane/floorplan.tcl $(PLANE_SYNTH)/$(PLANE).v \
+PLANE_FLOORPLAN_INPUTS = flow/plane/settings.tcl flow/plane/floorplan.tcl $(PLANE_BASE_SYNTH)/$(PLANE).v \
   $(PLANE_PART_ABSTRACT) $(PLANE_SDC) \
   $(PLANE_LAYOUT_HOOK)
 
-$(PLANE_DIR)/2_floorplan.stamp: FORCE $(PLANE_SYNTH)/$(PLANE).v $(PLANE_PART_ABSTRACT)
+$(PLANE_DIR)/2_floorplan.stamp: FORCE $(PLANE_BASE_SYNTH)/$(PLANE).v $(PLANE_PART_ABSTRACT)
 	$(call content_stamp,$@,$(PLANE_FLOORPLAN_INPUTS))
 
 $(PLANE_DIR)/2_floorplan.odb: $(PLANE_DIR)/2_floorplan.stamp
 	@mkdir -p $(PLANE_LOGS)
-	$(plane_layout_env) $(LAYOUT) $(call LAYOUT_LOG,$(PLANE_LOGS)/2_floorplan.log) flow/plane/floorplan.tcl
+	$(plane_layout_env) PLANE_NETLIST=$(PLANE_BASE_SYNTH)/$(PLANE).v \
+	  $(LAYOUT) $(call LAYOUT_LOG,$(PLANE_LOGS)/2_floorplan.log) flow/plane/floorplan.tcl
 
 .PHONY: plane-floorplan
 plane-floorplan: $(PLANE_DIR)/2_floorplan.odb
@@ -191,8 +220,37 @@ $(PLANE_DIR)/6_2_repair.odb: $(PLANE_DIR)/6_2_repair.stamp
 .PHONY: plane-repair
 plane-repair: $(PLANE_DIR)/6_2_repair.odb
 
-# the last layout stage, which the final views, the ECO and the hand-off start from
-PLANE_LAST = $(PLANE_DIR)/6_2_repair
+# The credit check and the REVISION value of release 2.3 on spare cells of the routed top, in metal
+# alone: scripts/eco_credit.py maps them from the plan onto the layout, and the stage rewires the
+# spare cells and the credit checks' loads and routes the touched nets again. Sign-off holds the
+# cells, their places and the clock tree to the repaired layout.
+PLANE_ECO_PLAN = flow/plane/eco_credit.tcl
+PLANE_ECO = $(PLANE_DIR)/eco
+PLANE_ECO_LEFS = $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+
+$(PLANE_ECO)/edits.tcl $(PLANE_ECO)/plan.json $(PLANE_ECO)/spares.tcl &: $(PLANE_DIR)/6_2_repair.odb $(PLANE_ECO_PLAN) scripts/eco_credit.py \
+    scripts/eco_spares.py
+	@mkdir -p $(PLANE_ECO)
+	python3 scripts/eco_credit.py --plan $(PLANE_ECO_PLAN) --def $(PLANE_DIR)/6_2_repair.def --lef $(PLANE_ECO_LEFS) \
+	  --lib $(call asap7_libs,SS,$(PART_VT)) --tcl $(PLANE_ECO)/edits.tcl --summary $(PLANE_ECO)/plan.json \
+	  --spares $(PLANE_ECO)/spares.tcl > $(PLANE_ECO)/plan.txt || { cat $(PLANE_ECO)/plan.txt; exit 1; }
+	@cat $(PLANE_ECO)/plan.txt
+
+PLANE_ECO_INPUTS = flow/plane/settings.tcl flow/plane/eco_metal.tcl $(PLANE_ECO)/edits.tcl $(PLANE_DIR)/6_2_repair.odb \
+  $(PLANE_SDC) $(PLANE_LAYOUT_HOOK)
+
+$(PLANE_DIR)/6_3_eco.stamp: FORCE $(PLANE_ECO)/edits.tcl $(PLANE_DIR)/6_2_repair.odb
+	$(call content_stamp,$@,$(PLANE_ECO_INPUTS))
+
+$(PLANE_DIR)/6_3_eco.odb: $(PLANE_DIR)/6_3_eco.stamp
+	$(plane_layout_env) ECO_START=$(PLANE_DIR)/6_2_repair.odb ECO_EDITS=$(PLANE_ECO)/edits.tcl ECO_OUT=6_3_eco \
+	  $(LAYOUT) $(call LAYOUT_LOG,$(PLANE_LOGS)/6_3_eco.log) flow/plane/eco_metal.tcl
+
+.PHONY: plane-eco
+plane-eco: $(PLANE_DIR)/6_3_eco.odb
+
+# the last layout stage, which the final views and the hand-off start from
+PLANE_LAST = $(PLANE_DIR)/6_3_eco
 
 # final layout, netlist and parasitics, and the GDS merged with the partition's
 PLANE_FINAL = $(PLANE_DIR)/final

@@ -7,10 +7,40 @@ patience = 3
 figure = "die_area_um2"
 max = 85000
 
+# the netlist of the RTL, and the layout after the metal-only ECO
 [files]
 synth = "build/plane/1_synth/xbar_plane.v"
 def = "build/plane/final/xbar_plane.def"
 gds = "build/plane/final/xbar_plane.gds"
+
+# The top is release 2.2's routed layout with release 2.3's credit check and REVISION value on its
+# spare cells. Only wires and vias may change: spare cells are rewired in place, and no cell or
+# fill is added, removed, moved or resized.
+[frozen]
+start = "build/plane/6_2_repair.def"
+keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# the plan's 295 touched nets (130 new, 131 tapped and 34 tie nets), with a twentieth more for nets
+# that the router takes up round them
+[[goal]]
+figure = "nets_rerouted"
+max = 310
 
 [[mode]]
 name = "func"

@@ -126,5 +126,7 @@ if {[cell_places] ne $start_places} {
   error "eco: routing changed a cell or its place"
 }
 
-write_db $build/6_route.odb
-write_def $build/6_route.def
+# the ECO's own stage name, or the routed stage's
+set stage [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "6_route"}]
+write_db $build/$stage.odb
+write_def $build/$stage.def

@@ -1,7 +1,7 @@
 source flow/plane/settings.tcl
 
 read_views
-read_verilog $build/1_synth/$design.v
+read_verilog $::env(PLANE_NETLIST)
 link_design $design
 read_timing
 
