@@ -70,17 +70,19 @@ signoff:
 	if [ $$failed -ne 0 ]; then echo "signoff: $$failed steps failed"; exit 1; fi
 
 # the project's own checks on the routed levels: flat timing of both with the group margins, scan
-# shift through every chain, the floorplan, SLVT and IR targets, and the crosstalk bound and glitch
-# check of each level and of the merged plane. Every check runs and the target fails if any failed.
+# shift through every chain, the floorplan, SLVT and IR targets, the setup margin of the top's table
+# address paths, and the crosstalk bound and glitch check of each level and of the merged plane.
+# Every check runs and the target fails if any failed.
 RELEASE_CHECKS = \
   "plane-flat" \
   "group-margins" \
   "scan-shift-part" \
   "scan-shift-plane" \
   "check-floorplan-part PART_PLACE_DEF=$(PART_FINAL)/$(PART).def CHECK_CHAINS=1" \
-  "check-floorplan-plane PLANE_PLACE_DEF=$(PLANE_FINAL)/$(PLANE).def CHECK_CHAINS=1" \
+  "check-floorplan-plane PLANE_PLACE_DEF=$(PLANE_FINAL)/$(PLANE).def CHECK_CHAINS=1 PLANE_ECO_SPARES=$(PLANE_ECO)/spares.tcl" \
   "check-slvt PART_SLVT_INPUT=$(PART_FINAL)/$(PART).def PLANE_SLVT_INPUT=$(PLANE_FINAL)/$(PLANE).def" \
   "check-ir" \
+  "check-table-address" \
   "merged-extract" \
   "xtalk-part" \
   "xtalk-plane" \
