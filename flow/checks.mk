@@ -52,8 +52,8 @@ PLANE_SIGNOFF_REPORT ?= $(BUILD)/signoff/xbar_plane/report.json
 check-ir:
 	$(CHECK_TARGETS) ir --part $(PART_SIGNOFF_REPORT) --plane $(PLANE_SIGNOFF_REPORT)
 
-# setup margin of the top's table address paths, an aim beyond sign-off's bar, timed on the top's
-# sign-off run with its mode file
+# setup margin of the top's table address paths, an aim beyond sign-off's bar, timed in OpenROAD on
+# the top's sign-off run with its mode file
 TABLE_AIM_PS = 15
 TABLE_TOP_RUN ?= $(BUILD)/signoff/xbar_plane
 TABLE_CHECK = $(BUILD)/checks/table_address
@@ -62,7 +62,7 @@ TABLE_CHECK = $(BUILD)/checks/table_address
 check-table-address:
 	@mkdir -p $(dir $(TABLE_CHECK))
 	TABLE_TOP_RUN=$(TABLE_TOP_RUN) TABLE_AIM_PS=$(TABLE_AIM_PS) TABLE_OUT=$(TABLE_CHECK).txt \
-	  sta -no_splash -exit scripts/table_address.tcl > $(TABLE_CHECK).log 2>&1 \
+	  openroad -no_splash -exit scripts/table_address.tcl > $(TABLE_CHECK).log 2>&1 \
 	  || { cat $(TABLE_CHECK).log; exit 1; }
 	@cat $(TABLE_CHECK).txt
 

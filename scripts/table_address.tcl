@@ -1,7 +1,9 @@
 # Setup margin of the top's table address paths, an aim of the project beyond sign-off's bar: the
 # least setup slack into the address pins of the eight group tables, in the functional mode at SS,
-# timed on the top's sign-off run (its netlist, parasitics and libraries) with the top's constraints.
-# It fails under the aim, and where it finds no table, no path or no parasitics.
+# timed on the top's sign-off run (its database, parasitics and libraries) with the top's mode file.
+# Read into OpenROAD with the database, the mode file leaves the macros out of the mean clock
+# arrival that the port budgets count from, as sign-off does. It fails under the aim, and where it
+# finds no table, no path or no parasitics.
 set run [file normalize $::env(TABLE_TOP_RUN)]
 set aim_ps $::env(TABLE_AIM_PS)
 set out [file normalize $::env(TABLE_OUT)]
@@ -23,8 +25,7 @@ if {![regexp {set ::so::libs \[list ([^\]]*)\]} $text -> libs]} {
 foreach lib $libs {
   read_liberty [need $lib]
 }
-read_verilog [need $run/layout/final.v]
-link_design xbar_plane
+read_db [need $run/layout/final.odb]
 set spef [need $run/parasitics/SS.spef]
 sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
 read_spef $spef
