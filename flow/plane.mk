@@ -236,14 +236,15 @@ $(PLANE_ECO)/edits.tcl $(PLANE_ECO)/plan.json $(PLANE_ECO)/spares.tcl &: $(PLANE
 	  --spares $(PLANE_ECO)/spares.tcl > $(PLANE_ECO)/plan.txt || { cat $(PLANE_ECO)/plan.txt; exit 1; }
 	@cat $(PLANE_ECO)/plan.txt
 
-PLANE_ECO_INPUTS = flow/plane/settings.tcl flow/plane/eco_metal.tcl $(PLANE_ECO)/edits.tcl $(PLANE_DIR)/6_2_repair.odb \
-  $(PLANE_SDC) $(PLANE_LAYOUT_HOOK)
+PLANE_ECO_INPUTS = flow/plane/settings.tcl flow/plane/eco_metal.tcl $(PLANE_ECO_PLAN) $(PLANE_ECO)/edits.tcl \
+  $(PLANE_DIR)/6_2_repair.odb $(PLANE_SDC) $(PLANE_LAYOUT_HOOK)
 
 $(PLANE_DIR)/6_3_eco.stamp: FORCE $(PLANE_ECO)/edits.tcl $(PLANE_DIR)/6_2_repair.odb
 	$(call content_stamp,$@,$(PLANE_ECO_INPUTS))
 
 $(PLANE_DIR)/6_3_eco.odb: $(PLANE_DIR)/6_3_eco.stamp
-	$(plane_layout_env) ECO_START=$(PLANE_DIR)/6_2_repair.odb ECO_EDITS=$(PLANE_ECO)/edits.tcl ECO_OUT=6_3_eco \
+	$(plane_layout_env) ECO_START=$(PLANE_DIR)/6_2_repair.odb ECO_EDITS=$(PLANE_ECO)/edits.tcl ECO_PLAN=$(PLANE_ECO_PLAN) \
+	  ECO_OUT=6_3_eco \
 	  $(LAYOUT) $(call LAYOUT_LOG,$(PLANE_LOGS)/6_3_eco.log) flow/plane/eco_metal.tcl
 
 .PHONY: plane-eco

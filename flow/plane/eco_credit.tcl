@@ -23,3 +23,8 @@ set eco_credit_clusters {
   6 {crc6 lookup6}
   7 {crc7 lookup7}
 }
+
+# The touched nets, the ties aside, are routed at twice the layers' spacing, as the clock nets are,
+# so that their wires couple less to the clock tree, to the table address nets and to the ECO's
+# own paths (run record 'Release 2.4 ECO', attempt E3).
+set eco_spacing *2

@@ -5,7 +5,15 @@ read_db $::env(ECO_START)
 set ::clock_tree_built 1
 read_timing
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The plan may keep the global routes of the touched nets below a layer, and give them a wider
+# spacing, so that they couple less to the clock tree and to the nets beside them.
+set eco_top_layer M7
+set eco_spacing ""
+if {[info exists ::env(ECO_PLAN)] && $::env(ECO_PLAN) ne ""} {
+  source $::env(ECO_PLAN)
+}
+set_routing_layers -signal M2-$eco_top_layer -clock $clock_layers
 set reports $build/reports
 file mkdir $reports
 set block [ord::get_db_block]
@@ -107,6 +115,14 @@ if {[cell_places] ne $start_places} {
 # Only the touched nets lose their wires. Every tie and tapped net still ends on pins that
 # have left it, so it is routed again whole.
 set touched [lsort -unique $touched]
+if {$eco_spacing ne ""} {
+  create_ndr -name eco_spacing -spacing $eco_spacing
+  foreach name $touched {
+    if {![regexp {^spare_\w+_(lo|hi)$} $name]} {
+      assign_ndr -ndr eco_spacing -net $name
+    }
+  }
+}
 foreach name $touched {
   set wire [[find_net $name] getWire]
   if {$wire ne "NULL"} {
