@@ -190,9 +190,13 @@ check-selftest:
 # The crosstalk and glitch entries of flow/known_misses.tsv are written from a build's own lists
 # of the endpoints below 0 and the nets over a bar, each with the cause of its pattern in
 # flow/miss_causes.tsv. Entries of the other checks are kept.
+# KNOWN_MISS_HOLD names the entries of an earlier run, each kept as it stands where it still
+# covers its item
+KNOWN_MISS_HOLD ?=
+
 .PHONY: known-miss-entries
 known-miss-entries:
 	python3 scripts/miss_entries.py --keep flow/known_misses.tsv \
 	  --xtalk $(foreach level,part plane flat,$(BUILD)/xtalk/$(level)/below.tsv) \
 	  --glitch $(foreach level,part plane flat,$(BUILD)/glitch/$(level)/entries.tsv) \
-	  --causes flow/miss_causes.tsv --out flow/known_misses.tsv
+	  --causes flow/miss_causes.tsv $(if $(KNOWN_MISS_HOLD),--hold $(KNOWN_MISS_HOLD)) --out flow/known_misses.tsv

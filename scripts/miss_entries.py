@@ -42,6 +42,8 @@ def main():
     parser.add_argument("--xtalk", nargs="*", default=[], help="below.tsv of each level")
     parser.add_argument("--glitch", nargs="*", default=[], help="entries.tsv of each level")
     parser.add_argument("--causes", required=True)
+    parser.add_argument("--hold", help="entries of an earlier run, each kept as it stands where this run's figure "
+                                       "is no worse")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -57,6 +59,22 @@ def main():
                 sys.exit(f"{path}: not a glitch entry: {row['item']}")
             entries.append({"check": "glitch", "item": row["item"], "figure": row["figure"],
                             "cause": f"{row['cause']}; " + cause_of(table, "glitch", row["item"])})
+
+    # An earlier entry that still covers its item keeps its figure and cause: a slack no worse, or a
+    # glitch peak no higher, than the earlier entry's.
+    if args.hold:
+        earlier = {(row["check"], row["item"]): row for row in rows(Path(args.hold))}
+        held = 0
+        for at, entry in enumerate(entries):
+            old = earlier.get((entry["check"], entry["item"]))
+            if old is None or entry["check"] not in ("xtalk", "glitch"):
+                continue
+            new_figure, old_figure = float(entry["figure"]), float(old["figure"])
+            covers = old_figure <= new_figure if entry["check"] == "xtalk" else old_figure >= new_figure
+            if covers:
+                entries[at] = old
+                held += 1
+        print(f"{held} of {len(entries)} entries held from {args.hold}")
 
     with open(args.out, "w", newline="") as channel:
         writer = csv.DictWriter(channel, fieldnames=HEADER, delimiter="\t", lineterminator="\n")
