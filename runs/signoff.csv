@@ -29,16 +29,16 @@ xbar_plane,bench_unicast_window_end_ns,402.8
 xbar_plane,bench_unicast_window_start_ns,142.1
 xbar_plane,bench_window_end_ns,1980.9
 xbar_plane,bench_window_start_ns,938.1
-xbar_plane,cell_area_um2,5761.46
+xbar_plane,cell_area_um2,5707.46
 xbar_plane,core_area_um2,26136.9
 xbar_plane,die_area_um2,81411.5
 xbar_plane,excepted_endpoints,344
 xbar_plane,exceptions,16
-xbar_plane,hold_slack_ns,0.005101
+xbar_plane,hold_slack_ns,0.006428
 xbar_plane,max_delays_ns,29.738
 xbar_plane,period_ns,0.869
-xbar_plane,power_mw,171.554
-xbar_plane,setup_slack_ns,0.003974
+xbar_plane,power_mw,171.52
+xbar_plane,setup_slack_ns,0.026917
 xbar_plane,synth_cells,26443
 xbar_plane,timed_endpoints,27548
-xbar_plane,wire_length_um,710504
+xbar_plane,wire_length_um,718096
