@@ -45,7 +45,8 @@ $(MACRO_VIEWS)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_
 macro-views: $(MACRO_VIEWS)/fakeregfile_64x64.lib $(MACRO_VIEWS)/fakeram7_256x32.lib
 
 # Full sign-off from a clean checkout: the four-state resets run, both levels to GDS, the sign-off
-# of each, then the project's own checks. Every step runs, each with its wall time in the step list,
+# of each, then the project's own checks. The top's layout starts from release 2.2's netlist, so
+# the netlist of the RTL, which the top's sign-off compares the layout with, is built on its own. Every step runs, each with its wall time in the step list,
 # and the target fails if any of them failed. SIGNOFF_FLAGS passes --release or --record to both
 # sign-off runs.
 SIGNOFF_FLAGS ?=
@@ -54,7 +55,7 @@ SIGNOFF_STEPS = \
   "$(MAKE) --no-print-directory bench-fourstate" \
   "$(MAKE) --no-print-directory macro-views part-final part-gds part-views" \
   "signoff run signoff/xbar_part.toml --out $(BUILD)/signoff/xbar_part -j $(THREADS) $(SIGNOFF_FLAGS)" \
-  "$(MAKE) --no-print-directory plane-final plane-gds plane-power" \
+  "$(MAKE) --no-print-directory plane-synth plane-final plane-gds plane-power" \
   "signoff run signoff/xbar_plane.toml --out $(BUILD)/signoff/xbar_plane -j $(THREADS) $(SIGNOFF_FLAGS)" \
   "$(MAKE) --no-print-directory release-checks"
 
