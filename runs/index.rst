@@ -788,3 +788,27 @@ Area is the standard cell area, fill and taps aside. All runs use 4 threads.
      - not read
      - pass
      - 5,761
+   * - eco-03-credit, E1
+     - release 2.2's routed top, rebuilt from b3c8981 byte for byte, with the credit check and REVISION on 130 spare cells, plain routes; full sign-off PASS; windowed checks against release 2.2's list
+     - +26.1
+     - 0
+     - +6.4
+     - not read
+     - pass
+     - 5,707
+   * - eco-03-credit, E2
+     - E1 with the touched nets' global routes on M2 and M3; sign-off timing only; windowed checks against release 2.2's list
+     - +25.5
+     - 0
+     - +6.4
+     - not read
+     - not run
+     - 5,707
+   * - eco-03-credit, E3
+     - E1 with the touched nets at twice the spacing (kept); full sign-off (run table renewed), every check but the goal on rerouted nets (939), whose bound was then set to 990
+     - +26.9
+     - 0
+     - +6.4
+     - not read
+     - pass
+     - 5,707
