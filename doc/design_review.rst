@@ -1044,11 +1044,11 @@ worked beyond the self-tests.
 Open items
 ----------
 
-Nothing fails sign-off at either level. These points stay open at release 2.3:
+Nothing fails sign-off at either level. These points stay open at release 2.4:
 
 * Five mutants survive, three in the top's draw (7, 12 and 100) and two in
-  the partition's (96 and 109). Release 2.3's draws, with its credit check,
-  leave the same five. Each changes a register only in cycles in
+  the partition's (96 and 109). The draws of release 2.3's RTL, with its
+  credit check, which release 2.4 keeps, leave the same five. Each changes a register only in cycles in
   which nothing reads it, or a case that the credits and the slot count
   exclude, so no behaviour at the pins that the specification states tells
   it apart. The tests tried on each, and the reasons, are in run record
@@ -1056,29 +1056,33 @@ Nothing fails sign-off at either level. These points stay open at release 2.3:
 * Every figure that rests on the SRAMs' typical-only timing views (paths
   through an SRAM, with a 10% derate), and the SRAM power, which is the
   specification's figure per macro. Power and IR drop are estimates for that
-  reason. The top's least setup margin on such a path is +4.0 ps, from
-  ``in_hdr[103]`` into table 6's address (release 2.3 working build), under
-  the project's aim of +15 ps for the table address paths. The path carries
-  five hold buffers for its hold at FF, whose input delay is 0, and its hold
-  slack is of the same size (+5.1 ps on ``in_sop[7]`` into table 7). Release
-  2.2's layout, rebuilt from b3c8981 on the same machine, gives +27.1 ps, so
-  the fall comes with the new layout of the top, not with the machine.
+  reason. The top's least setup margin on such a path is +26.9 ps, from
+  ``in_hdr[100]`` into table 6's address (release 2.4 working build), over
+  the project's aim of +15 ps for the table address paths, which the release
+  checks hold (``make check-table-address``). The top's hold at FF is +6.4 ps
+  (``in_hdr[15]`` into table 0).
 * The SRAMs have no drawn layout in the kit, so DRC and LVS take them as their
   LEF pins.
 * The windowed crosstalk bound misses at both levels and flat, and the
   windowed glitch check finds nets over their bars at every level (run
-  record 'Windowed bound: layout attempts' and 'Specification', section
-  'Signal integrity', subsection 'Result at release 2.3'). What stays is the
-  top's input paths into the tables' SRAM pins and the lanes' port registers,
-  whose windows the locked input delays of 0 and 420 ps fix, the inbound bus
-  inside the copies ``u_part0`` and ``u_part3`` on the merged plane (finding
-  S1), three SRAM write data pins of one crosspoint at FF, and, for glitch,
-  clock gate enables and buses into the SRAMs. Each endpoint and net is a
-  known miss with its figure (479 and 1,081 entries). The partition's entries
-  were made after the layout attempts of that run record, which aimed at the
-  bus, the table ports and the partition's paths, not at each endpoint or
-  net. The top's were written again for its release 2.3 layout, to which no
-  attempt was made, and the glitch nets had no attempt of their own.
+  records 'Windowed bound: layout attempts' and 'Release 2.4 ECO', and
+  'Specification', section 'Signal integrity', subsection 'Result at release
+  2.4'). What stays is the top's input paths into the tables' SRAM pins and
+  the lanes' port registers, whose windows the locked input delays of 0 and
+  420 ps fix, the inbound bus inside the copies ``u_part0`` and ``u_part3`` on
+  the merged plane (finding S1), one count register of a credit copy on the
+  merged plane, three SRAM write data pins of one crosspoint at FF, and, for
+  glitch, clock gate enables and buses into the SRAMs. Each endpoint and net
+  is a known miss with its figure (746 and 1,118 entries). The entries of the
+  layouts that both levels keep were made after the layout attempts of the
+  first run record, which aimed at the bus, the table ports and the
+  partition's paths, not at each endpoint or net; 1,120 of them stand as
+  written for release 2.2. The top's ECO moved the register that the port
+  budgets count from, and the 744 entries that it made new or weaker name the
+  three forms of the ECO of the second run record, none aimed at an endpoint
+  or net. Against release 2.2, the top's worst windowed setup is 2.1 ps worse
+  (-52.9 ps), the worst copy's 0.2 ps (-54.6 ps) and the worst glitch peak
+  0.04 points higher (54.07%); the glitch nets had no attempt of their own.
 * The partition's margin rule now takes the top's loads and transitions, and
   every group leaves at least 15 ps of setup and 10 ps of hold to each level
   at every copy (finding M2 closed at release 2.2).
@@ -1092,7 +1096,10 @@ Nothing fails sign-off at either level. These points stay open at release 2.3:
   run with a reset of 16 cycles or more showed it.
 * The locked limits plan 48,000 cells for the partition and 32,000 for the
   top, twice the requirements' estimates of 24,000 and 16,000. The design
-  measures 10,782 and 26,443 synthesized cells at release 2.3, within both.
+  measures 10,782 and 26,443 synthesized cells at release 2.4, within both.
+* ``REVISION`` reads 0x00000203 in release 2.3 and in release 2.4, which has
+  the same logic on release 2.2's layout of the top, so software cannot tell
+  the two apart by it. The released cases hold that value.
 * The testbench's partner sends a beat on the edge at which it first sees a
   credit, and its receiver returns a credit on the edge of a cell's last
   beat, one cycle sooner each than the partner and receiver of the

@@ -11,8 +11,39 @@ is given in 'Interface', and the structure, floorplan and budgets in
 
 Every figure in this chapter comes from the release run of the release named
 with it (run records 'Release 1.1', 'Release 1.3', 'Release 1.4',
-'Release 1.5', 'Release 2.0', 'Release 2.1' and 'Release 2.2'), in which ``make signoff`` rebuilt both levels from a clean
+'Release 1.5', 'Release 2.0', 'Release 2.1', 'Release 2.2', 'Release 2.3'
+and 'Release 2.4'), in which ``make signoff`` rebuilt both levels from a clean
 checkout and both passed sign-off with the release bars.
+
+Changes at release 2.4
+----------------------
+
+Release 2.4 has release 2.3's logic on release 2.2's layout of the top: the
+top's routed layout is release 2.2's, with the credit check of release 2.3
+and its ``REVISION`` value made on spare cells in metal alone ('Specification',
+section 'ECO stage'). Pins, outline, latency (8 cycles), the line-side
+protocol, the clock (0.869 ns), the function, the partition and the SRAMs are
+those of release 2.3. For chip integration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - change
+   * - register map
+     - none: ``REVISION`` reads 0x00000203, as in release 2.3
+   * - pins and outline
+     - none: ports, pin shapes, pin order and outline of both levels are
+       those of release 2.3
+   * - partition
+     - none: netlist, layout and views equal release 2.2's
+   * - top
+     - release 2.2's cells and places with 939 nets routed again; setup
+       +26.9 ps and hold +6.4 ps at sign-off, the table address paths over
+       their +15 ps aim
+   * - spare cells
+     - 130 of the top's 351 in use (17 of its 27 clusters); the partition's
+       260 free
 
 Changes at release 2.3
 ----------------------

@@ -376,9 +376,11 @@ is mapped. Every other address, the other seven of these included, reads as
 zero and ignores writes, and is acknowledged like the others. Writes to the
 counters and to ``REVISION`` are ignored.
 
-``REVISION`` names the release of the plane. Releases 1.0 to 1.3 have no
-``REVISION`` and read zero at its word, so the word tells software which of
-the releases in the table it runs on.
+``REVISION`` names the release of the plane's logic. Releases 1.0 to 1.3 have
+no ``REVISION`` and read zero at its word, so the word tells software which of
+the logic releases in the table it runs on. Release 2.4 has the logic of
+release 2.3 on another layout of the top and reads the same value, so the
+word does not tell those two apart.
 
 .. list-table:: ``REVISION`` by release
    :header-rows: 1
@@ -398,6 +400,8 @@ the releases in the table it runs on.
    * - 2.2
      - 0x00000202
    * - 2.3
+     - 0x00000203
+   * - 2.4
      - 0x00000203
 
 Resets

@@ -1454,7 +1454,7 @@ the nominal sign-off still passing:
 The layers stay as the limits state. A miss that stays after three attempts
 is entered by endpoint or by net in the project's list of known misses.
 
-Result at release 2.3
+Result at release 2.4
 ~~~~~~~~~~~~~~~~~~~~~
 
 Fixes 2, 3 and 4 are in the release. Fix 1, spacing on the far copies'
@@ -1463,12 +1463,14 @@ branches and the table ports, made the spaced nets detour and left both worse
 kept. The partition's setup under the bound went from -36.6 ps to +3.1 ps
 with the layout tool's windowed setup repair. The design review's findings W1
 to W3 (windows at the loads, a missing edge, early transitions) are fixed in
-both checks, and the figures below include them. The partition is that of
-release 2.2. The top is laid out again with release 2.3's credit check, and
-its windowed figures moved with the new layout, to which no attempt of its
-own was made.
+both checks, and the figures below include them. Both levels keep release
+2.2's layouts; the top carries release 2.3's credit check on its spare cells
+(see 'ECO stage'). The ECO moved the register that the port budgets count
+from, so the top's input paths differ from release 2.2's by up to 2 ps, and
+of three forms of the ECO the one with its nets at twice the spacing is kept
+(run record 'Release 2.4 ECO').
 
-.. list-table:: Release 2.3, worst slack in ps and endpoints below 0, release
+.. list-table:: Release 2.4, worst slack in ps and endpoints below 0, release
    2.1's form and the windowed form (working build, the release run's
    layouts)
    :header-rows: 1
@@ -1482,27 +1484,27 @@ own was made.
      - -13.5 (151), +3.8
      - -6.6 (226), -4.0 (3)
    * - top
-     - -99.5 (190), -67.0 (113)
-     - -17.1 (6), +14.1
-     - -53.5 (480), -21.5 (37)
+     - -81.1 (111), -52.9 (62)
+     - -11.4 (3), +16.1
+     - -41.1 (872), -19.4 (35)
    * - flat, worst copy
-     - -142.9 (30), -101.5 (9) (``u_part0``)
-     - +18.3, +24.7
-     - -6.1 (4), -4.3 (3)
+     - -104.3 (46), -54.6 (10) (``u_part3``)
+     - +18.3, +24.9
+     - -6.1 (4), -4.4 (3)
    * - flat, top's own paths
-     - -134.3 (243), -95.6 (132)
-     - -32.7 (76), +7.6
-     - -64.1 (853), -28.6 (55)
+     - -107.0 (117), -65.3 (75)
+     - -44.9 (581), +2.7
+     - -59.7 (967), -29.6 (245)
 
-The windowed glitch check leaves 145 nets over a bar in the partition, 192 at
-the top and 744 in the merged plane (release 2.1's form: 865, 3,252 and
-6,870), clock gate enables and buses into the SRAMs the most. What stays is
+The windowed glitch check leaves 145 nets over a bar in the partition, 228 at
+the top and 745 in the merged plane (release 2.1's form: 865, 3,374 and
+7,032), clock gate enables and buses into the SRAMs the most. What stays is
 the top's input paths into the tables' SRAM pins and the lanes' port
 registers, whose windows the locked input delays fix, the inbound bus inside
-the copies ``u_part0`` and ``u_part3`` on the merged plane, and three SRAM
-write data pins of one crosspoint at FF. Each endpoint and net is a known
-miss with its figure, so the aims of the bound and the glitch check are not
-met at release 2.3.
+the far copies on the merged plane, one count register of a credit copy on
+the merged plane, and three SRAM write data pins of one crosspoint at FF.
+Each endpoint and net is a known miss with its figure, so the aims of the
+bound and the glitch check are not met at release 2.4.
 
 Scan and clock gating
 ---------------------
@@ -1546,7 +1548,7 @@ routed netlist over it, and every chain shifted correctly. The floorplan and
 chain check of each level reads its routed layout, so the keep-outs, the
 spare clusters and the stitched chains are judged after clock tree synthesis,
 repair and routing. The shift mode has +5.75 ns of setup slack in the
-partition's sign-off and +5.44 ns in the top's (release 2.3 run).
+partition's sign-off and +5.50 ns in the top's (release 2.4 run).
 
 Clock gates are ICG cells behind a wrapper. Each enable includes the active
 reset, and the test enable is ``scan_en``. Gates cover the descriptor FIFOs,
@@ -1712,9 +1714,12 @@ The project's floorplan check reads each level's cluster list and judges item
 ``spares``: every listed cluster is present with all 13 cells under its names
 and masters, FIXED, within a box of 10 x 5 um, its centre within 15 um of the
 median of its logic, every input on the cluster's own tie cells and every
-output open. A missing or incomplete cluster fails the item, and item
-``scan/spares`` fails where a spare flop is on a chain. The scan items leave
-spare flops out of their enable and coverage counts.
+output open, save the cells that an ECO's list names as in use. A missing or
+incomplete cluster fails the item, and item ``scan/spares`` fails where a
+spare flop is on a chain. The scan items leave spare flops out of their enable
+and coverage counts. At release 2.4 the top's ECO uses 130 spare cells of 17
+clusters (each lane's two and ``regport``); the other 221 cells and the
+partition's 260 are free.
 
 Sizes
 -----
@@ -1723,7 +1728,7 @@ Sizes
 a single flow of single-beat cells (see Credit loop). The requirements
 estimate about 24,000 cells for the partition and 16,000 for the top, about
 112,000 for the plane, before any synthesis. The design's size is the one
-measured in the release 2.3 run (run record 'Release 2.3'), given in the table,
+measured in the release 2.4 run (run record 'Release 2.4'), given in the table,
 and no logic was added to reach the estimates.
 
 .. list-table::
@@ -1743,15 +1748,15 @@ and no logic was added to reach the estimates.
      - 21,858
    * - cells after routing, fill and taps aside
      - 16,897
-     - 43,369
-     - 110,957
+     - 42,234
+     - 109,822
    * - of which spare cells
      - 260
      - 351
      - 1,391
    * - standard cell area after routing
      - 2,776.0 um2
-     - 5,761.5 um2
+     - 5,707.5 um2
      -
    * - SRAMs
      - 16 (64x64)
@@ -1763,10 +1768,11 @@ and no logic was added to reach the estimates.
      -
 
 The plane's figures are the top's and four times the partition's. At
-release 2.3 the partition is unchanged, and synthesis gives the top 29 cells
-more than at release 2.2, with an OR in each crosspoint's credit check. The
-routed top has 1,135 cells more, which came with its repair and were not
-traced cell by cell. At
+release 2.4 the partition is unchanged. Synthesis of the RTL gives the top 29
+cells more than at release 2.2, with an OR in each crosspoint's credit check;
+the routed top is release 2.2's, whose netlist of release 2.2's RTL had 26,414
+cells, with the credit check on 130 of its 351 spare cells, so it has release
+2.2's 42,234 cells (see 'ECO stage'). At
 release 2.2 synthesis gives the partition 454 cells more than at release 2.1,
 under budget constraints with the top's loads, and the top 192 more. The
 routed partition has 196 cells more and the routed top 3,380 more. The top's
@@ -1909,33 +1915,65 @@ compared with a released one.
 ECO stage
 ---------
 
-A change after release is made on the routed top by one scripted stage,
-``make eco-route``, so that the frozen database and its scripts stay as they
-are. The stage starts from the routed top of release 2.0, the database of the
-repair stage on the routed layout (``6_2_repair``), which the released scripts
-rebuild. The change is an RTL and testbench patch in ``eco/``, which ``make``
-applies to a copy of the sources in ``build/eco/patched``. The testbench reads
-its cases from ``tests/cases/`` beside its own ``tb/`` folder, so the patched
-copy runs its own cases and the checkout runs the released ones.
+The top of release 2.4 is release 2.2's routed top with release 2.3's credit
+check and ``REVISION`` value added in metal alone. Its stages up to the
+repair on the routed layout (``6_2_repair``) run on the netlist synthesized
+from release 2.2's RTL, which ``make`` takes from b3c8981 into
+``build/plane/base``, and come out as release 2.2's layout. The stage
+``6_3_eco`` (``make plane-eco``) then rewires spare cells on that layout, and
+the final views, the GDS and the hand-off are made from its database. The
+netlist synthesized from the RTL in ``rtl/`` is the one that sign-off compares
+the layout with, and its equivalence check proves the two equal.
 
-The stage has two forms, chosen by ``ECO_STAGE``. A metal-only ECO
-(``metal``) rewires spare cells and adds, removes, moves and resizes no cell.
-As scripted, it maps a read-only register onto spare cells. Its plan
-(``flow/plane/eco_spares.tcl``) names the word and its value, the registers
-that the decode reads and those that the value sets, and the spare cell of
-each decode term and of each read data bit that the value sets. A functional
-ECO (``functional``) copies the patched logic into the layout as new cells.
-Both end in the routed database ``build/eco/6_route.odb``, from which the
-final views, the GDS and the equivalence proof with the patched RTL are made
-as for the released top. The project's checks on the top after the ECO
-(``make eco-checks``) count the spare cells that the plan names as used in the
-floorplan check's item ``spares``, and hold every other one to its ties.
+The stage reads its plan, ``flow/plane/eco_credit.tcl``.
+``scripts/eco_credit.py`` maps the plan onto the repaired layout's DEF and
+writes the edits: which spare cell takes which form (NAND, NOR or inverter,
+from the NAND2, NOR2, AOI21, OAI21 and inverters of each cluster), which nets
+its inputs tap, and which pin moves onto its output. It stops where the
+layout does not hold the structure that the plan expects, or a cluster has no
+free cell of the form. The stage clears the hold on each spare cell and net
+that it edits and sets it again, fails if any cell or place changed, and
+routes the touched nets again, at twice the layers' spacing, ties aside. The
+sign-off configuration of the top holds the layout to the repaired one
+(``[frozen]``: ports, placement, base layers, clock tree, pins, pin order and
+outline), with no cell added, removed, moved or resized and at most 990 nets
+routed again. The floorplan check counts the spare cells that the ECO uses,
+from the list that the mapping script writes, as used.
 
-At release 1.5 ``eco/`` holds no patch, and the plan file keeps the plan of
-release 1.4 as the form for the next one. The next change brings its own
-patch, its own plan and its own sign-off configuration, with the limits of the
-top, a ``[frozen]`` table against the release 1.5 layout and targets of its
-own.
+The form of the earlier ECOs stays outside the build and CI: ``make
+eco-route`` and the targets after it apply the patches in ``eco/`` to a copy
+of the sources and map them onto the top of ``PLANE_LAST``, either as a
+metal-only change on spare cells (``ECO_STAGE=metal``, plan
+``flow/plane/eco_spares.tcl``) or as new cells (``ECO_STAGE=functional``).
+They run as released at 0718205 (release 1.4, metal-only) and 851fee9
+(release 1.2, functional).
+
+Release 2.4 ECO
+~~~~~~~~~~~~~~~
+
+In each lane and for each output one gate reads the four bits of the copy's
+count, high when the output is needed and the copy is empty, and its one load
+is the lane's credit check. That gate's output takes an AND with the
+complement of the restore that the lane already forms from its drop and
+closed-deducted registers: a NAND and an inverter where the layout holds the
+restore's complement (48 checks), an inverter and a NOR where it holds the
+restore (16). Each lane's 16 cells come from its two clusters, beside its CRC
+check and its table lookup. ``REVISION``'s bit 0, 0 whenever the register is
+read in release 2.2, takes an OR with the read's decode, two low terms that
+the layout already has: an inverter on the bit's next state and an OAI21 of
+the ``regport`` cluster. 130 spare cells and 295 nets are touched, and the
+router moved 939 nets in all to keep the spacing. No cell was added, removed,
+moved or resized.
+
+Three forms of the stage were laid out and judged with the windowed checks:
+the plain routes, routes held to M2 and M3, and routes at twice the spacing.
+The last is kept, since it cleared the new misses of the bound on the copies'
+count registers that the other two had and left the fewest known misses that
+release 2.2's list does not cover. In every form the port budgets count from
+another register than release 2.2's, since the ECO's wires load the clock
+nets and move the mean clock arrival, so the top's input paths moved by up to
+2 ps. The plan, the forms, their figures and the checks on release 2.3's
+layout are in run record 'Release 2.4 ECO'.
 
 Release 1.4 ECO
 ~~~~~~~~~~~~~~~
