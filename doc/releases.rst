@@ -2,12 +2,13 @@ Release history
 ===============
 
 Releases 1.0 to 1.5 of the plane run the core clock at 1.06 GHz (0.943 ns),
-and releases 2.0 and 2.1 at 1.15 GHz (0.869 ns). Each was signed off at both levels
-with the release bars. Each release
-builds from its own commit. Release 1.2, with its ECO, builds from 851fee9,
-whose ``make signoff`` rebuilds release 1.1 and applies the ECO, and release
-1.4 from 0718205, whose ``make signoff`` rebuilds release 1.3 and applies its
-ECO.
+and releases 2.0 to 2.4 at 1.15 GHz (0.869 ns). Each was signed off at both
+levels with the release bars. Each release builds from its own commit.
+Release 1.2, with its ECO, builds from 851fee9, whose ``make signoff``
+rebuilds release 1.1 and applies the ECO, release 1.4 from 0718205, whose
+``make signoff`` rebuilds release 1.3 and applies its ECO, and release 2.4
+from its own commit, whose ``make signoff`` rebuilds release 2.2's top and
+applies its ECO.
 
 Release 1.0
 -----------
@@ -332,3 +333,42 @@ table address aim of +15 ps, and +5.1 ps of hold, the partition with +20.4 ps
 and +13.3 ps, and the plane draws 171.6 mW on the workload. The windowed bound
 leaves 479 endpoints below 0 and the windowed glitch check 1,081 nets over
 their bar, each a known miss with its figure.
+
+Release 2.4
+-----------
+
+Release 2.4 is release 2.3's logic on release 2.2's routed top. The top's
+stages up to the repair on the routed layout are built from release 2.2's RTL
+(b3c8981) and give its layout byte for byte, and a metal-only ECO brings the
+credit check of release 2.3 and its ``REVISION`` value onto 130 of the top's
+spare cells; no cell is added, removed, moved or resized, and sign-off proves
+the layout equal to the RTL in ``rtl/`` (run record 'Release 2.4 ECO'). The
+release commit is 75c295e. On it, ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout passed every step in 105 min 54 s at 4 threads, and ``make
+handoff`` built the hand-off set in 1 min 25 s (run record 'Release 2.4').
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sign-off verdict
+   * - ``xbar_part``
+     - SIGNOFF PASS, release bars
+   * - ``xbar_plane``
+     - SIGNOFF PASS, release bars, with the partition's run on the same GDS
+   * - flat timing, group margins and table address aim
+     - PASS, with no known miss
+   * - crosstalk bound and glitch check, windowed
+     - PASS, with the known misses of ``flow/known_misses.tsv``, so their
+       aims are not met
+
+The RTL, the testbench and its cases are release 2.3's, and ``REVISION``
+reads 0x00000203 as in release 2.3. The partition is release 2.2's, file for
+file. The top signed off with +26.9 ps of setup, over the table address aim
+of +15 ps that the release checks now hold, and +6.4 ps of hold, the partition
+with +20.4 ps and +13.3 ps, and the plane draws 171.5 mW on the workload. The
+ECO moved the register from whose clock pin the port budgets count, so the
+top's input paths differ from release 2.2's by up to 2 ps. The windowed bound
+leaves 746 endpoints below 0 and the windowed glitch check 1,118 nets over
+their bar, each a known miss with its figure; 1,120 of these entries are
+release 2.2's as they stood.
