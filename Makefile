@@ -2,6 +2,7 @@ BUILD ?= build
 THREADS ?= 4
 
 include mk/content.mk
+include mk/bench_kills.mk
 -include tools/tools.mk
 -include tools/sim.mk
 -include tools/equiv.mk

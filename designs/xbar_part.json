@@ -61,7 +61,8 @@
       "+test=table",
       "+test=resets",
       "+test=readback",
-      "+test=readwait"
+      "+test=readwait",
+      "+test=latereset"
     ],
     "instance": "dut.u_part0"
   },

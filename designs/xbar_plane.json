@@ -73,7 +73,8 @@
       "+test=table",
       "+test=resets",
       "+test=readback",
-      "+test=readwait"
+      "+test=readwait",
+      "+test=latereset"
     ]
   },
   "spec": "doc/spec.rst",

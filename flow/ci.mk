@@ -7,7 +7,7 @@ $(PART_DIR)/2_floorplan.def: $(PART_DIR)/2_floorplan.odb flow/ci/def.tcl
 
 
 .PHONY: ci ci-sources ci-early ci-floorplan
-ci: doc ci-sources bench-fourstate bench-fourstate-selftest damaged-check damaged-check-selftest bench-random-start loop-check loop-check-selftest check-period part-ci ci-early ci-floorplan check-selftest
+ci: doc ci-sources bench-fourstate bench-fourstate-selftest bench-kills damaged-check damaged-check-selftest bench-random-start loop-check loop-check-selftest check-period part-ci ci-early ci-floorplan check-selftest
 
 # The two runs are independent and mostly mutant simulation, so they run side by side, each
 # with its own output folder and its log printed whole when it ends.

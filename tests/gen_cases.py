@@ -917,11 +917,38 @@ def readwait():
     case.expect_revision_window()
     case.save()
 
+# Core resets that meet beats in flight. Every input streams cells to an empty group, one beat in
+# every cycle, and its partner holds its pins over the first edges of the reset, up to the edge at
+# which the reset has passed the core's synchronizer, so that every input's port register holds a
+# beat when the reset reaches it. The reset clears that beat with the rest: once it ends, every
+# input starts whole cells again, so the stray, crc, cut and credit counters read zero. The empty
+# mask counters hold the cells dropped before the reset, which depend on the edge it reached the
+# core at, and are not read. The counters are read once after the power-on reset too.
+def latereset():
+    case = Case("latereset", 13, 60000)
+    empty = 4 * 5 + 1
+    case.table(range(8), empty={empty})
+    case.read_drops([STRAY])
+    resets = ((CORE_INTERRUPT, 0, 1, 2), (CORE_INTERRUPT, 0, 8, 9),
+              (INTERRUPT | CORE_INTERRUPT, ABANDONED, 1, 16), (INTERRUPT | CORE_INTERRUPT, ABANDONED, 8, 5))
+    for flags, outcome, beats, delay in resets:
+        for port in range(PORTS):
+            for _ in range(160 // beats):
+                case.cell(port, case.multicast(empty), beats)
+        case.release()
+        case.command(IDLE, a=8)
+        case.settle()
+        case.plane.reset_core()
+        case.command(READ, flags, REVISION_ADDRESS, expect=REVISION, a=outcome, b=delay)
+        case.drain()
+        case.read_drops([STRAY, CRC, CUT, NO_CREDIT])
+    case.save()
+
 
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     for generate in (workload, latency, rate, stall, limit, regreset, cutshort, errors, table,
-                     resets, readback, readwait):
+                     resets, readback, readwait, latereset):
         generate()
 
 
