@@ -1,7 +1,7 @@
 # testbench runs in Poppy, each with its verdict
 
 BENCH_TOP := xbar_tb
-BENCH_RUNS := workload latency rate stall limit regreset cutshort errors table resets readback readwait
+BENCH_RUNS := workload latency rate stall limit regreset cutshort errors table resets readback readwait latereset
 BENCH_FOURSTATE_RUN := resets
 BENCH_PERIOD_NS := 0.869
 BENCH_FILES := tb/xbar_tb_pkg.sv tb/xbar_tb_partner.sv tb/xbar_tb_receiver.sv tb/xbar_tb.sv
