@@ -61,8 +61,7 @@
       "+test=table",
       "+test=resets",
       "+test=readback",
-      "+test=readwait",
-      "+test=latereset"
+      "+test=readwait"
     ],
     "instance": "dut.u_part0"
   },

@@ -73,8 +73,7 @@
       "+test=table",
       "+test=resets",
       "+test=readback",
-      "+test=readwait",
-      "+test=latereset"
+      "+test=readwait"
     ]
   },
   "spec": "doc/spec.rst",

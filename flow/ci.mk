@@ -7,7 +7,7 @@ $(PART_DIR)/2_floorplan.def: $(PART_DIR)/2_floorplan.odb flow/ci/def.tcl
 
 
 .PHONY: ci ci-sources ci-early ci-floorplan
-ci: doc ci-sources bench-fourstate bench-fourstate-selftest bench-kills damaged-check damaged-check-selftest bench-random-start loop-check loop-check-selftest check-period part-ci ci-early ci-floorplan check-selftest
+ci: doc ci-sources bench-fourstate bench-fourstate-selftest bench-latereset bench-kills damaged-check damaged-check-selftest bench-random-start loop-check loop-check-selftest check-period part-ci ci-early ci-floorplan check-selftest
 
 # The two runs are independent and mostly mutant simulation, so they run side by side, each
 # with its own output folder and its log printed whole when it ends.
@@ -44,7 +44,8 @@ $(MACRO_VIEWS)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_
 .PHONY: macro-views
 macro-views: $(MACRO_VIEWS)/fakeregfile_64x64.lib $(MACRO_VIEWS)/fakeram7_256x32.lib
 
-# Full sign-off from a clean checkout: the four-state resets run, both levels to GDS, the sign-off
+# Full sign-off from a clean checkout: the four-state resets run and the latereset run, which
+# sign-off's bench leaves out since it takes twelve runs at most, both levels to GDS, the sign-off
 # of each, then the project's own checks. The top's layout starts from release 2.2's netlist, so
 # the netlist of the RTL, which the top's sign-off compares the layout with, is built on its own. Every step runs, each with its wall time in the step list,
 # and the target fails if any of them failed. SIGNOFF_FLAGS passes --release or --record to both
@@ -52,7 +53,7 @@ macro-views: $(MACRO_VIEWS)/fakeregfile_64x64.lib $(MACRO_VIEWS)/fakeram7_256x32
 SIGNOFF_FLAGS ?=
 SIGNOFF_LIST = $(BUILD)/signoff-steps.txt
 SIGNOFF_STEPS = \
-  "$(MAKE) --no-print-directory bench-fourstate" \
+  "$(MAKE) --no-print-directory bench-fourstate bench-latereset" \
   "$(MAKE) --no-print-directory macro-views part-final part-gds part-views" \
   "signoff run signoff/xbar_part.toml --out $(BUILD)/signoff/xbar_part -j $(THREADS) $(SIGNOFF_FLAGS)" \
   "$(MAKE) --no-print-directory plane-synth plane-final plane-gds plane-power" \
