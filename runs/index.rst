@@ -305,6 +305,14 @@ Area is the standard cell area, fill and taps aside. All runs use 4 threads.
      - not read
      - pass
      - 2,776
+   * - release-2.5
+     - clean checkout at 3896898, release 2.4's layout byte for byte, full sign-off with the release bars, PASS (record check equal)
+     - +20.4
+     - 0
+     - +13.3
+     - not read
+     - pass
+     - 2,776
 
 .. list-table:: Top ``xbar_plane``
    :header-rows: 1
@@ -822,6 +830,14 @@ Area is the standard cell area, fill and taps aside. All runs use 4 threads.
      - 5,707
    * - release-2.4
      - clean checkout at 75c295e, release 2.2's top rebuilt with the ECO in form E3, full sign-off with the release bars, PASS (record check equal); own checks PASS, the table address aim met, the windowed bound and glitch check with their known misses
+     - +26.9
+     - 0
+     - +6.4
+     - not read
+     - pass
+     - 5,707
+   * - release-2.5
+     - clean checkout at 3896898, release 2.4's layout (DEF byte for byte, GDS apart from its dates), full sign-off with the release bars, PASS (record check equal); own checks PASS as release 2.4's, with the latereset run on the RTL
      - +26.9
      - 0
      - +6.4
