@@ -10,10 +10,12 @@ testbench run or flow run that covers it. A serious fault breaks a required
 function or target in ordinary operation. A moderate one breaks it only after
 an error, a reset or a change of limits, or leaves a target unproved.
 
-The bench runs named here are the twelve runs of the top-level testbench
-(workload, latency, rate, stall, limit, regreset, cutshort, errors, table,
-resets, readback and readwait; the last two since release 1.2). Sign-off runs
-all twelve on the RTL and on the netlists of both levels.
+The bench runs named here are the runs of the top-level testbench: workload,
+latency, rate, stall, limit, regreset, cutshort, errors, table, resets,
+readback and readwait (the last two since release 1.2), which sign-off runs on
+the RTL and on the netlists of both levels, and latereset (since release 2.5),
+which ``make bench``, CI and ``make signoff`` run on the RTL, since sign-off's
+bench takes at most twelve runs.
 The crosspoint assertion (no SRAM word written before or on the edge of its
 pending read) and the check that no control output is unknown after the first
 reset are active in every run, and the SRAM model returns unknown data for a
@@ -228,6 +230,17 @@ after the fixes are those of the release run (run record 'Release 1.0').
    * - branches covered
      - not recorded
      - 100% (180 of 180)
+
+A mutant from outside sign-off's draws passed the twelve runs of release
+2.4: the valid bit of an ingress lane's port register left out of the core
+reset. It shows at the pins only where a beat is on them when the reset
+reaches the core, and no run read the stray counters after such a reset. The latereset
+run of release 2.5 meets streams on every input with four core resets and
+reads the counters after each, and fails on that mutant; ``make bench-kills``
+keeps the mutant as a patch and checks in CI that the run fails on it (run
+record 'Bench: a core reset that meets a beat'). Sign-off's mutant draws do
+not run latereset, so the figures of this section are those of the twelve
+runs.
 
 Three survivors are left, and each has no effect at the pins while the
 partners keep their credits: an inverted clock on the gate of one descriptor
@@ -1044,7 +1057,7 @@ worked beyond the self-tests.
 Open items
 ----------
 
-Nothing fails sign-off at either level. These points stay open at release 2.4:
+Nothing fails sign-off at either level. These points stay open at release 2.5:
 
 * Five mutants survive, three in the top's draw (7, 12 and 100) and two in
   the partition's (96 and 109). The draws of release 2.3's RTL, with its
@@ -1097,9 +1110,17 @@ Nothing fails sign-off at either level. These points stay open at release 2.4:
 * The locked limits plan 48,000 cells for the partition and 32,000 for the
   top, twice the requirements' estimates of 24,000 and 16,000. The design
   measures 10,782 and 26,443 synthesized cells at release 2.4, within both.
-* ``REVISION`` reads 0x00000203 in release 2.3 and in release 2.4, which has
-  the same logic on release 2.2's layout of the top, so software cannot tell
-  the two apart by it. The released cases hold that value.
+* ``REVISION`` reads 0x00000203 in release 2.3, in release 2.4, which has
+  the same logic on release 2.2's layout of the top, and in release 2.5, which
+  is release 2.4's design with a bench run added, so software cannot tell the
+  three apart by it. The released cases hold that value.
+* The latereset run tells a port register that keeps its valid bit through
+  the core reset only where a partner drives a beat on the edges before the
+  reset reaches the core. Where every partner drives its pins idle from the
+  first edge of the reset, as in the other runs, such a register shows at no
+  pin. Its power-on read of the stray counters passed on that mutant in both
+  the two-state and the four-state run (run record 'Bench: a core reset that
+  meets a beat').
 * The testbench's partner sends a beat on the edge at which it first sees a
   credit, and its receiver returns a credit on the edge of a cell's last
   beat, one cycle sooner each than the partner and receiver of the

@@ -11,9 +11,22 @@ is given in 'Interface', and the structure, floorplan and budgets in
 
 Every figure in this chapter comes from the release run of the release named
 with it (run records 'Release 1.1', 'Release 1.3', 'Release 1.4',
-'Release 1.5', 'Release 2.0', 'Release 2.1', 'Release 2.2', 'Release 2.3'
-and 'Release 2.4'), in which ``make signoff`` rebuilt both levels from a clean
-checkout and both passed sign-off with the release bars.
+'Release 1.5', 'Release 2.0', 'Release 2.1', 'Release 2.2', 'Release 2.3',
+'Release 2.4' and 'Release 2.5'), in which ``make signoff`` rebuilt both
+levels from a clean checkout and both passed sign-off with the release bars.
+
+Changes at release 2.5
+----------------------
+
+Release 2.5 adds one testbench run, latereset, and changes nothing that chip
+integration sees. Its release run rebuilt both levels from a clean checkout:
+the final DEF of each level equals release 2.4's byte for byte, and so does
+the partition's GDS; the top's GDS equals release 2.4's apart from the
+creation dates that the GDS merge writes into its 210 library and structure
+headers. Release 2.4's files for this comparison were rebuilt from its commit
+75c295e on the same machine (run record 'Release 2.5'). The register map,
+with ``REVISION`` at 0x00000203, the pins, the outline, the timing, the power
+and the spare cells are those of release 2.4.
 
 Changes at release 2.4
 ----------------------

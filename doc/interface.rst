@@ -379,8 +379,9 @@ counters and to ``REVISION`` are ignored.
 ``REVISION`` names the release of the plane's logic. Releases 1.0 to 1.3 have
 no ``REVISION`` and read zero at its word, so the word tells software which of
 the logic releases in the table it runs on. Release 2.4 has the logic of
-release 2.3 on another layout of the top and reads the same value, so the
-word does not tell those two apart.
+release 2.3 on another layout of the top, and release 2.5 the logic and
+layout of release 2.4; both read release 2.3's value, so the word does not
+tell those three apart.
 
 .. list-table:: ``REVISION`` by release
    :header-rows: 1
@@ -402,6 +403,8 @@ word does not tell those two apart.
    * - 2.3
      - 0x00000203
    * - 2.4
+     - 0x00000203
+   * - 2.5
      - 0x00000203
 
 Resets

@@ -2,13 +2,13 @@ Release history
 ===============
 
 Releases 1.0 to 1.5 of the plane run the core clock at 1.06 GHz (0.943 ns),
-and releases 2.0 to 2.4 at 1.15 GHz (0.869 ns). Each was signed off at both
+and releases 2.0 to 2.5 at 1.15 GHz (0.869 ns). Each was signed off at both
 levels with the release bars. Each release builds from its own commit.
 Release 1.2, with its ECO, builds from 851fee9, whose ``make signoff``
 rebuilds release 1.1 and applies the ECO, release 1.4 from 0718205, whose
-``make signoff`` rebuilds release 1.3 and applies its ECO, and release 2.4
-from its own commit, whose ``make signoff`` rebuilds release 2.2's top and
-applies its ECO.
+``make signoff`` rebuilds release 1.3 and applies its ECO, and releases 2.4
+and 2.5 from their own commits, whose ``make signoff`` rebuilds release 2.2's
+top and applies the ECO of release 2.4.
 
 Release 1.0
 -----------
@@ -372,3 +372,43 @@ top's input paths differ from release 2.2's by up to 2 ps. The windowed bound
 leaves 746 endpoints below 0 and the windowed glitch check 1,118 nets over
 their bar, each a known miss with its figure; 1,120 of these entries are
 release 2.2's as they stood.
+
+Release 2.5
+-----------
+
+Release 2.5 is release 2.4's design and layout with one more testbench run.
+The latereset run meets a beat on every input with four core resets and reads
+the stray, crc, cut and credit counters after each. It fails on an ingress
+lane whose port register leaves its valid bit out of the core reset, which
+passed every run of release 2.4 (run record 'Bench: a core reset that meets a
+beat'). Sign-off's bench takes twelve runs at most, so the run stands beside
+it: ``make signoff`` runs it on the RTL after the four-state resets run, and
+CI runs it with ``make bench-kills``, which checks that it fails on that
+mutant. The RTL is release 2.4's, and ``REVISION`` reads 0x00000203.
+
+The release commit is 3896898. On it, ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout passed every step in 185 min 21 s at 4 threads, and
+``make handoff`` built the hand-off set in 2 min 13 s (run record 'Release
+2.5').
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sign-off verdict
+   * - ``xbar_part``
+     - SIGNOFF PASS, release bars
+   * - ``xbar_plane``
+     - SIGNOFF PASS, release bars, with the partition's run on the same GDS
+   * - flat timing, group margins and table address aim
+     - PASS, with no known miss
+   * - crosstalk bound and glitch check, windowed
+     - PASS, with the known misses of ``flow/known_misses.tsv``, so their
+       aims are not met
+
+Both levels' final DEFs equal release 2.4's byte for byte, as rebuilt from
+75c295e on the same machine, and so do the partition's GDS and, apart from the
+creation dates in its headers, the top's. Every figure of release 2.4 stands:
+the top signed off with +26.9 ps of setup and +6.4 ps of hold, the
+partition with +20.4 ps and +13.3 ps, and the plane draws 171.5 mW on
+the workload.
